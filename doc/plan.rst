@@ -1,0 +1,337 @@
+Pennywort-SCH specification
+===========================
+
+Pennywort-SCH is the egress scheduler of an eight-port 10 Gb/s TSN switch. It holds the head frame of
+every virtual output queue, shapes each traffic class by credit, opens and closes class gates from a
+timed gate list, and grants one frame at a time to each egress port. Transmission selection follows
+IEEE 802.1Q: strict priority, the credit-based shaper and the time-aware gate list, as described in
+*Types of Traffic in AVB 2* (AAA2C discussion topic, the slides on the strict priority algorithm and
+the credit based shaper algorithm) and in *Analysis of Ethernet-Switch Traffic Shapers for In-Vehicle
+Networking Applications* (section II, IEEE Audio Video Bridging).
+
+The design is built in the ASAP7 kit for a core clock of 800 MHz as two levels. The port partition
+``sch_port`` is hardened once and placed eight times, as ``u_port_0`` to ``u_port_7``. The top
+``sch_top`` holds request intake, stream lookup, the request crossbar, the gate-list memories, the
+switch-time counter and the register ring node. Ports and registers are given in the Interface
+chapter.
+
+Units
+-----
+
+=========  ==========================  =================================================================
+level      unit                        function
+=========  ==========================  =================================================================
+sch_top    request intake              north input registers, four-entry FIFO and credit return per lane
+sch_top    stream lookup               four banks of 256 x 64 SRAM, bank = stream bits 1:0, round robin
+sch_top    request crossbar            8 x 8, one request a cycle to each partition, round robin
+sch_top    gate-list memories          eight 256 x 34 SRAMs, one per partition
+sch_top    switch-time counter         rate accumulation and steps, fan-out to the partitions
+sch_top    ring node                   hop 0, top registers and stream-table access
+sch_top    grant output                north output registers, credit bit insertion, gnt_ready
+sch_port   request input               head write with transmit time and credit charge
+sch_port   VOQ head table              64 heads, slot = (class, ingress)
+sch_port   candidate and window check  round robin per class, window check against the gate list
+sch_port   scheduling loop             eligibility, strict priority, grant, credit update
+sch_port   credit-based shapers        eight credits with idle and send slopes
+sch_port   wire projection             time at which the port's wire goes idle, per frame kind
+sch_port   gate engine                 walks the operating list, hold and release, cyclic queuing
+sch_port   look-ahead reader           next close of each class and the next express window
+sch_port   outstanding-grant table     OGT_DEPTH entries in an express and a preemptable list
+sch_port   MAC status FIFO             asynchronous FIFO from port_clk to core_clk
+sch_port   event queue                 rejects and overruns waiting for a free grant-lane cycle
+sch_port   ring node                   hops 1 to 8, partition registers and gate-list access
+=========  ==========================  =================================================================
+
+Request to grant
+----------------
+
+Pipeline
+~~~~~~~~
+
+The request-to-grant latency is counted from the core cycle in which a request is on ``req_data`` to
+the cycle in which its grant is on ``gnt_data``. Without contention (an empty intake FIFO, a free bank,
+no other request for the partition, an idle wire, an open gate and non-negative credit) it is ten
+cycles, against a bound of twelve.
+
+=====  =========  =======================================================================
+cycle  level      stage
+=====  =========  =======================================================================
+1      top        request input register at the north pins
+2      top        intake FIFO write or bypass, bank arbitration, SRAM address register
+3      top        SRAM read
+4      top        lookup result register, maximum-frame check, deadline sum
+5      top        crossbar arbitration, register beside the target partition
+6      partition  request input register
+7      partition  transmit time and credit charge, head slot write
+8      partition  round-robin candidate and window check
+9      partition  eligibility, priority, grant and credit update
+10     top        grant output register at the north pins
+=====  =========  =======================================================================
+
+Intake and lookup
+~~~~~~~~~~~~~~~~~
+
+Each request lane has a four-entry FIFO. The queue manager holds four credits per lane while
+``gnt_ready`` is high, so the FIFO never overflows and has no ready signal. The head entry of each lane
+asks for the bank given by bits 1:0 of its stream. Each bank grants one lane a cycle, round robin among
+the lanes that ask. The granted entry is read from the SRAM, and the result (class, residence budget,
+maximum frame, valid) is registered in the lane's result register. The lane then asks the crossbar.
+
+A request is marked as a reject when its stream entry is not valid or its length exceeds the stream's
+maximum frame. A rejected request goes through the crossbar like any other, is never queued, and is
+answered by a reject event from its partition. The top counts rejects in ``REJECT_COUNT``.
+
+The coarse deadline is bits 29:6 of the arrival time plus the residence budget, in units of 64 ns.
+
+The crossbar gives each partition at most one request a cycle, round robin among the lanes whose
+result register holds a request for it, and sends none to a partition whose ``req_hold`` is set. The
+lane's FIFO entry is released, and its credit returned on the grant lane, in the cycle in which the
+crossbar takes its result. The lane's next entry can use the lookup in the same cycle.
+
+Ring accesses to the stream table use a bank only in cycles in which no lane is granted that bank.
+
+Head write
+~~~~~~~~~~
+
+The partition registers the crossbar's request. In the next cycle it computes the frame's wire bytes
+(length plus ``WIRE_OVERHEAD``), its transmit time in ns (wire bytes times ``NS_PER_BYTE``, shifted
+right by 12, 16 bits) and its credit charge (wire bytes times ``SEND_SLOPE`` of its class, in bytes
+16.16). It writes the head into slot (class, ingress) with length, coarse deadline, transmit time,
+charge and kind, and sets the slot valid. A frame is express when ``PORT_CTRL`` bit 1 (MAC preempts)
+is set and its class is in the express class mask; otherwise it is preemptable.
+
+A request that finds its slot valid is dropped and counted in ``DROP_COUNT``, since it breaks the
+one-outstanding rule. A reject is put in the event queue and writes no slot.
+
+Wire projection
+~~~~~~~~~~~~~~~
+
+The partition keeps the time at which its wire goes idle, as two 32-bit projections: ``proj_p`` for
+preemptable frames and ``proj_e`` for express frames. When the MAC does not preempt, every frame is
+preemptable and only ``proj_p`` is used. Time comparisons use 32-bit switch time modulo 2^32, which
+holds while the compared times lie within 2.1 s of each other.
+
+The start time of a frame of kind K is the later of ``proj_K`` and ``now + lead``, where ``now`` is
+switch time and ``lead`` is ``GRANT_LEAD_NS``. An express frame starts one fragment (``FRAGMENT_NS``)
+later when ``proj_p`` is ahead of ``now + lead``, because it may wait for one fragment of preemptable
+traffic.
+
+The projections change as follows:
+
+- A grant of kind K sets ``proj_K`` to its start time plus its transmit time. An express grant also
+  adds its transmit time to ``proj_p`` when ``proj_p`` is ahead of ``now + lead``.
+- While the hold output is set, ``proj_p`` moves with switch time when it is ahead of it, because the
+  MAC sends no preemptable data while it holds.
+- A MAC status of kind K sets ``proj_K`` to the later of itself and the completion time plus the
+  transmit time of the entries still in list K, so the projection follows the wire when the wire is
+  late through drift or preemption. It never moves the projection earlier.
+- A time step moves each projection to the new switch time plus the time that it was ahead of the old
+  one (zero if it was behind).
+
+No frame of kind K is granted while ``proj_K`` is later than ``now + lead``. Grants are paced by the
+wire, and priority acts on what is sent next.
+
+Candidate and window check
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One registered stage handles all eight classes. For class k it picks the first valid slot of the class
+at or after the class's round-robin pointer, and checks that head's window:
+
+- The frame's end is its start time plus its transmit time plus ``GUARD_NS``.
+- The look-ahead reader gives, for each class, whether its gate is open at the reader's reference
+  time, the next time at or after that at which it closes (``close_k``), and the start of the next
+  express window (``xw``).
+- The check passes when the gate is open and the end is not later than ``close_k``. When the MAC
+  preempts, a preemptable frame whose gate closes exactly at the next express window also passes when
+  its start plus ``FRAGMENT_NS`` plus ``GUARD_NS`` is not later than ``close_k``, because the MAC
+  preempts it there.
+- With the gate list off (``PORT_CTRL`` bit 2 clear), every gate is open and the check always passes.
+
+The stage registers the candidate that it checked (slot, transmit time, charge, length, deadline,
+kind), the check result and the pacing condition, so that the loop grants exactly that head.
+
+Scheduling loop
+~~~~~~~~~~~~~~~
+
+The loop closes in one cycle. Class k is eligible when its registered candidate is valid, the slot's
+current valid bit is set, its window check passed, it is paced, its credit is not negative (or the class
+is not shaped) and grants are allowed. Grants are allowed when the port is enabled and up, no drain wait
+is running, the outstanding-grant table is not full, no grant was issued in the previous cycle, and
+switch time was not stepped in this cycle. The highest eligible class is granted: its slot valid is
+cleared, its round-robin pointer moves past the granted ingress, its credit is charged, an entry is
+allocated in the outstanding-grant table, the projection is updated, and a grant event is sent.
+
+So a port grants at most one frame every two cycles, and the granted class's next candidate is checked
+in the cycle between. Since the candidate is ANDed with its slot's current valid bit, a granted head is
+never granted again.
+
+Credit-based shapers
+~~~~~~~~~~~~~~~~~~~~
+
+Each class has a signed credit in bytes, 16.16. In every core cycle a shaped class's credit:
+
+- gains ``IDLE_SLOPE[k]`` when the class has a valid head or its credit is negative,
+- loses the granted frame's charge when the class is granted,
+- gains the reconciliation of a retired entry of this class (below),
+- is set to zero when the class has no valid head and the result would be positive.
+
+The charge is wire bytes times ``SEND_SLOPE[k]``. With ``SEND_SLOPE`` at 1.0 and ``IDLE_SLOPE`` at the
+class's share of 1.5625 bytes per cycle, this gives the credit-based shaper of IEEE 802.1Q, with the
+transmission's credit change taken at the grant. Credits saturate at the limits of their range.
+Unshaped classes keep a credit of zero.
+
+Events
+~~~~~~
+
+The partition alone drives the event fields of its grant lane. A grant goes out in the cycle after
+it is made. Rejects and overruns wait in an eight-entry event queue and go out in cycles without a
+grant, oldest first; when a reject and an overrun arrive in one cycle the reject is queued first.
+``req_hold`` is set while fewer than four places are free, and MAC status words are read only while
+two places are free, so no event is lost. The sequence field counts the lane's events modulo 32.
+
+Outstanding grants and MAC status
+---------------------------------
+
+Each grant allocates an entry of the outstanding-grant table (class, ingress, length, coarse deadline,
+transmit time, kind, and a flag that skips the overrun check). The table holds ``OGT_DEPTH`` entries in
+two in-order lists, express and preemptable, that share the entries. While all entries are in use, no
+grant is issued.
+
+The MAC reports every frame, express bit, length and completion time, through an eight-entry
+asynchronous FIFO with Gray-coded pointers. The partition reads one status word a cycle. A status of
+kind K retires the oldest entry of list K:
+
+- The class's credit gains (charged length minus reported length) times ``SEND_SLOPE`` of the class.
+- The entry overruns when its completion time, as a coarse time, is later than its deadline, modulo
+  2^24. An overrun is counted and sent as an event with the entry's ingress and class.
+- The projection of kind K is corrected as given under Wire projection.
+
+The completion time carries bits 23:0 of switch time; the partition takes the upper bits from the
+current switch time, assuming the completion lies less than 2^24 ns in the past. A status that matches
+no entry is dropped and counted in ``STATUS_DROP_COUNT``.
+
+Gate engine
+-----------
+
+Gate lists
+~~~~~~~~~~
+
+Each partition's 256 x 34 SRAM holds two lists of 128 entries, one in each half. One half is
+operating and the other administrative. An entry holds eight gate states (bit k opens class k), an
+operation and a 24-bit interval in ns. The list runs from the operating base time in cycles of the
+operating cycle time. Entry i of a cycle starts when entry i-1 ends. The last entry is stretched or
+cut to end at the end of the cycle, and entries beyond the cycle end are skipped.
+
+Before the base time, and while the list length is 0, the gate states are ``GATE_DEFAULT``. With the
+gate list off, every gate is open.
+
+Engine
+~~~~~~
+
+The engine keeps the end time of the current entry (48-bit) and compares it with switch time in every
+cycle; when the end is reached it applies the next entry. Entries are fetched two ahead, since a read
+returns four cycles after it is issued. Because the engine compares times, a rate change moves the
+events in core cycles without skipping or repeating an entry.
+
+Applying an entry sets the gate states and performs the operation: set and hold MAC sets the hold
+output, set and release MAC clears it, and the cyclic-queuing operation toggles the cyclic-queuing
+phase. With ``CQF_CTRL`` enabled, class A's gate is additionally closed in phase 1 and class B's in
+phase 0.
+
+An interval shorter than 10 ns (eight cycles) is counted in ``SHORT_INTERVAL_CNT``, and its entry is
+held for eight cycles before the next one, so a short entry can never outrun the prefetch.
+
+The hold output reaches the MAC through a synchronizer into the port domain and a register at the pin.
+It is released while the port domain is in reset.
+
+Time steps
+~~~~~~~~~~
+
+A step is flagged on ``time_step``. In that cycle the engine closes every gate, releases the MAC and
+starts a search. It computes the start of the cycle that covers the new time, base plus the whole
+number of cycle times that have passed, with a sequential divider, walks the list from entry 0 to the
+entry that covers the new time, and resumes there. The search takes at most about 200 cycles, during
+which all gates stay closed. A step to a time before the base time leaves the gate states at
+``GATE_DEFAULT`` until the base time.
+
+A step also rebases both projections (see Wire projection) and marks every valid head and every
+outstanding entry so that its overrun check is skipped, since its deadline was set in the old time.
+
+List changes
+~~~~~~~~~~~~
+
+The ring writes the administrative base time, cycle time, length and entries, and requests a change
+by writing ``CONFIG_CHANGE``. The change time is the administrative base time if that is in the
+future, else the first cycle start of the administrative list that is. At the change time the halves
+swap roles, the administrative parameters become the operating ones, and the engine starts the new
+list at entry 0. The engine then copies the new operating list into the new administrative half in
+free SRAM cycles, so that the administrative list reads back as the list in use. A second request
+before the change time replaces the first. Ring accesses to the administrative half wait while a copy
+runs.
+
+Look-ahead reader
+~~~~~~~~~~~~~~~~~
+
+The window check needs each class's next close beyond the frame's start, which can lie many entries
+ahead. The look-ahead reader walks the list in the SRAM cycles that the engine leaves free, in
+repeated scans. A scan takes the reference time R = now + lead at its start and the horizon
+H = R + ``MAX_FRAME_NS`` + ``GUARD_NS`` + ``FRAGMENT_NS``. It starts from the engine's current entry
+and walks forward across cycle ends. When a list change is pending with its change time before H, the
+scan continues at the change time with entry 0 of the administrative list. For each class it records
+whether the gate is open at R and the first time after R at which it is closed, and it records the
+first start of an entry with the hold operation after R. It stops when every class has a close and an
+express window has been found, or when it has passed H. A class with no close found is taken to close
+where the scan stopped, and so is the express window. The results are published at the end of the scan
+and replace the previous ones; the next scan then starts.
+
+These results are never optimistic. A class that opens after R stays ineligible until a later scan
+sees it open, and a close that the check passes is one that was found, or lies beyond the horizon.
+Each class keeps its own close, so a class that toggles often does not shorten the reach of another.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and released through a reset
+synchronizer in that domain at each level. ``test_mode`` bypasses the synchronizers.
+
+``port_rst_n[N]`` alone
+  The port side of partition N is cleared and the hold output is released. The core side sees the port
+  as down through a synchronizer, issues no grant for the port, clears the read side of the MAC status
+  FIFO, and returns the charge of every outstanding grant to its class, one entry a cycle, before it
+  empties the table. Requests are still written into the head table. After the port is up again the
+  partition waits for the grant lead and then for ``mac_status_empty``, and issues no grant until then.
+  Status words that arrive meanwhile are dropped and counted.
+
+``core_rst_n`` alone
+  The head tables, credits, outstanding grants, projections, event queues and request intake are
+  cleared, and every core-domain register returns to its reset value. ``gnt_ready`` is low from the
+  synchronized core reset, and the grant bus is low. After ``gnt_ready`` rises, each lane gets its
+  four credits back. The port side of each MAC status FIFO is cleared through a synchronized copy of
+  the core reset. Each partition then waits for the grant lead and for ``mac_status_empty``, so that
+  frames granted before the reset retire nothing and a backlogged port resumes.
+
+``ring_rst_n`` alone
+  The ring nodes are cleared. An access in flight is lost and is never half-done, because the core
+  side performs it whole when the request arrives. Core-domain registers keep their values. An access
+  that a ring node started before a core reset completes after the core reset ends.
+
+Requests that meet
+------------------
+
+================================  ==================================================================
+case                              outcome
+================================  ==================================================================
+two requests for one head slot    the second finds the slot valid and is dropped and counted
+request to a slot being granted   cannot happen: the queue manager sends the next request for the
+                                  slot only after it has seen the grant
+two lanes on one bank             round robin among the lanes; the other lanes wait in their FIFOs
+two lanes to one partition        round robin in the crossbar; the others wait in their result
+                                  registers
+ring access against a lookup      the lookup goes first; the ring access waits for a free cycle
+gate-list read against the ring   engine prefetch first, then copy-back and ring, then the reader
+grant against a full table        no grant until a status retires an entry
+grant against a step              no grant in the cycle of the step
+reject and overrun together       both are queued, the reject first
+status against a port reset       dropped and counted until the drain wait ends
+status of a kind with no entry    dropped and counted
+================================  ==================================================================

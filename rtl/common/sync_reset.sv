@@ -1,0 +1,25 @@
+module sync_reset (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic stage_first;
+  logic stage_second;
+
+  // asynchronous assertion, synchronous release; the only asynchronous flops of the design
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage_first <= 1'b0;
+      stage_second <= 1'b0;
+    end else begin
+      stage_first <= 1'b1;
+      stage_second <= stage_first;
+    end
+  end
+
+  // scan controls reset directly
+  assign rst_n_out = test_mode ? rst_n_in : stage_second;
+
+endmodule
