@@ -58,7 +58,7 @@ to request lane N:
 bits     field        meaning
 =======  ===========  =============================================================
 0        valid        an event is reported in this cycle
-2:1      kind         0 grant, 1 reject, 2 residence-budget overrun
+2:1      kind         0 grant, 1 reject, 2 residence-budget overrun, 3 drop
 5:3      ingress      ingress port of the request that the event answers
 8:6      class        traffic class of that request
 9        express      the granted frame is express (grants only, else 0)
@@ -67,7 +67,8 @@ bits     field        meaning
 =======  ===========  =============================================================
 
 The queue manager keeps at most one request outstanding per (egress, class, ingress). Each request
-is answered by exactly one grant or one reject on the lane of its egress port. An overrun is an
+is answered by exactly one grant, reject or drop on the lane of its egress port. A drop answers a
+request that broke the one-outstanding rule, and the request may be sent again. An overrun is an
 extra event, sent after the grant of the frame that overran, when the MAC reports its completion.
 
 Request credits: while ``gnt_ready`` is low the queue manager holds no credits and must not send
@@ -136,6 +137,7 @@ req_ingress            in     3      ingress port
 req_class              in     3      traffic class from the stream table
 req_length             in     14     frame length in bytes
 req_deadline           in     24     coarse deadline, bits 29:6 of (arrival + budget) in ns
+req_unchecked          in     1      skip the overrun check (arrival outside the current time base)
 req_hold               out    1      the crossbar must stop sending (see below)
 gnt_event              out    15     grant lane bits 14:0
 gcl_en                 out    1      gate-list SRAM access in this cycle

@@ -100,8 +100,17 @@ right by 12, 16 bits) and its credit charge (wire bytes times ``SEND_SLOPE`` of 
 charge and kind, and sets the slot valid. A frame is express when ``PORT_CTRL`` bit 1 (MAC preempts)
 is set and its class is in the express class mask; otherwise it is preemptable.
 
-A request that finds its slot valid is dropped and counted in ``DROP_COUNT``, since it breaks the
-one-outstanding rule. A reject is put in the event queue and writes no slot.
+A request that finds its slot valid breaks the one-outstanding rule. It is dropped, counted in
+``DROP_COUNT`` and answered with a drop event, so that the queue manager can send it again. A reject is
+put in the event queue and writes no slot.
+
+The class of a request is always the class of its stream entry, valid or not, and a reject carries it.
+The queue manager uses the same class for the stream, and software changes a stream's class only while
+no request of that stream is outstanding.
+
+A request whose arrival time lies before the last time step, or after the current switch time, is
+marked at the top so that its overrun check is skipped, since its deadline was computed in another time
+base.
 
 Wire projection
 ~~~~~~~~~~~~~~~
@@ -112,14 +121,19 @@ preemptable and only ``proj_p`` is used. Time comparisons use 32-bit switch time
 holds while the compared times lie within 2.1 s of each other.
 
 The start time of a frame of kind K is the later of ``proj_K`` and ``now + lead``, where ``now`` is
-switch time and ``lead`` is ``GRANT_LEAD_NS``. An express frame starts one fragment (``FRAGMENT_NS``)
-later when ``proj_p`` is ahead of ``now + lead``, because it may wait for one fragment of preemptable
-traffic.
+switch time as the partition sees it and ``lead`` is ``GRANT_LEAD_NS`` plus 8 ns. The 8 ns cover the
+partition's own latency, two cycles of ``time_now`` behind the counter and three from the check stage
+to ``gnt_data``, so ``GRANT_LEAD_NS`` is the queue manager's latency alone. An express frame starts one
+fragment (``FRAGMENT_NS``) later when ``proj_p`` is ahead of ``now + lead`` and the hold output is clear,
+because it may wait for one fragment of preemptable traffic.
 
 The projections change as follows:
 
+- In every cycle a projection that is behind ``now`` is set to ``now``, so projections never fall
+  far enough behind to wrap. Both reset to zero with the switch-time counter.
 - A grant of kind K sets ``proj_K`` to its start time plus its transmit time. An express grant also
-  adds its transmit time to ``proj_p`` when ``proj_p`` is ahead of ``now + lead``.
+  adds its transmit time to ``proj_p`` when ``proj_p`` is ahead of ``now + lead`` and the hold output
+  is clear. While the hold is set, ``proj_p`` already moves with switch time.
 - While the hold output is set, ``proj_p`` moves with switch time when it is ahead of it, because the
   MAC sends no preemptable data while it holds.
 - A MAC status of kind K sets ``proj_K`` to the later of itself and the completion time plus the
@@ -144,7 +158,9 @@ at or after the class's round-robin pointer, and checks that head's window:
 - The check passes when the gate is open and the end is not later than ``close_k``. When the MAC
   preempts, a preemptable frame whose gate closes exactly at the next express window also passes when
   its start plus ``FRAGMENT_NS`` plus ``GUARD_NS`` is not later than ``close_k``, because the MAC
-  preempts it there.
+  preempts it there. This applies only to an express window found in the list. When the reader finds
+  no hold entry, it reports the express window one nanosecond after its stop point, so that no close
+  matches it.
 - With the gate list off (``PORT_CTRL`` bit 2 clear), every gate is open and the check always passes.
 
 The stage registers the candidate that it checked (slot, transmit time, charge, length, deadline,
@@ -170,10 +186,17 @@ Credit-based shapers
 
 Each class has a signed credit in bytes, 16.16. In every core cycle a shaped class's credit:
 
-- gains ``IDLE_SLOPE[k]`` when the class has a valid head or its credit is negative,
+- gains ``IDLE_SLOPE[k]`` when the class has a valid head or its credit is negative, and its gate is
+  open at the reader's reference time, and the port is up with no drain wait running,
 - loses the granted frame's charge when the class is granted,
 - gains the reconciliation of a retired entry of this class (below),
-- is set to zero when the class has no valid head and the result would be positive.
+- is set to zero when the result would be positive and the class has had no valid head for 16 cycles
+  since its last grant. The queue manager needs about nine cycles to bring the next head of a
+  backlogged queue, so a short gap in the head table does not count as an empty queue.
+
+The credit is held while the gate is closed, as IEEE 802.1Q does for a shaped class behind a
+transmission gate, so that a class does not build up credit behind a closed gate or a port that is
+down.
 
 The charge is wire bytes times ``SEND_SLOPE[k]``. With ``SEND_SLOPE`` at 1.0 and ``IDLE_SLOPE`` at the
 class's share of 1.5625 bytes per cycle, this gives the credit-based shaper of IEEE 802.1Q, with the
@@ -184,8 +207,8 @@ Events
 ~~~~~~
 
 The partition alone drives the event fields of its grant lane. A grant goes out in the cycle after
-it is made. Rejects and overruns wait in an eight-entry event queue and go out in cycles without a
-grant, oldest first; when a reject and an overrun arrive in one cycle the reject is queued first.
+it is made. Rejects, drops and overruns wait in an eight-entry event queue and go out in cycles without a
+grant, oldest first; when a reject or drop and an overrun arrive in one cycle, the reject or drop is queued first.
 ``req_hold`` is set while fewer than four places are free, and MAC status words are read only while
 two places are free, so no event is lost. The sequence field counts the lane's events modulo 32.
 
@@ -235,8 +258,8 @@ events in core cycles without skipping or repeating an entry.
 
 Applying an entry sets the gate states and performs the operation: set and hold MAC sets the hold
 output, set and release MAC clears it, and the cyclic-queuing operation toggles the cyclic-queuing
-phase. With ``CQF_CTRL`` enabled, class A's gate is additionally closed in phase 1 and class B's in
-phase 0.
+phase. The phase is 0 at the start of every cycle of the list, so it is known after a search.
+With ``CQF_CTRL`` enabled, class A's gate is additionally closed in phase 1 and class B's in phase 0.
 
 An interval shorter than 10 ns (eight cycles) is counted in ``SHORT_INTERVAL_CNT``, and its entry is
 held for eight cycles before the next one, so a short entry can never outrun the prefetch.
@@ -256,6 +279,8 @@ which all gates stay closed. A step to a time before the base time leaves the ga
 
 A step also rebases both projections (see Wire projection) and marks every valid head and every
 outstanding entry so that its overrun check is skipped, since its deadline was set in the old time.
+The step aborts the look-ahead reader's scan. Every class reads as closed until a scan that started
+after the search has published its results.
 
 List changes
 ~~~~~~~~~~~~
@@ -275,14 +300,19 @@ Look-ahead reader
 The window check needs each class's next close beyond the frame's start, which can lie many entries
 ahead. The look-ahead reader walks the list in the SRAM cycles that the engine leaves free, in
 repeated scans. A scan takes the reference time R = now + lead at its start and the horizon
-H = R + ``MAX_FRAME_NS`` + ``GUARD_NS`` + ``FRAGMENT_NS``. It starts from the engine's current entry
+H = R + ``MAX_FRAME_NS`` + ``GUARD_NS`` + ``FRAGMENT_NS`` + 512 ns. The 512 ns cover the time for which
+results are in use after R: one scan to produce them and one more until they are replaced, at most
+about 200 cycles each with a dense list. It starts from the engine's current entry
 and walks forward across cycle ends. When a list change is pending with its change time before H, the
 scan continues at the change time with entry 0 of the administrative list. For each class it records
 whether the gate is open at R and the first time after R at which it is closed, and it records the
 first start of an entry with the hold operation after R. It stops when every class has a close and an
 express window has been found, or when it has passed H. A class with no close found is taken to close
-where the scan stopped, and so is the express window. The results are published at the end of the scan
-and replace the previous ones; the next scan then starts.
+where the scan stopped, and so is the express window. The reader applies the cyclic-queuing operation as it walks, from the engine's phase. The results
+are published at the end of the scan and replace the previous ones; the next scan then starts.
+
+A write to the administrative list, its parameters or ``CONFIG_CHANGE`` aborts the running scan, and
+every class reads as closed until a new scan has published, so that no result predates the change.
 
 These results are never optimistic. A class that opens after R stays ineligible until a later scan
 sees it open, and a close that the check passes is one that was found, or lies beyond the horizon.
@@ -299,21 +329,35 @@ synchronizer in that domain at each level. ``test_mode`` bypasses the synchroniz
   as down through a synchronizer, issues no grant for the port, clears the read side of the MAC status
   FIFO, and returns the charge of every outstanding grant to its class, one entry a cycle, before it
   empties the table. Requests are still written into the head table. After the port is up again the
-  partition waits for the grant lead and then for ``mac_status_empty``, and issues no grant until then.
-  Status words that arrive meanwhile are dropped and counted.
+  partition waits for the grant lead, and then until ``mac_status_empty`` has been high and the status
+  FIFO empty for 16 consecutive core cycles. The 16 cycles cover a status word that the MAC sent in the
+  port cycle in which it raised empty, which reaches the FIFO's read side later than the synchronized
+  empty level. No grant is issued until then, and status words that arrive meanwhile are dropped and
+  counted.
 
 ``core_rst_n`` alone
   The head tables, credits, outstanding grants, projections, event queues and request intake are
   cleared, and every core-domain register returns to its reset value. ``gnt_ready`` is low from the
   synchronized core reset, and the grant bus is low. After ``gnt_ready`` rises, each lane gets its
   four credits back. The port side of each MAC status FIFO is cleared through a synchronized copy of
-  the core reset. Each partition then waits for the grant lead and for ``mac_status_empty``, so that
-  frames granted before the reset retire nothing and a backlogged port resumes.
+  the core reset. Each partition then runs the same drain wait as after a port reset, so that frames
+  granted before the reset retire nothing and a backlogged port resumes.
 
 ``ring_rst_n`` alone
   The ring nodes are cleared. An access in flight is lost and is never half-done, because the core
-  side performs it whole when the request arrives. Core-domain registers keep their values. An access
-  that a ring node started before a core reset completes after the core reset ends.
+  side performs it whole when the request arrives. Core-domain registers keep their values. After a
+  ring reset a node starts no access until the acknowledge from the core side is low, so that a late
+  acknowledge of a lost access is never taken for a new one. While the core domain of a node is in
+  reset, the node passes packets addressed to it on with done 0, so no access is accepted by logic
+  that is in reset.
+
+Limits of the time arithmetic
+-----------------------------
+
+Projections, closes and express windows are compared modulo 2^32 ns, which holds because each of
+them stays within a few microseconds of switch time. Coarse deadlines are compared modulo 2^24 units
+of 64 ns, so an overrun is flagged correctly while a frame completes less than 0.5 s after its
+deadline. A completion time is taken as less than 2^24 ns old.
 
 Requests that meet
 ------------------
@@ -332,6 +376,7 @@ gate-list read against the ring   engine prefetch first, then copy-back and ring
 grant against a full table        no grant until a status retires an entry
 grant against a step              no grant in the cycle of the step
 reject and overrun together       both are queued, the reject first
+request on an occupied slot       dropped, counted, and answered with a drop event
 status against a port reset       dropped and counted until the drain wait ends
 status of a kind with no entry    dropped and counted
 ================================  ==================================================================

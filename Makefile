@@ -1,0 +1,142 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export FLOW_HOME NUM_CORES
+export TMPDIR = /tmp
+
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+
+level_port = sch_port
+level_top = sch_top
+
+# sources
+common_rtl = rtl/common/sch_pkg.sv $(filter-out rtl/common/sch_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+PORT_RTL ?= $(common_rtl) $(sort $(wildcard rtl/port/*.sv))
+TOP_RTL ?= $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
+rtl_port = $(PORT_RTL)
+rtl_top = $(TOP_RTL)
+
+# the flow reads the flow-only constraints where they exist
+PORT_SDC ?= $(firstword $(wildcard constraints/sch_port.flow.sdc) constraints/sch_port.func.sdc)
+TOP_SDC ?= $(firstword $(wildcard constraints/sch_top.flow.sdc) constraints/sch_top.func.sdc)
+sdc_port = $(PORT_SDC)
+sdc_top = $(TOP_SDC)
+export PORT_SDC TOP_SDC
+
+# scan chains of each level
+chains_port = 24
+chains_top = 12
+
+# The platform overwrites DONT_USE_CELLS unless it comes from the command line.
+# DFFHQx4 is barred because it has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE
+
+.PHONY: synth-port floorplan-port place-port abstract-port synth-top floorplan-top place-top
+.PHONY: port top images
+
+port: place-port abstract-port
+top: place-top
+images: build/sch_port/place.png build/sch_top/place.png
+
+# each stage runs only when the content of its inputs changed
+stamp = flow/stamp.sh
+
+# synthesis
+synth_inputs_port = $(PORT_RTL) $(PORT_SDC) flow/sch_port/config.mk
+synth_inputs_top = $(TOP_RTL) $(TOP_SDC) flow/sch_top/config.mk
+
+synth-port synth-top: synth-%:
+	@$(stamp) check build/$(level_$*)/synth.v '$(DONT_USE)' $(synth_inputs_$*) \
+	  || $(MAKE) --no-print-directory run-synth-$*
+
+run-synth-port run-synth-top: run-synth-%:
+	mkdir -p build/$(level_$*)/reports
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(level_$*)/config.mk \
+	  WORK_HOME=$(CURDIR)/build/$(level_$*)/orfs \
+	  DONT_USE_CELLS='$(DONT_USE)' \
+	  PORT_RTL='$(abspath $(PORT_RTL))' TOP_RTL='$(abspath $(TOP_RTL))' \
+	  PORT_SDC=$(abspath $(PORT_SDC)) TOP_SDC=$(abspath $(TOP_SDC)) \
+	  do-yosys-canonicalize do-yosys
+	cp build/$(level_$*)/orfs/results/asap7/$(level_$*)/base/1_2_yosys.v build/$(level_$*)/synth.v
+	cp build/$(level_$*)/orfs/reports/asap7/$(level_$*)/base/synth_stat.txt build/$(level_$*)/reports/
+	$(stamp) write build/$(level_$*)/synth.v '$(DONT_USE)' $(synth_inputs_$*)
+
+# stage LEVEL SCRIPT INPUT OUTPUT: one OpenROAD session from one database to the next
+stage = mkdir -p build/$(1)/logs build/$(1)/reports && \
+  LEVEL=$(1) CHAINS=$(chains_$(2)) INPUT=build/$(1)/$(4) OUTPUT=build/$(1)/$(5) \
+  $(OPENROAD) -log build/$(1)/logs/$(basename $(5)).log $(3)
+
+common_tcl = flow/setup.tcl
+
+# floorplan, pins, taps, scan flops and power grid
+floorplan_inputs_port = build/sch_port/synth.v $(PORT_SDC) $(common_tcl) \
+  flow/sch_port/floorplan.tcl flow/taps.tcl flow/scan_swap.tcl \
+  flow/sch_port/power.tcl flow/sch_port/pins.tcl
+floorplan_inputs_top = build/sch_top/synth.v $(TOP_SDC) $(common_tcl) \
+  build/sch_port/abstract/sch_port.lef build/sch_port/abstract/sch_port_ss.lib \
+  flow/sch_top/floorplan.tcl flow/sch_top/macros.tcl flow/taps.tcl flow/scan_swap.tcl \
+  flow/sch_top/power.tcl flow/sch_top/pins.tcl
+
+floorplan-port: synth-port
+floorplan-top: synth-top abstract-port
+floorplan-port floorplan-top: floorplan-%:
+	@$(stamp) check build/$(level_$*)/floorplan.odb '' $(floorplan_inputs_$*) \
+	  || $(MAKE) --no-print-directory run-floorplan-$*
+
+run-floorplan-port:
+	$(call stage,sch_port,port,flow/sch_port/floorplan.tcl,synth.v,2_1_floorplan.odb)
+	$(call stage,sch_port,port,flow/taps.tcl,2_1_floorplan.odb,2_2_taps.odb)
+	$(call stage,sch_port,port,flow/scan_swap.tcl,2_2_taps.odb,2_3_scan.odb)
+	$(call stage,sch_port,port,flow/sch_port/power.tcl,2_3_scan.odb,2_4_power.odb)
+	$(call stage,sch_port,port,flow/sch_port/pins.tcl,2_4_power.odb,floorplan.odb)
+	$(stamp) write build/sch_port/floorplan.odb '' $(floorplan_inputs_port)
+
+run-floorplan-top:
+	$(call stage,sch_top,top,flow/sch_top/floorplan.tcl,synth.v,2_1_floorplan.odb)
+	$(call stage,sch_top,top,flow/sch_top/macros.tcl,2_1_floorplan.odb,2_2_macros.odb)
+	$(call stage,sch_top,top,flow/taps.tcl,2_2_macros.odb,2_3_taps.odb)
+	$(call stage,sch_top,top,flow/scan_swap.tcl,2_3_taps.odb,2_4_scan.odb)
+	$(call stage,sch_top,top,flow/sch_top/power.tcl,2_4_scan.odb,2_5_power.odb)
+	$(call stage,sch_top,top,flow/sch_top/pins.tcl,2_5_power.odb,floorplan.odb)
+	$(stamp) write build/sch_top/floorplan.odb '' $(floorplan_inputs_top)
+
+# global placement, chain stitching, repair and detailed placement
+place_inputs_port = build/sch_port/floorplan.odb $(PORT_SDC) $(common_tcl) \
+  flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+place_inputs_top = build/sch_top/floorplan.odb $(TOP_SDC) $(common_tcl) \
+  build/sch_port/abstract/sch_port_ss.lib \
+  flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+
+place-port: floorplan-port
+place-top: floorplan-top
+place-port place-top: place-%:
+	@$(stamp) check build/$(level_$*)/place.odb '' $(place_inputs_$*) \
+	  || $(MAKE) --no-print-directory run-place-$*
+
+run-place-port run-place-top: run-place-%:
+	$(call stage,$(level_$*),$*,flow/global_place.tcl,floorplan.odb,3_1_global.odb)
+	$(call stage,$(level_$*),$*,flow/scan_stitch.tcl,3_1_global.odb,3_2_stitch.odb)
+	$(call stage,$(level_$*),$*,flow/detail_place.tcl,3_2_stitch.odb,place.odb)
+	$(stamp) write build/$(level_$*)/place.odb '' $(place_inputs_$*)
+
+# abstract of the placed partition, one corner a session
+abstract_inputs = build/sch_port/place.odb $(PORT_SDC) $(common_tcl) flow/abstract.tcl
+
+abstract-port: place-port
+	@$(stamp) check build/sch_port/abstract/sch_port.lef '' $(abstract_inputs) \
+	  || $(MAKE) --no-print-directory run-abstract-port
+
+run-abstract-port:
+	mkdir -p build/sch_port/abstract
+	for corner in ss tt ff; do \
+	  CORNER=$$corner $(call stage,sch_port,port,flow/abstract.tcl,place.odb,abstract_$$corner.odb) || exit 1; \
+	done
+	$(stamp) write build/sch_port/abstract/sch_port.lef '' $(abstract_inputs)
+
+# pictures of the placed levels
+build/%/place.png: build/%/place.odb flow/image.tcl
+	LEVEL=$* INPUT=$< OUTPUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -gui -log build/$*/logs/image.log flow/image.tcl
+
+-include mk/*.mk

@@ -1,0 +1,225 @@
+Verification
+============
+
+The top-level testbench ``sch_tb`` (tb/sch_tb.sv) holds one ``sch_top`` as ``dut`` and surrounds it with
+models of everything that the switch connects to it: a queue manager on the north lanes, a MAC on each
+port, the time-sync unit on the time bus and a host on the register ring. It is written from the
+specification and the Interface chapter alone and never looks inside the design. Every run checks the
+design against rules taken from the specification, and the directed runs also compare the events of
+every port with those that the reference model (model/sch_model.py) predicts for the same stimulus.
+
+The testbench runs under Verilator with ``--binary --timing``. It uses no DPI, writes no file and
+overrides no parameter. ``$urandom`` is seeded with a fixed value, so a run repeats exactly.
+
+Testbench
+---------
+
+Clocks and static inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+===============  ==========================================================================
+signal           driven as
+===============  ==========================================================================
+core_clk         period from ``+period_ns`` (1.25 ns when not given)
+port_clk[N]      6.4 ns, first edge at 0.37 + 0.79 N ns, scaled by the port's ppm offset
+ring_clk         10 ns, first edge at 3.1 ns
+scan_clk         held low
+test_mode        held low
+scan_en          held low
+scan_in          held low
+time_rate        0x14000 (1.25 ns per cycle) until the stimulus changes it
+===============  ==========================================================================
+
+All resets are held low for the first 200 ns. Stimulus cycles are counted from the first rising edge of
+core_clk at which ``gnt_ready`` is high (cycle 0). Every input of the design is driven just after a
+core_clk edge and sampled by the design at the next one.
+
+Models
+~~~~~~
+
+The queue manager keeps four request credits per lane while ``gnt_ready`` is high. It counts one credit
+for every cycle in which the credit bit of the lane's grant lane is high, sends a request only while it
+holds a credit, and drops every credit and every outstanding request when ``gnt_ready`` falls. A request
+carries the switch time of the cycle in which it is sent as its arrival time.
+
+The MAC of each port takes the frames of its port's grants, in grant order for each kind. A frame is
+ready at the time at which the grant was seen plus ``GRANT_LEAD_NS``, because the queue manager starts
+its buffer read in that cycle. The MAC sends (length + 20) bytes at 0.8 ns per byte, scaled by the
+port's ppm offset, and at the end of each frame queues a status word (express bit, length and bits
+23:0 of switch time). Status words go out one per port_clk cycle. ``mac_status_empty`` is high while the
+MAC holds no ready frame, sends nothing and has no status word left to send. When the MAC honours hold,
+a preemptable frame is suspended while ``mac_hold`` is set or while an express frame is on the wire,
+and a ready express frame goes first. Otherwise all frames leave in grant order. A paused MAC sends
+nothing, reports nothing and holds ``mac_status_empty`` low. A MAC is never reset, so it finishes the
+frames granted before a reset of the design.
+
+The time-sync model keeps its own switch time in the 4.16 format of ``time_rate``. It adds the rate of
+the previous cycle at every core_clk edge and loads the stepped value in the cycle of a step, in which
+``time_step`` is pulsed with ``time_step_value``.
+
+The ring host sends one packet at a time on ring_clk and waits for it to come back. A packet that comes
+back with done low fails the run. A ring reset loses the packet in flight, which is then not checked.
+The host watches the ring writes that it makes and keeps a copy of the stream table and of
+``PORT_CTRL`` and ``GRANT_LEAD_NS`` of every port. A core reset returns the copies of the partition
+registers to their reset values.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``. A directed run plays ``tests/cases/NAME.stim`` and checks the
+events of every port against ``tests/cases/NAME.exp``. Both files are written by model/make_cases.py.
+
+==============  ============================================  ==========================================  ==============
+run             drives                                        checks beyond the checkers                  covers
+==============  ============================================  ==========================================  ==============
+``workload``    16 streams, then one uncontended request      request-to-grant latency of uncontended     9, throughput
+                at a time to two classes of every port,       requests, lowest wire-busy share, both
+                then every queue of every port backlogged     printed as figures
+                with random lengths of 64 to 1,522 bytes
+                (one in 32 oversize), gate lists loaded and
+                switched on during the backlog and off again
+``priority``    one class granted back to back from two       events against the model                    2
+                ingress ports, strict priority across classes
+``shaper``      credit-based shaping of several classes       events against the model                    shaper
+``gates``       long frames against one closing gate, short   events against the model                    1, 3, S3, S6
+                toggling entries beside an always-open class,
+                a close beyond two entries
+``preempt``     express frames overtaking a preemptable       events against the model                    6, S4
+                frame held across an express window, a slow
+                port clock
+``timestep``    forward and backward steps beyond the cycle   events against the model                    5, S2
+                time with every port busy, a rate change
+``listchange``  two list changes with ring read-back, a       events and read-back against the model      10, S5
+                class open in the old list and closed in the
+                new one
+``reject``      simultaneous oversize requests to one port    events against the model                    4, 9
+                during grants, all lanes to one port
+``port_reset``  a port reset in mid-traffic and a request in  events against the model, first request     6
+                the first cycle after its release             after release answered
+``core_reset``  a core reset in mid-traffic with a long       events against the model, first request     6, 7, S1
+                frame on the wire, a request as soon as       after release answered
+                ``gnt_ready`` allows
+``ring_reset``  a ring reset with an access in flight, an     events and read-back against the model,     ring reset
+                access in the first ring cycle after release  first access after release served
+``table``       stream table and register reads and writes    read-back against the model                 registers
+==============  ============================================  ==========================================  ==============
+
+The covers column names findings of the Design review chapter. The cases themselves are described
+with the reference model.
+
+Workload figures
+~~~~~~~~~~~~~~~~
+
+The workload prints two lines that the sign-off goals read:
+
+``FIGURE request_to_grant_cycles N``
+  The largest latency, in core cycles from the cycle in which the request is on ``req_data`` to the
+  cycle in which its grant is on ``gnt_data``, among requests that met no contention. A request counts
+  as uncontended when, in the cycle in which it is sent, every lane holds four credits, no request is
+  outstanding, the wire of its port has been idle for at least 100 ns, its gate list is off and no shaper
+  is enabled. The bound is 12 cycles, and a longer latency also fails the run.
+
+``FIGURE line_rate_pct X``
+  The lowest share, over the eight ports, of wire-busy time in a window that opens 2 us after every
+  queue of every port has received its first request and closes when the backlog stops. The window
+  spans the time with gate lists on and off.
+
+Checkers
+--------
+
+These checks run in every run and follow from the specification alone.
+
+=================================  =====================================================================
+check                              fails when
+=================================  =====================================================================
+grant spacing                      a port grants in two consecutive cycles
+answers                            an event answers an (egress, ingress, class) with no request
+                                   outstanding, or a second time
+stream table                       a request is granted that the stream table rejects (entry not valid or
+                                   length above its maximum frame), or rejected when it accepts it
+overruns                           an overrun names an ingress and class with no completed frame of that
+                                   port
+grant bus idle                     ``gnt_data`` is not all low while ``gnt_ready`` is low
+grants in port reset               a port grants more than 8 core cycles after its ``port_rst_n`` fell
+                                   and before it rises
+drain wait                         a port grants after a core or port reset before its MAC has shown
+                                   ``mac_status_empty`` at least one grant lead (less 5 ns) after release
+request credits                    a lane is given a fifth credit
+event sequence                     the sequence field of a lane does not count its events modulo 32 from
+                                   0 after ``gnt_ready`` rises
+event fields                       an event has kind 3, or a reject or overrun has the express bit set
+MAC status order                   the MAC model retires a status out of the grant order of its kind
+reset access                       after a reset release, the first request (for a port reset, the first
+                                   to that port) is not answered, or the first ring access is lost or
+                                   unserved
+ring                               a packet comes back unserved, differs from a ring check under its
+                                   mask, comes back unsent, or does not come back within 20 us
+uncontended latency                an uncontended request of the workload waits more than 12 cycles
+=================================  =====================================================================
+
+The 8-cycle grace after ``port_rst_n`` falls covers the port-down synchronizer and the two registers
+between the scheduling loop and the pins. Because the class of an invalid stream entry is not specified,
+a reject of such a request is matched on its ingress alone.
+
+A directed run also fails when an event differs from the next expected event of its port, when an event
+is left over or missing at the end, when a request never got a credit or a ring access never finished by
+the end, or when a reset run releases a reset with no access after it. A watchdog ends every run after
+2 ms of simulated time, and a run also fails when ``gnt_ready`` has not risen 20,000 core cycles after
+the power-on reset. A run ends with ``BENCH PASS`` as its last line, or stops at the first failure with
+``BENCH FAIL`` and its reason, cycle and time, followed by ``$error``.
+
+Stimulus files
+--------------
+
+``NAME.stim`` holds one 128-bit word per line as 32 hexadecimal digits, with no comments, sorted by
+cycle. Bits 127:96 give the cycle, bits 95:88 the opcode and bits 87:0 the operand. An operation is
+applied in its cycle, except that a request waits for a credit of its lane and a ring access waits for
+the previous ring access to finish. Requests of one lane, and ring accesses, keep their order.
+
+======  ==========  ================================================================================
+opcode  name        operand
+======  ==========  ================================================================================
+0x00    END         31:0 cycles to run after this one before the final checks
+0x01    REQUEST     2:0 lane (ingress), 5:3 egress, 15:6 stream, 29:16 length in bytes
+0x02    RING_WRITE  3:0 hop, 19:4 address, 51:20 data
+0x03    RING_CHECK  3:0 hop, 19:4 address, 51:20 expected data, 83:52 mask
+0x04    TIME_STEP   47:0 new switch time in ns
+0x05    TIME_RATE   19:0 new ``time_rate``
+0x06    RESET       1:0 domain (0 core, 1 port, 2 ring), 4:2 port, 20:5 core cycles held low
+0x07    MAC_MODE    2:0 port, 3 paused, 4 honours hold, 23:8 port_clk offset in ppm (signed)
+======  ==========  ================================================================================
+
+Every stimulus begins with a TIME_STEP in cycle 0. From then on, switch time in cycle c is the stepped
+value plus 1.25 ns for every cycle since the step, as long as the rate is 0x14000, and follows later
+steps and rate changes in the same way. A MAC starts running, not paused, not honouring hold and at
+0 ppm. Scenarios leave at least 100 ns of slack around every decision, so that a few cycles of pipeline
+in the design do not change the outcome.
+
+``NAME.exp`` holds the expected events in order, one 32-bit word per line as 8 hexadecimal digits, and
+ends with ``ffffffff``. Events of different ports may interleave freely, but the events of each port
+must appear in exactly this order, and no other event may appear.
+
+=====  =============================================
+bits   field
+=====  =============================================
+2:0    port
+4:3    kind (0 grant, 1 reject, 2 overrun)
+7:5    ingress
+10:8   class
+11     express
+31:12  zero
+=====  =============================================
+
+Building and running
+--------------------
+
+The testbench is built with the RTL, the two fakeram models and the ICG cell model of the kit, and each
+run is started from the repository root::
+
+  verilator --binary --timing -j 4 --top-module sch_tb -Mdir build/bench -o sch_tb \
+    rtl/common/sch_pkg.sv rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv \
+    $FLOW_HOME/platforms/asap7/verilog/fakeram7_256x34.v \
+    $FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v \
+    $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    tb/mac_model.sv tb/ring_host.sv tb/sch_tb.sv
+  build/bench/sch_tb +test=workload +period_ns=1.25

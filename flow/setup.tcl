@@ -1,0 +1,46 @@
+set level $::env(LEVEL)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+set corner_tag [string toupper $corner]
+
+# standard cells at one corner
+source $platform/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+  set tag ${vt}_$corner_tag
+  foreach file [list AO_${tag}_nldm_211120.lib.gz INVBUF_${tag}_nldm_220122.lib.gz \
+                  OA_${tag}_nldm_211120.lib.gz SEQ_${tag}_nldm_220123.lib SIMPLE_${tag}_nldm_211120.lib.gz] {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
+  }
+}
+
+# the memories have a typical view only
+set memories {fakeram7_256x34 fakeram_256x64}
+if {$level == "sch_top"} {
+  foreach memory $memories {
+    read_liberty $platform/lib/NLDM/$memory.lib
+  }
+  read_liberty build/sch_port/abstract/sch_port_$corner.lib
+}
+
+# design
+if {[file extension $::env(INPUT)] == ".v"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  if {$level == "sch_top"} {
+    foreach memory $memories {
+      read_lef $platform/lef/$memory.lef
+    }
+    read_lef build/sch_port/abstract/sch_port.lef
+  }
+  read_verilog $::env(INPUT)
+  link_design $level
+} else {
+  read_db $::env(INPUT)
+}
+
+set sdc [expr {$level == "sch_top" ? $::env(TOP_SDC) : $::env(PORT_SDC)}]
+read_sdc $sdc
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells $::env(DONT_USE)]

@@ -1,0 +1,144 @@
+module port_candidate
+  import sch_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic [CLASSES*INGRESS-1:0]       slot_valid,
+  input  logic [CLASSES*INGRESS-1:0][15:0] slot_transmit,
+  input  logic [CLASSES*INGRESS-1:0]       slot_express,
+  input  logic [31:0]                      time_now,
+  input  logic                             cfg_gate_list_on,
+  input  logic                             cfg_preempt,
+  input  logic [15:0]                      cfg_grant_lead,
+  input  logic [15:0]                      cfg_guard,
+  input  logic [15:0]                      cfg_fragment,
+  input  logic [CLASSES-1:0]               look_open,
+  input  logic [CLASSES-1:0][31:0]         look_close,
+  input  logic [31:0]                      look_express_window,
+  input  logic [31:0]                      proj_p,
+  input  logic [31:0]                      proj_e,
+  input  logic                             grant,
+  input  logic [2:0]                       grant_class,
+  input  logic [2:0]                       grant_ingress,
+  output logic [CLASSES-1:0]               cand_valid,
+  output logic [CLASSES-1:0][2:0]          cand_ingress,
+  output logic [CLASSES-1:0]               cand_pass,
+  output logic [CLASSES-1:0]               cand_express,
+  output logic [CLASSES-1:0][15:0]         cand_transmit,
+  output logic                             paced_p,
+  output logic                             paced_e,
+  output logic                             preempt_ahead,
+  output logic [31:0]                      start_p,
+  output logic [31:0]                      start_e
+);
+
+  // reference time and room to each close, one cycle ahead of the check
+  logic [31:0]              reference;
+  logic [16:0]              lead_guard;
+  logic [CLASSES-1:0][31:0] room;
+  logic [CLASSES-1:0]       express_edge;
+  logic [CLASSES-1:0]       gate_open;
+
+  always_ff @(posedge clk) begin
+    reference <= time_now + 32'(cfg_grant_lead);
+    lead_guard <= 17'(cfg_grant_lead) + 17'(cfg_guard);
+    gate_open <= look_open;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      room[class_index] <= look_close[class_index] - time_now - 32'(lead_guard);
+      express_edge[class_index] <= look_close[class_index] == look_express_window;
+    end
+  end
+
+  // pacing against the projections
+  logic [31:0] lead_p;
+  logic [31:0] lead_e;
+  logic        ahead_p;
+  logic        ahead_e;
+
+  assign lead_p = proj_p - reference;
+  assign lead_e = proj_e - reference;
+  assign ahead_p = !lead_p[31] && lead_p != 32'd0;
+  assign ahead_e = !lead_e[31] && lead_e != 32'd0;
+
+  // round-robin pick and window check per class
+  logic [CLASSES-1:0][2:0]  pointer;
+  logic [CLASSES-1:0][7:0]  select;
+  logic [CLASSES-1:0][2:0]  pick_ingress;
+  logic [CLASSES-1:0][15:0] pick_transmit;
+  logic [CLASSES-1:0]       pick_express;
+  logic [CLASSES-1:0]       pick_pass;
+
+  always_comb begin
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      logic [7:0]  valid_row;
+      logic [7:0]  upper;
+      logic [7:0]  search;
+      logic [32:0] room_plain;
+      logic [32:0] room_used;
+      logic        fits;
+      logic        preempt_edge;
+
+      valid_row = slot_valid[class_index*INGRESS +: INGRESS];
+      upper = valid_row & (8'hFF << pointer[class_index]);
+      search = (upper != 8'd0) ? upper : valid_row;
+      select[class_index] = search & (~search + 8'd1);
+
+      pick_ingress[class_index] = '0;
+      pick_transmit[class_index] = '0;
+      pick_express[class_index] = 1'b0;
+      for (int ingress = 0; ingress < INGRESS; ingress++) begin
+        if (select[class_index][ingress]) begin
+          pick_ingress[class_index] = pick_ingress[class_index] | 3'(ingress);
+          pick_transmit[class_index] = pick_transmit[class_index] | slot_transmit[class_index*INGRESS + ingress];
+          pick_express[class_index] = pick_express[class_index] | slot_express[class_index*INGRESS + ingress];
+        end
+      end
+
+      // an express frame starts one fragment later while preemptable data is ahead of it
+      room_plain = {room[class_index][31], room[class_index]};
+      room_used = (pick_express[class_index] && ahead_p) ? room_plain - 33'(cfg_fragment) : room_plain;
+      fits = !room_used[32] && room_used >= 33'(pick_transmit[class_index]);
+
+      // a preemptable frame may run into an express window, where the MAC preempts it after one fragment
+      preempt_edge = !pick_express[class_index] && cfg_preempt && express_edge[class_index]
+                     && !room_plain[32] && room_plain >= 33'(cfg_fragment);
+
+      pick_pass[class_index] = !cfg_gate_list_on || (gate_open[class_index] && (fits || preempt_edge));
+    end
+  end
+
+  // candidate registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_valid <= '0;
+      paced_p <= 1'b0;
+      paced_e <= 1'b0;
+    end else begin
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        cand_valid[class_index] <= select[class_index] != 8'd0;
+      end
+      paced_p <= !ahead_p;
+      paced_e <= !ahead_e;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cand_ingress <= pick_ingress;
+    cand_pass <= pick_pass;
+    cand_express <= pick_express;
+    cand_transmit <= pick_transmit;
+    preempt_ahead <= ahead_p;
+    start_p <= reference;
+    start_e <= ahead_p ? reference + 32'(cfg_fragment) : reference;
+  end
+
+  // round-robin pointers move past the granted ingress
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (grant) begin
+      pointer[grant_class] <= grant_ingress + 3'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,114 @@
+module port_request_input
+  import sch_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       req_valid,
+  input  logic                       req_reject,
+  input  logic [2:0]                 req_ingress,
+  input  logic [2:0]                 req_class,
+  input  logic [LENGTH_BITS-1:0]     req_length,
+  input  logic [DEADLINE_BITS-1:0]   req_deadline,
+  input  logic                       cfg_preempt,
+  input  logic [CLASSES-1:0]         cfg_express_mask,
+  input  logic [15:0]                cfg_ns_per_byte,
+  input  logic [5:0]                 cfg_wire_overhead,
+  input  logic [CLASSES-1:0][16:0]   cfg_send_slope,
+  input  logic [CLASSES*INGRESS-1:0] slot_valid,
+  output logic                       write_valid,
+  output logic [5:0]                 write_slot,
+  output logic [LENGTH_BITS-1:0]     write_length,
+  output logic [DEADLINE_BITS-1:0]   write_deadline,
+  output logic [15:0]                write_transmit,
+  output logic                       write_express,
+  output logic                       charge_valid,
+  output logic [5:0]                 charge_slot,
+  output logic [31:0]                charge_value,
+  output logic                       reject_valid,
+  output logic [2:0]                 reject_ingress,
+  output logic [2:0]                 reject_class,
+  output logic [15:0]                drop_count
+);
+
+  logic                     request_valid;
+  logic                     request_reject;
+  logic [2:0]               request_ingress;
+  logic [2:0]               request_class;
+  logic [LENGTH_BITS-1:0]   request_length;
+  logic [DEADLINE_BITS-1:0] request_deadline;
+
+  // pin registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_reject <= req_reject;
+    request_ingress <= req_ingress;
+    request_class <= req_class;
+    request_length <= req_length;
+    request_deadline <= req_deadline;
+  end
+
+  // wire time of the overhead bytes, kept apart so that the product below needs no adder in front
+  logic [21:0] overhead_time;
+
+  always_ff @(posedge clk) begin
+    overhead_time <= 22'(cfg_wire_overhead) * 22'(cfg_ns_per_byte);
+  end
+
+  // slot write or drop
+  logic slot_busy;
+  logic drop;
+
+  assign write_slot = {request_class, request_ingress};
+  assign slot_busy = slot_valid[write_slot];
+  assign write_valid = request_valid && !request_reject && !slot_busy;
+  assign drop = request_valid && !request_reject && slot_busy;
+  assign reject_valid = request_valid && request_reject;
+  assign reject_ingress = request_ingress;
+  assign reject_class = request_class;
+
+  // transmit time in ns, 4.12 product shifted down, saturated at 16 bits
+  logic [30:0] wire_time;
+
+  assign wire_time = 31'(request_length) * 31'(cfg_ns_per_byte) + 31'(overhead_time);
+  assign write_transmit = (wire_time[30:28] != 3'd0) ? 16'hFFFF : wire_time[27:12];
+  assign write_length = request_length;
+  assign write_deadline = request_deadline;
+  assign write_express = cfg_preempt && cfg_express_mask[request_class];
+
+  // credit charge, one cycle behind the slot write
+  logic [14:0] charge_bytes;
+  logic [16:0] charge_slope;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      charge_valid <= 1'b0;
+    end else begin
+      charge_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    charge_slot <= write_slot;
+    charge_bytes <= 15'(request_length) + 15'(cfg_wire_overhead);
+    charge_slope <= cfg_send_slope[request_class];
+  end
+
+  assign charge_value = 32'(charge_bytes) * 32'(charge_slope);
+
+  // drop counter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else if (drop && drop_count != 16'hFFFF) begin
+      drop_count <= drop_count + 16'd1;
+    end
+  end
+
+endmodule

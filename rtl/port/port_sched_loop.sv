@@ -1,0 +1,98 @@
+module port_sched_loop
+  import sch_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [CLASSES-1:0]         cand_valid,
+  input  logic [CLASSES-1:0][2:0]    cand_ingress,
+  input  logic [CLASSES-1:0]         cand_pass,
+  input  logic [CLASSES-1:0]         cand_express,
+  input  logic [CLASSES-1:0][15:0]   cand_transmit,
+  input  logic                       paced_p,
+  input  logic                       paced_e,
+  input  logic [CLASSES*INGRESS-1:0] slot_valid,
+  input  logic [CLASSES-1:0]         credit_negative,
+  input  logic [CLASSES-1:0]         cfg_shaper_enable,
+  input  logic                       cfg_port_enable,
+  input  logic                       port_up,
+  input  logic                       drain_wait,
+  input  logic                       ogt_full,
+  input  logic                       time_step,
+  input  logic [LENGTH_BITS-1:0]     head_length,
+  input  logic [DEADLINE_BITS-1:0]   head_deadline,
+  input  logic [31:0]                head_charge,
+  input  logic                       head_skip,
+  output logic                       grant,
+  output logic [2:0]                 grant_class,
+  output logic [2:0]                 grant_ingress,
+  output logic [5:0]                 grant_slot,
+  output logic                       grant_express,
+  output logic [15:0]                grant_transmit,
+  output logic                       alloc_valid,
+  output logic [2:0]                 alloc_class,
+  output logic [2:0]                 alloc_ingress,
+  output logic                       alloc_express,
+  output logic [LENGTH_BITS-1:0]     alloc_length,
+  output logic [DEADLINE_BITS-1:0]   alloc_deadline,
+  output logic [15:0]                alloc_transmit,
+  output logic [31:0]                alloc_charge,
+  output logic                       alloc_skip
+);
+
+  // eligibility
+  logic               allowed;
+  logic [CLASSES-1:0] eligible;
+
+  // alloc_valid marks a grant in the previous cycle
+  assign allowed = cfg_port_enable && port_up && !drain_wait && !ogt_full && !alloc_valid && !time_step;
+
+  always_comb begin
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      logic head_valid;
+      logic paced;
+      logic credit_ok;
+
+      head_valid = slot_valid[class_index*INGRESS + int'(cand_ingress[class_index])];
+      paced = cand_express[class_index] ? paced_e : paced_p;
+      credit_ok = !credit_negative[class_index] || !cfg_shaper_enable[class_index];
+      eligible[class_index] = cand_valid[class_index] && cand_pass[class_index] && head_valid && paced && credit_ok;
+    end
+  end
+
+  // strict priority, class 7 highest
+  always_comb begin
+    grant_class = '0;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      if (eligible[class_index]) begin
+        grant_class = 3'(class_index);
+      end
+    end
+  end
+
+  assign grant = allowed && eligible != '0;
+  assign grant_ingress = cand_ingress[grant_class];
+  assign grant_slot = {grant_class, grant_ingress};
+  assign grant_express = cand_express[grant_class];
+  assign grant_transmit = cand_transmit[grant_class];
+
+  // granted frame, taken into the outstanding-grant table and the shaper in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_valid <= 1'b0;
+    end else begin
+      alloc_valid <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_class <= grant_class;
+    alloc_ingress <= grant_ingress;
+    alloc_express <= grant_express;
+    alloc_length <= head_length;
+    alloc_deadline <= head_deadline;
+    alloc_transmit <= grant_transmit;
+    alloc_charge <= head_charge;
+    alloc_skip <= head_skip;
+  end
+
+endmodule

@@ -1,0 +1,1103 @@
+`timescale 1ns/1ps
+
+module sch_tb;
+
+  localparam int PORTS = 8;
+  localparam int LANES = 8;
+  localparam int CLASSES = 8;
+  localparam int SCAN_CHAINS = 204;
+  localparam int STIM_WORDS = 8192;
+  localparam int EXPECTED_WORDS = 16384;
+  localparam int LATENCY_BOUND = 12;
+  localparam int LEAD_RESET_NS = 40;
+  localparam int PORT_CTRL_RESET = 1;
+
+  // a grant can still leave within this many core cycles of port_rst_n falling, through the
+  // port-down synchronizer and the two grant registers
+  localparam int PORT_RESET_GRACE = 8;
+
+  // stimulus opcodes
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_REQUEST = 8'h01;
+  localparam logic [7:0] OP_RING_WRITE = 8'h02;
+  localparam logic [7:0] OP_RING_CHECK = 8'h03;
+  localparam logic [7:0] OP_TIME_STEP = 8'h04;
+  localparam logic [7:0] OP_TIME_RATE = 8'h05;
+  localparam logic [7:0] OP_RESET = 8'h06;
+  localparam logic [7:0] OP_MAC_MODE = 8'h07;
+
+  typedef struct packed {
+    logic [2:0]  lane;
+    logic [2:0]  egress;
+    logic [9:0]  stream;
+    logic [13:0] length;
+    logic [2:0]  class_id;
+    logic        class_known;
+    logic        reject;
+    logic        probe;
+    logic        first_after_core;
+    logic        first_after_port;
+    logic [47:0] issue_cycle;
+  } request_t;
+
+  typedef struct packed {
+    logic        write;
+    logic        check;
+    logic [3:0]  hop;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+  } ring_op_t;
+
+  // clocks and static test inputs
+  real period_ns = 1.25;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [PORTS-1:0] port_clk;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // resets
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [PORTS-1:0] port_rst_n = '0;
+
+  // north, west and south signals
+  logic [LANES*64-1:0]  req_data = '0;
+  logic [PORTS*16-1:0]  gnt_data;
+  logic                 gnt_ready;
+  logic [19:0]          time_rate = 20'h14000;
+  logic                 time_step = 1'b0;
+  logic [47:0]          time_step_value = '0;
+  logic [PORTS-1:0]     mac_status_valid;
+  logic [PORTS-1:0]     mac_status_express;
+  logic [PORTS*14-1:0]  mac_status_length;
+  logic [PORTS*24-1:0]  mac_status_time;
+  logic [PORTS-1:0]     mac_status_empty;
+  logic [PORTS-1:0]     mac_hold;
+  logic                 ring_in_valid;
+  logic                 ring_in_write;
+  logic                 ring_in_done;
+  logic [3:0]           ring_in_hop;
+  logic [15:0]          ring_in_addr;
+  logic [31:0]          ring_in_data;
+  logic                 ring_out_valid;
+  logic                 ring_out_write;
+  logic                 ring_out_done;
+  logic [3:0]           ring_out_hop;
+  logic [15:0]          ring_out_addr;
+  logic [31:0]          ring_out_data;
+
+  sch_top dut (
+    .core_clk(core_clk),
+    .port_clk(port_clk),
+    .ring_clk(ring_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .port_rst_n(port_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .req_data(req_data),
+    .gnt_data(gnt_data),
+    .gnt_ready(gnt_ready),
+    .mac_status_valid(mac_status_valid),
+    .mac_status_express(mac_status_express),
+    .mac_status_length(mac_status_length),
+    .mac_status_time(mac_status_time),
+    .mac_status_empty(mac_status_empty),
+    .mac_hold(mac_hold),
+    .time_rate(time_rate),
+    .time_step(time_step),
+    .time_step_value(time_step_value),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_done(ring_in_done),
+    .ring_in_hop(ring_in_hop),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_done(ring_out_done),
+    .ring_out_hop(ring_out_hop),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data)
+  );
+
+  // mac models
+  longint            switch_ns = 0;
+  logic              measuring = 1'b0;
+  logic              take_valid [PORTS];
+  real               take_time [PORTS];
+  logic [13:0]       take_length [PORTS];
+  logic              take_express [PORTS];
+  logic [5:0]        take_tag [PORTS];
+  logic [15:0]       lead_ns [PORTS];
+  logic              mac_paused [PORTS];
+  logic              mac_honours [PORTS];
+  logic signed [15:0] mac_ppm [PORTS];
+  logic              done_valid [PORTS];
+  logic [5:0]        done_tag [PORTS];
+  longint            busy_ps [PORTS];
+  real               idle_since [PORTS];
+  logic              mac_holding [PORTS];
+  logic              mac_fault [PORTS];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_mac
+    mac_model #(
+      .PHASE_NS(0.37 + 0.79 * p)
+    ) u_mac (
+      .core_clk(core_clk),
+      .port_clk(port_clk[p]),
+      .mac_hold(mac_hold[p]),
+      .status_valid(mac_status_valid[p]),
+      .status_express(mac_status_express[p]),
+      .status_length(mac_status_length[14*p +: 14]),
+      .status_time(mac_status_time[24*p +: 24]),
+      .status_empty(mac_status_empty[p]),
+      .take_valid(take_valid[p]),
+      .take_time(take_time[p]),
+      .take_length(take_length[p]),
+      .take_express(take_express[p]),
+      .take_tag(take_tag[p]),
+      .lead_ns(lead_ns[p]),
+      .paused(mac_paused[p]),
+      .honours_hold(mac_honours[p]),
+      .ppm(mac_ppm[p]),
+      .switch_ns(switch_ns),
+      .measuring(measuring),
+      .done_valid(done_valid[p]),
+      .done_tag(done_tag[p]),
+      .busy_ps(busy_ps[p]),
+      .idle_since(idle_since[p]),
+      .holding(mac_holding[p]),
+      .fault(mac_fault[p])
+    );
+  end
+
+  // ring host
+  logic        armed = 1'b0;
+  logic        ring_request_toggle = 1'b0;
+  ring_op_t    ring_current = '0;
+  logic        ring_answer_toggle;
+  logic        ring_answer_done;
+  logic        ring_answer_lost;
+  logic [31:0] ring_answer_data;
+  logic [1:0]  ring_fault;
+
+  ring_host u_ring_host (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .armed(armed),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_write(ring_in_write),
+    .ring_in_done(ring_in_done),
+    .ring_in_hop(ring_in_hop),
+    .ring_in_addr(ring_in_addr),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_write(ring_out_write),
+    .ring_out_done(ring_out_done),
+    .ring_out_hop(ring_out_hop),
+    .ring_out_addr(ring_out_addr),
+    .ring_out_data(ring_out_data),
+    .request_toggle(ring_request_toggle),
+    .request_write(ring_current.write),
+    .request_hop(ring_current.hop),
+    .request_addr(ring_current.address),
+    .request_data(ring_current.data),
+    .answer_toggle(ring_answer_toggle),
+    .answer_done(ring_answer_done),
+    .answer_lost(ring_answer_lost),
+    .answer_data(ring_answer_data),
+    .fault(ring_fault)
+  );
+
+  // run state
+  string  test_name = "";
+  string  case_dir = "tests/cases";
+  bit     directed = 1'b0;
+  bit     reset_run = 1'b0;
+  bit     failed = 1'b0;
+  bit     started = 1'b0;
+  bit     finishing = 1'b0;
+  longint edge_count = 0;
+  longint cycle = 0;
+  longint end_cycle = -1;
+  logic [63:0] time_fp = '0;
+  logic [127:0] bench_ops [$];
+
+  // stimulus and expected events
+  logic [127:0] stim [STIM_WORDS];
+  logic [31:0]  expected_words [EXPECTED_WORDS];
+  logic [11:0]  expected [PORTS][$];
+  int           stim_index = 0;
+  int           stim_count = 0;
+
+  // queue manager
+  int       credits [LANES];
+  request_t lane_queue [LANES][$];
+  request_t outstanding [PORTS][$];
+  logic [5:0] completed [PORTS][$];
+  bit       ready_seen = 1'b0;
+  int       sequence_count [PORTS];
+  longint   last_grant_edge [PORTS];
+  real      last_grant_time [PORTS];
+  int       events_seen [PORTS];
+  int       requests_issued = 0;
+  int       answers_seen = 0;
+
+  // shadows of the registers written over the ring
+  logic [31:0] stream_budget [1024];
+  logic [17:0] stream_entry [1024];
+  bit          stream_known [1024];
+  logic [31:0] stream_low_word = '0;
+  logic [31:0] port_ctrl [PORTS];
+
+  // resets under test
+  int     core_reset_left = 0;
+  int     ring_reset_left = 0;
+  int     port_reset_left [PORTS];
+  longint port_reset_edge [PORTS];
+  real    core_release_time = 0.0;
+  bit     drain_wait [PORTS];
+  real    drain_from [PORTS];
+  bit     first_core_pending = 1'b0;
+  bit     first_port_pending [PORTS];
+  bit     first_ring_pending = 1'b0;
+  bit     first_ring_marked = 1'b0;
+  int     first_unanswered = 0;
+  int     resets_released = 0;
+
+  // ring queue
+  ring_op_t ring_queue [$];
+  bit       ring_busy = 1'b0;
+
+  // workload
+  bit     backlog_on = 1'b0;
+  bit     slot_busy [LANES][PORTS][CLASSES];
+  int     slot_pointer [LANES];
+  int     slots_issued = 0;
+  int     probes_counted = 0;
+  int     worst_latency = -1;
+  real    window_start = 0.0;
+  real    window_end = 0.0;
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      take_valid[p] <= 1'b0;
+      take_time[p] <= 0.0;
+      take_length[p] <= '0;
+      take_express[p] <= 1'b0;
+      take_tag[p] <= '0;
+      lead_ns[p] = 16'(LEAD_RESET_NS);
+      mac_paused[p] = 1'b0;
+      mac_honours[p] = 1'b0;
+      mac_ppm[p] = '0;
+      sequence_count[p] = 0;
+      last_grant_edge[p] = -10;
+      last_grant_time[p] = -1000.0;
+      events_seen[p] = 0;
+      port_ctrl[p] = 32'(PORT_CTRL_RESET);
+      port_reset_left[p] = 0;
+      port_reset_edge[p] = 0;
+      drain_wait[p] = 1'b0;
+      drain_from[p] = 0.0;
+      first_port_pending[p] = 1'b0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      credits[l] = 0;
+      slot_pointer[l] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < CLASSES; k++) begin
+          slot_busy[l][p][k] = 1'b0;
+        end
+      end
+    end
+    for (int s = 0; s < 1024; s++) begin
+      stream_budget[s] = '0;
+      stream_entry[s] = '0;
+      stream_known[s] = 1'b0;
+    end
+  end
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (cycle %0d, %0.1f ns)", reason, cycle, $realtime);
+      $error("%s", reason);
+      $finish;
+    end
+  endtask
+
+  task automatic pass();
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // run selection and stimulus files
+  initial begin
+    string stim_path;
+    string expected_path;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    case (test_name)
+      "workload": directed = 1'b0;
+      "priority", "shaper", "gates", "preempt", "timestep", "listchange", "reject", "table": directed = 1'b1;
+      "port_reset", "core_reset", "ring_reset": begin
+        directed = 1'b1;
+        reset_run = 1'b1;
+      end
+      default: fail($sformatf("unknown run '%s'", test_name));
+    endcase
+
+    if (directed) begin
+      stim_path = {case_dir, "/", test_name, ".stim"};
+      expected_path = {case_dir, "/", test_name, ".exp"};
+
+      // files that are missing or short leave the fill value, which no valid word uses
+      for (int i = 0; i < STIM_WORDS; i++) begin
+        stim[i] = '1;
+      end
+      for (int i = 0; i < EXPECTED_WORDS; i++) begin
+        expected_words[i] = 32'heeee_eeee;
+      end
+      $readmemh(stim_path, stim);
+      $readmemh(expected_path, expected_words);
+
+      stim_count = 0;
+      while (stim_count < STIM_WORDS && stim[stim_count][95:88] != OP_END) begin
+        if (stim[stim_count] == '1) begin
+          fail($sformatf("%s has no END word", stim_path));
+        end
+        stim_count++;
+      end
+      if (stim_count == STIM_WORDS) begin
+        fail($sformatf("%s has no END word", stim_path));
+      end
+      stim_count++;
+
+      for (int i = 0; i < EXPECTED_WORDS; i++) begin
+        if (expected_words[i] == 32'hffff_ffff) begin
+          break;
+        end
+        if (expected_words[i][31:12] != '0) begin
+          fail($sformatf("%s word %0d is not an event", expected_path, i));
+        end
+        expected[expected_words[i][2:0]].push_back(expected_words[i][11:0]);
+        if (i == EXPECTED_WORDS - 1) begin
+          fail($sformatf("%s has no end word", expected_path));
+        end
+      end
+      $display("run %s: %0d stimulus words, events per port %0d %0d %0d %0d %0d %0d %0d %0d", test_name,
+               stim_count, expected[0].size(), expected[1].size(), expected[2].size(), expected[3].size(),
+               expected[4].size(), expected[5].size(), expected[6].size(), expected[7].size());
+    end
+  end
+
+  // power-on reset
+  initial begin
+    #200.3;
+    core_rst_n <= 1'b1;
+    ring_rst_n <= 1'b1;
+    port_rst_n <= '1;
+    core_release_time = $realtime;
+  end
+
+  function automatic longint switch_now();
+    return longint'(time_fp >> 16);
+  endfunction
+
+  // a granted frame reaches the MAC queue one edge after the grant is seen
+  function automatic bit wire_idle(input int port);
+    return !mac_holding[port] && $realtime - idle_since[port] >= 100.0
+           && $realtime - last_grant_time[port] >= 20.0;
+  endfunction
+
+  function automatic bit all_quiet();
+    for (int l = 0; l < LANES; l++) begin
+      if (credits[l] != 4 || lane_queue[l].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (outstanding[p].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic request_t make_request(input int lane, input int egress, input int stream,
+                                            input int length);
+    request_t request;
+    request = '0;
+    request.lane = 3'(lane);
+    request.egress = 3'(egress);
+    request.stream = 10'(stream);
+    request.length = 14'(length);
+    request.class_known = stream_known[stream];
+    request.class_id = stream_entry[stream][16:14];
+    request.reject = !stream_entry[stream][17] || 14'(length) > stream_entry[stream][13:0];
+    return request;
+  endfunction
+
+  // answer matching
+  task automatic answer(input int port, input int kind, input int ingress, input int class_id,
+                        output request_t request);
+    int found;
+    found = -1;
+    for (int i = 0; i < outstanding[port].size(); i++) begin
+      if (int'(outstanding[port][i].lane) == ingress) begin
+        // the class of an invalid stream entry is not specified, so only ingress is matched there
+        if (!outstanding[port][i].class_known || int'(outstanding[port][i].class_id) == class_id
+            || (kind == 1 && !stream_entry[outstanding[port][i].stream][17])) begin
+          found = i;
+          break;
+        end
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("port %0d answers ingress %0d class %0d, which has no request outstanding",
+                     port, ingress, class_id));
+      request = '0;
+      return;
+    end
+    request = outstanding[port][found];
+    outstanding[port].delete(found);
+    answers_seen++;
+    if (request.class_known && kind == 0 && request.reject) begin
+      fail($sformatf("port %0d grants ingress %0d stream %0d length %0d, which the stream table rejects",
+                     port, ingress, request.stream, request.length));
+    end
+    if (request.class_known && kind == 1 && !request.reject) begin
+      fail($sformatf("port %0d rejects ingress %0d stream %0d length %0d, which the stream table accepts",
+                     port, ingress, request.stream, request.length));
+    end
+    if (request.first_after_core || request.first_after_port) begin
+      first_unanswered--;
+    end
+    slot_busy[ingress][port][request.class_id] = 1'b0;
+  endtask
+
+  // one event of one grant lane
+  task automatic take_event(input int port, input logic [14:0] event_word);
+    int kind;
+    int ingress;
+    int class_id;
+    bit express;
+    request_t request;
+    logic [11:0] word;
+    kind = int'(event_word[2:1]);
+    ingress = int'(event_word[5:3]);
+    class_id = int'(event_word[8:6]);
+    express = event_word[9];
+    events_seen[port]++;
+
+    if (int'(event_word[14:10]) != sequence_count[port]) begin
+      fail($sformatf("port %0d event sequence %0d, expected %0d", port, event_word[14:10],
+                     sequence_count[port]));
+    end
+    sequence_count[port] = (sequence_count[port] + 1) % 32;
+    if (kind == 3) begin
+      fail($sformatf("port %0d sends event kind 3", port));
+    end
+    if (kind != 0 && express) begin
+      fail($sformatf("port %0d sets express on a kind %0d event", port, kind));
+    end
+
+    if (directed) begin
+      word = {express, 3'(class_id), 3'(ingress), 2'(kind), 3'(port)};
+      if (expected[port].size() == 0) begin
+        fail($sformatf("port %0d sends event %03h (kind %0d ingress %0d class %0d express %0d), none expected",
+                       port, word, kind, ingress, class_id, express));
+      end else if (expected[port][0] != word) begin
+        fail($sformatf("port %0d sends event %03h (kind %0d ingress %0d class %0d express %0d), expected %03h",
+                       port, word, kind, ingress, class_id, express, expected[port][0]));
+      end
+      void'(expected[port].pop_front());
+    end
+
+    case (kind)
+      0: begin
+        if (edge_count - last_grant_edge[port] < 2) begin
+          fail($sformatf("port %0d grants in two consecutive cycles", port));
+        end
+        last_grant_edge[port] = edge_count;
+        last_grant_time[port] = $realtime;
+        if (!port_rst_n[port] && edge_count - port_reset_edge[port] > PORT_RESET_GRACE) begin
+          fail($sformatf("port %0d grants while its port domain is in reset", port));
+        end
+        if (drain_wait[port]) begin
+          fail($sformatf("port %0d grants before its MAC has reported empty after a reset", port));
+        end
+        answer(port, kind, ingress, class_id, request);
+        take_valid[port] <= 1'b1;
+        take_time[port] <= $realtime;
+        take_length[port] <= request.length;
+        take_express[port] <= express;
+        take_tag[port] <= {3'(ingress), 3'(class_id)};
+        if (request.probe) begin
+          int latency;
+          latency = int'(cycle - 1 - longint'(request.issue_cycle));
+          probes_counted++;
+          if (latency > worst_latency) begin
+            worst_latency = latency;
+          end
+          if (latency > LATENCY_BOUND) begin
+            fail($sformatf("port %0d grants an uncontended request after %0d cycles", port, latency));
+          end
+        end
+      end
+      1: begin
+        answer(port, kind, ingress, class_id, request);
+      end
+      default: begin
+        int found;
+        found = -1;
+        for (int i = 0; i < completed[port].size(); i++) begin
+          if (completed[port][i] == {3'(ingress), 3'(class_id)}) begin
+            found = i;
+            break;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("port %0d reports an overrun for ingress %0d class %0d with no such frame completed",
+                         port, ingress, class_id));
+        end else begin
+          completed[port].delete(found);
+        end
+      end
+    endcase
+  endtask
+
+  task automatic snoop_write(input ring_op_t op);
+    int stream;
+    int port;
+    if (op.hop == 0 && op.address >= 16'h1000 && op.address < 16'h1800) begin
+      stream = int'(op.address - 16'h1000) >> 1;
+      if (!op.address[0]) begin
+        stream_low_word = op.data;
+      end else begin
+        stream_budget[stream] = stream_low_word;
+        stream_entry[stream] = op.data[17:0];
+        stream_known[stream] = 1'b1;
+      end
+    end
+    if (op.hop >= 1 && op.hop <= 8) begin
+      port = int'(op.hop) - 1;
+      if (op.address == 16'h000) begin
+        port_ctrl[port] = op.data;
+      end
+      if (op.address == 16'h001) begin
+        lead_ns[port] = op.data[15:0];
+      end
+    end
+  endtask
+
+  task automatic apply_op(input logic [127:0] word);
+    logic [87:0] operand;
+    request_t request;
+    ring_op_t op;
+    int port;
+    operand = word[87:0];
+    case (word[95:88])
+      OP_REQUEST: begin
+        request = make_request(int'(operand[2:0]), int'(operand[5:3]), int'(operand[15:6]),
+                               int'(operand[29:16]));
+        lane_queue[operand[2:0]].push_back(request);
+      end
+      OP_RING_WRITE, OP_RING_CHECK: begin
+        op = '0;
+        op.write = word[95:88] == OP_RING_WRITE;
+        op.check = word[95:88] == OP_RING_CHECK;
+        op.hop = operand[3:0];
+        op.address = operand[19:4];
+        op.data = operand[51:20];
+        op.mask = op.check ? operand[83:52] : '1;
+        ring_queue.push_back(op);
+      end
+      OP_TIME_STEP: begin
+        time_fp = {operand[47:0], 16'h0000};
+        time_step <= 1'b1;
+        time_step_value <= operand[47:0];
+      end
+      OP_TIME_RATE: begin
+        time_rate <= operand[19:0];
+      end
+      OP_RESET: begin
+        port = int'(operand[4:2]);
+        case (operand[1:0])
+          2'd0: begin
+            core_rst_n <= 1'b0;
+            core_reset_left = int'(operand[20:5]);
+          end
+          2'd1: begin
+            port_rst_n[port] <= 1'b0;
+            port_reset_edge[port] = edge_count;
+            port_reset_left[port] = int'(operand[20:5]);
+          end
+          2'd2: begin
+            ring_rst_n <= 1'b0;
+            ring_reset_left = int'(operand[20:5]);
+          end
+          default: fail("reset of an unknown domain in the stimulus");
+        endcase
+      end
+      OP_MAC_MODE: begin
+        port = int'(operand[2:0]);
+        mac_paused[port] = operand[3];
+        mac_honours[port] = operand[4];
+        mac_ppm[port] = operand[23:8];
+      end
+      OP_END: begin
+        end_cycle = cycle + longint'(operand[31:0]);
+      end
+      default: fail($sformatf("stimulus opcode %02h", word[95:88]));
+    endcase
+  endtask
+
+  task automatic release_resets();
+    if (core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        core_rst_n <= 1'b1;
+        core_release_time = $realtime;
+        resets_released++;
+        first_core_pending = 1'b1;
+        for (int p = 0; p < PORTS; p++) begin
+          lead_ns[p] = 16'(LEAD_RESET_NS);
+          port_ctrl[p] = 32'(PORT_CTRL_RESET);
+        end
+      end
+    end
+    if (ring_reset_left > 0) begin
+      ring_reset_left--;
+      if (ring_reset_left == 0) begin
+        ring_rst_n <= 1'b1;
+        resets_released++;
+        first_ring_pending = 1'b1;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_reset_left[p] > 0) begin
+        port_reset_left[p]--;
+        if (port_reset_left[p] == 0) begin
+          port_rst_n[p] <= 1'b1;
+          resets_released++;
+          drain_wait[p] = 1'b1;
+          drain_from[p] = $realtime + real'(lead_ns[p]) - 5.0;
+          first_port_pending[p] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  task automatic finish_ring_op();
+    if (ring_answer_lost) begin
+      $display("ring access to hop %0d address %03h lost in a ring reset", ring_current.hop,
+               ring_current.address);
+      if (first_ring_marked) begin
+        fail("the first ring access after the ring reset was lost");
+      end
+    end else if (!ring_answer_done) begin
+      fail($sformatf("ring access to hop %0d address %03h came back unserved", ring_current.hop,
+                     ring_current.address));
+    end else if (ring_current.check) begin
+      if ((ring_answer_data & ring_current.mask) != (ring_current.data & ring_current.mask)) begin
+        fail($sformatf("ring read of hop %0d address %03h gives %08h, expected %08h under mask %08h",
+                       ring_current.hop, ring_current.address, ring_answer_data, ring_current.data,
+                       ring_current.mask));
+      end
+    end else if (ring_current.write) begin
+      snoop_write(ring_current);
+    end
+    first_ring_marked = 1'b0;
+    ring_busy = 1'b0;
+  endtask
+
+  // backlog of every queue of every port
+  task automatic refill_lane(input int lane);
+    int slot;
+    int egress;
+    int class_id;
+    int length;
+    int stream;
+    for (int step = 0; step < PORTS * CLASSES; step++) begin
+      slot = (slot_pointer[lane] + step) % (PORTS * CLASSES);
+      egress = slot / CLASSES;
+      class_id = slot % CLASSES;
+      if (!slot_busy[lane][egress][class_id]) begin
+        slot_pointer[lane] = (slot + 1) % (PORTS * CLASSES);
+        slot_busy[lane][egress][class_id] = 1'b1;
+        slots_issued++;
+        stream = class_id + 8 * int'($urandom % 2);
+        length = 64 + int'($urandom % 1459);
+        // an oversize frame now and then keeps the reject path busy
+        if ($urandom % 32 == 0) begin
+          length = 1600;
+        end
+        lane_queue[lane].push_back(make_request(lane, egress, stream, length));
+        break;
+      end
+    end
+  endtask
+
+  // main loop at every core edge
+  always @(posedge core_clk) begin
+    logic [PORTS*16-1:0] grants;
+    logic ready;
+    grants = gnt_data;
+    ready = gnt_ready;
+    edge_count++;
+    if (started) begin
+      cycle++;
+    end
+    time_fp = time_fp + {44'd0, time_rate};
+    time_step <= 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      take_valid[p] <= 1'b0;
+    end
+
+    if (edge_count == 20) begin
+      armed <= 1'b1;
+    end
+
+    if (armed) begin
+      // grant bus and credits
+      if (!ready) begin
+        if (grants != '0) begin
+          fail($sformatf("gnt_data is %032h while gnt_ready is low", grants));
+        end
+        if (ready_seen) begin
+          ready_seen = 1'b0;
+          for (int l = 0; l < LANES; l++) begin
+            credits[l] = 0;
+          end
+          for (int p = 0; p < PORTS; p++) begin
+            for (int i = 0; i < outstanding[p].size(); i++) begin
+              if (outstanding[p][i].first_after_core || outstanding[p][i].first_after_port) begin
+                first_unanswered--;
+              end
+              slot_busy[outstanding[p][i].lane][p][outstanding[p][i].class_id] = 1'b0;
+            end
+            outstanding[p].delete();
+            sequence_count[p] = 0;
+          end
+        end
+      end else begin
+        if (!ready_seen) begin
+          ready_seen = 1'b1;
+          for (int p = 0; p < PORTS; p++) begin
+            drain_wait[p] = 1'b1;
+            if (core_release_time + real'(LEAD_RESET_NS) - 5.0 > drain_from[p]) begin
+              drain_from[p] = core_release_time + real'(LEAD_RESET_NS) - 5.0;
+            end
+          end
+          if (!started) begin
+            started = 1'b1;
+            cycle = 0;
+          end
+        end
+        for (int l = 0; l < LANES; l++) begin
+          if (grants[16*l+15]) begin
+            credits[l]++;
+            if (credits[l] > 4) begin
+              fail($sformatf("lane %0d receives a fifth request credit", l));
+            end
+          end
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          if (grants[16*p]) begin
+            take_event(p, grants[16*p +: 15]);
+          end
+        end
+      end
+
+      // drain waits end once the MAC has been seen empty after the grant lead
+      for (int p = 0; p < PORTS; p++) begin
+        if (drain_wait[p] && port_rst_n[p] && core_rst_n && mac_status_empty[p]
+            && $realtime >= drain_from[p]) begin
+          drain_wait[p] = 1'b0;
+        end
+        if (done_valid[p]) begin
+          completed[p].push_back(done_tag[p]);
+          if (completed[p].size() > 256) begin
+            void'(completed[p].pop_front());
+          end
+        end
+        if (mac_fault[p]) begin
+          fail($sformatf("MAC model of port %0d retired a status out of grant order", p));
+        end
+      end
+
+      // ring
+      if (ring_fault[0]) begin
+        fail("a ring packet came back that the host did not send");
+      end
+      if (ring_fault[1]) begin
+        fail("a ring packet did not come back");
+      end
+      if (ring_busy && ring_answer_toggle == ring_request_toggle) begin
+        finish_ring_op();
+      end
+    end
+
+    release_resets();
+
+    if (started) begin
+      switch_ns = switch_now();
+
+      // stimulus due in this cycle
+      if (directed) begin
+        while (stim_index < stim_count && longint'(stim[stim_index][127:96]) <= cycle) begin
+          apply_op(stim[stim_index]);
+          stim_index++;
+        end
+      end
+      while (bench_ops.size() > 0) begin
+        apply_op(bench_ops.pop_front());
+      end
+      switch_ns = switch_now();
+
+      if (backlog_on) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (credits[l] > 0 && lane_queue[l].size() == 0) begin
+            refill_lane(l);
+          end
+        end
+      end
+
+      // queue manager lanes
+      for (int l = 0; l < LANES; l++) begin
+        if (ready && credits[l] > 0 && lane_queue[l].size() > 0) begin
+          request_t request;
+          request = lane_queue[l].pop_front();
+          request.issue_cycle = 48'(cycle);
+          if (request.probe && !(all_quiet() && wire_idle(int'(request.egress)))) begin
+            request.probe = 1'b0;
+          end
+          if (first_core_pending) begin
+            first_core_pending = 1'b0;
+            request.first_after_core = 1'b1;
+            $display("first request after the core reset release: lane %0d, cycle %0d", l, cycle);
+          end
+          if (first_port_pending[request.egress]) begin
+            first_port_pending[request.egress] = 1'b0;
+            request.first_after_port = 1'b1;
+            $display("first request to port %0d after its reset release: lane %0d, cycle %0d",
+                     request.egress, l, cycle);
+          end
+          if (request.first_after_core || request.first_after_port) begin
+            first_unanswered++;
+          end
+          credits[l]--;
+          requests_issued++;
+          outstanding[request.egress].push_back(request);
+          req_data[64*l +: 64] <= {36'(switch_now()), request.length, request.stream, request.egress, 1'b1};
+        end else begin
+          req_data[64*l +: 64] <= '0;
+        end
+      end
+
+      // next ring access
+      if (!ring_busy && ring_queue.size() > 0) begin
+        ring_current = ring_queue.pop_front();
+        ring_request_toggle <= ~ring_request_toggle;
+        ring_busy = 1'b1;
+        if (first_ring_pending) begin
+          first_ring_pending = 1'b0;
+          first_ring_marked = 1'b1;
+          $display("first ring access after the ring reset release: cycle %0d", cycle);
+        end
+      end
+
+      if (directed && end_cycle >= 0 && cycle >= end_cycle && !finishing) begin
+        finishing = 1'b1;
+        final_checks();
+        pass();
+      end
+    end
+  end
+
+  task automatic final_checks();
+    for (int p = 0; p < PORTS; p++) begin
+      if (expected[p].size() != 0) begin
+        fail($sformatf("port %0d is missing %0d expected events, the next being %03h", p,
+                       expected[p].size(), expected[p][0]));
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_queue[l].size() != 0) begin
+        fail($sformatf("lane %0d still holds %0d requests that never got a credit", l, lane_queue[l].size()));
+      end
+    end
+    if (ring_busy || ring_queue.size() != 0) begin
+      fail("ring accesses of the stimulus are still waiting at the end");
+    end
+    if (first_unanswered != 0) begin
+      fail("the first request after a reset release was not answered");
+    end
+    if (reset_run && resets_released == 0) begin
+      fail("the reset run released no reset");
+    end
+    if (first_core_pending || first_ring_pending) begin
+      fail("no access followed a reset release");
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (first_port_pending[p]) begin
+        fail($sformatf("no request to port %0d followed its reset release", p));
+      end
+    end
+    $display("requests %0d, answers %0d, events per port %0d %0d %0d %0d %0d %0d %0d %0d", requests_issued,
+             answers_seen, events_seen[0], events_seen[1], events_seen[2], events_seen[3], events_seen[4],
+             events_seen[5], events_seen[6], events_seen[7]);
+  endtask
+
+  // watchdog
+  initial begin
+    #2_000_000;
+    fail("watchdog: the run did not end within 2 ms");
+  end
+
+  always @(posedge core_clk) begin
+    if (armed && !started && edge_count > 20_000) begin
+      fail("gnt_ready never rose after the power-on reset");
+    end
+  end
+
+  task automatic ring_access(input bit write, input int hop, input int address, input logic [31:0] data);
+    ring_op_t op;
+    op = '0;
+    op.write = write;
+    op.hop = 4'(hop);
+    op.address = 16'(address);
+    op.data = data;
+    op.mask = '1;
+    ring_queue.push_back(op);
+  endtask
+
+  task automatic ring_drain();
+    while (ring_busy || ring_queue.size() != 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_ns(input real span);
+    real deadline;
+    deadline = $realtime + span;
+    while ($realtime < deadline) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic probe(input int port, input int class_id, input int lane);
+    request_t request;
+    while (!(all_quiet() && wire_idle(port))) begin
+      @(posedge core_clk);
+    end
+    request = make_request(lane, port, class_id, 64 + 16 * class_id);
+    request.probe = 1'b1;
+    lane_queue[lane].push_back(request);
+    while (lane_queue[lane].size() != 0 || !all_quiet()) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // sustained workload
+  initial begin
+    string test;
+    void'($value$plusargs("test=%s", test));
+    if (test == "workload") begin
+      void'($urandom(32'h5ced_2026));
+      wait (started);
+      bench_ops.push_back({32'd0, OP_TIME_STEP, 88'd1_000_000_000});
+
+      // stream table, two streams per class
+      for (int s = 0; s < 16; s++) begin
+        ring_access(1'b1, 0, 'h1000 + 2 * s, (s % 8 == 3) ? 32'd2_000 : 32'd1_000_000);
+        ring_access(1'b1, 0, 'h1001 + 2 * s, 32'd1522 | (32'(s % 8) << 14) | (32'd1 << 17));
+      end
+      ring_drain();
+
+      // uncontended requests with the gate list off
+      for (int p = 0; p < PORTS; p++) begin
+        probe(p, p, (p + 3) % LANES);
+        probe(p, 7 - p, (p + 5) % LANES);
+      end
+
+      // backlog, while the gate lists are loaded and switched on
+      backlog_on = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        ring_access(1'b1, p + 1, 'h100, {8'hff, 24'(2000 + 100 * p)});
+        ring_access(1'b1, p + 1, 'h101, 32'd0);
+        ring_access(1'b1, p + 1, 'h102, {8'h0f, 24'd800});
+        ring_access(1'b1, p + 1, 'h103, 32'd0);
+        ring_access(1'b1, p + 1, 'h032, 32'(2800 + 100 * p));
+        ring_access(1'b1, p + 1, 'h033, 32'd2);
+        ring_access(1'b1, p + 1, 'h000, 32'h5);
+        ring_access(1'b1, p + 1, 'h035, 32'd1);
+      end
+      while (slots_issued < LANES * PORTS * CLASSES) begin
+        @(posedge core_clk);
+      end
+      wait_ns(2000.0);
+      measuring = 1'b1;
+      window_start = $realtime;
+      ring_drain();
+      wait_ns(8000.0);
+
+      // gate lists off again
+      for (int p = 0; p < PORTS; p++) begin
+        ring_access(1'b1, p + 1, 'h000, 32'h1);
+      end
+      ring_drain();
+      wait_ns(3000.0);
+      measuring = 1'b0;
+      window_end = $realtime;
+      backlog_on = 1'b0;
+      report_workload();
+    end
+  end
+
+  task automatic report_workload();
+    real lowest;
+    real share;
+    int  lowest_port;
+    lowest = 100.0;
+    lowest_port = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      share = 100.0 * real'(busy_ps[p]) / ((window_end - window_start) * 1000.0);
+      $display("port %0d wire busy %0.2f%% of %0.0f ns, %0d events", p, share, window_end - window_start,
+               events_seen[p]);
+      if (share < lowest) begin
+        lowest = share;
+        lowest_port = p;
+      end
+    end
+    if (probes_counted == 0) begin
+      fail("no uncontended request was measured");
+    end
+    $display("requests %0d, answers %0d, uncontended requests measured %0d", requests_issued, answers_seen,
+             probes_counted);
+    $display("FIGURE request_to_grant_cycles %0d", worst_latency);
+    $display("FIGURE line_rate_pct %0.2f", lowest);
+    pass();
+  endtask
+
+endmodule
