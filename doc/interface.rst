@@ -159,9 +159,9 @@ mac_hold               out    1
 The top delivers ``time_now`` and ``time_step`` to all eight partitions through the same number of
 registers, so every partition sees the same switch time in the same cycle.
 
-``req_hold`` is asserted while the partition's event queue has fewer than four free places. The
+``req_hold`` is asserted while the partition's event queue has fewer than six free places. The
 crossbar stops sending to that partition one cycle after it sees the hold registered at the top, so
-at most four more requests arrive after the hold rises, and none is lost.
+at most five more requests arrive after the hold rises, and none is lost.
 
 Gate-list SRAM access: the partition drives ``gcl_en``, ``gcl_we``, ``gcl_addr`` and ``gcl_wdata``
 from registers. The top registers them beside the SRAM, the SRAM reads in the next cycle, and the

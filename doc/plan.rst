@@ -209,8 +209,9 @@ Events
 The partition alone drives the event fields of its grant lane. A grant goes out in the cycle after
 it is made. Rejects, drops and overruns wait in an eight-entry event queue and go out in cycles without a
 grant, oldest first; when a reject or drop and an overrun arrive in one cycle, the reject or drop is queued first.
-``req_hold`` is set while fewer than four places are free, and MAC status words are read only while
-two places are free, so no event is lost. The sequence field counts the lane's events modulo 32.
+``req_hold`` is set while fewer than six places are free, because up to five requests are already on
+their way when the crossbar sees it. MAC status words are read only while seven places are free,
+counting the status words still in the retire pipeline, so no event is lost. The sequence field counts the lane's events modulo 32.
 
 Outstanding grants and MAC status
 ---------------------------------

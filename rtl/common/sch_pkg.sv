@@ -27,6 +27,7 @@ package sch_pkg;
   localparam logic [1:0] EVENT_GRANT = 2'd0;
   localparam logic [1:0] EVENT_REJECT = 2'd1;
   localparam logic [1:0] EVENT_OVERRUN = 2'd2;
+  localparam logic [1:0] EVENT_DROP = 2'd3;
 
   // register ring packet: valid, write, done, hop, address, data
   localparam int RING_HOP_BITS = 4;

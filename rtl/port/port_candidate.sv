@@ -7,6 +7,7 @@ module port_candidate
   input  logic [CLASSES*INGRESS-1:0][15:0] slot_transmit,
   input  logic [CLASSES*INGRESS-1:0]       slot_express,
   input  logic [31:0]                      time_now,
+  input  logic                             hold_request,
   input  logic                             cfg_gate_list_on,
   input  logic                             cfg_preempt,
   input  logic [15:0]                      cfg_grant_lead,
@@ -33,15 +34,17 @@ module port_candidate
 );
 
   // reference time and room to each close, one cycle ahead of the check
+  localparam logic [17:0] OWN_LATENCY_NS = 18'd8;
+
   logic [31:0]              reference;
-  logic [16:0]              lead_guard;
+  logic [17:0]              lead_guard;
   logic [CLASSES-1:0][31:0] room;
   logic [CLASSES-1:0]       express_edge;
   logic [CLASSES-1:0]       gate_open;
 
   always_ff @(posedge clk) begin
-    reference <= time_now + 32'(cfg_grant_lead);
-    lead_guard <= 17'(cfg_grant_lead) + 17'(cfg_guard);
+    reference <= time_now + 32'(cfg_grant_lead) + 32'(OWN_LATENCY_NS);
+    lead_guard <= 18'(cfg_grant_lead) + 18'(cfg_guard) + OWN_LATENCY_NS;
     gate_open <= look_open;
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
       room[class_index] <= look_close[class_index] - time_now - 32'(lead_guard);
@@ -54,11 +57,13 @@ module port_candidate
   logic [31:0] lead_e;
   logic        ahead_p;
   logic        ahead_e;
+  logic        fragment_wait;
 
   assign lead_p = proj_p - reference;
   assign lead_e = proj_e - reference;
   assign ahead_p = !lead_p[31] && lead_p != 32'd0;
   assign ahead_e = !lead_e[31] && lead_e != 32'd0;
+  assign fragment_wait = ahead_p && !hold_request;
 
   // round-robin pick and window check per class
   logic [CLASSES-1:0][2:0]  pointer;
@@ -96,7 +101,7 @@ module port_candidate
 
       // an express frame starts one fragment later while preemptable data is ahead of it
       room_plain = {room[class_index][31], room[class_index]};
-      room_used = (pick_express[class_index] && ahead_p) ? room_plain - 33'(cfg_fragment) : room_plain;
+      room_used = (pick_express[class_index] && fragment_wait) ? room_plain - 33'(cfg_fragment) : room_plain;
       fits = !room_used[32] && room_used >= 33'(pick_transmit[class_index]);
 
       // a preemptable frame may run into an express window, where the MAC preempts it after one fragment
@@ -127,9 +132,9 @@ module port_candidate
     cand_pass <= pick_pass;
     cand_express <= pick_express;
     cand_transmit <= pick_transmit;
-    preempt_ahead <= ahead_p;
+    preempt_ahead <= fragment_wait;
     start_p <= reference;
-    start_e <= ahead_p ? reference + 32'(cfg_fragment) : reference;
+    start_e <= fragment_wait ? reference + 32'(cfg_fragment) : reference;
   end
 
   // round-robin pointers move past the granted ingress

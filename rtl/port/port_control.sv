@@ -124,7 +124,7 @@ module port_control
   logic        memory_grant;
   logic        reader_request;
   logic [7:0]  reader_address;
-  logic [1:0]  reader_tag;
+  logic        reader_flush;
   logic        reader_grant;
   logic        engine_return;
   logic        copy_return;
@@ -133,7 +133,7 @@ module port_control
   logic [1:0]  return_tag;
   logic [33:0] return_data;
 
-  // no clock gate sits in this block; scan_en stays on the port list for the partition
+  // scan_en is unused because no clock gate sits in this block
   logic        scan_enable_unused;
   assign scan_enable_unused = scan_en;
 
@@ -273,9 +273,8 @@ module port_control
     .current_terminal(current_terminal)
   );
 
-  // A step or a change of the gate view withdraws the look-ahead results.
-  // A list change only restarts the scan, because the last results already
-  // followed the list across the change time.
+  // a list change only restarts the scan, because the last results already
+  // followed the list across the change time
   assign results_clear = time_step || config_change || gate_view_write;
   assign scan_abort = results_clear || swap;
 
@@ -312,10 +311,9 @@ module port_control
     .current_terminal(current_terminal),
     .reader_request(reader_request),
     .reader_address(reader_address),
-    .reader_tag(reader_tag),
+    .reader_flush(reader_flush),
     .reader_grant(reader_grant),
     .reader_return(reader_return),
-    .return_tag(return_tag),
     .return_data(return_data),
     .look_open(look_open),
     .look_close(look_close),
@@ -340,7 +338,7 @@ module port_control
     .ring_grant(memory_grant),
     .reader_request(reader_request),
     .reader_address(reader_address),
-    .reader_tag(reader_tag),
+    .reader_flush(reader_flush),
     .reader_grant(reader_grant),
     .engine_return(engine_return),
     .copy_return(copy_return),

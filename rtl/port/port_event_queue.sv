@@ -7,9 +7,10 @@ module port_event_queue
   input  logic [2:0]            grant_class,
   input  logic [2:0]            grant_ingress,
   input  logic                  grant_express,
-  input  logic                  reject_valid,
-  input  logic [2:0]            reject_ingress,
-  input  logic [2:0]            reject_class,
+  input  logic                  answer_valid,
+  input  logic                  answer_drop,
+  input  logic [2:0]            answer_ingress,
+  input  logic [2:0]            answer_class,
   input  logic                  overrun_valid,
   input  logic [2:0]            overrun_ingress,
   input  logic [2:0]            overrun_class,
@@ -19,27 +20,29 @@ module port_event_queue
   output logic                  status_allowed
 );
 
-  // entry: overrun flag, ingress, class
-  logic [7:0][6:0] queue;
+  // entry: kind, ingress, class
+  logic [7:0][7:0] queue;
   logic [2:0]      write_pointer;
   logic [2:0]      read_pointer;
   logic [3:0]      used;
   logic [4:0]      sequence_count;
 
-  logic [6:0] first_entry;
+  logic [7:0] answer_entry;
+  logic [7:0] overrun_entry;
   logic [1:0] writes;
   logic       pop;
 
-  assign first_entry = reject_valid ? {1'b0, reject_ingress, reject_class} : {1'b1, overrun_ingress, overrun_class};
-  assign writes = 2'(reject_valid) + 2'(overrun_valid);
+  assign answer_entry = {answer_drop ? EVENT_DROP : EVENT_REJECT, answer_ingress, answer_class};
+  assign overrun_entry = {EVENT_OVERRUN, overrun_ingress, overrun_class};
+  assign writes = 2'(answer_valid) + 2'(overrun_valid);
   assign pop = !grant && used != 4'd0;
 
   always_ff @(posedge clk) begin
-    if (writes != 2'd0) begin
-      queue[write_pointer] <= first_entry;
+    if (answer_valid) begin
+      queue[write_pointer] <= answer_entry;
     end
-    if (writes == 2'd2) begin
-      queue[write_pointer + 3'd1] <= {1'b1, overrun_ingress, overrun_class};
+    if (overrun_valid) begin
+      queue[write_pointer + 3'(answer_valid)] <= overrun_entry;
     end
   end
 
@@ -56,11 +59,9 @@ module port_event_queue
   end
 
   // grant lane, a grant goes out in the cycle after it is made
-  logic [6:0] head_entry;
-  logic [1:0] head_kind;
+  logic [7:0] head_entry;
 
   assign head_entry = queue[read_pointer];
-  assign head_kind = head_entry[6] ? EVENT_OVERRUN : EVENT_REJECT;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,17 +71,16 @@ module port_event_queue
       gnt_event <= {sequence_count, grant_express, grant_class, grant_ingress, EVENT_GRANT, 1'b1};
       sequence_count <= sequence_count + 5'd1;
     end else if (pop) begin
-      gnt_event <= {sequence_count, 1'b0, head_entry[2:0], head_entry[5:3], head_kind, 1'b1};
+      gnt_event <= {sequence_count, 1'b0, head_entry[2:0], head_entry[5:3], head_entry[7:6], 1'b1};
       sequence_count <= sequence_count + 5'd1;
     end else begin
       gnt_event <= '0;
     end
   end
 
-  // Places are counted after this cycle's writes, with status words still in the retire pipeline as
-  // taken and pops ignored. The crossbar can deliver five more requests once the hold is decided
-  // (one on the pins now and four after the hold rises), so the hold is set below six free places and
-  // status words are read only with seven free. Both flags are held during reset.
+  // the crossbar can still deliver five requests once the hold is decided, one on the pins and four
+  // after the hold rises. places are counted after this cycle's writes with status words in the retire
+  // pipeline taken, so the hold is set below six free places and status words are read only with seven
   logic [3:0] taken;
 
   assign taken = used + 4'(writes) + 4'(status_in_flight);

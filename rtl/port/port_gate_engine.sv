@@ -88,6 +88,7 @@ module port_gate_engine
   copy_state_t   copy_state;
 
   logic        hold;
+  logic        list_start;
   logic [1:0]  epoch;
   logic [2:0]  dwell;
   logic        end_reached;
@@ -235,6 +236,7 @@ module port_gate_engine
       mode <= RUN;
       searching <= 1'b0;
       hold <= 1'b0;
+      list_start <= 1'b0;
       cqf_phase <= 1'b0;
       epoch <= '0;
       dwell <= 3'd7;
@@ -333,13 +335,19 @@ module port_gate_engine
         current_terminal <= next_terminal;
         dwell <= 3'd0;
         short_interval <= next_short;
+        list_start <= 1'b0;
         case (next_operation)
           GATE_OP_HOLD: hold <= 1'b1;
           GATE_OP_RELEASE: hold <= 1'b0;
-          GATE_OP_CQF: cqf_phase <= !cqf_phase;
           default: begin
           end
         endcase
+        // the phase starts at 0 in every cycle of the list
+        cqf_phase <= (next_index != 7'd0 && cqf_phase) ^ (next_operation == GATE_OP_CQF);
+        // a new list starts with the MAC released unless its first entry holds
+        if (list_start && next_operation != GATE_OP_HOLD) begin
+          hold <= 1'b0;
+        end
       end
 
       // search for the entry that covers the stepped time
@@ -441,6 +449,7 @@ module port_gate_engine
         epoch <= epoch + 2'd1;
         end_reached <= 1'b0;
         if (admin_list) begin
+          list_start <= 1'b1;
           current_list <= 1'b1;
           current_end <= change_time;
           current_cycle_end <= change_time;
@@ -450,6 +459,7 @@ module port_gate_engine
           current_list <= 1'b0;
           current_default <= 1'b1;
           hold <= 1'b0;
+          cqf_phase <= 1'b0;
         end
       end
 
@@ -459,6 +469,7 @@ module port_gate_engine
         searching <= 1'b1;
         step_time <= time_now;
         hold <= 1'b0;
+        list_start <= 1'b0;
         next_valid <= 1'b0;
         ahead_valid <= 1'b0;
         ahead_pending <= 1'b0;
@@ -594,7 +605,7 @@ module port_gate_engine
       gate_states <= 8'hFF;
       hold_request <= 1'b0;
     end else begin
-      gate_states <= !gate_list_on ? 8'hFF : searching ? 8'h00 : (current_default ? gate_default : current_gates) & ~cqf_closed;
+      gate_states <= !gate_list_on ? 8'hFF : (searching || time_step) ? 8'h00 : (current_default ? gate_default : current_gates) & ~cqf_closed;
       hold_request <= gate_list_on && hold && !searching && !time_step;
     end
   end

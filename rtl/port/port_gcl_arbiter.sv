@@ -24,7 +24,7 @@ module port_gcl_arbiter (
   // look-ahead reader
   input  logic        reader_request,
   input  logic [7:0]  reader_address,
-  input  logic [1:0]  reader_tag,
+  input  logic        reader_flush,
   output logic        reader_grant,
 
   // read returns
@@ -67,7 +67,7 @@ module port_gcl_arbiter (
     access_address = reader_address;
     access_write_data = '0;
     access_source = 4'b1000;
-    access_tag = reader_tag;
+    access_tag = 2'd0;
     if (engine_request) begin
       access_address = engine_address;
       access_source = 4'b0001;
@@ -104,8 +104,10 @@ module port_gcl_arbiter (
     end
   end
 
-  // The word is in return_data four cycles after gcl_en is registered: one
+  // the word is in return_data four cycles after gcl_en is registered: one
   // register at the top, the SRAM read, and the top's output register.
+  // a reader flush drops every reader word in flight, one granted in the
+  // same cycle included, so the reader needs no tag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int stage = 0; stage < RETURN_STAGES; stage++) begin
@@ -113,10 +115,10 @@ module port_gcl_arbiter (
         read_tag[stage] <= '0;
       end
     end else begin
-      read_source[0] <= (access && !access_write) ? access_source : 4'b0000;
+      read_source[0] <= (access && !access_write) ? access_source & {!reader_flush, 3'b111} : 4'b0000;
       read_tag[0] <= access_tag;
       for (int stage = 1; stage < RETURN_STAGES; stage++) begin
-        read_source[stage] <= read_source[stage - 1];
+        read_source[stage] <= read_source[stage - 1] & {!reader_flush, 3'b111};
         read_tag[stage] <= read_tag[stage - 1];
       end
     end

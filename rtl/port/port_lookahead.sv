@@ -39,10 +39,9 @@ module port_lookahead
   // gate-list SRAM
   output logic        reader_request,
   output logic [7:0]  reader_address,
-  output logic [1:0]  reader_tag,
+  output logic        reader_flush,
   input  logic        reader_grant,
   input  logic        reader_return,
-  input  logic [1:0]  return_tag,
   input  logic [33:0] return_data,
 
   // results
@@ -51,42 +50,58 @@ module port_lookahead
   output logic [31:0]      look_express_window
 );
 
-  typedef enum logic [3:0] {
+  // times inside a scan are offsets from the scan start. The horizon lies
+  // less than 2^19 ns ahead, so 26 bits hold every entry end that is walked,
+  // and a time further out saturates, which can only move a close earlier.
+  localparam int OFFSET_BITS = 26;
+  localparam logic [OFFSET_BITS-1:0] OFFSET_LIMIT = '1;
+
+  typedef enum logic [2:0] {
     SCAN_START,
-    SCAN_HORIZON,
-    SCAN_FETCH,
-    SCAN_WAIT,
-    SCAN_CLIP,
-    SCAN_CAP,
-    SCAN_EVALUATE,
-    SCAN_NEXT,
+    SCAN_SETUP,
+    SCAN_FIRST,
+    SCAN_WALK,
     SCAN_PUBLISH
   } scan_state_t;
 
   scan_state_t state;
 
   logic [17:0] span;
-  logic [47:0] reference;
-  logic [47:0] horizon;
+  logic [31:0] scan_time;
+  logic [31:0] reference;
+  logic [OFFSET_BITS-1:0] reference_offset;
+  logic [OFFSET_BITS-1:0] horizon_offset;
+  logic [47:0] end_difference;
+  logic [47:0] cycle_difference;
+  logic [47:0] change_difference;
+  logic [OFFSET_BITS-1:0] first_end;
+  logic        first_terminal;
+  logic [OFFSET_BITS-1:0] change_offset;
 
-  // entry under examination
-  logic        walk_first;
+  // walk position, one word a cycle
   logic        walk_list;
+  logic        walk_change;
   logic        walk_default;
-  logic [7:0]  walk_gates;
-  logic [1:0]  walk_operation;
-  logic        walk_phase;
-  logic [6:0]  walk_index;
-  logic [47:0] walk_start;
-  logic [47:0] walk_sum;
-  logic [47:0] walk_end;
-  logic [47:0] walk_cycle_end;
-  logic        walk_terminal;
   logic        walk_half;
   logic [7:0]  walk_length;
   logic [31:0] walk_cycle;
-  logic        walk_change;
-  logic        walk_at_change;
+  logic [6:0]  walk_index;
+  logic        walk_phase;
+  logic [OFFSET_BITS-1:0] walk_start;
+  logic [OFFSET_BITS-1:0] walk_cycle_end;
+  logic        issue_active;
+  logic [6:0]  issue_index;
+
+  // entry under evaluation
+  logic        entry_valid;
+  logic        entry_first;
+  logic        entry_default;
+  logic [7:0]  entry_gates;
+  logic [1:0]  entry_operation;
+  logic        entry_phase;
+  logic [OFFSET_BITS-1:0] entry_start;
+  logic [OFFSET_BITS-1:0] entry_end;
+  logic [31:0] entry_start_time;
 
   // findings of the scan
   logic [7:0]       found;
@@ -94,6 +109,7 @@ module port_lookahead
   logic [7:0]       open_at_reference;
   logic             window_found;
   logic [31:0]      window;
+  logic [31:0]      stop_time;
 
   logic        results_valid;
   logic [7:0]  published_open;
@@ -101,10 +117,31 @@ module port_lookahead
   logic        valid_next;
   logic [7:0]  open_next;
 
-  logic        clip_last;
-  logic        clip_over;
-  logic [47:0] list_end;
-  logic        change_first;
+  // first entry
+  logic [OFFSET_BITS-1:0] first_list_end;
+  logic        first_at_change;
+  logic [OFFSET_BITS-1:0] first_entry_end;
+
+  // returned word
+  logic        word_accept;
+  logic [23:0] word_interval;
+  logic [1:0]  word_operation;
+  logic [OFFSET_BITS-1:0] word_sum;
+  logic        word_last;
+  logic        word_over;
+  logic        word_terminal;
+  logic        word_at_change;
+  logic [OFFSET_BITS-1:0] word_end;
+  logic        word_phase;
+  logic        word_restart;
+  logic        cycle_end_past_change;
+  logic [OFFSET_BITS-1:0] next_cycle_end;
+  logic [OFFSET_BITS-1:0] admin_cycle_end;
+  logic        admin_list;
+  logic        switch_list;
+  logic        issue_last;
+
+  // evaluation
   logic [7:0]  cqf_closed;
   logic [7:0]  effective;
   logic        live;
@@ -114,177 +151,214 @@ module port_lookahead
   logic [7:0]  found_now;
   logic        complete;
   logic        past_horizon;
-  logic        admin_list;
+  logic        stop;
 
-  // times are compared modulo 2^48 by the sign of their difference
-  function automatic logic negative(input logic [47:0] difference);
-    return difference >= 48'h8000_0000_0000;
+  // offset of a time from the scan start, clamped at 0 and at the limit
+  function automatic logic [OFFSET_BITS-1:0] clamp(input logic [47:0] difference);
+    if (difference[47]) begin
+      return '0;
+    end
+    if (|difference[46:OFFSET_BITS]) begin
+      return OFFSET_LIMIT;
+    end
+    return difference[OFFSET_BITS-1:0];
   endfunction
 
-  // end of the entry, cut at the cycle end
-  assign clip_last = {1'b0, walk_index} == walk_length - 8'd1;
-  assign clip_over = !negative(walk_sum - walk_cycle_end);
-
-  // cut again at a pending list change
-  assign list_end = walk_list ? walk_end : horizon;
-  assign change_first = walk_change && (!walk_list || !negative(list_end - change_time));
-
-  // gates of the entry against the reference time
-  assign cqf_closed = !cqf_enable ? 8'd0 : walk_phase ? 8'd1 << cqf_class_a : 8'd1 << cqf_class_b;
-  assign effective = (walk_default ? gate_default : walk_gates) & ~cqf_closed;
-  assign live = negative(reference - walk_end);
-  assign contains = live && (walk_first || !negative(reference - walk_start));
-  assign close_point = contains ? reference[31:0] : walk_start[31:0];
-  assign window_here = live && !walk_first && !window_found && walk_operation == GATE_OP_HOLD && !negative(walk_start - reference);
-  assign found_now = found | (live ? ~effective : 8'd0);
-  assign complete = &found_now && (window_found || window_here);
-  assign past_horizon = !negative(walk_end - horizon);
+  function automatic logic [OFFSET_BITS-1:0] sum_clamped(input logic [OFFSET_BITS-1:0] offset, input logic [31:0] length);
+    logic [32:0] total;
+    total = {7'd0, offset} + {1'b0, length};
+    if (|total[32:OFFSET_BITS]) begin
+      return OFFSET_LIMIT;
+    end
+    return total[OFFSET_BITS-1:0];
+  endfunction
 
   assign admin_list = admin_length != 8'd0 && admin_cycle != 32'd0;
-
-  assign reader_request = state == SCAN_FETCH;
-  assign reader_address = {walk_half, walk_index};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       span <= '0;
     end else begin
-      span <= {2'd0, max_frame} + {2'd0, guard} + {2'd0, fragment};
+      span <= {2'd0, max_frame} + {2'd0, guard} + {2'd0, fragment} + 18'd512;
     end
   end
 
-  // scan
+  // first entry, taken from the engine
+  assign first_list_end = walk_list ? first_end : horizon_offset;
+  assign first_at_change = walk_change && (!walk_list || first_list_end >= change_offset);
+  assign first_entry_end = first_at_change ? change_offset : first_list_end;
+
+  // word returned from the list
+  assign word_accept = state == SCAN_WALK && reader_return && walk_list;
+  assign word_interval = return_data[23:0];
+  assign word_operation = return_data[33:32];
+  assign word_sum = walk_start + {{(OFFSET_BITS-24){1'b0}}, word_interval};
+  assign word_last = {1'b0, walk_index} == walk_length - 8'd1;
+  assign word_over = word_sum >= walk_cycle_end;
+  assign word_terminal = word_last || word_over;
+  assign cycle_end_past_change = walk_cycle_end >= change_offset;
+  assign word_at_change = walk_change && (word_terminal ? cycle_end_past_change : word_sum >= change_offset);
+  assign word_end = word_at_change ? change_offset : word_terminal ? walk_cycle_end : word_sum;
+  assign word_phase = (walk_index != 7'd0 && walk_phase) ^ (word_operation == GATE_OP_CQF);
+
+  // an entry cut at the cycle end makes the words already requested wrong
+  assign word_restart = word_accept && word_over && !word_last && !word_at_change;
+
+  assign next_cycle_end = sum_clamped(walk_cycle_end, walk_cycle);
+  assign admin_cycle_end = sum_clamped(change_offset, admin_cycle);
+  assign switch_list = (state == SCAN_FIRST && first_at_change) || (word_accept && word_at_change);
+
+  // requests run ahead of the walk and wrap at the list length
+  assign issue_last = {1'b0, issue_index} == walk_length - 8'd1;
+  assign reader_request = issue_active && (state == SCAN_SETUP || state == SCAN_FIRST || state == SCAN_WALK);
+  assign reader_address = {walk_half, issue_index};
+
+  // evaluation against the reference time
+  assign cqf_closed = !cqf_enable ? 8'd0 : entry_phase ? 8'd1 << cqf_class_a : 8'd1 << cqf_class_b;
+  assign effective = (entry_default ? gate_default : entry_gates) & ~cqf_closed;
+  assign live = reference_offset < entry_end;
+  assign contains = live && (entry_first || reference_offset >= entry_start);
+  assign close_point = contains ? reference : entry_start_time;
+  assign window_here = live && !entry_first && !window_found && entry_operation == GATE_OP_HOLD && entry_start >= reference_offset;
+  assign found_now = found | (live ? ~effective : 8'd0);
+  assign complete = &found_now && (window_found || window_here);
+  assign past_horizon = entry_end >= horizon_offset;
+  assign stop = state == SCAN_WALK && entry_valid && (past_horizon || complete);
+
+  assign reader_flush = scan_abort || stop || switch_list || word_restart;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SCAN_START;
-      reader_tag <= '0;
+      scan_time <= '0;
       reference <= '0;
-      horizon <= '0;
-      walk_first <= 1'b0;
+      reference_offset <= '0;
+      horizon_offset <= '0;
+      end_difference <= '0;
+      cycle_difference <= '0;
+      change_difference <= '0;
+      first_end <= '0;
+      first_terminal <= 1'b0;
+      change_offset <= '0;
       walk_list <= 1'b0;
+      walk_change <= 1'b0;
       walk_default <= 1'b0;
-      walk_gates <= '0;
-      walk_operation <= '0;
-      walk_phase <= 1'b0;
-      walk_index <= '0;
-      walk_start <= '0;
-      walk_sum <= '0;
-      walk_end <= '0;
-      walk_cycle_end <= '0;
-      walk_terminal <= 1'b0;
       walk_half <= 1'b0;
       walk_length <= '0;
       walk_cycle <= '0;
-      walk_change <= 1'b0;
-      walk_at_change <= 1'b0;
+      walk_index <= '0;
+      walk_phase <= 1'b0;
+      walk_start <= '0;
+      walk_cycle_end <= '0;
+      issue_active <= 1'b0;
+      issue_index <= '0;
+      entry_valid <= 1'b0;
+      entry_first <= 1'b0;
+      entry_default <= 1'b0;
+      entry_gates <= '0;
+      entry_operation <= '0;
+      entry_phase <= 1'b0;
+      entry_start <= '0;
+      entry_end <= '0;
+      entry_start_time <= '0;
       found <= '0;
       close <= '0;
       open_at_reference <= '0;
       window_found <= 1'b0;
       window <= '0;
+      stop_time <= '0;
     end else begin
+      entry_valid <= 1'b0;
+
+      if (reader_grant) begin
+        issue_index <= issue_last ? 7'd0 : issue_index + 7'd1;
+      end
+
       case (state)
         SCAN_START: begin
           if (scan_allowed && !scan_abort) begin
-            reference <= time_now + {32'd0, grant_lead};
-            walk_first <= 1'b1;
+            scan_time <= time_now[31:0];
+            reference <= time_now[31:0] + {16'd0, grant_lead};
+            reference_offset <= {{(OFFSET_BITS-16){1'b0}}, grant_lead};
+            horizon_offset <= {{(OFFSET_BITS-16){1'b0}}, grant_lead} + {{(OFFSET_BITS-18){1'b0}}, span};
+            end_difference <= current_end - time_now;
+            cycle_difference <= current_cycle_end - time_now;
+            change_difference <= change_time - time_now;
+            first_terminal <= current_terminal;
             walk_list <= current_list;
-            walk_default <= current_default;
-            walk_gates <= current_gates;
-            walk_operation <= GATE_OP_SET;
-            walk_phase <= cqf_phase;
-            walk_index <= current_index;
-            walk_start <= time_now;
-            walk_end <= current_end;
-            walk_cycle_end <= current_cycle_end;
-            walk_terminal <= current_terminal;
+            walk_change <= change_armed;
+            walk_default <= 1'b0;
             walk_half <= oper_half;
             walk_length <= oper_length;
             walk_cycle <= oper_cycle;
-            walk_change <= change_armed;
+            walk_index <= current_terminal ? 7'd0 : current_index + 7'd1;
+            walk_phase <= cqf_phase;
+            issue_active <= current_list;
+            issue_index <= current_terminal ? 7'd0 : current_index + 7'd1;
+            entry_default <= current_default;
+            entry_gates <= current_gates;
             found <= '0;
             open_at_reference <= '0;
             window_found <= 1'b0;
-            state <= SCAN_HORIZON;
+            state <= SCAN_SETUP;
           end
         end
 
-        SCAN_HORIZON: begin
-          horizon <= reference + {30'd0, span};
-          state <= SCAN_CAP;
+        SCAN_SETUP: begin
+          first_end <= clamp(end_difference);
+          walk_cycle_end <= clamp(cycle_difference);
+          change_offset <= clamp(change_difference);
+          state <= SCAN_FIRST;
         end
 
-        SCAN_FETCH: begin
-          if (reader_grant) begin
-            state <= SCAN_WAIT;
+        SCAN_FIRST: begin
+          entry_valid <= 1'b1;
+          entry_first <= 1'b1;
+          entry_operation <= GATE_OP_SET;
+          entry_phase <= walk_phase;
+          entry_start <= '0;
+          entry_end <= first_entry_end;
+          entry_start_time <= scan_time;
+          walk_start <= first_entry_end;
+          if (walk_list && first_terminal) begin
+            walk_cycle_end <= next_cycle_end;
           end
+          state <= SCAN_WALK;
         end
 
-        SCAN_WAIT: begin
-          if (reader_return && return_tag == reader_tag) begin
-            walk_sum <= walk_start + {24'd0, return_data[23:0]};
-            walk_gates <= return_data[31:24];
-            walk_operation <= return_data[33:32];
+        SCAN_WALK: begin
+          if (word_accept) begin
+            entry_valid <= 1'b1;
+            entry_first <= 1'b0;
+            entry_default <= 1'b0;
+            entry_gates <= return_data[31:24];
+            entry_operation <= word_operation;
+            entry_phase <= word_phase;
+            entry_start <= walk_start;
+            entry_end <= word_end;
+            entry_start_time <= scan_time + {{(32-OFFSET_BITS){1'b0}}, walk_start};
+            walk_start <= word_end;
+            walk_phase <= word_phase;
+            walk_index <= word_terminal ? 7'd0 : walk_index + 7'd1;
+            if (word_terminal) begin
+              walk_cycle_end <= next_cycle_end;
+            end
+            if (word_restart) begin
+              issue_index <= '0;
+            end
+          end
+
+          // default gates from a change to a list that does not run
+          if (walk_default) begin
             walk_default <= 1'b0;
-            walk_list <= 1'b1;
-            if (return_data[33:32] == GATE_OP_CQF) begin
-              walk_phase <= !walk_phase;
-            end
-            state <= SCAN_CLIP;
-          end
-        end
-
-        SCAN_CLIP: begin
-          walk_end <= (clip_last || clip_over) ? walk_cycle_end : walk_sum;
-          walk_terminal <= clip_last || clip_over;
-          state <= SCAN_CAP;
-        end
-
-        SCAN_CAP: begin
-          walk_end <= change_first ? change_time : list_end;
-          walk_at_change <= change_first;
-          state <= SCAN_EVALUATE;
-        end
-
-        SCAN_EVALUATE: begin
-          walk_first <= 1'b0;
-          for (int k = 0; k < 8; k++) begin
-            if (live && !effective[k] && !found[k]) begin
-              close[k] <= close_point;
-            end
-          end
-          found <= found_now;
-          if (contains) begin
-            open_at_reference <= effective;
-          end
-          if (window_here) begin
-            window_found <= 1'b1;
-            window <= walk_start[31:0];
-          end
-          state <= (past_horizon || complete) ? SCAN_PUBLISH : SCAN_NEXT;
-        end
-
-        SCAN_NEXT: begin
-          walk_start <= walk_end;
-          if (walk_at_change) begin
-            walk_change <= 1'b0;
-            walk_half <= !walk_half;
-            walk_length <= admin_length;
-            walk_cycle <= admin_cycle;
-            walk_index <= '0;
-            walk_cycle_end <= change_time + {16'd0, admin_cycle};
-            walk_list <= admin_list;
-            walk_default <= 1'b1;
-            walk_operation <= GATE_OP_SET;
-            state <= admin_list ? SCAN_FETCH : SCAN_CAP;
-          end else if (walk_list) begin
-            walk_index <= walk_terminal ? 7'd0 : walk_index + 7'd1;
-            if (walk_terminal) begin
-              walk_cycle_end <= walk_cycle_end + {16'd0, walk_cycle};
-            end
-            state <= SCAN_FETCH;
-          end else begin
-            state <= SCAN_PUBLISH;
+            entry_valid <= 1'b1;
+            entry_first <= 1'b0;
+            entry_default <= 1'b1;
+            entry_operation <= GATE_OP_SET;
+            entry_phase <= 1'b0;
+            entry_start <= walk_start;
+            entry_end <= horizon_offset;
+            entry_start_time <= scan_time + {{(32-OFFSET_BITS){1'b0}}, walk_start};
           end
         end
 
@@ -297,15 +371,55 @@ module port_lookahead
         end
       endcase
 
+      // continue at the change time with entry 0 of the administrative list
+      if (switch_list) begin
+        walk_change <= 1'b0;
+        walk_list <= admin_list;
+        walk_default <= !admin_list;
+        walk_half <= !walk_half;
+        walk_length <= admin_length;
+        walk_cycle <= admin_cycle;
+        walk_index <= '0;
+        walk_phase <= 1'b0;
+        walk_cycle_end <= admin_cycle_end;
+        issue_active <= admin_list;
+        issue_index <= '0;
+      end
+
+      // record closes and the express window
+      if (state == SCAN_WALK && entry_valid) begin
+        for (int k = 0; k < 8; k++) begin
+          if (live && !effective[k] && !found[k]) begin
+            close[k] <= close_point;
+          end
+        end
+        found <= found_now;
+        if (contains) begin
+          open_at_reference <= effective;
+        end
+        if (window_here) begin
+          window_found <= 1'b1;
+          window <= entry_start_time;
+        end
+      end
+
+      if (stop) begin
+        stop_time <= scan_time + {{(32-OFFSET_BITS){1'b0}}, entry_end};
+        issue_active <= 1'b0;
+        state <= SCAN_PUBLISH;
+      end
+
       if (scan_abort) begin
-        reader_tag <= reader_tag + 2'd1;
+        entry_valid <= 1'b0;
+        walk_default <= 1'b0;
+        issue_active <= 1'b0;
         state <= SCAN_START;
       end
     end
   end
 
-  // Published results are withdrawn at once on a step or a change of the
-  // gate view and stay withdrawn until a scan started afterwards ends.
+  // published results are withdrawn at once on a step or a change of the
+  // gate view and stay withdrawn until a scan started afterwards ends
   assign publish = state == SCAN_PUBLISH && !scan_abort;
   assign valid_next = !results_clear && (publish || results_valid);
   assign open_next = publish ? open_at_reference : published_open;
@@ -323,9 +437,10 @@ module port_lookahead
       look_open <= !gate_list_on ? 8'hFF : valid_next ? open_next : 8'h00;
       if (publish) begin
         for (int k = 0; k < 8; k++) begin
-          look_close[k] <= found[k] ? close[k] : walk_end[31:0];
+          look_close[k] <= found[k] ? close[k] : stop_time;
         end
-        look_express_window <= window_found ? window : walk_end[31:0];
+        // one past the stop point, so that no close equals it
+        look_express_window <= window_found ? window : stop_time + 32'd1;
       end
     end
   end

@@ -14,7 +14,7 @@ module port_ogt
   input  logic [2:0]                    alloc_class,
   input  logic [2:0]                    alloc_ingress,
   input  logic                          alloc_express,
-  input  logic [LENGTH_BITS-1:0]        alloc_length,
+  input  logic [LENGTH_BITS:0]          alloc_wire,
   input  logic [DEADLINE_BITS-1:0]      alloc_deadline,
   input  logic [15:0]                   alloc_transmit,
   input  logic                          alloc_skip,
@@ -49,7 +49,7 @@ module port_ogt
   logic [OGT_DEPTH-1:0][INDEX_BITS-1:0]    entry_next;
   logic [OGT_DEPTH-1:0][2:0]               entry_class;
   logic [OGT_DEPTH-1:0][2:0]               entry_ingress;
-  logic [OGT_DEPTH-1:0][LENGTH_BITS-1:0]   entry_length;
+  logic [OGT_DEPTH-1:0][LENGTH_BITS:0]     entry_wire;
   logic [OGT_DEPTH-1:0][DEADLINE_BITS-1:0] entry_deadline;
   logic [OGT_DEPTH-1:0][15:0]              entry_transmit;
   logic [1:0][INDEX_BITS-1:0]              head;
@@ -159,13 +159,25 @@ module port_ogt
       .clk_gated(entry_clock)
     );
 
+    logic [2:0]               class_code;
+    logic [2:0]               ingress;
+    logic [LENGTH_BITS:0]     wire_bytes;
+    logic [DEADLINE_BITS-1:0] deadline;
+    logic [15:0]              transmit;
+
     always_ff @(posedge entry_clock) begin
-      entry_class[entry] <= alloc_class;
-      entry_ingress[entry] <= alloc_ingress;
-      entry_length[entry] <= alloc_length;
-      entry_deadline[entry] <= alloc_deadline;
-      entry_transmit[entry] <= alloc_transmit;
+      class_code <= alloc_class;
+      ingress <= alloc_ingress;
+      wire_bytes <= alloc_wire;
+      deadline <= alloc_deadline;
+      transmit <= alloc_transmit;
     end
+
+    assign entry_class[entry] = class_code;
+    assign entry_ingress[entry] = ingress;
+    assign entry_wire[entry] = wire_bytes;
+    assign entry_deadline[entry] = deadline;
+    assign entry_transmit[entry] = transmit;
   end
 
   // transmit time still outstanding in each list
@@ -227,9 +239,9 @@ module port_ogt
     retired_completion <= {time_now[31:24] - 8'(completion_wrap), status_time};
     retired_outstanding <= outstanding_next[retire_express];
     if (flush) begin
-      retired_difference <= 16'(entry_length[retire_index]) + 16'(cfg_wire_overhead);
+      retired_difference <= 16'(entry_wire[retire_index]);
     end else begin
-      retired_difference <= 16'(entry_length[retire_index]) - 16'(status_length);
+      retired_difference <= 16'(entry_wire[retire_index]) - 16'(cfg_wire_overhead) - 16'(status_length);
     end
   end
 
@@ -244,12 +256,13 @@ module port_ogt
   assign lateness = retired_completion[29:6] - retired_deadline;
   assign overrun = checked && !lateness[DEADLINE_BITS-1] && lateness != '0;
 
-  logic signed [15:0] difference_signed;
-  logic signed [17:0] slope_signed;
-  logic signed [33:0] product;
+  logic signed [31:0] difference_signed;
+  logic signed [31:0] slope_signed;
+  logic signed [31:0] product;
 
-  assign difference_signed = retired_difference;
-  assign slope_signed = {1'b0, retired_slope};
+  // the product fits 32 bits: at most 16,446 bytes times a slope below 2.0
+  assign difference_signed = {{16{retired_difference[15]}}, retired_difference};
+  assign slope_signed = {15'd0, retired_slope};
   assign product = difference_signed * slope_signed;
 
   always_ff @(posedge clk) begin
@@ -266,7 +279,7 @@ module port_ogt
 
   always_ff @(posedge clk) begin
     recon_class <= retired_class;
-    recon_value <= product[31:0];
+    recon_value <= product;
     overrun_ingress <= retired_ingress;
     overrun_class <= retired_class;
     correction_express <= retired_express;

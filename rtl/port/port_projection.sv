@@ -4,7 +4,6 @@ module port_projection (
   input  logic [31:0] time_now,
   input  logic        time_step,
   input  logic        hold_request,
-  input  logic        resync,
   input  logic        grant,
   input  logic        grant_express,
   input  logic [15:0] grant_transmit,
@@ -77,20 +76,19 @@ module port_projection (
   logic [31:0] ahead_p;
   logic [31:0] ahead_e;
   logic        track_p;
+  logic        behind_e;
 
   assign ahead_p = proj_p - time_now;
   assign ahead_e = proj_e - time_now;
   assign track_p = hold_request && !ahead_p[31] && ahead_p != 32'd0;
+  assign behind_e = ahead_e[31];
 
-  // an idle projection is pulled up to switch time, so that the modulo compares stay within range on a
-  // port idle for seconds, and it restarts from switch time after either reset
+  // a projection behind switch time is pulled up to it, so that the modulo compares stay in range on
+  // a port that is idle for seconds
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       proj_p <= '0;
       proj_e <= '0;
-    end else if (resync) begin
-      proj_p <= time_now;
-      proj_e <= time_now;
     end else if (time_step) begin
       proj_p <= step_p;
       proj_e <= step_e;
@@ -113,7 +111,7 @@ module port_projection (
       end
       if (correct_e) begin
         proj_e <= pending_time;
-      end else if (ahead_e[31]) begin
+      end else if (behind_e) begin
         proj_e <= time_now;
       end
     end

@@ -168,11 +168,11 @@ module port_registers (
 
   assign config_change = register_write && register_address == 8'h35 && access_write_data[0];
 
-  // Results of the look-ahead reader that rest on the written value are withdrawn.
+  // writes that the look-ahead results may rest on
   assign admin_parameter_write = register_write && register_address[7:2] == 6'b001100;
   assign gate_view_write = (register_write && (register_address == 8'h08 || register_address == 8'h34))
-                         || (change_pending && admin_parameter_write)
-                         || (change_pending && memory_grant && held_admin && held_write);
+                         || admin_parameter_write
+                         || (memory_grant && held_admin && held_write);
 
   // register read
   always_comb begin
@@ -217,7 +217,7 @@ module port_registers (
     endcase
   end
 
-  // Ring accesses to the administrative half wait while a copy-back runs
+  // ring accesses to the administrative half wait while a copy-back runs
   // and in the cycle of a list change, when the halves swap.
   assign memory_blocked = held_admin && (copy_busy || change_due);
   assign memory_request = state == ACCESS_MEMORY && !memory_blocked;

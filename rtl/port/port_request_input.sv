@@ -9,24 +9,23 @@ module port_request_input
   input  logic [2:0]                 req_class,
   input  logic [LENGTH_BITS-1:0]     req_length,
   input  logic [DEADLINE_BITS-1:0]   req_deadline,
+  input  logic                       req_unchecked,
   input  logic                       cfg_preempt,
   input  logic [CLASSES-1:0]         cfg_express_mask,
   input  logic [15:0]                cfg_ns_per_byte,
   input  logic [5:0]                 cfg_wire_overhead,
-  input  logic [CLASSES-1:0][16:0]   cfg_send_slope,
   input  logic [CLASSES*INGRESS-1:0] slot_valid,
   output logic                       write_valid,
   output logic [5:0]                 write_slot,
-  output logic [LENGTH_BITS-1:0]     write_length,
+  output logic [LENGTH_BITS:0]       write_wire,
   output logic [DEADLINE_BITS-1:0]   write_deadline,
   output logic [15:0]                write_transmit,
   output logic                       write_express,
-  output logic                       charge_valid,
-  output logic [5:0]                 charge_slot,
-  output logic [31:0]                charge_value,
-  output logic                       reject_valid,
-  output logic [2:0]                 reject_ingress,
-  output logic [2:0]                 reject_class,
+  output logic                       write_unchecked,
+  output logic                       answer_valid,
+  output logic                       answer_drop,
+  output logic [2:0]                 answer_ingress,
+  output logic [2:0]                 answer_class,
   output logic [15:0]                drop_count
 );
 
@@ -36,6 +35,7 @@ module port_request_input
   logic [2:0]               request_class;
   logic [LENGTH_BITS-1:0]   request_length;
   logic [DEADLINE_BITS-1:0] request_deadline;
+  logic                     request_unchecked;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -52,6 +52,7 @@ module port_request_input
     request_class <= req_class;
     request_length <= req_length;
     request_deadline <= req_deadline;
+    request_unchecked <= req_unchecked;
   end
 
   // wire time of the overhead bytes, kept apart so that the product below needs no adder in front
@@ -61,7 +62,7 @@ module port_request_input
     overhead_time <= 22'(cfg_wire_overhead) * 22'(cfg_ns_per_byte);
   end
 
-  // slot write or drop
+  // slot write, or a reject or drop answered through the event queue
   logic slot_busy;
   logic drop;
 
@@ -69,38 +70,20 @@ module port_request_input
   assign slot_busy = slot_valid[write_slot];
   assign write_valid = request_valid && !request_reject && !slot_busy;
   assign drop = request_valid && !request_reject && slot_busy;
-  assign reject_valid = request_valid && request_reject;
-  assign reject_ingress = request_ingress;
-  assign reject_class = request_class;
+  assign answer_valid = request_valid && (request_reject || slot_busy);
+  assign answer_drop = !request_reject;
+  assign answer_ingress = request_ingress;
+  assign answer_class = request_class;
 
   // transmit time in ns, 4.12 product shifted down, saturated at 16 bits
   logic [30:0] wire_time;
 
   assign wire_time = 31'(request_length) * 31'(cfg_ns_per_byte) + 31'(overhead_time);
   assign write_transmit = (wire_time[30:28] != 3'd0) ? 16'hFFFF : wire_time[27:12];
-  assign write_length = request_length;
+  assign write_wire = (LENGTH_BITS + 1)'(request_length) + (LENGTH_BITS + 1)'(cfg_wire_overhead);
   assign write_deadline = request_deadline;
   assign write_express = cfg_preempt && cfg_express_mask[request_class];
-
-  // credit charge, one cycle behind the slot write
-  logic [14:0] charge_bytes;
-  logic [16:0] charge_slope;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      charge_valid <= 1'b0;
-    end else begin
-      charge_valid <= write_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    charge_slot <= write_slot;
-    charge_bytes <= 15'(request_length) + 15'(cfg_wire_overhead);
-    charge_slope <= cfg_send_slope[request_class];
-  end
-
-  assign charge_value = 32'(charge_bytes) * 32'(charge_slope);
+  assign write_unchecked = request_unchecked;
 
   // drop counter
   always_ff @(posedge clk) begin

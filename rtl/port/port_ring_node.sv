@@ -42,6 +42,8 @@ module port_ring_node (
   logic        request;
   logic        acknowledge_ring;
 
+  logic        held_failed;
+  logic        core_ready;
   logic        serve;
   logic        pass;
   logic        emit;
@@ -49,6 +51,7 @@ module port_ring_node (
   logic        request_core;
   logic        acknowledge;
   logic        pending;
+  logic        withdrawn;
   logic [31:0] read_data_held;
 
   // pin registers
@@ -70,9 +73,9 @@ module port_ring_node (
     end
   end
 
-  // A packet for this node that meets a held one passes on with its hop
-  // decremented past zero, so that no later node serves it.
-  assign serve = in_valid && in_hop == 4'd0 && !in_done && !held_valid;
+  // a packet for this node that meets a held one, or a core domain in reset,
+  // passes on with its hop decremented past zero, so that no later node serves it
+  assign serve = in_valid && in_hop == 4'd0 && !in_done && !held_valid && core_ready;
   assign pass = in_valid && !serve;
   assign emit = held_valid && result_ready && !in_valid;
 
@@ -95,8 +98,8 @@ module port_ring_node (
     end else if (emit) begin
       ring_out_valid <= 1'b1;
       ring_out_write <= held_write;
-      ring_out_done <= 1'b1;
-      ring_out_hop <= 4'd0;
+      ring_out_done <= !held_failed;
+      ring_out_hop <= held_failed ? 4'hF : 4'd0;
       ring_out_addr <= held_address;
       ring_out_data <= held_data;
     end else begin
@@ -116,6 +119,7 @@ module port_ring_node (
       held_write <= 1'b0;
       held_address <= '0;
       held_data <= '0;
+      held_failed <= 1'b0;
       result_ready <= 1'b0;
       request <= 1'b0;
     end else begin
@@ -124,13 +128,14 @@ module port_ring_node (
         held_write <= in_write;
         held_address <= in_address;
         held_data <= in_data;
+        held_failed <= 1'b0;
       end else if (emit) begin
         held_valid <= 1'b0;
         result_ready <= 1'b0;
       end
 
       // raise one ring cycle after the data is held, and only once the previous handshake has ended
-      if (held_valid && !request && !result_ready && !acknowledge_ring) begin
+      if (held_valid && !request && !result_ready && !acknowledge_ring && core_ready) begin
         request <= 1'b1;
       end
 
@@ -141,14 +146,32 @@ module port_ring_node (
           held_data <= read_data_held;
         end
       end
+
+      // a core reset ends the held access, which the host then sees as failed
+      if (held_valid && !result_ready && !core_ready) begin
+        request <= 1'b0;
+        result_ready <= 1'b1;
+        held_failed <= 1'b1;
+      end
     end
   end
 
-  sync_bit u_acknowledge_sync (
+  // the acknowledge synchronizer resets high, so that after a ring reset no
+  // request is raised before a low acknowledge has been sampled
+  sync_bit #(
+    .RESET_VALUE(1'b1)
+  ) u_acknowledge_sync (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
     .data_in(acknowledge),
     .data_out(acknowledge_ring)
+  );
+
+  sync_bit u_core_ready_sync (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .data_in(core_rst_n),
+    .data_out(core_ready)
   );
 
   sync_bit u_request_sync (
@@ -159,7 +182,7 @@ module port_ring_node (
   );
 
   // core side
-  // The held packet is sampled in the first core cycle that sees the
+  // the held packet is sampled in the first core cycle that sees the
   // request. It has been stable for a ring cycle then, and a ring reset
   // cannot clear it until a ring cycle after the request rose.
   always_ff @(posedge core_clk) begin
@@ -169,6 +192,7 @@ module port_ring_node (
       access_address <= '0;
       access_write_data <= '0;
       pending <= 1'b0;
+      withdrawn <= 1'b0;
       acknowledge <= 1'b0;
       read_data_held <= '0;
     end else begin
@@ -180,11 +204,19 @@ module port_ring_node (
         access_address <= held_address;
         access_write_data <= held_data;
         pending <= 1'b1;
+        withdrawn <= 1'b0;
+      end
+
+      // a request that drops while its access runs was lost to a ring reset.
+      // the access completes without an acknowledge, and a new request raised
+      // meanwhile waits for its own access.
+      if (pending && !request_core) begin
+        withdrawn <= 1'b1;
       end
 
       if (pending && access_done) begin
         pending <= 1'b0;
-        acknowledge <= 1'b1;
+        acknowledge <= request_core && !withdrawn;
         read_data_held <= access_read_data;
       end
 

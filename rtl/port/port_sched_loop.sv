@@ -18,9 +18,9 @@ module port_sched_loop
   input  logic                       drain_wait,
   input  logic                       ogt_full,
   input  logic                       time_step,
-  input  logic [LENGTH_BITS-1:0]     head_length,
+  input  logic [CLASSES-1:0][16:0]   cfg_send_slope,
+  input  logic [LENGTH_BITS:0]       head_wire,
   input  logic [DEADLINE_BITS-1:0]   head_deadline,
-  input  logic [31:0]                head_charge,
   input  logic                       head_skip,
   output logic                       grant,
   output logic [2:0]                 grant_class,
@@ -32,14 +32,16 @@ module port_sched_loop
   output logic [2:0]                 alloc_class,
   output logic [2:0]                 alloc_ingress,
   output logic                       alloc_express,
-  output logic [LENGTH_BITS-1:0]     alloc_length,
+  output logic [LENGTH_BITS:0]       alloc_wire,
   output logic [DEADLINE_BITS-1:0]   alloc_deadline,
   output logic [15:0]                alloc_transmit,
-  output logic [31:0]                alloc_charge,
-  output logic                       alloc_skip
+  output logic                       alloc_skip,
+  output logic                       charge_valid,
+  output logic [2:0]                 charge_class,
+  output logic [31:0]                charge_value
 );
 
-  // eligibility
+  // eligibility; a class whose charge is still on its way to the credit is held back
   logic               allowed;
   logic [CLASSES-1:0] eligible;
 
@@ -55,6 +57,9 @@ module port_sched_loop
       head_valid = slot_valid[class_index*INGRESS + int'(cand_ingress[class_index])];
       paced = cand_express[class_index] ? paced_e : paced_p;
       credit_ok = !credit_negative[class_index] || !cfg_shaper_enable[class_index];
+      if (charge_valid && charge_class == 3'(class_index)) begin
+        credit_ok = 1'b0;
+      end
       eligible[class_index] = cand_valid[class_index] && cand_pass[class_index] && head_valid && paced && credit_ok;
     end
   end
@@ -75,7 +80,9 @@ module port_sched_loop
   assign grant_express = cand_express[grant_class];
   assign grant_transmit = cand_transmit[grant_class];
 
-  // granted frame, taken into the outstanding-grant table and the shaper in the next cycle
+  // granted frame, taken into the outstanding-grant table in the next cycle
+  logic [16:0] alloc_slope;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_valid <= 1'b0;
@@ -88,11 +95,26 @@ module port_sched_loop
     alloc_class <= grant_class;
     alloc_ingress <= grant_ingress;
     alloc_express <= grant_express;
-    alloc_length <= head_length;
+    alloc_wire <= head_wire;
     alloc_deadline <= head_deadline;
     alloc_transmit <= grant_transmit;
-    alloc_charge <= head_charge;
     alloc_skip <= head_skip;
+    alloc_slope <= cfg_send_slope[grant_class];
+  end
+
+  // credit charge, taken two cycles after the grant. the class cannot be granted again before its sign
+  // shows the charge, since the check above covers the second cycle and the two-cycle rule the first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      charge_valid <= 1'b0;
+    end else begin
+      charge_valid <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    charge_class <= alloc_class;
+    charge_value <= 32'(alloc_wire) * 32'(alloc_slope);
   end
 
 endmodule

@@ -6,6 +6,9 @@ module port_shaper
   input  logic [CLASSES-1:0]         cfg_shaper_enable,
   input  logic [CLASSES-1:0][17:0]   cfg_idle_slope,
   input  logic [CLASSES*INGRESS-1:0] slot_valid,
+  input  logic [CLASSES-1:0]         look_open,
+  input  logic                       port_up,
+  input  logic                       drain_wait,
   input  logic                       charge_valid,
   input  logic [2:0]                 charge_class,
   input  logic [31:0]                charge_value,
@@ -17,32 +20,67 @@ module port_shaper
 
   localparam logic signed [34:0] CREDIT_MAX = 35'sh0_7FFF_FFFF;
   localparam logic signed [34:0] CREDIT_MIN = 35'sh7_8000_0000;
+  localparam logic [4:0]         EMPTY_CYCLES = 5'd16;
 
-  // the charge of a grant is taken in the cycle after it, which the one-grant-in-two-cycles rule
-  // allows; idle slope is also gained while the charge is pending, so the sequence matches a charge
-  // taken at the grant
+  logic [CLASSES-1:0]      has_head;
+  logic [CLASSES-1:0][4:0] empty_count;
+
+  always_comb begin
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      has_head[class_index] = slot_valid[class_index*INGRESS +: INGRESS] != '0;
+    end
+  end
+
+  // cycles without a head; a grant leaves its head valid in the grant cycle, so this also counts from it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty_count <= '0;
+    end else begin
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        if (has_head[class_index]) begin
+          empty_count[class_index] <= '0;
+        end else if (empty_count[class_index] != EMPTY_CYCLES) begin
+          empty_count[class_index] <= empty_count[class_index] + 5'd1;
+        end
+      end
+    end
+  end
+
+  // the charge arrives two cycles after its grant. in that cycle the idle slope follows the sign after
+  // the charge, so both sums are formed and one is chosen; in the cycle between it follows the sign before
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= '0;
     end else begin
       for (int class_index = 0; class_index < CLASSES; class_index++) begin
-        logic        has_head;
-        logic        charging;
+        logic               charging;
+        logic               waiting;
+        logic signed [34:0] recon_term;
+        logic signed [34:0] charge_term;
+        logic signed [34:0] base;
+        logic signed [34:0] gained;
         logic signed [34:0] sum;
-        logic [31:0] limited;
+        logic [31:0]        limited;
 
-        has_head = slot_valid[class_index*INGRESS +: INGRESS] != '0;
         charging = charge_valid && charge_class == 3'(class_index);
-
-        sum = {{3{credit[class_index][31]}}, credit[class_index]};
-        if (has_head || charging || credit[class_index][31]) begin
-          sum = sum + 35'(cfg_idle_slope[class_index]);
-        end
+        recon_term = '0;
+        charge_term = '0;
         if (recon_valid && recon_class == 3'(class_index)) begin
-          sum = sum + {{3{recon_value[31]}}, recon_value};
+          recon_term = {{3{recon_value[31]}}, recon_value};
         end
         if (charging) begin
-          sum = sum - 35'(charge_value);
+          charge_term = 35'(charge_value);
+        end
+
+        base = {{3{credit[class_index][31]}}, credit[class_index]} + recon_term - charge_term;
+        gained = {{3{credit[class_index][31]}}, credit[class_index]} + recon_term - charge_term
+                 + 35'(cfg_idle_slope[class_index]);
+
+        waiting = has_head[class_index] || (charging ? base[34] : credit[class_index][31]);
+        if (waiting && look_open[class_index] && port_up && !drain_wait) begin
+          sum = gained;
+        end else begin
+          sum = base;
         end
 
         // saturation
@@ -56,7 +94,7 @@ module port_shaper
 
         if (!cfg_shaper_enable[class_index]) begin
           credit[class_index] <= '0;
-        end else if (!has_head && !limited[31] && limited != '0) begin
+        end else if (empty_count[class_index] == EMPTY_CYCLES && !limited[31] && limited != '0) begin
           credit[class_index] <= '0;
         end else begin
           credit[class_index] <= limited;

@@ -14,6 +14,7 @@ module port_status_fifo
   input  logic                        port_up,
   input  logic                        read_allowed,
   output logic                        read,
+  output logic                        empty,
   output logic                        status_valid,
   output logic                        status_express,
   output logic [LENGTH_BITS-1:0]      status_length,
@@ -90,16 +91,19 @@ module port_status_fifo
       .clk_gated(entry_clock)
     );
 
+    logic [WORD_BITS-1:0] word;
+
     always_ff @(posedge entry_clock) begin
-      memory[entry] <= {in_express, in_length, in_time};
+      word <= {in_express, in_length, in_time};
     end
+
+    assign memory[entry] = word;
   end
 
   // core side: the write pointer takes one stage more than the port ready flag, so that a pointer reset
   // is never seen before the port goes down
   logic [3:0] write_gray_sync;
   logic [3:0] write_gray_seen;
-  logic       empty;
   logic [3:0] read_binary_next;
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_write_sync

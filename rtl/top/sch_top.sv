@@ -52,19 +52,18 @@ module sch_top
 
   logic [PORTS-1:0]                    candidate_valid;
   logic [PORTS-1:0][STREAM_BITS-1:0]   candidate_stream;
-  logic [PORTS-1:0][1:0]               head_bank;
   logic [PORTS-1:0][2:0]               head_egress;
   logic [PORTS-1:0][LENGTH_BITS-1:0]   head_length;
-  logic [PORTS-1:0][DEADLINE_BITS+5:0] head_arrival;
+  logic [PORTS-1:0][ARRIVAL_BITS-1:0]  head_arrival;
   logic [PORTS-1:0]                    issue;
   logic [PORTS-1:0]                    taken;
   logic [PORTS-1:0]                    credit;
 
+  logic [PORTS-1:0]                    result_loading;
   logic [PORTS-1:0]                    result_valid;
-  logic [PORTS-1:0][2:0]               result_egress;
   logic [PORTS-1:0]                    result_reject;
+  logic [PORTS-1:0]                    result_unchecked;
   logic [PORTS-1:0][2:0]               result_class;
-  logic [PORTS-1:0][LENGTH_BITS-1:0]   result_length;
   logic [PORTS-1:0][DEADLINE_BITS-1:0] result_deadline;
   logic [PORTS-1:0]                    rejected;
 
@@ -76,11 +75,13 @@ module sch_top
   logic [49:0]                         stream_read_data;
 
   logic [TIME_BITS-1:0]                switch_time;
+  logic                                switch_step;
   logic [PORTS-1:0][TIME_BITS-1:0]     port_time;
   logic [PORTS-1:0]                    port_step;
 
   logic [PORTS-1:0]                    port_req_valid;
   logic [PORTS-1:0]                    port_req_reject;
+  logic [PORTS-1:0]                    port_req_unchecked;
   logic [PORTS-1:0][2:0]               port_req_ingress;
   logic [PORTS-1:0][2:0]               port_req_class;
   logic [PORTS-1:0][LENGTH_BITS-1:0]   port_req_length;
@@ -139,7 +140,6 @@ module sch_top
     .taken(taken),
     .candidate_valid(candidate_valid),
     .candidate_stream(candidate_stream),
-    .head_bank(head_bank),
     .head_egress(head_egress),
     .head_length(head_length),
     .head_arrival(head_arrival),
@@ -152,17 +152,17 @@ module sch_top
     .rst_n(top_core_rst_n),
     .candidate_valid(candidate_valid),
     .candidate_stream(candidate_stream),
-    .head_bank(head_bank),
-    .head_egress(head_egress),
     .head_length(head_length),
     .head_arrival(head_arrival),
+    .switch_time(switch_time[ARRIVAL_BITS-1:0]),
+    .switch_step(switch_step),
     .taken(taken),
     .issue(issue),
+    .result_loading(result_loading),
     .result_valid(result_valid),
-    .result_egress(result_egress),
     .result_reject(result_reject),
+    .result_unchecked(result_unchecked),
     .result_class(result_class),
-    .result_length(result_length),
     .result_deadline(result_deadline),
     .rejected(rejected),
     .ring_request(stream_request),
@@ -176,16 +176,19 @@ module sch_top
   top_crossbar u_crossbar (
     .clk(top_core_clk),
     .rst_n(top_core_rst_n),
+    .head_egress(head_egress),
+    .head_length(head_length),
+    .result_loading(result_loading),
     .result_valid(result_valid),
-    .result_egress(result_egress),
     .result_reject(result_reject),
+    .result_unchecked(result_unchecked),
     .result_class(result_class),
-    .result_length(result_length),
     .result_deadline(result_deadline),
     .port_hold(port_req_hold),
     .taken(taken),
     .req_valid(port_req_valid),
     .req_reject(port_req_reject),
+    .req_unchecked(port_req_unchecked),
     .req_ingress(port_req_ingress),
     .req_class(port_req_class),
     .req_length(port_req_length),
@@ -208,6 +211,7 @@ module sch_top
     .time_step(time_step),
     .time_step_value(time_step_value),
     .switch_time(switch_time),
+    .switch_step(switch_step),
     .port_time(port_time),
     .port_step(port_step)
   );
@@ -278,6 +282,7 @@ module sch_top
     .scan_out(scan_out[0*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .req_valid(port_req_valid[0]),
     .req_reject(port_req_reject[0]),
+    .req_unchecked(port_req_unchecked[0]),
     .req_ingress(port_req_ingress[0]),
     .req_class(port_req_class[0]),
     .req_length(port_req_length[0]),
@@ -325,6 +330,7 @@ module sch_top
     .scan_out(scan_out[1*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .req_valid(port_req_valid[1]),
     .req_reject(port_req_reject[1]),
+    .req_unchecked(port_req_unchecked[1]),
     .req_ingress(port_req_ingress[1]),
     .req_class(port_req_class[1]),
     .req_length(port_req_length[1]),
@@ -372,6 +378,7 @@ module sch_top
     .scan_out(scan_out[2*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .req_valid(port_req_valid[2]),
     .req_reject(port_req_reject[2]),
+    .req_unchecked(port_req_unchecked[2]),
     .req_ingress(port_req_ingress[2]),
     .req_class(port_req_class[2]),
     .req_length(port_req_length[2]),
@@ -419,6 +426,7 @@ module sch_top
     .scan_out(scan_out[3*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .req_valid(port_req_valid[3]),
     .req_reject(port_req_reject[3]),
+    .req_unchecked(port_req_unchecked[3]),
     .req_ingress(port_req_ingress[3]),
     .req_class(port_req_class[3]),
     .req_length(port_req_length[3]),
@@ -466,6 +474,7 @@ module sch_top
     .scan_out(scan_out[4*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .req_valid(port_req_valid[4]),
     .req_reject(port_req_reject[4]),
+    .req_unchecked(port_req_unchecked[4]),
     .req_ingress(port_req_ingress[4]),
     .req_class(port_req_class[4]),
     .req_length(port_req_length[4]),
@@ -513,6 +522,7 @@ module sch_top
     .scan_out(scan_out[5*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .req_valid(port_req_valid[5]),
     .req_reject(port_req_reject[5]),
+    .req_unchecked(port_req_unchecked[5]),
     .req_ingress(port_req_ingress[5]),
     .req_class(port_req_class[5]),
     .req_length(port_req_length[5]),
@@ -560,6 +570,7 @@ module sch_top
     .scan_out(scan_out[6*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .req_valid(port_req_valid[6]),
     .req_reject(port_req_reject[6]),
+    .req_unchecked(port_req_unchecked[6]),
     .req_ingress(port_req_ingress[6]),
     .req_class(port_req_class[6]),
     .req_length(port_req_length[6]),
@@ -607,6 +618,7 @@ module sch_top
     .scan_out(scan_out[7*PORT_SCAN_CHAINS +: PORT_SCAN_CHAINS]),
     .req_valid(port_req_valid[7]),
     .req_reject(port_req_reject[7]),
+    .req_unchecked(port_req_unchecked[7]),
     .req_ingress(port_req_ingress[7]),
     .req_class(port_req_class[7]),
     .req_length(port_req_length[7]),

@@ -1,8 +1,6 @@
 module top_intake
   import sch_pkg::*;
-#(
-  localparam int SUM_BITS = DEADLINE_BITS + 6
-) (
+(
   input  logic                               clk,
   input  logic                               rst_n,
   input  logic [PORTS*64-1:0]                req_data,
@@ -10,29 +8,27 @@ module top_intake
   input  logic [PORTS-1:0]                   taken,
   output logic [PORTS-1:0]                   candidate_valid,
   output logic [PORTS-1:0][STREAM_BITS-1:0]  candidate_stream,
-  output logic [PORTS-1:0][1:0]              head_bank,
   output logic [PORTS-1:0][2:0]              head_egress,
   output logic [PORTS-1:0][LENGTH_BITS-1:0]  head_length,
-  output logic [PORTS-1:0][SUM_BITS-1:0]     head_arrival,
+  output logic [PORTS-1:0][ARRIVAL_BITS-1:0]     head_arrival,
   output logic [PORTS-1:0]                   credit,
   output logic                               gnt_ready
 );
 
   localparam int DEPTH = 4;
 
-  typedef struct packed {
-    logic [2:0]               egress;
-    logic [STREAM_BITS-1:0]   stream;
-    logic [LENGTH_BITS-1:0]   length;
-    logic [SUM_BITS-1:0]      arrival;
-  } request_t;
-
-  logic [PORTS-1:0] input_valid;
-  request_t         input_request [PORTS];
-  request_t         entry [PORTS][DEPTH];
-  logic [2:0]       count [PORTS];
-  logic [PORTS-1:0] issued;
-  logic [2:0]       startup_credits;
+  logic [PORTS-1:0]         input_valid;
+  logic [2:0]               input_egress [PORTS];
+  logic [STREAM_BITS-1:0]   input_stream [PORTS];
+  logic [LENGTH_BITS-1:0]   input_length [PORTS];
+  logic [ARRIVAL_BITS-1:0]      input_arrival [PORTS];
+  logic [2:0]               entry_egress [PORTS][DEPTH];
+  logic [STREAM_BITS-1:0]   entry_stream [PORTS][DEPTH];
+  logic [LENGTH_BITS-1:0]   entry_length [PORTS][DEPTH];
+  logic [ARRIVAL_BITS-1:0]      entry_arrival [PORTS][DEPTH];
+  logic [2:0]               count [PORTS];
+  logic [PORTS-1:0]         issued;
+  logic [2:0]               startup_credits;
 
   // north input register
   always_ff @(posedge clk) begin
@@ -47,34 +43,32 @@ module top_intake
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < PORTS; lane++) begin
-      input_request[lane].egress <= req_data[64*lane+1 +: 3];
-      input_request[lane].stream <= req_data[64*lane+4 +: STREAM_BITS];
-      input_request[lane].length <= req_data[64*lane+14 +: LENGTH_BITS];
-      input_request[lane].arrival <= req_data[64*lane+28 +: SUM_BITS];
+      input_egress[lane] <= req_data[64*lane+1 +: 3];
+      input_stream[lane] <= req_data[64*lane+4 +: STREAM_BITS];
+      input_length[lane] <= req_data[64*lane+14 +: LENGTH_BITS];
+      input_arrival[lane] <= req_data[64*lane+28 +: ARRIVAL_BITS];
     end
   end
 
-  // next entry for the lookup
   // The head stays in the FIFO until the crossbar takes its result, so the entry behind it
   // can be looked up in the cycle of the take, from the input register when the FIFO holds no more.
   always_comb begin
     for (int lane = 0; lane < PORTS; lane++) begin
       if (!issued[lane]) begin
         candidate_valid[lane] = count[lane] != 0 || input_valid[lane];
-        candidate_stream[lane] = count[lane] != 0 ? entry[lane][0].stream : input_request[lane].stream;
+        candidate_stream[lane] = count[lane] != 0 ? entry_stream[lane][0] : input_stream[lane];
       end else begin
         candidate_valid[lane] = taken[lane] && (count[lane] > 1 || input_valid[lane]);
-        candidate_stream[lane] = count[lane] > 1 ? entry[lane][1].stream : input_request[lane].stream;
+        candidate_stream[lane] = count[lane] > 1 ? entry_stream[lane][1] : input_stream[lane];
       end
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < PORTS; lane++) begin
-      head_bank[lane] = entry[lane][0].stream[1:0];
-      head_egress[lane] = entry[lane][0].egress;
-      head_length[lane] = entry[lane][0].length;
-      head_arrival[lane] = entry[lane][0].arrival;
+      head_egress[lane] = entry_egress[lane][0];
+      head_length[lane] = entry_length[lane][0];
+      head_arrival[lane] = entry_arrival[lane][0];
     end
   end
 
@@ -100,15 +94,18 @@ module top_intake
   // shift fifo, head in entry 0
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < PORTS; lane++) begin
-      for (int slot = 0; slot < DEPTH - 1; slot++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
         if (input_valid[lane] && count[lane] - 3'(taken[lane]) == 3'(slot)) begin
-          entry[lane][slot] <= input_request[lane];
-        end else if (taken[lane]) begin
-          entry[lane][slot] <= entry[lane][slot + 1];
+          entry_egress[lane][slot] <= input_egress[lane];
+          entry_stream[lane][slot] <= input_stream[lane];
+          entry_length[lane][slot] <= input_length[lane];
+          entry_arrival[lane][slot] <= input_arrival[lane];
+        end else if (taken[lane] && slot < DEPTH - 1) begin
+          entry_egress[lane][slot] <= entry_egress[lane][(slot + 1) % DEPTH];
+          entry_stream[lane][slot] <= entry_stream[lane][(slot + 1) % DEPTH];
+          entry_length[lane][slot] <= entry_length[lane][(slot + 1) % DEPTH];
+          entry_arrival[lane][slot] <= entry_arrival[lane][(slot + 1) % DEPTH];
         end
-      end
-      if (input_valid[lane] && count[lane] - 3'(taken[lane]) == 3'(DEPTH - 1)) begin
-        entry[lane][DEPTH - 1] <= input_request[lane];
       end
     end
   end

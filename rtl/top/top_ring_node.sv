@@ -75,6 +75,8 @@ module top_ring_node
   logic [RING_DATA_BITS-1:0]   held_data;
   logic                        acknowledge;
   logic                        acknowledge_seen;
+  logic                        core_up;
+  logic                        core_up_seen;
   logic                        request_seen;
   access_state_t               state;
   logic                        access_write;
@@ -97,7 +99,8 @@ module top_ring_node
     end
   end
 
-  assign serve = incoming.valid && incoming.hop == 0 && !incoming.done && !serving;
+  // A packet for this node is passed on unserved while the node is busy or its core domain is in reset.
+  assign serve = incoming.valid && incoming.hop == 0 && !incoming.done && !serving && core_up_seen;
   assign send = complete && !incoming.valid;
 
   // A new access first waits until the core side has dropped the acknowledge of the last
@@ -190,7 +193,24 @@ module top_ring_node
     .data_out(acknowledge_seen)
   );
 
+  sync_bit #(
+    .RESET_VALUE(1'b0)
+  ) u_core_up_sync (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n),
+    .data_in(core_up),
+    .data_out(core_up_seen)
+  );
+
   // core side
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_up <= 1'b0;
+    end else begin
+      core_up <= 1'b1;
+    end
+  end
+
   assign stream_access = access_addr[RING_ADDR_BITS-1:11] == 5'b00010;
 
   always_ff @(posedge core_clk) begin
