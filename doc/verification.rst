@@ -1,15 +1,23 @@
 Verification
 ============
 
-The top-level testbench ``sch_tb`` (tb/sch_tb.sv) holds one ``sch_top`` as ``dut`` and surrounds it with
-models of everything that the switch connects to it: a queue manager on the north lanes, a MAC on each
-port, the time-sync unit on the time bus and a host on the register ring. It is written from the
-specification and the Interface chapter alone and never looks inside the design. Every run checks the
-design against rules taken from the specification, and the directed runs also compare the events of
-every port with those that the reference model (model/sch_model.py) predicts for the same stimulus.
+The top-level testbench ``sch_tb`` holds one ``sch_top`` as ``dut`` and surrounds it with models of
+everything that the switch connects to it: a queue manager on the north lanes, a MAC on each port, the
+time-sync unit on the time bus and a host on the register ring. It is written from the specification
+and the Interface chapter alone and never looks inside the design. Every run checks the design against
+rules taken from the specification, and the directed runs also compare the events of every port with
+those that the reference model (model/sch_model.py) predicts for the same stimulus.
 
 The testbench runs under Verilator with ``--binary --timing``. It uses no DPI, writes no file and
 overrides no parameter. ``$urandom`` is seeded with a fixed value, so a run repeats exactly.
+
+=====================  ==================================================================
+file                   contents
+=====================  ==================================================================
+tb/sch_tb.sv           clocks, ``dut``, queue manager, time-sync model, checkers, runs
+tb/mac_model.sv        MAC of one port, placed eight times
+tb/ring_host.sv        register ring host
+=====================  ==================================================================
 
 Testbench
 ---------
@@ -22,7 +30,7 @@ signal           driven as
 ===============  ==========================================================================
 core_clk         period from ``+period_ns`` (1.25 ns when not given)
 port_clk[N]      6.4 ns, first edge at 0.37 + 0.79 N ns, scaled by the port's ppm offset
-ring_clk         10 ns, first edge at 3.1 ns
+ring_clk         10 ns, first rising edge at 8.1 ns
 scan_clk         held low
 test_mode        held low
 scan_en          held low
@@ -32,7 +40,7 @@ time_rate        0x14000 (1.25 ns per cycle) until the stimulus changes it
 
 All resets are held low for the first 200 ns. Stimulus cycles are counted from the first rising edge of
 core_clk at which ``gnt_ready`` is high (cycle 0). Every input of the design is driven just after a
-core_clk edge and sampled by the design at the next one.
+clock edge of its domain and sampled by the design at the next one.
 
 Models
 ~~~~~~
@@ -48,36 +56,42 @@ its buffer read in that cycle. The MAC sends (length + 20) bytes at 0.8 ns per b
 port's ppm offset, and at the end of each frame queues a status word (express bit, length and bits
 23:0 of switch time). Status words go out one per port_clk cycle. ``mac_status_empty`` is high while the
 MAC holds no ready frame, sends nothing and has no status word left to send. When the MAC honours hold,
-a preemptable frame is suspended while ``mac_hold`` is set or while an express frame is on the wire,
-and a ready express frame goes first. Otherwise all frames leave in grant order. A paused MAC sends
-nothing, reports nothing and holds ``mac_status_empty`` low. A MAC is never reset, so it finishes the
-frames granted before a reset of the design.
+a preemptable frame is suspended while ``mac_hold`` is set or while an express frame is ready, and a
+ready express frame goes first. Otherwise all frames leave in grant order. A paused MAC sends nothing,
+reports nothing and holds ``mac_status_empty`` low. A MAC is never reset, so it finishes the frames
+granted before a reset of the design.
+
+The wire advances in steps of up to 16 bytes (12.8 ns), and ``mac_hold`` and ready express frames are
+sampled between steps. A frame always ends on its last byte, so completion times are exact.
 
 The time-sync model keeps its own switch time in the 4.16 format of ``time_rate``. It adds the rate of
 the previous cycle at every core_clk edge and loads the stepped value in the cycle of a step, in which
 ``time_step`` is pulsed with ``time_step_value``.
 
-The ring host sends one packet at a time on ring_clk and waits for it to come back. A packet that comes
-back with done low fails the run. A ring reset loses the packet in flight, which is then not checked.
-The host watches the ring writes that it makes and keeps a copy of the stream table and of
-``PORT_CTRL`` and ``GRANT_LEAD_NS`` of every port. A core reset returns the copies of the partition
-registers to their reset values.
+The ring host sends one packet at a time on ring_clk and waits for it to come back. With the present
+design a packet needs 24 ring_clk cycles for the round trip, and an access takes 26 ring_clk cycles
+(about 208 core cycles) from one start to the next. A ring reset loses
+the packet in flight, which is then not checked. The host watches its own ring writes and keeps a copy
+of the stream table and of ``GRANT_LEAD_NS`` of every port. A core reset returns the copies of the
+partition registers to their reset values.
 
 Runs
 ----
 
 Each run is selected with ``+test=NAME``. A directed run plays ``tests/cases/NAME.stim`` and checks the
-events of every port against ``tests/cases/NAME.exp``. Both files are written by model/make_cases.py.
+events of every port against ``tests/cases/NAME.exp``. Both files are written by model/make_cases.py,
+and the cases themselves are described in tests/cases/README.rst. The covers column names findings of
+the Design review chapter.
 
 ==============  ============================================  ==========================================  ==============
 run             drives                                        checks beyond the checkers                  covers
 ==============  ============================================  ==========================================  ==============
-``workload``    16 streams, then one uncontended request      request-to-grant latency of uncontended     9, throughput
-                at a time to two classes of every port,       requests, lowest wire-busy share, both
-                then every queue of every port backlogged     printed as figures
-                with random lengths of 64 to 1,522 bytes
-                (one in 32 oversize), gate lists loaded and
-                switched on during the backlog and off again
+``workload``    one stream per class, then one uncontended    request-to-grant latency of uncontended     9, throughput
+                request to every port, then every queue of    requests, lowest wire-busy share, both
+                every port backlogged with random lengths of  printed as figures
+                64 to 1,522 bytes (one in 32 oversize), gate
+                lists loaded and switched on for ports 0 and
+                7 during the backlog and off again
 ``priority``    one class granted back to back from two       events against the model                    2
                 ingress ports, strict priority across classes
 ``shaper``      credit-based shaping of several classes       events against the model                    shaper
@@ -93,7 +107,8 @@ run             drives                                        checks beyond the 
                 class open in the old list and closed in the
                 new one
 ``reject``      simultaneous oversize requests to one port    events against the model                    4, 9
-                during grants, all lanes to one port
+                during grants, all lanes to one port, a
+                request dropped on an occupied slot
 ``port_reset``  a port reset in mid-traffic and a request in  events against the model, first request     6
                 the first cycle after its release             after release answered
 ``core_reset``  a core reset in mid-traffic with a long       events against the model, first request     6, 7, S1
@@ -101,28 +116,37 @@ run             drives                                        checks beyond the 
                 ``gnt_ready`` allows
 ``ring_reset``  a ring reset with an access in flight, an     events and read-back against the model,     ring reset
                 access in the first ring cycle after release  first access after release served
-``table``       stream table and register reads and writes    read-back against the model                 registers
+``table``       stream table and register reads and writes,   events and read-back against the model      registers
+                a full outstanding-grant table
 ==============  ============================================  ==========================================  ==============
 
-The covers column names findings of the Design review chapter. The cases themselves are described
-with the reference model.
+Workload
+~~~~~~~~
 
-Workload figures
-~~~~~~~~~~~~~~~~
+The workload writes one stream per class into the stream table (maximum frame 1,522 bytes, residence
+budget 1 ms, except 2 us for class 3 so that overruns occur). It then sends one uncontended request to
+every port and waits for each to be granted and sent. After that the queue manager keeps every
+(egress, class, ingress) queue backlogged: as soon as a request is answered, the next request of that
+queue is sent. While the backlog runs, ports 0 and 7 get a gate list of two entries that closes classes
+4 to 7 for 800 ns of every cycle, and their gate lists are switched on. Shapers stay off. At the end the
+gate lists are switched off again under the backlog. The run takes about 20 us of simulated time.
 
-The workload prints two lines that the sign-off goals read:
+It prints two lines that the sign-off goals read:
 
 ``FIGURE request_to_grant_cycles N``
   The largest latency, in core cycles from the cycle in which the request is on ``req_data`` to the
   cycle in which its grant is on ``gnt_data``, among requests that met no contention. A request counts
   as uncontended when, in the cycle in which it is sent, every lane holds four credits, no request is
-  outstanding, the wire of its port has been idle for at least 100 ns, its gate list is off and no shaper
-  is enabled. The bound is 12 cycles, and a longer latency also fails the run.
+  outstanding, the wire of its port has been idle for at least 100 ns, and its class is open (the gate
+  list of its port is off, or the class is one that the list never closes). The bound is 12 cycles, and
+  a longer latency also fails the run.
 
 ``FIGURE line_rate_pct X``
-  The lowest share, over the eight ports, of wire-busy time in a window that opens 2 us after every
-  queue of every port has received its first request and closes when the backlog stops. The window
-  spans the time with gate lists on and off.
+  The lowest share, over the eight ports, of wire-busy time in a 6 us window in which every queue of
+  every port is backlogged. A write to a gate list or to ``CONFIG_CHANGE`` aborts the look-ahead scan,
+  which leaves the wire idle for a few tens of nanoseconds, so the window opens one list cycle (3.6 us)
+  after the last such write. Within the window, ports 0 and 7 run their gate lists and the other ports
+  run with the gate list off.
 
 Checkers
 --------
@@ -133,40 +157,54 @@ These checks run in every run and follow from the specification alone.
 check                              fails when
 =================================  =====================================================================
 grant spacing                      a port grants in two consecutive cycles
-answers                            an event answers an (egress, ingress, class) with no request
-                                   outstanding, or a second time
+answers                            a grant, reject or drop answers an (egress, ingress, class) with no
+                                   request outstanding; a drop answers the newest such request, the
+                                   others the oldest
 stream table                       a request is granted that the stream table rejects (entry not valid or
                                    length above its maximum frame), or rejected when it accepts it
 overruns                           an overrun names an ingress and class with no completed frame of that
                                    port
 grant bus idle                     ``gnt_data`` is not all low while ``gnt_ready`` is low
+ready in core reset                ``gnt_ready`` is high more than 4 core cycles after ``core_rst_n``
+                                   fell and before it rises
+express bit                        a grant's express bit differs from ``PORT_CTRL`` bit 1 and the
+                                   class's bit of the express class mask (checked for requests sent
+                                   after the last write of ``PORT_CTRL``)
+hold in port reset                 ``mac_hold`` of a port is set more than 30 ns after its
+                                   ``port_rst_n`` fell and before it rises
 grants in port reset               a port grants more than 8 core cycles after its ``port_rst_n`` fell
                                    and before it rises
 drain wait                         a port grants after a core or port reset before its MAC has shown
                                    ``mac_status_empty`` at least one grant lead (less 5 ns) after release
-request credits                    a lane is given a fifth credit
+request credits                    a lane has not received its four credits 6 cycles after
+                                   ``gnt_ready`` rises, is given a fifth credit, or does not hold all
+                                   four at the end of a directed run
 event sequence                     the sequence field of a lane does not count its events modulo 32 from
                                    0 after ``gnt_ready`` rises
-event fields                       an event has kind 3, or a reject or overrun has the express bit set
+event fields                       a reject, drop or overrun has the express bit set
 MAC status order                   the MAC model retires a status out of the grant order of its kind
 reset access                       after a reset release, the first request (for a port reset, the first
                                    to that port) is not answered, or the first ring access is lost or
                                    unserved
 ring                               a packet comes back unserved, differs from a ring check under its
-                                   mask, comes back unsent, or does not come back within 20 us
+                                   mask, comes back unsent, or does not come back within 5 us
 uncontended latency                an uncontended request of the workload waits more than 12 cycles
 =================================  =====================================================================
 
 The 8-cycle grace after ``port_rst_n`` falls covers the port-down synchronizer and the two registers
-between the scheduling loop and the pins. Because the class of an invalid stream entry is not specified,
-a reject of such a request is matched on its ingress alone.
+between the scheduling loop and the pins. The class of a request is taken from the copy of the stream
+table, and a request for a stream that the ring never wrote is matched on its ingress alone. A ring
+write that passes a node unserved while the core domain is in reset is reported and not counted as a
+failure, because a node accepts no access while its core side is in reset. An unserved ring check
+always fails.
 
 A directed run also fails when an event differs from the next expected event of its port, when an event
 is left over or missing at the end, when a request never got a credit or a ring access never finished by
 the end, or when a reset run releases a reset with no access after it. A watchdog ends every run after
 2 ms of simulated time, and a run also fails when ``gnt_ready`` has not risen 20,000 core cycles after
 the power-on reset. A run ends with ``BENCH PASS`` as its last line, or stops at the first failure with
-``BENCH FAIL`` and its reason, cycle and time, followed by ``$error``.
+``BENCH FAIL`` and its reason, cycle and time, followed by ``$error``. When ring accesses of a directed
+run have started later than their stimulus cycle, the failure report also gives the largest delay.
 
 Stimulus files
 --------------
@@ -174,7 +212,8 @@ Stimulus files
 ``NAME.stim`` holds one 128-bit word per line as 32 hexadecimal digits, with no comments, sorted by
 cycle. Bits 127:96 give the cycle, bits 95:88 the opcode and bits 87:0 the operand. An operation is
 applied in its cycle, except that a request waits for a credit of its lane and a ring access waits for
-the previous ring access to finish. Requests of one lane, and ring accesses, keep their order.
+the previous ring access to finish. Requests of one lane, and ring accesses, keep their order. Ring
+accesses must be placed at least 216 core cycles apart to keep to their stimulus cycles.
 
 ======  ==========  ================================================================================
 opcode  name        operand
@@ -199,27 +238,33 @@ in the design do not change the outcome.
 ends with ``ffffffff``. Events of different ports may interleave freely, but the events of each port
 must appear in exactly this order, and no other event may appear.
 
-=====  =============================================
+=====  ==================================================
 bits   field
-=====  =============================================
+=====  ==================================================
 2:0    port
-4:3    kind (0 grant, 1 reject, 2 overrun)
+4:3    kind (0 grant, 1 reject, 2 overrun, 3 drop)
 7:5    ingress
 10:8   class
 11     express
 31:12  zero
-=====  =============================================
+=====  ==================================================
 
 Building and running
 --------------------
 
-The testbench is built with the RTL, the two fakeram models and the ICG cell model of the kit, and each
-run is started from the repository root::
+Sign-off builds and runs the testbench with ``signoff run --only design,bench`` on the top level. For a
+run by hand, the testbench is built with the RTL and the two memory models, and each run is started from
+the repository root::
 
   verilator --binary --timing -j 4 --top-module sch_tb -Mdir build/bench -o sch_tb \
     rtl/common/sch_pkg.sv rtl/common/*.sv rtl/port/*.sv rtl/top/*.sv \
-    $FLOW_HOME/platforms/asap7/verilog/fakeram7_256x34.v \
-    $FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v \
-    $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    fakeram7_256x34.v fakeram_256x64.v ICGx1_ASAP7_75t_L.v \
     tb/mac_model.sv tb/ring_host.sv tb/sch_tb.sv
   build/bench/sch_tb +test=workload +period_ns=1.25
+
+Note that the kit's fakeram models OR write data into the old word, so a hand run needs copies in
+which a write replaces the word, or gate-list changes read back wrong. The kit's Verilog folder also
+has no model of the LVT clock gate that rtl/common/clock_gate.sv uses, and its RVT model relies on a
+primitive and timing-check nets that Verilator does not simulate, so a hand run needs a behavioural
+model of the cell (a latch on the low phase of the clock, ANDed with the clock). Sign-off supplies both
+itself.

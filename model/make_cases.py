@@ -9,7 +9,7 @@ import sch_model as sm  # noqa: E402
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 # must match OGT_DEPTH of the partition
-OGT_DEPTH = 32
+OGT_DEPTH = 16
 
 RING_SPACING = 160
 START_TIME = 1_000_000
@@ -23,7 +23,11 @@ VARIANTS = [
     {"ring_effect": 140, "ring_busy": 158},
     {"head_delay": 3, "credit_return": 4},
     {"scan_age": 60},
-    {"drain_margin": 1},
+    {"drain_margin": 6},
+    {"scan": 200},
+    {"time_skew": -8},
+    {"request_delay": 48},
+    {"control_delay": 48},
 ]
 
 
@@ -45,7 +49,16 @@ class Case:
         self.end_cycle = None
 
     def time_at(self, cycle):
-        return self.start_time + int(cycle * sm.CYCLE_NS)
+        anchor, value, rate = 0, self.start_time << 16, sm.NOMINAL_RATE
+        for at, opcode, operand in self.sorted_ops():
+            if at > cycle:
+                break
+            if opcode == sm.OP_TIME_STEP:
+                anchor, value = at, operand << 16
+            elif opcode == sm.OP_TIME_RATE:
+                value += (at + 1 - anchor) * rate
+                anchor, rate = at + 1, operand
+        return (value + (cycle - anchor) * rate) >> 16
 
     def cycle_at(self, time):
         return cycles(time - self.start_time)
@@ -171,11 +184,11 @@ def shaper():
     case.port_write(0, sm.IDLE_SLOPE + 6, 0x7800)
     case.port_write(0, sm.SEND_SLOPE + 6, 0x10000)
 
-    # classes 5 and 4 at 50 and 20 percent above class 1 on egress 1
+    # classes 5 and 4 at 44 and 18 percent above class 1 on egress 1
     case.port_write(1, sm.SHAPER_ENABLE, 0x30)
-    case.port_write(1, sm.IDLE_SLOPE + 5, 0xC800)
+    case.port_write(1, sm.IDLE_SLOPE + 5, 0xB000)
     case.port_write(1, sm.SEND_SLOPE + 5, 0x10000)
-    case.port_write(1, sm.IDLE_SLOPE + 4, 0x5000)
+    case.port_write(1, sm.IDLE_SLOPE + 4, 0x4800)
     case.port_write(1, sm.SEND_SLOPE + 4, 0x10000)
 
     # class 7 with credit to spare on egress 2, two ingress ports in a row
@@ -188,16 +201,17 @@ def shaper():
         case.request(t0, lane, 0, 6, 1000)
         case.request(t0, lane, 0, 2, 1000)
         case.request(t0 + 20, lane, 1, 5, 1000)
-        case.request(t0 + 20, lane, 1, 4, 1000)
         case.request(t0 + 20, lane, 1, 1, 1000)
+    for lane in range(4):
+        case.request(t0 + 20, lane, 1, 4, 1000)
     case.request(t0, 0, 2, 0, 1522)
     case.request(t0 + 200, 0, 2, 7, 200)
     case.request(t0 + 200, 1, 2, 7, 200)
     case.request(t0 + 200, 2, 2, 3, 200)
 
-    # credit negative just after a class 6 grant, zero once the class is idle
+    # class 7 keeps a credit to spare after both grants, idle shaped classes end at zero
     case.port_check(2, sm.CREDIT + 7, 0, 0x80000000, cycle=t0 + 1600)
-    finish = t0 + cycles(24 * transmit_ns(1000)) + 2000
+    finish = t0 + 21000
     case.port_check(0, sm.CREDIT + 6, 0, cycle=finish)
     case.port_check(1, sm.CREDIT + 5, 0, cycle=finish)
     case.end(case.ring_free)
@@ -225,8 +239,9 @@ def gates():
     case.port_write(2, sm.PORT_CTRL, 0x5)
     case.gate_list(2, base, 4000, [(0x21, 0, 300), (0x22, 0, 300), (0x24, 0, 300), (0x07, 0, 3100)])
 
-    # a gate closing soon after a long idle time on egress 3
+    # a gate closing soon after a long idle time on egress 3, with a lead longer than a fragment
     case.port_write(3, sm.PORT_CTRL, 0x5)
+    case.port_write(3, sm.GRANT_LEAD_NS, 200)
     case.gate_list(3, base, 4000, [(0x12, 0, 2000), (0x02, 0, 2000)])
 
     # a 5 ns entry on egress 4
@@ -241,7 +256,6 @@ def gates():
     case.request(open_0 + 1200, 4, 0, 7, 200)
 
     case.request(start, 0, 1, 0, 1522)
-    case.request(start + 200, 2, 1, 3, 64)
     case.request(start + 1200, 1, 1, 0, 1522)
     case.request(start + 2400, 3, 1, 3, 500)
 
@@ -259,7 +273,345 @@ def gates():
     return case
 
 
-SCENARIOS = [priority, shaper, gates]
+DRIFT_START = 4700
+
+
+def preempt():
+    case = Case("preempt")
+    for klass in (0, 1, 2, 7):
+        case.stream(klass, klass)
+    case.stream(10, 2, budget=2000)
+    setup_end = 9000
+    base = case.time_at(setup_end)
+
+    # express class 7 and a held preemptable remainder on egress 0
+    case.port_write(0, sm.PORT_CTRL, 0x8007)
+    case.port_write(0, sm.GRANT_LEAD_NS, 200)
+    case.gate_list(0, base, 10000, [(0x7F, 2, 3000), (0x80, 1, 3000), (0x7F, 2, 1600), (0xFB, 0, 2400)])
+    case.mac_mode(0, 0, honours_hold=True)
+
+    # a port clock 3 percent slow under a long backlog on egress 1
+    case.port_write(1, sm.PORT_CTRL, 0x5)
+    case.gate_list(1, base, 20000, [(0x03, 0, 18000), (0x01, 0, 2000)])
+    case.mac_mode(0, 1, ppm=-30000)
+    assert case.ring_free < setup_end
+
+    case.request(case.cycle_at(base + 2300), 0, 0, 10, 1522)
+    case.request(case.cycle_at(base + 3500), 1, 0, 7, 200)
+    case.request(case.cycle_at(base + 4000), 2, 0, 2, 1522)
+    case.request(case.cycle_at(base + 7000), 3, 0, 1, 200)
+
+    first = case.cycle_at(base + DRIFT_START)
+    case.request(first, 0, 1, 1, 1000)
+    for lane in range(1, 8):
+        case.request(first + 160, lane, 1, 1, 1000)
+    second = case.cycle_at(base + DRIFT_START + 6100)
+    for lane in range(8):
+        case.request(second, lane, 1, 1, 1000)
+    case.request(case.cycle_at(base + 15000), 4, 1, 0, 200)
+
+    case.port_check(0, sm.OVERRUN_COUNT, 1, cycle=case.cycle_at(base + 9000))
+    case.end(case.cycle_at(base + 24000))
+    return case
+
+
+def timestep():
+    case = Case("timestep", start_time=2_000_000_000)
+    for klass in (0, 1, 2, 4):
+        case.stream(klass, klass)
+    setup_end = 6000
+    base = case.time_at(setup_end)
+    second = 1_000_000_000
+
+    # class 1 open in the first half of a 10 us cycle, class 2 in the second
+    case.port_write(0, sm.PORT_CTRL, 0x5)
+    case.gate_list(0, base, 10000, [(0x03, 0, 5000), (0x05, 3, 5000)])
+
+    # only class 4 in the list, only class 0 before its base time
+    case.port_write(2, sm.PORT_CTRL, 0x5)
+    case.port_write(2, sm.GATE_DEFAULT, 0x01)
+    case.gate_list(2, base + 4000, 5000, [(0x10, 0, 5000)])
+    assert case.ring_free < setup_end
+
+    start = setup_end + 1600
+    case.request(start, 0, 0, 1, 500)
+    case.request(start + 200, 1, 0, 2, 500)
+    case.request(start, 2, 2, 4, 200)
+
+    # forward by more than a second, into the class 2 half
+    forward = start + 1200
+    case.step(forward, case.time_at(forward) + second + 1700)
+    case.request(forward + 800, 0, 0, 1, 500)
+
+    # backward by a second under a backlog on egress 1
+    backlog = forward + 1600
+    case.request(backlog, 0, 1, 0, 1000)
+    for lane in range(1, 8):
+        case.request(backlog + 160, lane, 1, 0, 1000)
+    backward = backlog + 2000
+    case.step(backward, case.time_at(backward) - second - 8000)
+    case.request(backward + 400, 3, 2, 4, 200)
+    case.request(backward + 800, 4, 2, 0, 200)
+    case.request(backward + 600, 1, 0, 2, 500)
+
+    # five percent fast, class 1 and class 2 alternate with the list
+    fast = backward + 6400
+    case.rate(fast, 0x15000)
+    for index, (lane, klass) in enumerate(((5, 1), (6, 2), (5, 1), (6, 2))):
+        case.request(fast + 400 + index * 4000, lane, 0, klass, 300)
+    case.end(fast + 17000)
+    return case
+
+
+def listchange():
+    case = Case("listchange")
+    for klass in (0, 1, 2, 3, 4, 5):
+        case.stream(klass, klass)
+    setup_end = 9000
+    base = case.time_at(setup_end)
+
+    # class 5 always open until a change that closes it for 3 us
+    case.port_write(0, sm.PORT_CTRL, 0x5)
+    case.gate_list(0, base, 10000, [(0xFF, 0, 10000)])
+
+    # two changes, the second moving only the base time
+    case.port_write(1, sm.PORT_CTRL, 0x5)
+    case.gate_list(1, base, 8000, [(0x0F, 0, 4000), (0xF0, 0, 4000)])
+
+    # a second request before the change time replaces the first
+    case.port_write(2, sm.PORT_CTRL, 0x5)
+    case.port_write(2, sm.GATE_DEFAULT, 0x01)
+    assert case.ring_free < setup_end
+
+    change_0 = base + 24000
+    case.gate_list(0, change_0, 10000, [(0xDF, 0, 3000), (0xFF, 0, 7000)])
+    change_1 = base + 8000
+    case.gate_list(1, change_1, 8000, [(0x33, 0, 2000), (0xCC, 0, 6000)])
+    first_2 = base + 6000
+    second_2 = base + 12000
+    case.gate_list(2, first_2, 4000, [(0x02, 0, 4000)])
+    case.port_write(2, sm.ADMIN_BASE_LO, second_2 & 0xFFFFFFFF)
+    case.port_write(2, sm.CONFIG_CHANGE, 1)
+    case.port_check(2, sm.CHANGE_TIME_LO, second_2 & 0xFFFFFFFF)
+    case.port_check(0, sm.STATUS, 1 << 2, mask=1 << 2)
+    case.port_check(0, sm.CHANGE_TIME_LO, change_0 & 0xFFFFFFFF)
+    assert case.ring_free < case.cycle_at(first_2)
+
+    case.request(case.cycle_at(first_2 + 500), 0, 2, 1, 200)
+    case.request(case.cycle_at(first_2 + 700), 1, 2, 0, 200)
+
+    readback = case.cycle_at(change_1 + 1000)
+    for index, (low, high) in enumerate(((0x33000000 | 2000, 0), (0xCC000000 | 6000, 0))):
+        case.port_check(1, sm.OPER_ENTRY + 2 * index, low, cycle=readback)
+        case.port_check(1, sm.ADMIN_ENTRY + 2 * index, low)
+        case.port_check(1, sm.ADMIN_ENTRY + 2 * index + 1, high)
+    change_1b = base + 16000
+    case.port_write(1, sm.ADMIN_BASE_LO, change_1b & 0xFFFFFFFF)
+    case.port_write(1, sm.CONFIG_CHANGE, 1)
+    case.request(case.cycle_at(change_1b + 500), 2, 1, 4, 200)
+    case.request(case.cycle_at(change_1b + 700), 3, 1, 2, 200)
+    case.port_check(1, sm.OPER_ENTRY, 0x33000000 | 2000, cycle=case.cycle_at(change_1b + 3000))
+    case.port_check(1, sm.OPER_BASE_LO, change_1b & 0xFFFFFFFF)
+
+    case.request(case.cycle_at(change_0 - 700), 4, 0, 5, 1000)
+    case.request(case.cycle_at(change_0 - 550), 5, 0, 3, 200)
+    case.end(case.cycle_at(base + 28000))
+    return case
+
+
+def reject():
+    case = Case("reject")
+    case.stream(1, 1)
+    case.stream(20, 3, max_frame=500)
+    case.stream(21, 5, max_frame=500)
+    case.stream(98, 6, valid=False)
+    case.stream(4, 4, max_frame=100)
+    case.stream(2, 2, budget=200)
+    t0 = case.ring_free + 400
+    frame = cycles(transmit_ns(1000))
+
+    # class 1 backlog on egress 5, three rejects in one cycle in the middle of a frame
+    case.request(t0, 0, 5, 1, 1000)
+    for lane in range(1, 4):
+        case.request(t0 + 160, lane, 5, 1, 1000)
+    middle = t0 + frame + frame // 2
+    case.request(middle, 4, 5, 20, 800)
+    case.request(middle, 6, 5, 21, 800)
+    case.request(middle, 7, 5, 98, 64)
+
+    # a second request for a queued slot
+    case.request(middle + 200, 2, 5, 1, 1000)
+    case.drops[5] = 1
+
+    # four rejects from one lane back to back on egress 6
+    burst = middle + 2 * frame
+    for length in (200, 300, 400, 500):
+        case.request(burst, 5, 6, 4, length)
+
+    # a frame that outlives its residence budget on egress 7
+    case.request(t0, 3, 7, 2, 1000)
+
+    case.port_check(5, sm.DROP_COUNT, 1, cycle=burst + 400)
+    case.port_check(6, sm.OVERRUN_COUNT, 0)
+    case.port_check(7, sm.OVERRUN_COUNT, 1)
+    case.check(0, sm.REJECT_COUNT, 7)
+    case.end(case.ring_free)
+    return case
+
+
+def port_reset():
+    case = Case("port_reset")
+    for klass in (0, 2, 4, 6):
+        case.stream(klass, klass)
+    case.port_write(3, sm.SHAPER_ENABLE, 1 << 2)
+    case.port_write(3, sm.IDLE_SLOPE + 2, 0x10000)
+    case.port_write(3, sm.SEND_SLOPE + 2, 0x10000)
+    t0 = case.ring_free + 400
+
+    # class 2 backlog on egress 3, class 0 backlog on egress 4 alongside
+    case.request(t0, 0, 3, 2, 1000)
+    for lane in range(1, 8):
+        case.request(t0 + 160, lane, 3, 2, 1000)
+    case.request(t0, 0, 4, 0, 1000)
+    for lane in range(1, 8):
+        case.request(t0 + 160, lane, 4, 0, 1000)
+
+    # paused mac on egress 2 holding three frames
+    case.mac_mode(t0 - 100, 2, paused=True)
+    case.request(t0, 1, 2, 4, 64)
+    case.request(t0 + 200, 2, 2, 4, 64)
+    case.request(t0 + 400, 3, 2, 4, 64)
+
+    reset = t0 + 2150
+    held = 80
+    case.reset(reset, sm.DOMAIN_PORT, held, port=3)
+    case.request(reset + held + 1, 5, 3, 6, 200)
+    case.port_check(3, sm.CREDIT + 2, 0, mask=0x80000000, cycle=reset + held + 100)
+
+    case.reset(reset, sm.DOMAIN_PORT, held, port=2)
+    case.request(reset + held + 1, 4, 2, 0, 64)
+    case.mac_mode(reset + 2400, 2)
+
+    finish = reset + 2400 + 2000
+    case.port_check(2, sm.STATUS_DROP_COUNT, 3, cycle=finish)
+    case.port_check(3, sm.STATUS_DROP_COUNT, 1)
+    case.port_check(4, sm.STATUS_DROP_COUNT, 0)
+    case.end(case.ring_free + 6000)
+    return case
+
+
+def core_reset():
+    case = Case("core_reset")
+    for klass in range(8):
+        case.stream(klass, klass)
+    case.port_write(2, sm.IDLE_SLOPE + 3, 0x1234)
+    t0 = case.ring_free + 400
+
+    # a long frame has just started on egress 0, class 3 backlog on egress 1
+    case.request(t0, 0, 0, 0, 1522)
+    case.request(t0, 0, 1, 3, 1000)
+    for lane in range(1, 4):
+        case.request(t0 + 40, lane, 1, 3, 1000)
+
+    reset = t0 + 100
+    held = 20
+    case.reset(reset, sm.DOMAIN_CORE, held)
+    after = reset + held + 1
+    case.step(after + 8, case.time_at(after + 8))
+
+    # every slot of egress 0 requested from the first cycle after the reset
+    case.request(after, 1, 0, 2, 64)
+    for klass in range(8):
+        for lane in range(8):
+            if (klass, lane) != (2, 1):
+                case.request(after, lane, 0, klass, 64)
+    case.request(after + 400, 4, 1, 5, 1000)
+
+    case.port_check(2, sm.IDLE_SLOPE + 3, 0, cycle=after + 200)
+    case.check(0, sm.STREAM + 2 * 5 + 1, 1522 | 5 << 14 | 1 << 17)
+    case.port_check(0, sm.STATUS_DROP_COUNT, 1, cycle=after + 5000)
+    case.port_check(1, sm.STATUS_DROP_COUNT, 1)
+    case.end(case.ring_free + 1000)
+    return case
+
+
+def ring_reset():
+    case = Case("ring_reset")
+    case.stream(1, 1)
+    case.port_write(1, sm.GUARD_NS, 24)
+    t0 = case.ring_free + 400
+
+    case.request(t0, 0, 0, 1, 1000)
+    for lane in range(1, 8):
+        case.request(t0 + 160, lane, 0, 1, 1000)
+
+    # a write in flight is lost or done whole, so it repeats the value held
+    reset = t0 + 2000
+    case.write(2, sm.GUARD_NS, 24, cycle=reset - 4)
+    held = 80
+    case.reset(reset, sm.DOMAIN_RING, held)
+    case.ring_free = reset + held + 1
+    case.check(2, sm.GUARD_NS, 24)
+    case.check(0, sm.STREAM + 3, 1522 | 1 << 14 | 1 << 17)
+    case.stream(6, 6)
+    case.request(case.ring_free + 200, 2, 0, 6, 200)
+    case.check(1, sm.DROP_COUNT, 0)
+    case.end(t0 + cycles(9 * transmit_ns(1000)) + 1000)
+    return case
+
+
+def table():
+    case = Case("table")
+    for klass in (0, 1, 2, 3, 4, 5, 7):
+        case.stream(klass, klass)
+    case.stream(100, 2, max_frame=9000, budget=123456)
+
+    # register read-back on egress 1 and at the top
+    registers = [
+        (sm.PORT_CTRL, 0xFFFFFFFF, 0xFF07),
+        (sm.GRANT_LEAD_NS, 0x12345, 0x2345),
+        (sm.WIRE_OVERHEAD, 0xFF, 0x3F),
+        (sm.IDLE_SLOPE + 3, 0xFFFFFFFF, 0x3FFFF),
+        (sm.SEND_SLOPE + 3, 0xFFFFFFFF, 0x1FFFF),
+        (sm.CQF_CTRL, 0xFFFF, 0x771),
+        (sm.ADMIN_CYCLE_NS, 0x87654321, 0x87654321),
+        (sm.ADMIN_LIST_LEN, 0x150, 0x50),
+        (0x0FF, 0x5A5A5A5A, 0),
+        (sm.DROP_COUNT, 7, 0),
+    ]
+    for address, written, _ in registers:
+        case.port_write(1, address, written)
+    case.port_write(1, sm.ADMIN_ENTRY + 10, 0xA5000123)
+    case.port_write(1, sm.ADMIN_ENTRY + 11, 3)
+    for address, _, expected in registers:
+        case.port_check(1, address, expected)
+    case.port_check(1, sm.ADMIN_ENTRY + 10, 0xA5000123)
+    case.port_check(1, sm.ADMIN_ENTRY + 11, 3)
+    for address, expected in ((sm.PORT_CTRL, 1), (sm.NS_PER_BYTE, 0x0CCD), (sm.MAX_FRAME_NS, 1240),
+                              (sm.GATE_DEFAULT, 0xFF), (sm.FRAGMENT_NS, 112)):
+        case.port_check(2, address, expected)
+    case.check(0, sm.STREAM + 200, 123456)
+    case.check(0, sm.STREAM + 201, 9000 | 2 << 14 | 1 << 17)
+
+    # a paused mac lets the outstanding-grant table fill on egress 0
+    case.mac_mode(0, 0, paused=True)
+    t0 = case.ring_free + 400
+    case.request(t0, 7, 0, 5, 1522)
+    for klass in range(5):
+        for lane in range(8):
+            case.request(t0 + 200, lane, 0, klass, 64)
+    full = t0 + 200 + cycles(transmit_ns(1522) + 40 * transmit_ns(64)) + 400
+    case.port_check(0, sm.STATUS, OGT_DEPTH << 16, mask=0xFF0000, cycle=full)
+    case.request(full + 200, 3, 0, 7, 64)
+    case.mac_mode(full + 600, 0)
+    case.port_check(0, sm.STATUS, 0, mask=0xFF0000, cycle=full + 600 + cycles(transmit_ns(1522) + 42 * transmit_ns(64)) + 800)
+    case.port_check(0, sm.STATUS_DROP_COUNT, 0)
+    case.end(case.ring_free)
+    return case
+
+
+SCENARIOS = [priority, shaper, gates, preempt, timestep, listchange, reject, port_reset, core_reset, ring_reset,
+             table]
 
 
 def write_case(case, words):
@@ -290,7 +642,7 @@ def main():
                     problems.append(f"events change under timing {variant}")
         if args.show:
             for cycle, port, word in model.events:
-                kind = ("grant", "reject", "overrun")[word >> 3 & 3]
+                kind = ("grant", "reject", "overrun", "drop")[word >> 3 & 3]
                 print(f"  {cycle:6d} port {port} {kind:7s} ingress {word >> 5 & 7} class {word >> 8 & 7}"
                       f"{' express' if word >> 11 & 1 else ''}")
         write_case(case, words)

@@ -21,6 +21,7 @@ OP_MAC_MODE = 0x07
 KIND_GRANT = 0
 KIND_REJECT = 1
 KIND_OVERRUN = 2
+KIND_DROP = 3
 
 DOMAIN_CORE = 0
 DOMAIN_PORT = 1
@@ -88,6 +89,10 @@ RESET_VALUES = {
 COUNTER_MAX = 0xFFFF
 SHORT_INTERVAL_NS = 10
 SHORT_HOLD_CYCLES = 8
+LEAD_MARGIN_NS = 8
+HORIZON_MARGIN_NS = 512
+EMPTY_CYCLES = 16
+CLEAR_AFTER_CYCLES = 16
 MAC_BYTE_NS = 0.8
 MAC_OVERHEAD = 20
 CREDIT_MIN = -(1 << 31)
@@ -105,17 +110,17 @@ class Timing:
         self.ring_effect = 80
         self.ring_busy = 150
         self.credit_return = 2
-        self.drain_margin = 8
+        self.drain_margin = 0
         self.head_delay = 0
+        self.scan = 100
         self.scan_age = 0
+        self.time_skew = 0
+        self.request_delay = 0
+        self.control_delay = 0
         for name, value in overrides.items():
             if not hasattr(self, name):
                 raise KeyError(name)
             setattr(self, name, value)
-
-
-class CheckFailure(Exception):
-    pass
 
 
 def to_signed(value, bits):
@@ -191,13 +196,13 @@ class GateList:
 class Head:
     __slots__ = ("length", "deadline", "transmit", "charge", "express", "skip")
 
-    def __init__(self, length, deadline, transmit, charge, express):
+    def __init__(self, length, deadline, transmit, charge, express, skip):
         self.length = length
         self.deadline = deadline
         self.transmit = transmit
         self.charge = charge
         self.express = express
-        self.skip = False
+        self.skip = skip
 
 
 class Outstanding:
@@ -214,14 +219,13 @@ class Outstanding:
 
 
 class Candidate:
-    __slots__ = ("ingress", "start", "passed", "paced", "express")
+    __slots__ = ("ingress", "start", "passed", "paced")
 
-    def __init__(self, ingress, start, passed, paced, express):
+    def __init__(self, ingress, start, passed, paced):
         self.ingress = ingress
         self.start = start
         self.passed = passed
         self.paced = paced
-        self.express = express
 
 
 class Engine:
@@ -234,7 +238,6 @@ class Engine:
         self.index = 0
         self.end = 0
         self.raw_gates = 0xFF
-        self.op = GATE_SET
         self.hold = False
         self.phase = 0
         self.hold_until = 0
@@ -280,6 +283,8 @@ class Port:
         self.arrivals = collections.defaultdict(list)
         self.statuses = collections.deque()
         self.reconcile = [0] * CLASSES
+        self.void_until = 0
+        self.last_head_cycle = [0] * CLASSES
 
     def reg(self, address):
         return self.regs.get(address, 0)
@@ -322,7 +327,7 @@ class Lane:
 
 
 class Model:
-    def __init__(self, ogt_depth=32, timing=None):
+    def __init__(self, ogt_depth=16, timing=None):
         self.ogt_depth = ogt_depth
         self.timing = timing or Timing()
         self.ports = [Port(number) for number in range(PORTS)]
@@ -341,6 +346,7 @@ class Model:
         self.time = 0
         self.bench_time = 0
         self.step_now = False
+        self.last_step_value = 0
         self.core_reset_until = None
         self.core_ready_at = 0
         self.port_reset_until = [None] * PORTS
@@ -349,16 +355,14 @@ class Model:
         self.ring_queue = collections.deque()
         self.ring_busy_until = 0
         self.ring_in_flight = None
-        self.checks = []
         self.failures = []
         self.events = []
-        self.grant_log = []
         self.cycle = 0
 
     # time
 
     def now(self):
-        return self.time >> 16
+        return (self.time >> 16) + self.timing.time_skew
 
     def bench_now(self):
         return self.bench_time >> 16
@@ -382,6 +386,7 @@ class Model:
             self.time = value << 16
             self.bench_time = value << 16
             self.step_now = True
+            self.last_step_value = value
         elif opcode == OP_TIME_RATE:
             self.next_rate = operand & 0xFFFFF
         elif opcode == OP_RESET:
@@ -475,7 +480,7 @@ class Model:
     def take_port_down(self, port):
         port.port_down = True
         port.statuses.clear()
-        entries = list(port.list_express) + list(port.list_preempt)
+        entries = list(port.list_preempt) + list(port.list_express)
         port.list_express.clear()
         port.list_preempt.clear()
         port.returning.extend(entries)
@@ -490,11 +495,14 @@ class Model:
     def lookup(self, request):
         entry = self.streams.get(request["stream"])
         valid = entry is not None and entry["valid"]
-        klass = entry["class"] if valid else 0
+        klass = entry["class"] if entry is not None else 0
         reject = not valid or request["length"] > entry["max_frame"]
         budget = entry["budget"] if valid else 0
         deadline = ((request["arrival"] + budget) >> 6) & 0xFFFFFF
+        now = (self.time >> 16) & ((1 << 36) - 1)
+        unchecked = request["arrival"] < self.last_step_value or request["arrival"] > now
         return {
+            "unchecked": unchecked,
             "ingress": request["lane"],
             "egress": request["egress"],
             "class": klass,
@@ -563,13 +571,14 @@ class Model:
         slot = klass * 8 + ingress
         if slot in port.heads:
             port.drop_count = min(COUNTER_MAX, port.drop_count + 1)
+            port.events.append((KIND_DROP, ingress, klass, 0))
             return
         wire = request["length"] + port.reg(WIRE_OVERHEAD)
-        transmit = ((wire * port.reg(NS_PER_BYTE)) >> 12) & 0xFFFF
+        transmit = min((wire * port.reg(NS_PER_BYTE)) >> 12, 0xFFFF)
         charge = wire * port.reg(SEND_SLOPE + klass)
         ctrl = port.reg(PORT_CTRL)
         express = bool(ctrl & 2) and bool((ctrl >> 8) >> klass & 1)
-        port.heads[slot] = Head(request["length"], request["deadline"], transmit, charge, express)
+        port.heads[slot] = Head(request["length"], request["deadline"], transmit, charge, express, request["unchecked"])
         port.heads_per_class[klass] += 1
 
     def reconstruct(self, time24):
@@ -587,11 +596,12 @@ class Model:
         entry = entries.popleft()
         port.reconcile[entry.klass] += (entry.length - length) * port.reg(SEND_SLOPE + entry.klass)
         completion = self.reconstruct(time24)
-        if not entry.skip:
-            late = (((completion >> 6) & 0xFFFFFF) - entry.deadline) & 0xFFFFFF
-            if 0 < late < (1 << 23):
-                port.overrun_count = min(COUNTER_MAX, port.overrun_count + 1)
-                port.events.append((KIND_OVERRUN, entry.ingress, entry.klass, 0))
+        if entry.skip:
+            return
+        late = (((completion >> 6) & 0xFFFFFF) - entry.deadline) & 0xFFFFFF
+        if 0 < late < (1 << 23):
+            port.overrun_count = min(COUNTER_MAX, port.overrun_count + 1)
+            port.events.append((KIND_OVERRUN, entry.ingress, entry.klass, 0))
         remaining = sum(item.transmit for item in entries)
         if express:
             port.proj_e = max(port.proj_e, completion + remaining)
@@ -602,15 +612,17 @@ class Model:
         """Gate open at the reference time, next close per class and next express window."""
         engine = port.engine
         closes = [horizon] * CLASSES
-        if engine.state == "search":
-            return 0, closes, horizon
+        if engine.state == "search" or self.cycle < port.void_until:
+            return 0, closes, horizon + 1
         cqf = port.reg(CQF_CTRL)
         phase = engine.phase
         opens = None
         pending = 0
         express_window = None
         first = True
-        for start, end, raw, op in self.segments(port):
+        for start, end, raw, op, index in self.segments(port):
+            if not first and index == 0:
+                phase = 0
             if op == GATE_TOGGLE and not first:
                 phase ^= 1
             first = False
@@ -622,7 +634,7 @@ class Model:
                 continue
             if start > horizon:
                 break
-            if op == GATE_HOLD and express_window is None:
+            if op == GATE_HOLD and express_window is None and start >= reference:
                 express_window = start
             closed = pending & ~gates
             for klass in range(CLASSES):
@@ -632,7 +644,7 @@ class Model:
             if not pending and express_window is not None:
                 break
         if express_window is None:
-            express_window = horizon
+            express_window = horizon + 1
         return opens or 0, closes, express_window
 
     def segments(self, port):
@@ -645,42 +657,43 @@ class Model:
         limit = change if change is not None else forever
         oper = engine.oper
         if engine.state == "run":
-            yield (now, min(engine.end, limit), engine.raw_gates, GATE_SET)
+            yield (now, min(engine.end, limit), engine.raw_gates, GATE_SET, -1)
             position = engine.end
             cycle_start, index = oper.next_position(engine.cycle_start, engine.index)
         elif engine.state == "wait_base":
-            yield (now, min(oper.base, limit), default, GATE_SET)
+            yield (now, min(oper.base, limit), default, GATE_SET, -1)
             position = oper.base
             cycle_start, index = oper.base, 0
         else:
-            yield (now, limit, default, GATE_SET)
+            yield (now, limit, default, GATE_SET, -1)
             position = forever
         while position < limit:
             start, end = oper.entry_times(cycle_start, index)
             gates, op, _interval = oper.entries[index]
-            yield (start, min(end, limit), gates, op)
+            yield (start, min(end, limit), gates, op, index)
             position = end
             cycle_start, index = oper.next_position(cycle_start, index)
         if change is None:
             return
         admin = engine.admin
         if not admin.runs():
-            yield (change, forever, default, GATE_SET)
+            yield (change, forever, default, GATE_SET, -1)
             return
         cycle_start, index = change, 0
         while True:
             start, end = admin.entry_times(cycle_start, index)
             gates, op, _interval = admin.entries[index]
-            yield (start, end, gates, op)
+            yield (start, end, gates, op, index)
             cycle_start, index = admin.next_position(cycle_start, index)
 
+    def lead(self, port):
+        return port.reg(GRANT_LEAD_NS) + LEAD_MARGIN_NS
+
     def start_time(self, port, express):
-        now = self.now()
-        lead = port.reg(GRANT_LEAD_NS)
-        earliest = now + lead
+        earliest = self.now() + self.lead(port)
         if express:
             start = max(port.proj_e, earliest)
-            if port.proj_p > earliest:
+            if port.proj_p > earliest and not self.hold_output(port):
                 start += port.reg(FRAGMENT_NS)
             return start, port.proj_e <= earliest
         return max(port.proj_p, earliest), port.proj_p <= earliest
@@ -704,8 +717,9 @@ class Model:
             passed = True
             if gate_list and paced:
                 if view is None:
-                    reference = self.now() + port.reg(GRANT_LEAD_NS) - int(self.timing.scan_age * CYCLE_NS)
-                    horizon = reference + port.reg(MAX_FRAME_NS) + port.reg(GUARD_NS) + port.reg(FRAGMENT_NS)
+                    reference = self.now() + self.lead(port) - int(self.timing.scan_age * CYCLE_NS)
+                    horizon = (reference + port.reg(MAX_FRAME_NS) + port.reg(GUARD_NS) + port.reg(FRAGMENT_NS)
+                               + HORIZON_MARGIN_NS)
                     view = self.lookahead(port, reference, horizon)
                 opens, closes, express_window = view
                 end = start + head.transmit + port.reg(GUARD_NS)
@@ -713,7 +727,7 @@ class Model:
                 passed = bool(opens >> klass & 1) and end <= close
                 if not passed and opens >> klass & 1 and preempts and not head.express and close == express_window:
                     passed = start + port.reg(FRAGMENT_NS) + port.reg(GUARD_NS) <= close
-            port.candidates[klass] = Candidate(ingress, start, passed, paced, head.express)
+            port.candidates[klass] = Candidate(ingress, start, passed, paced)
 
     def grants_allowed(self, port):
         return (
@@ -747,11 +761,10 @@ class Model:
         port.heads_per_class[granted] -= 1
         port.pointer[granted] = (candidate.ingress + 1) % 8
         entry = Outstanding(granted, candidate.ingress, head)
-        now = self.now()
-        earliest = now + port.reg(GRANT_LEAD_NS)
+        earliest = self.now() + self.lead(port)
         if head.express:
             port.list_express.append(entry)
-            if port.proj_p > earliest:
+            if port.proj_p > earliest and not self.hold_output(port):
                 port.proj_p += head.transmit
             port.proj_e = candidate.start + head.transmit
         else:
@@ -759,25 +772,38 @@ class Model:
             port.proj_p = candidate.start + head.transmit
         port.last_grant = self.cycle
         port.grant_event = (KIND_GRANT, candidate.ingress, granted, int(head.express), head.length)
-        self.grant_log.append((self.cycle, port.number, granted, candidate.ingress, head.length, int(head.express)))
         return granted, head.charge
+
+    def gates_at_reference(self, port):
+        if not port.reg(PORT_CTRL) & 4:
+            return 0xFF
+        reference = self.now() + self.lead(port)
+        return self.lookahead(port, reference, reference)[0]
 
     def update_credits(self, port, granted):
         shaped = port.reg(SHAPER_ENABLE)
+        if not shaped:
+            port.credit = [0] * CLASSES
+            port.reconcile = [0] * CLASSES
+            return
+        running = not port.port_down and not port.drain
+        opens = self.gates_at_reference(port) if running else 0
         for klass in range(CLASSES):
             if not shaped >> klass & 1:
                 port.credit[klass] = 0
                 port.reconcile[klass] = 0
                 continue
             has_head = port.heads_per_class[klass] > 0 or (granted is not None and granted[0] == klass)
+            if has_head:
+                port.last_head_cycle[klass] = self.cycle
             value = port.credit[klass]
-            if has_head or value < 0:
+            if (has_head or value < 0) and opens >> klass & 1:
                 value += port.reg(IDLE_SLOPE + klass)
             if granted is not None and granted[0] == klass:
                 value -= granted[1]
             value += port.reconcile[klass]
             port.reconcile[klass] = 0
-            if port.heads_per_class[klass] == 0 and value > 0:
+            if value > 0 and self.cycle - port.last_head_cycle[klass] > CLEAR_AFTER_CYCLES:
                 value = 0
             port.credit[klass] = saturate(value)
 
@@ -788,7 +814,8 @@ class Model:
         start, engine.end = gate_list.entry_times(cycle_start, index)
         gates, op, interval = gate_list.entries[index]
         engine.raw_gates = gates
-        engine.op = op
+        if index == 0:
+            engine.phase = 0
         if op == GATE_HOLD:
             engine.hold = True
         elif op == GATE_RELEASE:
@@ -797,12 +824,14 @@ class Model:
             engine.phase ^= 1
         if interval < SHORT_INTERVAL_NS:
             engine.short_count = min(COUNTER_MAX, engine.short_count + 1)
-            engine.hold_until = self.cycle + SHORT_HOLD_CYCLES
+        engine.hold_until = self.cycle + SHORT_HOLD_CYCLES
         engine.state = "run"
 
     def run_engine(self, port):
         engine = port.engine
         now = self.now()
+        if self.step_now:
+            port.void_until = self.cycle + self.timing.search + self.timing.scan
         if self.step_now and engine.oper.runs():
             engine.state = "search"
             engine.search_until = self.cycle + self.timing.search
@@ -822,6 +851,7 @@ class Model:
             engine.oper = engine.admin.copy()
             change = engine.change_time
             engine.change_time = None
+            engine.hold = False
             if engine.oper.runs():
                 self.apply_entry(port, engine.oper, change, 0)
             else:
@@ -858,6 +888,10 @@ class Model:
                 entry.skip = True
             port.proj_p = now + max(0, port.proj_p - previous_now)
             port.proj_e = now + max(0, port.proj_e - previous_now)
+            if port.drain:
+                port.drain_lead_until = now + port.reg(GRANT_LEAD_NS)
+        port.proj_p = max(port.proj_p, now)
+        port.proj_e = max(port.proj_e, now)
 
         # heads from the crossbar
         for request in port.arrivals.pop(cycle, ()):
@@ -875,19 +909,18 @@ class Model:
             self.retire(port, express, length, time24)
 
         # drain wait
+        # The last status and mac_status_empty reach the core on separate paths, so the wait
+        # also lets the status FIFO run empty before grants resume.
         if port.drain and not port.port_down:
-            if self.macs[port.number].empty():
+            if now < port.drain_lead_until:
+                port.drain_empty_since = None
+            elif self.macs[port.number].empty() and not port.statuses:
                 if port.drain_empty_since is None:
                     port.drain_empty_since = cycle
+                if cycle - port.drain_empty_since + 1 >= EMPTY_CYCLES + self.timing.drain_margin:
+                    port.drain = False
             else:
                 port.drain_empty_since = None
-            if (
-                now >= port.drain_lead_until
-                and port.drain_empty_since is not None
-                and cycle - port.drain_empty_since >= self.timing.status + self.timing.drain_margin
-                and not port.statuses
-            ):
-                port.drain = False
 
         # event lane
         if port.grant_event is not None:
@@ -900,16 +933,16 @@ class Model:
         granted = self.schedule(port)
         self.update_credits(port, granted)
 
+        # gate engine and hold
+        self.run_engine(port)
+        if self.hold_output(port) and not self.step_now and port.proj_p > now:
+            port.proj_p += now - previous_now
+
         # candidate stage
         if port.heads:
             self.check_candidates(port)
         else:
             port.candidates = [None] * CLASSES
-
-        # gate engine and hold
-        self.run_engine(port)
-        if self.hold_output(port) and not self.step_now and port.proj_p > now:
-            port.proj_p += now - previous_now
 
     def emit(self, port, event):
         kind, ingress, klass, express = event[:4]
@@ -933,6 +966,8 @@ class Model:
             hold_seen = False
         if mac.paused or (mac.current is None and not mac.express and not mac.preempt):
             return
+
+        # the wire runs in real time, steps and rate changes move only the reported completion
         byte_ns = MAC_BYTE_NS * 1e6 / (1e6 + mac.ppm)
         time = self.cycle * CYCLE_NS
         stop = time + CYCLE_NS
@@ -950,9 +985,8 @@ class Model:
                     current = mac.preempt.popleft()
                 mac.current = current
             if current is None:
-                upcoming = [queue[0].ready for queue in (mac.express, mac.preempt) if queue]
-                if blocked:
-                    upcoming = [frame.ready for frame in mac.express[:1]]
+                queues = (mac.express,) if blocked else (mac.express, mac.preempt)
+                upcoming = [queue[0].ready for queue in queues if queue]
                 upcoming = [ready for ready in upcoming if ready > time]
                 if not upcoming or min(upcoming) >= stop:
                     break
@@ -996,7 +1030,6 @@ class Model:
             return
         mask = (operand >> 52) & 0xFFFFFFFF
         value = self.ring_read(hop, address)
-        self.checks.append((self.cycle, hop, address, value, data, mask))
         if (value ^ data) & mask:
             self.failures.append(
                 f"cycle {self.cycle}: ring check hop {hop} address {address:#x} read {value:#010x}, "
@@ -1023,6 +1056,9 @@ class Model:
             return
         port = self.ports[hop - 1]
         engine = port.engine
+        if address in (ADMIN_BASE_LO, ADMIN_BASE_HI, ADMIN_CYCLE_NS, ADMIN_LIST_LEN, GATE_DEFAULT, CQF_CTRL,
+                       CONFIG_CHANGE) or ADMIN_ENTRY <= address < ADMIN_ENTRY + 256:
+            port.void_until = self.cycle + self.timing.scan
         if address in WRITABLE:
             port.regs[address] = data & WRITABLE[address]
             if address in (ADMIN_BASE_LO, ADMIN_BASE_HI, ADMIN_CYCLE_NS, ADMIN_LIST_LEN):
@@ -1033,7 +1069,7 @@ class Model:
             if admin.runs():
                 engine.change_time = admin.first_cycle_start_after(self.now())
             else:
-                engine.change_time = admin.base if admin.base > self.now() else self.now() + 1
+                engine.change_time = max(admin.base, self.now())
         elif ADMIN_ENTRY <= address < ADMIN_ENTRY + 256:
             index = (address - ADMIN_ENTRY) >> 1
             if address & 1:
@@ -1078,7 +1114,7 @@ class Model:
         if address == STATUS:
             return (
                 int(not port.port_down)
-                | int(port.drain) << 1
+                | int(port.drain or port.port_down) << 1
                 | int(engine.change_time is not None) << 2
                 | int(engine.state == "search") << 4
                 | int(self.hold_output(port)) << 5
@@ -1115,6 +1151,9 @@ class Model:
     # main loop
 
     def run(self, ops):
+        delays = {OP_REQUEST: self.timing.request_delay, OP_TIME_STEP: self.timing.control_delay,
+                  OP_MAC_MODE: self.timing.control_delay}
+        ops = [(cycle + delays.get(opcode, 0) if cycle else cycle, opcode, operand) for cycle, opcode, operand in ops]
         ops = sorted(ops, key=lambda op: op[0])
         end_cycle = None
         index = 0
@@ -1132,6 +1171,7 @@ class Model:
                 else:
                     self.apply_op(op)
             self.update_resets()
+            # the switch-time counter is a core register and restarts from zero until the next step
             if self.core_reset_until is not None or self.cycle < self.core_ready_at:
                 self.time = 0
             self.drive_requests()
@@ -1175,7 +1215,7 @@ def main():
     parser = argparse.ArgumentParser(description="Pennywort-SCH reference model")
     parser.add_argument("stim")
     parser.add_argument("-o", "--output", help="expected-event file to write")
-    parser.add_argument("--ogt-depth", type=int, default=32)
+    parser.add_argument("--ogt-depth", type=int, default=16)
     args = parser.parse_args()
     model = Model(ogt_depth=args.ogt_depth)
     model.run(read_stim(args.stim))

@@ -21,10 +21,11 @@ module mac_model #(
   input  logic               honours_hold,
   input  logic signed [15:0] ppm,
   input  longint             switch_ns,
-  input  logic               measuring,
   output logic               done_valid,
   output logic [5:0]         done_tag,
-  output longint             busy_ps,
+  output real                busy_before,
+  output real                step_from,
+  output real                step_until,
   output real                idle_since,
   output logic               holding,
   output logic               fault
@@ -34,7 +35,6 @@ module mac_model #(
     logic [13:0] length;
     logic        express;
     logic [5:0]  tag;
-    logic [31:0] order;
     logic [31:0] kind_order;
     logic [63:0] ready_ps;
   } frame_t;
@@ -54,7 +54,6 @@ module mac_model #(
   frame_t preempt_frame;
   int     express_left = 0;
   int     preempt_left = 0;
-  int     take_order = 0;
   int     express_taken = 0;
   int     preempt_taken = 0;
   int     express_retired = 0;
@@ -69,7 +68,9 @@ module mac_model #(
     status_empty = 1'b1;
     done_valid = 1'b0;
     done_tag = '0;
-    busy_ps = 0;
+    busy_before = 0.0;
+    step_from = 0.0;
+    step_until = 0.0;
     idle_since = 0.0;
     holding = 1'b0;
     fault = 1'b0;
@@ -102,9 +103,7 @@ module mac_model #(
       frame.length = take_length;
       frame.express = take_express;
       frame.tag = take_tag;
-      frame.order = 32'(take_order);
       frame.ready_ps = ps_of(take_time + real'(lead_ns));
-      take_order = take_order + 1;
       if (take_express && honours_hold) begin
         frame.kind_order = 32'(express_taken);
         express_taken = express_taken + 1;
@@ -158,13 +157,15 @@ module mac_model #(
     done_queue.push_back(frame.tag);
   endtask
 
-  // wire, one byte per step
+  // wire, in steps of up to sixteen bytes
   initial begin
-    real step;
-    bit  sending;
+    real byte_ns;
+    int  chunk;
+    bit  express_sent;
     forever begin
-      step = 0.8 / scale();
-      sending = 1'b0;
+      byte_ns = 0.8 / scale();
+      chunk = 0;
+      express_sent = 1'b0;
       if (!paused) begin
         if (honours_hold) begin
           if (express_left == 0 && ready(express_queue)) begin
@@ -176,17 +177,12 @@ module mac_model #(
             preempt_left = int'(preempt_frame.length) + 20;
           end
           if (express_left > 0) begin
-            sending = 1'b1;
-            express_left = express_left - 1;
-            if (express_left == 0) begin
-              retire(express_frame);
-            end
+            chunk = express_left < 16 ? express_left : 16;
+            express_left = express_left - chunk;
+            express_sent = 1'b1;
           end else if (preempt_left > 0 && !mac_hold) begin
-            sending = 1'b1;
-            preempt_left = preempt_left - 1;
-            if (preempt_left == 0) begin
-              retire(preempt_frame);
-            end
+            chunk = preempt_left < 16 ? preempt_left : 16;
+            preempt_left = preempt_left - chunk;
           end
         end else begin
           // without preemption every frame goes out in grant order
@@ -199,35 +195,39 @@ module mac_model #(
             preempt_left = int'(preempt_frame.length) + 20;
           end
           if (express_left > 0) begin
-            sending = 1'b1;
-            express_left = express_left - 1;
-            if (express_left == 0) begin
-              retire(express_frame);
-            end
+            chunk = express_left < 16 ? express_left : 16;
+            express_left = express_left - chunk;
+            express_sent = 1'b1;
           end else if (preempt_left > 0) begin
-            sending = 1'b1;
-            preempt_left = preempt_left - 1;
-            if (preempt_left == 0) begin
-              retire(preempt_frame);
-            end
+            chunk = preempt_left < 16 ? preempt_left : 16;
+            preempt_left = preempt_left - chunk;
           end
         end
       end
       holding = express_left > 0 || preempt_left > 0 || express_queue.size() > 0 || preempt_queue.size() > 0;
 
-      if (sending) begin
-        if (measuring) begin
-          busy_ns = busy_ns + step;
-          busy_ps = longint'(busy_ns * 1000.0);
+      if (chunk > 0) begin
+        busy_before = busy_ns;
+        step_from = $realtime;
+        step_until = $realtime + real'(chunk) * byte_ns;
+        busy_ns = busy_ns + real'(chunk) * byte_ns;
+        #(real'(chunk) * byte_ns);
+
+        if (express_sent && express_left == 0) begin
+          retire(express_frame);
         end
-        #(step);
+        if (!express_sent && preempt_left == 0) begin
+          retire(preempt_frame);
+        end
         if (express_left == 0 && preempt_left == 0) begin
           idle_since = $realtime;
         end
-      end else if (earliest_ready() > $realtime && earliest_ready() - $realtime < step) begin
+      end else if (!holding) begin
+        @(posedge core_clk);
+      end else if (earliest_ready() > $realtime && earliest_ready() - $realtime < 16.0 * byte_ns) begin
         #(earliest_ready() - $realtime);
       end else begin
-        #(step);
+        #(16.0 * byte_ns);
       end
     end
   end

@@ -28,7 +28,7 @@ module ring_host (
   output logic [1:0]  fault
 );
 
-  localparam int TIMEOUT_CYCLES = 2000;
+  localparam int TIMEOUT_CYCLES = 500;
 
   logic in_flight = 1'b0;
   int   waited = 0;

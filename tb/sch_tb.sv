@@ -10,11 +10,17 @@ module sch_tb;
   localparam int EXPECTED_WORDS = 16384;
   localparam int LATENCY_BOUND = 12;
   localparam int LEAD_RESET_NS = 40;
-  localparam int PORT_CTRL_RESET = 1;
 
   // a grant can still leave within this many core cycles of port_rst_n falling, through the
   // port-down synchronizer and the two grant registers
   localparam int PORT_RESET_GRACE = 8;
+
+  // gnt_ready follows the reset synchronizer and one register
+  localparam int RESET_GRACE = 4;
+  localparam int CREDIT_WINDOW = 6;
+
+  // mac_hold must be released within a few port_clk cycles of port_rst_n falling
+  localparam real HOLD_RELEASE_NS = 30.0;
 
   // stimulus opcodes
   localparam logic [7:0] OP_END = 8'h00;
@@ -47,6 +53,7 @@ module sch_tb;
     logic [15:0] address;
     logic [31:0] data;
     logic [31:0] mask;
+    logic [31:0] due;
   } ring_op_t;
 
   // clocks and static test inputs
@@ -141,7 +148,6 @@ module sch_tb;
 
   // mac models
   longint            switch_ns = 0;
-  logic              measuring = 1'b0;
   logic              take_valid [PORTS];
   real               take_time [PORTS];
   logic [13:0]       take_length [PORTS];
@@ -153,7 +159,10 @@ module sch_tb;
   logic signed [15:0] mac_ppm [PORTS];
   logic              done_valid [PORTS];
   logic [5:0]        done_tag [PORTS];
-  longint            busy_ps [PORTS];
+  real               busy_before [PORTS];
+  real               step_from [PORTS];
+  real               step_until [PORTS];
+  real               busy_at_start [PORTS];
   real               idle_since [PORTS];
   logic              mac_holding [PORTS];
   logic              mac_fault [PORTS];
@@ -180,10 +189,11 @@ module sch_tb;
       .honours_hold(mac_honours[p]),
       .ppm(mac_ppm[p]),
       .switch_ns(switch_ns),
-      .measuring(measuring),
       .done_valid(done_valid[p]),
       .done_tag(done_tag[p]),
-      .busy_ps(busy_ps[p]),
+      .busy_before(busy_before[p]),
+      .step_from(step_from[p]),
+      .step_until(step_until[p]),
       .idle_since(idle_since[p]),
       .holding(mac_holding[p]),
       .fault(mac_fault[p])
@@ -259,21 +269,23 @@ module sch_tb;
   longint   last_grant_edge [PORTS];
   real      last_grant_time [PORTS];
   int       events_seen [PORTS];
+  int       kind_count [4];
   int       requests_issued = 0;
-  int       answers_seen = 0;
 
   // shadows of the registers written over the ring
-  logic [31:0] stream_budget [1024];
   logic [17:0] stream_entry [1024];
   bit          stream_known [1024];
-  logic [31:0] stream_low_word = '0;
   logic [31:0] port_ctrl [PORTS];
+  longint      port_ctrl_changed [PORTS];
 
   // resets under test
   int     core_reset_left = 0;
   int     ring_reset_left = 0;
   int     port_reset_left [PORTS];
   longint port_reset_edge [PORTS];
+  longint core_reset_edge = 0;
+  longint ready_edge = 0;
+  int     credits_after_ready [LANES];
   real    core_release_time = 0.0;
   bit     drain_wait [PORTS];
   real    drain_from [PORTS];
@@ -287,6 +299,8 @@ module sch_tb;
   // ring queue
   ring_op_t ring_queue [$];
   bit       ring_busy = 1'b0;
+  bit       core_reset_seen = 1'b0;
+  int       ring_lag = 0;
 
   // workload
   bit     backlog_on = 1'b0;
@@ -296,9 +310,13 @@ module sch_tb;
   int     probes_counted = 0;
   int     worst_latency = -1;
   real    window_start = 0.0;
+  real    share [PORTS];
   real    window_end = 0.0;
 
   initial begin
+    for (int k = 0; k < 4; k++) begin
+      kind_count[k] = 0;
+    end
     for (int p = 0; p < PORTS; p++) begin
       take_valid[p] <= 1'b0;
       take_time[p] <= 0.0;
@@ -306,6 +324,8 @@ module sch_tb;
       take_express[p] <= 1'b0;
       take_tag[p] <= '0;
       lead_ns[p] = 16'(LEAD_RESET_NS);
+      port_ctrl[p] = 32'h1;
+      port_ctrl_changed[p] = 0;
       mac_paused[p] = 1'b0;
       mac_honours[p] = 1'b0;
       mac_ppm[p] = '0;
@@ -313,7 +333,6 @@ module sch_tb;
       last_grant_edge[p] = -10;
       last_grant_time[p] = -1000.0;
       events_seen[p] = 0;
-      port_ctrl[p] = 32'(PORT_CTRL_RESET);
       port_reset_left[p] = 0;
       port_reset_edge[p] = 0;
       drain_wait[p] = 1'b0;
@@ -322,6 +341,7 @@ module sch_tb;
     end
     for (int l = 0; l < LANES; l++) begin
       credits[l] = 0;
+      credits_after_ready[l] = 0;
       slot_pointer[l] = 0;
       for (int p = 0; p < PORTS; p++) begin
         for (int k = 0; k < CLASSES; k++) begin
@@ -330,7 +350,6 @@ module sch_tb;
       end
     end
     for (int s = 0; s < 1024; s++) begin
-      stream_budget[s] = '0;
       stream_entry[s] = '0;
       stream_known[s] = 1'b0;
     end
@@ -339,6 +358,9 @@ module sch_tb;
   task automatic fail(input string reason);
     if (!failed) begin
       failed = 1'b1;
+      if (ring_lag > 0) begin
+        $display("ring accesses have started up to %0d cycles after their stimulus cycle", ring_lag);
+      end
       $display("BENCH FAIL %s (cycle %0d, %0.1f ns)", reason, cycle, $realtime);
       $error("%s", reason);
       $finish;
@@ -383,7 +405,7 @@ module sch_tb;
       stim_count = 0;
       while (stim_count < STIM_WORDS && stim[stim_count][95:88] != OP_END) begin
         if (stim[stim_count] == '1) begin
-          fail($sformatf("%s has no END word", stim_path));
+          fail($sformatf("%s is missing or has no END word", stim_path));
         end
         stim_count++;
       end
@@ -457,17 +479,16 @@ module sch_tb;
     return request;
   endfunction
 
-  // answer matching
+  // a drop answers the newest of two requests for one slot, any other answer the oldest
   task automatic answer(input int port, input int kind, input int ingress, input int class_id,
                         output request_t request);
     int found;
     found = -1;
     for (int i = 0; i < outstanding[port].size(); i++) begin
-      if (int'(outstanding[port][i].lane) == ingress) begin
-        // the class of an invalid stream entry is not specified, so only ingress is matched there
-        if (!outstanding[port][i].class_known || int'(outstanding[port][i].class_id) == class_id
-            || (kind == 1 && !stream_entry[outstanding[port][i].stream][17])) begin
-          found = i;
+      if (int'(outstanding[port][i].lane) == ingress
+          && (!outstanding[port][i].class_known || int'(outstanding[port][i].class_id) == class_id)) begin
+        found = i;
+        if (kind != 3) begin
           break;
         end
       end
@@ -480,7 +501,6 @@ module sch_tb;
     end
     request = outstanding[port][found];
     outstanding[port].delete(found);
-    answers_seen++;
     if (request.class_known && kind == 0 && request.reject) begin
       fail($sformatf("port %0d grants ingress %0d stream %0d length %0d, which the stream table rejects",
                      port, ingress, request.stream, request.length));
@@ -508,15 +528,13 @@ module sch_tb;
     class_id = int'(event_word[8:6]);
     express = event_word[9];
     events_seen[port]++;
+    kind_count[kind]++;
 
     if (int'(event_word[14:10]) != sequence_count[port]) begin
       fail($sformatf("port %0d event sequence %0d, expected %0d", port, event_word[14:10],
                      sequence_count[port]));
     end
     sequence_count[port] = (sequence_count[port] + 1) % 32;
-    if (kind == 3) begin
-      fail($sformatf("port %0d sends event kind 3", port));
-    end
     if (kind != 0 && express) begin
       fail($sformatf("port %0d sets express on a kind %0d event", port, kind));
     end
@@ -547,6 +565,11 @@ module sch_tb;
           fail($sformatf("port %0d grants before its MAC has reported empty after a reset", port));
         end
         answer(port, kind, ingress, class_id, request);
+        if (longint'(request.issue_cycle) > port_ctrl_changed[port]
+            && express != (port_ctrl[port][1] && port_ctrl[port][8 + class_id])) begin
+          fail($sformatf("port %0d grants ingress %0d class %0d with express %0d, PORT_CTRL is %08h", port,
+                         ingress, class_id, express, port_ctrl[port]));
+        end
         take_valid[port] <= 1'b1;
         take_time[port] <= $realtime;
         take_length[port] <= request.length;
@@ -564,7 +587,7 @@ module sch_tb;
           end
         end
       end
-      1: begin
+      1, 3: begin
         answer(port, kind, ingress, class_id, request);
       end
       default: begin
@@ -591,10 +614,7 @@ module sch_tb;
     int port;
     if (op.hop == 0 && op.address >= 16'h1000 && op.address < 16'h1800) begin
       stream = int'(op.address - 16'h1000) >> 1;
-      if (!op.address[0]) begin
-        stream_low_word = op.data;
-      end else begin
-        stream_budget[stream] = stream_low_word;
+      if (op.address[0]) begin
         stream_entry[stream] = op.data[17:0];
         stream_known[stream] = 1'b1;
       end
@@ -603,6 +623,7 @@ module sch_tb;
       port = int'(op.hop) - 1;
       if (op.address == 16'h000) begin
         port_ctrl[port] = op.data;
+        port_ctrl_changed[port] = cycle;
       end
       if (op.address == 16'h001) begin
         lead_ns[port] = op.data[15:0];
@@ -630,6 +651,7 @@ module sch_tb;
         op.address = operand[19:4];
         op.data = operand[51:20];
         op.mask = op.check ? operand[83:52] : '1;
+        op.due = word[127:96];
         ring_queue.push_back(op);
       end
       OP_TIME_STEP: begin
@@ -645,6 +667,7 @@ module sch_tb;
         case (operand[1:0])
           2'd0: begin
             core_rst_n <= 1'b0;
+            core_reset_edge = edge_count;
             core_reset_left = int'(operand[20:5]);
           end
           2'd1: begin
@@ -682,7 +705,8 @@ module sch_tb;
         first_core_pending = 1'b1;
         for (int p = 0; p < PORTS; p++) begin
           lead_ns[p] = 16'(LEAD_RESET_NS);
-          port_ctrl[p] = 32'(PORT_CTRL_RESET);
+          port_ctrl[p] = 32'h1;
+          port_ctrl_changed[p] = cycle;
         end
       end
     end
@@ -715,9 +739,12 @@ module sch_tb;
       if (first_ring_marked) begin
         fail("the first ring access after the ring reset was lost");
       end
+    end else if (!ring_answer_done && core_reset_seen && !ring_current.check && !first_ring_marked) begin
+      $display("ring write to hop %0d address %03h passed unserved during a core reset", ring_current.hop,
+               ring_current.address);
     end else if (!ring_answer_done) begin
-      fail($sformatf("ring access to hop %0d address %03h came back unserved", ring_current.hop,
-                     ring_current.address));
+      fail($sformatf("ring access to hop %0d address %03h came back unserved%s", ring_current.hop,
+                     ring_current.address, core_reset_seen ? " during a core reset" : ""));
     end else if (ring_current.check) begin
       if ((ring_answer_data & ring_current.mask) != (ring_current.data & ring_current.mask)) begin
         fail($sformatf("ring read of hop %0d address %03h gives %08h, expected %08h under mask %08h",
@@ -729,6 +756,7 @@ module sch_tb;
     end
     first_ring_marked = 1'b0;
     ring_busy = 1'b0;
+    core_reset_seen = !core_rst_n || !ready_seen;
   endtask
 
   // backlog of every queue of every port
@@ -746,7 +774,7 @@ module sch_tb;
         slot_pointer[lane] = (slot + 1) % (PORTS * CLASSES);
         slot_busy[lane][egress][class_id] = 1'b1;
         slots_issued++;
-        stream = class_id + 8 * int'($urandom % 2);
+        stream = class_id;
         length = 64 + int'($urandom % 1459);
         // an oversize frame now and then keeps the reject path busy
         if ($urandom % 32 == 0) begin
@@ -813,9 +841,14 @@ module sch_tb;
             started = 1'b1;
             cycle = 0;
           end
+          ready_edge = edge_count;
+          for (int l = 0; l < LANES; l++) begin
+            credits_after_ready[l] = 0;
+          end
         end
         for (int l = 0; l < LANES; l++) begin
           if (grants[16*l+15]) begin
+            credits_after_ready[l]++;
             credits[l]++;
             if (credits[l] > 4) begin
               fail($sformatf("lane %0d receives a fifth request credit", l));
@@ -827,6 +860,19 @@ module sch_tb;
             take_event(p, grants[16*p +: 15]);
           end
         end
+      end
+
+      // the four credits of every lane come in the cycles right after gnt_ready rises
+      if (ready && edge_count == ready_edge + CREDIT_WINDOW) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (credits_after_ready[l] < 4) begin
+            fail($sformatf("lane %0d has %0d request credits %0d cycles after gnt_ready rose", l,
+                           credits_after_ready[l], CREDIT_WINDOW));
+          end
+        end
+      end
+      if (ready && !core_rst_n && edge_count - core_reset_edge > RESET_GRACE) begin
+        fail("gnt_ready is high while core_rst_n is low");
       end
 
       // drain waits end once the MAC has been seen empty after the grant lead
@@ -851,7 +897,9 @@ module sch_tb;
         fail("a ring packet came back that the host did not send");
       end
       if (ring_fault[1]) begin
-        fail("a ring packet did not come back");
+        fail($sformatf("%s to hop %0d address %03h did not come back within 5 us",
+                       first_ring_marked ? "the first ring access after the ring reset release" : "a ring access",
+                       ring_current.hop, ring_current.address));
       end
       if (ring_busy && ring_answer_toggle == ring_request_toggle) begin
         finish_ring_op();
@@ -859,6 +907,9 @@ module sch_tb;
     end
 
     release_resets();
+    if (ring_busy && (!core_rst_n || !ready)) begin
+      core_reset_seen = 1'b1;
+    end
 
     if (started) begin
       switch_ns = switch_now();
@@ -918,8 +969,12 @@ module sch_tb;
       // next ring access
       if (!ring_busy && ring_queue.size() > 0) begin
         ring_current = ring_queue.pop_front();
+        if (directed && cycle - longint'(ring_current.due) > longint'(ring_lag)) begin
+          ring_lag = int'(cycle - longint'(ring_current.due));
+        end
         ring_request_toggle <= ~ring_request_toggle;
         ring_busy = 1'b1;
+        core_reset_seen = !core_rst_n || !ready;
         if (first_ring_pending) begin
           first_ring_pending = 1'b0;
           first_ring_marked = 1'b1;
@@ -947,8 +1002,18 @@ module sch_tb;
         fail($sformatf("lane %0d still holds %0d requests that never got a credit", l, lane_queue[l].size()));
       end
     end
-    if (ring_busy || ring_queue.size() != 0) begin
-      fail("ring accesses of the stimulus are still waiting at the end");
+    if (ring_busy) begin
+      fail($sformatf("%s to hop %0d address %03h has not come back at the end",
+                     first_ring_marked ? "the first ring access after the ring reset release" : "a ring access",
+                     ring_current.hop, ring_current.address));
+    end
+    if (ring_queue.size() != 0) begin
+      fail($sformatf("%0d ring accesses of the stimulus are still waiting at the end", ring_queue.size()));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (gnt_ready && credits[l] != 4) begin
+        fail($sformatf("lane %0d holds %0d request credits at the end instead of 4", l, credits[l]));
+      end
     end
     if (first_unanswered != 0) begin
       fail("the first request after a reset release was not answered");
@@ -964,10 +1029,29 @@ module sch_tb;
         fail($sformatf("no request to port %0d followed its reset release", p));
       end
     end
-    $display("requests %0d, answers %0d, events per port %0d %0d %0d %0d %0d %0d %0d %0d", requests_issued,
-             answers_seen, events_seen[0], events_seen[1], events_seen[2], events_seen[3], events_seen[4],
+    $display("requests %0d, grants %0d, rejects %0d, overruns %0d, drops %0d, events per port %0d %0d %0d %0d %0d %0d %0d %0d",
+             requests_issued, kind_count[0], kind_count[1], kind_count[2], kind_count[3], events_seen[0], events_seen[1], events_seen[2], events_seen[3], events_seen[4],
              events_seen[5], events_seen[6], events_seen[7]);
   endtask
+
+  // hold release while a port domain is in reset
+  real port_reset_time [PORTS];
+
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_reset_time[p] = 0.0;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (port_rst_n[p]) begin
+        port_reset_time[p] = $realtime;
+      end else if (armed && mac_hold[p] && $realtime - port_reset_time[p] > HOLD_RELEASE_NS) begin
+        fail($sformatf("mac_hold of port %0d is set while its port domain is in reset", p));
+      end
+    end
+  end
 
   // watchdog
   initial begin
@@ -1006,6 +1090,29 @@ module sch_tb;
     end
   endtask
 
+  localparam int LIST_PORTS [2] = '{0, 7};
+
+  function automatic bit is_list_port(input int port);
+    foreach (LIST_PORTS[i]) begin
+      if (LIST_PORTS[i] == port) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // classes 4 to 7 close for 800 ns of every cycle, classes 0 to 3 never close
+  task automatic load_gate_list(input int port);
+    ring_access(1'b1, port + 1, 'h100, {8'hff, 24'(2000 + 100 * port)});
+    ring_access(1'b1, port + 1, 'h101, 32'd0);
+    ring_access(1'b1, port + 1, 'h102, {8'h0f, 24'd800});
+    ring_access(1'b1, port + 1, 'h103, 32'd0);
+    ring_access(1'b1, port + 1, 'h032, 32'(2800 + 100 * port));
+    ring_access(1'b1, port + 1, 'h033, 32'd2);
+    ring_access(1'b1, port + 1, 'h000, 32'h5);
+    ring_access(1'b1, port + 1, 'h035, 32'd1);
+  endtask
+
   task automatic probe(input int port, input int class_id, input int lane);
     request_t request;
     while (!(all_quiet() && wire_idle(port))) begin
@@ -1028,73 +1135,83 @@ module sch_tb;
       wait (started);
       bench_ops.push_back({32'd0, OP_TIME_STEP, 88'd1_000_000_000});
 
-      // stream table, two streams per class
-      for (int s = 0; s < 16; s++) begin
-        ring_access(1'b1, 0, 'h1000 + 2 * s, (s % 8 == 3) ? 32'd2_000 : 32'd1_000_000);
-        ring_access(1'b1, 0, 'h1001 + 2 * s, 32'd1522 | (32'(s % 8) << 14) | (32'd1 << 17));
+      // the ring is left a few cycles past its reset synchronizer, since an access in the first
+      // cycle after release belongs to the ring_reset run
+      wait_ns(50.0);
+
+      // stream table, one stream per class
+      for (int s = 0; s < CLASSES; s++) begin
+        ring_access(1'b1, 0, 'h1000 + 2 * s, (s == 3) ? 32'd2_000 : 32'd1_000_000);
+        ring_access(1'b1, 0, 'h1001 + 2 * s, 32'd1522 | (32'(s) << 14) | (32'd1 << 17));
       end
       ring_drain();
 
-      // uncontended requests with the gate list off
-      for (int p = 0; p < PORTS; p++) begin
-        probe(p, p, (p + 3) % LANES);
-        probe(p, 7 - p, (p + 5) % LANES);
+      // gate lists of two ports, loaded over the ring while the rest goes on
+      foreach (LIST_PORTS[i]) begin
+        load_gate_list(LIST_PORTS[i]);
       end
 
-      // backlog, while the gate lists are loaded and switched on
-      backlog_on = 1'b1;
+      // one uncontended request per port, in a class that every list keeps open
       for (int p = 0; p < PORTS; p++) begin
-        ring_access(1'b1, p + 1, 'h100, {8'hff, 24'(2000 + 100 * p)});
-        ring_access(1'b1, p + 1, 'h101, 32'd0);
-        ring_access(1'b1, p + 1, 'h102, {8'h0f, 24'd800});
-        ring_access(1'b1, p + 1, 'h103, 32'd0);
-        ring_access(1'b1, p + 1, 'h032, 32'(2800 + 100 * p));
-        ring_access(1'b1, p + 1, 'h033, 32'd2);
-        ring_access(1'b1, p + 1, 'h000, 32'h5);
-        ring_access(1'b1, p + 1, 'h035, 32'd1);
+        probe(p, p % 4 + 4 * int'(!is_list_port(p)), (p + 3) % LANES);
       end
+
+      // backlog of every queue
+      backlog_on = 1'b1;
       while (slots_issued < LANES * PORTS * CLASSES) begin
         @(posedge core_clk);
       end
-      wait_ns(2000.0);
-      measuring = 1'b1;
-      window_start = $realtime;
-      ring_drain();
-      wait_ns(8000.0);
 
-      // gate lists off again
+      // a list change restarts the look-ahead and leaves the wire idle for a few tens of ns, so the
+      // window opens one list cycle after the last change request
+      ring_drain();
+      wait_ns(3600.0);
+      window_start = $realtime;
       for (int p = 0; p < PORTS; p++) begin
-        ring_access(1'b1, p + 1, 'h000, 32'h1);
+        busy_at_start[p] = busy_time(p);
+      end
+      wait_ns(6000.0);
+      window_end = $realtime;
+      for (int p = 0; p < PORTS; p++) begin
+        share[p] = 100.0 * (busy_time(p) - busy_at_start[p]) / (window_end - window_start);
+      end
+
+      // gate lists off again under the backlog
+      foreach (LIST_PORTS[i]) begin
+        ring_access(1'b1, LIST_PORTS[i] + 1, 'h000, 32'h1);
       end
       ring_drain();
-      wait_ns(3000.0);
-      measuring = 1'b0;
-      window_end = $realtime;
+      wait_ns(1000.0);
       backlog_on = 1'b0;
       report_workload();
     end
   end
 
+  // wire-busy time of a port up to now, including the part of the step in progress
+  function automatic real busy_time(input int port);
+    real done;
+    done = $realtime - step_from[port];
+    if ($realtime >= step_until[port]) begin
+      done = step_until[port] - step_from[port];
+    end
+    return busy_before[port] + done;
+  endfunction
+
   task automatic report_workload();
     real lowest;
-    real share;
-    int  lowest_port;
     lowest = 100.0;
-    lowest_port = 0;
     for (int p = 0; p < PORTS; p++) begin
-      share = 100.0 * real'(busy_ps[p]) / ((window_end - window_start) * 1000.0);
-      $display("port %0d wire busy %0.2f%% of %0.0f ns, %0d events", p, share, window_end - window_start,
+      $display("port %0d wire busy %0.2f%% of %0.0f ns, %0d events", p, share[p], window_end - window_start,
                events_seen[p]);
-      if (share < lowest) begin
-        lowest = share;
-        lowest_port = p;
+      if (share[p] < lowest) begin
+        lowest = share[p];
       end
     end
     if (probes_counted == 0) begin
       fail("no uncontended request was measured");
     end
-    $display("requests %0d, answers %0d, uncontended requests measured %0d", requests_issued, answers_seen,
-             probes_counted);
+    $display("requests %0d, grants %0d, rejects %0d, overruns %0d, drops %0d, uncontended requests measured %0d",
+             requests_issued, kind_count[0], kind_count[1], kind_count[2], kind_count[3], probes_counted);
     $display("FIGURE request_to_grant_cycles %0d", worst_latency);
     $display("FIGURE line_rate_pct %0.2f", lowest);
     pass();

@@ -1,7 +1,7 @@
 module sch_port
   import sch_pkg::*;
 #(
-  parameter int OGT_DEPTH = 32
+  parameter int OGT_DEPTH = 16
 ) (
   input  logic                        core_clk,
   input  logic                        port_clk,
