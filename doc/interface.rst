@@ -24,7 +24,7 @@ ring_rst_n         in     1      ring domain reset, active low
 test_mode          in     1      selects scan_clk at every clock root and bypasses the reset
                                  synchronizers; static in each mode
 scan_en            in     1      scan shift enable, timed on scan_clk
-scan_in            in     SC     scan chain inputs, SC = 8 x 24 + 12 = 204
+scan_in            in     SC     scan chain inputs, SC = 8 x 32 + 18 = 274
 scan_out           out    SC     scan chain outputs
 =================  =====  =====  ============================================================
 
@@ -72,7 +72,7 @@ request that broke the one-outstanding rule, and the request may be sent again. 
 extra event, sent after the grant of the frame that overran, when the MAC reports its completion.
 
 Request credits: while ``gnt_ready`` is low the queue manager holds no credits and must not send
-requests. In the four cycles after ``gnt_ready`` rises the credit bit of every lane is high once per
+requests. In the first four cycles in which ``gnt_ready`` is high, the credit bit of every lane is high once per
 cycle, which gives each lane its four credits. Afterwards one credit comes back each time the lane's
 intake entry is taken by the crossbar. A request sent without a credit is undefined.
 
@@ -130,7 +130,7 @@ core_rst_n             in     1      core reset, raw
 port_rst_n             in     1      port reset, raw
 ring_rst_n             in     1      ring reset, raw
 test_mode, scan_en     in     1      as at the top
-scan_in, scan_out      in/out 24     this partition's scan chains
+scan_in, scan_out      in/out 32     this partition's scan chains
 req_valid              in     1      a request or a reject from the crossbar
 req_reject             in     1      the request is rejected (oversize or unknown stream)
 req_ingress            in     3      ingress port
@@ -247,3 +247,7 @@ address     name                rw    reset       fields
                                                   17 valid; a write stores the entry with the
                                                   last low word written
 ==========  ==================  ====  ==========  =================================================
+
+The stream word in the SRAM holds ``STREAM_LO`` in bits 31:0 and ``STREAM_HI`` bits 17:0 in bits 49:32.
+A ``STREAM_LO`` write only sets a holding register, and reads of either half read the SRAM.
+``TIME_LO`` and ``TIME_HI`` read the switch time, and a ``TIME_LO`` read latches ``TIME_HI``.

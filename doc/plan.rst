@@ -108,8 +108,8 @@ The class of a request is always the class of its stream entry, valid or not, an
 The queue manager uses the same class for the stream, and software changes a stream's class only while
 no request of that stream is outstanding.
 
-A request whose arrival time lies before the last time step, or after the current switch time, is
-marked at the top so that its overrun check is skipped, since its deadline was computed in another time
+A request whose arrival time lies before the last time step, or more than 1,024 ns after the current
+switch time, is marked at the top so that its overrun check is skipped, since its deadline was computed in another time
 base.
 
 Wire projection
@@ -345,12 +345,65 @@ synchronizer in that domain at each level. ``test_mode`` bypasses the synchroniz
   granted before the reset retire nothing and a backlogged port resumes.
 
 ``ring_rst_n`` alone
-  The ring nodes are cleared. An access in flight is lost and is never half-done, because the core
+  The ring nodes are cleared. The ring domain leaves reset at the second rising edge of ``ring_clk``
+  after ``ring_rst_n`` rises, so a packet is first taken at the third edge, and one that arrives
+  earlier is lost. An access in flight is lost and is never half-done, because the core
   side performs it whole when the request arrives. Core-domain registers keep their values. After a
   ring reset a node starts no access until the acknowledge from the core side is low, so that a late
   acknowledge of a lost access is never taken for a new one. While the core domain of a node is in
   reset, the node passes packets addressed to it on with done 0, so no access is accepted by logic
   that is in reset.
+
+Implementation details
+----------------------
+
+The following rules complete the behaviour above where a testbench can see them.
+
+Intake and top
+  The four start-up credits of each lane come in the first four cycles in which ``gnt_ready`` is high.
+  Partitions see a new switch time and its step flag six cycles after ``time_step`` is at the pin, and
+  a step clears the fraction of the counter. The stream table is not cleared by a reset, so software
+  writes every stream that it uses. A ring access to the stream table waits for a cycle in which no lane
+  uses its bank, which can take long under sustained requests to one bank.
+
+Head write and credits
+  Transmit times saturate at 65,535 ns. A slot stores the frame's wire bytes, and its charge is wire
+  bytes times ``SEND_SLOPE`` taken into the credit two cycles after the grant. The granted class is not
+  eligible in the cycle in which its charge lands, and ``CREDIT[k]`` shows the charge two cycles after
+  the grant. Reconciliation is (stored wire bytes minus ``WIRE_OVERHEAD`` minus reported length) times
+  the class's current ``SEND_SLOPE``. When the port goes down, the table is flushed one entry a cycle,
+  the preemptable list first, and each entry returns its wire bytes times the slope.
+
+Outstanding grants and status
+  The lowest free entry is allocated first. A status that retires an entry marked unchecked corrects
+  neither the projection nor the overrun count. The upper bits of a completion time come from bits 31:24
+  of switch time, one lower when the 24-bit status time is ahead of the lower bits. The drain wait's
+  grant lead counts from the cycle in which the port comes up, and starts again on a time step.
+  ``STATUS`` bit 1 also reads 1 while the port is down. ``gnt_event`` is all zeros in a cycle without an
+  event.
+
+Gate engine
+  Every entry stays in force for at least eight core cycles. An interval under 10 ns is counted each
+  time its entry is applied, and later entries keep their nominal times and catch up. The change time
+  is the administrative base time if that is later than switch time, else the next start of an
+  administrative cycle. With no administrative list (length or cycle time 0) it is the later of the base
+  time and switch time. The administrative parameters are taken as they stand at the swap, and a new
+  list starts with the MAC released unless entry 0 holds it. The engine applies entry 0 up to about
+  twelve cycles after the change time, which delays only the hold output and ``STATUS``, because the
+  reader uses the exact change time. The copy-back copies the list's length of entries. With the gate list
+  off the engine keeps walking, ``STATUS`` shows all gates open, and the hold output stays released.
+  ``ADMIN_LIST_LEN`` values above 128 are taken as 128.
+
+Look-ahead results
+  A class that is closed at R reads as closing at R. The express window is the first entry with the hold
+  operation that starts at or after R. A write to ``CQF_CTRL`` or ``GATE_DEFAULT`` voids the results
+  like a write to the administrative list.
+
+Ring
+  Each node adds two ring cycles when it passes a packet on. A packet passing through goes before a
+  finished access waiting for the output. A packet that reaches a busy node goes on with its hop count
+  decremented through zero, so it comes back with done 0. The core side of the handshake refuses
+  accesses until about three ring cycles after its core reset is released.
 
 Limits of the time arithmetic
 -----------------------------

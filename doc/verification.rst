@@ -93,11 +93,11 @@ run             drives                                        checks beyond the 
                 lists loaded and switched on for ports 0 and
                 7 during the backlog and off again
 ``priority``    one class granted back to back from two       events against the model                    2
-                ingress ports, strict priority across classes
+                ingress ports, strict priority
 ``shaper``      credit-based shaping of several classes       events against the model                    shaper
 ``gates``       long frames against one closing gate, short   events against the model                    1, 3, S3, S6
-                toggling entries beside an always-open class,
-                a close beyond two entries
+                toggling entries beside an always-open
+                class, a close beyond two entries
 ``preempt``     express frames overtaking a preemptable       events against the model                    6, S4
                 frame held across an express window, a slow
                 port clock

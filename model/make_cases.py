@@ -11,7 +11,7 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 # must match OGT_DEPTH of the partition
 OGT_DEPTH = 16
 
-RING_SPACING = 160
+RING_SPACING = 216
 START_TIME = 1_000_000
 
 # timing variants under which every case must give the same events
@@ -224,7 +224,7 @@ def gates():
         case.stream(klass, klass)
     case.stream(7, 7)
     case.stream(9, 1, max_frame=1530)
-    setup_end = 13200
+    setup_end = 19000
     base = case.time_at(setup_end)
 
     # four long frames against one closing gate on egress 0
@@ -281,7 +281,7 @@ def preempt():
     for klass in (0, 1, 2, 7):
         case.stream(klass, klass)
     case.stream(10, 2, budget=2000)
-    setup_end = 9000
+    setup_end = 12600
     base = case.time_at(setup_end)
 
     # express class 7 and a held preemptable remainder on egress 0
@@ -319,7 +319,7 @@ def timestep():
     case = Case("timestep", start_time=2_000_000_000)
     for klass in (0, 1, 2, 4):
         case.stream(klass, klass)
-    setup_end = 6000
+    setup_end = 8100
     base = case.time_at(setup_end)
     second = 1_000_000_000
 
@@ -367,7 +367,7 @@ def listchange():
     case = Case("listchange")
     for klass in (0, 1, 2, 3, 4, 5):
         case.stream(klass, klass)
-    setup_end = 9000
+    setup_end = 12600
     base = case.time_at(setup_end)
 
     # class 5 always open until a change that closes it for 3 us
@@ -593,8 +593,9 @@ def table():
     case.check(0, sm.STREAM + 200, 123456)
     case.check(0, sm.STREAM + 201, 9000 | 2 << 14 | 1 << 17)
 
-    # a paused mac lets the outstanding-grant table fill on egress 0
-    case.mac_mode(0, 0, paused=True)
+    # a paused mac lets the outstanding-grant table fill on egress 0, once the drain wait of the
+    # power-on reset has ended
+    case.mac_mode(400, 0, paused=True)
     t0 = case.ring_free + 400
     case.request(t0, 7, 0, 5, 1522)
     for klass in range(5):

@@ -30,8 +30,13 @@ module ring_host (
 
   localparam int TIMEOUT_CYCLES = 500;
 
+  // the ring domain leaves reset at the second ring_clk edge after ring_rst_n rises, so the
+  // first packet is launched on that edge and taken on the next
+  localparam int READY_EDGES = 2;
+
   logic in_flight = 1'b0;
   int   waited = 0;
+  int   edges_since_reset = READY_EDGES;
 
   initial begin
     ring_in_valid = 1'b0;
@@ -49,6 +54,12 @@ module ring_host (
 
   always @(posedge ring_clk) begin
     ring_in_valid <= 1'b0;
+
+    if (!ring_rst_n) begin
+      edges_since_reset = 0;
+    end else if (edges_since_reset < READY_EDGES) begin
+      edges_since_reset = edges_since_reset + 1;
+    end
 
     // a ring reset loses the packet in flight
     if (!ring_rst_n) begin
@@ -79,7 +90,7 @@ module ring_host (
         if (waited > TIMEOUT_CYCLES) begin
           fault[1] <= 1'b1;
         end
-      end else if (request_toggle != answer_toggle && !ring_out_valid) begin
+      end else if (request_toggle != answer_toggle && !ring_out_valid && edges_since_reset >= READY_EDGES) begin
         in_flight = 1'b1;
         waited = 0;
         ring_in_valid <= 1'b1;

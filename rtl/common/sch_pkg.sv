@@ -6,8 +6,8 @@ package sch_pkg;
   localparam int INGRESS = 8;
 
   // scan chains, set from the flip-flop count of the first synthesis
-  localparam int PORT_SCAN_CHAINS = 24;
-  localparam int TOP_SCAN_CHAINS = 12;
+  localparam int PORT_SCAN_CHAINS = 32;
+  localparam int TOP_SCAN_CHAINS = 18;
   localparam int SCAN_CHAINS = PORTS * PORT_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // field widths

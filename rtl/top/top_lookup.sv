@@ -64,6 +64,7 @@ module top_lookup
   logic [HIGH_BITS-1:0]                   high_sum_carry [BANKS];
   logic [ARRIVAL_BITS-1:0]                base_time;
   logic                                   base_old;
+  logic [ARRIVAL_BITS-1:0]                latest_arrival;
   logic [1:0]                             base_turns;
   logic                                   base_bit;
   logic                                   step_late;
@@ -242,6 +243,12 @@ module top_lookup
     end
   end
 
+  // The queue manager's clock runs a few cycles ahead of this copy of switch time, so an arrival
+  // counts as after switch time only beyond 1,024 ns.
+  always_ff @(posedge clk) begin
+    latest_arrival <= switch_time + ARRIVAL_BITS'(1024);
+  end
+
   // A request is unchecked when its arrival is after switch time or before the last step.
   // Both are signs of 36-bit differences, taken in halves: each upper half is formed for
   // both borrows during the SRAM read and picked by the lower borrow in the next cycle.
@@ -257,9 +264,9 @@ module top_lookup
       logic [HALF_BITS-1:0] early_high;
       logic [HALF_BITS-1:0] early_high_borrow;
       arrival_high = reading_arrival[bank][ARRIVAL_BITS-1:HALF_BITS];
-      now_high = switch_time[ARRIVAL_BITS-1:HALF_BITS];
+      now_high = latest_arrival[ARRIVAL_BITS-1:HALF_BITS];
       base_high = base_time[ARRIVAL_BITS-1:HALF_BITS];
-      future_low = {1'b0, switch_time[HALF_BITS-1:0]} - {1'b0, reading_arrival[bank][HALF_BITS-1:0]};
+      future_low = {1'b0, latest_arrival[HALF_BITS-1:0]} - {1'b0, reading_arrival[bank][HALF_BITS-1:0]};
       future_high = now_high - arrival_high;
       future_high_borrow = now_high - arrival_high - HALF_BITS'(1);
       early_low = {1'b0, reading_arrival[bank][HALF_BITS-1:0]} - {1'b0, base_time[HALF_BITS-1:0]};
