@@ -23,8 +23,10 @@ sdc_top = $(TOP_SDC)
 export PORT_SDC TOP_SDC
 
 # scan chains of each level
-chains_port = 24
-chains_top = 12
+chains_port = 32
+chains_top = 18
+SCAN_CHAIN_LIMIT ?= 400
+export SCAN_CHAIN_LIMIT
 
 # The platform overwrites DONT_USE_CELLS unless it comes from the command line.
 # DFFHQx4 is barred because it has no scan twin.
@@ -58,7 +60,9 @@ run-synth-port run-synth-top: run-synth-%:
 	  PORT_RTL='$(abspath $(PORT_RTL))' TOP_RTL='$(abspath $(TOP_RTL))' \
 	  PORT_SDC=$(abspath $(PORT_SDC)) TOP_SDC=$(abspath $(TOP_SDC)) \
 	  do-yosys-canonicalize do-yosys
-	cp build/$(level_$*)/orfs/results/asap7/$(level_$*)/base/1_2_yosys.v build/$(level_$*)/synth.v
+	# OpenSTA reads no parameters on a cell, and the partition is hardened with its defaults
+	perl -0pe 's/\bsch_port\s*#\(.*?\)\s*(\S+\s*\()/sch_port $$1/sg' \
+	  build/$(level_$*)/orfs/results/asap7/$(level_$*)/base/1_2_yosys.v > build/$(level_$*)/synth.v
 	cp build/$(level_$*)/orfs/reports/asap7/$(level_$*)/base/synth_stat.txt build/$(level_$*)/reports/
 	$(stamp) write build/$(level_$*)/synth.v '$(DONT_USE)' $(synth_inputs_$*)
 
@@ -111,28 +115,29 @@ place_inputs_top = build/sch_top/floorplan.odb $(TOP_SDC) $(common_tcl) \
 place-port: floorplan-port
 place-top: floorplan-top
 place-port place-top: place-%:
-	@$(stamp) check build/$(level_$*)/place.odb '' $(place_inputs_$*) \
+	@$(stamp) check build/$(level_$*)/place.odb '$(SCAN_CHAIN_LIMIT)' $(place_inputs_$*) \
 	  || $(MAKE) --no-print-directory run-place-$*
 
 run-place-port run-place-top: run-place-%:
 	$(call stage,$(level_$*),$*,flow/global_place.tcl,floorplan.odb,3_1_global.odb)
 	$(call stage,$(level_$*),$*,flow/scan_stitch.tcl,3_1_global.odb,3_2_stitch.odb)
 	$(call stage,$(level_$*),$*,flow/detail_place.tcl,3_2_stitch.odb,place.odb)
-	$(stamp) write build/$(level_$*)/place.odb '' $(place_inputs_$*)
+	$(stamp) write build/$(level_$*)/place.odb '$(SCAN_CHAIN_LIMIT)' $(place_inputs_$*)
 
 # abstract of the placed partition, one corner a session
 abstract_inputs = build/sch_port/place.odb $(PORT_SDC) $(common_tcl) flow/abstract.tcl
 
 abstract-port: place-port
-	@$(stamp) check build/sch_port/abstract/sch_port.lef '' $(abstract_inputs) \
+	@$(stamp) check build/sch_port/abstract/sch_port_ff.lib '' $(abstract_inputs) \
 	  || $(MAKE) --no-print-directory run-abstract-port
 
 run-abstract-port:
-	mkdir -p build/sch_port/abstract
+	mkdir -p build/sch_port/abstract build/sch_port/logs
 	for corner in ss tt ff; do \
-	  CORNER=$$corner $(call stage,sch_port,port,flow/abstract.tcl,place.odb,abstract_$$corner.odb) || exit 1; \
+	  LEVEL=sch_port CORNER=$$corner INPUT=build/sch_port/place.odb \
+	    $(OPENROAD) -log build/sch_port/logs/abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
-	$(stamp) write build/sch_port/abstract/sch_port.lef '' $(abstract_inputs)
+	$(stamp) write build/sch_port/abstract/sch_port_ff.lib '' $(abstract_inputs)
 
 # pictures of the placed levels
 build/%/place.png: build/%/place.odb flow/image.tcl

@@ -9,16 +9,17 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # placed timing at the slow corner
 estimate_parasitics -placement
 set report build/$level/reports/place.rpt
-report_worst_slack -max > $report
-report_tns >> $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-report_cell_usage >> $report
-puts [exec cat $report | head -4]
+tee -file $report {report_worst_slack -max}
+tee -file $report -append {report_tns}
+tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append {report_design_area}
+tee -file $report -append -quiet {report_cell_usage}
 
 write_db $::env(OUTPUT)

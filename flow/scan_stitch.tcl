@@ -3,7 +3,7 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(CHAINS)
-set chain_limit 400
+set chain_limit [expr {[info exists ::env(SCAN_CHAIN_LIMIT)] ? $::env(SCAN_CHAIN_LIMIT) : 400}]
 
 # scan flops by functional clock; scan_clk reaches every flop, so it names none
 set domain_of {}
@@ -13,7 +13,7 @@ foreach clock [all_clocks] {
     continue
   }
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
-    set name [get_full_name $cell]
+    set name [[sta::sta_to_db_inst $cell] getName]
     if {![dict exists $domain_of $name]} {
       dict set domain_of $name $clock_name
     }

@@ -31,8 +31,9 @@ puts "scan flops: $swapped"
 # what stays out of the chains
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match {SDFH*} [$master getName]] && ![string match {ICG*} [$master getName]]} {
-    puts "not in a chain: [$inst getName] ([$master getName])"
+  set name [$master getName]
+  if {[$master isSequential] && ![$master isBlock] && ![string match {SDFH*} $name] && ![string match {ICG*} $name]} {
+    puts "not in a chain: [$inst getName] ($name)"
   }
 }
 

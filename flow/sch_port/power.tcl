@@ -14,5 +14,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 pdngen
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 write_db $::env(OUTPUT)
