@@ -301,15 +301,17 @@ Look-ahead reader
 The window check needs each class's next close beyond the frame's start, which can lie many entries
 ahead. The look-ahead reader walks the list in the SRAM cycles that the engine leaves free, in
 repeated scans. A scan takes the reference time R = now + lead at its start and the horizon
-H = R + ``MAX_FRAME_NS`` + ``GUARD_NS`` + ``FRAGMENT_NS`` + 512 ns. The 512 ns cover the time for which
-results are in use after R: one scan to produce them and one more until they are replaced, at most
-about 200 cycles each with a dense list. It starts from the engine's current entry
+H = R + ``MAX_FRAME_NS`` + ``GUARD_NS`` + ``FRAGMENT_NS`` + 640 ns. The 640 ns cover the time for which
+results are in use after R: one scan to produce them and one more until they are replaced. The reader
+reads one entry in every free SRAM cycle, so a scan of a list of 10 ns entries takes about 230 cycles
+(287 ns), and one of a few long entries about 15 cycles. It starts from the engine's current entry
 and walks forward across cycle ends. When a list change is pending with its change time before H, the
 scan continues at the change time with entry 0 of the administrative list. For each class it records
 whether the gate is open at R and the first time after R at which it is closed, and it records the
 first start of an entry with the hold operation after R. It stops when every class has a close and an
 express window has been found, or when it has passed H. A class with no close found is taken to close
-where the scan stopped, and so is the express window. The reader applies the cyclic-queuing operation as it walks, from the engine's phase. The results
+where the scan stopped, and with no hold entry found the express window is taken one nanosecond
+after that point. The reader applies the cyclic-queuing operation as it walks, from the engine's phase. The results
 are published at the end of the scan and replace the previous ones; the next scan then starts.
 
 A write to the administrative list, its parameters or ``CONFIG_CHANGE`` aborts the running scan, and

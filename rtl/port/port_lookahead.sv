@@ -50,16 +50,20 @@ module port_lookahead
   output logic [31:0]      look_express_window
 );
 
-  // times inside a scan are offsets from the scan start. The horizon lies
-  // less than 2^19 ns ahead, so 26 bits hold every entry end that is walked,
-  // and a time further out saturates, which can only move a close earlier.
+  // times inside a scan are offsets from its base, the scan start or the end
+  // of the engine's entry if that has already passed. The horizon lies less
+  // than 2^19 ns ahead, so 26 bits hold every entry end that is walked, and a
+  // time further out saturates, which can only move a close earlier.
   localparam int OFFSET_BITS = 26;
   localparam logic [OFFSET_BITS-1:0] OFFSET_LIMIT = '1;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     SCAN_START,
-    SCAN_SETUP,
+    SCAN_LAG,
+    SCAN_REBASE,
+    SCAN_CLAMP,
     SCAN_FIRST,
+    SCAN_READY,
     SCAN_WALK,
     SCAN_PUBLISH
   } scan_state_t;
@@ -67,6 +71,7 @@ module port_lookahead
   scan_state_t state;
 
   logic [17:0] span;
+  logic [18:0] reach;
   logic [31:0] scan_time;
   logic [31:0] reference;
   logic [OFFSET_BITS-1:0] reference_offset;
@@ -74,6 +79,9 @@ module port_lookahead
   logic [47:0] end_difference;
   logic [47:0] cycle_difference;
   logic [47:0] change_difference;
+  logic [47:0] reference_difference;
+  logic [47:0] horizon_difference;
+  logic [47:0] rebase;
   logic [OFFSET_BITS-1:0] first_end;
   logic        first_terminal;
   logic [OFFSET_BITS-1:0] change_offset;
@@ -89,6 +97,9 @@ module port_lookahead
   logic        walk_phase;
   logic [OFFSET_BITS-1:0] walk_start;
   logic [OFFSET_BITS-1:0] walk_cycle_end;
+  logic [OFFSET_BITS-1:0] cycle_left;
+  logic [OFFSET_BITS-1:0] change_left;
+  logic        switch_pending;
   logic        issue_active;
   logic [6:0]  issue_index;
 
@@ -134,7 +145,9 @@ module port_lookahead
   logic [OFFSET_BITS-1:0] word_end;
   logic        word_phase;
   logic        word_restart;
+  logic        word_reaches_change;
   logic        cycle_end_past_change;
+  logic [OFFSET_BITS-1:0] cycle_length;
   logic [OFFSET_BITS-1:0] next_cycle_end;
   logic [OFFSET_BITS-1:0] admin_cycle_end;
   logic        admin_list;
@@ -151,6 +164,7 @@ module port_lookahead
   logic [7:0]  found_now;
   logic        complete;
   logic        past_horizon;
+  logic        evaluate;
   logic        stop;
 
   // offset of a time from the scan start, clamped at 0 and at the limit
@@ -179,7 +193,7 @@ module port_lookahead
     if (!rst_n) begin
       span <= '0;
     end else begin
-      span <= {2'd0, max_frame} + {2'd0, guard} + {2'd0, fragment} + 18'd512;
+      span <= {2'd0, max_frame} + {2'd0, guard} + {2'd0, fragment} + 18'd640;
     end
   end
 
@@ -194,23 +208,27 @@ module port_lookahead
   assign word_operation = return_data[33:32];
   assign word_sum = walk_start + {{(OFFSET_BITS-24){1'b0}}, word_interval};
   assign word_last = {1'b0, walk_index} == walk_length - 8'd1;
-  assign word_over = word_sum >= walk_cycle_end;
+
+  // the interval is compared with the time left, so no adder sits in front of the compare
+  assign word_over = {{(OFFSET_BITS-24){1'b0}}, word_interval} >= cycle_left;
+  assign word_reaches_change = {{(OFFSET_BITS-24){1'b0}}, word_interval} >= change_left;
+  assign cycle_end_past_change = cycle_left >= change_left;
   assign word_terminal = word_last || word_over;
-  assign cycle_end_past_change = walk_cycle_end >= change_offset;
-  assign word_at_change = walk_change && (word_terminal ? cycle_end_past_change : word_sum >= change_offset);
+  assign word_at_change = walk_change && (word_terminal ? cycle_end_past_change : word_reaches_change);
   assign word_end = word_at_change ? change_offset : word_terminal ? walk_cycle_end : word_sum;
   assign word_phase = (walk_index != 7'd0 && walk_phase) ^ (word_operation == GATE_OP_CQF);
 
   // an entry cut at the cycle end makes the words already requested wrong
   assign word_restart = word_accept && word_over && !word_last && !word_at_change;
 
+  assign cycle_length = |walk_cycle[31:OFFSET_BITS] ? OFFSET_LIMIT : walk_cycle[OFFSET_BITS-1:0];
   assign next_cycle_end = sum_clamped(walk_cycle_end, walk_cycle);
   assign admin_cycle_end = sum_clamped(change_offset, admin_cycle);
   assign switch_list = (state == SCAN_FIRST && first_at_change) || (word_accept && word_at_change);
 
   // requests run ahead of the walk and wrap at the list length
   assign issue_last = {1'b0, issue_index} == walk_length - 8'd1;
-  assign reader_request = issue_active && (state == SCAN_SETUP || state == SCAN_FIRST || state == SCAN_WALK);
+  assign reader_request = issue_active && state != SCAN_START && state != SCAN_PUBLISH;
   assign reader_address = {walk_half, issue_index};
 
   // evaluation against the reference time
@@ -223,13 +241,15 @@ module port_lookahead
   assign found_now = found | (live ? ~effective : 8'd0);
   assign complete = &found_now && (window_found || window_here);
   assign past_horizon = entry_end >= horizon_offset;
-  assign stop = state == SCAN_WALK && entry_valid && (past_horizon || complete);
+  assign evaluate = (state == SCAN_READY || state == SCAN_WALK) && entry_valid;
+  assign stop = evaluate && (past_horizon || complete);
 
-  assign reader_flush = scan_abort || stop || switch_list || word_restart;
+  assign reader_flush = scan_abort || stop || switch_list || switch_pending || word_restart;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SCAN_START;
+      reach <= '0;
       scan_time <= '0;
       reference <= '0;
       reference_offset <= '0;
@@ -237,6 +257,8 @@ module port_lookahead
       end_difference <= '0;
       cycle_difference <= '0;
       change_difference <= '0;
+      reference_difference <= '0;
+      horizon_difference <= '0;
       first_end <= '0;
       first_terminal <= 1'b0;
       change_offset <= '0;
@@ -250,6 +272,10 @@ module port_lookahead
       walk_phase <= 1'b0;
       walk_start <= '0;
       walk_cycle_end <= '0;
+      cycle_left <= '0;
+      change_left <= '0;
+      switch_pending <= 1'b0;
+      rebase <= '0;
       issue_active <= 1'b0;
       issue_index <= '0;
       entry_valid <= 1'b0;
@@ -279,8 +305,7 @@ module port_lookahead
           if (scan_allowed && !scan_abort) begin
             scan_time <= time_now[31:0];
             reference <= time_now[31:0] + {16'd0, grant_lead};
-            reference_offset <= {{(OFFSET_BITS-16){1'b0}}, grant_lead};
-            horizon_offset <= {{(OFFSET_BITS-16){1'b0}}, grant_lead} + {{(OFFSET_BITS-18){1'b0}}, span};
+            reach <= {3'd0, grant_lead} + {1'b0, span};
             end_difference <= current_end - time_now;
             cycle_difference <= current_cycle_end - time_now;
             change_difference <= change_time - time_now;
@@ -300,14 +325,32 @@ module port_lookahead
             found <= '0;
             open_at_reference <= '0;
             window_found <= 1'b0;
-            state <= SCAN_SETUP;
+            state <= SCAN_LAG;
           end
         end
 
-        SCAN_SETUP: begin
+        // a scan starts from the end of the engine's entry if that has passed
+        SCAN_LAG: begin
+          rebase <= end_difference[47] ? end_difference : 48'd0;
+          state <= SCAN_REBASE;
+        end
+
+        SCAN_REBASE: begin
+          scan_time <= scan_time + rebase[31:0];
+          end_difference <= end_difference - rebase;
+          cycle_difference <= cycle_difference - rebase;
+          change_difference <= change_difference - rebase;
+          reference_difference <= {32'd0, grant_lead} - rebase;
+          horizon_difference <= {29'd0, reach} - rebase;
+          state <= SCAN_CLAMP;
+        end
+
+        SCAN_CLAMP: begin
           first_end <= clamp(end_difference);
           walk_cycle_end <= clamp(cycle_difference);
           change_offset <= clamp(change_difference);
+          reference_offset <= clamp(reference_difference);
+          horizon_offset <= clamp(horizon_difference);
           state <= SCAN_FIRST;
         end
 
@@ -323,6 +366,12 @@ module port_lookahead
           if (walk_list && first_terminal) begin
             walk_cycle_end <= next_cycle_end;
           end
+          state <= SCAN_READY;
+        end
+
+        SCAN_READY: begin
+          cycle_left <= walk_cycle_end - walk_start;
+          change_left <= change_offset - walk_start;
           state <= SCAN_WALK;
         end
 
@@ -340,6 +389,8 @@ module port_lookahead
             walk_start <= word_end;
             walk_phase <= word_phase;
             walk_index <= word_terminal ? 7'd0 : walk_index + 7'd1;
+            cycle_left <= word_terminal ? cycle_length : cycle_left - {{(OFFSET_BITS-24){1'b0}}, word_interval};
+            change_left <= change_left - (word_terminal ? cycle_left : {{(OFFSET_BITS-24){1'b0}}, word_interval});
             if (word_terminal) begin
               walk_cycle_end <= next_cycle_end;
             end
@@ -371,9 +422,16 @@ module port_lookahead
         end
       endcase
 
-      // continue at the change time with entry 0 of the administrative list
+      // continue at the change time with entry 0 of the administrative list.
+      // the switch is applied in the next cycle to keep it off the walk's
+      // compare path, and no word can return in that cycle after the flush.
+      switch_pending <= switch_list;
       if (switch_list) begin
         walk_change <= 1'b0;
+        walk_list <= 1'b0;
+        issue_active <= 1'b0;
+      end
+      if (switch_pending) begin
         walk_list <= admin_list;
         walk_default <= !admin_list;
         walk_half <= !walk_half;
@@ -382,12 +440,13 @@ module port_lookahead
         walk_index <= '0;
         walk_phase <= 1'b0;
         walk_cycle_end <= admin_cycle_end;
+        cycle_left <= |admin_cycle[31:OFFSET_BITS] ? OFFSET_LIMIT : admin_cycle[OFFSET_BITS-1:0];
         issue_active <= admin_list;
         issue_index <= '0;
       end
 
       // record closes and the express window
-      if (state == SCAN_WALK && entry_valid) begin
+      if (evaluate) begin
         for (int k = 0; k < 8; k++) begin
           if (live && !effective[k] && !found[k]) begin
             close[k] <= close_point;
@@ -412,6 +471,7 @@ module port_lookahead
       if (scan_abort) begin
         entry_valid <= 1'b0;
         walk_default <= 1'b0;
+        switch_pending <= 1'b0;
         issue_active <= 1'b0;
         state <= SCAN_START;
       end

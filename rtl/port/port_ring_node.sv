@@ -167,7 +167,12 @@ module port_ring_node (
     .data_out(acknowledge_ring)
   );
 
-  sync_bit u_core_ready_sync (
+  // core_ready also resets high, so that a packet in the first cycle after a
+  // ring reset is held. Its request waits for the acknowledge synchronizer,
+  // by which time core_ready has sampled the core reset too.
+  sync_bit #(
+    .RESET_VALUE(1'b1)
+  ) u_core_ready_sync (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
     .data_in(core_rst_n),
@@ -180,6 +185,14 @@ module port_ring_node (
     .data_in(request),
     .data_out(request_core)
   );
+
+  // read data has no reset, so that a core reset between the acknowledge and
+  // its capture in ring_clk cannot change the word that the ring takes
+  always_ff @(posedge core_clk) begin
+    if (pending && access_done) begin
+      read_data_held <= access_read_data;
+    end
+  end
 
   // core side
   // the held packet is sampled in the first core cycle that sees the
@@ -194,7 +207,6 @@ module port_ring_node (
       pending <= 1'b0;
       withdrawn <= 1'b0;
       acknowledge <= 1'b0;
-      read_data_held <= '0;
     end else begin
       access_valid <= 1'b0;
 
@@ -217,7 +229,6 @@ module port_ring_node (
       if (pending && access_done) begin
         pending <= 1'b0;
         acknowledge <= request_core && !withdrawn;
-        read_data_held <= access_read_data;
       end
 
       if (acknowledge && !request_core) begin
