@@ -11,16 +11,21 @@
     "rtl/port/port_candidate.sv",
     "rtl/port/port_control.sv",
     "rtl/port/port_divider.sv",
+    "rtl/port/port_event_queue.sv",
     "rtl/port/port_gate_engine.sv",
     "rtl/port/port_gcl_arbiter.sv",
     "rtl/port/port_head_table.sv",
     "rtl/port/port_lookahead.sv",
+    "rtl/port/port_ogt.sv",
     "rtl/port/port_projection.sv",
     "rtl/port/port_registers.sv",
     "rtl/port/port_request_input.sv",
+    "rtl/port/port_reset_control.sv",
     "rtl/port/port_ring_node.sv",
     "rtl/port/port_sched_loop.sv",
     "rtl/port/port_shaper.sv",
+    "rtl/port/port_status_fifo.sv",
+    "rtl/port/sch_port.sv",
     "rtl/top/sch_top.sv",
     "rtl/top/top_crossbar.sv",
     "rtl/top/top_gate_memory.sv",
@@ -38,7 +43,42 @@
       "target_ns": 1.25
     },
     {
-      "port": "port_clk",
+      "port": "port_clk[0]",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "port_clk[1]",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "port_clk[2]",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "port_clk[3]",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "port_clk[4]",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "port_clk[5]",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "port_clk[6]",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "port_clk[7]",
       "period_ns": 6.4,
       "target_ns": 6.4
     },
@@ -102,7 +142,8 @@
   "model": "model/sch_model.py",
   "macros": [
     "fakeram7_256x34",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "sch_port"
   ],
   "platform": "asap7",
   "flow": {

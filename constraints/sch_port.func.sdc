@@ -39,14 +39,15 @@ set_timing_derate -late -net_delay 1.05
 
 # north, crossbar, grant lane and gate-list sram
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {req_valid req_reject req_ingress* req_class* req_length* req_deadline* gcl_rdata* time_*}]
-set core_outputs [get_ports {req_hold gnt_event* gcl_en gcl_we gcl_addr* gcl_wdata*}]
+set core_inputs [get_ports -filter "direction == input" {req_* gcl_* time_*}]
+set core_outputs [get_ports -filter "direction == output" {req_* gnt_* gcl_*}]
 set_input_delay {*}$core_outside -max 750 $core_inputs
 set_input_delay {*}$core_outside -min 30 $core_inputs
 set_output_delay {*}$core_outside -max 750 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # south, mac
+# the MAC keeps its 2.5 ns at the chip pins, and the top takes 60% of the rest of the period
 set port_outside [at_mean_arrival port_clk]
 set_input_delay {*}$port_outside -max 4840 [get_ports mac_status_*]
 set_input_delay {*}$port_outside -min 30 [get_ports mac_status_*]
@@ -54,6 +55,7 @@ set_output_delay {*}$port_outside -max 4840 [get_ports mac_hold]
 set_output_delay {*}$port_outside -min 0 [get_ports mac_hold]
 
 # west and east, register ring
+# the ring keeps its 4.5 ns at the chip pins, and the top takes 60% of the rest of the period
 set ring_outside [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_outside -max 7800 [get_ports ring_in_*]
 set_input_delay {*}$ring_outside -min 30 [get_ports ring_in_*]

@@ -26,6 +26,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # test pins
+# the tester keeps its 4.5 ns at the chip pins, and the top takes 60% of the rest of the period
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 7800 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$scan_outside -min 30 [get_ports {scan_en scan_in*}]
@@ -33,8 +34,8 @@ set_output_delay {*}$scan_outside -max 7800 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # pins to the top's registers
-set core_inputs [get_ports {req_valid req_reject req_ingress* req_class* req_length* req_deadline* gcl_rdata* time_*}]
-set core_outputs [get_ports {req_hold gnt_event* gcl_en gcl_we gcl_addr* gcl_wdata*}]
+set core_inputs [get_ports -filter "direction == input" {req_* gcl_* time_*}]
+set core_outputs [get_ports -filter "direction == output" {req_* gnt_* gcl_*}]
 set_input_delay {*}$scan_outside -max 6000 $core_inputs
 set_input_delay {*}$scan_outside -min 30 $core_inputs
 set_output_delay {*}$scan_outside -max 6000 $core_outputs

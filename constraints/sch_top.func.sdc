@@ -23,6 +23,8 @@ if {![info exists ::test_pins_free]} {
   set_case_analysis 0 [get_ports test_mode]
   # scan_en low keeps every scan flop on D and every clock gate on its functional enable
   set_case_analysis 0 [get_ports scan_en]
+  # the tester holds scan_clk low, and the partition views still list it as a clock pin
+  set_case_analysis 0 [get_ports scan_clk]
 }
 
 # drive and load

@@ -10,6 +10,8 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # the tester holds every reset inactive while the chains shift
 set_case_analysis 1 [get_ports {core_rst_n port_rst_n* ring_rst_n}]
+# the functional clocks are stopped while the chains shift, and the partition views still list them as clock pins
+set_case_analysis 0 [get_ports {core_clk port_clk* ring_clk}]
 
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]

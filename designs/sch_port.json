@@ -9,16 +9,21 @@
     "rtl/port/port_candidate.sv",
     "rtl/port/port_control.sv",
     "rtl/port/port_divider.sv",
+    "rtl/port/port_event_queue.sv",
     "rtl/port/port_gate_engine.sv",
     "rtl/port/port_gcl_arbiter.sv",
     "rtl/port/port_head_table.sv",
     "rtl/port/port_lookahead.sv",
+    "rtl/port/port_ogt.sv",
     "rtl/port/port_projection.sv",
     "rtl/port/port_registers.sv",
     "rtl/port/port_request_input.sv",
+    "rtl/port/port_reset_control.sv",
     "rtl/port/port_ring_node.sv",
     "rtl/port/port_sched_loop.sv",
-    "rtl/port/port_shaper.sv"
+    "rtl/port/port_shaper.sv",
+    "rtl/port/port_status_fifo.sv",
+    "rtl/port/sch_port.sv"
   ],
   "inc": [],
   "clocks": [

@@ -276,7 +276,9 @@ starts a search. It computes the start of the cycle that covers the new time, ba
 number of cycle times that have passed, with a sequential divider, walks the list from entry 0 to the
 entry that covers the new time, and resumes there. The search takes at most about 200 cycles, during
 which all gates stay closed. A step to a time before the base time leaves the gate states at
-``GATE_DEFAULT`` until the base time.
+``GATE_DEFAULT`` until the base time. A step that carries switch time past the change time of a
+pending list change makes the swap search the new list in the same way, and the gates stay closed
+until that search ends.
 
 A step also rebases both projections (see Wire projection) and marks every valid head and every
 outstanding entry so that its overrun check is skipped, since its deadline was set in the old time.

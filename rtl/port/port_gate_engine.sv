@@ -93,6 +93,8 @@ module port_gate_engine
   logic [2:0]  dwell;
   logic        end_reached;
   logic        change_reached;
+  logic        change_behind;
+  logic        change_passed;
 
   logic        accepted;
   logic [1:0]  return_operation;
@@ -448,7 +450,16 @@ module port_gate_engine
         compute_valid <= 1'b0;
         epoch <= epoch + 2'd1;
         end_reached <= 1'b0;
-        if (admin_list) begin
+        // a step carried switch time past the change time, so the new list is
+        // searched like after a step. Starting entry 0 at the change time would
+        // leave the engine and the reader that far behind switch time.
+        if (admin_list && change_passed) begin
+          mode <= SEARCH_PREPARE;
+          searching <= 1'b1;
+          step_time <= time_now;
+          hold <= 1'b0;
+          list_start <= 1'b0;
+        end else if (admin_list) begin
           list_start <= 1'b1;
           current_list <= 1'b1;
           current_end <= change_time;
@@ -481,18 +492,22 @@ module port_gate_engine
   end
 
   // change time: the administrative base, or the first cycle start after now
+  assign change_behind = !negative(time_now - change_time);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       change_state <= CHANGE_IDLE;
       change_armed <= 1'b0;
       change_reached <= 1'b0;
+      change_passed <= 1'b0;
       change_time <= '0;
       change_now <= '0;
       change_cycle_start <= '0;
     end else begin
-      change_reached <= !negative(time_now - change_time);
+      change_reached <= change_behind;
       if (swap) begin
         change_armed <= 1'b0;
+        change_passed <= 1'b0;
       end
 
       case (change_state)
@@ -537,9 +552,15 @@ module port_gate_engine
         change_state <= CHANGE_PREPARE;
       end
 
+      // step past an armed change
+      if (time_step) begin
+        change_passed <= change_armed && change_behind;
+      end
+
       // a second request replaces the first
       if (config_change) begin
         change_armed <= 1'b0;
+        change_passed <= 1'b0;
         change_state <= CHANGE_PREPARE;
       end
     end
@@ -547,7 +568,8 @@ module port_gate_engine
 
   assign change_pending = change_armed || change_state != CHANGE_IDLE;
   assign change_due = change_armed && change_reached;
-  assign running = mode == RUN && change_state == CHANGE_IDLE;
+  // no scan runs between a step past the change time and the swap
+  assign running = mode == RUN && change_state == CHANGE_IDLE && !change_passed;
 
   // copy the new operating list into the administrative half
   always_ff @(posedge clk) begin
