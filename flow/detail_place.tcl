@@ -5,6 +5,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
+# repair buffers get their supplies from the rules of the power stage
+global_connect
+
 # legalize
 detailed_placement
 optimize_mirroring

@@ -231,9 +231,10 @@ def gates():
     case.port_write(0, sm.PORT_CTRL, 0x5)
     case.gate_list(0, base, 10000, [(0x80, 0, 7000), (0x8F, 0, 3000)])
 
-    # class 3 open 125 ns of every 250 ns beside an always open class 0 on egress 1
+    # Class 3 toggles every 10 ns beside an always open class 0 on egress 1. A scan of this list
+    # reads about 200 entries, so its results are in use for about 500 ns.
     case.port_write(1, sm.PORT_CTRL, 0x5)
-    case.gate_list(1, base, 250, [(0x09, 0, 125), (0x01, 0, 125)])
+    case.gate_list(1, base, 20, [(0x09, 0, 10), (0x01, 0, 10)])
 
     # class 5 open through three entries that differ in the other classes on egress 2
     case.port_write(2, sm.PORT_CTRL, 0x5)
@@ -247,6 +248,11 @@ def gates():
     # a 5 ns entry on egress 4
     case.port_write(4, sm.PORT_CTRL, 0x5)
     case.gate_list(4, base, 2000, [(0x01, 0, 1000), (0x02, 0, 5), (0x01, 0, 995)])
+
+    # cyclic queuing on egress 5, class 2 closed in phase 1 and class 3 in phase 0
+    case.port_write(5, sm.PORT_CTRL, 0x5)
+    case.port_write(5, sm.CQF_CTRL, 0x321)
+    case.gate_list(5, base, 4000, [(0xFF, 0, 2000), (0xFF, 3, 2000)])
     assert case.ring_free < setup_end
 
     start = setup_end + 800
@@ -268,6 +274,12 @@ def gates():
     case.request(close_3 - 120, 7, 3, 9, 1530)
 
     case.request(start, 7, 4, 0, 200)
+
+    cqf = base + 2 * 4000
+    case.request(case.cycle_at(cqf + 500), 0, 5, 3, 200)
+    case.request(case.cycle_at(cqf + 1500), 1, 5, 2, 1000)
+    case.request(case.cycle_at(cqf + 1600), 2, 5, 1, 200)
+    case.request(case.cycle_at(cqf + 4500), 3, 5, 0, 200)
     case.port_check(4, sm.SHORT_INTERVAL_CNT, 3, cycle=case.cycle_at(base + 3 * 2000 + 500))
     case.end(case.cycle_at(base + 4 * 4000), 4000)
     return case
@@ -278,16 +290,17 @@ DRIFT_START = 4700
 
 def preempt():
     case = Case("preempt")
-    for klass in (0, 1, 2, 7):
+    for klass in (0, 1, 2, 3, 4, 7):
         case.stream(klass, klass)
     case.stream(10, 2, budget=2000)
-    setup_end = 12600
+    case.stream(11, 0, max_frame=4000)
+    setup_end = 13500
     base = case.time_at(setup_end)
 
     # express class 7 and a held preemptable remainder on egress 0
     case.port_write(0, sm.PORT_CTRL, 0x8007)
     case.port_write(0, sm.GRANT_LEAD_NS, 200)
-    case.gate_list(0, base, 10000, [(0x7F, 2, 3000), (0x80, 1, 3000), (0x7F, 2, 1600), (0xFB, 0, 2400)])
+    case.gate_list(0, base, 10000, [(0x7F, 2, 3000), (0x80, 1, 3000), (0x7F, 2, 1600), (0xF3, 0, 2400)])
     case.mac_mode(0, 0, honours_hold=True)
 
     # a port clock 3 percent slow under a long backlog on egress 1
@@ -297,9 +310,22 @@ def preempt():
     assert case.ring_free < setup_end
 
     case.request(case.cycle_at(base + 2300), 0, 0, 10, 1522)
-    case.request(case.cycle_at(base + 3500), 1, 0, 7, 200)
     case.request(case.cycle_at(base + 4000), 2, 0, 2, 1522)
     case.request(case.cycle_at(base + 7000), 3, 0, 1, 200)
+
+    # Three express frames in the hold window, the last ending 150 ns before the window closes.
+    # A fragment wait per frame would push it past the close.
+    express = 900
+    first_express = base + 6000 - 150 - 16 - 3 * transmit_ns(express) - 200 - 8 - 12
+    for lane in (1, 4, 5):
+        case.request(case.cycle_at(first_express), lane, 0, 7, express)
+
+    # a short class 3 frame that fits between the released remainder and the close at 7600
+    case.request(case.cycle_at(base + 4500), 6, 0, 3, 470)
+
+    # a frame longer than the horizon with no hold entry in reach, then a short class 4 frame
+    case.request(case.cycle_at(base + 8000), 7, 0, 11, 4000)
+    case.request(case.cycle_at(base + 9000), 4, 0, 4, 200)
 
     first = case.cycle_at(base + DRIFT_START)
     case.request(first, 0, 1, 1, 1000)
@@ -319,6 +345,8 @@ def timestep():
     case = Case("timestep", start_time=2_000_000_000)
     for klass in (0, 1, 2, 4):
         case.stream(klass, klass)
+    case.stream(5, 0, budget=5000)
+    case.stream(6, 0, budget=200)
     setup_end = 8100
     base = case.time_at(setup_end)
     second = 1_000_000_000
@@ -337,29 +365,42 @@ def timestep():
     case.request(start, 0, 0, 1, 500)
     case.request(start + 200, 1, 0, 2, 500)
     case.request(start, 2, 2, 4, 200)
+    case.request(start, 2, 4, 0, 200)
 
-    # forward by more than a second, into the class 2 half
+    # Step forward by 2^31 + 2^28 ns and a little. A projection left behind would look 1.9 s ahead
+    # in 32-bit time, and a deadline from before the step would look 0.27 s late.
     forward = start + 1200
-    case.step(forward, case.time_at(forward) + second + 1700)
+    case.request(forward - 400, 5, 3, 5, 1000)
+    case.request(forward - 300, 6, 3, 5, 1000)
+    case.step(forward, case.time_at(forward) + 241_591 * 10000 + 1700)
     case.request(forward + 800, 0, 0, 1, 500)
+    case.request(forward + 800, 2, 4, 0, 200)
+    case.request(forward + 1200, 7, 3, 6, 200)
+
+    # a higher class behind the first request after the step on the idle port
+    case.request(forward + 2400, 1, 4, 2, 200)
 
     # backward by a second under a backlog on egress 1
-    backlog = forward + 1600
+    backlog = forward + 3600
     case.request(backlog, 0, 1, 0, 1000)
     for lane in range(1, 8):
         case.request(backlog + 160, lane, 1, 0, 1000)
-    backward = backlog + 2000
-    case.step(backward, case.time_at(backward) - second - 8000)
+
+    # Class 1 waits because it no longer fits before its close, class 2 because it is closed. The
+    # step goes back into the class 2 half, where class 1 must stay closed after the search.
+    backward = forward + 7440
+    case.request(backward - 440, 1, 0, 2, 500)
+    case.request(backward - 160, 3, 0, 1, 1000)
+    case.step(backward, case.time_at(backward) - second - 5500)
     case.request(backward + 400, 3, 2, 4, 200)
     case.request(backward + 800, 4, 2, 0, 200)
-    case.request(backward + 600, 1, 0, 2, 500)
 
     # five percent fast, class 1 and class 2 alternate with the list
-    fast = backward + 6400
+    fast = backward + 2400
     case.rate(fast, 0x15000)
-    for index, (lane, klass) in enumerate(((5, 1), (6, 2), (5, 1), (6, 2))):
+    for index, (lane, klass) in enumerate(((5, 1), (6, 2), (5, 1))):
         case.request(fast + 400 + index * 4000, lane, 0, klass, 300)
-    case.end(fast + 17000)
+    case.end(fast + 10400)
     return case
 
 

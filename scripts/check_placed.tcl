@@ -51,8 +51,12 @@ foreach query [lrange $::unmatched::found 0 9] {
 
 # unconstrained endpoints
 with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
+# an empty report means none, and a report that does not parse counts as a failure
 set count 0
-regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $setup_report -> count
+set trimmed [string trim $setup_report]
+if {$trimmed != "" && ![regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $trimmed -> count]} {
+  set count "an unparsed report of"
+}
 verdict [expr {$count == 0}] unconstrained "$count unconstrained endpoints"
 if {$count} {
   puts [join [lrange [split [string trim $setup_report] "\n"] 0 10] "\n"]

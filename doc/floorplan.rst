@@ -1,0 +1,119 @@
+Floorplan, clocking and budgets
+===============================
+
+The eight partitions stand in one row along the south edge of the die, all in R0, and the top's logic
+and its twelve SRAMs fill a band along the north edge. Requests enter at the north edge above the
+partition that they are most likely to reach, pass the lookup in the band, and drop into the partition
+below. Each partition's MAC pins leave through the south edge beneath it.
+
+Sizes
+-----
+
+The partition was sized from its first synthesis. With ``OGT_DEPTH`` at its lower bound of 16 the
+partition maps to 67,881 cells and 8,910 um2 of cell area (run P2 in the run records), far above the
+requirements' estimate of 26,000 cells. Most of the area is in the 64 heads (each with its length,
+deadline, transmit time and wire bytes), the outstanding-grant table and the 32-bit and 48-bit time
+arithmetic of the window check, the projections and the gate engine. The planned size is corrected to
+the measured count. Nothing was padded or removed to reach it.
+
+==========================  ======================================================================
+item                        value and derivation
+==========================  ======================================================================
+partition cell area         8,910 um2 synthesized, about 10,000 um2 with every flop at the size of
+                            its scan flop
+partition core              92.4 x 185.2 um: 58% utilization at a width to height ratio of 1:2,
+                            width a multiple of 0.432 um and height of 0.54 um
+partition die               93.5 x 186.3 um, with two rows and ten sites of margin for pins
+partition pitch at the top  103.68 um, a multiple of 1.728 um, so that every copy lands on the
+                            same tracks, which leaves channels of 10.15 um (at most 12)
+north band                  from 200.9 um to the north edge, SRAMs (42 um tall) along its south
+                            side with their pin edges facing the band's logic
+die                         836.6 x 279.2 um, 3.0:1
+==========================  ======================================================================
+
+Channels hold no standard cells, because the tap rule fails in rows that narrow, and the rows below
+the band are removed outside the partitions. Top nets cross the partitions only on M6 and M7.
+
+Pins
+----
+
+=========  ======================================================================  =====
+edge       partition pins                                                          count
+=========  ======================================================================  =====
+north      ``req_*``, ``gnt_event``, ``gcl_*``, ``time_*``, core, ring and scan    197
+           clocks, core and ring resets, ``test_mode``, ``scan_en``
+south      ``mac_*``, ``port_clk``, ``port_rst_n``, ``scan_in``, ``scan_out``      108
+west       ``ring_in_*``                                                           55
+east       ``ring_out_*``                                                          55
+=========  ======================================================================  =====
+
+At the top, request lane N and grant lane N sit on the north edge above partition N, with the core,
+ring and scan clocks, the core and ring resets and the test pins at the centre. The MAC pins, port
+clock, port reset and scan pins of port N sit on the south edge below partition N. The time bus and
+the ring use the west edge.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers.
+
+=================================  ===============  =====================================================
+interface                          budget           derivation
+=================================  ===============  =====================================================
+north, top pins                    812 ps in, out   given; 438 ps of the 1,250 ps remain for clock to
+                                                    output, the input buffer and setup, so request and
+                                                    grant registers sit at the pins
+north, minimum input delay         30 ps            given; holds at FF only with a delay cell on each
+                                                    request bit
+partition, core_clk pins           750 ps in, out   60% of the period for the top's side of a crossing
+                                                    that is one wire between two registers
+partition, MAC pins                4,840 ps         2,500 ps at the top pins plus 60% of the 3,900 ps
+                                                    that remain in the 6.4 ns period
+partition, ring pins               7,800 ps         4,500 ps at the top pins plus 60% of the remaining
+                                                    5,500 ps
+shift mode, partition pins         6,000 ps core,   the scan clock period of 10 ns less the tester's
+                                   7,800 ps others  4,500 ps at the top's scan pins and the top's wiring
+=================================  ===============  =====================================================
+
+Asynchronous crossings are bounded by ``set_max_delay -ignore_clock_latency`` of one core period
+(1,250 ps) with no hold check, since every crossing goes through a synchronizer, a Gray-coded FIFO
+pointer or a held handshake.
+
+Clock trees
+-----------
+
+=============  =================  ==========================================================
+clock          insertion budget   structure
+=============  =================  ==========================================================
+core_clk       600 ps             trunk from the north centre along the band's south side,
+                                  with equal branches to the eight partition pins and to the
+                                  band's registers; 250 ps in the top and 350 ps in the
+                                  partition, LVT clock cells
+port_clk[N]    600 ps             straight from the south pin into partition N
+ring_clk       600 ps             balanced tree from the north centre to every partition's
+                                  ``ring_clk`` pin, built like the core tree
+scan_clk       600 ps             balanced tree to every partition's ``scan_clk`` pin; in shift
+                                  mode the port and ring trees are built to the core tree's
+                                  insertion so that all scan flops of a level share one skew
+=============  =================  ==========================================================
+
+Skew is at most 100 ps for core_clk across the hierarchy and within every other domain. The SRAM
+clock pins hang on an early branch of the core tree, early by no more than the skew that the
+registers leave, so that SRAM input hold needs few delay cells.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails, M5 straps at a 5.4 um pitch, and its M5 straps are its supply
+pins. The top adds M5 straps in the band and M6 and M7 straps over the die, joins each partition's M5
+pins from M6 and the SRAMs' M4 pins from M5, and is fed at the M7 straps. The static drop limit of 3%
+per rail is shared as 2% at the top and 1% inside the partition, since the drops add. Planning power
+for the memories is 3 mW for each 256 x 34 SRAM and 5 mW for each 256 x 64 SRAM, 44 mW in all.
+
+Scan
+----
+
+Chains stay within one clock tree of one level and hold at most 400 flip-flops. The first placed
+partition has 9,795 core, 372 port and 167 ring flops, which need at least 27 chains, so each
+partition has 32 chains (29 core, 2 port, 1 ring, the longest 338 flops). The top has about 5,900
+flops and 18 chains. The reset synchronizers stay out of the chains.
