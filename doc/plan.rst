@@ -50,7 +50,7 @@ Pipeline
 
 The request-to-grant latency is counted from the core cycle in which a request is on ``req_data`` to
 the cycle in which its grant is on ``gnt_data``. Without contention (an empty intake FIFO, a free bank,
-no other request for the partition, an idle wire, an open gate and non-negative credit) it is ten
+no other request for the partition, an idle wire, an open gate and non-negative credit) it is eleven
 cycles, against a bound of twelve.
 
 =====  =========  =======================================================================
@@ -62,10 +62,11 @@ cycle  level      stage
 4      top        lookup result register, maximum-frame check, deadline sum
 5      top        crossbar arbitration, register beside the target partition
 6      partition  request input register
-7      partition  transmit time and credit charge, head slot write
-8      partition  round-robin candidate and window check
-9      partition  eligibility, priority, grant and credit update
-10     top        grant output register at the north pins
+7      partition  transmit time, wire bytes and kind
+8      partition  head slot write
+9      partition  round-robin candidate and window check
+10     partition  eligibility, priority, grant and credit update
+11     top        grant output register at the north pins
 =====  =========  =======================================================================
 
 Intake and lookup
@@ -100,7 +101,8 @@ right by 12, 16 bits) and its credit charge (wire bytes times ``SEND_SLOPE`` of 
 charge and kind, and sets the slot valid. A frame is express when ``PORT_CTRL`` bit 1 (MAC preempts)
 is set and its class is in the express class mask; otherwise it is preemptable.
 
-A request that finds its slot valid breaks the one-outstanding rule. It is dropped, counted in
+A request that finds its slot valid, or finds a request for the same slot one stage ahead of it in
+the head write, breaks the one-outstanding rule. It is dropped, counted in
 ``DROP_COUNT`` and answered with a drop event, so that the queue manager can send it again. A reject is
 put in the event queue and writes no slot.
 
@@ -162,6 +164,9 @@ at or after the class's round-robin pointer, and checks that head's window:
   no hold entry, it reports the express window one nanosecond after its stop point, so that no close
   matches it.
 - With the gate list off (``PORT_CTRL`` bit 2 clear), every gate is open and the check always passes.
+- The sums of switch time, lead, guard and fragment are formed one cycle ahead, and the room to each
+  close is cut by 2 ns to cover that cycle at up to 1.6 times the nominal rate. So the check is up
+  to 2 ns more conservative than the rule above.
 
 The stage registers the candidate that it checked (slot, transmit time, charge, length, deadline,
 kind), the check result and the pacing condition, so that the loop grants exactly that head.

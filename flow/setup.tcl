@@ -40,13 +40,6 @@ if {[file extension $::env(INPUT)] == ".v"} {
   read_db $::env(INPUT)
 }
 
-# partition M1 to M5, top M1 to M7; M1 carries only cell pins and rails
-if {$level == "sch_top"} {
-  set_routing_layers -signal M2-M7 -clock M2-M7
-} else {
-  set_routing_layers -signal M2-M5 -clock M2-M5
-}
-
 set sdc [expr {$level == "sch_top" ? $::env(TOP_SDC) : $::env(PORT_SDC)}]
 read_sdc $sdc
 source $platform/setRC.tcl

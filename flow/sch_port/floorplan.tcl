@@ -33,4 +33,7 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
+# signals and clocks up to M5; M1 carries only cell pins and rails
+set_routing_layers -signal M2-M5 -clock M2-M5
+
 write_db $::env(OUTPUT)

@@ -32,6 +32,9 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] $core_top]
 source $platform/openRoad/make_tracks.tcl
 
+# signals and clocks up to M7; M1 carries only cell pins and rails
+set_routing_layers -signal M2-M7 -clock M2-M7
+
 # no standard cells beside the partitions: rows that narrow cannot meet the tap rule
 set removed 0
 foreach row [$block getRows] {

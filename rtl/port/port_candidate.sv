@@ -6,6 +6,7 @@ module port_candidate
   input  logic [CLASSES*INGRESS-1:0]       slot_valid,
   input  logic [CLASSES*INGRESS-1:0][15:0] slot_transmit,
   input  logic [CLASSES*INGRESS-1:0]       slot_express,
+  input  logic [CLASSES*INGRESS-1:0][LENGTH_BITS:0] slot_wire,
   input  logic [31:0]                      time_now,
   input  logic                             hold_request,
   input  logic                             cfg_gate_list_on,
@@ -26,6 +27,7 @@ module port_candidate
   output logic [CLASSES-1:0]               cand_pass,
   output logic [CLASSES-1:0]               cand_express,
   output logic [CLASSES-1:0][15:0]         cand_transmit,
+  output logic [CLASSES-1:0][LENGTH_BITS:0] cand_wire,
   output logic                             paced_p,
   output logic                             paced_e,
   output logic                             preempt_ahead,
@@ -33,21 +35,61 @@ module port_candidate
   output logic [31:0]                      start_e
 );
 
-  // reference time and room to each close, one cycle ahead of the check
+  // time sums, one cycle ahead of the check
   localparam logic [17:0] OWN_LATENCY_NS = 18'd8;
 
-  logic [31:0]              reference;
-  logic [17:0]              lead_guard;
-  logic [CLASSES-1:0][31:0] room;
+  // the room below is taken from switch time one cycle older than the reference, so it is cut by 2 ns
+  // to cover that cycle at any rate up to 1.6 times nominal
+  localparam logic [17:0] STALE_NS = 18'd2;
+
+  logic [17:0] lead_offset;
+  logic [17:0] lead_fragment_offset;
+  logic [17:0] guard_offset;
+  logic [17:0] guard_fragment_offset;
+
+  always_ff @(posedge clk) begin
+    lead_offset <= 18'(cfg_grant_lead) + OWN_LATENCY_NS;
+    lead_fragment_offset <= 18'(cfg_grant_lead) + 18'(cfg_fragment) + OWN_LATENCY_NS;
+    guard_offset <= 18'(cfg_grant_lead) + 18'(cfg_guard) + OWN_LATENCY_NS + STALE_NS;
+    guard_fragment_offset <= 18'(cfg_grant_lead) + 18'(cfg_guard) + 18'(cfg_fragment) + OWN_LATENCY_NS + STALE_NS;
+  end
+
+  logic [31:0] reference;
+  logic [31:0] reference_fragment;
+  logic [31:0] guard_time;
+  logic [31:0] guard_fragment_time;
+
+  always_ff @(posedge clk) begin
+    reference <= time_now + 32'(lead_offset);
+    reference_fragment <= time_now + 32'(lead_fragment_offset);
+    guard_time <= time_now + 32'(guard_offset);
+    guard_fragment_time <= time_now + 32'(guard_fragment_offset);
+  end
+
+  // room to each close, kept as sign, a flag for 64 us or more, and the low 16 bits
+  logic [CLASSES-1:0]       room_negative;
+  logic [CLASSES-1:0]       room_large;
+  logic [CLASSES-1:0][15:0] room_low;
+  logic [CLASSES-1:0]       fragment_negative;
+  logic [CLASSES-1:0]       fragment_large;
+  logic [CLASSES-1:0][15:0] fragment_low;
   logic [CLASSES-1:0]       express_edge;
   logic [CLASSES-1:0]       gate_open;
 
   always_ff @(posedge clk) begin
-    reference <= time_now + 32'(cfg_grant_lead) + 32'(OWN_LATENCY_NS);
-    lead_guard <= 18'(cfg_grant_lead) + 18'(cfg_guard) + OWN_LATENCY_NS;
     gate_open <= look_open;
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      room[class_index] <= look_close[class_index] - time_now - 32'(lead_guard);
+      logic [31:0] room;
+      logic [31:0] room_fragment;
+
+      room = look_close[class_index] - guard_time;
+      room_fragment = look_close[class_index] - guard_fragment_time;
+      room_negative[class_index] <= room[31];
+      room_large[class_index] <= room[30:16] != 15'd0;
+      room_low[class_index] <= room[15:0];
+      fragment_negative[class_index] <= room_fragment[31];
+      fragment_large[class_index] <= room_fragment[30:16] != 15'd0;
+      fragment_low[class_index] <= room_fragment[15:0];
       express_edge[class_index] <= look_close[class_index] == look_express_window;
     end
   end
@@ -71,17 +113,18 @@ module port_candidate
   logic [CLASSES-1:0][2:0]  pick_ingress;
   logic [CLASSES-1:0][15:0] pick_transmit;
   logic [CLASSES-1:0]       pick_express;
+  logic [CLASSES-1:0][LENGTH_BITS:0] pick_wire;
   logic [CLASSES-1:0]       pick_pass;
 
   always_comb begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      logic [7:0]  valid_row;
-      logic [7:0]  upper;
-      logic [7:0]  search;
-      logic [32:0] room_plain;
-      logic [32:0] room_used;
-      logic        fits;
-      logic        preempt_edge;
+      logic [7:0] valid_row;
+      logic [7:0] upper;
+      logic [7:0] search;
+      logic       fits_plain;
+      logic       fits_fragment;
+      logic       fits;
+      logic       preempt_edge;
 
       valid_row = slot_valid[class_index*INGRESS +: INGRESS];
       upper = valid_row & (8'hFF << pointer[class_index]);
@@ -91,22 +134,27 @@ module port_candidate
       pick_ingress[class_index] = '0;
       pick_transmit[class_index] = '0;
       pick_express[class_index] = 1'b0;
+      pick_wire[class_index] = '0;
       for (int ingress = 0; ingress < INGRESS; ingress++) begin
         if (select[class_index][ingress]) begin
           pick_ingress[class_index] = pick_ingress[class_index] | 3'(ingress);
           pick_transmit[class_index] = pick_transmit[class_index] | slot_transmit[class_index*INGRESS + ingress];
           pick_express[class_index] = pick_express[class_index] | slot_express[class_index*INGRESS + ingress];
+          pick_wire[class_index] = pick_wire[class_index] | slot_wire[class_index*INGRESS + ingress];
         end
       end
 
+      fits_plain = !room_negative[class_index]
+                   && (room_large[class_index] || room_low[class_index] >= pick_transmit[class_index]);
+      fits_fragment = !fragment_negative[class_index]
+                      && (fragment_large[class_index] || fragment_low[class_index] >= pick_transmit[class_index]);
+
       // an express frame starts one fragment later while preemptable data is ahead of it
-      room_plain = {room[class_index][31], room[class_index]};
-      room_used = (pick_express[class_index] && fragment_wait) ? room_plain - 33'(cfg_fragment) : room_plain;
-      fits = !room_used[32] && room_used >= 33'(pick_transmit[class_index]);
+      fits = (pick_express[class_index] && fragment_wait) ? fits_fragment : fits_plain;
 
       // a preemptable frame may run into an express window, where the MAC preempts it after one fragment
       preempt_edge = !pick_express[class_index] && cfg_preempt && express_edge[class_index]
-                     && !room_plain[32] && room_plain >= 33'(cfg_fragment);
+                     && !fragment_negative[class_index];
 
       pick_pass[class_index] = !cfg_gate_list_on || (gate_open[class_index] && (fits || preempt_edge));
     end
@@ -132,9 +180,10 @@ module port_candidate
     cand_pass <= pick_pass;
     cand_express <= pick_express;
     cand_transmit <= pick_transmit;
+    cand_wire <= pick_wire;
     preempt_ahead <= fragment_wait;
     start_p <= reference;
-    start_e <= fragment_wait ? reference + 32'(cfg_fragment) : reference;
+    start_e <= fragment_wait ? reference_fragment : reference;
   end
 
   // round-robin pointers move past the granted ingress

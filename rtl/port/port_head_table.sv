@@ -14,18 +14,18 @@ module port_head_table
   input  logic                                  write_unchecked,
   input  logic                                  grant,
   input  logic [5:0]                            grant_slot,
+  input  logic [5:0]                            read_slot,
   output logic [CLASSES*INGRESS-1:0]            slot_valid,
   output logic [CLASSES*INGRESS-1:0][15:0]      slot_transmit,
   output logic [CLASSES*INGRESS-1:0]            slot_express,
-  output logic [LENGTH_BITS:0]                  grant_wire,
-  output logic [DEADLINE_BITS-1:0]              grant_deadline,
-  output logic                                  grant_skip
+  output logic [CLASSES*INGRESS-1:0][LENGTH_BITS:0] slot_wire,
+  output logic [DEADLINE_BITS-1:0]              read_deadline,
+  output logic                                  read_skip
 );
 
   localparam int SLOTS = CLASSES * INGRESS;
 
   logic [SLOTS-1:0]                     slot_skip;
-  logic [SLOTS-1:0][LENGTH_BITS:0]      slot_wire;
   logic [SLOTS-1:0][DEADLINE_BITS-1:0]  slot_deadline;
 
   // valid and skip flags stay on the free-running clock, since a step sets every skip flag at once
@@ -78,9 +78,9 @@ module port_head_table
     assign slot_express[slot] = express;
   end
 
-  // read port of the granted slot
-  assign grant_wire = slot_wire[grant_slot];
-  assign grant_deadline = slot_deadline[grant_slot];
-  assign grant_skip = slot_skip[grant_slot];
+  // read port of the slot granted in the previous cycle. its fields stay until the next write, which
+  // lands at the end of this cycle at the earliest
+  assign read_deadline = slot_deadline[read_slot];
+  assign read_skip = slot_skip[read_slot];
 
 endmodule

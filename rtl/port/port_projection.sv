@@ -50,16 +50,42 @@ module port_projection (
     end
   end
 
-  // rebase after a step, by the lead each projection had over the old time
+  // rebase after a step, by the lead each projection had over the old time. the same sum moves a
+  // held preemptable projection along with switch time
   logic [31:0] lead_p;
   logic [31:0] lead_e;
+  logic [31:0] moved_p;
+  logic [31:0] moved_e;
   logic [31:0] step_p;
   logic [31:0] step_e;
 
   assign lead_p = proj_p - time_last;
   assign lead_e = proj_e - time_last;
-  assign step_p = lead_p[31] ? time_now : time_now + lead_p;
-  assign step_e = lead_e[31] ? time_now : time_now + lead_e;
+  assign moved_p = proj_p + time_now - time_last;
+  assign moved_e = proj_e + time_now - time_last;
+  assign step_p = lead_p[31] ? time_now : moved_p;
+  assign step_e = lead_e[31] ? time_now : moved_e;
+
+  // frame end after a grant, with the upper half selected by the carry of the lower
+  logic [16:0] end_low_p;
+  logic [16:0] end_low_e;
+  logic [16:0] extend_low_p;
+  logic [15:0] start_upper_p;
+  logic [15:0] start_upper_e;
+  logic [15:0] proj_upper_p;
+  logic [31:0] grant_end_p;
+  logic [31:0] grant_end_e;
+  logic [31:0] extend_p;
+
+  assign start_upper_p = start_p[31:16] + 16'd1;
+  assign start_upper_e = start_e[31:16] + 16'd1;
+  assign proj_upper_p = proj_p[31:16] + 16'd1;
+  assign end_low_p = {1'b0, start_p[15:0]} + {1'b0, grant_transmit};
+  assign end_low_e = {1'b0, start_e[15:0]} + {1'b0, grant_transmit};
+  assign extend_low_p = {1'b0, proj_p[15:0]} + {1'b0, grant_transmit};
+  assign grant_end_p = {end_low_p[16] ? start_upper_p : start_p[31:16], end_low_p[15:0]};
+  assign grant_end_e = {end_low_e[16] ? start_upper_e : start_e[31:16], end_low_e[15:0]};
+  assign extend_p = {extend_low_p[16] ? proj_upper_p : proj_p[31:16], extend_low_p[15:0]};
 
   // corrections only move a projection later
   logic [31:0] late_p;
@@ -94,18 +120,18 @@ module port_projection (
       proj_e <= step_e;
     end else if (grant) begin
       if (grant_express) begin
-        proj_e <= start_e + 32'(grant_transmit);
+        proj_e <= grant_end_e;
         if (preempt_ahead) begin
-          proj_p <= proj_p + 32'(grant_transmit);
+          proj_p <= extend_p;
         end
       end else begin
-        proj_p <= start_p + 32'(grant_transmit);
+        proj_p <= grant_end_p;
       end
     end else begin
       if (correct_p) begin
         proj_p <= pending_time;
       end else if (track_p) begin
-        proj_p <= proj_p + time_now - time_last;
+        proj_p <= moved_p;
       end else if (ahead_p[31]) begin
         proj_p <= time_now;
       end

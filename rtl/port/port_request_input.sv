@@ -3,6 +3,7 @@ module port_request_input
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       time_step,
   input  logic                       req_valid,
   input  logic                       req_reject,
   input  logic [2:0]                 req_ingress,
@@ -62,13 +63,16 @@ module port_request_input
     overhead_time <= 22'(cfg_wire_overhead) * 22'(cfg_ns_per_byte);
   end
 
-  // slot write, or a reject or drop answered through the event queue
-  logic slot_busy;
-  logic drop;
+  // the head is computed in one cycle and written in the next, so the request still in that stage
+  // also counts as an occupied slot
+  logic [5:0] request_slot;
+  logic       slot_busy;
+  logic       accept;
+  logic       drop;
 
-  assign write_slot = {request_class, request_ingress};
-  assign slot_busy = slot_valid[write_slot];
-  assign write_valid = request_valid && !request_reject && !slot_busy;
+  assign request_slot = {request_class, request_ingress};
+  assign slot_busy = slot_valid[request_slot] || (write_valid && write_slot == request_slot);
+  assign accept = request_valid && !request_reject && !slot_busy;
   assign drop = request_valid && !request_reject && slot_busy;
   assign answer_valid = request_valid && (request_reject || slot_busy);
   assign answer_drop = !request_reject;
@@ -79,11 +83,24 @@ module port_request_input
   logic [30:0] wire_time;
 
   assign wire_time = 31'(request_length) * 31'(cfg_ns_per_byte) + 31'(overhead_time);
-  assign write_transmit = (wire_time[30:28] != 3'd0) ? 16'hFFFF : wire_time[27:12];
-  assign write_wire = (LENGTH_BITS + 1)'(request_length) + (LENGTH_BITS + 1)'(cfg_wire_overhead);
-  assign write_deadline = request_deadline;
-  assign write_express = cfg_preempt && cfg_express_mask[request_class];
-  assign write_unchecked = request_unchecked;
+
+  // head write register. a step in this cycle misses the head table's marking, so it marks the head here
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_slot <= request_slot;
+    write_transmit <= (wire_time[30:28] != 3'd0) ? 16'hFFFF : wire_time[27:12];
+    write_wire <= (LENGTH_BITS + 1)'(request_length) + (LENGTH_BITS + 1)'(cfg_wire_overhead);
+    write_deadline <= request_deadline;
+    write_express <= cfg_preempt && cfg_express_mask[request_class];
+    write_unchecked <= request_unchecked || time_step;
+  end
 
   // drop counter
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module port_sched_loop
   input  logic [CLASSES-1:0]         cand_pass,
   input  logic [CLASSES-1:0]         cand_express,
   input  logic [CLASSES-1:0][15:0]   cand_transmit,
+  input  logic [CLASSES-1:0][LENGTH_BITS:0] cand_wire,
   input  logic                       paced_p,
   input  logic                       paced_e,
   input  logic [CLASSES*INGRESS-1:0] slot_valid,
@@ -19,9 +20,6 @@ module port_sched_loop
   input  logic                       ogt_full,
   input  logic                       time_step,
   input  logic [CLASSES-1:0][16:0]   cfg_send_slope,
-  input  logic [LENGTH_BITS:0]       head_wire,
-  input  logic [DEADLINE_BITS-1:0]   head_deadline,
-  input  logic                       head_skip,
   output logic                       grant,
   output logic [2:0]                 grant_class,
   output logic [2:0]                 grant_ingress,
@@ -29,15 +27,13 @@ module port_sched_loop
   output logic                       grant_express,
   output logic [15:0]                grant_transmit,
   output logic                       alloc_valid,
+  output logic [5:0]                 alloc_slot,
   output logic [2:0]                 alloc_class,
   output logic [2:0]                 alloc_ingress,
   output logic                       alloc_express,
   output logic [LENGTH_BITS:0]       alloc_wire,
-  output logic [DEADLINE_BITS-1:0]   alloc_deadline,
   output logic [15:0]                alloc_transmit,
-  output logic                       alloc_skip,
-  output logic                       charge_valid,
-  output logic [2:0]                 charge_class,
+  output logic [CLASSES-1:0]         charge_select,
   output logic [31:0]                charge_value
 );
 
@@ -57,7 +53,7 @@ module port_sched_loop
       head_valid = slot_valid[class_index*INGRESS + int'(cand_ingress[class_index])];
       paced = cand_express[class_index] ? paced_e : paced_p;
       credit_ok = !credit_negative[class_index] || !cfg_shaper_enable[class_index];
-      if (charge_valid && charge_class == 3'(class_index)) begin
+      if (charge_select[class_index]) begin
         credit_ok = 1'b0;
       end
       eligible[class_index] = cand_valid[class_index] && cand_pass[class_index] && head_valid && paced && credit_ok;
@@ -80,7 +76,8 @@ module port_sched_loop
   assign grant_express = cand_express[grant_class];
   assign grant_transmit = cand_transmit[grant_class];
 
-  // granted frame, taken into the outstanding-grant table in the next cycle
+  // granted frame, taken into the outstanding-grant table in the next cycle. its deadline and skip flag
+  // are read from the head table in that cycle by alloc_slot
   logic [16:0] alloc_slope;
 
   always_ff @(posedge clk) begin
@@ -95,10 +92,9 @@ module port_sched_loop
     alloc_class <= grant_class;
     alloc_ingress <= grant_ingress;
     alloc_express <= grant_express;
-    alloc_wire <= head_wire;
-    alloc_deadline <= head_deadline;
+    alloc_slot <= grant_slot;
+    alloc_wire <= cand_wire[grant_class];
     alloc_transmit <= grant_transmit;
-    alloc_skip <= head_skip;
     alloc_slope <= cfg_send_slope[grant_class];
   end
 
@@ -106,14 +102,15 @@ module port_sched_loop
   // shows the charge, since the check above covers the second cycle and the two-cycle rule the first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      charge_valid <= 1'b0;
+      charge_select <= '0;
     end else begin
-      charge_valid <= alloc_valid;
+      for (int class_index = 0; class_index < CLASSES; class_index++) begin
+        charge_select[class_index] <= alloc_valid && alloc_class == 3'(class_index);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    charge_class <= alloc_class;
     charge_value <= 32'(alloc_wire) * 32'(alloc_slope);
   end
 

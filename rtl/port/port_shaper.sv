@@ -9,8 +9,7 @@ module port_shaper
   input  logic [CLASSES-1:0]         look_open,
   input  logic                       port_up,
   input  logic                       drain_wait,
-  input  logic                       charge_valid,
-  input  logic [2:0]                 charge_class,
+  input  logic [CLASSES-1:0]         charge_select,
   input  logic [31:0]                charge_value,
   input  logic                       recon_valid,
   input  logic [2:0]                 recon_class,
@@ -46,29 +45,38 @@ module port_shaper
     end
   end
 
+  // saturation at the limits of the 16.16 range
+  function automatic logic [31:0] saturate(input logic signed [34:0] value);
+    if (value > CREDIT_MAX) begin
+      return CREDIT_MAX[31:0];
+    end else if (value < CREDIT_MIN) begin
+      return CREDIT_MIN[31:0];
+    end
+    return value[31:0];
+  endfunction
+
   // the charge arrives two cycles after its grant. in that cycle the idle slope follows the sign after
-  // the charge, so both sums are formed and one is chosen; in the cycle between it follows the sign before
+  // the charge, so both sums are formed and limited, and one is chosen last; in the cycle between it
+  // follows the sign before
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= '0;
     end else begin
       for (int class_index = 0; class_index < CLASSES; class_index++) begin
-        logic               charging;
         logic               waiting;
+        logic               gaining;
         logic signed [34:0] recon_term;
         logic signed [34:0] charge_term;
         logic signed [34:0] base;
         logic signed [34:0] gained;
-        logic signed [34:0] sum;
-        logic [31:0]        limited;
+        logic               negative;
 
-        charging = charge_valid && charge_class == 3'(class_index);
         recon_term = '0;
         charge_term = '0;
         if (recon_valid && recon_class == 3'(class_index)) begin
           recon_term = {{3{recon_value[31]}}, recon_value};
         end
-        if (charging) begin
+        if (charge_select[class_index]) begin
           charge_term = 35'(charge_value);
         end
 
@@ -76,28 +84,19 @@ module port_shaper
         gained = {{3{credit[class_index][31]}}, credit[class_index]} + recon_term - charge_term
                  + 35'(cfg_idle_slope[class_index]);
 
-        waiting = has_head[class_index] || (charging ? base[34] : credit[class_index][31]);
-        if (waiting && look_open[class_index] && port_up && !drain_wait) begin
-          sum = gained;
-        end else begin
-          sum = base;
-        end
+        waiting = has_head[class_index] || (charge_select[class_index] ? base[34] : credit[class_index][31]);
+        gaining = waiting && look_open[class_index] && port_up && !drain_wait;
+        negative = gaining ? gained[34] : base[34];
 
-        // saturation
-        if (sum > CREDIT_MAX) begin
-          limited = CREDIT_MAX[31:0];
-        end else if (sum < CREDIT_MIN) begin
-          limited = CREDIT_MIN[31:0];
-        end else begin
-          limited = sum[31:0];
-        end
-
+        // a credit that would turn positive on an empty class is cleared, and a zero stays zero
         if (!cfg_shaper_enable[class_index]) begin
           credit[class_index] <= '0;
-        end else if (empty_count[class_index] == EMPTY_CYCLES && !limited[31] && limited != '0) begin
+        end else if (empty_count[class_index] == EMPTY_CYCLES && !negative) begin
           credit[class_index] <= '0;
+        end else if (gaining) begin
+          credit[class_index] <= saturate(gained);
         end else begin
-          credit[class_index] <= limited;
+          credit[class_index] <= saturate(base);
         end
       end
     end

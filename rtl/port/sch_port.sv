@@ -227,13 +227,15 @@ module sch_port
   logic [SLOTS-1:0]         slot_valid;
   logic [SLOTS-1:0][15:0]   slot_transmit;
   logic [SLOTS-1:0]         slot_express;
-  logic [LENGTH_BITS:0]     head_wire;
-  logic [DEADLINE_BITS-1:0] head_deadline;
-  logic                     head_skip;
+  logic [SLOTS-1:0][LENGTH_BITS:0] slot_wire;
+  logic [5:0]               alloc_slot;
+  logic [DEADLINE_BITS-1:0] alloc_deadline;
+  logic                     alloc_skip;
 
   port_request_input u_request_input (
     .clk(core_clock),
     .rst_n(core_reset_n),
+    .time_step(time_stepped),
     .req_valid(req_valid),
     .req_reject(req_reject),
     .req_ingress(req_ingress),
@@ -281,12 +283,13 @@ module sch_port
     .write_unchecked(write_unchecked),
     .grant(grant),
     .grant_slot(grant_slot),
+    .read_slot(alloc_slot),
     .slot_valid(slot_valid),
     .slot_transmit(slot_transmit),
     .slot_express(slot_express),
-    .grant_wire(head_wire),
-    .grant_deadline(head_deadline),
-    .grant_skip(head_skip)
+    .slot_wire(slot_wire),
+    .read_deadline(alloc_deadline),
+    .read_skip(alloc_skip)
   );
 
   // candidate and window check
@@ -295,6 +298,7 @@ module sch_port
   logic [CLASSES-1:0]       cand_pass;
   logic [CLASSES-1:0]       cand_express;
   logic [CLASSES-1:0][15:0] cand_transmit;
+  logic [CLASSES-1:0][LENGTH_BITS:0] cand_wire;
   logic                     paced_p;
   logic                     paced_e;
   logic                     preempt_ahead;
@@ -309,6 +313,7 @@ module sch_port
     .slot_valid(slot_valid),
     .slot_transmit(slot_transmit),
     .slot_express(slot_express),
+    .slot_wire(slot_wire),
     .time_now(time_value[31:0]),
     .hold_request(hold_request),
     .cfg_gate_list_on(cfg_gate_list_on),
@@ -329,6 +334,7 @@ module sch_port
     .cand_pass(cand_pass),
     .cand_express(cand_express),
     .cand_transmit(cand_transmit),
+    .cand_wire(cand_wire),
     .paced_p(paced_p),
     .paced_e(paced_e),
     .preempt_ahead(preempt_ahead),
@@ -343,11 +349,8 @@ module sch_port
   logic [2:0]               alloc_ingress;
   logic                     alloc_express;
   logic [LENGTH_BITS:0]     alloc_wire;
-  logic [DEADLINE_BITS-1:0] alloc_deadline;
   logic [15:0]              alloc_transmit;
-  logic                     alloc_skip;
-  logic                     charge_valid;
-  logic [2:0]               charge_class;
+  logic [CLASSES-1:0]       charge_select;
   logic [31:0]              charge_value;
   logic [CLASSES-1:0]       credit_negative;
 
@@ -365,6 +368,7 @@ module sch_port
     .cand_pass(cand_pass),
     .cand_express(cand_express),
     .cand_transmit(cand_transmit),
+    .cand_wire(cand_wire),
     .paced_p(paced_p),
     .paced_e(paced_e),
     .slot_valid(slot_valid),
@@ -376,9 +380,6 @@ module sch_port
     .ogt_full(ogt_full),
     .time_step(time_stepped),
     .cfg_send_slope(cfg_send_slope),
-    .head_wire(head_wire),
-    .head_deadline(head_deadline),
-    .head_skip(head_skip),
     .grant(grant),
     .grant_class(grant_class),
     .grant_ingress(grant_ingress),
@@ -386,15 +387,13 @@ module sch_port
     .grant_express(grant_express),
     .grant_transmit(grant_transmit),
     .alloc_valid(alloc_valid),
+    .alloc_slot(alloc_slot),
     .alloc_class(alloc_class),
     .alloc_ingress(alloc_ingress),
     .alloc_express(alloc_express),
     .alloc_wire(alloc_wire),
-    .alloc_deadline(alloc_deadline),
     .alloc_transmit(alloc_transmit),
-    .alloc_skip(alloc_skip),
-    .charge_valid(charge_valid),
-    .charge_class(charge_class),
+    .charge_select(charge_select),
     .charge_value(charge_value)
   );
 
@@ -415,8 +414,7 @@ module sch_port
     .look_open(look_open),
     .port_up(port_up),
     .drain_wait(drain_wait),
-    .charge_valid(charge_valid),
-    .charge_class(charge_class),
+    .charge_select(charge_select),
     .charge_value(charge_value),
     .recon_valid(recon_valid),
     .recon_class(recon_class),
