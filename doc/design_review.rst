@@ -89,15 +89,19 @@ T2   With no hold entry in reach, the scan's     serious   The fragment rule app
      and a preemptable frame overruns its close            the stop point                                         preempting
 T3   Projections wrap after 2.1 s without a      serious   A projection behind switch time follows it every       ``timestep`` (large forward
      grant and look 2.1 s ahead                            cycle; coarse-deadline range stated                    step with idle ports)
-T4   The drain wait ends while the last old      serious   The wait ends after empty and an empty status FIFO     ``port_reset``, ``core_reset``
-     status word is still in the synchronizer              have held for 16 cycles
+T4   The drain wait ends while the last old      serious   The wait ends after empty and an empty status FIFO     ``port_reset``, ``core_reset``:
+     status word is still in the synchronizer              have held for 16 cycles                                an overrun that only the new
+                                                                                                                  frame's own status shows; the
+                                                                                                                  testbench MAC cannot send a status
+                                                                                                                  in the cycle it raises empty
 T5   A dropped request is never answered         serious   A drop event answers it; a reject carries the stream   ``table``: second request to an
                                                            entry's class                                          occupied slot
-T6   Credit zeroed between frames of a           serious   Zeroing only after 16 cycles without a head; credit    ``shaper``: measured rate of a
-     backlogged class, and built up behind a               held while the gate is closed or the port is down      shaped class behind a busy class
-     closed gate                                                                                                  and behind a closed gate
+T6   Credit zeroed between frames of a           serious   Zeroing only after 16 cycles without a head; credit    ``shaper``: credit read back behind
+     backlogged class, and built up behind a               held while the gate is closed or the port is down      a closed gate and during a busy
+     closed gate                                                                                                  class's frame; the 16-cycle grace
+                                                                                                                  is not shown by any case
 T7   A change written during a scan is missed    serious   Writes to the administrative list abort the scan       ``listchange``
-T8   The horizon does not cover the time for     serious   Horizon extended by 512 ns                             ``gates``: always-open class
+T8   The horizon does not cover the time for     serious   Horizon extended by 640 ns                             ``gates``: always-open class
      which a scan's results are used                                                                              beside a dense toggling class
 T9   The projection leaves out the partition's   serious   8 ns of internal latency added to the grant lead       ``workload``: line rate
      own latency and loses line rate
@@ -106,8 +110,10 @@ T10  In shift, core, port and ring trees differ  serious   Port and ring trees b
      limit                                                 excluded with a written reason
 T11  Express time counted twice in the           minor     No express addition and no fragment wait while hold    ``preempt``
      preemptable projection during hold                    is set
-T12  A forward step flags false overruns on      minor     The top marks requests stamped outside the current     ``timestep``
-     frames stamped before it                              time base; their check is skipped
+T12  A forward step flags false overruns on      minor     The top marks requests stamped outside the current     ``timestep``: heads and table
+     frames stamped before it                              time base; their check is skipped                      entries across a 2.4 s step; a
+                                                                                                                  request inside the top's pipeline
+                                                                                                                  at the step is not shown
 T13  The reader ignores the cyclic-queuing       minor     The reader applies toggles; the phase is 0 at every    ``gates`` (cyclic-queuing list)
      phase                                                 cycle start
 T14  Too few scan chains for the flip-flop       minor     Chain counts set from the first synthesis count with   scan chain check of the

@@ -317,7 +317,8 @@ scan continues at the change time with entry 0 of the administrative list. For e
 whether the gate is open at R and the first time after R at which it is closed, and it records the
 first start of an entry with the hold operation after R. It stops when every class has a close and an
 express window has been found, or when it has passed H. A class with no close found is taken to close
-where the scan stopped, and with no hold entry found the express window is taken one nanosecond
+where the scan stopped, which is the end of the entry that reaches the horizon, and with no hold entry
+found the express window is taken one nanosecond
 after that point. The reader applies the cyclic-queuing operation as it walks, from the engine's phase. The results
 are published at the end of the scan and replace the previous ones; the next scan then starts.
 

@@ -86,7 +86,7 @@ the Design review chapter.
 ==============  ============================================  ==========================================  ==============
 run             drives                                        checks beyond the checkers                  covers
 ==============  ============================================  ==========================================  ==============
-``workload``    one stream per class, then one uncontended    request-to-grant latency of uncontended     9, throughput
+``workload``    one stream per class, then one uncontended    request-to-grant latency of uncontended     9, T9, throughput
                 request to every port, then every queue of    requests, lowest wire-busy share, both
                 every port backlogged with random lengths of  printed as figures
                 64 to 1,522 bytes (one in 32 oversize), gate
@@ -94,29 +94,35 @@ run             drives                                        checks beyond the 
                 7 during the backlog and off again
 ``priority``    one class granted back to back from two       events against the model                    2
                 ingress ports, strict priority
-``shaper``      credit-based shaping of several classes       events against the model                    shaper
-``gates``       long frames against one closing gate, short   events against the model                    1, 3, S3, S6
-                toggling entries beside an always-open
-                class, a close beyond two entries
-``preempt``     express frames overtaking a preemptable       events against the model                    6, S4
-                frame held across an express window, a slow
-                port clock
-``timestep``    forward and backward steps beyond the cycle   events against the model                    5, S2
-                time with every port busy, a rate change
-``listchange``  two list changes with ring read-back, a       events and read-back against the model      10, S5
+``shaper``      credit-based shaping of several classes, a    events and credit read-back against the     T6, shaper
+                shaped class behind a closed gate and behind  model
+                a busy class
+``gates``       long frames against one closing gate, short   events against the model                    1, 3, S3, S6,
+                toggling entries (10 ns) beside an                                                        T8, T13
+                always-open class, a close beyond two
+                entries, a cyclic-queuing window
+``preempt``     express frames overtaking a preemptable       events against the model                    6, S4, T2, T11
+                frame held across an express window, express
+                frames inside a hold window, a plain close
+                with the MAC preempting, a slow port clock
+``timestep``    forward (2.4 s) and backward (1 s) steps      events against the model                    5, S2, T1, T3,
+                with every port busy, a step back into a                                                  T12
+                closed window, frames on the wire across a
+                step, a rate change
+``listchange``  two list changes with ring read-back, a       events and read-back against the model      10, S5, T7
                 class open in the old list and closed in the
-                new one
-``reject``      simultaneous oversize requests to one port    events against the model                    4, 9
+                new one, a change written during a scan
+``reject``      simultaneous oversize requests to one port    events against the model                    4, 9, T5
                 during grants, all lanes to one port, a
                 request dropped on an occupied slot
-``port_reset``  a port reset in mid-traffic and a request in  events against the model, first request     6
+``port_reset``  a port reset in mid-traffic and a request in  events against the model, first request     6, T4
                 the first cycle after its release             after release answered
-``core_reset``  a core reset in mid-traffic with a long       events against the model, first request     6, 7, S1
+``core_reset``  a core reset in mid-traffic with a long       events against the model, first request     6, 7, S1, T4
                 frame on the wire, a request as soon as       after release answered
                 ``gnt_ready`` allows
-``ring_reset``  a ring reset with an access in flight, an     events and read-back against the model,     ring reset
+``ring_reset``  a ring reset with an access in flight, an     events and read-back against the model,     T15, ring reset
                 access in the first ring cycle after release  first access after release served
-``table``       stream table and register reads and writes,   events and read-back against the model      registers
+``table``       stream table and register reads and writes,   events and read-back against the model      T5, registers
                 a full outstanding-grant table
 ==============  ============================================  ==========================================  ==============
 

@@ -195,6 +195,19 @@ def shaper():
     case.port_write(2, sm.SHAPER_ENABLE, 1 << 7)
     case.port_write(2, sm.IDLE_SLOPE + 7, 0x10000)
     case.port_write(2, sm.SEND_SLOPE + 7, 0x4000)
+
+    # class 5 at 32 percent on egress 3, open for 2 us of every 8 us
+    case.port_write(3, sm.PORT_CTRL, 0x5)
+    case.port_write(3, sm.SHAPER_ENABLE, 1 << 5)
+    case.port_write(3, sm.IDLE_SLOPE + 5, 0x8000)
+    case.port_write(3, sm.SEND_SLOPE + 5, 0x10000)
+
+    # class 4 at 48 percent below an unshaped class 6 on egress 4
+    case.port_write(4, sm.SHAPER_ENABLE, 1 << 4)
+    case.port_write(4, sm.IDLE_SLOPE + 4, 0xC000)
+    case.port_write(4, sm.SEND_SLOPE + 4, 0x10000)
+    base = case.time_at(case.ring_free + 9 * RING_SPACING + 400)
+    case.gate_list(3, base, 8000, [(0x22, 0, 2000), (0x02, 0, 6000)])
     t0 = case.ring_free + 400
 
     for lane in range(8):
@@ -209,9 +222,27 @@ def shaper():
     case.request(t0 + 200, 1, 2, 7, 200)
     case.request(t0 + 200, 2, 2, 3, 200)
 
-    # class 7 keeps a credit to spare after both grants, idle shaped classes end at zero
+    # class 5 sends once, then its credit is held while the gate is closed
+    open_3 = base + 8000
+    case.request(case.cycle_at(open_3 + 100), 0, 3, 5, 1000)
+    case.request(case.cycle_at(open_3 + 1000), 1, 3, 5, 1000)
+    case.request(case.cycle_at(open_3 + 8500), 2, 3, 1, 200)
+
+    # class 4 gains credit while class 6 sends three frames
+    case.request(t0 + 400, 0, 4, 6, 1522)
+    case.request(t0 + 400, 1, 4, 6, 1522)
+    case.request(t0 + 400, 2, 4, 6, 1522)
+    for lane in range(3, 7):
+        case.request(t0 + 500, lane, 4, 4, 1000)
+
+    # class 7 keeps a credit to spare after both grants, class 4 keeps between 1 and 2 kB between
+    # frames, class 5 on egress 3 stays between -1 kB and 0 behind its closed gate
     case.port_check(2, sm.CREDIT + 7, 0, 0x80000000, cycle=t0 + 1600)
-    finish = t0 + 21000
+    case.port_check(4, sm.CREDIT + 4, 0x04000000, 0xFC000000, cycle=t0 + 3700)
+    case.port_check(3, sm.CREDIT + 5, 0xFC000000, 0xFC000000, cycle=case.cycle_at(open_3 + 5000))
+
+    # idle shaped classes end at zero
+    finish = t0 + 17800
     case.port_check(0, sm.CREDIT + 6, 0, cycle=finish)
     case.port_check(1, sm.CREDIT + 5, 0, cycle=finish)
     case.end(case.ring_free)
@@ -281,7 +312,7 @@ def gates():
     case.request(case.cycle_at(cqf + 1600), 2, 5, 1, 200)
     case.request(case.cycle_at(cqf + 4500), 3, 5, 0, 200)
     case.port_check(4, sm.SHORT_INTERVAL_CNT, 3, cycle=case.cycle_at(base + 3 * 2000 + 500))
-    case.end(case.cycle_at(base + 4 * 4000), 4000)
+    case.end(case.cycle_at(base + 4 * 4000), 2800)
     return case
 
 
@@ -290,11 +321,11 @@ DRIFT_START = 4700
 
 def preempt():
     case = Case("preempt")
-    for klass in (0, 1, 2, 3, 4, 7):
+    for klass in (0, 1, 2, 3, 7):
         case.stream(klass, klass)
     case.stream(10, 2, budget=2000)
     case.stream(11, 0, max_frame=4000)
-    setup_end = 13500
+    setup_end = 15700
     base = case.time_at(setup_end)
 
     # express class 7 and a held preemptable remainder on egress 0
@@ -307,6 +338,10 @@ def preempt():
     case.port_write(1, sm.PORT_CTRL, 0x5)
     case.gate_list(1, base, 20000, [(0x03, 0, 18000), (0x01, 0, 2000)])
     case.mac_mode(0, 1, ppm=-30000)
+
+    # plain closes only on egress 2, with the MAC preempting
+    case.port_write(2, sm.PORT_CTRL, 0x8007)
+    case.gate_list(2, base, 6000, [(0xFF, 0, 4000), (0xFE, 0, 2000)])
     assert case.ring_free < setup_end
 
     case.request(case.cycle_at(base + 2300), 0, 0, 10, 1522)
@@ -323,9 +358,10 @@ def preempt():
     # a short class 3 frame that fits between the released remainder and the close at 7600
     case.request(case.cycle_at(base + 4500), 6, 0, 3, 470)
 
-    # a frame longer than the horizon with no hold entry in reach, then a short class 4 frame
-    case.request(case.cycle_at(base + 8000), 7, 0, 11, 4000)
-    case.request(case.cycle_at(base + 9000), 4, 0, 4, 200)
+    # The entry that reaches the horizon ends where class 0 closes, with no hold entry in reach.
+    # A frame longer than the time left must wait for the next cycle of the list.
+    case.request(case.cycle_at(base + 7300), 7, 2, 11, 4000)
+    case.request(case.cycle_at(base + 8800), 6, 2, 1, 200)
 
     first = case.cycle_at(base + DRIFT_START)
     case.request(first, 0, 1, 1, 1000)
@@ -337,7 +373,7 @@ def preempt():
     case.request(case.cycle_at(base + 15000), 4, 1, 0, 200)
 
     case.port_check(0, sm.OVERRUN_COUNT, 1, cycle=case.cycle_at(base + 9000))
-    case.end(case.cycle_at(base + 24000))
+    case.end(case.cycle_at(base + 22000))
     return case
 
 
@@ -400,7 +436,7 @@ def timestep():
     case.rate(fast, 0x15000)
     for index, (lane, klass) in enumerate(((5, 1), (6, 2), (5, 1))):
         case.request(fast + 400 + index * 4000, lane, 0, klass, 300)
-    case.end(fast + 10400)
+    case.end(fast + 9600)
     return case
 
 
@@ -422,9 +458,15 @@ def listchange():
     # a second request before the change time replaces the first
     case.port_write(2, sm.PORT_CTRL, 0x5)
     case.port_write(2, sm.GATE_DEFAULT, 0x01)
+
+    # An open list of 10 ns entries with an 8 us horizon on egress 3, so that a scan reads about
+    # 900 entries and runs for about 1,000 cycles.
+    case.port_write(3, sm.PORT_CTRL, 0x5)
+    case.port_write(3, sm.MAX_FRAME_NS, 8000)
+    case.gate_list(3, base, 20, [(0xFF, 0, 10), (0xFF, 0, 10)])
     assert case.ring_free < setup_end
 
-    change_0 = base + 24000
+    change_0 = base + 17000
     case.gate_list(0, change_0, 10000, [(0xDF, 0, 3000), (0xFF, 0, 7000)])
     change_1 = base + 8000
     case.gate_list(1, change_1, 8000, [(0x33, 0, 2000), (0xCC, 0, 6000)])
@@ -437,6 +479,17 @@ def listchange():
     case.port_check(0, sm.STATUS, 1 << 2, mask=1 << 2)
     case.port_check(0, sm.CHANGE_TIME_LO, change_0 & 0xFFFFFFFF)
     assert case.ring_free < case.cycle_at(first_2)
+
+    # The change for egress 3 is requested while the wire is busy and both heads wait, a few
+    # hundred cycles into a scan. Class 5 would run into the new list's closed window.
+    busy = case.ring_free + 8 * RING_SPACING + 2500
+    paced = busy + cycles(transmit_ns(1522))
+    change_3 = case.time_at(paced) + 450
+    case.gate_list(3, change_3, 100000, [(0xDF, 0, 2000), (0xFF, 0, 98000)], change=False)
+    case.request(busy, 6, 3, 0, 1522)
+    case.request(busy + 200, 7, 3, 5, 1000)
+    case.request(busy + 200, 5, 3, 2, 200)
+    case.port_write(3, sm.CONFIG_CHANGE, 1, cycle=paced - 400)
 
     case.request(case.cycle_at(first_2 + 500), 0, 2, 1, 200)
     case.request(case.cycle_at(first_2 + 700), 1, 2, 0, 200)
@@ -456,7 +509,7 @@ def listchange():
 
     case.request(case.cycle_at(change_0 - 700), 4, 0, 5, 1000)
     case.request(case.cycle_at(change_0 - 550), 5, 0, 3, 200)
-    case.end(case.cycle_at(base + 28000))
+    case.end(max(case.ring_free, case.cycle_at(change_0 + 3200)))
     return case
 
 
@@ -504,6 +557,7 @@ def port_reset():
     case = Case("port_reset")
     for klass in (0, 2, 4, 6):
         case.stream(klass, klass)
+    case.stream(12, 6, budget=1000)
     case.port_write(3, sm.SHAPER_ENABLE, 1 << 2)
     case.port_write(3, sm.IDLE_SLOPE + 2, 0x10000)
     case.port_write(3, sm.SEND_SLOPE + 2, 0x10000)
@@ -525,8 +579,11 @@ def port_reset():
 
     reset = t0 + 2150
     held = 80
+    # The first frame after the reset overruns its budget, but the old frame still in the MAC
+    # completes before that deadline. A status of the old frame taken after the drain wait would
+    # retire the new entry and hide the overrun.
     case.reset(reset, sm.DOMAIN_PORT, held, port=3)
-    case.request(reset + held + 1, 5, 3, 6, 200)
+    case.request(reset + held + 1, 5, 3, 12, 1000)
     case.port_check(3, sm.CREDIT + 2, 0, mask=0x80000000, cycle=reset + held + 100)
 
     case.reset(reset, sm.DOMAIN_PORT, held, port=2)
@@ -537,7 +594,7 @@ def port_reset():
     case.port_check(2, sm.STATUS_DROP_COUNT, 3, cycle=finish)
     case.port_check(3, sm.STATUS_DROP_COUNT, 1)
     case.port_check(4, sm.STATUS_DROP_COUNT, 0)
-    case.end(case.ring_free + 6000)
+    case.end(case.ring_free)
     return case
 
 
@@ -545,6 +602,7 @@ def core_reset():
     case = Case("core_reset")
     for klass in range(8):
         case.stream(klass, klass)
+    case.stream(13, 5, budget=600)
     case.port_write(2, sm.IDLE_SLOPE + 3, 0x1234)
     t0 = case.ring_free + 400
 
@@ -566,7 +624,8 @@ def core_reset():
         for lane in range(8):
             if (klass, lane) != (2, 1):
                 case.request(after, lane, 0, klass, 64)
-    case.request(after + 400, 4, 1, 5, 1000)
+    # overruns only if the old frame's status is dropped in the drain wait
+    case.request(after + 400, 4, 1, 13, 1000)
 
     case.port_check(2, sm.IDLE_SLOPE + 3, 0, cycle=after + 200)
     case.check(0, sm.STREAM + 2 * 5 + 1, 1522 | 5 << 14 | 1 << 17)
@@ -579,6 +638,7 @@ def core_reset():
 def ring_reset():
     case = Case("ring_reset")
     case.stream(1, 1)
+    case.stream(6, 6)
     case.port_write(1, sm.GUARD_NS, 24)
     t0 = case.ring_free + 400
 
@@ -586,18 +646,30 @@ def ring_reset():
     for lane in range(1, 8):
         case.request(t0 + 160, lane, 0, 1, 1000)
 
-    # a write in flight is lost or done whole, so it repeats the value held
-    reset = t0 + 2000
-    case.write(2, sm.GUARD_NS, 24, cycle=reset - 4)
+    # a write that reaches a partition while its core domain is in reset is never performed
+    core = t0 + 2300
+    held = 400
+    case.reset(core, sm.DOMAIN_CORE, held)
+    case.port_write(1, sm.GUARD_NS, 48, cycle=core + 100)
+    case.request(core + held + 1, 0, 0, 6, 200)
+    case.port_check(1, sm.GUARD_NS, 16, cycle=core + held + 200)
+    case.stream(99, 6, valid=False)
+
+    # Rejects on every lane but 0 keep stream bank 3 busy for about 560 cycles, so the write to
+    # stream 99 is still waiting for the bank when the ring is reset. The read of another bank
+    # after the reset must not take that write's late acknowledge.
+    burst = case.ring_free + 200
+    for lane in range(1, 8):
+        for _ in range(80):
+            case.request(burst, lane, lane, 99, 64)
+    case.write(0, sm.STREAM + 2 * 99 + 1, 1522 | 6 << 14, cycle=burst + 60)
+    reset = burst + 250
     held = 80
     case.reset(reset, sm.DOMAIN_RING, held)
     case.ring_free = reset + held + 1
-    case.check(2, sm.GUARD_NS, 24)
     case.check(0, sm.STREAM + 3, 1522 | 1 << 14 | 1 << 17)
-    case.stream(6, 6)
-    case.request(case.ring_free + 200, 2, 0, 6, 200)
-    case.check(1, sm.DROP_COUNT, 0)
-    case.end(t0 + cycles(9 * transmit_ns(1000)) + 1000)
+    case.check(0, sm.REJECT_COUNT, 560, cycle=burst + 1200)
+    case.end(case.ring_free)
     return case
 
 
@@ -606,6 +678,7 @@ def table():
     for klass in (0, 1, 2, 3, 4, 5, 7):
         case.stream(klass, klass)
     case.stream(100, 2, max_frame=9000, budget=123456)
+    case.stream(30, 6, valid=False)
 
     # register read-back on egress 1 and at the top
     registers = [
@@ -644,10 +717,16 @@ def table():
             case.request(t0 + 200, lane, 0, klass, 64)
     full = t0 + 200 + cycles(transmit_ns(1522) + 40 * transmit_ns(64)) + 400
     case.port_check(0, sm.STATUS, OGT_DEPTH << 16, mask=0xFF0000, cycle=full)
+
+    # a second request for a waiting head, and a reject that carries its invalid stream's class
+    case.request(full + 100, 2, 0, 0, 64)
+    case.drops[0] = 1
+    case.request(full + 100, 5, 2, 30, 64)
     case.request(full + 200, 3, 0, 7, 64)
     case.mac_mode(full + 600, 0)
     case.port_check(0, sm.STATUS, 0, mask=0xFF0000, cycle=full + 600 + cycles(transmit_ns(1522) + 42 * transmit_ns(64)) + 800)
     case.port_check(0, sm.STATUS_DROP_COUNT, 0)
+    case.port_check(0, sm.DROP_COUNT, 1)
     case.end(case.ring_free)
     return case
 

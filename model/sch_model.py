@@ -97,6 +97,7 @@ MAC_BYTE_NS = 0.8
 MAC_OVERHEAD = 20
 CREDIT_MIN = -(1 << 31)
 CREDIT_MAX = (1 << 31) - 1
+FOREVER = 1 << 62
 
 
 class Timing:
@@ -619,6 +620,8 @@ class Model:
         opens = None
         pending = 0
         express_window = None
+        found = [None] * CLASSES
+        stop = horizon
         first = True
         for start, end, raw, op, index in self.segments(port):
             if not first and index == 0:
@@ -631,20 +634,25 @@ class Model:
                 if end <= reference:
                     continue
                 opens = pending = gates
-                continue
-            if start > horizon:
+            else:
+                if op == GATE_HOLD and express_window is None and start >= reference:
+                    express_window = start
+                closed = pending & ~gates
+                for klass in range(CLASSES):
+                    if closed >> klass & 1:
+                        found[klass] = start
+                pending &= gates
+                if not pending and express_window is not None:
+                    break
+
+            # A scan reads whole entries, so it stops at the end of the entry that reaches the
+            # horizon. Without a list the horizon itself is the stop point.
+            if end >= horizon:
+                stop = end if end < FOREVER else horizon
                 break
-            if op == GATE_HOLD and express_window is None and start >= reference:
-                express_window = start
-            closed = pending & ~gates
-            for klass in range(CLASSES):
-                if closed >> klass & 1:
-                    closes[klass] = start
-            pending &= gates
-            if not pending and express_window is not None:
-                break
+        closes = [stop if close is None else close for close in found]
         if express_window is None:
-            express_window = horizon + 1
+            express_window = stop + 1
         return opens or 0, closes, express_window
 
     def segments(self, port):
@@ -653,7 +661,7 @@ class Model:
         change = engine.change_time
         default = port.reg(GATE_DEFAULT)
         now = self.now()
-        forever = 1 << 62
+        forever = FOREVER
         limit = change if change is not None else forever
         oper = engine.oper
         if engine.state == "run":

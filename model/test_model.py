@@ -79,6 +79,38 @@ class Window(unittest.TestCase):
         self.assertFalse(self.check(1100).passed)
 
 
+class Horizon(unittest.TestCase):
+    def view(self, now, second_op):
+        # the MAC preempts, class 0 closes at 4000, and the horizon lies 2008 ns past the reference
+        model, port = fresh_port(now)
+        port.regs[sm.PORT_CTRL] = 0x7
+        engine = port.engine
+        engine.oper = sm.GateList(0, 6000, 2, [(0xFF, 0, 4000), (0xFE, second_op, 2000)] + [(0, 0, 0)] * 126)
+        model.apply_entry(port, engine.oper, 0, 0)
+        request = {"class": 0, "ingress": 0, "length": 4000, "deadline": 0, "reject": False, "unchecked": False}
+        model.head_write(port, request)
+        model.check_candidates(port)
+        reference = now + 40 + 8
+        return model.lookahead(port, reference, reference + 2008), port.candidates[0]
+
+    def test_stop_at_end_of_entry(self):
+        # a hold entry beyond the horizon is not read either
+        (opens, closes, express_window), candidate = self.view(1000, sm.GATE_HOLD)
+        self.assertEqual(closes[0], 4000)
+        self.assertEqual(express_window, 4001)
+        self.assertFalse(candidate.passed)
+
+    def test_fragment_rule_at_hold_entry(self):
+        (opens, closes, express_window), candidate = self.view(2000, sm.GATE_HOLD)
+        self.assertEqual(express_window, 4000)
+        self.assertTrue(candidate.passed)
+
+    def test_no_fragment_rule_at_plain_close(self):
+        (opens, closes, express_window), candidate = self.view(2000, sm.GATE_SET)
+        self.assertEqual(closes[0], 4000)
+        self.assertFalse(candidate.passed)
+
+
 class Step(unittest.TestCase):
     def test_backward_step_rebases_projection(self):
         model, port = fresh_port(2_000_000_000)
