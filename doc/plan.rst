@@ -357,10 +357,12 @@ synchronizer in that domain at each level. ``test_mode`` bypasses the synchroniz
 ``ring_rst_n`` alone
   The ring nodes are cleared. The ring domain leaves reset at the second rising edge of ``ring_clk``
   after ``ring_rst_n`` rises, so a packet is first taken at the third edge, and one that arrives
-  earlier is lost. An access in flight is lost and is never half-done, because the core
-  side performs it whole when the request arrives. Core-domain registers keep their values. After a
-  ring reset a node starts no access until the acknowledge from the core side is low, so that a late
-  acknowledge of a lost access is never taken for a new one. While the core domain of a node is in
+  earlier is lost. Core-domain registers keep their values. A ring reset leaves a node's
+  view of its core domain as it was, so the first packet after the reset is served. An access whose
+  request falls before it has ended was lost to the ring reset. The core side still performs it whole,
+  possibly after the reset (a stream-table write waits for its bank), but does not acknowledge it, and
+  a new access waits until it has ended. After a ring reset a node raises no request until it has seen
+  the acknowledge low, so a late acknowledge of a lost access is never taken for a new one. While the core domain of a node is in
   reset, the node passes packets addressed to it on with done 0, so no access is accepted by logic
   that is in reset.
 

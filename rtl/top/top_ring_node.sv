@@ -78,6 +78,8 @@ module top_ring_node
   logic                        core_up;
   logic                        core_up_seen;
   logic                        request_seen;
+  logic                        withdrawn;
+  logic                        lost;
   access_state_t               state;
   logic                        access_write;
   logic [RING_ADDR_BITS-1:0]   access_addr;
@@ -193,11 +195,11 @@ module top_ring_node
     .data_out(acknowledge_seen)
   );
 
-  sync_bit #(
-    .RESET_VALUE(1'b0)
-  ) u_core_up_sync (
+  // no reset here, so that a ring reset alone does not show the core domain as down and
+  // refuse the first packet after it. core_up is defined whenever core_clk runs.
+  sync_bit u_core_up_sync (
     .clk(ring_clk),
-    .rst_n(ring_rst_n),
+    .rst_n(1'b1),
     .data_in(core_up),
     .data_out(core_up_seen)
   );
@@ -221,13 +223,24 @@ module top_ring_node
     end
   end
 
+  // a request that falls before its access ends was lost to a ring reset. the access is
+  // still performed whole but not acknowledged, and a new request waits until it is done.
+  assign lost = withdrawn || !request_seen;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       state <= IDLE;
       acknowledge <= 1'b0;
+      withdrawn <= 1'b0;
       stream_low <= '0;
       time_high <= '0;
     end else begin
+      if (state == IDLE) begin
+        withdrawn <= 1'b0;
+      end else if (!request_seen) begin
+        withdrawn <= 1'b1;
+      end
+
       case (state)
         IDLE: begin
           if (request_seen) begin
@@ -237,6 +250,8 @@ module top_ring_node
         EXECUTE: begin
           if (stream_access && (!access_write || access_addr[0])) begin
             state <= LOOKUP;
+          end else if (lost) begin
+            state <= IDLE;
           end else begin
             state <= ACKNOWLEDGE;
             acknowledge <= 1'b1;
@@ -249,7 +264,9 @@ module top_ring_node
           end
         end
         LOOKUP: begin
-          if (stream_done) begin
+          if (stream_done && lost) begin
+            state <= IDLE;
+          end else if (stream_done) begin
             state <= ACKNOWLEDGE;
             acknowledge <= 1'b1;
           end
