@@ -34,7 +34,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE
 
 .PHONY: synth-port floorplan-port place-port abstract-port synth-top floorplan-top place-top
-.PHONY: port top images
+.PHONY: port top images picture
 
 port: place-port abstract-port
 top: place-top
@@ -143,5 +143,13 @@ run-abstract-port:
 build/%/place.png: build/%/place.odb flow/image.tcl
 	LEVEL=$* INPUT=$< OUTPUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -gui -log build/$*/logs/image.log flow/image.tcl
+
+# the README's picture: the placed top with the placed partition drawn into its eight outlines
+picture: doc/images/sch_top_place.png
+doc/images/sch_top_place.png: build/sch_top/place.png build/sch_port/place.png flow/partitions.tcl flow/picture.py
+	mkdir -p doc/images
+	INPUT=build/sch_top/place.odb openroad -exit -no_init -log build/sch_top/logs/partitions.log \
+	  flow/partitions.tcl > build/sch_top/partitions.txt
+	python3 flow/picture.py build/sch_top/place.png build/sch_port/place.png build/sch_top/partitions.txt $@
 
 -include mk/*.mk

@@ -145,10 +145,16 @@ foreach group $groups port $ports {
   lassign $group centre domain members
   set index [lindex $port 0]
 
-  # a chain never ends on the first stage of a synchronizer
-  if {[string match *stage_first* [[lindex $members end 0] getName]]} {
-    set members [concat [lrange $members 0 end-2] [list [lindex $members end] [lindex $members end-1]]]
+  # a chain never ends on the first stage of a synchronizer: the last flop that is not one moves to the end
+  for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+    if {![string match *stage_first* [[lindex $members $last 0] getName]]} {
+      break
+    }
   }
+  if {$last < 0} {
+    error "chain $index holds only first stages of synchronizers"
+  }
+  set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
   set in_bterm [$block findBTerm "scan_in\[$index\]"]
   set net [$in_bterm getNet]
