@@ -1,0 +1,25 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are at the slow corner with OCV and the
+specification's uncertainties; before the clock tree the clocks are ideal. Hold, global-route overflow
+and DRC are given once those stages have run.
+
+=====  ==========  ===========  ========  ============  ======  ========  =====  ===================
+run    level       stage        WNS ps    TNS ps        hold    overflow  DRC    cell area um2
+=====  ==========  ===========  ========  ============  ======  ========  =====  ===================
+P1     sch_port    placement    -19.1     -2,925        not     not run   not    9,014 synthesized,
+                                                        run               run    10,135 placed
+P1     sch_top     placement    +80.1     0             not     not run   not    3,992 standard cells
+                                                        run               run
+P2     sch_port    placement    -25.9     -17,172       not     not run   not    8,910 synthesized,
+                                                        run               run    9,859 placed
+P3     sch_port    placement    -6.7      -41           not     not run   not    8,869 synthesized,
+                                                        run               run    9,703 placed
+P3     sch_top     placement    +13.2     0             not     not run   not    9,620 synthesized
+                                                        run               run    with the SRAMs
+B1     both        testbench    12 of 12 runs pass after the fixes in the record
+=====  ==========  ===========  ========  ============  ======  ========  =====  ===================
+
+Records: P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
+work), B1 (first testbench runs), in this folder under the same names.

@@ -14,26 +14,26 @@ clock trees, routing, GDS and the sign-off runs are open.
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT unless a row says otherwise; the run that made each figure is
+Figures come from run P3 on the RTL of commit d1e6cf3 and the testbench at that commit; the run that made each figure is
 named in [runs/](runs/runs.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | RESULT_WNS | P3 (placed, ideal clocks) |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition -6.7 ps, top +13.2 ps (bound for the trial netlist -62 ps) | P3 (placed, ideal clocks) |
 | request to grant without contention | at most 12 cycles | 11 cycles | bench workload |
-| line rate with every queue backlogged | at least 99% | RESULT_LINE % | bench workload |
+| line rate with every queue backlogged | at least 99% | 99.49 % | bench workload |
 | no port grants more than once in two cycles | always | asserted in every run | bench |
-| partition utilization, shape | 58%, 1:2 | RESULT_UTIL | check_floorplan |
-| outline, channels | about 3:1, at most 12 um | RESULT_OUTLINE | check_floorplan |
-| scan chains | at most 400 flops, 100 MHz shift | RESULT_CHAINS | check_floorplan |
-| SLVT share | at most 25% of cells | RESULT_SLVT | P3 |
+| partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
+| outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
+| scan chains | at most 400 flops, 100 MHz shift | 32 per partition, longest 350; 18 at the top, longest 336; shift not yet timed | check_floorplan |
+| SLVT share | at most 25% of cells | partition 10.3%, top 6.9% | P3 |
 | hold at SS, TT and FF in both modes | met | not run (no clock tree yet) | open |
 | hold buffers | under 8% of cell area per level | not run | open |
 | insertion delay | at most 600 ps per domain | not run | open |
 | skew | at most 100 ps | not run | open |
 | static IR drop | at most 3% per rail | not run | open |
-| cells per partition (estimate) | about 26,000 | RESULT_PORT_CELLS synthesized | P3 |
-| cells of the top (estimate) | about 17,000 | RESULT_TOP_CELLS synthesized | P3 |
+| cells per partition (estimate) | about 26,000 | 67,019 synthesized | P3 |
+| cells of the top (estimate) | about 17,000 | 29,465 with 20 macros, synthesized | P3 |
 
 ## Using the repository
 
