@@ -10,7 +10,10 @@ the credit based shaper algorithm) and in *Analysis of Ethernet-Switch Traffic S
 Networking Applications* (section II, IEEE Audio Video Bridging).
 
 The design is built in the ASAP7 kit for a core clock of 800 MHz as two levels. The port partition
-``sch_port`` is hardened once and placed eight times, as ``u_port_0`` to ``u_port_7``. The top
+``sch_port`` is hardened once and placed eight times, as ``u_port_0`` to ``u_port_7``. The planned
+size is about 67,000 cells for each partition with ``OGT_DEPTH`` at 16 and about 29,500 for the top
+with its twelve SRAMs, as measured at synthesis. The requirements estimated 26,000 and 17,000, and the
+Floorplan chapter gives the reasons for the difference. The top
 ``sch_top`` holds request intake, stream lookup, the request crossbar, the gate-list memories, the
 switch-time counter and the register ring node. Ports and registers are given in the Interface
 chapter.
