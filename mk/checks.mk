@@ -6,10 +6,10 @@ ci_out = build/ci
 ci: ci-floorplan
 	@echo "make ci: every step passed"
 
-# testbench and design description at both levels
+# testbench, mutants and design description at both levels
 ci-function:
-	signoff run signoff/sch_port.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_port.function
-	signoff run signoff/sch_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_top.function
+	signoff run signoff/sch_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_port.function
+	signoff run signoff/sch_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_top.function
 
 # partition through placement, then its constraints, macros and supplies on the placed database
 ci-place: ci-function
