@@ -145,7 +145,10 @@ build/%/place.png: build/%/place.odb flow/image.tcl
 	  openroad -exit -no_init -gui -log build/$*/logs/image.log flow/image.tcl
 
 # the README's picture: the placed top with the placed partition drawn into its eight outlines
-picture: doc/images/sch_top_place.png
+picture: doc/images/sch_top_place.png doc/images/sch_port_place.png
+doc/images/sch_port_place.png: build/sch_port/place.png
+	mkdir -p doc/images
+	convert $< -resize 300x -colors 16 $@
 doc/images/sch_top_place.png: build/sch_top/place.png build/sch_port/place.png flow/partitions.tcl flow/picture.py
 	mkdir -p doc/images
 	INPUT=build/sch_top/place.odb openroad -exit -no_init -log build/sch_top/logs/partitions.log \

@@ -18,8 +18,14 @@ P3     sch_port    placement    -6.7      -41           not     not run   not   
                                                         run               run    9,703 placed
 P3     sch_top     placement    +13.2     0             not     not run   not    9,620 synthesized
                                                         run               run    with the SRAMs
+P4     sch_port    placement    -6.7      -41           not     not run   not    9,703 placed; chain
+                                                        run               run    15 restitched
+P4     sch_top     placement    +8.6      0             not     not run   not    9,620 synthesized
+                                                        run               run    with the SRAMs
 B1     both        testbench    12 of 12 runs pass after the fixes in the record
 =====  ==========  ===========  ========  ============  ======  ========  =====  ===================
 
 Records: P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
-work), B1 (first testbench runs), in this folder under the same names.
+work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), in
+this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
+floorplan and scan check passes on it.

@@ -14,12 +14,12 @@ clock trees, routing, GDS and the sign-off runs are open.
 
 ## Targets and results
 
-Figures come from run P3 on the RTL of commit d1e6cf3 and the testbench at that commit; the run that made each figure is
+Figures come from runs P3 and P4 on the RTL of commit d1e6cf3 and the testbench at that commit; the run that made each figure is
 named in [runs/](runs/runs.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition -6.7 ps, top +13.2 ps (bound for the trial netlist -62 ps) | P3 (placed, ideal clocks) |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition -6.7 ps, top +8.6 ps (bound for the trial netlist -62 ps) | P4 (placed, ideal clocks) |
 | request to grant without contention | at most 12 cycles | 11 cycles | bench workload |
 | line rate with every queue backlogged | at least 99% | 99.49 % | bench workload |
 | no port grants more than once in two cycles | always | asserted in every run | bench |
