@@ -251,3 +251,31 @@ address     name                rw    reset       fields
 The stream word in the SRAM holds ``STREAM_LO`` in bits 31:0 and ``STREAM_HI`` bits 17:0 in bits 49:32.
 A ``STREAM_LO`` write only sets a holding register, and reads of either half read the SRAM.
 ``TIME_LO`` and ``TIME_HI`` read the switch time, and a ``TIME_LO`` read latches ``TIME_HI``.
+
+Requests that meet
+------------------
+
+================================  ==================================================================
+case                              outcome
+================================  ==================================================================
+two requests for one head slot    the second finds the slot valid, or its twin one stage ahead in
+                                  the head write, and is dropped, counted and answered with a drop
+                                  event
+request to a slot being granted   cannot happen: the queue manager sends the next request for the
+                                  slot only after it has seen the grant
+two lanes on one bank             round robin among the lanes; the other lanes wait in their FIFOs
+two lanes to one partition        round robin in the crossbar; the others wait in their result
+                                  registers
+ring access against a lookup      the lookup goes first; the ring access waits for a free cycle
+gate-list read against the ring   engine prefetch first, then copy-back and ring, then the reader
+grant against a full table        no grant until a status retires an entry
+grant against a step              no grant in the cycle of the step
+reject and overrun together       both are queued, the reject first
+ring write to a stream entry      the lookup goes first and reads the old entry; the write takes
+and a lookup of it                the next cycle in which the bank is free
+a packet for a busy ring node     passed on with done 0; the host sees the access as failed
+two lanes with the same stream    each lane's request is looked up and answered on its own; the
+                                  order between them at the bank is round robin
+status against a port reset       dropped and counted until the drain wait ends
+status of a kind with no entry    dropped and counted
+================================  ==================================================================

@@ -15,8 +15,8 @@ size is about 67,000 cells for each partition with ``OGT_DEPTH`` at 16 and about
 with its twelve SRAMs, as measured at synthesis. The requirements estimated 26,000 and 17,000, and the
 Floorplan chapter gives the reasons for the difference. The top
 ``sch_top`` holds request intake, stream lookup, the request crossbar, the gate-list memories, the
-switch-time counter and the register ring node. Ports and registers are given in the Interface
-chapter.
+switch-time counter and the register ring node. Ports and registers, and the outcome wherever two requests meet on one resource, are given in the
+Interface chapter.
 
 Units
 -----
@@ -427,25 +427,3 @@ Projections, closes and express windows are compared modulo 2^32 ns, which holds
 them stays within a few microseconds of switch time. Coarse deadlines are compared modulo 2^24 units
 of 64 ns, so an overrun is flagged correctly while a frame completes less than 0.5 s after its
 deadline. A completion time is taken as less than 2^24 ns old.
-
-Requests that meet
-------------------
-
-================================  ==================================================================
-case                              outcome
-================================  ==================================================================
-two requests for one head slot    the second finds the slot valid and is dropped and counted
-request to a slot being granted   cannot happen: the queue manager sends the next request for the
-                                  slot only after it has seen the grant
-two lanes on one bank             round robin among the lanes; the other lanes wait in their FIFOs
-two lanes to one partition        round robin in the crossbar; the others wait in their result
-                                  registers
-ring access against a lookup      the lookup goes first; the ring access waits for a free cycle
-gate-list read against the ring   engine prefetch first, then copy-back and ring, then the reader
-grant against a full table        no grant until a status retires an entry
-grant against a step              no grant in the cycle of the step
-reject and overrun together       both are queued, the reject first
-request on an occupied slot       dropped, counted, and answered with a drop event
-status against a port reset       dropped and counted until the drain wait ends
-status of a kind with no entry    dropped and counted
-================================  ==================================================================

@@ -31,8 +31,8 @@ signal           driven as
 core_clk         period from ``+period_ns`` (1.25 ns when not given)
 port_clk[N]      6.4 ns, first edge at 0.37 + 0.79 N ns, scaled by the port's ppm offset
 ring_clk         10 ns, first rising edge at 8.1 ns
-scan_clk         held low
-test_mode        held low
+scan_clk         held low, except in the test-mode phase (a copy of ring_clk)
+test_mode        held low, except in the test-mode phase
 scan_en          held low
 scan_in          held low
 time_rate        0x14000 (1.25 ns per cycle) until the stimulus changes it
@@ -88,12 +88,16 @@ run             drives                                        checks beyond the 
 ==============  ============================================  ==========================================  ==============
 ``workload``    one stream per class, then one uncontended    request-to-grant latency of uncontended     9, T9, throughput
                 request to every port, then every queue of    requests, lowest wire-busy share, both
-                every port backlogged with random lengths of  printed as figures
+                every port backlogged with random lengths of  printed as figures, gate-list read-back
                 64 to 1,522 bytes (one in 32 oversize), gate
                 lists loaded and switched on for ports 0 and
                 7 during the backlog and off again
-``priority``    one class granted back to back from two       events against the model                    2
-                ingress ports, strict priority
+``priority``    one class granted back to back from two       events and read-back against the model      2
+                ingress ports, strict priority, an express
+                frame checked with a fragment of wait, a
+                long fragment beside frames that are not
+                express, a change to a list whose base has
+                passed
 ``shaper``      credit-based shaping of several classes, a    events and credit read-back against the     T6, shaper
                 shaped class behind a closed gate and behind  model
                 a busy class
@@ -112,16 +116,19 @@ run             drives                                        checks beyond the 
 ``listchange``  two list changes with ring read-back, a       events and read-back against the model      10, S5, T7
                 class open in the old list and closed in the
                 new one, a change written during a scan
-``reject``      simultaneous oversize requests to one port    events against the model                    4, 9, T5
-                during grants, all lanes to one port, a
-                request dropped on an occupied slot
+``reject``      simultaneous oversize requests to one port    events, counters and exact credits against  4, 9, T5
+                during grants, all lanes to one port, a       the model
+                request dropped on an occupied slot, shaped
+                classes charged behind a paused MAC
 ``port_reset``  a port reset in mid-traffic and a request in  events against the model, first request     6, T4
                 the first cycle after its release             after release answered
 ``core_reset``  a core reset in mid-traffic with a long       events against the model, first request     6, 7, S1, T4
                 frame on the wire, a request as soon as       after release answered
                 ``gnt_ready`` allows
-``ring_reset``  a ring reset with an access in flight, an     events and read-back against the model,     T15, ring reset
-                access in the first ring cycle after release  first access after release served
+``ring_reset``  a ring reset with an access in flight, an     events and read-back against the model,     T15, ring reset,
+                access in the first ring cycle after          first access after release served,          test mode
+                release, default gates after a core reset,    register access and reset bypass in test
+                then the test-mode phase                      mode
 ``table``       stream table and register reads and writes,   events and read-back against the model      T5, registers
                 a full outstanding-grant table
 ==============  ============================================  ==========================================  ==============
@@ -134,7 +141,8 @@ budget 1 ms, except 2 us for class 3 so that overruns occur). It then sends one 
 every port and waits for each to be granted and sent. After that the queue manager keeps every
 (egress, class, ingress) queue backlogged: as soon as a request is answered, the next request of that
 queue is sent. While the backlog runs, ports 0 and 7 get a gate list of two entries that closes classes
-4 to 7 for 800 ns of every cycle, and their gate lists are switched on. Shapers stay off. At the end the
+4 to 7 for 800 ns of every cycle, and their gate lists are switched on. The first entry of each list
+is read back over the ring and must match. Shapers stay off. At the end the
 gate lists are switched off again under the backlog. The run takes about 20 us of simulated time.
 
 It prints two lines that the sign-off goals read:
@@ -211,6 +219,22 @@ the end, or when a reset run releases a reset with no access after it. A watchdo
 the power-on reset. A run ends with ``BENCH PASS`` as its last line, or stops at the first failure with
 ``BENCH FAIL`` and its reason, cycle and time, followed by ``$error``. When ring accesses of a directed
 run have started later than their stimulus cycle, the failure report also gives the largest delay.
+
+Test mode
+~~~~~~~~~
+
+Once the ``ring_reset`` run has passed its final checks, the testbench raises ``test_mode`` while
+ring_clk and core_clk are both low, and from then on drives scan_clk as a copy of ring_clk. Every clock
+root of the design then runs on scan_clk at 100 MHz, while the ring host keeps its own timing.
+``scan_en`` stays low, so the logic works as in functional mode, and the core-domain checkers are
+suspended because the core domain no longer follows core_clk. The phase fails when:
+
+- a ring read of a stream entry at the top, or a write and read-back of ``GUARD_NS`` in partitions 0
+  and 7, does not come back served with the expected data,
+- ``gnt_ready`` is still high one scan_clk edge after ``core_rst_n`` falls, or still low two scan_clk
+  edges after it rises. In functional mode the release takes three edges (two synchronizer stages and
+  the ``gnt_ready`` register), so the bound shows that the reset synchronizers are bypassed,
+- ``GUARD_NS`` of partitions 0 and 7 does not read back its reset value after that core reset.
 
 Stimulus files
 --------------
