@@ -279,6 +279,38 @@ bits   field
 31:12  zero
 =====  ==================================================
 
+Mutants
+-------
+
+Sign-off draws mutants from the RTL of each level. At the partition level a mutant acts in all eight
+copies of ``sch_port``, so a scenario on any port can catch it. At the top level it acts in one copy
+(for example ``u_port_6``) and is caught only by a scenario on that port, so the directed cases spread
+their elements over the eight ports.
+
+The partition mutants below survive, and no test is planned for them.
+
+========================================  ==============================================================
+mutant                                    reason
+========================================  ==============================================================
+``port_reset_control``: bit 0 of          The compare then also matches ``DRAIN_DONE``, whose arm keeps
+``state`` stuck at 0 in the match of      ``DRAIN_DONE``, so no output changes.
+``DRAIN_EMPTY``
+``port_lookahead``: ``contains`` stuck    Only the recorded close of a class that is closed at the
+at 0 in ``close_point``                   reference time changes. That class is ineligible through its
+                                          open bit, so its close is never compared.
+``port_status_fifo``: ``in_time[3]``      The completion time moves 8 ns earlier. The overrun check uses
+stuck at 0                                bits 29:6, which do not change, and the projection correction
+                                          moves by at most 8 ns, well inside the 100 ns margin that every
+                                          case keeps. Catching it needs grant times checked to the cycle.
+``sync_reset``: ``stage_second`` of the   The ring reset is asserted one ring_clk edge late, and from the
+partition ring reset never reset          second edge on the state is the same. It shows only when a packet
+                                          reaches a partition node in that one ring cycle. Test mode
+                                          bypasses the synchronizer, so the test-mode phase cannot see it.
+``port_event_queue``: reset value of      The crossbar and the partition leave reset on the same core
+``req_hold`` stuck at 0                   edge, and the queue manager holds no credits while
+                                          ``gnt_ready`` is low, so no request can arrive in reset.
+========================================  ==============================================================
+
 Building and running
 --------------------
 

@@ -171,7 +171,36 @@ def priority():
     case.request(t0, 5, 1, 3, 1522)
     for lane in range(8):
         case.request(t0 + 400, lane, 1, 3, 300)
-    case.end(backlog_end + cycles(30 * transmit_ns(200)))
+
+    # An express class 3 frame behind a preemptable one on egress 3 is checked with one fragment of
+    # wait and goes before a preemptable class 7 frame that waits for the wire.
+    case.port_write(3, sm.PORT_CTRL, 0x0807)
+    express = t0 + 1200
+    case.request(express, 0, 3, 0, 1522)
+    case.request(express + 200, 1, 3, 7, 200)
+    case.request(express + 200, 2, 3, 3, 200)
+
+    # On egress 4 a long fragment must not enter the check of a frame that is not express, and a
+    # change to a list whose base has passed waits for the next start of its cycle.
+    case.port_write(4, sm.PORT_CTRL, 0x5)
+    case.port_write(4, sm.FRAGMENT_NS, 1000)
+    case.port_write(4, sm.WIRE_OVERHEAD, 24)
+    case.port_check(4, sm.WIRE_OVERHEAD, 24)
+    written = case.ring_free + 8 * RING_SPACING
+    change = case.time_at(written) + 1000
+    case.gate_list(4, change - 8000, 8000, [(0xFF, 0, 2000), (0xDF, 0, 6000)])
+    assert case.ring_free - RING_SPACING == written
+    case.port_check(4, sm.CHANGE_TIME_LO, change)
+    case.request(case.cycle_at(change + 600), 3, 4, 5, 1000)
+    case.request(case.cycle_at(change + 1600), 4, 4, 2, 200)
+
+    # class 6 on egress 6 closes for 1 us at the base time, so its frame waits behind a class 2 frame
+    case.port_write(6, sm.PORT_CTRL, 0x5)
+    closing = case.time_at(case.ring_free + 9 * RING_SPACING) + 1000
+    case.gate_list(6, closing, 4000, [(0xBF, 0, 1000), (0xFF, 0, 3000)])
+    case.request(case.cycle_at(closing - 600), 5, 6, 6, 1000)
+    case.request(case.cycle_at(closing - 400), 6, 6, 2, 200)
+    case.end(max(backlog_end + cycles(30 * transmit_ns(200)), case.cycle_at(max(change + 2600, closing + 2500))))
     return case
 
 
@@ -516,11 +545,12 @@ def listchange():
 def reject():
     case = Case("reject")
     case.stream(1, 1)
-    case.stream(20, 3, max_frame=500)
+    case.stream(20, 3, max_frame=500, budget=200)
     case.stream(21, 5, max_frame=500)
     case.stream(98, 6, valid=False)
     case.stream(4, 4, max_frame=100)
     case.stream(2, 2, budget=200)
+    case.stream(0, 0)
     t0 = case.ring_free + 400
     frame = cycles(transmit_ns(1000))
 
@@ -542,13 +572,49 @@ def reject():
     for length in (200, 300, 400, 500):
         case.request(burst, 5, 6, 4, length)
 
-    # a frame that outlives its residence budget on egress 7
+    # A frame that outlives its residence budget on egress 7, then ten frames held by its paused MAC.
+    # The ninth overruns and the tenth does not, so the table must keep them apart.
     case.request(t0, 3, 7, 2, 1000)
+    case.mac_mode(t0 + 1000, 7, paused=True)
+    for lane in range(8):
+        case.request(t0 + 1100, lane, 7, 0, 64)
+    case.request(t0 + 1700, 1, 7, 2, 64)
+    case.request(t0 + 1800, 2, 7, 1, 64)
 
-    case.port_check(5, sm.DROP_COUNT, 1, cycle=burst + 400)
+    # class 3 overruns on egress 1 and 5
+    case.request(t0 + 400, 1, 1, 20, 400)
+    case.request(t0 + 1300, 5, 5, 20, 400)
+
+    # a class 4 frame granted on egress 6 between the rejects
+    case.request(burst + 200, 1, 6, 4, 64)
+
+    # Classes 0, 3 and 4 on egress 0 are shaped with no idle slope, so each credit holds exactly the
+    # charge of its one frame. The MAC is paused until the credits have been read once, so the
+    # charge is seen before the status reconciles it. The frames have an odd length, a wire length
+    # with bit 3 set and one with bit 10 clear.
+    case.port_write(0, sm.SHAPER_ENABLE, 0x19, cycle=t0)
+    for klass in (0, 3, 4):
+        case.port_write(0, sm.SEND_SLOPE + klass, 0x10000)
+    case.mac_mode(t0, 0, paused=True)
+    shaped = case.ring_free + 200
+    lengths = {3: 201, 4: 100, 0: 300}
+    case.request(shaped, 2, 0, 20, lengths[3])
+    case.request(shaped, 2, 0, 4, lengths[4])
+    case.request(shaped, 6, 0, 0, lengths[0])
+    charged = {klass: -(length + 20) << 16 & 0xFFFFFFFF for klass, length in lengths.items()}
+
+    case.port_check(5, sm.DROP_COUNT, 1, cycle=max(burst + 400, shaped + 400))
     case.port_check(6, sm.OVERRUN_COUNT, 0)
     case.port_check(7, sm.OVERRUN_COUNT, 1)
+    case.port_check(1, sm.OVERRUN_COUNT, 1)
+    case.port_check(7, sm.STATUS, 10 << 16, mask=0xFF0000)
+    case.mac_mode(case.ring_free, 7)
     case.check(0, sm.REJECT_COUNT, 7)
+    for klass in (0, 3, 4):
+        case.port_check(0, sm.CREDIT + klass, charged[klass])
+    case.mac_mode(case.ring_free, 0)
+    for klass in (0, 3, 4):
+        case.port_check(0, sm.CREDIT + klass, charged[klass], cycle=case.ring_free + 400)
     case.end(case.ring_free)
     return case
 
@@ -606,6 +672,9 @@ def core_reset():
     case.port_write(2, sm.IDLE_SLOPE + 3, 0x1234)
     t0 = case.ring_free + 400
 
+    # a short frame on egress 2 has been reported before the reset, and the port must come up again
+    case.request(t0 - 350, 5, 2, 2, 64)
+
     # a long frame has just started on egress 0, class 3 backlog on egress 1
     case.request(t0, 0, 0, 0, 1522)
     case.request(t0, 0, 1, 3, 1000)
@@ -631,6 +700,7 @@ def core_reset():
     case.check(0, sm.STREAM + 2 * 5 + 1, 1522 | 5 << 14 | 1 << 17)
     case.port_check(0, sm.STATUS_DROP_COUNT, 1, cycle=after + 5000)
     case.port_check(1, sm.STATUS_DROP_COUNT, 1)
+    case.request(after + 600, 6, 2, 2, 64)
     case.end(case.ring_free + 1000)
     return case
 
@@ -640,6 +710,8 @@ def ring_reset():
     case.stream(1, 1)
     case.stream(6, 6)
     case.port_write(1, sm.GUARD_NS, 24)
+    running = case.time_at(case.ring_free + 8 * RING_SPACING)
+    case.gate_list(2, running, 4000, [(0x0F, 0, 4000)])
     t0 = case.ring_free + 400
 
     case.request(t0, 0, 0, 1, 1000)
@@ -653,6 +725,10 @@ def ring_reset():
     case.port_write(1, sm.GUARD_NS, 48, cycle=core + 100)
     case.request(core + held + 1, 0, 0, 6, 200)
     case.port_check(1, sm.GUARD_NS, 16, cycle=core + held + 200)
+
+    # the list of egress 2 ended with the core reset, so its gates show GATE_DEFAULT again
+    case.port_write(2, sm.PORT_CTRL, 0x5)
+    case.port_check(2, sm.STATUS, 0xFF00, mask=0xFF00)
     case.stream(99, 6, valid=False)
 
     # Rejects on every lane but 0 keep stream bank 3 busy for about 560 cycles, so the write to

@@ -246,6 +246,7 @@ module sch_tb;
   bit     failed = 1'b0;
   bit     started = 1'b0;
   bit     finishing = 1'b0;
+  bit     scan_phase = 1'b0;
   longint edge_count = 0;
   longint cycle = 0;
   longint end_cycle = -1;
@@ -806,7 +807,7 @@ module sch_tb;
       armed <= 1'b1;
     end
 
-    if (armed) begin
+    if (armed && !scan_phase) begin
       // grant bus and credits
       if (!ready) begin
         if (grants != '0) begin
@@ -985,7 +986,11 @@ module sch_tb;
       if (directed && end_cycle >= 0 && cycle >= end_cycle && !finishing) begin
         finishing = 1'b1;
         final_checks();
-        pass();
+        if (test_name == "ring_reset") begin
+          scan_phase = 1'b1;
+        end else begin
+          pass();
+        end
       end
     end
   end
@@ -1034,6 +1039,78 @@ module sch_tb;
              events_seen[5], events_seen[6], events_seen[7]);
   endtask
 
+  // test mode after the ring_reset run
+  bit scan_clock_on = 1'b0;
+
+  // scan_clk copies ring_clk, so the ring host keeps its timing while every clock root takes scan_clk
+  always @(ring_clk) begin
+    if (scan_clock_on) begin
+      scan_clk = ring_clk;
+    end
+  end
+
+  task automatic scan_access(input bit write, input int hop, input int address, input logic [31:0] data);
+    @(negedge ring_clk);
+    ring_current = '0;
+    ring_current.write = write;
+    ring_current.hop = 4'(hop);
+    ring_current.address = 16'(address);
+    ring_current.data = data;
+    ring_request_toggle = ~ring_request_toggle;
+    while (ring_answer_toggle != ring_request_toggle) begin
+      @(posedge ring_clk);
+      if (ring_fault != '0) begin
+        fail($sformatf("in test mode, a ring access to hop %0d address %03h did not come back", hop, address));
+      end
+    end
+    if (!ring_answer_done) begin
+      fail($sformatf("in test mode, a ring access to hop %0d address %03h came back unserved", hop, address));
+    end
+    if (!write && ring_answer_data != data) begin
+      fail($sformatf("in test mode, hop %0d address %03h reads %08h, expected %08h", hop, address,
+                     ring_answer_data, data));
+    end
+  endtask
+
+  initial begin
+    wait (scan_phase);
+
+    // switch while ring_clk and core_clk are low, so that no clock root sees an extra rising edge
+    @(negedge ring_clk);
+    wait (!core_clk);
+    scan_clock_on = 1'b1;
+    test_mode = 1'b1;
+
+    // registers at the top and in the first and last partition, on scan_clk alone
+    scan_access(1'b0, 0, 'h1000 + 2 * 6 + 1, 32'(stream_entry[6]));
+    scan_access(1'b1, 1, 'h002, 32'd55);
+    scan_access(1'b1, 8, 'h002, 32'd77);
+    scan_access(1'b0, 1, 'h002, 32'd55);
+    scan_access(1'b0, 8, 'h002, 32'd77);
+
+    // The synchronizers are bypassed, so gnt_ready must follow core_rst_n within two scan_clk edges
+    // instead of the three that the synchronizer and its register take in functional mode.
+    @(negedge scan_clk);
+    core_rst_n = 1'b0;
+    @(posedge scan_clk);
+    #1;
+    if (gnt_ready) begin
+      fail("in test mode, gnt_ready is still high a scan_clk edge after core_rst_n fell");
+    end
+    @(negedge scan_clk);
+    core_rst_n = 1'b1;
+    repeat (2) @(posedge scan_clk);
+    #1;
+    if (!gnt_ready) begin
+      fail("in test mode, gnt_ready is still low two scan_clk edges after core_rst_n rose");
+    end
+
+    // the core reset in test mode returns the partition registers to their reset values
+    scan_access(1'b0, 1, 'h002, 32'd16);
+    scan_access(1'b0, 8, 'h002, 32'd16);
+    pass();
+  end
+
   // hold release while a port domain is in reset
   real port_reset_time [PORTS];
 
@@ -1076,6 +1153,17 @@ module sch_tb;
     ring_queue.push_back(op);
   endtask
 
+  task automatic ring_check(input int hop, input int address, input logic [31:0] data);
+    ring_op_t op;
+    op = '0;
+    op.check = 1'b1;
+    op.hop = 4'(hop);
+    op.address = 16'(address);
+    op.data = data;
+    op.mask = '1;
+    ring_queue.push_back(op);
+  endtask
+
   task automatic ring_drain();
     while (ring_busy || ring_queue.size() != 0) begin
       @(posedge core_clk);
@@ -1111,6 +1199,7 @@ module sch_tb;
     ring_access(1'b1, port + 1, 'h033, 32'd2);
     ring_access(1'b1, port + 1, 'h000, 32'h5);
     ring_access(1'b1, port + 1, 'h035, 32'd1);
+    ring_check(port + 1, 'h100, {8'hff, 24'(2000 + 100 * port)});
   endtask
 
   task automatic probe(input int port, input int class_id, input int lane);
