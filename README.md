@@ -23,6 +23,8 @@ named in [runs/](runs/runs.rst).
 | request to grant without contention | at most 12 cycles | 11 cycles | bench workload |
 | line rate with every queue backlogged | at least 99% | 99.49 % | bench workload |
 | no port grants more than once in two cycles | always | asserted in every run | bench |
+| mutants caught (partition) | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | signoff mutants |
+| mutants caught (top) | 26 of 30, 14 of 20 in control logic | 20 of 30, 9 of 20 (open) | signoff mutants |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
 | scan chains | at most 400 flops, 100 MHz shift | 32 per partition, longest 350; 18 at the top, longest 336; shift not yet timed | check_floorplan |
@@ -54,8 +56,9 @@ Closed: the specification and interface, the reference model, the full RTL of bo
 self-checking testbench with twelve runs that pass, both levels placed on their floorplans with placed
 slow-corner timing within the trial-netlist bound of -62 ps, and CI.
 
-Open: scan shift simulation, clock trees, routing, GDS and the hand-off views, the whole sign-off runs,
-hold closure, coverage, and the items in `signoff/pending`. The partition is 2.6 times the
+Open: the top's mutant bar, scan shift simulation, clock trees, routing, GDS and the hand-off views,
+the whole sign-off runs, hold closure, coverage, and the items in `signoff/pending`. `make ci` from an
+empty build takes about 100 minutes, most of it in the mutant runs and the placement of both levels. The partition is 2.6 times the
 requirements' cell estimate; see the floorplan chapter.
 
 ## Documents
