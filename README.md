@@ -21,7 +21,7 @@ named in [runs/](runs/runs.rst).
 |---|---|---|---|
 | core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition -6.7 ps, top +8.6 ps (bound for the trial netlist -62 ps) | P4 (placed, ideal clocks) |
 | request to grant without contention | at most 12 cycles | 11 cycles | bench workload |
-| line rate with every queue backlogged | at least 99% | 99.49 % | bench workload |
+| line rate with every queue backlogged | at least 99% | 99.46 % | bench workload |
 | no port grants more than once in two cycles | always | asserted in every run | bench |
 | mutants caught (partition) | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | signoff mutants |
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 20 of 30, 9 of 20 (open) | signoff mutants |
