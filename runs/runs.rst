@@ -23,6 +23,10 @@ P4     sch_port    placement    -6.7      -41           not     not run   not   
 P4     sch_top     placement    +8.6      0             not     not run   not    9,620 synthesized
                                                         run               run    with the SRAMs
 B1     both        testbench    12 of 12 runs pass after the fixes in the record
+C1     both        CI           ``.ci/run`` from a fresh clone with an empty HOME and an empty build
+                                folder passed in 92 minutes: 54 for lock, design, bench and mutants of
+                                both levels (on a shared machine), 38 for placement, early checks and
+                                the floorplan check
 =====  ==========  ===========  ========  ============  ======  ========  =====  ===================
 
 Records: P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
