@@ -125,18 +125,20 @@ module port_candidate
       logic       fits_fragment;
       logic       fits;
       logic       preempt_edge;
+      logic [7:0] picked;
 
       valid_row = slot_valid[class_index*INGRESS +: INGRESS];
       upper = valid_row & (8'hFF << pointer[class_index]);
       search = (upper != 8'd0) ? upper : valid_row;
-      select[class_index] = search & (~search + 8'd1);
+      picked = search & (~search + 8'd1);
+      select[class_index] = picked;
 
       pick_ingress[class_index] = '0;
       pick_transmit[class_index] = '0;
       pick_express[class_index] = 1'b0;
       pick_wire[class_index] = '0;
       for (int ingress = 0; ingress < INGRESS; ingress++) begin
-        if (select[class_index][ingress]) begin
+        if (picked[ingress]) begin
           pick_ingress[class_index] = pick_ingress[class_index] | 3'(ingress);
           pick_transmit[class_index] = pick_transmit[class_index] | slot_transmit[class_index*INGRESS + ingress];
           pick_express[class_index] = pick_express[class_index] | slot_express[class_index*INGRESS + ingress];

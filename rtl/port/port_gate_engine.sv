@@ -602,7 +602,11 @@ module port_gate_engine
         COPY_WRITE: begin
           if (copy_grant) begin
             copy_index <= copy_index + 7'd1;
-            copy_state <= {1'b0, copy_index} == oper_length - 8'd1 ? COPY_IDLE : COPY_READ;
+            if ({1'b0, copy_index} == oper_length - 8'd1) begin
+              copy_state <= COPY_IDLE;
+            end else begin
+              copy_state <= COPY_READ;
+            end
           end
         end
 

@@ -329,9 +329,11 @@ module port_lookahead
           end
         end
 
-        // a scan starts from the end of the engine's entry if that has passed
+        // a scan starts from the end of the engine's entry if that has passed.
+        // with no list running that end is stale, and the default gates hold
+        // from the scan start.
         SCAN_LAG: begin
-          rebase <= end_difference[47] ? end_difference : 48'd0;
+          rebase <= walk_list && end_difference[47] ? end_difference : 48'd0;
           state <= SCAN_REBASE;
         end
 

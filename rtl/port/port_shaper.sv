@@ -70,6 +70,9 @@ module port_shaper
         logic signed [34:0] base;
         logic signed [34:0] gained;
         logic               negative;
+        logic [31:0]        credit_now;
+
+        credit_now = credit[class_index];
 
         recon_term = '0;
         charge_term = '0;
@@ -80,11 +83,11 @@ module port_shaper
           charge_term = 35'(charge_value);
         end
 
-        base = {{3{credit[class_index][31]}}, credit[class_index]} + recon_term - charge_term;
-        gained = {{3{credit[class_index][31]}}, credit[class_index]} + recon_term - charge_term
+        base = {{3{credit_now[31]}}, credit_now} + recon_term - charge_term;
+        gained = {{3{credit_now[31]}}, credit_now} + recon_term - charge_term
                  + 35'(cfg_idle_slope[class_index]);
 
-        waiting = has_head[class_index] || (charge_select[class_index] ? base[34] : credit[class_index][31]);
+        waiting = has_head[class_index] || (charge_select[class_index] ? base[34] : credit_now[31]);
         gaining = waiting && look_open[class_index] && port_up && !drain_wait;
         negative = gaining ? gained[34] : base[34];
 

@@ -354,10 +354,8 @@ module sch_port
   logic [31:0]              charge_value;
   logic [CLASSES-1:0]       credit_negative;
 
-  always_comb begin
-    for (int class_index = 0; class_index < CLASSES; class_index++) begin
-      credit_negative[class_index] = credit[class_index][31];
-    end
+  for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_credit_sign
+    assign credit_negative[class_index] = credit[class_index][31];
   end
 
   port_sched_loop u_sched_loop (
