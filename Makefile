@@ -22,6 +22,11 @@ sdc_port = $(PORT_SDC)
 sdc_top = $(TOP_SDC)
 export PORT_SDC TOP_SDC
 
+# the top is built on the routed partition's views; the placed partition's abstract serves early runs
+PORT_VIEWS ?= build/sch_port/views
+port_views_target = $(if $(filter %/abstract,$(PORT_VIEWS)),abstract-port,views-port)
+export PORT_VIEWS
+
 # scan chains of each level
 chains_port = 32
 chains_top = 18
@@ -34,10 +39,12 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE
 
 .PHONY: synth-port floorplan-port place-port abstract-port synth-top floorplan-top place-top
+.PHONY: cts-port grt-port route-port final-port gds-port views-port
+.PHONY: cts-top grt-top route-top final-top gds-top
 .PHONY: port top images picture
 
-port: place-port abstract-port
-top: place-top
+port: gds-port views-port
+top: gds-top
 images: build/sch_port/place.png build/sch_top/place.png
 
 # each stage runs only when the content of its inputs changed
@@ -78,12 +85,12 @@ floorplan_inputs_port = build/sch_port/synth.v $(PORT_SDC) $(common_tcl) \
   flow/sch_port/floorplan.tcl flow/taps.tcl flow/scan_swap.tcl \
   flow/sch_port/power.tcl flow/sch_port/pins.tcl
 floorplan_inputs_top = build/sch_top/synth.v $(TOP_SDC) $(common_tcl) \
-  build/sch_port/abstract/sch_port.lef build/sch_port/abstract/sch_port_ss.lib \
+  $(PORT_VIEWS)/sch_port.lef $(PORT_VIEWS)/sch_port_ss.lib \
   flow/sch_top/floorplan.tcl flow/sch_top/macros.tcl flow/taps.tcl flow/scan_swap.tcl \
   flow/sch_top/power.tcl flow/sch_top/pins.tcl
 
 floorplan-port: synth-port
-floorplan-top: synth-top abstract-port
+floorplan-top: synth-top $(port_views_target)
 floorplan-port floorplan-top: floorplan-%:
 	@$(stamp) check build/$(level_$*)/floorplan.odb '' $(floorplan_inputs_$*) \
 	  || $(MAKE) --no-print-directory run-floorplan-$*
@@ -109,7 +116,7 @@ run-floorplan-top:
 place_inputs_port = build/sch_port/floorplan.odb $(PORT_SDC) $(common_tcl) \
   flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 place_inputs_top = build/sch_top/floorplan.odb $(TOP_SDC) $(common_tcl) \
-  build/sch_port/abstract/sch_port_ss.lib \
+  $(PORT_VIEWS)/sch_port_ss.lib \
   flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 
 place-port: floorplan-port
@@ -138,6 +145,97 @@ run-abstract-port:
 	    $(OPENROAD) -log build/sch_port/logs/abstract_$$corner.log flow/abstract.tcl || exit 1; \
 	done
 	$(stamp) write build/sch_port/abstract/sch_port_ff.lib '' $(abstract_inputs)
+
+# clock trees, with setup and hold repaired at the slow and fast corners
+cts_inputs_port = build/sch_port/place.odb $(PORT_SDC) $(common_tcl) flow/cts.tcl
+cts_inputs_top = build/sch_top/place.odb $(TOP_SDC) $(common_tcl) flow/cts.tcl \
+  $(PORT_VIEWS)/sch_port_ss.lib $(PORT_VIEWS)/sch_port_ff.lib
+
+cts-port: place-port
+cts-top: place-top
+cts-port cts-top: cts-%:
+	@$(stamp) check build/$(level_$*)/4_cts.odb '' $(cts_inputs_$*) \
+	  || $(MAKE) --no-print-directory run-cts-$*
+
+run-cts-port run-cts-top: run-cts-%:
+	CORNERS="ss ff" $(call stage,$(level_$*),$*,flow/cts.tcl,place.odb,4_cts.odb)
+	$(stamp) write build/$(level_$*)/4_cts.odb '' $(cts_inputs_$*)
+
+# global route with repair; detailed routing starts only from an overflow-free result
+grt-port: cts-port
+grt-top: cts-top
+grt-port grt-top: grt-%:
+	@$(stamp) check build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl \
+	  || $(MAKE) --no-print-directory run-grt-$*
+
+run-grt-port run-grt-top: run-grt-%:
+	CORNERS="ss ff" $(call stage,$(level_$*),$*,flow/route_global.tcl,4_cts.odb,5_1_grt.odb)
+	$(stamp) write build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl
+
+route-port: grt-port
+route-top: grt-top
+route-port route-top: route-%:
+	@$(stamp) check build/$(level_$*)/5_2_route.odb '' build/$(level_$*)/5_1_grt.odb flow/route_detail.tcl \
+	  || $(MAKE) --no-print-directory run-route-$*
+
+run-route-port run-route-top: run-route-%:
+	$(call stage,$(level_$*),$*,flow/route_detail.tcl,5_1_grt.odb,5_2_route.odb)
+	$(stamp) write build/$(level_$*)/5_2_route.odb '' build/$(level_$*)/5_1_grt.odb flow/route_detail.tcl
+
+# final database, DEF and netlist
+final-port: route-port
+final-top: route-top
+final-port final-top: final-%:
+	@$(stamp) check build/$(level_$*)/final.odb '' build/$(level_$*)/5_2_route.odb flow/final.tcl \
+	  || $(MAKE) --no-print-directory run-final-$*
+
+run-final-port run-final-top: run-final-%:
+	$(call stage,$(level_$*),$*,flow/final.tcl,5_2_route.odb,final.odb)
+	$(stamp) write build/$(level_$*)/final.odb '' build/$(level_$*)/5_2_route.odb flow/final.tcl
+
+# GDS: the routed DEF merged with the cells' layouts, and at the top with the partition's
+platform_dir = $(FLOW_HOME)/platforms/asap7
+cell_lefs = $(platform_dir)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(platform_dir)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+cell_gds = $(foreach vt,L R SL,$(platform_dir)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_lefs_port = $(cell_lefs)
+gds_lefs_top = $(cell_lefs) $(platform_dir)/lef/fakeram7_256x34.lef $(platform_dir)/lef/fakeram_256x64.lef \
+  $(PORT_VIEWS)/sch_port.lef
+gds_files_port = $(cell_gds)
+gds_files_top = $(cell_gds) build/sch_port/final.gds
+
+gds-port: final-port
+gds-top: final-top gds-port
+gds-port gds-top: gds-%:
+	@$(stamp) check build/$(level_$*)/final.gds '' build/$(level_$*)/final.odb $(gds_files_$*) \
+	  || $(MAKE) --no-print-directory run-gds-$*
+
+run-gds-port run-gds-top: run-gds-%:
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(platform_dir)/KLayout/asap7.lyt --output build/$(level_$*)/klayout.lyt \
+	  --lef-files $(gds_lefs_$*) --reference-dir build/$(level_$*)
+	# the platform's memories have no layout
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(level_$*) \
+	  -rd in_def=build/$(level_$*)/final.def -rd in_files="$(gds_files_$*)" -rd seal_file="" \
+	  -rd out_file=build/$(level_$*)/final.gds -rd tech_file=build/$(level_$*)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > build/$(level_$*)/logs/gds.log 2>&1 \
+	  || { tail -20 build/$(level_$*)/logs/gds.log; exit 1; }
+	$(stamp) write build/$(level_$*)/final.gds '' build/$(level_$*)/final.odb $(gds_files_$*)
+
+# hand-off views of the routed partition, one corner a session
+views_inputs = build/sch_port/final.odb $(PORT_SDC) $(common_tcl) flow/views.tcl
+
+views-port: final-port
+	@$(stamp) check build/sch_port/views/sch_port_ff.lib '' $(views_inputs) \
+	  || $(MAKE) --no-print-directory run-views-port
+
+run-views-port:
+	mkdir -p build/sch_port/views build/sch_port/logs
+	for corner in ss tt ff; do \
+	  LEVEL=sch_port CORNER=$$corner INPUT=build/sch_port/final.odb \
+	    $(OPENROAD) -log build/sch_port/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	$(stamp) write build/sch_port/views/sch_port_ff.lib '' $(views_inputs)
 
 # pictures of the placed levels
 build/%/place.png: build/%/place.odb flow/image.tcl

@@ -3,23 +3,42 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 set corner_tag [string toupper $corner]
 
-# standard cells at one corner
-source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-  set tag ${vt}_$corner_tag
-  foreach file [list AO_${tag}_nldm_211120.lib.gz INVBUF_${tag}_nldm_220122.lib.gz \
-                  OA_${tag}_nldm_211120.lib.gz SEQ_${tag}_nldm_220123.lib SIMPLE_${tag}_nldm_211120.lib.gz] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
+# one corner, or several for hold repair (CORNERS="ss ff")
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+proc read_corner_liberty {corner file} {
+  if {[llength $::corners] > 1} {
+    read_liberty -corner $corner $file
+  } else {
+    read_liberty $file
   }
 }
 
-# the memories have a typical view only
+# standard cells
+source $platform/liberty_suppressions.tcl
+foreach lib_corner $corners {
+  set tag_corner [string toupper $lib_corner]
+  foreach vt {LVT RVT SLVT} {
+    set tag ${vt}_$tag_corner
+    foreach file [list AO_${tag}_nldm_211120.lib.gz INVBUF_${tag}_nldm_220122.lib.gz \
+                    OA_${tag}_nldm_211120.lib.gz SEQ_${tag}_nldm_220123.lib SIMPLE_${tag}_nldm_211120.lib.gz] {
+      read_corner_liberty $lib_corner $platform/lib/NLDM/asap7sc7p5t_$file
+    }
+  }
+}
+
+# the memories have a typical view only, the partition one view a corner
+set port_views [expr {[info exists ::env(PORT_VIEWS)] ? $::env(PORT_VIEWS) : "build/sch_port/views"}]
 set memories {fakeram7_256x34 fakeram_256x64}
 if {$level == "sch_top"} {
-  foreach memory $memories {
-    read_liberty $platform/lib/NLDM/$memory.lib
+  foreach lib_corner $corners {
+    foreach memory $memories {
+      read_corner_liberty $lib_corner $platform/lib/NLDM/$memory.lib
+    }
+    read_corner_liberty $lib_corner $port_views/sch_port_$lib_corner.lib
   }
-  read_liberty build/sch_port/abstract/sch_port_$corner.lib
 }
 
 # design
@@ -32,7 +51,7 @@ if {[file extension $::env(INPUT)] == ".v"} {
     foreach memory $memories {
       read_lef $platform/lef/$memory.lef
     }
-    read_lef build/sch_port/abstract/sch_port.lef
+    read_lef $port_views/sch_port.lef
   }
   read_verilog $::env(INPUT)
   link_design $level

@@ -1,4 +1,7 @@
 SIGNOFF_JOBS ?= $(NUM_CORES)
+
+# CI stops at placement, so the top takes the placed partition's abstract
+ci ci-function ci-place ci-early ci-floorplan: export PORT_VIEWS = build/sch_port/abstract
 ci_out = build/ci
 
 .PHONY: ci ci-function ci-place ci-early ci-floorplan
@@ -8,8 +11,8 @@ ci: ci-floorplan
 
 # testbench, mutants and design description at both levels
 ci-function:
-	signoff run signoff/sch_port.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_port.function
-	signoff run signoff/sch_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_top.function
+	signoff run signoff/sch_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_port.function
+	signoff run signoff/sch_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_top.function
 
 # partition through placement, then its constraints, macros and supplies on the placed database
 ci-place: ci-function
@@ -22,7 +25,7 @@ ci-place: ci-function
 ci-early: ci-place
 	$(MAKE) --no-print-directory abstract-port synth-top
 	signoff run signoff/sch_port.toml --early build/sch_port/place.odb -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_port.early
-	signoff run signoff/sch_top.toml --early build/sch_top/synth.v -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_top.early
+	signoff run signoff/sch_top.toml -D views=build/sch_port/abstract --early build/sch_top/synth.v -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_top.early
 
 # floorplan and scan targets on both placed levels, and the deliberate faults that the check must catch
 ci-floorplan: ci-early

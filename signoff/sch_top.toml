@@ -2,6 +2,10 @@ include = "signoff/sch_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# the routed partition's views; early runs take the placed partition's abstract
+[vars]
+views = "build/sch_port/views"
+
 [files]
 synth = "build/sch_top/synth.v"
 odb = "build/sch_top/final.odb"
@@ -24,9 +28,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "sch_port"
-lef = "build/sch_port/abstract/sch_port.lef"
+lef = "$views/sch_port.lef"
 gds = "build/sch_port/final.gds"
-lib = { slow = "build/sch_port/abstract/sch_port_ss.lib", typical = "build/sch_port/abstract/sch_port_tt.lib", fast = "build/sch_port/abstract/sch_port_ff.lib" }
+lib = { slow = "$views/sch_port_ss.lib", typical = "$views/sch_port_tt.lib", fast = "$views/sch_port_ff.lib" }
 
 # chip pins in shift, where the tester drives and strobes them at the scan rate
 [[timing.port]]

@@ -1,0 +1,46 @@
+# the constraints take their port budgets from the built tree
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+set report build/$level/reports/route.rpt
+set top_layer [expr {$level == "sch_top" ? "M7" : "M5"}]
+set_propagated_clock [all_clocks]
+
+# global route
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$top_layer 0.20
+pin_access
+global_route -congestion_iterations 50 \
+  -congestion_report_file build/$level/reports/congestion.rpt
+
+# repair on global-route parasitics, then route the moved nets again
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+# The top's MAC inputs need about 200 ps of delay each at the fast corner, because the partition
+# captures them behind its own tree, so the platform's delay cells serve the top's hold repair.
+if {$level == "sch_top"} {
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+}
+repair_timing -hold -hold_margin 10 -max_buffer_percent [expr {$level == "sch_top" ? 25 : 10}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/$level/reports/congestion_timing.rpt
+global_connect
+
+estimate_parasitics -global_routing
+tee -file $report {report_worst_slack -max}
+tee -file $report -append {report_worst_slack -min}
+tee -file $report -append {report_tns}
+tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded}
+tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+write_db $::env(OUTPUT)
+
