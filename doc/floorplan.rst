@@ -82,24 +82,38 @@ pointer or a held handshake.
 Clock trees
 -----------
 
+Insertion is counted from the top pin to the clock pin of a flop or SRAM at SS, flat across the
+hierarchy. The requirements bound it at 600 ps for core_clk, port_clk and ring_clk. Skew is at most
+100 ps for core_clk across the hierarchy and within every other domain.
+
 =============  =================  ==========================================================
 clock          insertion budget   structure
 =============  =================  ==========================================================
-core_clk       600 ps             trunk from the north centre along the band's south side,
-                                  with equal branches to the eight partition pins and to the
-                                  band's registers; 250 ps in the top and 350 ps in the
-                                  partition, LVT clock cells
-port_clk[N]    600 ps             straight from the south pin into partition N
-ring_clk       600 ps             balanced tree from the north centre to every partition's
-                                  ``ring_clk`` pin, built like the core tree
-scan_clk       600 ps             balanced tree to every partition's ``scan_clk`` pin; in shift
-                                  mode the port and ring trees are built to the core tree's
-                                  insertion so that all scan flops of a level share one skew
+core_clk       600 ps             inside the partition, the tree builder's tree below the clock
+                                  mux; at the top, a trunk to the eight partition pins and the
+                                  tree builder's tree below the top's own clock mux
+port_clk[N]    600 ps             straight from the south pin to partition N
+ring_clk       600 ps             built like core_clk
+scan_clk       not bounded        the same trunks and muxes as core_clk and ring_clk
 =============  =================  ==========================================================
 
-Skew is at most 100 ps for core_clk across the hierarchy and within every other domain. The SRAM
-clock pins hang on an early branch of the core tree, early by no more than the skew that the
-registers leave, so that SRAM input hold needs few delay cells.
+The partition's trees are built by the tree builder with clock wires estimated on M5, LVT buffers
+(``BUFx4`` to ``BUFx12``) and a ``BUFx12`` root. Clock nets are routed on M4 and M5 in the partition and
+on M4 to M7 at the top.
+
+At the top the tree builder leaves the partition pins unbalanced, because each partition pin carries
+the partition's internal latency (its view's clock tree path) and the builder does not balance it
+against the tree below the top's clock mux. The partition clock pins therefore come off the net while
+the top's trees are built, and each of core_clk, ring_clk and scan_clk gets a trunk of its own. The
+eight pins lie in a row at the partition pitch on the partitions' north edges, so the trunk is a
+binary tree in the channel below the band with its buffers at the midpoint of each half. Every level
+has equal wires, ``BUFx24`` on the two upper levels, ``BUFx12`` on the third and a ``BUFx8`` at each
+pin. After the trees are built, delay buffers are added in front of the early side (the top's clock
+mux or the trunk) until the mean arrival at the partitions' flops (pin arrival plus the view's mean
+clock tree path) and the mean arrival at the top's flops agree within 10 ps at SS.
+
+The SRAM clock pins are taken off the net while the tree is built and then hang on the nearest buffer
+one level above the leaves of the top's core tree, so that SRAM input hold needs few delay cells.
 
 Power
 -----

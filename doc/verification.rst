@@ -311,6 +311,46 @@ partition ring reset never reset          second edge on the state is the same. 
                                           ``gnt_ready`` is low, so no request can arrive in reset.
 ========================================  ==============================================================
 
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over all twelve runs (``signoff run --only
+coverage``), and CI runs it at both levels. Before the look-ahead fix both levels were above the 90%
+bar with no exclusion: the partition at 96.3% of lines and 95.2% of branches, the top at 96.7% and
+95.3%. The figures after the last testbench changes are given in the run records.
+
+Own checks
+----------
+
+The checks below cover what sign-off does not judge. Each has a self-test that plants a fault in a
+copy of its input and passes only when the check then fails.
+
+==========================  =======================================================================
+check                       what it does
+==========================  =======================================================================
+``make xcheck``             four-state simulation of ``sch_top`` in Icarus through reset, traffic,
+                            a core, port and ring reset and ring accesses, which fails on any unknown
+                            control output after reset (about 30 s). The self-test removes the reset
+                            of the intake's start-up credits.
+``make scan-sim-port``,     shift of a pseudo-random pattern through every chain of a level's netlist
+``make scan-sim-top``       with the test pins held, in Verilator with cells built from the TT
+                            Liberty, compared with the chain's traced length and inversion. The top
+                            links the partition's netlist into its eight copies. The self-test
+                            skips one flop of one chain and, at the top, swaps two partitions' scan
+                            buses.
+``make flat-timing``        setup and hold of both modes at SS, TT and FF in OpenSTA on the flat
+                            netlist of both levels, each copy's parasitics read with
+                            ``read_spef -path``
+``make clock-report``       insertion and skew of every clock at SS, flat across the hierarchy
+``make cell-mix``           SLVT share of cells and hold-buffer area of each level
+``make hold-report``        TT hold slack and hold-buffer area of each level, the hand-off report
+==========================  =======================================================================
+
+The four-state simulation uses the project's own models of the two SRAMs and the clock gate
+(tests/xcheck), because Icarus refuses the kit model's specify block. Gate outputs in the scan
+simulation have no delay, so it checks connectivity, order, the clock muxes and the clock gates' test
+enable, and leaves shift timing to the hold analysis.
+
 Building and running
 --------------------
 

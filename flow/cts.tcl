@@ -84,8 +84,20 @@ foreach entry $memory_pins {
     }
   }
   set branch [expr {$best == "" ? $net : [[$best findITerm Y] getNet]}]
-  $pin connect $branch
-  puts "memory [[$pin getInst] getName] clock on [$branch getName]"
+
+  # a buffer of its own keeps the SRAM's pin and wire off the leaves' input slew
+  set memory [$pin getInst]
+  set name [string map {. _ / _} [$memory getName]]_clock
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  set pin_box [$pin getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  puts "memory [$memory getName] clock from [$branch getName]"
 }
 
 # Trunk of one clock to the partitions: the pins sit in a row at one pitch, so a binary tree with

@@ -11,6 +11,7 @@ write_def build/$level/final.def
 write_verilog -remove_cells [get_lib_cells {FILLER* DECAP*}] build/$level/final.v
 
 # routed timing at the slow corner on extracted parasitics
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 tee -file $report {report_worst_slack -max}
 tee -file $report -append {report_worst_slack -min}

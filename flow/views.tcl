@@ -12,6 +12,7 @@ if {$corner == "ss"} {
 }
 
 # the kit has one set of extraction rules for every corner
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 if {$corner == "ss"} {
   write_spef $views/sch_port.spef

@@ -13,6 +13,7 @@ ci: ci-floorplan
 ci-function:
 	signoff run signoff/sch_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_port.function
 	signoff run signoff/sch_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_top.function
+	$(MAKE) --no-print-directory xcheck xcheck-self-test
 
 # partition through placement, then its constraints, macros and supplies on the placed database
 ci-place: ci-function
@@ -20,6 +21,7 @@ ci-place: ci-function
 	mkdir -p $(ci_out)
 	LEVEL=sch_port INPUT=build/sch_port/place.odb CORNER=ss \
 	  $(OPENROAD) -log $(ci_out)/check_placed.log scripts/check_placed.tcl
+	$(MAKE) --no-print-directory scan-sim-port
 
 # constraints of every level in every mode and corner, the top with the partition's views
 ci-early: ci-place
