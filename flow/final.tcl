@@ -13,6 +13,7 @@ write_verilog -remove_cells [get_lib_cells {FILLER* DECAP*}] build/$level/final.
 # routed timing at the slow corner on extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/$level/final.spef
 tee -file $report {report_worst_slack -max}
 tee -file $report -append {report_worst_slack -min}
 tee -file $report -append {report_tns}

@@ -6,6 +6,21 @@ set report build/$level/reports/route.rpt
 set top_layer [expr {$level == "sch_top" ? "M7" : "M5"}]
 set_propagated_clock [all_clocks]
 
+# At the top, repair on global-route parasitics reroutes the design for every repeater on the long
+# nets and does not finish, so the top repairs on placement parasitics before it is routed.
+# Every switching port gets a buffer of its own, and the margins leave room for the detours of the
+# long nets, which the placement estimate does not see.
+if {$level == "sch_top"} {
+  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+  estimate_parasitics -placement
+  repair_design -slew_margin 30 -cap_margin 20
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+  detailed_placement
+  global_connect
+}
+
 # global route
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.50
@@ -16,24 +31,21 @@ global_route -congestion_iterations 50 \
   -congestion_report_file build/$level/reports/congestion.rpt
 
 # repair on global-route parasitics, then route the moved nets again
-estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair.rpt
+if {$level == "sch_port"} {
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
-# The top's MAC inputs need about 200 ps of delay each at the fast corner, because the partition
-# captures them behind its own tree, so the platform's delay cells serve the top's hold repair.
-if {$level == "sch_top"} {
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file build/$level/reports/congestion_timing.rpt
+  global_connect
 }
-repair_timing -hold -hold_margin 10 -max_buffer_percent [expr {$level == "sch_top" ? 25 : 10}]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/$level/reports/congestion_timing.rpt
-global_connect
 
 estimate_parasitics -global_routing
 tee -file $report {report_worst_slack -max}

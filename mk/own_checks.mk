@@ -1,0 +1,68 @@
+# final views of both levels, from their sign-off runs
+PORT_SIGNOFF ?= build/signoff/sch_port
+TOP_SIGNOFF ?= build/signoff/sch_top
+PORT_NETLIST ?= $(PORT_SIGNOFF)/layout/final.v
+TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+PORT_PARASITICS ?= $(PORT_SIGNOFF)/parasitics
+TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
+PORT_ODB ?= build/sch_port/final.odb
+TOP_ODB ?= build/sch_top/final.odb
+OWN_THREADS ?= 3
+export PORT_NETLIST TOP_NETLIST PORT_ODB TOP_ODB
+
+OWN_OUT ?= build/own_checks
+own_sta = sta -no_init -no_splash -threads $(OWN_THREADS) -exit
+
+# own_run NAME COMMAND: output on the screen and in OWN_OUT/NAME.log, with the command's status
+own_run = ( mkdir -p $(OWN_OUT) && { $(2) 2>&1; echo $$? > $(OWN_OUT)/$(1).status; } | tee $(OWN_OUT)/$(1).log; \
+  exit `cat $(OWN_OUT)/$(1).status` )
+
+# parasitics of one corner, named as sign-off names its corners
+own_spef = PORT_SPEF=$(PORT_PARASITICS)/$$(echo $(1) | tr a-z A-Z).spef TOP_SPEF=$(TOP_PARASITICS)/$$(echo $(1) | tr a-z A-Z).spef
+
+.PHONY: own-checks own-self-tests flat-timing clock-report cell-mix hold-report
+.PHONY: flat-timing-self-test clock-report-self-test cell-mix-self-test hold-report-self-test
+
+own-checks:
+	@status=0; for check in flat-timing clock-report cell-mix hold-report; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
+own-self-tests:
+	@status=0; for check in flat-timing clock-report cell-mix hold-report; do \
+	  $(MAKE) --no-print-directory $$check-self-test || status=1; \
+	done; exit $$status
+
+flat-timing:
+	@status=0; for corner in ss tt ff; do for mode in func shift; do \
+	  $(call own_run,flat_timing_$${mode}_$${corner},CORNER=$$corner MODE=$$mode $(call own_spef,$$corner) \
+	    $(own_sta) scripts/flat_timing.tcl) || status=1; \
+	done; done; exit $$status
+
+clock-report:
+	@status=0; for mode in func shift; do \
+	  $(call own_run,clock_report_$$mode,CORNER=ss MODE=$$mode $(call own_spef,ss) \
+	    $(own_sta) scripts/clock_report.tcl) || status=1; \
+	done; exit $$status
+
+cell-mix:
+	@$(call own_run,cell_mix,openroad -no_init -no_splash -exit scripts/cell_mix.tcl)
+
+hold-report:
+	@$(call own_run,hold_report,$(call own_spef,tt) THREADS=$(OWN_THREADS) tclsh scripts/hold_report.tcl)
+
+# each check on a doctored copy of its input, which it must fail
+flat-timing-self-test:
+	@$(call own_run,flat_timing_self_test,SELF_TEST=1 CORNER=ss MODE=func $(call own_spef,ss) \
+	  $(own_sta) scripts/flat_timing.tcl)
+
+clock-report-self-test:
+	@$(call own_run,clock_report_self_test,SELF_TEST=1 CORNER=ss MODE=func $(call own_spef,ss) \
+	  $(own_sta) scripts/clock_report.tcl)
+
+cell-mix-self-test:
+	@$(call own_run,cell_mix_self_test,SELF_TEST=1 openroad -no_init -no_splash -exit scripts/cell_mix.tcl)
+
+hold-report-self-test:
+	@$(call own_run,hold_report_self_test,$(call own_spef,tt) THREADS=$(OWN_THREADS) \
+	  tclsh scripts/hold_report.tcl --self-test)
