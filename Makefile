@@ -39,8 +39,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE
 
 .PHONY: synth-port floorplan-port place-port abstract-port synth-top floorplan-top place-top
-.PHONY: cts-port grt-port route-port final-port gds-port views-port
-.PHONY: cts-top grt-top route-top final-top gds-top
+.PHONY: cts-port grt-port route-port eco-port final-port gds-port views-port
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top
 .PHONY: port top images picture
 
 port: gds-port views-port
@@ -158,7 +158,7 @@ cts-port cts-top: cts-%:
 	  || $(MAKE) --no-print-directory run-cts-$*
 
 run-cts-port run-cts-top: run-cts-%:
-	CORNERS="ss ff" $(call stage,$(level_$*),$*,flow/cts.tcl,place.odb,4_cts.odb)
+	export CORNERS="ss ff" && $(call stage,$(level_$*),$*,flow/cts.tcl,place.odb,4_cts.odb)
 	$(stamp) write build/$(level_$*)/4_cts.odb '' $(cts_inputs_$*)
 
 # global route with repair; detailed routing starts only from an overflow-free result
@@ -169,7 +169,7 @@ grt-port grt-top: grt-%:
 	  || $(MAKE) --no-print-directory run-grt-$*
 
 run-grt-port run-grt-top: run-grt-%:
-	CORNERS="ss ff" $(call stage,$(level_$*),$*,flow/route_global.tcl,4_cts.odb,5_1_grt.odb)
+	export CORNERS="ss ff" && $(call stage,$(level_$*),$*,flow/route_global.tcl,4_cts.odb,5_1_grt.odb)
 	$(stamp) write build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl
 
 route-port: grt-port
@@ -182,16 +182,27 @@ run-route-port run-route-top: run-route-%:
 	$(call stage,$(level_$*),$*,flow/route_detail.tcl,5_1_grt.odb,5_2_route.odb)
 	$(stamp) write build/$(level_$*)/5_2_route.odb '' build/$(level_$*)/5_1_grt.odb flow/route_detail.tcl
 
+# ECO on the routed database: port buffers, slew and hold on extracted parasitics at SS, TT and FF
+eco-port: route-port
+eco-top: route-top
+eco-port eco-top: eco-%:
+	@$(stamp) check build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/5_2_route.odb flow/eco.tcl \
+	  || $(MAKE) --no-print-directory run-eco-$*
+
+run-eco-port run-eco-top: run-eco-%:
+	export CORNERS="ss tt ff" && $(call stage,$(level_$*),$*,flow/eco.tcl,5_2_route.odb,5_3_eco.odb)
+	$(stamp) write build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/5_2_route.odb flow/eco.tcl
+
 # final database, DEF and netlist
-final-port: route-port
-final-top: route-top
+final-port: eco-port
+final-top: eco-top
 final-port final-top: final-%:
-	@$(stamp) check build/$(level_$*)/final.odb '' build/$(level_$*)/5_2_route.odb flow/final.tcl \
+	@$(stamp) check build/$(level_$*)/final.odb '' build/$(level_$*)/5_3_eco.odb flow/final.tcl \
 	  || $(MAKE) --no-print-directory run-final-$*
 
 run-final-port run-final-top: run-final-%:
-	$(call stage,$(level_$*),$*,flow/final.tcl,5_2_route.odb,final.odb)
-	$(stamp) write build/$(level_$*)/final.odb '' build/$(level_$*)/5_2_route.odb flow/final.tcl
+	$(call stage,$(level_$*),$*,flow/final.tcl,5_3_eco.odb,final.odb)
+	$(stamp) write build/$(level_$*)/final.odb '' build/$(level_$*)/5_3_eco.odb flow/final.tcl
 
 # GDS: the routed DEF merged with the cells' layouts, and at the top with the partition's
 platform_dir = $(FLOW_HOME)/platforms/asap7

@@ -315,7 +315,9 @@ H = R + ``MAX_FRAME_NS`` + ``GUARD_NS`` + ``FRAGMENT_NS`` + 640 ns. The 640 ns c
 results are in use after R: one scan to produce them and one more until they are replaced. The reader
 reads one entry in every free SRAM cycle, so a scan of a list of 10 ns entries takes about 230 cycles
 (287 ns), and one of a few long entries about 15 cycles. It starts from the engine's current entry
-and walks forward across cycle ends. When a list change is pending with its change time before H, the
+and walks forward across cycle ends. When the engine lags and its entry has already ended, the scan
+starts at that entry's end. With no list running, the default gates hold from the scan start until
+a pending change time, or to the horizon. When a list change is pending with its change time before H, the
 scan continues at the change time with entry 0 of the administrative list. For each class it records
 whether the gate is open at R and the first time after R at which it is closed, and it records the
 first start of an entry with the hold operation after R. It stops when every class has a close and an
@@ -427,3 +429,12 @@ Projections, closes and express windows are compared modulo 2^32 ns, which holds
 them stays within a few microseconds of switch time. Coarse deadlines are compared modulo 2^24 units
 of 64 ns, so an overrun is flagged correctly while a frame completes less than 0.5 s after its
 deadline. A completion time is taken as less than 2^24 ns old.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 56e7283, after the first full pass through clock trees, routing and
+sign-off at both levels. That pass changed the look-ahead reader, whose scans no longer rebase to the
+engine's entry end while no list runs (run record B2), and wrote four constructs in forms that Icarus
+reads. A later change to the RTL needs a reason from a report, a review or a failing test, and is
+recorded with it.

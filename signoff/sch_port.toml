@@ -121,15 +121,9 @@ from = ["core_rst_n", "port_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a reset synchronizer in each domain"
 
+# the core domain's reset state, which the ring node takes through its own synchronizer
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "port_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "held inactive by case analysis while the chains shift, with the synchronizers bypassed"
-
-# scan inputs
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
+scheme = "reset"
+from = ["u_core_reset.stage_second"]
 modes = ["func"]
-reason = "scan_in reaches only scan data pins, which scan_en low leaves unused in functional mode"
+reason = "the core reset synchronizer's output is a level that the ring node's core-ready synchronizer samples"

@@ -1,0 +1,77 @@
+# the constraints take their port budgets from the built tree
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set report build/$level/reports/eco.rpt
+set top_layer [expr {$level == "sch_top" ? "M7" : "M5"}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# extracted parasitics at every corner; the kit has one set of rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/$level/eco_before.spef
+foreach eco_corner $corners {
+  read_spef -corner $eco_corner build/$level/eco_before.spef
+}
+set_propagated_clock [all_clocks]
+tee -file $report {report_worst_slack -max}
+tee -file $report -append {report_worst_slack -min}
+
+# cells and places before the changes
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# every switching port gets a buffer, then slew and hold are repaired on the extracted wires
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 12 -max_buffer_percent [expr {$level == "sch_top" ? 25 : 10}]
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+
+# nets of new or moved cells are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] == [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
+
+# fill again before the router, as in the first pass
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+detailed_route -output_drc build/$level/reports/eco_drc.rpt \
+  -droute_end_iter 20 -or_seed 1 -verbose 1
+check_antennas -report_file build/$level/reports/eco_antenna.rpt
+
+write_db $::env(OUTPUT)
