@@ -90,12 +90,15 @@ class Case:
         self.write(0, sm.STREAM + 2 * number, budget)
         self.write(0, sm.STREAM + 2 * number + 1, max_frame | klass << 14 | int(valid) << 17)
 
-    def gate_list(self, port, base, cycle_ns, entries, change=True):
+    def gate_list(self, port, base, cycle_ns, entries, change=True, base_high=True):
         for index, (gates, op, interval) in enumerate(entries):
             self.port_write(port, sm.ADMIN_ENTRY + 2 * index, gates << 24 | interval)
             self.port_write(port, sm.ADMIN_ENTRY + 2 * index + 1, op)
         self.port_write(port, sm.ADMIN_BASE_LO, base & 0xFFFFFFFF)
-        self.port_write(port, sm.ADMIN_BASE_HI, base >> 32)
+        if base_high:
+            self.port_write(port, sm.ADMIN_BASE_HI, base >> 32)
+        else:
+            assert base >> 32 == 0
         self.port_write(port, sm.ADMIN_CYCLE_NS, cycle_ns)
         self.port_write(port, sm.ADMIN_LIST_LEN, len(entries))
         if change:
@@ -284,6 +287,16 @@ def gates():
         case.stream(klass, klass)
     case.stream(7, 7)
     case.stream(9, 1, max_frame=1530)
+
+    # Lanes 4, 5 and 6 ask one stream bank in the same cycle, after lane 3 has used it. The bank
+    # takes them in lane order, so egress 6 receives lane 5 ahead of lane 6 and grants it first.
+    for bank in range(4):
+        asked = case.ring_free + 200 + 400 * bank
+        case.request(asked - 60, 3, 7, bank, 64)
+        case.request(asked, 4, 7, bank, 64)
+        for lane in (5, 6):
+            case.request(asked, lane, 6, bank, 64)
+
     setup_end = 19000
     base = case.time_at(setup_end)
 
@@ -350,7 +363,7 @@ DRIFT_START = 4700
 
 def preempt():
     case = Case("preempt")
-    for klass in (0, 1, 2, 3, 7):
+    for klass in (0, 1, 2, 3, 6, 7):
         case.stream(klass, klass)
     case.stream(10, 2, budget=2000)
     case.stream(11, 0, max_frame=4000)
@@ -371,6 +384,9 @@ def preempt():
     # plain closes only on egress 2, with the MAC preempting
     case.port_write(2, sm.PORT_CTRL, 0x8007)
     case.gate_list(2, base, 6000, [(0xFF, 0, 4000), (0xFE, 0, 2000)])
+
+    # express classes 6 and 7 on egress 7
+    case.port_write(7, sm.PORT_CTRL, 0xC003)
     assert case.ring_free < setup_end
 
     case.request(case.cycle_at(base + 2300), 0, 0, 10, 1522)
@@ -401,6 +417,42 @@ def preempt():
         case.request(second, lane, 1, 1, 1000)
     case.request(case.cycle_at(base + 15000), 4, 1, 0, 200)
 
+    # The MAC of egress 7 is paused for 4 us under an express backlog, so its wire falls behind the
+    # grants. The status of the first frame sent afterwards moves the express projection that far
+    # later, and a class 7 frame that arrives meanwhile goes ahead of the rest of the class 6 backlog.
+    express_start = case.cycle_at(base + 1000)
+    case.request(express_start, 0, 7, 6, 1522)
+    for lane in range(1, 8):
+        case.request(express_start + 160, lane, 7, 6, 1522)
+    case.mac_mode(express_start + 200, 7, paused=True)
+    case.mac_mode(express_start + 200 + cycles(4000), 7)
+    case.request(express_start + 200 + cycles(7000), 0, 7, 7, 200)
+
+    # Class 6 stays open through entries of 300 ns on egress 4, so it closes beyond the horizon and a
+    # frame that outlasts two entries is granted.
+    case.port_write(4, sm.PORT_CTRL, 0x5, cycle=setup_end)
+    short_base = case.time_at(case.ring_free + 12 * RING_SPACING) + 500
+    case.gate_list(4, short_base, 1200, [(0x4F, 0, 300), (0x5F, 0, 300), (0x6F, 0, 300), (0xC0, 0, 300)],
+                   base_high=False)
+    case.request(case.cycle_at(short_base + 1000), 1, 4, 6, 1000)
+    case.request(case.cycle_at(short_base + 3000), 2, 4, 6, 1000)
+
+    # Egress 5 runs a list of 10 ns entries with an 8 us horizon, so that a scan takes about 1,000
+    # cycles. Cyclic queuing is switched on while the wire is busy and closes class 2, and the scan
+    # that was running then must not publish class 2 as open. Class 1 goes first, and class 2 follows
+    # once cyclic queuing is off again.
+    case.port_write(5, sm.PORT_CTRL, 0x5)
+    case.port_write(5, sm.MAX_FRAME_NS, 8000)
+    case.gate_list(5, case.time_at(case.ring_free + 8 * RING_SPACING), 20, [(0xFF, 0, 10), (0xFF, 0, 10)],
+                   base_high=False)
+    busy_5 = case.ring_free + 2000
+    free_5 = busy_5 + cycles(transmit_ns(1522))
+    case.request(busy_5, 3, 5, 0, 1522)
+    case.request(busy_5 + 200, 4, 5, 2, 200)
+    case.request(busy_5 + 200, 5, 5, 1, 200)
+    case.port_write(5, sm.CQF_CTRL, 0x251, cycle=free_5 - 450)
+    case.port_write(5, sm.CQF_CTRL, 0x0, cycle=free_5 + 1500)
+
     case.port_check(0, sm.OVERRUN_COUNT, 1, cycle=case.cycle_at(base + 9000))
     case.end(case.cycle_at(base + 22000))
     return case
@@ -415,32 +467,51 @@ def timestep():
     setup_end = 8100
     base = case.time_at(setup_end)
     second = 1_000_000_000
+    jump = 241_591 * 10000 + 1700
+    start = setup_end + 1600
+    forward = start + 1200
+    backward = forward + 7440
 
     # class 1 open in the first half of a 10 us cycle, class 2 in the second
     case.port_write(0, sm.PORT_CTRL, 0x5)
     case.gate_list(0, base, 10000, [(0x03, 0, 5000), (0x05, 3, 5000)])
 
-    # only class 4 in the list, only class 0 before its base time
+    # Only class 4 in the list and only class 0 before its base time. The forward step carries switch
+    # time past the pending change, so the new list is searched, and the backward step lands in an
+    # earlier entry, where the search must neither keep its last candidate nor count on from it.
+    landed = forward + 12
+    list_base = base + 4000 + (case.time_at(landed) + jump - base - 4000 - 5300) % 8000
     case.port_write(2, sm.PORT_CTRL, 0x5)
     case.port_write(2, sm.GATE_DEFAULT, 0x01)
-    case.gate_list(2, base + 4000, 5000, [(0x10, 0, 5000)])
+    case.gate_list(2, list_base, 8000, [(0x30, 1, 3000), (0x50, 3, 2000), (0x90, 2, 3000)], base_high=False)
+
+    # gate list on with no list ever loaded, so GATE_DEFAULT holds
+    case.port_write(5, sm.PORT_CTRL, 0x5)
     assert case.ring_free < setup_end
 
-    start = setup_end + 1600
+    # Switch time is far beyond 2^26 ns, so a scan that took the stale end of an entry of a list
+    # that does not run would never see the default gates open.
     case.request(start, 0, 0, 1, 500)
     case.request(start + 200, 1, 0, 2, 500)
     case.request(start, 2, 2, 4, 200)
+    case.request(start + 200, 3, 2, 0, 200)
     case.request(start, 2, 4, 0, 200)
+    case.request(start, 4, 5, 1, 500)
 
     # Step forward by 2^31 + 2^28 ns and a little. A projection left behind would look 1.9 s ahead
     # in 32-bit time, and a deadline from before the step would look 0.27 s late.
-    forward = start + 1200
     case.request(forward - 400, 5, 3, 5, 1000)
     case.request(forward - 300, 6, 3, 5, 1000)
-    case.step(forward, case.time_at(forward) + 241_591 * 10000 + 1700)
+    case.step(forward, case.time_at(forward) + jump)
     case.request(forward + 800, 0, 0, 1, 500)
     case.request(forward + 800, 2, 4, 0, 200)
     case.request(forward + 1200, 7, 3, 6, 200)
+    case.request(forward + 800, 5, 5, 2, 500)
+
+    # STATUS fields that a search sets: step search, hold, phase and gate states
+    status_mask = 0xFF71
+    at = case.port_check(2, sm.STATUS, 0x9041, mask=status_mask, cycle=forward + 300)
+    assert (case.time_at(at) - list_base) % 8000 < 7900
 
     # a higher class behind the first request after the step on the idle port
     case.request(forward + 2400, 1, 4, 2, 200)
@@ -451,14 +522,47 @@ def timestep():
     for lane in range(1, 8):
         case.request(backlog + 160, lane, 1, 0, 1000)
 
+    # The backward step lands in the second entry of egress 3, which ends past the cycle end. The
+    # third entry lies beyond the cycle and is never applied, so the MAC stays released. The lists
+    # written here have their base before the time that the backward step goes to, so they start at
+    # the next start of their cycle and keep running after the step.
+    landed = backward + 12
+    stepped = case.time_at(backward) - second - 5500
+    base_3 = stepped - 700 - 1010
+    case.port_write(3, sm.PORT_CTRL, 0x5)
+    case.gate_list(3, base_3, 1010, [(0xFF, 0, 500), (0xFF, 0, 520), (0xFF, 1, 200)], base_high=False)
+    assert case.time_at(case.ring_free) + 1010 < case.time_at(backward) - 500
+
+    # Hold in the first entry and release in the second on egress 7 and 6. The backward step lands in
+    # the second entry, so a search that kept the hold of the entry it left would show it.
+    switch_base = case.time_at(backward) - 500
+    for port in (7, 6):
+        case.port_write(port, sm.PORT_CTRL, 0x5)
+        case.gate_list(port, switch_base - 125_002 * 8000, 8000, [(0xF0, 1, 2000), (0x0F, 2, 6000)],
+                       base_high=False)
+    assert case.time_at(case.ring_free - RING_SPACING) + 300 < switch_base
+
     # Class 1 waits because it no longer fits before its close, class 2 because it is closed. The
     # step goes back into the class 2 half, where class 1 must stay closed after the search.
-    backward = forward + 7440
     case.request(backward - 440, 1, 0, 2, 500)
     case.request(backward - 160, 3, 0, 1, 1000)
-    case.step(backward, case.time_at(backward) - second - 5500)
+    case.step(backward, stepped)
     case.request(backward + 400, 3, 2, 4, 200)
     case.request(backward + 800, 4, 2, 0, 200)
+    case.request(backward + 400, 6, 5, 4, 200)
+
+    checks = [(2, list_base, 8000, 0, 3000, 0x3021), (7, switch_base, 8000, 2000, 8000, 0x0F01),
+              (6, switch_base, 8000, 2000, 8000, 0x0F01)]
+    for port, list_start, length, entry_start, entry_end, expected in checks:
+        at = case.port_check(port, sm.STATUS, expected, mask=status_mask, cycle=max(case.ring_free, backward + 300))
+        position = (case.time_at(at) - list_start) % length
+        assert entry_start + 100 < (case.time_at(landed) - list_start) % length < position < entry_end - 100
+    case.port_check(5, sm.STATUS, 0xFF01, mask=0xFF01)
+    at = case.port_check(3, sm.STATUS, 0xFF01, mask=status_mask)
+    assert (case.time_at(at) - base_3) % 1010 < (case.time_at(landed) - base_3) % 1010
+    second_entry = landed + cycles(3800 - (case.time_at(landed) - list_base) % 8000)
+    at = case.port_check(2, sm.STATUS, 0x5061, mask=status_mask, cycle=second_entry)
+    assert 3100 < (case.time_at(at) - list_base) % 8000 < 4900
 
     # five percent fast, class 1 and class 2 alternate with the list
     fast = backward + 2400
@@ -551,6 +655,8 @@ def reject():
     case.stream(4, 4, max_frame=100)
     case.stream(2, 2, budget=200)
     case.stream(0, 0)
+    case.stream(22, 7, budget=200)
+    case.stream(24, 6)
     t0 = case.ring_free + 400
     frame = cycles(transmit_ns(1000))
 
@@ -603,7 +709,21 @@ def reject():
     case.request(shaped, 6, 0, 0, lengths[0])
     charged = {klass: -(length + 20) << 16 & 0xFFFFFFFF for klass, length in lengths.items()}
 
-    case.port_check(5, sm.DROP_COUNT, 1, cycle=max(burst + 400, shaped + 400))
+    # Egress 4 is disabled while a shaped class 6 frame waits and gains credit. Once the port is
+    # enabled again the frame is granted, and the credit left over is cleared when the class is empty.
+    case.port_write(4, sm.SHAPER_ENABLE, 1 << 6)
+    case.port_write(4, sm.IDLE_SLOPE + 6, 0x18000)
+    case.port_write(4, sm.SEND_SLOPE + 6, 0x10000)
+    disabled = case.port_write(4, sm.PORT_CTRL, 0x0)
+    case.port_check(4, sm.PORT_CTRL, 0x0)
+    case.request(disabled + 400, 3, 4, 24, 200)
+    enabled = case.port_write(4, sm.PORT_CTRL, 0x1, cycle=disabled + 700)
+
+    # a class 7 frame from ingress 2 that waits in the head table and overruns on egress 5
+    late = t0 + 4000
+    case.request(late, 2, 5, 22, 400)
+
+    case.port_check(5, sm.DROP_COUNT, 1, cycle=max(burst + 400, shaped + 400, enabled + 216))
     case.port_check(6, sm.OVERRUN_COUNT, 0)
     case.port_check(7, sm.OVERRUN_COUNT, 1)
     case.port_check(1, sm.OVERRUN_COUNT, 1)
@@ -615,6 +735,9 @@ def reject():
     case.mac_mode(case.ring_free, 0)
     for klass in (0, 3, 4):
         case.port_check(0, sm.CREDIT + klass, charged[klass], cycle=case.ring_free + 400)
+    case.port_check(4, sm.CREDIT + 6, 0)
+    case.port_check(0, sm.CREDIT + 7, 0)
+    case.port_check(5, sm.OVERRUN_COUNT, 2)
     case.end(case.ring_free)
     return case
 
@@ -628,6 +751,18 @@ def port_reset():
     case.port_write(3, sm.IDLE_SLOPE + 2, 0x10000)
     case.port_write(3, sm.SEND_SLOPE + 2, 0x10000)
     t0 = case.ring_free + 400
+
+    # Class 4 on egress 7: a 230-byte frame from ingress 0 behind a maximum frame of the same slot
+    # misses its close by 108 ns, so a class 6 frame that arrives after the close goes first when
+    # the gate opens again.
+    case.port_write(7, sm.PORT_CTRL, 0x5)
+    list_7 = case.time_at(case.ring_free + 9 * RING_SPACING) + 500
+    case.gate_list(7, list_7, 4000, [(0x54, 0, 2000), (0x00, 0, 2000)], base_high=False)
+    close_7 = list_7 + 2000
+    behind = case.cycle_at(close_7 - 108 - transmit_ns(1522) - 48) - 11
+    case.request(behind, 0, 7, 4, 1522)
+    case.request(behind + 100, 0, 7, 4, 230)
+    case.request(case.cycle_at(close_7 + 300), 2, 7, 6, 64)
 
     # class 2 backlog on egress 3, class 0 backlog on egress 4 alongside
     case.request(t0, 0, 3, 2, 1000)

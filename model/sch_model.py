@@ -245,6 +245,7 @@ class Engine:
         self.search_until = 0
         self.step_value = 0
         self.change_time = None
+        self.change_passed = False
         self.short_count = 0
 
     def clear_registers(self):
@@ -840,6 +841,7 @@ class Model:
         now = self.now()
         if self.step_now:
             port.void_until = self.cycle + self.timing.search + self.timing.scan
+            engine.change_passed = engine.change_time is not None and now >= engine.change_time
         if self.step_now and engine.oper.runs():
             engine.state = "search"
             engine.search_until = self.cycle + self.timing.search
@@ -852,7 +854,12 @@ class Model:
             if engine.step_value < engine.oper.base:
                 engine.state = "wait_base"
             else:
+                # the search walks the cycle from entry 0, with the MAC released and the phase at 0
                 cycle_start, index = engine.oper.covering(engine.step_value)
+                engine.phase = 0
+                for _, op, _ in engine.oper.entries[:index]:
+                    engine.hold = op == GATE_HOLD or (engine.hold and op != GATE_RELEASE)
+                    engine.phase ^= int(op == GATE_TOGGLE)
                 self.apply_entry(port, engine.oper, cycle_start, index)
             return
         if engine.change_time is not None and now >= engine.change_time:
@@ -860,10 +867,17 @@ class Model:
             change = engine.change_time
             engine.change_time = None
             engine.hold = False
-            if engine.oper.runs():
+            if engine.oper.runs() and engine.change_passed:
+                # a step carried switch time past the change time, so the new list is searched
+                engine.state = "search"
+                engine.search_until = self.cycle + self.timing.search
+                engine.step_value = now
+                port.void_until = self.cycle + self.timing.search + self.timing.scan
+            elif engine.oper.runs():
                 self.apply_entry(port, engine.oper, change, 0)
             else:
                 engine.state = "idle"
+            engine.change_passed = False
             return
         if engine.state == "wait_base" and now >= engine.oper.base:
             self.apply_entry(port, engine.oper, engine.oper.base, 0)

@@ -25,10 +25,15 @@ module ring_host (
   output logic        answer_done,
   output logic        answer_lost,
   output logic [31:0] answer_data,
-  output logic [1:0]  fault
+  output logic [3:0]  answer_hop,
+  output logic [2:0]  fault
 );
 
   localparam int TIMEOUT_CYCLES = 500;
+
+  // every node decrements the hop of a packet that it does not serve, so an unserved packet comes
+  // back with its hop less the nine nodes, and a served one with hop 0
+  localparam logic [3:0] RING_NODES = 4'd9;
 
   // the ring domain leaves reset at the second ring_clk edge after ring_rst_n rises, so the
   // first packet is launched on that edge and taken on the next
@@ -49,6 +54,7 @@ module ring_host (
     answer_done = 1'b0;
     answer_lost = 1'b0;
     answer_data = '0;
+    answer_hop = '0;
     fault = '0;
   end
 
@@ -77,10 +83,14 @@ module ring_host (
         end else if (ring_out_addr != request_addr || ring_out_write != request_write) begin
           fault[0] <= 1'b1;
         end else begin
+          if (ring_out_hop != (ring_out_done ? 4'd0 : request_hop - RING_NODES)) begin
+            fault[2] <= 1'b1;
+          end
           in_flight = 1'b0;
           answer_done <= ring_out_done;
           answer_lost <= 1'b0;
           answer_data <= ring_out_data;
+          answer_hop <= ring_out_hop;
           answer_toggle <= ~answer_toggle;
         end
       end

@@ -5,7 +5,7 @@ module sch_tb;
   localparam int PORTS = 8;
   localparam int LANES = 8;
   localparam int CLASSES = 8;
-  localparam int SCAN_CHAINS = 204;
+  localparam int SCAN_CHAINS = 274;
   localparam int STIM_WORDS = 8192;
   localparam int EXPECTED_WORDS = 16384;
   localparam int LATENCY_BOUND = 12;
@@ -208,7 +208,8 @@ module sch_tb;
   logic        ring_answer_done;
   logic        ring_answer_lost;
   logic [31:0] ring_answer_data;
-  logic [1:0]  ring_fault;
+  logic [3:0]  ring_answer_hop;
+  logic [2:0]  ring_fault;
 
   ring_host u_ring_host (
     .ring_clk(ring_clk),
@@ -235,6 +236,7 @@ module sch_tb;
     .answer_done(ring_answer_done),
     .answer_lost(ring_answer_lost),
     .answer_data(ring_answer_data),
+    .answer_hop(ring_answer_hop),
     .fault(ring_fault)
   );
 
@@ -897,6 +899,10 @@ module sch_tb;
       if (ring_fault[0]) begin
         fail("a ring packet came back that the host did not send");
       end
+      if (ring_fault[2]) begin
+        fail($sformatf("ring access to hop %0d address %03h came back with hop %0d, done %0d", ring_current.hop,
+                       ring_current.address, ring_answer_hop, ring_answer_done));
+      end
       if (ring_fault[1]) begin
         fail($sformatf("%s to hop %0d address %03h did not come back within 5 us",
                        first_ring_marked ? "the first ring access after the ring reset release" : "a ring access",
@@ -1062,6 +1068,10 @@ module sch_tb;
       if (ring_fault != '0) begin
         fail($sformatf("in test mode, a ring access to hop %0d address %03h did not come back", hop, address));
       end
+    end
+    if (ring_fault[2]) begin
+      fail($sformatf("in test mode, a ring access to hop %0d address %03h came back with hop %0d", hop, address,
+                     ring_answer_hop));
     end
     if (!ring_answer_done) begin
       fail($sformatf("in test mode, a ring access to hop %0d address %03h came back unserved", hop, address));
@@ -1245,6 +1255,19 @@ module sch_tb;
         probe(p, p % 4 + 4 * int'(!is_list_port(p)), (p + 3) % LANES);
       end
 
+      // Short frames from lane 0 are paced by the wire of port 1 while the other lanes send it a
+      // stream of rejects, so that a reject waits in the event queue through a grant cycle.
+      for (int k = 0; k < 3; k++) begin
+        lane_queue[0].push_back(make_request(0, 1, k, 64));
+      end
+      wait_ns(20.0);
+      for (int l = 1; l < LANES; l++) begin
+        for (int k = 0; k < CLASSES; k++) begin
+          lane_queue[l].push_back(make_request(l, 1, k, 1600));
+        end
+      end
+      wait_answered(10_000.0);
+
       // backlog of every queue
       backlog_on = 1'b1;
       while (slots_issued < LANES * PORTS * CLASSES) begin
@@ -1271,10 +1294,36 @@ module sch_tb;
       end
       ring_drain();
       wait_ns(1000.0);
+
+      // every request of the backlog is answered once no queue is refilled
       backlog_on = 1'b0;
+      wait_answered(100_000.0);
       report_workload();
     end
   end
+
+  // every request sent is answered within the limit; after the backlog a port drains at most 64 heads
+  // of 1,542 wire bytes, which takes 79 us
+  task automatic wait_answered(input real limit_ns);
+    real started_at;
+    real deadline;
+    started_at = $realtime;
+    deadline = $realtime + limit_ns;
+    while (!all_quiet()) begin
+      if ($realtime > deadline) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (outstanding[p].size() != 0) begin
+            fail($sformatf("port %0d leaves %0d requests unanswered, the oldest from ingress %0d class %0d in cycle %0d",
+                           p, outstanding[p].size(), outstanding[p][0].lane, outstanding[p][0].class_id,
+                           outstanding[p][0].issue_cycle));
+          end
+        end
+        fail("request lanes still hold requests or lack credits");
+      end
+      @(posedge core_clk);
+    end
+    $display("every request answered after %0.0f ns", $realtime - started_at);
+  endtask
 
   // wire-busy time of a port up to now, including the part of the step in progress
   function automatic real busy_time(input int port);
