@@ -254,7 +254,13 @@ build/%/place.png: build/%/place.odb flow/image.tcl
 	  openroad -exit -no_init -gui -log build/$*/logs/image.log flow/image.tcl
 
 # the README's picture: the placed top with the placed partition drawn into its eight outlines
-picture: doc/images/sch_top_place.png doc/images/sch_port_place.png
+picture: doc/images/sch_top_place.png doc/images/sch_port_place.png doc/images/sch_port_routed.png
+build/sch_port/final.png: build/sch_port/final.odb flow/image.tcl
+	LEVEL=sch_port INPUT=$< OUTPUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -gui -log build/sch_port/logs/image_final.log flow/image.tcl
+doc/images/sch_port_routed.png: build/sch_port/final.png
+	mkdir -p doc/images
+	convert $< -resize 300x -colors 32 $@
 doc/images/sch_port_place.png: build/sch_port/place.png
 	mkdir -p doc/images
 	convert $< -resize 300x -colors 16 $@

@@ -88,10 +88,11 @@ run             drives                                        checks beyond the 
 ==============  ============================================  ==========================================  ==============
 ``workload``    one stream per class, then one uncontended    request-to-grant latency of uncontended     9, T9, throughput
                 request to every port, then every queue of    requests, lowest wire-busy share, both
-                every port backlogged with random lengths of  printed as figures, gate-list read-back
-                64 to 1,522 bytes (one in 32 oversize), gate
-                lists loaded and switched on for ports 0 and
-                7 during the backlog and off again
+                every port backlogged with random lengths of  printed as figures, gate-list read-back,
+                64 to 1,522 bytes (one in 32 oversize), gate  every request answered by a grant, reject
+                lists loaded and switched on for ports 0 and  or drop within 10 us of a reject burst and
+                7 during the backlog and off again, a burst   100 us of the backlog's end
+                of rejects beside paced short frames
 ``priority``    one class granted back to back from two       events and read-back against the model      2
                 ingress ports, strict priority, an express
                 frame checked with a fragment of wait, a
@@ -109,10 +110,12 @@ run             drives                                        checks beyond the 
                 frame held across an express window, express
                 frames inside a hold window, a plain close
                 with the MAC preempting, a slow port clock
-``timestep``    forward (2.4 s) and backward (1 s) steps      events against the model                    5, S2, T1, T3,
-                with every port busy, a step back into a                                                  T12
+``timestep``    forward (2.4 s) and backward (1 s) steps      events against the model, ``STATUS`` (hold, 5, S2, T1, T3,
+                with every port busy, a step back into a      phase, gates) after each step search        T12, B2
                 closed window, frames on the wire across a
-                step, a rate change
+                step, a rate change, a port with its gate
+                list on and no list past 2^26 ns, a list
+                armed with its base ahead across the step
 ``listchange``  two list changes with ring read-back, a       events and read-back against the model      10, S5, T7
                 class open in the old list and closed in the
                 new one, a change written during a scan
@@ -201,7 +204,9 @@ reset access                       after a reset release, the first request (for
                                    to that port) is not answered, or the first ring access is lost or
                                    unserved
 ring                               a packet comes back unserved, differs from a ring check under its
-                                   mask, comes back unsent, or does not come back within 5 us
+                                   mask, comes back unsent, does not come back within 5 us, or comes
+                                   back with a hop other than 0 (served) or its hop less 9 modulo 16
+                                   (unserved)
 uncontended latency                an uncontended request of the workload waits more than 12 cycles
 =================================  =====================================================================
 
@@ -309,15 +314,27 @@ partition ring reset never reset          second edge on the state is the same. 
 ``port_event_queue``: reset value of      The crossbar and the partition leave reset on the same core
 ``req_hold`` stuck at 0                   edge, and the queue manager holds no credits while
                                           ``gnt_ready`` is low, so no request can arrive in reset.
+``port_gate_engine``: bit 0 of the        The assignment in the divide state in the cycle in which the
+``CHANGE_BACK`` constant inverted in      divider finishes already uses the final remainder, so the
+``change_cycle_start``                    stored value is the same. The proof did not settle within its
+                                          time, so it counts as a survivor, and the partition's all draw
+                                          is 25 of 30 (a listed miss).
 ========================================  ==============================================================
+
+The top's remaining survivors are a found-cycle inversion that cancels itself, the status FIFO's
+entry 1 capturing the same word half a cycle early, the ring node of partition 5 leaving reset two
+ring edges early when no packet can reach it, ``pending_valid`` (only when a correction meets a grant
+while the wire is late), the epoch (two epoch changes during one read in flight),
+``change_difference`` (only while the engine lags, and then conservative) and the express window of
+the first scan after a hold entry.
 
 Coverage
 --------
 
 Sign-off measures line and branch coverage of the RTL over all twelve runs (``signoff run --only
-coverage``), and CI runs it at both levels. Before the look-ahead fix both levels were above the 90%
-bar with no exclusion: the partition at 96.3% of lines and 95.2% of branches, the top at 96.7% and
-95.3%. The figures after the last testbench changes are given in the run records.
+coverage``), and CI runs it at both levels. With the last testbench changes both levels are above the 90%
+bar with no exclusion: the partition at 96.4% of lines and 95.6% of branches, the top at 96.8% and
+95.6%.
 
 Own checks
 ----------

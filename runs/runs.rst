@@ -22,6 +22,22 @@ P4     sch_port    placement    -6.7      -41           not     not run   not   
                                                         run               run    15 restitched
 P4     sch_top     placement    +8.6      0             not     not run   not    9,620 synthesized
                                                         run               run    with the SRAMs
+P5     sch_port    clock tree   +3.5      0             +6.9    not run   not    10,175 placed
+                   (estimate)                           (SS)              run
+P5     sch_port    global       -5.5      -5.5          +10.0   none      not    10,196
+                   route                                (SS)              run
+P5     sch_port    detailed     met       0             -13.0   none      0      10,196
+                   route, S1                            FF                router
+                                                                          4 deck
+P5     sch_port    ECO          +1.6      0             +12.0   none      see    +5.3% (5,300 hold
+                   (estimate)                           own               record buffers, 246 port
+                                                        margin                   buffers)
+T1     sch_top     clock tree   +7.9      0             +6.0    not run   not    148,187 with
+                   (estimate)                           (SS)              run    macros
+T1     sch_top     global       -11.3     -11.8         -20.3   none      not    595 pins over
+                   route                                                  run    the slew limit
+T1     sch_top     detailed     stopped in its second iteration with 11,072 violations after the first
+                   route
 B1     both        testbench    12 of 12 runs pass after the fixes in the record
 C1     both        CI           ``.ci/run`` from a fresh clone with an empty HOME and an empty build
                                 folder passed in 92 minutes: 54 for lock, design, bench and mutants of
@@ -29,7 +45,9 @@ C1     both        CI           ``.ci/run`` from a fresh clone with an empty HOM
                                 the floorplan check
 =====  ==========  ===========  ========  ============  ======  ========  =====  ===================
 
-Records: P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
+S1 is the first whole sign-off run of the partition, on the routed layout before the ECO; its
+figures are in runs/signoff.csv. Records: P5 (partition clock tree, routing, ECO), T1 (top clock
+trees and global route), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
 work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.

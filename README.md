@@ -9,57 +9,68 @@ crossbar, the twelve SRAMs and the switch-time counter.
 
 ![Placed top level with the eight partitions along the south edge](doc/images/sch_top_place.png)
 
-The design is **not signed off**. Both levels are placed at full size on their designed floorplans;
-clock trees, routing, GDS and the sign-off runs are open.
+![Routed partition](doc/images/sch_port_routed.png)
+
+The design is **not signed off**. The partition is routed with no DRC marker from the router, has a
+GDS and its hand-off views, and has had one whole sign-off run (S1), which is open on the misses listed
+below. The top is placed and has its clock trees and global route; its detailed route, GDS and
+sign-off run are open. The RTL is frozen at commit 56e7283.
 
 ## Targets and results
 
-Figures come from runs P3 and P4 on the RTL of commit d1e6cf3 and the testbench at that commit; the run that made each figure is
-named in [runs/](runs/runs.rst).
+Figures come from the runs named in the last column, on the RTL of commit 56e7283; the records are in
+[runs/](runs/runs.rst). Placement-stage figures of the top are estimates on the placed partition's
+abstract.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition -6.7 ps, top +8.6 ps (bound for the trial netlist -62 ps) | P4 (placed, ideal clocks) |
-| request to grant without contention | at most 12 cycles | 11 cycles | bench workload |
-| line rate with every queue backlogged | at least 99% | 99.46 % | bench workload |
-| no port grants more than once in two cycles | always | asserted in every run | bench |
-| mutants caught (partition) | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | signoff mutants |
-| mutants caught (top) | 26 of 30, 14 of 20 in control logic | 20 of 30, 9 of 20 (open) | signoff mutants |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: setup met in both modes at SS, TT and FF, worst +1.6 ps (sign-off); top: -11.3 ps at global route (estimate) | S1, T1 |
+| hold at SS, TT and FF in both modes | met | partition before the ECO: -13.0 ps at FF, -5.2 ps at TT, -25.9 ps in shift at SS (sign-off); the ECO repaired hold to +12 ps on its own extraction, not yet signed off | S1, P5 |
+| request to grant without contention | at most 12 cycles | 11 cycles | S1 (bench workload) |
+| line rate with every queue backlogged | at least 99% | 99.36 % | S1 (bench workload) |
+| line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
+| mutants caught (partition) | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 15 of 20 | S1 |
+| mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | signoff mutants |
+| no unknown control output after reset | four-state simulation | none in 2,599 checked cycles | make xcheck |
+| scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the placed top | make scan-sim-port, scan-sim-top |
+| DRC | no class beyond a stock block's | partition: 4 markers of M5.S.1 at the south edge (open) | S1 |
+| LVS, routing, grid, placement | clean | partition clean | S1 |
+| insertion delay | at most 600 ps per domain | partition alone 466 ps from its pin (sign-off's clock latency, SS); top trunk plus partition over 600 ps on the estimate (open) | S1, T1 |
+| skew | at most 100 ps | partition alone 46 ps, port skew 27 ps; not measured flat across the hierarchy (open) | S1 |
+| hold buffers | under 8% of cell area per level | partition 0.9% before the ECO and about 6% after it; top 11.7% at global route (open) | own check cell_mix, P5, T1 |
+| SLVT share | at most 25% of cells | partition 10.7% routed, top 5.7% at global route | own check cell_mix, P5, T1 |
+| static IR drop | at most 3% per rail (1% inside the partition) | partition 0.22% (1.5 mV); top not run | S1 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
-| scan chains | at most 400 flops, 100 MHz shift | 32 per partition, longest 350; 18 at the top, longest 336; shift not yet timed | check_floorplan |
-| SLVT share | at most 25% of cells | partition 10.3%, top 6.9% | P3 |
-| hold at SS, TT and FF in both modes | met | not run (no clock tree yet) | open |
-| hold buffers | under 8% of cell area per level | not run | open |
-| insertion delay | at most 600 ps per domain | not run | open |
-| skew | at most 100 ps | not run | open |
-| static IR drop | at most 3% per rail | not run | open |
 | cells per partition (estimate) | about 26,000 | 67,019 synthesized | P3 |
-| cells of the top (estimate) | about 17,000 | 29,465 with 20 macros, synthesized | P3 |
+| cells of the top (estimate) | about 17,000 | 29,519 with 20 macros, synthesized | T1 |
 
 ## Using the repository
 
-The tools come with the machine: OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Python 3,
-and `signoff`, the command that judges the design. Only a SIGNOFF PASS from `signoff` counts as signed
-off.
+The tools come with the machine: OpenROAD-flow-scripts with OpenROAD and Yosys, OpenSTA, Verilator,
+Icarus Verilog 13, KLayout, Python 3, and `signoff`, the command that judges the design. Only a
+SIGNOFF PASS from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks at both levels, the partition through placement with its own checks, `signoff --early` on both levels, and the floorplan and scan check |
-| `make place-port`, `make place-top` | the flow through placement of each level; each stage reruns only when its inputs change |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its own checks and scan shift, `signoff --early` on both levels, and the floorplan and scan check |
+| `make gds-port views-port` | the partition to its GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF), each stage rerun only when its inputs change |
+| `make gds-top` | the top on the routed partition's views, to its GDS |
+| `signoff run signoff/sch_port.toml` | the whole sign-off run of the partition; `sch_top.toml` for the top |
+| `make xcheck`, `make scan-sim-port`, `make own-checks` | the own checks: four-state simulation, scan shift, and flat timing, clock trees, cell mix and the TT hold report |
 | `python3 model/make_cases.py` | regenerates the directed test cases and their expected events |
-| `signoff run signoff/sch_top.toml --only bench` | the testbench on the RTL |
 
 ## Closed and open
 
-Closed: the specification and interface, the reference model, the full RTL of both levels, the
-self-checking testbench with twelve runs that pass, both levels placed on their floorplans with placed
-slow-corner timing within the trial-netlist bound of -62 ps, and CI.
+Closed: the specification and interface, the reference model, the full RTL of both levels (frozen),
+the self-checking testbench with twelve runs, coverage above 90% at both levels, the four-state
+simulation, scan shift through every chain, the partition routed with its ECO, GDS and views, and CI.
 
-Open: the top's mutant bar, scan shift simulation, clock trees, routing, GDS and the hand-off views,
-the whole sign-off runs, hold closure, coverage, and the items in `signoff/pending`. `make ci` from an
-empty build takes about 100 minutes, most of it in the mutant runs and the placement of both levels. The partition is 2.6 times the
-requirements' cell estimate; see the floorplan chapter.
+Open, with the items in `signoff/pending`: the partition's hold at FF and TT and its port buffers
+until the ECO is signed off, four M5 spacing markers at the partition's south pins, the top's
+detailed route, GDS and sign-off run, flat timing and the clock-tree figures across the hierarchy,
+the top's clock insertion and hold-buffer area, and the partition's mutant bar (25 of 30). `make ci` from an empty build takes about 100
+minutes, most of it in the mutant runs and the placement of both levels.
 
 ## Documents
 
