@@ -113,7 +113,20 @@ mux or the trunk) until the mean arrival at the partitions' flops (pin arrival p
 clock tree path) and the mean arrival at the top's flops agree within 10 ps at SS.
 
 The SRAM clock pins are taken off the net while the tree is built and then hang on the nearest buffer
-one level above the leaves of the top's core tree, so that SRAM input hold needs few delay cells.
+one level above the leaves of the top's core tree, each through a buffer of its own, so that SRAM input
+hold needs few delay cells and the leaves' input slew stays as the builder made it.
+
+On the routed partition the core tree measures 466 ps from the partition pin at SS in sign-off (run S1),
+including the port's driver, with 46 ps of skew. The partition's routed view gives a mean clock tree
+path of about 201 ps for core_clk, against 306 ps in the placed abstract that run T1 balanced the top
+to. The trunk alone takes about 330 ps at SS on the placement estimate, so core_clk insertion across the
+hierarchy is over the 600 ps budget on that estimate. The trunk's first level (207 um of wire at the
+quarter points) and the port's driver are the largest terms.
+
+The MAC inputs (``mac_status_*``) are captured inside the partition behind its port tree, while the top's
+budget for them counts from the ``port_clk[N]`` pin, since the top has no register on that clock. Hold
+on those inputs therefore needs about the partition's port-tree latency of delay at the top, which the
+top's hold repair supplies with delay cells.
 
 Power
 -----

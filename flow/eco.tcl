@@ -21,10 +21,17 @@ tee -file $report -append {report_worst_slack -min}
 # cells and places before the changes
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Cells in place stay locked while the new ones are legalized, so that only the nets of new and
+# resized cells are routed again.
 remove_fillers
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 global_route -start_incremental
 
 # every switching port gets a buffer, then slew and hold are repaired on the extracted wires
@@ -33,14 +40,27 @@ repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 12 -max_buffer_percent [expr {$level == "sch_top" ? 25 : 10}]
 repair_timing -setup -setup_margin 0
-detailed_placement
-optimize_mirroring
 
-# nets of new or moved cells are routed again
+# resized cells may grow, so they are legalized with the new ones
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] == "LOCKED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 1] != [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# nets of new, moved or resized cells are routed again
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] == [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {

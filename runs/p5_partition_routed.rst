@@ -58,6 +58,16 @@ the fill, buffers every port, repairs slew and then hold with a 12 ps margin, le
 wires of every net of a new or moved cell, and routes those nets again. Its own timing before the
 changes agreed with sign-off's (hold -12.99 ps at FF against -12.986 ps). It added 246 port buffers,
 3 slew buffers and 5,300 hold buffers (+5.3% of cell area), and 18,114 nets were routed again.
+Their detailed route left 22,816 violations after its first iteration, far more than a change of this
+size should leave, and had not finished when the session ended, so the ECO has no routed database or
+sign-off run yet. Legalizing the new cells had moved their neighbours, and the wires of every net of a
+moved cell were destroyed, about a quarter of the nets. The ECO stage now locks every placed cell while
+the new and resized cells are legalized, which brings the nets routed again down to 11,079, almost all
+of them the two nets of each hold buffer.
+
+The GDS and the hand-off views of this session were written from the routed database before the ECO
+(the final stage then read the detailed route's database). The Makefile now takes the final stage from
+the ECO's database.
 
 ====================================  ==============  ==============  ==============
 figure                                clock tree      global route    detailed route
@@ -68,4 +78,4 @@ cell area                             10,175 um2      10,196 um2      10,196 um2
 DRC                                   not run         not run         0
 ====================================  ==============  ==============  ==============
 
-The figures after the ECO, and sign-off on them, are in the run table.
+Sign-off on the routed database before the ECO is run S1 in the run table.

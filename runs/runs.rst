@@ -38,6 +38,10 @@ T1     sch_top     global       -11.3     -11.8         -20.3   none      not   
                    route                                                  run    the slew limit
 T1     sch_top     detailed     stopped in its second iteration with 11,072 violations after the first
                    route
+T2     sch_top     clock tree   +4.5      0             +7.7    not run   not    3,582 hold buffers
+                   (estimate)                                             run
+T2     sch_top     global       -37.1     -141.8        -17.3   none      not    620 pins over
+                   route                                                  run    the slew limit
 B1     both        testbench    12 of 12 runs pass after the fixes in the record
 C1     both        CI           ``.ci/run`` from a fresh clone with an empty HOME and an empty build
                                 folder passed in 92 minutes: 54 for lock, design, bench and mutants of
@@ -46,7 +50,7 @@ C1     both        CI           ``.ci/run`` from a fresh clone with an empty HOM
 =====  ==========  ===========  ========  ============  ======  ========  =====  ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO; its
-figures are in runs/signoff.csv. Records: P5 (partition clock tree, routing, ECO), T1 (top clock
+figures are in runs/signoff.csv. Records: P5 (partition clock tree, routing, ECO), T1 and T2 (top clock
 trees and global route), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
 work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the

@@ -59,3 +59,28 @@ partition's ECO and sign-off could finish in the session. The top has no routed 
 The next top run starts from the routed partition's views (``make gds-top``), so that the trunks are
 balanced to the routed partition's latency, and the slew of the raw resets and port buffers needs
 repair before routing.
+
+T2: the top again on the routed partition's views
+--------------------------------------------------
+
+The top was floorplanned, placed, given its trees and globally routed again from the routed
+partition's views, with the SRAM buffers, port buffers and margins above. The balancing then met the
+partitions and the top well under the budget on the placement estimate::
+
+    balance core_clk: partitions 519.4 ps, top 526.7 ps
+    balance ring_clk: partitions 462.1 ps, top 462.6 ps
+    balance scan_clk: partitions 731.7 ps, top 731.8 ps
+
+==================================  ==============  ==============  ==============
+figure                              placement       clock tree      global route
+==================================  ==============  ==============  ==============
+setup WNS, SS                       +8.2 ps         +4.5 ps         -37.1 ps
+setup TNS                           0               0               -141.8 ps
+hold WNS                            not run         +7.7 ps         -17.3 ps
+hold buffers inserted               none            3,582           3,426 more
+pins over the slew limit            not run         not run         620
+==================================  ==============  ==============  ==============
+
+Most slew misses are the inputs of the output-port buffers, which sit at the pins and are fed over long
+nets that the global router routes on M2 and M3 with detours, where the placement estimate took the
+platform's average wire. Detailed routing of T2 was not started in this session.

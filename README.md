@@ -11,10 +11,11 @@ crossbar, the twelve SRAMs and the switch-time counter.
 
 ![Routed partition](doc/images/sch_port_routed.png)
 
-The design is **not signed off**. The partition is routed with no DRC marker from the router, has a
-GDS and its hand-off views, and has had one whole sign-off run (S1), which is open on the misses listed
-below. The top is placed and has its clock trees and global route; its detailed route, GDS and
-sign-off run are open. The RTL is frozen at commit 56e7283.
+The design is **not signed off**. The partition is routed with no marker from the router, has a GDS
+and its hand-off views, and has had one whole sign-off run (S1), which fails on the items listed
+below. Its ECO (port buffers, slew and hold on extracted parasitics) is scripted, but its detailed
+route had not finished when the session ended. The top is placed on the routed partition's views and has its clock trees and global route (run T2); its detailed route, GDS
+and sign-off run are open. The RTL is frozen at commit 56e7283.
 
 ## Targets and results
 
@@ -24,8 +25,8 @@ abstract.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: setup met in both modes at SS, TT and FF, worst +1.6 ps (sign-off); top: -11.3 ps at global route (estimate) | S1, T1 |
-| hold at SS, TT and FF in both modes | met | partition before the ECO: -13.0 ps at FF, -5.2 ps at TT, -25.9 ps in shift at SS (sign-off); the ECO repaired hold to +12 ps on its own extraction, not yet signed off | S1, P5 |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: setup met in both modes at SS, TT and FF, worst +1.6 ps (sign-off); top: -37.1 ps at global route (estimate) | S1, T2 |
+| hold at SS, TT and FF in both modes | met | partition before the ECO: -13.0 ps at FF, -5.2 ps at TT, -25.9 ps in shift at SS (sign-off); the ECO's repair reached +12 ps on its own extraction, but its detailed route had not finished at the end of the session (open) | S1, P5 |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
@@ -35,10 +36,10 @@ abstract.
 | scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the placed top | make scan-sim-port, scan-sim-top |
 | DRC | no class beyond a stock block's | partition: 4 markers of M5.S.1 at the south edge (open) | S1 |
 | LVS, routing, grid, placement | clean | partition clean | S1 |
-| insertion delay | at most 600 ps per domain | partition alone 466 ps from its pin (sign-off's clock latency, SS); top trunk plus partition over 600 ps on the estimate (open) | S1, T1 |
+| insertion delay | at most 600 ps per domain | partition alone 466 ps from its pin (sign-off's clock latency, SS); across the hierarchy about 527 ps for core_clk and 462 ps for ring_clk at SS on the placement estimate, not measured on a routed top (open) | S1, T2 |
 | skew | at most 100 ps | partition alone 46 ps, port skew 27 ps; not measured flat across the hierarchy (open) | S1 |
-| hold buffers | under 8% of cell area per level | partition 0.9% before the ECO and about 6% after it; top 11.7% at global route (open) | own check cell_mix, P5, T1 |
-| SLVT share | at most 25% of cells | partition 10.7% routed, top 5.7% at global route | own check cell_mix, P5, T1 |
+| hold buffers | under 8% of cell area per level | partition 0.9% before the ECO and about 6% after it; top 11.6% at global route (open) | own check cell_mix, P5, T2 |
+| SLVT share | at most 25% of cells | partition 10.7% routed, top 5.7% at global route | own check cell_mix, P5, T2 |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.22% (1.5 mV); top not run | S1 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
@@ -64,10 +65,10 @@ SIGNOFF PASS from `signoff` counts as signed off.
 
 Closed: the specification and interface, the reference model, the full RTL of both levels (frozen),
 the self-checking testbench with twelve runs, coverage above 90% at both levels, the four-state
-simulation, scan shift through every chain, the partition routed with its ECO, GDS and views, and CI.
+simulation, scan shift through every chain, the partition routed with its GDS and views, and CI.
 
-Open, with the items in `signoff/pending`: the partition's hold at FF and TT and its port buffers
-until the ECO is signed off, four M5 spacing markers at the partition's south pins, the top's
+Open, with the items in `signoff/pending`: the partition's hold at FF and TT, slew and port buffers
+until the ECO is routed and signed off, four M5 spacing markers at the partition's south pins, the top's
 detailed route, GDS and sign-off run, flat timing and the clock-tree figures across the hierarchy,
 the top's clock insertion and hold-buffer area, and the partition's mutant bar (25 of 30). `make ci` from an empty build takes about 100
 minutes, most of it in the mutant runs and the placement of both levels.
