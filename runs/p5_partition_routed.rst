@@ -50,6 +50,11 @@ buffers, and port buffers::
     fail slew/func/SS: 66 pins over; worst load_slew571/A 0.3936 ns (at most 0.32)
     fail port_buffers: 129 ports meet logic with no buffer or pad between
 
+S1 also failed the crossing check on its configuration: the core reset synchronizer's output, which
+the ring node's core-ready synchronizer samples, had no entry, and the shift-mode entry for the raw
+resets and the functional entry for ``scan_in`` matched nothing. With the entry added and the two
+removed, ``signoff run --only crossings`` on the same layout passes.
+
 ECO
 ---
 
