@@ -14,14 +14,15 @@ crossbar, the twelve SRAMs and the switch-time counter.
 The design is **not signed off**. The partition is routed with no marker from the router, has a GDS
 and its hand-off views, and has had one whole sign-off run (S1), which fails on the items listed
 below. Its ECO (port buffers, slew and hold on extracted parasitics) is scripted, but its detailed
-route had not finished when the session ended. The top is placed on the routed partition's views and has its clock trees and global route (run T2); its detailed route, GDS
-and sign-off run are open. The RTL is frozen at commit 56e7283.
+route had not finished when the session ended. The top is placed on the routed partition's views
+and has its clock trees and global route (run T2); its detailed route, GDS and sign-off run are
+open. The RTL is frozen at commit 56e7283.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the RTL of commit 56e7283; the records are in
-[runs/](runs/runs.rst). Placement-stage figures of the top are estimates on the placed partition's
-abstract.
+[runs/](runs/runs.rst). Figures of the top come from placement or global-route parasitics, and are
+estimates until it is routed and extracted.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -43,7 +44,7 @@ abstract.
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.22% (1.5 mV); top not run | S1 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
-| cells per partition (estimate) | about 26,000 | 67,019 synthesized | P3 |
+| cells per partition (estimate) | about 26,000 | 67,338 synthesized | S1 |
 | cells of the top (estimate) | about 17,000 | 29,519 with 20 macros, synthesized | T1 |
 
 ## Using the repository
