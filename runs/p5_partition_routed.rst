@@ -68,11 +68,20 @@ size should leave, and had not finished when the session ended, so the ECO has n
 sign-off run yet. Legalizing the new cells had moved their neighbours, and the wires of every net of a
 moved cell were destroyed, about a quarter of the nets. The ECO stage now locks every placed cell while
 the new and resized cells are legalized, which brings the nets routed again down to 11,079, almost all
-of them the two nets of each hold buffer.
+of them the two nets of each hold buffer. Its detailed route then failed to find pin access on a net
+that the ECO had not touched, and its first iteration grew to 1.3 million violations before it was
+stopped::
+
+    [ERROR DRT-1231] Pin u_control.u_lookahead.change_left\[13\]$_SDFFE_PN0P_/SE does not have access point
+        Completing 70% with 1296281 violations.
+
+The ECO stage is therefore not usable as committed. Its next version must also destroy the wires of the
+nets whose pins lose their access points, and check the legalized new cells against the fixed wires
+before the router starts.
 
 The GDS and the hand-off views of this session were written from the routed database before the ECO
-(the final stage then read the detailed route's database). The Makefile now takes the final stage from
-the ECO's database.
+(the final stage reads the detailed route's database). The ECO is a target of its own (``make
+eco-port``) and stays out of the chain to the GDS until it converges.
 
 ====================================  ==============  ==============  ==============
 figure                                clock tree      global route    detailed route

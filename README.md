@@ -14,7 +14,7 @@ crossbar, the twelve SRAMs and the switch-time counter.
 The design is **not signed off**. The partition is routed with no marker from the router, has a GDS
 and its hand-off views, and has had one whole sign-off run (S1), which fails on the items listed
 below. Its ECO (port buffers, slew and hold on extracted parasitics) is scripted, but its detailed
-route had not finished when the session ended. The top is placed on the routed partition's views
+route did not converge (run P5), so the partition's hold, slew and port-buffer misses stand. The top is placed on the routed partition's views
 and has its clock trees and global route (run T2); its detailed route, GDS and sign-off run are
 open. The RTL is frozen at commit 56e7283.
 
@@ -27,7 +27,7 @@ estimates until it is routed and extracted.
 | target | specification | result | run |
 |---|---|---|---|
 | core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: setup met in both modes at SS, TT and FF, worst +1.6 ps (sign-off); top: -37.1 ps at global route (estimate) | S1, T2 |
-| hold at SS, TT and FF in both modes | met | partition before the ECO: -13.0 ps at FF, -5.2 ps at TT, -25.9 ps in shift at SS (sign-off); the ECO's repair reached +12 ps on its own extraction, but its detailed route had not finished at the end of the session (open) | S1, P5 |
+| hold at SS, TT and FF in both modes | met | partition before the ECO: -13.0 ps at FF, -5.2 ps at TT, -25.9 ps in shift at SS (sign-off); the ECO's repair reached +12 ps on its own extraction, but its detailed route did not converge (open) | S1, P5 |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
