@@ -34,7 +34,7 @@ estimates until it is routed and extracted.
 | mutants caught (partition) | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 15 of 20 | S1 |
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | signoff mutants |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles | make xcheck |
-| scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the placed top | make scan-sim-port, scan-sim-top |
+| scan shift through every chain | every chain | 32 of 32 on the routed partition (S1 layout); 274 of 274 on the placed top of run T1 | make scan-sim-port, scan-sim-top |
 | DRC | no class beyond a stock block's | partition: 4 markers of M5.S.1 at the south edge (open) | S1 |
 | LVS, routing, grid, placement | clean | partition clean | S1 |
 | insertion delay | at most 600 ps per domain | partition alone 466 ps from its pin (sign-off's clock latency, SS); across the hierarchy about 527 ps for core_clk and 462 ps for ring_clk at SS on the placement estimate, not measured on a routed top (open) | S1, T2 |
