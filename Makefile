@@ -147,8 +147,8 @@ run-abstract-port:
 	$(stamp) write build/sch_port/abstract/sch_port_ff.lib '' $(abstract_inputs)
 
 # clock trees, with setup and hold repaired at the slow and fast corners
-cts_inputs_port = build/sch_port/place.odb $(PORT_SDC) $(common_tcl) flow/cts.tcl
-cts_inputs_top = build/sch_top/place.odb $(TOP_SDC) $(common_tcl) flow/cts.tcl \
+cts_inputs_port = build/sch_port/place.odb $(PORT_SDC) $(common_tcl) flow/cts.tcl flow/south_nets.tcl
+cts_inputs_top = build/sch_top/place.odb $(TOP_SDC) $(common_tcl) flow/cts.tcl flow/south_nets.tcl \
   $(PORT_VIEWS)/sch_port_ss.lib $(PORT_VIEWS)/sch_port_ff.lib
 
 cts-port: place-port
@@ -165,12 +165,12 @@ run-cts-port run-cts-top: run-cts-%:
 grt-port: cts-port
 grt-top: cts-top
 grt-port grt-top: grt-%:
-	@$(stamp) check build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl \
+	@$(stamp) check build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl flow/south_nets.tcl \
 	  || $(MAKE) --no-print-directory run-grt-$*
 
 run-grt-port run-grt-top: run-grt-%:
 	export CORNERS="ss ff" && $(call stage,$(level_$*),$*,flow/route_global.tcl,4_cts.odb,5_1_grt.odb)
-	$(stamp) write build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl
+	$(stamp) write build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl flow/south_nets.tcl
 
 route-port: grt-port
 route-top: grt-top

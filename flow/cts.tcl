@@ -238,6 +238,9 @@ if {$level == "sch_top"} {
 write_db build/$level/4_1_tree.odb
 
 # setup first, then hold with a margin for the flat view across the hierarchy
+if {$level == "sch_top"} {
+  source flow/south_nets.tcl
+}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # The top's MAC inputs need about 200 ps of delay each at the fast corner, because the partition

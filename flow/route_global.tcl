@@ -11,12 +11,23 @@ set_propagated_clock [all_clocks]
 # Every switching port gets a buffer of its own, and the margins leave room for the detours of the
 # long nets, which the placement estimate does not see.
 if {$level == "sch_top"} {
+  source flow/south_nets.tcl
+  # Synthesis shares one tie cell between the two raw-reset synchronizers, 230 um apart (run T3:
+  # 658 ps of slew at their set pins): each tied pin gets a tie cell of its own beside it.
+  foreach tie [get_lib_cells {TIEHIx1_ASAP7_75t_* TIELOx1_ASAP7_75t_*}] {
+    set pin [lindex [get_lib_pins [get_full_name $tie]/*] 0]
+    if {[llength [get_cells -quiet -filter "ref_name == [get_name $tie]" *]]} {
+      repair_tie_fanout -separation 0.5 [get_full_name $tie]/[get_name $pin]
+    }
+  }
   buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
   estimate_parasitics -placement
   repair_design -slew_margin 30 -cap_margin 20
   repair_timing -setup -setup_margin 0 -repair_tns 100
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+  # the delay cells drive their own wires, which the first repair did not see
+  repair_design -slew_margin 30 -cap_margin 20
   detailed_placement
   global_connect
 }
