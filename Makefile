@@ -255,7 +255,17 @@ build/%/place.png: build/%/place.odb flow/image.tcl
 	  openroad -exit -no_init -gui -log build/$*/logs/image.log flow/image.tcl
 
 # the README's picture: the placed top with the placed partition drawn into its eight outlines
-picture: doc/images/sch_top_place.png doc/images/sch_port_place.png doc/images/sch_port_routed.png
+picture: doc/images/sch_top_place.png doc/images/sch_port_place.png doc/images/sch_port_routed.png \
+  doc/images/sch_top_routed.png
+build/sch_top/final.png: build/sch_top/final.odb flow/image.tcl
+	LEVEL=sch_top INPUT=$< OUTPUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -gui -log build/sch_top/logs/image_final.log flow/image.tcl
+# the routed top with the routed partition drawn into its eight outlines
+doc/images/sch_top_routed.png: build/sch_top/final.png build/sch_port/final.png flow/partitions.tcl flow/picture.py
+	mkdir -p doc/images
+	INPUT=build/sch_top/final.odb openroad -exit -no_init -log build/sch_top/logs/partitions_final.log \
+	  flow/partitions.tcl > build/sch_top/partitions_final.txt
+	python3 flow/picture.py build/sch_top/final.png build/sch_port/final.png build/sch_top/partitions_final.txt $@
 build/sch_port/final.png: build/sch_port/final.odb flow/image.tcl
 	LEVEL=sch_port INPUT=$< OUTPUT=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -gui -log build/sch_port/logs/image_final.log flow/image.tcl

@@ -52,6 +52,14 @@ ring and scan clocks, the core and ring resets and the test pins at the centre. 
 clock, port reset and scan pins of port N sit on the south edge below partition N. The time bus and
 the ring use the west edge.
 
+The 864 south nets each join one top port to one partition pin 4.3 um above it, with no top row in
+between, so they carry no top cell: a port buffer or delay cell on them was legalized in the band,
+200 um to the north (run T2). Their hold at the top therefore rests on the partition, which holds the
+MAC and chain inputs for its own tree's latency from run P6 on, and sign-off's port-buffer item fails on
+them at the top while the partition's buffers sit behind macro pins (run T3). Rows along the south
+edge, below the partitions, would give the top room for those buffers; that is a floorplan change for
+the next top run.
+
 Timing budgets
 --------------
 

@@ -42,6 +42,12 @@ T2     sch_top     clock tree   +4.5      0             +7.7    not run   not   
                    (estimate)                                             run
 T2     sch_top     global       -37.1     -141.8        -17.3   none      not    620 pins over
                    route                                                  run    the slew limit
+T3     sch_top     global       -48.7     -110.4        -121.6  none      not    71 pins over the
+                   route                                (MAC)             run    slew limit
+T3     sch_top     detailed     -19.2     4 end-        -121.4  none      80     647,374 um of
+                   route, S2                  points    SS,               router wire; 183.6 mW
+                                                        -172.8            8 deck
+                                                        shift
 B1     both        testbench    12 of 12 runs pass after the fixes in the record
 C1     both        CI           ``.ci/run`` from a fresh clone with an empty HOME and an empty build
                                 folder passed in 92 minutes: 54 for lock, design, bench and mutants of
@@ -49,9 +55,10 @@ C1     both        CI           ``.ci/run`` from a fresh clone with an empty HOM
                                 the floorplan check
 =====  ==========  ===========  ========  ============  ======  ========  =====  ===================
 
-S1 is the first whole sign-off run of the partition, on the routed layout before the ECO; its
-figures are in runs/signoff.csv. Records: P5 (partition clock tree, routing, ECO), T1 and T2 (top clock
-trees and global route), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
+S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the
+first of the top, on the routed top of run T3; their figures are in runs/signoff.csv. Records: P5
+(partition clock tree, routing, ECO), T1 and T2 (top clock trees and global route), T3 (the top
+routed, and S2), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
 work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.

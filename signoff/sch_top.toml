@@ -63,16 +63,24 @@ reason = "access and read data held stable from before the request or acknowledg
 
 # raw resets
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "port_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous assertion, release through a reset synchronizer in each domain at each level"
-
-[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "port_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "held inactive by case analysis while the chains shift, with the synchronizers bypassed"
+to = ["u_port_*"]
+modes = ["func"]
+reason = "each partition releases its resets through its own synchronizers, which the partition's own sign-off run checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through a reset synchronizer in each of the top's domains; port_rst_n reaches only the partitions"
+
+# the core domain's reset state, which the ring node takes through its own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.core_up"]
+modes = ["func"]
+reason = "core_up is a level that is low while the core domain is in reset; the ring node samples it through its own synchronizer"
 
 # scan inputs
 [[crossing]]
