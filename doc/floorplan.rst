@@ -54,9 +54,9 @@ the ring use the west edge.
 
 The 864 south nets each join one top port to one partition pin 4.3 um above it, with no top row in
 between, so they carry no top cell: a port buffer or delay cell on them was legalized in the band,
-200 um to the north (run T2). Their hold at the top therefore rests on the partition, which holds the
-MAC and chain inputs for its own tree's latency from run P6 on, and sign-off's port-buffer item fails on
-them at the top while the partition's buffers sit behind macro pins (run T3). Rows along the south
+200 um to the north (run T2). Their hold at the top therefore rests on the partition, whose flow holds
+the MAC and chain inputs for its own tree's latency from run P6 on, and sign-off's port-buffer item
+fails on them at the top while the partition's buffers sit behind macro pins (run S2). Rows along the south
 edge, below the partitions, would give the top room for those buffers; that is a floorplan change for
 the next top run.
 
@@ -131,10 +131,17 @@ to. The trunk alone takes about 330 ps at SS on the placement estimate, so core_
 hierarchy is over the 600 ps budget on that estimate. The trunk's first level (207 um of wire at the
 quarter points) and the port's driver are the largest terms.
 
+Measured flat on the routed top (run T3, own check clock_report at SS), the partitions' flops come
+about 150 ps after the top's: core_clk reaches the top's flops after 493 to 612 ps and the partitions'
+after 642 to 741 ps, so skew across the hierarchy is 247 ps and insertion 741 ps. The view's clock
+tree path is therefore no measure of the partition's mean latency, and the next top run balances
+against the partition's latency as measured flat.
+
 The MAC inputs (``mac_status_*``) are captured inside the partition behind its port tree, while the top's
 budget for them counts from the ``port_clk[N]`` pin, since the top has no register on that clock. Hold
-on those inputs therefore needs about the partition's port-tree latency of delay at the top, which the
-top's hold repair supplies with delay cells.
+on those inputs therefore needs about the partition's port-tree latency of delay. The top has no row
+beside those nets (Pins, above), so from run P6 on the partition's flow counts these inputs, and its
+chain inputs, from the pin and supplies the delay behind its own pins.
 
 Power
 -----

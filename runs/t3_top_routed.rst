@@ -112,3 +112,42 @@ trunk's input at TT and FF (``ring_clk_trunk_1_201/A``, 346 ps at FF).
 
 The setup miss is on request inputs into the intake registers (``req_data[383]`` to
 ``u_intake.input_arrival[1][71]``), four endpoints, 64.6 ps in all.
+
+Own checks on the routed top
+----------------------------
+
+``make own-checks`` (3 threads) read both levels' final netlists and SPEF from runs S1 and S2, the top
+flat with each copy's parasitics by ``read_spef -path``; each session took 5 to 8 minutes to load
+579,017 instances. Every check ran and failed on this layout:
+
+==================  ==========================================================================
+check               result
+==================  ==========================================================================
+flat_timing         func: setup -168.1 ps at SS (306 endpoints, request inputs into the intake),
+                    -36.8 at TT, +22.4 at FF; hold -44.2 ps at SS, -57.7 at TT, -65.4 at FF
+                    (grant outputs; inside the partitions -13.0 ps at FF and -5.1 at TT, as in
+                    S1; port_clk into the partitions +12.0 ps at SS). shift: hold -103.9 ps at
+                    SS, -82.8 at TT, -83.0 at FF, from the top into the partitions
+clock_report        core_clk 493.1 to 740.5 ps at SS (limit 600), skew 247.4 ps (limit 100);
+                    each partition 49.5 ps within itself, the top 119.0 ps; ring_clk 465.2 to
+                    690.4 ps, skew 225.2 ps; port_clk 214.5 to 222.4 ps; scan_clk (shift) up to
+                    994.1 ps, skew 295.1 ps
+cell_mix            partition 67,554 cells, SLVT 10.68%, hold buffers 0.94%; top 38,565 cells,
+                    SLVT 6.18%, hold buffers 6,096 cells, 11.34% of cell area (limit under 8%)
+hold_report         TT, flat: partition endpoints -12.6 ps in func (ring data from the top),
+                    -81.3 ps in shift (MAC inputs); top endpoints -57.7 ps in func and -82.8
+                    ps in shift (grant outputs); hold buffers 0.94% and 11.34% of cell area
+==================  ==========================================================================
+
+The clock report shows why flat timing differs from S2: the partitions' flops come about 150 ps
+after the top's (core_clk: top 493 to 612 ps, partitions 642 to 741 ps), so flat port budgets, which
+count from the mean arrival over all registers, move against the top's intake and grant registers.
+The trunks were balanced to the midpoint of the partition view's clock-tree path, about 201 ps at SS,
+which falls short of the partition's own tree. The next top run balances against the partition's
+measured latency, and the partition's tree (466 ps from its pin in S1, against a budget of 350) and
+the top's trunk (about 330 ps, against 250) both miss the insertion split of the plan.
+
+``make scan-sim-top`` on the routed top and routed partition: ``SCAN SIM PASS sch_top: 274 chains of
+167 to 350 flops shift exactly their length (14.2 min)``. Its self-test was stopped during its
+Verilator build to keep memory for the partition's detailed route; it was last seen to fail on a broken
+chain on the placed top (run T1).

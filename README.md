@@ -7,45 +7,47 @@ built in the ASAP7 kit for an 800 MHz core clock as two levels: the port partiti
 once and placed eight times, and the top `sch_top` with request intake, stream lookup, the request
 crossbar, the twelve SRAMs and the switch-time counter.
 
-![Placed top level with the eight partitions along the south edge](doc/images/sch_top_place.png)
+![Routed top with the routed partition in its eight outlines](doc/images/sch_top_routed.png)
 
-![Routed partition](doc/images/sch_port_routed.png)
-
-The design is **not signed off**. The partition is routed with no marker from the router, has a GDS
-and its hand-off views, and has had one whole sign-off run (S1), which fails on the items listed
-below. Its ECO (port buffers, slew and hold on extracted parasitics) is scripted, but its detailed
-route did not converge (run P5), so the partition's hold, slew and port-buffer misses stand. The top is placed on the routed partition's views
-and has its clock trees and global route (run T2); its detailed route, GDS and sign-off run are
-open. The RTL is frozen at commit 56e7283.
+The design is **not signed off**. Both levels are routed, have a GDS and have had one whole sign-off
+run: the partition in run S1 and the top, placed on the routed partition's views, in run S2 (record
+T3). Both runs say SIGNOFF FAIL, on the items listed below and in `signoff/pending`; LVS, gate-level
+simulation, equivalence, clock trees, IR drop, power and the mutant bar pass at the top. Most of the
+misses come from the partition as routed in run P5: pins 12 nm beside its M5 straps, ports without a
+buffer, and MAC and chain inputs that it does not hold for its own clock tree while the top has no row
+to delay them in. Run P6 takes the partition again with those three fixed. The RTL is frozen at
+commit 56e7283.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the RTL of commit 56e7283; the records are in
-[runs/](runs/runs.rst). Figures of the top come from placement or global-route parasitics, and are
-estimates until it is routed and extracted.
+[runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S2 the top's
+(layout of run T3, on the views of P5); "flat" figures come from the project's own checks on those two
+layouts together.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: setup met in both modes at SS, TT and FF, worst +1.6 ps (sign-off); top: -37.1 ps at global route (estimate) | S1, T2 |
-| hold at SS, TT and FF in both modes | met | partition before the ECO: -13.0 ps at FF, -5.2 ps at TT, -25.9 ps in shift at SS (sign-off); the ECO's repair reached +12 ps on its own extraction, but its detailed route did not converge (open) | S1, P5 |
-| request to grant without contention | at most 12 cycles | 11 cycles | S1 (bench workload) |
-| line rate with every queue backlogged | at least 99% | 99.36 % | S1 (bench workload) |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: setup met in both modes at SS, TT and FF, worst +1.6 ps; top: -19.2 ps at SS on 4 request inputs; flat: -168.1 ps at SS on 306 request inputs (open) | S1, S2, own check flat_timing |
+| hold at SS, TT and FF in both modes | met | partition: -13.0 ps at FF, -5.2 ps at TT, -25.9 ps in shift at SS; top: -121.4 ps at SS on the 328 MAC inputs and -172.8 ps in shift on the partitions' chain inputs (open) | S1, S2 |
+| request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
+| line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
 | mutants caught (partition) | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 15 of 20 | S1 |
-| mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | signoff mutants |
+| mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | S2 |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles | make xcheck |
-| scan shift through every chain | every chain | 32 of 32 on the routed partition (S1 layout); 274 of 274 on the placed top of run T1 | make scan-sim-port, scan-sim-top |
-| DRC | no class beyond a stock block's | partition: 4 markers of M5.S.1 at the south edge (open) | S1 |
-| LVS, routing, grid, placement | clean | partition clean | S1 |
-| insertion delay | at most 600 ps per domain | partition alone 466 ps from its pin (sign-off's clock latency, SS); across the hierarchy about 527 ps for core_clk and 462 ps for ring_clk at SS on the placement estimate, not measured on a routed top (open) | S1, T2 |
-| skew | at most 100 ps | partition alone 46 ps, port skew 27 ps; not measured flat across the hierarchy (open) | S1 |
-| hold buffers | under 8% of cell area per level | partition 0.9% before the ECO and about 6% after it; top 11.6% at global route (open) | own check cell_mix, P5, T2 |
-| SLVT share | at most 25% of cells | partition 10.7% routed, top 5.7% at global route | own check cell_mix, P5, T2 |
-| static IR drop | at most 3% per rail (1% inside the partition) | partition 0.22% (1.5 mV); top not run | S1 |
+| scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the routed top | make scan-sim-port, scan-sim-top (T3) |
+| DRC | no class beyond a stock block's | partition: 4 markers of M5.S.1 at south pins beside the M5 straps; top: 8 of M5.S.1 at the same kind of pins (open) | S1, S2 |
+| LVS | clean | partition and top clean | S1, S2 |
+| routing, grid, placement | clean | partition clean; top: 80 M5 spacing violations at partition pins beside the straps (open) | S1, S2 |
+| insertion delay | at most 600 ps per domain | partition alone 466 ps from its pin; flat at SS: core_clk 741 ps, ring_clk 690 ps, scan_clk 994 ps (open) | S1, own check clock_report |
+| skew | at most 100 ps | partition alone 46 ps; flat at SS: core_clk 247 ps, ring_clk 225 ps, each partition 49.5 ps within itself (open) | S1, own check clock_report |
+| hold buffers | under 8% of cell area per level | partition 0.94%, top 11.34% (open) | own check cell_mix |
+| SLVT share | at most 25% of cells | partition 10.68%, top 6.18% | own check cell_mix |
+| static IR drop | at most 3% per rail (1% inside the partition) | partition 0.22%, top 0.95% | S1, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
 | cells per partition (estimate) | about 26,000 | 67,338 synthesized | S1 |
-| cells of the top (estimate) | about 17,000 | 29,519 with 20 macros, synthesized | T1 |
+| cells of the top (estimate) | about 17,000 | 29,499 with 20 macros, synthesized | S2 |
 
 ## Using the repository
 
@@ -58,6 +60,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make ci` | the test command: lock, design, testbench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its own checks and scan shift, `signoff --early` on both levels, and the floorplan and scan check |
 | `make gds-port views-port` | the partition to its GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF), each stage rerun only when its inputs change |
 | `make gds-top` | the top on the routed partition's views, to its GDS |
+| `make picture` | the layout pictures in doc/images, the README's from the routed top and partition |
 | `signoff run signoff/sch_port.toml` | the whole sign-off run of the partition; `sch_top.toml` for the top |
 | `make xcheck`, `make scan-sim-port`, `make own-checks` | the own checks: four-state simulation, scan shift, and flat timing, clock trees, cell mix and the TT hold report |
 | `python3 model/make_cases.py` | regenerates the directed test cases and their expected events |
@@ -66,13 +69,21 @@ SIGNOFF PASS from `signoff` counts as signed off.
 
 Closed: the specification and interface, the reference model, the full RTL of both levels (frozen),
 the self-checking testbench with twelve runs, coverage above 90% at both levels, the four-state
-simulation, scan shift through every chain, the partition routed with its GDS and views, and CI.
+simulation, scan shift through every chain at both routed levels, both levels routed with their GDS,
+the partition's hand-off views, one whole sign-off run at each level (S1, S2), the project's own
+checks run on the routed levels (flat timing, clock insertion and skew, cell mix, TT hold report), and
+CI.
 
-Open, with the items in `signoff/pending`: the partition's hold at FF and TT, slew and port buffers
-until the ECO is routed and signed off, four M5 spacing markers at the partition's south pins, the top's
-detailed route, GDS and sign-off run, flat timing and the clock-tree figures across the hierarchy,
-the top's clock insertion and hold-buffer area, and the partition's mutant bar (25 of 30). `make ci` from an empty build takes about 100
-minutes, most of it in the mutant runs and the placement of both levels.
+Open, with the items in `signoff/pending`: the partition's hold at FF and TT, its slew and port
+buffers, and its pins beside the M5 straps (run S1), which also give the top its routing and DRC
+misses (S2); the top's hold at the MAC and chain inputs and the 856 south ports without a top buffer
+(no top row lies beside them); the top's setup on four request inputs; clock insertion and skew across
+the hierarchy (core_clk 741 ps and 247 ps flat), from balancing the trunks to the partition view's
+clock-tree path; flat timing; the top's hold-buffer area (11.34%); and the partition's mutant bar
+(25 of 30). Run P6 (partition pins clear of the straps, port buffers, inputs held for the partition's
+own tree, hold at TT) reached global route with setup -0.48 ps and hold +7.61 ps at SS, TT and FF;
+its detailed route, sign-off run and a top built on its views are next. `make ci` from an empty build
+took 73 minutes on the last CI run, most of it in the mutant runs and the placement of both levels.
 
 ## Documents
 
