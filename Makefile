@@ -146,7 +146,10 @@ run-abstract-port:
 	done
 	$(stamp) write build/sch_port/abstract/sch_port_ff.lib '' $(abstract_inputs)
 
-# clock trees, with setup and hold repaired at the slow and fast corners
+# clock trees, with setup and hold repaired at the slow and fast corners, and at the typical one in
+# the partition, whose hold missed at TT alone (run S1)
+hold_corners_port = ss tt ff
+hold_corners_top = ss ff
 cts_inputs_port = build/sch_port/place.odb $(PORT_SDC) $(common_tcl) flow/cts.tcl flow/south_nets.tcl
 cts_inputs_top = build/sch_top/place.odb $(TOP_SDC) $(common_tcl) flow/cts.tcl flow/south_nets.tcl \
   $(PORT_VIEWS)/sch_port_ss.lib $(PORT_VIEWS)/sch_port_ff.lib
@@ -158,7 +161,7 @@ cts-port cts-top: cts-%:
 	  || $(MAKE) --no-print-directory run-cts-$*
 
 run-cts-port run-cts-top: run-cts-%:
-	export CORNERS="ss ff" && $(call stage,$(level_$*),$*,flow/cts.tcl,place.odb,4_cts.odb)
+	export CORNERS="$(hold_corners_$*)" && $(call stage,$(level_$*),$*,flow/cts.tcl,place.odb,4_cts.odb)
 	$(stamp) write build/$(level_$*)/4_cts.odb '' $(cts_inputs_$*)
 
 # global route with repair; detailed routing starts only from an overflow-free result
@@ -169,7 +172,7 @@ grt-port grt-top: grt-%:
 	  || $(MAKE) --no-print-directory run-grt-$*
 
 run-grt-port run-grt-top: run-grt-%:
-	export CORNERS="ss ff" && $(call stage,$(level_$*),$*,flow/route_global.tcl,4_cts.odb,5_1_grt.odb)
+	export CORNERS="$(hold_corners_$*)" && $(call stage,$(level_$*),$*,flow/route_global.tcl,4_cts.odb,5_1_grt.odb)
 	$(stamp) write build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl flow/south_nets.tcl
 
 route-port: grt-port

@@ -49,8 +49,11 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # south, mac
 # the MAC keeps its 2.5 ns at the chip pins, and the top takes 60% of the rest of the period
 set port_outside [at_mean_arrival port_clk]
-set_input_delay {*}$port_outside -max 4840 [get_ports mac_status_*]
-set_input_delay {*}$port_outside -min 30 [get_ports mac_status_*]
+# The flow counts the MAC inputs from the port_clk pin: the top has no port_clk register, so its
+# budget for them starts at the pin, and the partition holds them for its own tree's latency.
+set mac_outside [expr {[info exists ::pin_budget_inputs] ? [list -clock port_clk] : $port_outside}]
+set_input_delay {*}$mac_outside -max 4840 [get_ports mac_status_*]
+set_input_delay {*}$mac_outside -min 30 [get_ports mac_status_*]
 set_output_delay {*}$port_outside -max 4840 [get_ports mac_hold]
 set_output_delay {*}$port_outside -min 0 [get_ports mac_hold]
 

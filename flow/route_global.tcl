@@ -44,7 +44,8 @@ global_route -congestion_iterations 50 \
 # repair on global-route parasitics, then route the moved nets again
 if {$level == "sch_port"} {
   estimate_parasitics -global_routing
-  repair_design
+  # margins for the detailed route, which ran the scan-enable repeaters' inputs over the limit (run S1)
+  repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair.rpt
