@@ -134,8 +134,10 @@ quarter points) and the port's driver are the largest terms.
 Measured flat on the routed top (run T3, own check clock_report at SS), the partitions' flops come
 about 150 ps after the top's: core_clk reaches the top's flops after 493 to 612 ps and the partitions'
 after 642 to 741 ps, so skew across the hierarchy is 247 ps and insertion 741 ps. The view's clock
-tree path is therefore no measure of the partition's mean latency, and the next top run balances
-against the partition's latency as measured flat.
+tree path (about 201 ps) matches the partition alone with an ideal clock pin (mean 206 ps), but flat
+the partitions' flops come 320 to 380 ps after their pins: each partition clock pin drives a wire of
+about 90 um to its clock mux near the middle of the partition, which the views do not see. The clock
+muxes belong beside the clock pins, and the top's balancing on the latency measured flat.
 
 The MAC inputs (``mac_status_*``) are captured inside the partition behind its port tree, while the top's
 budget for them counts from the ``port_clk[N]`` pin, since the top has no register on that clock. Hold

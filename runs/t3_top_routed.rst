@@ -142,10 +142,26 @@ hold_report         TT, flat: partition endpoints -12.6 ps in func (ring data fr
 The clock report shows why flat timing differs from S2: the partitions' flops come about 150 ps
 after the top's (core_clk: top 493 to 612 ps, partitions 642 to 741 ps), so flat port budgets, which
 count from the mean arrival over all registers, move against the top's intake and grant registers.
-The trunks were balanced to the midpoint of the partition view's clock-tree path, about 201 ps at SS,
-which falls short of the partition's own tree. The next top run balances against the partition's
-measured latency, and the partition's tree (466 ps from its pin in S1, against a budget of 350) and
-the top's trunk (about 330 ps, against 250) both miss the insertion split of the plan.
+Three measurements at SS on the same layouts place the gap inside the partition's clock entry:
+
+==========================================================  ==============
+measurement                                                 core_clk
+==========================================================  ==============
+partition alone, ideal clock pin (as its views are written)  mean 206.4 ps
+partition view's clock-tree path, midpoint                  about 201 ps
+top with the views (S2 parasitics): partition pins          315 to 362 ps
+top with the views: the top's registers                     mean 490.4 ps
+flat: the partitions' flops                                 642 to 741 ps
+==========================================================  ==============
+
+Flat, the partitions' flops come 320 to 380 ps after their pins, against 206 ps with an ideal pin.
+Each partition clock pin drives one wire of about 90 um (core_clk; about 130 um for scan_clk) to the
+clock mux, an ``AO21x1``, near the middle of the partition (``_122608_`` at 41.3, 94.5 um), and the
+views, written with an ideal clock pin, see neither that wire's slew from a real driver nor its effect
+on the mux. The partition's own run S1 gives 466 ps from the pin with the SDC's ``BUFx2`` driver. The
+next partition run places the clock muxes beside the clock pins and drives the roots from them, and the
+next top run balances against the latency measured flat. The partition's tree and the top's trunk
+(about 330 ps at SS on the placement estimate, against 250) both miss the plan's insertion split.
 
 ``make scan-sim-top`` on the routed top and routed partition: ``SCAN SIM PASS sch_top: 274 chains of
 167 to 350 flops shift exactly their length (14.2 min)``. Its self-test was stopped during its

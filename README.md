@@ -78,8 +78,9 @@ Open, with the items in `signoff/pending`: the partition's hold at FF and TT, it
 buffers, and its pins beside the M5 straps (run S1), which also give the top its routing and DRC
 misses (S2); the top's hold at the MAC and chain inputs and the 856 south ports without a top buffer
 (no top row lies beside them); the top's setup on four request inputs; clock insertion and skew across
-the hierarchy (core_clk 741 ps and 247 ps flat), from balancing the trunks to the partition view's
-clock-tree path; flat timing; the top's hold-buffer area (11.34%); and the partition's mutant bar
+the hierarchy (core_clk 741 ps and 247 ps flat), since flat the partitions' flops come 320 to 380
+ps after their clock pins against 206 ps in the partition's views (each pin drives a 90 um wire to a
+clock mux near the partition's middle); flat timing; the top's hold-buffer area (11.34%); and the partition's mutant bar
 (25 of 30). Run P6 (partition pins clear of the straps, port buffers, inputs held for the partition's
 own tree, hold at TT) reached global route with setup -0.48 ps and hold +7.61 ps at SS, TT and FF;
 its detailed route, sign-off run and a top built on its views are next. `make ci` from an empty build
