@@ -15,8 +15,10 @@ T3). Both runs say SIGNOFF FAIL, on the items listed below and in `signoff/pendi
 simulation, equivalence, clock trees, IR drop, power and the mutant bar pass at the top. Most of the
 misses come from the partition as routed in run P5: pins 12 nm beside its M5 straps, ports without a
 buffer, and MAC and chain inputs that it does not hold for its own clock tree while the top has no row
-to delay them in. Run P6 takes the partition again with those three fixed. The RTL is frozen at
-commit 56e7283.
+to delay them in. Run P6 takes the partition again with those three fixed; it has reached global
+route with setup and hold met there, and its detailed route, sign-off run and a top built on it are
+next. S1 and S2 come from the flow of commit bc250ff; from commit 34a761d on, `make` builds the
+partition of P6. The RTL is frozen at commit 56e7283.
 
 ## Targets and results
 
