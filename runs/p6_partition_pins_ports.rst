@@ -1,5 +1,5 @@
 P6: the partition again, with pins clear of the straps, port buffers and held inputs
-===================================================================================
+====================================================================================
 
 Runs S1 (partition) and S2 (top, run T3) put most of their misses at the partition's edge. P6 takes
 the partition from synthesis again with four changes, each from a report:
@@ -46,6 +46,15 @@ needs about 600 ps at SS behind a pin that now counts from the pin; the global-r
 them. Scan shift on the placed partition: ``SCAN SIM PASS sch_port: 32 chains of 167 to 350 flops shift
 exactly their length``, and its self-test reports the broken chain 16 alone.
 
-Detailed routing of P6 started on 10 threads beside the top's own checks (0th iteration 19,029
-violations, 1st 2,571). The top has not been built on P6's views yet: S2's figures all come from the
-views of P5.
+Detailed routing on 10 threads (beside the top's own checks) converged to no violation after seven
+iterations, in 1 h 52 min with a peak of 27.0 GB::
+
+    [INFO DRT-0199]   Number of violations = 19029.
+    [INFO DRT-0199]   Number of violations = 2571.
+    [INFO DRT-0199]   Number of violations = 1823.
+    [INFO DRT-0199]   Number of violations = 80.
+    [INFO DRT-0199]   Number of violations = 21.
+    [INFO DRT-0199]   Number of violations = 21.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The top has not been built on P6's views yet: S2's figures all come from the views of P5.

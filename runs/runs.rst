@@ -5,9 +5,9 @@ One row per run that decided something. WNS and TNS are at the slow corner with 
 specification's uncertainties; before the clock tree the clocks are ideal. Hold, global-route overflow
 and DRC are given once those stages have run.
 
-=====  ==========  ===========  ========  ============  ======  ========  =====  ===================
+=====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 run    level       stage        WNS ps    TNS ps        hold    overflow  DRC    cell area um2
-=====  ==========  ===========  ========  ============  ======  ========  =====  ===================
+=====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 P1     sch_port    placement    -19.1     -2,925        not     not run   not    9,014 synthesized,
                                                         run               run    10,135 placed
 P1     sch_top     placement    +80.1     0             not     not run   not    3,992 standard cells
@@ -30,14 +30,19 @@ P5     sch_port    detailed     met       0             -13.0   none      0     
                    route, S1                            FF                router
                                                                           4 deck
 P5     sch_port    ECO          +1.6      0             +12.0   none      see    +5.3% (5,300 hold
-                   (estimate)                           own               record buffers, 246 port
+                   (estimate)                           own               P5     buffers, 246 port
                                                         margin                   buffers)
+P6     sch_port    global       -0.48     -0.76         +7.61   none      not    10,619 after the
+                   route                                (SS TT            run    tree; 410 port
+                                                        FF)                      buffers
+P6     sch_port    detailed     not       not           not     none      0      converged in
+                   route        extr.     extr.         extr.             router 7 iterations
 T1     sch_top     clock tree   +7.9      0             +6.0    not run   not    148,187 with
                    (estimate)                           (SS)              run    macros
 T1     sch_top     global       -11.3     -11.8         -20.3   none      not    595 pins over
                    route                                                  run    the slew limit
-T1     sch_top     detailed     stopped in its second iteration with 11,072 violations after the first
-                   route
+T1     sch_top     detailed     not run   not run       not     none      not    stopped in its second iteration,
+                   route                                run               run    11,072 violations after the first
 T2     sch_top     clock tree   +4.5      0             +7.7    not run   not    3,582 hold buffers
                    (estimate)                                             run
 T2     sch_top     global       -37.1     -141.8        -17.3   none      not    620 pins over
@@ -48,17 +53,18 @@ T3     sch_top     detailed     -19.2     4 end-        -121.4  none      80    
                    route, S2                  points    SS,               router wire; 183.6 mW
                                                         -172.8            8 deck
                                                         shift
-B1     both        testbench    12 of 12 runs pass after the fixes in the record
-C1     both        CI           ``.ci/run`` from a fresh clone with an empty HOME and an empty build
-                                folder passed in 92 minutes: 54 for lock, design, bench and mutants of
-                                both levels (on a shared machine), 38 for placement, early checks and
-                                the floorplan check
-=====  ==========  ===========  ========  ============  ======  ========  =====  ===================
+B1     both        testbench                                                     12 of 12 runs pass after the fixes in the record
+C1     both        CI                                                            .ci/run from a fresh clone with an empty HOME and an
+                                                                                 empty build folder passed in 92 minutes: 54 for lock,
+                                                                                 design, bench and mutants of both levels (on a shared
+                                                                                 machine), 38 for placement, early checks and the
+                                                                                 floorplan check
+=====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the
 first of the top, on the routed top of run T3; their figures are in runs/signoff.csv. Records: P5
 (partition clock tree, routing, ECO), T1 and T2 (top clock trees and global route), T3 (the top
-routed, and S2), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
+routed, and S2), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
 work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.

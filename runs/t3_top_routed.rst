@@ -1,5 +1,5 @@
 T3: the top routed on the routed partition's views, and its first whole sign-off run (S2)
-========================================================================================
+=========================================================================================
 
 The top was taken again from its placement (run T2, on the views of the routed partition of run P5)
 through clock trees, global route, detailed route, the final database and the GDS, and then had its
@@ -144,15 +144,15 @@ after the top's (core_clk: top 493 to 612 ps, partitions 642 to 741 ps), so flat
 count from the mean arrival over all registers, move against the top's intake and grant registers.
 Three measurements at SS on the same layouts place the gap inside the partition's clock entry:
 
-==========================================================  ==============
-measurement                                                 core_clk
-==========================================================  ==============
-partition alone, ideal clock pin (as its views are written)  mean 206.4 ps
-partition view's clock-tree path, midpoint                  about 201 ps
-top with the views (S2 parasitics): partition pins          315 to 362 ps
-top with the views: the top's registers                     mean 490.4 ps
-flat: the partitions' flops                                 642 to 741 ps
-==========================================================  ==============
+============================================================  ==============
+measurement                                                   core_clk
+============================================================  ==============
+partition alone, ideal clock pin (as its views are written)    mean 206.4 ps
+partition view's clock-tree path, midpoint                    about 201 ps
+top with the views (S2 parasitics): partition pins            315 to 362 ps
+top with the views: the top's registers                       mean 490.4 ps
+flat: the partitions' flops                                   642 to 741 ps
+============================================================  ==============
 
 Flat, the partitions' flops come 320 to 380 ps after their pins, against 206 ps with an ideal pin.
 Each partition clock pin drives one wire of about 90 um (core_clk; about 130 um for scan_clk) to the
