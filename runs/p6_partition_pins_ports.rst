@@ -57,4 +57,27 @@ iterations, in 1 h 52 min with a peak of 27.0 GB::
     [INFO DRT-0199]   Number of violations = 21.
     [INFO DRT-0199]   Number of violations = 0.
 
+The final database, GDS and the views (LEF, Liberty at SS, TT and FF, netlist, SPEF) were then
+written (``make gds-port views-port``).
+
+Sign-off items on the routed P6 (run S3, partial)
+-------------------------------------------------
+
+``signoff run signoff/sch_port.toml --only slack,electrical,routing,drc -j 12`` on the routed P6 (the
+other checks were not run in this session; the verdict of a partial run is no sign-off)::
+
+    OPEN  electrical   11 of 13 items passed: slew/func/SS and slew/shift/SS, 1 pin over
+                       (time_value[19]$_DFF_P_/D 339.2 ps, at most 320); port_buffers passes
+    OPEN  slack        29 of 33 items passed: setup/func/SS -19.1 ps (18 of 21,456 endpoints,
+                       time_value into u_control.u_gate_engine.change_time); hold/shift -12.0 ps
+                       at SS, -10.1 at TT, -9.9 at FF (53 ring inputs); hold in func met at SS,
+                       TT and FF
+    FAIL  drc          3 of 4 items passed: no marker beyond a stock block's; the pending row for
+                       the M5.S.1 markers fails because nothing fails under it, and is removed
+    PASS  routing      6 of 6 items passed
+
+Against S1 on P5: the four M5.S.1 markers, the 129 ports without a buffer, 65 of the 66 slew pins
+and every functional hold miss are gone. The setup miss at SS is new (-19.1 ps; S1 had +1.6), on the
+switch-time registers; its path is not yet analysed.
+
 The top has not been built on P6's views yet: S2's figures all come from the views of P5.

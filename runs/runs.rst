@@ -62,7 +62,8 @@ C1     both        CI                                                           
 =====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the
-first of the top, on the routed top of run T3; their figures are in runs/signoff.csv. Records: P5
+first of the top, on the routed top of run T3; their figures are in runs/signoff.csv. S3 ran slack,
+electrical, routing and DRC only, on the routed partition of run P6 (record P6). Records: P5
 (partition clock tree, routing, ECO), T1 and T2 (top clock trees and global route), T3 (the top
 routed, and S2), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
 work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), in

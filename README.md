@@ -15,22 +15,24 @@ T3). Both runs say SIGNOFF FAIL, on the items listed below and in `signoff/pendi
 simulation, equivalence, clock trees, IR drop, power and the mutant bar pass at the top. Most of the
 misses come from the partition as routed in run P5: pins 12 nm beside its M5 straps, ports without a
 buffer, and MAC and chain inputs that it does not hold for its own clock tree while the top has no row
-to delay them in. Run P6 takes the partition again with those three fixed; it has reached global
-route with setup and hold met there, and its detailed route, sign-off run and a top built on it are
-next. S1 and S2 come from the flow of commit bc250ff; from commit 34a761d on, `make` builds the
+to delay them in. Run P6 takes the partition again with those three fixed: routed with no router
+violation, its partial sign-off run S3 (slack, electrical, routing, DRC) shows no DRC marker, every
+port buffered, one slew pin, hold met in func mode, -12.0 ps of hold in shift on 53 ring inputs and
+-19.1 ps of setup at SS on 18 endpoints. Its whole sign-off run and a top built on its views are next. S1 and S2 come from the flow of commit bc250ff; from commit 34a761d on, `make` builds the
 partition of P6. The RTL is frozen at commit 56e7283.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the RTL of commit 56e7283; the records are in
-[runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S2 the top's
+[runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S3 a partial one
+(slack, electrical, routing, DRC) on the partition of run P6, S2 the top's
 (layout of run T3, on the views of P5); "flat" figures come from the project's own checks on those two
 layouts together.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: setup met in both modes at SS, TT and FF, worst +1.6 ps; top: -19.2 ps at SS on 4 request inputs; flat: -168.1 ps at SS on 306 request inputs (open) | S1, S2, own check flat_timing |
-| hold at SS, TT and FF in both modes | met | partition: -13.0 ps at FF, -5.2 ps at TT, -25.9 ps in shift at SS; top: -121.4 ps at SS on the 328 MAC inputs and -172.8 ps in shift on the partitions' chain inputs (open) | S1, S2 |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: setup met in both modes at SS, TT and FF, worst +1.6 ps (P5); P6: -19.1 ps at SS on 18 endpoints (open); top: -19.2 ps at SS on 4 request inputs; flat: -168.1 ps at SS on 306 request inputs (open) | S1, S3, S2, own check flat_timing |
+| hold at SS, TT and FF in both modes | met | partition: -13.0 ps at FF, -5.2 ps at TT, -25.9 ps in shift at SS (P5); P6: met in func, -12.0 ps in shift at SS on 53 ring inputs; top: -121.4 ps at SS on the 328 MAC inputs and -172.8 ps in shift on the partitions' chain inputs (open) | S1, S3, S2 |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
@@ -38,13 +40,13 @@ layouts together.
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | S2 |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles | make xcheck |
 | scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the routed top | make scan-sim-port, scan-sim-top (T3) |
-| DRC | no class beyond a stock block's | partition: 4 markers of M5.S.1 at south pins beside the M5 straps; top: 8 of M5.S.1 at the same kind of pins (open) | S1, S2 |
+| DRC | no class beyond a stock block's | partition: 4 markers of M5.S.1 at south pins beside the M5 straps (P5), none on P6; top: 8 of M5.S.1 at the same kind of pins (open) | S1, S3, S2 |
 | LVS | clean | partition and top clean | S1, S2 |
-| routing, grid, placement | clean | partition clean; top: 80 M5 spacing violations at partition pins beside the straps (open) | S1, S2 |
+| routing, grid, placement | clean | partition clean (P5; routing on P6 too); top: 80 M5 spacing violations at partition pins beside the straps (open) | S1, S3, S2 |
 | insertion delay | at most 600 ps per domain | partition alone 466 ps from its pin; flat at SS: core_clk 741 ps, ring_clk 690 ps, scan_clk 994 ps (open) | S1, own check clock_report |
 | skew | at most 100 ps | partition alone 46 ps; flat at SS: core_clk 247 ps, ring_clk 225 ps, each partition 49.5 ps within itself (open) | S1, own check clock_report |
-| hold buffers | under 8% of cell area per level | partition 0.94%, top 11.34% (open) | own check cell_mix |
-| SLVT share | at most 25% of cells | partition 10.68%, top 6.18% | own check cell_mix |
+| hold buffers | under 8% of cell area per level | partition 0.94% (P5), top 11.34% (open) | own check cell_mix |
+| SLVT share | at most 25% of cells | partition 10.68% (P5), top 6.18% | own check cell_mix |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.22%, top 0.95% | S1, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
@@ -76,16 +78,14 @@ the partition's hand-off views, one whole sign-off run at each level (S1, S2), t
 checks run on the routed levels (flat timing, clock insertion and skew, cell mix, TT hold report), and
 CI.
 
-Open, with the items in `signoff/pending`: the partition's hold at FF and TT, its slew and port
-buffers, and its pins beside the M5 straps (run S1), which also give the top its routing and DRC
-misses (S2); the top's hold at the MAC and chain inputs and the 856 south ports without a top buffer
+Open, with the items in `signoff/pending`: the partition's setup at SS (-19.1 ps) and shift hold
+(-12.0 ps) and one slew pin on P6 (S3), whose whole run is still to come; the top's routing and DRC
+misses at the P5 partition's pins beside the M5 straps (S2); the top's hold at the MAC and chain inputs and the 856 south ports without a top buffer
 (no top row lies beside them); the top's setup on four request inputs; clock insertion and skew across
 the hierarchy (core_clk 741 ps and 247 ps flat), since flat the partitions' flops come 320 to 380
 ps after their clock pins against 206 ps in the partition's views (each pin drives a 90 um wire to a
 clock mux near the partition's middle); flat timing; the top's hold-buffer area (11.34%); and the partition's mutant bar
-(25 of 30). Run P6 (partition pins clear of the straps, port buffers, inputs held for the partition's
-own tree, hold at TT) reached global route with setup -0.48 ps and hold +7.61 ps at SS, TT and FF;
-its detailed route, sign-off run and a top built on its views are next. `make ci` from an empty build
+(25 of 30). The top is next built on P6's views. `make ci` from an empty build
 took 73 minutes on the last CI run, most of it in the mutant runs and the placement of both levels.
 
 ## Documents
