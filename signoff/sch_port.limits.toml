@@ -33,3 +33,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.250]
+
+# outline at RTL freeze: the synthesized partition at 58% utilization, 1:2
+[[goal]]
+figure = "die_area_um2"
+max = 17500

@@ -86,3 +86,9 @@ max = 12
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 99
+
+# outline at RTL freeze: eight partitions at 58% utilization and 1:2 in one south row, channels,
+# the north band, about 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 240000
