@@ -114,7 +114,7 @@ run-floorplan-top:
 
 # global placement, chain stitching, repair and detailed placement
 place_inputs_port = build/sch_port/floorplan.odb $(PORT_SDC) $(common_tcl) \
-  flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+  flow/sch_port/clock_roots.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 place_inputs_top = build/sch_top/floorplan.odb $(TOP_SDC) $(common_tcl) \
   $(PORT_VIEWS)/sch_port_ss.lib \
   flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl

@@ -242,7 +242,9 @@ if {$level == "sch_top"} {
   source flow/south_nets.tcl
 }
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# The partition keeps 20 ps for the detailed route, which took 19 ps from the gate engine's time
+# compare on P6 (run S3).
+repair_timing -setup -setup_margin [expr {$level == "sch_port" ? 20 : 0}] -repair_tns 100
 # The top's MAC inputs need about 200 ps of delay each at the fast corner, because the partition
 # captures them behind its own tree, so the platform's delay cells serve the top's hold repair.
 if {$level == "sch_top"} {

@@ -44,14 +44,15 @@ global_route -congestion_iterations 50 \
 # repair on global-route parasitics, then route the moved nets again
 if {$level == "sch_port"} {
   estimate_parasitics -global_routing
-  # margins for the detailed route, which ran the scan-enable repeaters' inputs over the limit (run S1)
-  repair_design -slew_margin 20 -cap_margin 10
+  # margins for the detailed route, which ran the scan-enable repeaters' inputs over the limit (run
+  # S1) and a time register's input to 339 ps (run S3)
+  repair_design -slew_margin 30 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_repair.rpt
 
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -setup -setup_margin 20 -repair_tns 100
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
   global_route -start_incremental
   detailed_placement
