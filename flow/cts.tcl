@@ -31,13 +31,63 @@ if {$level == "sch_top"} {
   }
 }
 
+# The partition's clock muxes keep their places beside the clock pins: the tree builder otherwise moves
+# them to the middle of their sinks (85 um on the first P7 tree). Each mux, and the gate that joins
+# scan_clk and test_mode, drives the wire to its tree's root through a BUFx24 beside it, since the
+# tree builder leaves that wire unbuffered (AO21x2 into 17 fF: 145 ps of slew on the P7 trial).
+if {$level == "sch_port"} {
+  set clock_roots {}
+  foreach clock {core_clk ring_clk port_clk scan_clk} {
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[regsub {^AO21x1_} [[$inst getMaster] getName] AO21x2_ stronger]} {
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+      }
+      lappend clock_roots $inst
+    }
+  }
+  set root_buffers {}
+  set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+  foreach inst $clock_roots {
+    set net [[$inst findITerm Y] getNet]
+    set name [$net getName]_root
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend root_buffers $buffer
+  }
+  global_connect
+  detailed_placement
+  foreach inst [concat $clock_roots $root_buffers] {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # clock wires on the upper layers, whose resistance is a third of the platform's default
 set clock_layer [expr {$level == "sch_top" ? "M6" : "M5"}]
 set_wire_rc -clock -layer $clock_layer
+# The partition's tree is built of SLVT buffers: in LVT its flops came 320 to 435 ps after the pin on
+# the P7 trials, in SLVT 268 to 369.
+if {$level == "sch_port"} {
+  set root_buffer BUFx12_ASAP7_75t_SL
+  set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+} else {
+  set root_buffer BUFx12_ASAP7_75t_L
+  set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+}
 clock_tree_synthesis -sink_clustering_enable -balance_levels \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -repair_clock_nets
+  -root_buf $root_buffer -buf_list $tree_buffers -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # each SRAM goes on the nearest buffer one level above the leaves of its own tree
