@@ -33,8 +33,10 @@ if {$level == "sch_top"} {
 
 # The partition's clock muxes keep their places beside the clock pins: the tree builder otherwise moves
 # them to the middle of their sinks (85 um on the first P7 tree). Each mux, and the gate that joins
-# scan_clk and test_mode, drives the wire to its tree's root through a BUFx24 beside it, since the
-# tree builder leaves that wire unbuffered (AO21x2 into 17 fF: 145 ps of slew on the P7 trial).
+# scan_clk and test_mode, drives a BUFx24 beside it, since the tree builder leaves the wire to its
+# root unbuffered (AO21x2 into 17 fF: 145 ps of slew on a P7 trial). A second BUFx24 at the centre of
+# the sinks is the tree's root: rooted at the edge, the clock-gated subtrees came 80 ps after the
+# ungated flops and hold repair ran out of buffers.
 if {$level == "sch_port"} {
   set clock_roots {}
   foreach clock {core_clk ring_clk port_clk scan_clk} {
@@ -48,9 +50,8 @@ if {$level == "sch_port"} {
   }
   set root_buffers {}
   set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-  foreach inst $clock_roots {
-    set net [[$inst findITerm Y] getNet]
-    set name [$net getName]_root
+  proc add_root_buffer {net name x y} {
+    set block [ord::get_db_block]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     foreach iterm [$net getITerms] {
@@ -59,13 +60,37 @@ if {$level == "sch_port"} {
         $iterm connect $output
       }
     }
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    lassign [$inst getLocation] x y
+    set buffer [odb::dbInst_create $block $::buffer_master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    lappend root_buffers $buffer
+    return $buffer
+  }
+  set ::buffer_master $buffer_master
+  foreach inst $clock_roots {
+    set net [[$inst findITerm Y] getNet]
+
+    # centre of the sinks, where the tree starts, as it did with the mux there (runs P5 and P6)
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    lassign [$inst getLocation] x y
+    set name [$net getName]_root
+    lappend root_buffers [add_root_buffer $net $name $x $y]
+    if {$count > 8} {
+      set centre [add_root_buffer [$block findNet ${name}_net] ${name}_centre \
+        [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+      lappend root_buffers $centre
+    }
   }
   global_connect
   detailed_placement
@@ -300,7 +325,7 @@ repair_timing -setup -setup_margin [expr {$level == "sch_port" ? 20 : 0}] -repai
 if {$level == "sch_top"} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 }
-repair_timing -hold -hold_margin 10 -max_buffer_percent [expr {$level == "sch_top" ? 25 : 10}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 global_connect
 detailed_placement
 optimize_mirroring

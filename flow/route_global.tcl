@@ -53,7 +53,7 @@ if {$level == "sch_port"} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 20 -repair_tns 100
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 25
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_timing.rpt
