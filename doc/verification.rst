@@ -110,9 +110,9 @@ run             drives                                        checks beyond the 
                 frame held across an express window, express
                 frames inside a hold window, a plain close
                 with the MAC preempting, a slow port clock
-``timestep``    forward (2.4 s) and backward (1 s) steps      events against the model, ``STATUS`` (hold, 5, S2, T1, T3,
-                with every port busy, a step back into a      phase, gates) after each step search        T12, B2
-                closed window, frames on the wire across a
+``timestep``    forward (2.4 s) and backward (1 s) steps      events against the model, ``STATUS``        5, S2, T1, T3,
+                with every port busy, a step back into a      (hold, phase, gates) after each step        T12, B2
+                closed window, frames on the wire across a    search
                 step, a rate change, a port with its gate
                 list on and no list past 2^26 ns, a list
                 armed with its base ahead across the step
@@ -208,6 +208,10 @@ ring                               a packet comes back unserved, differs from a 
                                    back with a hop other than 0 (served) or its hop less 9 modulo 16
                                    (unserved)
 uncontended latency                an uncontended request of the workload waits more than 12 cycles
+status pacing                      a grant reaches the MAC (its switch time plus ``GRANT_LEAD_NS``) less
+                                   than 2 ns after the wire-free time that a MAC status of its kind
+                                   gives: the completion time plus the transmit times of the frames of
+                                   that kind still outstanding
 =================================  =====================================================================
 
 The 8-cycle grace after ``port_rst_n`` falls covers the port-down synchronizer and the two registers
@@ -216,6 +220,19 @@ table, and a request for a stream that the ring never wrote is matched on its in
 write that passes a node unserved while the core domain is in reset is reported and not counted as a
 failure, because a node accepts no access while its core side is in reset. An unserved ring check
 always fails.
+
+The status pacing check follows the Wire projection section: a status moves the projection of its
+kind to at least the wire-free time above, and no frame of that kind is granted while the projection
+is later than now + lead. The partition sees switch time six cycles after the pin and its grant is on
+``gnt_data`` three cycles after the check, while the lead counts only 8 ns for these nine cycles, so a
+frame reaches the MAC at least 3 ns after the projection. One nanosecond of that is left for the
+rounding of transmit times, which the testbench computes from its copies of ``NS_PER_BYTE`` and
+``WIRE_OVERHEAD``. A status counts from 100 ns after it leaves the MAC. The check drops its bounds and
+leaves the frames in flight out of its sums at a time step, at a core or port reset and at the start of
+a ring write of ``PORT_CTRL``, ``GRANT_LEAD_NS``, ``NS_PER_BYTE`` or ``WIRE_OVERHEAD``. Frames requested
+or granted before 64 cycles after the step or the reset's release, or 400 cycles after the start of
+the write, are left out too. Every run prints the number of grants that the check judged and the least
+slack among them.
 
 A directed run also fails when an event differs from the next expected event of its port, when an event
 is left over or missing at the end, when a request never got a credit or a ring access never finished by
@@ -292,7 +309,9 @@ copies of ``sch_port``, so a scenario on any port can catch it. At the top level
 (for example ``u_port_6``) and is caught only by a scenario on that port, so the directed cases spread
 their elements over the eight ports.
 
-The partition mutants below survive, and no test is planned for them.
+The status pacing check catches ``in_time[3]`` of ``port_status_fifo`` stuck at 0, which moves every
+completion time with bit 3 set 8 ns earlier: a hand-made copy of the mutant fails nine of the twelve
+runs (record B3). The partition mutants below survive, and no test is planned for them.
 
 ========================================  ==============================================================
 mutant                                    reason
@@ -303,22 +322,21 @@ mutant                                    reason
 ``port_lookahead``: ``contains`` stuck    Only the recorded close of a class that is closed at the
 at 0 in ``close_point``                   reference time changes. That class is ineligible through its
                                           open bit, so its close is never compared.
-``port_status_fifo``: ``in_time[3]``      The completion time moves 8 ns earlier. The overrun check uses
-stuck at 0                                bits 29:6, which do not change, and the projection correction
-                                          moves by at most 8 ns, well inside the 100 ns margin that every
-                                          case keeps. Catching it needs grant times checked to the cycle.
 ``sync_reset``: ``stage_second`` of the   The ring reset is asserted one ring_clk edge late, and from the
-partition ring reset never reset          second edge on the state is the same. It shows only when a packet
-                                          reaches a partition node in that one ring cycle. Test mode
-                                          bypasses the synchronizer, so the test-mode phase cannot see it.
+partition ring reset never reset          second edge on the state is the same. It shows only as a write
+                                          that a partition node took in the ring cycle before the reset
+                                          being performed. The specification does not fix the ring edge
+                                          at which a taken packet's access begins, so the testbench
+                                          cannot tell this from a node that starts its access one edge
+                                          earlier. Test mode bypasses the synchronizer, so the test-mode
+                                          phase cannot see it either.
 ``port_event_queue``: reset value of      The crossbar and the partition leave reset on the same core
 ``req_hold`` stuck at 0                   edge, and the queue manager holds no credits while
                                           ``gnt_ready`` is low, so no request can arrive in reset.
 ``port_gate_engine``: bit 0 of the        The assignment in the divide state in the cycle in which the
 ``CHANGE_BACK`` constant inverted in      divider finishes already uses the final remainder, so the
 ``change_cycle_start``                    stored value is the same. The proof did not settle within its
-                                          time, so it counts as a survivor, and the partition's all draw
-                                          is 25 of 30 (a listed miss).
+                                          time, so it counts as a survivor.
 ========================================  ==============================================================
 
 The top's remaining survivors are a found-cycle inversion that cancels itself, the status FIFO's

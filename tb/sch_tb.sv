@@ -22,6 +22,18 @@ module sch_tb;
   // mac_hold must be released within a few port_clk cycles of port_rst_n falling
   localparam real HOLD_RELEASE_NS = 30.0;
 
+  // A MAC status word is taken as acted on 100 ns after it leaves the MAC. The partition sees switch
+  // time six cycles after the pin and its grant leaves three cycles after the check, nine cycles in
+  // all, while its lead counts 8 ns for them, so a grant reaches the MAC at least 3 ns after the
+  // projection. One of those is left for the rounding of transmit times.
+  localparam real STATUS_SETTLE_NS = 100.0;
+  localparam longint PACE_SLACK_NS = 2;
+
+  // grants within this many cycles of a step, a reset or a write of PORT_CTRL, GRANT_LEAD_NS,
+  // NS_PER_BYTE or WIRE_OVERHEAD are not paced by a status bound
+  localparam longint PACE_RESTART_CYCLES = 64;
+  localparam longint PACE_REGISTER_CYCLES = 400;
+
   // stimulus opcodes
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_REQUEST = 8'h01;
@@ -299,6 +311,23 @@ module sch_tb;
   int     first_unanswered = 0;
   int     resets_released = 0;
 
+  // pacing after a MAC status
+  typedef struct packed {
+    logic        counted;
+    logic [31:0] transmit;
+  } sent_t;
+
+  sent_t       sent [PORTS][2][$];
+  longint      pace_epoch [PORTS];
+  bit          bound_valid [PORTS][2];
+  longint      bound_ns [PORTS][2];
+  longint      pending_bound [PORTS][2][$];
+  real         pending_due [PORTS][2][$];
+  logic [15:0] ns_per_byte [PORTS];
+  logic [5:0]  wire_overhead [PORTS];
+  int          paced_grants = 0;
+  longint      pace_slack_least = longint'(1) << 40;
+
   // ring queue
   ring_op_t ring_queue [$];
   bit       ring_busy = 1'b0;
@@ -341,6 +370,13 @@ module sch_tb;
       drain_wait[p] = 1'b0;
       drain_from[p] = 0.0;
       first_port_pending[p] = 1'b0;
+      pace_epoch[p] = 0;
+      ns_per_byte[p] = 16'h0CCD;
+      wire_overhead[p] = 6'd20;
+      for (int kind = 0; kind < 2; kind++) begin
+        bound_valid[p][kind] = 1'b0;
+        bound_ns[p][kind] = 0;
+      end
     end
     for (int l = 0; l < LANES; l++) begin
       credits[l] = 0;
@@ -374,6 +410,108 @@ module sch_tb;
     $display("BENCH PASS");
     $finish;
   endtask
+
+  // pacing after a MAC status: a status of kind K moves the projection of kind K to at least its
+  // completion time plus the transmit times of the frames still outstanding in K
+  function automatic longint frame_transmit(input int port, input int length);
+    longint product;
+    product = ((longint'(length) + longint'(wire_overhead[port])) * longint'(ns_per_byte[port])) >>> 12;
+    return product > 65535 ? 65535 : product;
+  endfunction
+
+  task automatic pace_restart(input int port, input longint until_cycle);
+    for (int kind = 0; kind < 2; kind++) begin
+      bound_valid[port][kind] = 1'b0;
+      pending_bound[port][kind].delete();
+      pending_due[port][kind].delete();
+      for (int i = 0; i < sent[port][kind].size(); i++) begin
+        sent[port][kind][i].counted = 1'b0;
+      end
+    end
+    if (until_cycle > pace_epoch[port]) begin
+      pace_epoch[port] = until_cycle;
+    end
+  endtask
+
+  task automatic pace_grant(input int port, input bit express, input request_t request);
+    int kind;
+    longint slack;
+    sent_t frame;
+    kind = int'(express);
+    frame.counted = cycle >= pace_epoch[port] && longint'(request.issue_cycle) >= pace_epoch[port];
+    frame.transmit = 32'(frame_transmit(port, int'(request.length)));
+    if (bound_valid[port][kind]) begin
+      slack = switch_now() + longint'(lead_ns[port]) - bound_ns[port][kind];
+      paced_grants++;
+      if (slack < pace_slack_least) begin
+        pace_slack_least = slack;
+      end
+      if (slack < PACE_SLACK_NS) begin
+        fail($sformatf("port %0d grants ingress %0d class %0d for the MAC at %0d ns, %0d ns after the wire is free by the last MAC status (at least %0d)",
+                       port, request.lane, request.class_id, switch_now() + longint'(lead_ns[port]), slack, PACE_SLACK_NS));
+      end
+    end
+    sent[port][kind].push_back(frame);
+  endtask
+
+  task automatic pace_status(input int port, input bit express, input logic [23:0] finish);
+    int kind;
+    sent_t frame;
+    longint now_ns;
+    longint bound;
+    kind = int'(express);
+    if (sent[port][kind].size() == 0) begin
+      return;
+    end
+    frame = sent[port][kind].pop_front();
+    if (!frame.counted) begin
+      return;
+    end
+    now_ns = switch_now();
+    bound = (now_ns & ~longint'(64'hFF_FFFF)) | longint'(finish);
+    if (bound > now_ns) begin
+      bound = bound - (longint'(1) << 24);
+    end
+    for (int i = 0; i < sent[port][kind].size(); i++) begin
+      if (sent[port][kind][i].counted) begin
+        bound = bound + longint'(sent[port][kind][i].transmit);
+      end
+    end
+    pending_bound[port][kind].push_back(bound);
+    pending_due[port][kind].push_back($realtime + STATUS_SETTLE_NS);
+  endtask
+
+  task automatic report_pacing();
+    if (paced_grants == 0) begin
+      $display("no grant was paced by a MAC status bound");
+    end else begin
+      $display("grants paced by a MAC status bound %0d, least slack %0d ns", paced_grants, pace_slack_least);
+    end
+  endtask
+
+  task automatic pace_settle();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        while (pending_due[p][kind].size() > 0 && pending_due[p][kind][0] <= $realtime) begin
+          longint bound;
+          bound = pending_bound[p][kind].pop_front();
+          void'(pending_due[p][kind].pop_front());
+          if (!bound_valid[p][kind] || bound > bound_ns[p][kind]) begin
+            bound_ns[p][kind] = bound;
+          end
+          bound_valid[p][kind] = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_pace
+    always @(posedge port_clk[p]) begin
+      if (armed && !scan_phase && mac_status_valid[p]) begin
+        pace_status(p, mac_status_express[p], mac_status_time[24*p +: 24]);
+      end
+    end
+  end
 
   // run selection and stimulus files
   initial begin
@@ -568,6 +706,7 @@ module sch_tb;
           fail($sformatf("port %0d grants before its MAC has reported empty after a reset", port));
         end
         answer(port, kind, ingress, class_id, request);
+        pace_grant(port, express, request);
         if (longint'(request.issue_cycle) > port_ctrl_changed[port]
             && express != (port_ctrl[port][1] && port_ctrl[port][8 + class_id])) begin
           fail($sformatf("port %0d grants ingress %0d class %0d with express %0d, PORT_CTRL is %08h", port,
@@ -631,6 +770,12 @@ module sch_tb;
       if (op.address == 16'h001) begin
         lead_ns[port] = op.data[15:0];
       end
+      if (op.address == 16'h004) begin
+        ns_per_byte[port] = op.data[15:0];
+      end
+      if (op.address == 16'h005) begin
+        wire_overhead[port] = op.data[5:0];
+      end
     end
   endtask
 
@@ -661,6 +806,9 @@ module sch_tb;
         time_fp = {operand[47:0], 16'h0000};
         time_step <= 1'b1;
         time_step_value <= operand[47:0];
+        for (int p = 0; p < PORTS; p++) begin
+          pace_restart(p, cycle + PACE_RESTART_CYCLES);
+        end
       end
       OP_TIME_RATE: begin
         time_rate <= operand[19:0];
@@ -672,11 +820,15 @@ module sch_tb;
             core_rst_n <= 1'b0;
             core_reset_edge = edge_count;
             core_reset_left = int'(operand[20:5]);
+            for (int p = 0; p < PORTS; p++) begin
+              pace_restart(p, cycle + longint'(operand[20:5]) + PACE_RESTART_CYCLES);
+            end
           end
           2'd1: begin
             port_rst_n[port] <= 1'b0;
             port_reset_edge[port] = edge_count;
             port_reset_left[port] = int'(operand[20:5]);
+            pace_restart(port, cycle + longint'(operand[20:5]) + PACE_RESTART_CYCLES);
           end
           2'd2: begin
             ring_rst_n <= 1'b0;
@@ -710,6 +862,8 @@ module sch_tb;
           lead_ns[p] = 16'(LEAD_RESET_NS);
           port_ctrl[p] = 32'h1;
           port_ctrl_changed[p] = cycle;
+          ns_per_byte[p] = 16'h0CCD;
+          wire_overhead[p] = 6'd20;
         end
       end
     end
@@ -810,6 +964,8 @@ module sch_tb;
     end
 
     if (armed && !scan_phase) begin
+      pace_settle();
+
       // grant bus and credits
       if (!ready) begin
         if (grants != '0) begin
@@ -981,6 +1137,10 @@ module sch_tb;
         end
         ring_request_toggle <= ~ring_request_toggle;
         ring_busy = 1'b1;
+        if (ring_current.write && ring_current.hop >= 1 && ring_current.hop <= 8
+            && ring_current.address inside {16'h000, 16'h001, 16'h004, 16'h005}) begin
+          pace_restart(int'(ring_current.hop) - 1, cycle + PACE_REGISTER_CYCLES);
+        end
         core_reset_seen = !core_rst_n || !ready;
         if (first_ring_pending) begin
           first_ring_pending = 1'b0;
@@ -1040,6 +1200,7 @@ module sch_tb;
         fail($sformatf("no request to port %0d followed its reset release", p));
       end
     end
+    report_pacing();
     $display("requests %0d, grants %0d, rejects %0d, overruns %0d, drops %0d, events per port %0d %0d %0d %0d %0d %0d %0d %0d",
              requests_issued, kind_count[0], kind_count[1], kind_count[2], kind_count[3], events_seen[0], events_seen[1], events_seen[2], events_seen[3], events_seen[4],
              events_seen[5], events_seen[6], events_seen[7]);
@@ -1350,6 +1511,7 @@ module sch_tb;
     end
     $display("requests %0d, grants %0d, rejects %0d, overruns %0d, drops %0d, uncontended requests measured %0d",
              requests_issued, kind_count[0], kind_count[1], kind_count[2], kind_count[3], probes_counted);
+    report_pacing();
     $display("FIGURE request_to_grant_cycles %0d", worst_latency);
     $display("FIGURE line_rate_pct %0.2f", lowest);
     pass();
