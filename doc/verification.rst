@@ -105,7 +105,8 @@ run             drives                                        checks beyond the 
 ``gates``       long frames against one closing gate, short   events against the model                    1, 3, S3, S6,
                 toggling entries (10 ns) beside an                                                        T8, T13
                 always-open class, a close beyond two
-                entries, a cyclic-queuing window
+                entries, a cyclic-queuing window, a close
+                at the start of the next list cycle
 ``preempt``     express frames overtaking a preemptable       events against the model                    6, S4, T2, T11
                 frame held across an express window, express
                 frames inside a hold window, a plain close

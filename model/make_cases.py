@@ -328,6 +328,11 @@ def gates():
     case.gate_list(5, base, 4000, [(0xFF, 0, 2000), (0xFF, 3, 2000)])
     assert case.ring_free < setup_end
 
+    # class 5 closed only in entry 0 on egress 6, so a scan that starts in entry 1 finds its close at
+    # the start of the next cycle; this list is written while the others start
+    case.port_write(6, sm.PORT_CTRL, 0x5)
+    case.gate_list(6, base, 1000, [(0xDF, 0, 100), (0xFF, 0, 500), (0xFF, 0, 400)])
+
     start = setup_end + 800
     for lane in range(4):
         case.request(start, lane, 0, lane, 1522)
@@ -347,6 +352,12 @@ def gates():
     case.request(close_3 - 120, 7, 3, 9, 1530)
 
     case.request(start, 7, 4, 0, 200)
+
+    # A class 5 frame that would run past the close at the cycle end waits for the next cycle, so the
+    # class 1 frame asked with it goes first.
+    wrap = case.cycle_at(base + 6400)
+    case.request(wrap, 1, 6, 5, 855)
+    case.request(wrap, 2, 6, 1, 200)
 
     cqf = base + 2 * 4000
     case.request(case.cycle_at(cqf + 500), 0, 5, 3, 200)
