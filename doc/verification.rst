@@ -312,7 +312,9 @@ their elements over the eight ports.
 
 The status pacing check catches ``in_time[3]`` of ``port_status_fifo`` stuck at 0, which moves every
 completion time with bit 3 set 8 ns earlier: a hand-made copy of the mutant fails nine of the twelve
-runs (record B3). The partition mutants below survive, and no test is planned for them.
+runs (record B3). In the control draw, the gates case's frame that would run past a close at the
+start of the next list cycle catches ``first_terminal`` inverted in ``port_lookahead``. The partition
+mutants below survive, and no test is planned for them.
 
 ========================================  ==============================================================
 mutant                                    reason

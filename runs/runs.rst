@@ -54,8 +54,8 @@ T3     sch_top     detailed     -19.2     4 end-        -121.4  none      80    
                                                         -172.8            8 deck
                                                         shift
 B1     both        testbench                                                     12 of 12 runs pass after the fixes in the record
-B3     sch_port    testbench                                                     12 of 12 runs pass with the status pacing check; a hand-made
-                                                                                 copy of the in_time[3] mutant fails 9 of them
+B3     sch_port    testbench                                                     12 of 12 runs pass with the status pacing check and the new
+                                                                                 gates element; hand-made copies of two survivors fail
 C1     both        CI                                                            .ci/run from a fresh clone with an empty HOME and an
                                                                                  empty build folder passed in 92 minutes: 54 for lock,
                                                                                  design, bench and mutants of both levels (on a shared
@@ -68,6 +68,6 @@ first of the top, on the routed top of run T3; their figures are in runs/signoff
 electrical, routing and DRC only, on the routed partition of run P6 (record P6). Records: P5
 (partition clock tree, routing, ECO), T1 and T2 (top clock trees and global route), T3 (the top
 routed, and S2), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
-work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check), in
+work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check and the list-cycle case), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.
