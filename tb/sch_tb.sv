@@ -29,8 +29,8 @@ module sch_tb;
   localparam real STATUS_SETTLE_NS = 100.0;
   localparam longint PACE_SLACK_NS = 2;
 
-  // grants within this many cycles of a step, a reset or a write of PORT_CTRL, GRANT_LEAD_NS,
-  // NS_PER_BYTE or WIRE_OVERHEAD are not paced by a status bound
+  // frames requested or granted within this many cycles of a step or a reset's release, or of the
+  // start of a write of PORT_CTRL, GRANT_LEAD_NS, NS_PER_BYTE or WIRE_OVERHEAD, give no status bound
   localparam longint PACE_RESTART_CYCLES = 64;
   localparam longint PACE_REGISTER_CYCLES = 400;
 
