@@ -226,7 +226,8 @@ The status pacing check follows the Wire projection section: a status moves the 
 kind to at least the wire-free time above, and no frame of that kind is granted while the projection
 is later than now + lead. The partition sees switch time six cycles after the pin and its grant is on
 ``gnt_data`` three cycles after the check, while the lead counts only 8 ns for these nine cycles, so a
-frame reaches the MAC at least 3 ns after the projection. One nanosecond of that is left for the
+frame reaches the MAC at least 3 ns after the projection while switch time runs at the nominal rate
+or faster (no case slows it). One nanosecond of that is left for the
 rounding of transmit times, which the testbench computes from its copies of ``NS_PER_BYTE`` and
 ``WIRE_OVERHEAD``. A status counts from 100 ns after it leaves the MAC. The check drops its bounds and
 leaves the frames in flight out of its sums at a time step, at a core or port reset and at the start of
