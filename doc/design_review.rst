@@ -122,3 +122,39 @@ T15  A late acknowledge after a ring reset       minor     After a ring reset a 
      serves a new access, and a packet is                  packets pass with done 0 while the node's core
      accepted during a core reset                          domain is in reset
 ===  ==========================================  ========  =====================================================  =============================
+
+Review of the clock structure change
+------------------------------------
+
+After the first routed top (run T3) measured the partitions' flops about 150 ps after the top's, the
+plan was changed: each partition clock mux stands beside its pin, the top gets rows along the south
+edge, and the hold at the partition boundary is assigned. One reviewer, given the requirements and the
+changed plan only, worked the cases below.
+
+===  ==========================================  ========  =====================================================  =============================
+#    failing case                                severity  fix                                                    covered by
+===  ==========================================  ========  =====================================================  =============================
+C1   A trunk of 300 ps plus a partition tree     serious   The partition's tree starts at a buffer at the centre  own check clock_report, flat,
+     of 369 ps rooted at the north edge reaches            of its sinks, fed from a buffer beside the mux; the    on the routed top built on
+     a partition flop after 669 ps                         trunk budget is what remains of 600 ps after the       run P7's views
+                                                           partition's latency as built
+C2   A partition spread of 101 ps plus 20 ps of  serious   The partition's spread is held near 50 ps (run P7's    own check clock_report, flat
+     trunk mismatch exceeds the 100 ps skew                trees) and the trunks are balanced to within 10 ps
+     limit across the hierarchy
+C3   In shift, the ring and port trees behind    serious   The tree builder delays the scan legs of the ring and  run P7 record: arrival of every
+     the shared scan gate arrive about 240 ps              port muxes to the core tree's latency (run P7 at the   domain's flops on scan_clk;
+     before the core tree                                  clock tree stage: core 498 to 556 ps, ring 519 to      own check clock_report in shift
+                                                           524, port 524 to 544)
+C4   A chain input delivered 30 ps after the     serious   The partition's flow counts the chain inputs from the  partition sign-off, shift hold
+     mean scan flop misses hold at a chain head            mean scan flop and adds the delay for chain heads      at SS, TT and FF; flat timing
+     that is clocked later than the mean                   clocked after it; the top's scan inputs keep their     in shift
+                                                           30 ps minimum input delay. A lock-up latch behind
+                                                           each chain input was not taken, since the spread
+                                                           above the mean is a few tens of ps
+C5   The south rows and the partition both       minor     The partition alone delays the MAC inputs (its port    partition sign-off, func hold;
+     claim the MAC inputs' hold delay                      tree is rooted at the south pin); the south rows hold  top cell mix
+                                                           the top's port buffers
+C6   The south rows have no supply rails or      minor     The rows are a whole number of row pairs and get       floorplan and scan check; early
+     straps and shift the partitions off the               rails, straps and taps like the band                   sign-off grid check of the top
+     row grid
+===  ==========================================  ========  =====================================================  =============================
