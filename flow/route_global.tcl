@@ -54,6 +54,9 @@ if {$level == "sch_port"} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 20 -repair_tns 100
   repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+  # timing repair takes repeaters off long nets again (run P7: an input buffer into time_value[6] D
+  # at 475 ps of slew, as time_value[19] in S3)
+  repair_design -slew_margin 30 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_timing.rpt

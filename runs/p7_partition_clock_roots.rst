@@ -1,0 +1,54 @@
+P7: the partition's clock roots at its pins
+===========================================
+
+Flat on the routed top of run T3 the partitions' flops came 320 to 380 ps after their clock pins,
+against about 206 ps in the partition's own views, because each clock pin drove a 90 um wire to a
+clock mux (``AO21x1``) that the placer had put near the partition's middle. P7 places the partition
+again with that structure changed, together with the other partition items of run S3:
+
+=====================================  =========================================================
+change                                 report that asks for it
+=====================================  =========================================================
+each clock's mux, and the gate that    T3 flat clock report; S3: the port's driver gives 79 ps and
+joins scan_clk and test_mode, fixed    a 158 ps slew at ``core_clk`` into the 90 um wire, and the
+beside its pin (``flow/sch_port/``     ``AO21x1`` adds 76 ps
+``clock_roots.tcl``, ``flow/cts.tcl``)
+a ``BUFx24`` beside each mux and one   first P7 tree: rooted at the edge, the clock-gated subtrees
+at the centre of its sinks as the      came 80 ps after the ungated flops (``cand_wire[2]`` to
+tree's root; SLVT clock buffers        ``g_slot[52].transmit[15]``, hold -34.4 ps before repair)
+shift budgets on the functional pins   S3: hold -12.0 ps in shift on 53 ring inputs, which the flow
+in the flow constraints; chain inputs  did not time on scan_clk; the chain inputs' delay cells
+counted from the mean scan flop        (about 300 ps each at SS in P6) belong to the tree's latency,
+                                       which the top balances
+setup margin of 20 ps at the tree and  S3: -19.1 ps at SS on 18 endpoints after detailed routing
+global route, a fanout limit of 24     (+0.5 ps at global route), through a 72-load select
+slew margin of 30 ps at global route   S3: ``time_value[19]`` D at 339 ps
+=====================================  =========================================================
+
+Clock trees
+-----------
+
+The tree builder moved the first mux that was placed at its pin back to the middle of its sinks
+(``_122608_`` from 53.0, 181.4 to 35.6, 98.0 um), so the muxes and their buffers are now fixed
+(``FIRM``) before it runs. Trials of the tree alone on the placed database, at SS with placement
+parasitics, measured from the partition's clock pin:
+
+================================  ==============  ==============  ================================
+tree                              core_clk flops  ring, port      note
+================================  ==============  ==============  ================================
+mux moved to the middle (first    up to 428 ps    ring up to      the 90 um wire now behind the
+try)                                              243, port 203   mux
+mux and ``BUFx24`` at the pin,    319 to 435 ps   ring 166-199,   the tree builder adds three
+LVT tree                                          port 183-232    delay buffers to the ungated tree
+as above, ``-no_insertion_delay`` 253 to 459 ps   port 117-239    gated subtrees 200 ps late
+as above, SLVT tree               268 to 369 ps   ring 149-179,   hold repair ran out of cells
+                                                  port 166-227    (10% cap, RSZ-0060)
+SLVT tree rooted at the centre    332 to 389 ps   ring 208-212,   taken; in shift core 498-556,
+of the sinks                                      port 200-220    ring 519-524, port 524-544
+================================  ==============  ==============  ================================
+
+(The first two rows count the partition pin's ``BUFx2`` driver from the flow constraints; the
+``-delay_buffer_derate 0`` option changed nothing.)
+
+The clock-tree stage then repaired hold with 7,908 delay cells and ended at setup +21.1 ps and hold
++6.7 ps (SS, TT and FF), with 10,556 um2 of cell area (63%).
