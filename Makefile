@@ -237,20 +237,73 @@ run-gds-port run-gds-top: run-gds-%:
 	  || { tail -20 build/$(level_$*)/logs/gds.log; exit 1; }
 	$(stamp) write build/$(level_$*)/final.gds '' build/$(level_$*)/final.odb $(gds_files_$*)
 
-# hand-off views of the routed partition, one corner a session
-views_inputs = build/sch_port/final.odb $(PORT_SDC) $(common_tcl) flow/views.tcl
+# timing views of each routed level, one corner a session: LEF, netlist, Liberty and SPEF; the top
+# reads the partition's
+corners = ss tt ff
+views_inputs_port = build/sch_port/final.odb $(PORT_SDC) $(common_tcl) flow/views.tcl
+views_inputs_top = build/sch_top/final.odb $(TOP_SDC) $(common_tcl) flow/views.tcl \
+  $(foreach corner,$(corners),$(PORT_VIEWS)/sch_port_$(corner).lib)
 
 views-port: final-port
-	@$(stamp) check build/sch_port/views/sch_port_ff.lib '' $(views_inputs) \
-	  || $(MAKE) --no-print-directory run-views-port
+views-top: final-top
+views-port views-top: views-%:
+	@$(stamp) check build/$(level_$*)/views/$(level_$*)_ff.lib '' $(views_inputs_$*) \
+	  || $(MAKE) --no-print-directory run-views-$*
 
-run-views-port:
-	mkdir -p build/sch_port/views build/sch_port/logs
-	for corner in ss tt ff; do \
-	  LEVEL=sch_port CORNER=$$corner INPUT=build/sch_port/final.odb \
-	    $(OPENROAD) -log build/sch_port/logs/views_$$corner.log flow/views.tcl || exit 1; \
+run-views-port run-views-top: run-views-%:
+	mkdir -p build/$(level_$*)/views build/$(level_$*)/logs
+	for corner in $(corners); do \
+	  LEVEL=$(level_$*) CORNER=$$corner INPUT=build/$(level_$*)/final.odb VIEWS=build/$(level_$*)/views \
+	    $(OPENROAD) -log build/$(level_$*)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	done
-	$(stamp) write build/sch_port/views/sch_port_ff.lib '' $(views_inputs)
+	$(stamp) write build/$(level_$*)/views/$(level_$*)_ff.lib '' $(views_inputs_$*)
+
+# constraints of both modes at each corner as sign-off reads them, with every port budget resolved
+# against this layout's clock tree
+modes = func shift
+sdc_inputs_port = build/sch_port/final.odb $(foreach mode,$(modes),constraints/sch_port.$(mode).sdc) \
+  $(common_tcl) flow/effective_sdc.tcl
+sdc_inputs_top = build/sch_top/final.odb $(foreach mode,$(modes),constraints/sch_top.$(mode).sdc) \
+  $(common_tcl) flow/effective_sdc.tcl $(foreach corner,$(corners),$(PORT_VIEWS)/sch_port_$(corner).lib)
+
+sdc-port: final-port
+sdc-top: final-top
+sdc-port sdc-top: sdc-%:
+	@$(stamp) check build/$(level_$*)/views/$(level_$*).shift_ff.sdc '' $(sdc_inputs_$*) \
+	  || $(MAKE) --no-print-directory run-sdc-$*
+
+run-sdc-port run-sdc-top: run-sdc-%:
+	mkdir -p build/$(level_$*)/views build/$(level_$*)/logs
+	for mode in $(modes); do for corner in $(corners); do \
+	  LEVEL=$(level_$*) CORNER=$$corner MODE=$$mode INPUT=build/$(level_$*)/final.odb VIEWS=build/$(level_$*)/views \
+	    $(OPENROAD) -log build/$(level_$*)/logs/sdc_$${mode}_$$corner.log flow/effective_sdc.tcl || exit 1; \
+	done; done
+	$(stamp) write build/$(level_$*)/views/$(level_$*).shift_ff.sdc '' $(sdc_inputs_$*)
+
+# hand-off to chip integration: GDS, views and constraints of each level in one folder, with checksums
+handoff_files_port = build/sch_port/final.gds build/sch_port/views/sch_port.lef build/sch_port/views/sch_port.v \
+  $(foreach corner,$(corners),build/sch_port/views/sch_port_$(corner).lib build/sch_port/views/sch_port_$(corner).spef) \
+  $(foreach mode,$(modes),$(foreach corner,$(corners),build/sch_port/views/sch_port.$(mode)_$(corner).sdc))
+handoff_files_top = $(subst sch_port,sch_top,$(handoff_files_port))
+
+.PHONY: handoff handoff-port handoff-top views-top sdc-port sdc-top
+
+handoff: handoff-port handoff-top
+
+handoff-port: gds-port views-port sdc-port
+handoff-top: gds-top views-top sdc-top
+handoff-port handoff-top: handoff-%:
+	@$(stamp) check build/handoff/$(level_$*)/SHA256SUMS '' $(handoff_files_$*) \
+	  || $(MAKE) --no-print-directory run-handoff-$*
+
+# hard links, so that the folder costs no space; the GDS takes the level's name
+run-handoff-port run-handoff-top: run-handoff-%:
+	rm -rf build/handoff/$(level_$*)
+	mkdir -p build/handoff/$(level_$*)
+	ln -f build/$(level_$*)/final.gds build/handoff/$(level_$*)/$(level_$*).gds
+	ln -f $(filter-out %.gds,$(handoff_files_$*)) build/handoff/$(level_$*)/
+	cd build/handoff/$(level_$*) && sha256sum $(notdir $(handoff_files_$*:final.gds=$(level_$*).gds)) > SHA256SUMS
+	$(stamp) write build/handoff/$(level_$*)/SHA256SUMS '' $(handoff_files_$*)
 
 # pictures of the placed levels
 build/%/place.png: build/%/place.odb flow/image.tcl

@@ -60,6 +60,8 @@ if {[file extension $::env(INPUT)] == ".v"} {
 }
 
 set sdc [expr {$level == "sch_top" ? $::env(TOP_SDC) : $::env(PORT_SDC)}]
-read_sdc $sdc
+if {![info exists ::constraints_after_extraction]} {
+  read_sdc $sdc
+}
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE)]

@@ -4,20 +4,19 @@ set ::clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
 
-set views build/sch_port/views
+set views $::env(VIEWS)
 file mkdir $views
 if {$corner == "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views/sch_port.lef
-  write_verilog -remove_cells [get_lib_cells {FILLER* DECAP*}] $views/sch_port.v
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_verilog -remove_cells [get_lib_cells {FILLER* DECAP*}] $views/$level.v
 }
 
-# the kit has one set of extraction rules for every corner
+# The kit has one set of extraction rules, so the SPEF of every corner is the same extraction under
+# that corner's name.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-if {$corner == "ss"} {
-  write_spef $views/sch_port.spef
-}
+write_spef $views/${level}_$corner.spef
 
 # one corner a session, since with several loaded every view gets the slow clock-to-output
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name sch_port_$corner $views/sch_port_$corner.lib
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

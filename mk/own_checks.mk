@@ -10,6 +10,16 @@ TOP_ODB ?= build/sch_top/final.odb
 OWN_THREADS ?= 3
 export PORT_NETLIST TOP_NETLIST PORT_ODB TOP_ODB
 
+# HANDOFF=build/handoff reads every level from its hand-off views instead
+ifdef HANDOFF
+PORT_NETLIST = $(HANDOFF)/sch_port/sch_port.v
+TOP_NETLIST = $(HANDOFF)/sch_top/sch_top.v
+PORT_ODB = $(HANDOFF)/sch_port/sch_port.v
+TOP_ODB = $(HANDOFF)/sch_top/sch_top.v
+PORT_PARASITICS = $(HANDOFF)/sch_port
+TOP_PARASITICS = $(HANDOFF)/sch_top
+endif
+
 OWN_OUT ?= build/own_checks
 own_sta = sta -no_init -no_splash -threads $(OWN_THREADS) -exit
 
@@ -17,8 +27,11 @@ own_sta = sta -no_init -no_splash -threads $(OWN_THREADS) -exit
 own_run = ( mkdir -p $(OWN_OUT) && { $(2) 2>&1; echo $$? > $(OWN_OUT)/$(1).status; } | tee $(OWN_OUT)/$(1).log; \
   exit `cat $(OWN_OUT)/$(1).status` )
 
-# parasitics of one corner, named as sign-off names its corners
-own_spef = PORT_SPEF=$(PORT_PARASITICS)/$$(echo $(1) | tr a-z A-Z).spef TOP_SPEF=$(TOP_PARASITICS)/$$(echo $(1) | tr a-z A-Z).spef
+# parasitics of one corner, named as sign-off or the hand-off names its corners; PORT_SPEF and
+# TOP_SPEF give one file for every corner
+corner_spef = $(if $(HANDOFF),$($(2)_PARASITICS)/$(3)_$(1).spef,$($(2)_PARASITICS)/$$(echo $(1) | tr a-z A-Z).spef)
+own_spef = PORT_SPEF=$(or $(PORT_SPEF),$(call corner_spef,$(1),PORT,sch_port)) \
+  TOP_SPEF=$(or $(TOP_SPEF),$(call corner_spef,$(1),TOP,sch_top))
 
 .PHONY: own-checks own-self-tests flat-timing clock-report cell-mix hold-report
 .PHONY: flat-timing-self-test clock-report-self-test cell-mix-self-test hold-report-self-test

@@ -88,18 +88,66 @@ proc plant {block database} {
   puts "planted: [$block getName] has $swapped cells swapped to SLVT and $added hold buffers added"
 }
 
+# A hand-off netlist is read with the kit's LEF into a block of its instances alone, which is all that
+# the counts need. The partition is a macro of the top, and any other cell without a LEF is an error.
+proc read_netlist {database file level} {
+  set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+  odb::read_lef $database $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    odb::read_lef $database $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach memory {fakeram7_256x34 fakeram_256x64} {
+    odb::read_lef $database $platform/lef/$memory.lef
+  }
+  set chip [odb::dbChip_create $database [$database getTech]]
+  set block [odb::dbBlock_create $chip $level]
+  set input [open $file]
+  set in_module 0
+  set unknown {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*module\s+(\S+)} $line -> module]} {
+      set in_module [expr {$module eq $level}]
+      continue
+    }
+    if {!$in_module || ![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> cell name]} {
+      continue
+    }
+    if {$cell in {module input output inout wire assign}} {
+      continue
+    }
+    set name [string trimleft $name \\]
+    set master [$database findMaster $cell]
+    if {$master eq "NULL"} {
+      if {$cell ne "sch_port"} {
+        dict incr unknown $cell
+      }
+      continue
+    }
+    odb::dbInst_create $block $master $name
+  }
+  close $input
+  if {[dict size $unknown]} {
+    error "$file has cells without a LEF: $unknown"
+  }
+  return $block
+}
+
 set failures {}
 puts [format "%-9s %8s %8s %7s %12s %8s %12s %7s" level cells SLVT "SLVT %" "area um2" "hold" "hold um2" "hold %"]
 foreach level {sch_port sch_top} variable {PORT_ODB TOP_ODB} {
   set file [required_file $variable]
   if {$planted && $level eq "sch_port"} {
-    set copy [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] planted_[pid].odb]
+    set copy [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] planted_[pid][file extension $file]]
     file copy -force $file $copy
     set file $copy
   }
   set database [odb::dbDatabase_create]
-  odb::read_db $database $file
-  set block [[$database getChip] getBlock]
+  if {[file extension $file] eq ".v"} {
+    set block [read_netlist $database $file $level]
+  } else {
+    odb::read_db $database $file
+    set block [[$database getChip] getBlock]
+  }
   if {[$block getName] ne $level} {
     error "$file holds [$block getName], not $level"
   }

@@ -8,6 +8,14 @@ proc stop {message} {
   exit 1
 }
 
+# inputs
+foreach name {PORT_NETLIST TOP_NETLIST PORT_SPEF TOP_SPEF PORT_ODB TOP_ODB} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    stop "$name is not set or names no readable file"
+  }
+  puts [format "%-13s %s" $name $::env($name)]
+}
+
 # Each run's output is shown as it comes and kept. A run that ends without its verdict line crashed
 # or stopped on an error, and its figures are not used.
 proc run {verdict command settings} {

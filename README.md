@@ -64,10 +64,31 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make ci` | the test command: lock, design, testbench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its own checks and scan shift, `signoff --early` on both levels, and the floorplan and scan check |
 | `make gds-port views-port` | the partition to its GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF), each stage rerun only when its inputs change |
 | `make gds-top` | the top on the routed partition's views, to its GDS |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (below) |
+| `make signoff` | every level rebuilt to its GDS with the ECO stages, the hand-off views, the whole sign-off run of each level, and the own checks; it lists each step's result and fails if any step failed. It takes hours and runs outside CI. |
 | `make picture` | the layout pictures in doc/images, the README's from the routed top and partition |
 | `signoff run signoff/sch_port.toml` | the whole sign-off run of the partition; `sch_top.toml` for the top |
 | `make xcheck`, `make scan-sim-port`, `make own-checks` | the own checks: four-state simulation, scan shift, and flat timing, clock trees, cell mix and the TT hold report |
 | `python3 model/make_cases.py` | regenerates the directed test cases and their expected events |
+
+## Hand-off views
+
+`make handoff` writes the views of each level from its final database into `build/handoff/LEVEL/`,
+LEVEL being `sch_port` or `sch_top`. The integration notes give their corners, how they were written
+and what they leave out.
+
+| view | path under build/ |
+|---|---|
+| GDS (the top's with the partition in its eight places) | `handoff/LEVEL/LEVEL.gds` |
+| LEF abstract | `handoff/LEVEL/LEVEL.lef` |
+| Liberty at SS, TT and FF | `handoff/LEVEL/LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` |
+| Verilog netlist | `handoff/LEVEL/LEVEL.v` |
+| SPEF, one extraction under each corner's name | `handoff/LEVEL/LEVEL_ss.spef`, `LEVEL_tt.spef`, `LEVEL_ff.spef` |
+| constraints of each mode at each corner | `handoff/LEVEL/LEVEL.func_ss.sdc` to `LEVEL.shift_ff.sdc` |
+| checksums | `handoff/LEVEL/SHA256SUMS` |
+
+`make hold-report HANDOFF=build/handoff` reports the TT hold slack and hold-buffer area of each level
+from these views.
 
 ## Closed and open
 
