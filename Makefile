@@ -292,8 +292,10 @@ handoff: handoff-port handoff-top
 
 handoff-port: gds-port views-port sdc-port
 handoff-top: gds-top views-top sdc-top
+# the stamp sits beside the folder, so that the folder holds the views alone
 handoff-port handoff-top: handoff-%:
-	@$(stamp) check build/handoff/$(level_$*)/SHA256SUMS '' $(handoff_files_$*) \
+	@{ [ -f build/handoff/$(level_$*)/SHA256SUMS ] \
+	  && $(stamp) check build/handoff/$(level_$*).sha256 '' $(handoff_files_$*); } \
 	  || $(MAKE) --no-print-directory run-handoff-$*
 
 # hard links, so that the folder costs no space; the GDS takes the level's name
@@ -303,7 +305,8 @@ run-handoff-port run-handoff-top: run-handoff-%:
 	ln -f build/$(level_$*)/final.gds build/handoff/$(level_$*)/$(level_$*).gds
 	ln -f $(filter-out %.gds,$(handoff_files_$*)) build/handoff/$(level_$*)/
 	cd build/handoff/$(level_$*) && sha256sum $(notdir $(handoff_files_$*:final.gds=$(level_$*).gds)) > SHA256SUMS
-	$(stamp) write build/handoff/$(level_$*)/SHA256SUMS '' $(handoff_files_$*)
+	cp build/handoff/$(level_$*)/SHA256SUMS build/handoff/$(level_$*).sha256
+	$(stamp) write build/handoff/$(level_$*).sha256 '' $(handoff_files_$*)
 
 # pictures of the placed levels
 build/%/place.png: build/%/place.odb flow/image.tcl

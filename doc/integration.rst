@@ -25,7 +25,7 @@ view           file in build/handoff/LEVEL/              notes
 layout         ``LEVEL.gds``                             the top's holds the routed partition in its
                                                          eight places; the SRAM cells are empty
 abstract       ``LEVEL.lef``                             pins and blockages, occupied layers bloated
-netlist        ``LEVEL.v``                               without fill and decap cells
+netlist        ``LEVEL.v``                               without fill, decap and tap cells
 timing model   ``LEVEL_ss.lib``, ``LEVEL_tt.lib``,       one corner per session; clock latency in
                ``LEVEL_ff.lib``                          ``min_clock_tree_path`` and
                                                          ``max_clock_tree_path`` arcs
@@ -208,19 +208,19 @@ and the hold buffers' share of standard-cell area. It exits with a non-zero stat
 is negative, when a share is 8% or more, or when an input is missing or a run gives no figures. The
 inputs are set by these variables:
 
-=================  ==============================================  ==================================
-variable           default                                         hand-off views
-=================  ==============================================  ==================================
-``PORT_NETLIST``   ``build/signoff/sch_port/layout/final.v``       ``sch_port.v``
-``TOP_NETLIST``    ``build/signoff/sch_top/layout/final.v``        ``sch_top.v``
-``PORT_SPEF``      ``build/signoff/sch_port/parasitics/TT.spef``   ``sch_port_tt.spef``
-``TOP_SPEF``       ``build/signoff/sch_top/parasitics/TT.spef``    ``sch_top_tt.spef``
-``PORT_ODB``       ``build/sch_port/final.odb``                    ``sch_port.v``
-``TOP_ODB``        ``build/sch_top/final.odb``                     ``sch_top.v``
-=================  ==============================================  ==================================
+=================  ==============================================  ======================================
+variable           default, after a sign-off run                   with ``HANDOFF=build/handoff``
+=================  ==============================================  ======================================
+``PORT_NETLIST``   ``build/signoff/sch_port/layout/final.v``       ``build/handoff/sch_port/sch_port.v``
+``TOP_NETLIST``    ``build/signoff/sch_top/layout/final.v``        ``build/handoff/sch_top/sch_top.v``
+``PORT_SPEF``      ``build/signoff/sch_port/parasitics/TT.spef``   ``build/handoff/sch_port/sch_port_tt.spef``
+``TOP_SPEF``       ``build/signoff/sch_top/parasitics/TT.spef``    ``build/handoff/sch_top/sch_top_tt.spef``
+``PORT_ODB``       ``build/sch_port/final.odb``                    ``build/handoff/sch_port/sch_port.v``
+``TOP_ODB``        ``build/sch_top/final.odb``                     ``build/handoff/sch_top/sch_top.v``
+=================  ==============================================  ======================================
 
-``make hold-report HANDOFF=build/handoff`` sets all six to the hand-off views. On the final databases
-of the flow the command is::
+``make hold-report HANDOFF=build/handoff`` sets all six to the hand-off views, and each may also be set
+alone. On the final databases of the flow the command is::
 
   make hold-report PORT_NETLIST=build/sch_port/final.v PORT_SPEF=build/sch_port/final.spef \
     PORT_ODB=build/sch_port/final.odb TOP_NETLIST=build/sch_top/final.v \

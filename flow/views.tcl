@@ -6,9 +6,18 @@ set_propagated_clock [all_clocks]
 
 set views $::env(VIEWS)
 file mkdir $views
+# Fill, decap and tap cells have no Liberty view, so they are named by their LEF masters.
 if {$corner == "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
-  write_verilog -remove_cells [get_lib_cells {FILLER* DECAP*}] $views/$level.v
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $views/$level.v
 }
 
 # The kit has one set of extraction rules, so the SPEF of every corner is the same extraction under

@@ -45,7 +45,7 @@ layouts together.
 | routing, grid, placement | clean | partition clean (P5; routing on P6 too); top: 80 M5 spacing violations at partition pins beside the straps (open) | S1, S3, S2 |
 | insertion delay | at most 600 ps per domain | partition alone 466 ps from its pin; flat at SS: core_clk 741 ps, ring_clk 690 ps, scan_clk 994 ps (open) | S1, own check clock_report |
 | skew | at most 100 ps | partition alone 46 ps; flat at SS: core_clk 247 ps, ring_clk 225 ps, each partition 49.5 ps within itself (open) | S1, own check clock_report |
-| hold buffers | under 8% of cell area per level | partition 0.94% (P5), top 11.34% (open) | own check cell_mix |
+| hold buffers | under 8% of cell area per level | partition 0.94% (P5), 5.13% (P6); top 11.34% (T3, open) | own check cell_mix |
 | SLVT share | at most 25% of cells | partition 10.68% (P5), top 6.18% | own check cell_mix |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.22%, top 0.95% | S1, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
