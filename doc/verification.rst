@@ -360,7 +360,8 @@ check                       what it does
                             ``read_spef -path``
 ``make clock-report``       insertion and skew of every clock at SS, flat across the hierarchy
 ``make cell-mix``           SLVT share of cells and hold-buffer area of each level
-``make hold-report``        TT hold slack and hold-buffer area of each level, the hand-off report
+``make hold-report``        TT hold slack and hold-buffer area of each level, the hand-off report;
+                            the Integration notes give its inputs
 ==========================  =======================================================================
 
 The four-state simulation uses the project's own models of the two SRAMs and the clock gate

@@ -54,6 +54,8 @@ T3     sch_top     detailed     -19.2     4 end-        -121.4  none      80    
                                                         -172.8            8 deck
                                                         shift
 B1     both        testbench                                                     12 of 12 runs pass after the fixes in the record
+H1     both        hand-off                             see                          views, constraints and TT hold report from the
+                   views                                record                       final databases of P6 and T3 (test of the targets)
 C1     both        CI                                                            .ci/run from a fresh clone with an empty HOME and an
                                                                                  empty build folder passed in 92 minutes: 54 for lock,
                                                                                  design, bench and mutants of both levels (on a shared
@@ -64,7 +66,7 @@ C1     both        CI                                                           
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the
 first of the top, on the routed top of run T3; their figures are in runs/signoff.csv. S3 ran slack,
 electrical, routing and DRC only, on the routed partition of run P6 (record P6). Records: P5
-(partition clock tree, routing, ECO), T1 and T2 (top clock trees and global route), T3 (the top
+(partition clock tree, routing, ECO), H1 (hand-off views and the TT hold report), T1 and T2 (top clock trees and global route), T3 (the top
 routed, and S2), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
 work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
