@@ -3,13 +3,11 @@ Integration notes
 
 Pennywort-SCH is delivered as the hardened top ``sch_top`` with its eight partitions ``u_port_0`` to
 ``u_port_7`` and twelve SRAMs inside. Chip integration sees only the top's ports, which the Interface
-chapter lists with their fields. This chapter gives what the views do not carry: where the pins sit and
-what they are timed against, the clock latencies as built, the reset and test sequences, the scan
-chains, and the state of the design.
+chapter lists with their fields.
 
-The design is not signed off. The figures below name the run that made them. Runs P6 (partition) and
-T3 (top) are the latest routed layouts, and T3 was built on the views of the earlier partition of run
-P5. The run records give each run's figures and misses.
+The design is not signed off. Runs P6 (partition) and T3 (top) are the latest routed layouts, and T3
+was built on the views of the earlier partition of run P5. The run records give each run's figures
+and misses.
 
 Hand-off views
 --------------
@@ -89,10 +87,11 @@ south, port N   ``scan_in[32N+31:32N]``,                scan_clk     chain pins 
                 ``scan_out[32N+31:32N]``
 ==============  ======================================  ===========  ===================  ==========
 
-Port N's south pins lie below partition N, and request and grant lane N above it. Every input is
-driven by a ``BUFx2`` and every output loads 4 fF in both modes. In shift, every functional pin takes
-the tester's budget on ``scan_clk``. The raw resets and the chain pins in functional mode are bounded
-by ``set_max_delay`` and have no hold check, since they reach only synchronizers or scan data pins.
+Port N's south pins lie below partition N, and request and grant lane N above it. In both modes the
+constraints drive every input from a ``BUFx2`` and load every output with 4 fF. In shift, every
+functional pin takes the tester's budget on ``scan_clk``. The raw resets and the chain pins in
+functional mode are bounded by ``set_max_delay`` and have no hold check, since they reach only
+synchronizers or scan data pins.
 
 The clocks are asynchronous to one another, and chip-level timing treats them so. Every crossing
 inside the design goes through a synchronizer, a Gray-coded FIFO pointer or a held handshake, and the
@@ -118,14 +117,14 @@ with the partition of run P5, core_clk reached the partitions' flops 320 to 380 
 because each clock pin drove a 90 um wire to its clock mux near the partition's middle. The same run
 measured these insertion delays from the top pins at SS (own check ``clock_report``):
 
-=========  ===================  ===========  ==========
-clock      insertion, SS        skew         limit
-=========  ===================  ===========  ==========
-core_clk   493 to 741 ps        247 ps       600, 100
-ring_clk   465 to 690 ps        225 ps       600, 100
-port_clk   215 to 222 ps        8 ps spread  600, 100
-scan_clk   up to 994 ps         295 ps       not bounded
-=========  ===================  ===========  ==========
+=========  ===================  ===============  ===========  ==========
+clock      insertion, SS        insertion limit  skew         skew limit
+=========  ===================  ===============  ===========  ==========
+core_clk   493 to 741 ps        600 ps           247 ps       100 ps
+ring_clk   465 to 690 ps        600 ps           225 ps       100 ps
+port_clk   215 to 222 ps        600 ps           8 ps spread  100 ps
+scan_clk   up to 994 ps         not bounded      295 ps       100 ps
+=========  ===================  ===============  ===========  ==========
 
 The partition's flow from run P7 on places the clock muxes beside the clock pins. Until a top is
 built and measured on such a partition, the insertion figures above stand.
@@ -228,7 +227,9 @@ alone. On the final databases of the flow the command is::
 
 A netlist given as ``PORT_ODB`` or ``TOP_ODB`` is read with the kit's LEF, and the hold buffers are
 the cells that hold repair inserts, named ``hold`` and a number. The output is kept in
-``build/own_checks/hold_report.log``. ``make hold-report-self-test`` runs the report with the
+``build/own_checks/hold_report.log``. On the final databases of runs P6 and T3 (run record H1) the
+report took 23 minutes on three threads, most of it in loading the flat design twice, and its
+self-test peaked at 10.8 GB of memory. ``make hold-report-self-test`` runs the report with the
 parasitics of ``u_port_5`` scaled up fifty times and with buffers worth 9% of the area added to a copy
 of the partition's database, and passes only when the report fails on both.
 
@@ -255,6 +256,10 @@ Known limits
 - The design is not signed off. Each miss stands in ``signoff/pending`` with its figure.
 - The partition's views are written with an ideal edge at each clock pin, so the top's balancing on
   them missed the flat latency by about 150 ps in run T3 (Clock latencies as built, above).
+- The TT hold report fails on the partition of run P6 inside the top of run T3 (run record H1): the
+  partitions' inputs from the top's scan-clocked registers miss by up to 84.6 ps in shift, and the
+  top's grant outputs by 65.9 ps in func and 102.7 ps in shift. Func hold inside the partitions is met
+  (+4.6 ps).
 - The top's hold buffers took 11.34% of its standard-cell area in run T3, over the 8% limit. The
   partition of run P6 has 5.13% (own check ``cell_mix`` on its final database).
 - Switch time is 48-bit nanoseconds and wraps after about 78 hours. Projections and closes are compared

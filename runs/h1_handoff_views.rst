@@ -64,7 +64,16 @@ ring_clk +17.1 ps). The shift miss lies on request inputs from the top's scan-cl
 tree was balanced to the partition of run P5. The top misses on its grant outputs in both modes and on
 five ring outputs in func (-11.9 ps at ``ring_out_done``).
 
-SELFTEST
+``make hold-report-self-test`` on the same inputs took 26 min 49 s with a peak of 10.8 GB. It read
+``u_port_5``'s parasitics with every capacitance fifty times its value and added hold buffers to a copy
+of the partition's database, and the report failed on both, so the self-test passed::
+
+    sch_port  func   all             -2988.3       2004  u_port_5/u_control.u_gcl_arbiter.return_data[25]$_SDFF_PN0_/D
+    sch_port  shift  all             -3347.7       8006  u_port_5/u_head_table.g_slot[41].deadline[12]$_DFF_P_/SE
+    planted: sch_port has 22462 cells swapped to SLVT and 13136 hold buffers added
+    sch_port         20625       1503.6        11597.2    12.97
+    SELF-TEST PASS: the slow copy u_port_5 and the doctored partition database fail the hold report
+
 
 HANDOFFRUN
 

@@ -95,9 +95,9 @@ from these views.
 Closed: the specification and interface, the reference model, the full RTL of both levels (frozen),
 the self-checking testbench with twelve runs, coverage above 90% at both levels, the four-state
 simulation, scan shift through every chain at both routed levels, both levels routed with their GDS,
-the partition's hand-off views, one whole sign-off run at each level (S1, S2), the project's own
-checks run on the routed levels (flat timing, clock insertion and skew, cell mix, TT hold report), and
-CI.
+the hand-off views of both levels (`make handoff`, run on the layouts of P6 and T3 in record H1), one
+whole sign-off run at each level (S1, S2), the project's own checks run on the routed levels (flat
+timing, clock insertion and skew, cell mix, TT hold report), `make signoff`, and CI.
 
 Open, with the items in `signoff/pending`: the partition's setup at SS (-19.1 ps) and shift hold
 (-12.0 ps) and one slew pin on P6 (S3), whose whole run is still to come; the top's routing and DRC
@@ -106,7 +106,9 @@ misses at the P5 partition's pins beside the M5 straps (S2); the top's hold at t
 the hierarchy (core_clk 741 ps and 247 ps flat), since flat the partitions' flops come 320 to 380
 ps after their clock pins against 206 ps in the partition's views (each pin drives a 90 um wire to a
 clock mux near the partition's middle); flat timing; the top's hold-buffer area (11.34%); and the partition's mutant bar
-(25 of 30). The top is next built on P6's views. `make ci` from an empty build
+(25 of 30). The TT hold report on the P6 partition inside the T3 top (H1) fails: -84.6 ps in shift
+on partition inputs, -65.9 ps in func and -102.7 ps in shift on the top's grant outputs, and the
+top's 11.34%. `make signoff` has not yet been run whole. The top is next built on P6's views. `make ci` from an empty build
 took 73 minutes on the last CI run, most of it in the mutant runs and the placement of both levels.
 
 ## Documents
