@@ -75,7 +75,19 @@ of the partition's database, and the report failed on both, so the self-test pas
     SELF-TEST PASS: the slow copy u_port_5 and the doctored partition database fail the hold report
 
 
-HANDOFFRUN
+``make hold-report HANDOFF=build/handoff`` on the hand-off views loaded 633,505 instances (the
+netlists hold no physical cells) in 512 s and gave the same func figures as the final databases, figure
+for figure. Its shift session was stopped at 9.9 GB, the memory limit of this run beside other jobs on
+the machine, and the report failed as it must for a run that gives no figures::
+
+    HOLD REPORT FAIL: sta -no_init -no_splash -threads 3 -exit .../scripts/flat_timing.tcl ended without its figures and verdict
+
+The shift figures of the hand-off views are therefore not measured here. Cell mix on the hand-off
+netlists gives the figures above. Each mode's TT constraints of the partition, read alone in OpenSTA
+with its hand-off netlist and TT SPEF, leave ``check_setup`` silent and give setup +250.0 ps and hold
++14.4 ps in func, setup +456.4 ps and hold -19.6 ps in shift (run S3 had -10.1 ps in shift at TT on
+this layout, with sign-off's extraction).
+
 
 Not run: a build of both levels from an empty folder through ``make handoff`` (the partition's detailed
 route alone took 1 h 52 min in run P6), and ``make signoff``, which was checked with ``make -n signoff``
