@@ -45,7 +45,7 @@ layouts together.
 | routing, grid, placement | clean | partition clean (P5; routing on P6 too); top: 80 M5 spacing violations at partition pins beside the straps (open) | S1, S3, S2 |
 | insertion delay | at most 600 ps per domain | partition alone 466 ps from its pin; flat at SS: core_clk 741 ps, ring_clk 690 ps, scan_clk 994 ps (open) | S1, own check clock_report |
 | skew | at most 100 ps | partition alone 46 ps; flat at SS: core_clk 247 ps, ring_clk 225 ps, each partition 49.5 ps within itself (open) | S1, own check clock_report |
-| hold buffers | under 8% of cell area per level | partition 0.94% (P5), top 11.34% (open) | own check cell_mix |
+| hold buffers | under 8% of cell area per level | partition 0.94% (P5), 5.13% (P6); top 11.34% (T3, open) | own check cell_mix |
 | SLVT share | at most 25% of cells | partition 10.68% (P5), top 6.18% | own check cell_mix |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.22%, top 0.95% | S1, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
@@ -64,19 +64,40 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make ci` | the test command: lock, design, testbench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its own checks and scan shift, `signoff --early` on both levels, and the floorplan and scan check |
 | `make gds-port views-port` | the partition to its GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF), each stage rerun only when its inputs change |
 | `make gds-top` | the top on the routed partition's views, to its GDS |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (below) |
+| `make signoff` | every level rebuilt to its GDS with the ECO stages, the hand-off views, the whole sign-off run of each level, and the own checks; it lists each step's result and fails if any step failed. It takes hours and runs outside CI. |
 | `make picture` | the layout pictures in doc/images, the README's from the routed top and partition |
 | `signoff run signoff/sch_port.toml` | the whole sign-off run of the partition; `sch_top.toml` for the top |
 | `make xcheck`, `make scan-sim-port`, `make own-checks` | the own checks: four-state simulation, scan shift, and flat timing, clock trees, cell mix and the TT hold report |
 | `python3 model/make_cases.py` | regenerates the directed test cases and their expected events |
+
+## Hand-off views
+
+`make handoff` writes the views of each level from its final database into `build/handoff/LEVEL/`,
+LEVEL being `sch_port` or `sch_top`. The integration notes give their corners, how they were written
+and what they leave out.
+
+| view | path under build/ |
+|---|---|
+| GDS (the top's with the partition in its eight places) | `handoff/LEVEL/LEVEL.gds` |
+| LEF abstract | `handoff/LEVEL/LEVEL.lef` |
+| Liberty at SS, TT and FF | `handoff/LEVEL/LEVEL_ss.lib`, `LEVEL_tt.lib`, `LEVEL_ff.lib` |
+| Verilog netlist | `handoff/LEVEL/LEVEL.v` |
+| SPEF, one extraction under each corner's name | `handoff/LEVEL/LEVEL_ss.spef`, `LEVEL_tt.spef`, `LEVEL_ff.spef` |
+| constraints of each mode at each corner | `handoff/LEVEL/LEVEL.func_ss.sdc` to `LEVEL.shift_ff.sdc` |
+| checksums | `handoff/LEVEL/SHA256SUMS` |
+
+`make hold-report HANDOFF=build/handoff` reports the TT hold slack and hold-buffer area of each level
+from these views.
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model, the full RTL of both levels (frozen),
 the self-checking testbench with twelve runs, coverage above 90% at both levels, the four-state
 simulation, scan shift through every chain at both routed levels, both levels routed with their GDS,
-the partition's hand-off views, one whole sign-off run at each level (S1, S2), the project's own
-checks run on the routed levels (flat timing, clock insertion and skew, cell mix, TT hold report), and
-CI.
+the hand-off views of both levels (`make handoff`, run on the layouts of P6 and T3 in record H1), one
+whole sign-off run at each level (S1, S2), the project's own checks run on the routed levels (flat
+timing, clock insertion and skew, cell mix, TT hold report), `make signoff`, and CI.
 
 Open, with the items in `signoff/pending`: the partition's setup at SS (-19.1 ps) and shift hold
 (-12.0 ps) and one slew pin on P6 (S3), whose whole run is still to come; the top's routing and DRC
@@ -85,7 +106,9 @@ misses at the P5 partition's pins beside the M5 straps (S2); the top's hold at t
 the hierarchy (core_clk 741 ps and 247 ps flat), since flat the partitions' flops come 320 to 380
 ps after their clock pins against 206 ps in the partition's views (each pin drives a 90 um wire to a
 clock mux near the partition's middle); flat timing; the top's hold-buffer area (11.34%); and the partition's mutant bar
-(25 of 30). The top is next built on P6's views. `make ci` from an empty build
+(25 of 30). The TT hold report on the P6 partition inside the T3 top (H1) fails: -84.6 ps in shift
+on partition inputs, -65.9 ps in func and -102.7 ps in shift on the top's grant outputs, and the
+top's 11.34%. `make signoff` has not yet been run whole. The top is next built on P6's views. `make ci` from an empty build
 took 73 minutes on the last CI run, most of it in the mutant runs and the placement of both levels.
 
 ## Documents
