@@ -60,7 +60,8 @@ synth-port synth-top: synth-%:
 
 run-synth-port run-synth-top: run-synth-%:
 	mkdir -p build/$(level_$*)/reports
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	# -j1: the two goals must run in order under a parallel make
+	$(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(level_$*)/config.mk \
 	  WORK_HOME=$(CURDIR)/build/$(level_$*)/orfs \
 	  DONT_USE_CELLS='$(DONT_USE)' \
@@ -138,13 +139,15 @@ abstract-port: place-port
 	@$(stamp) check build/sch_port/abstract/sch_port_ff.lib '' $(abstract_inputs) \
 	  || $(MAKE) --no-print-directory run-abstract-port
 
-run-abstract-port:
-	mkdir -p build/sch_port/abstract build/sch_port/logs
-	for corner in ss tt ff; do \
-	  LEVEL=sch_port CORNER=$$corner INPUT=build/sch_port/place.odb \
-	    $(OPENROAD) -log build/sch_port/logs/abstract_$$corner.log flow/abstract.tcl || exit 1; \
-	done
+run-abstract-port: abstract-corner-ss abstract-corner-tt abstract-corner-ff
 	$(stamp) write build/sch_port/abstract/sch_port_ff.lib '' $(abstract_inputs)
+
+# the corners share nothing, so a parallel make runs them side by side
+.PHONY: abstract-corner-ss abstract-corner-tt abstract-corner-ff
+abstract-corner-ss abstract-corner-tt abstract-corner-ff: abstract-corner-%:
+	mkdir -p build/sch_port/abstract build/sch_port/logs
+	LEVEL=sch_port CORNER=$* INPUT=build/sch_port/place.odb \
+	  $(OPENROAD) -log build/sch_port/logs/abstract_$*.log flow/abstract.tcl
 
 # clock trees, with setup and hold repaired at the slow and fast corners, and at the typical one in
 # the partition, whose hold missed at TT alone (run S1)

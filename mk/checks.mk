@@ -1,36 +1,74 @@
-SIGNOFF_JOBS ?= $(NUM_CORES)
-
 # CI stops at placement, so the top takes the placed partition's abstract
-ci ci-function ci-place ci-early ci-floorplan: export PORT_VIEWS = build/sch_port/abstract
+ci_targets = ci ci-function-port ci-function-top ci-mutants-port ci-mutants-top ci-xcheck \
+  ci-synth-top ci-place-port ci-abstract ci-check-placed ci-scan-port ci-early-port ci-early-top \
+  ci-place-top ci-floorplan ci-floorplan-self-test
+$(ci_targets): export PORT_VIEWS = build/sch_port/abstract
 ci_out = build/ci
 
-.PHONY: ci ci-function ci-place ci-early ci-floorplan
+.PHONY: $(ci_targets)
 
-ci: ci-floorplan
+# Thread shares of the CI machine's 15 cores (run C2). The placement chain is mostly one thread, so
+# it takes 3, the mutant runs 4 each, and the single-thread steps beside them at most 4 at a time.
+CI_FLOW_THREADS ?= 3
+CI_MUTANT_JOBS_PORT ?= 4
+CI_MUTANT_JOBS_TOP ?= 4
+CI_CHECK_THREADS ?= 1
+mutant_jobs_port = $(CI_MUTANT_JOBS_PORT)
+mutant_jobs_top = $(CI_MUTANT_JOBS_TOP)
+
+ci: ci-function-port ci-function-top ci-mutants-port ci-mutants-top ci-xcheck ci-check-placed \
+  ci-scan-port ci-early-port ci-early-top ci-floorplan ci-floorplan-self-test
 	@echo "make ci: every step passed"
 
-# testbench, mutants and design description at both levels
-ci-function:
-	signoff run signoff/sch_port.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_port.function
-	signoff run signoff/sch_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_top.function
-	$(MAKE) --no-print-directory xcheck xcheck-self-test
+# testbench and coverage at both levels, then the mutants on the passing testbench with the same share
+ci-function-port ci-function-top: ci-function-%:
+	signoff run signoff/$(level_$*).toml --only lock,design,bench,coverage -j $(mutant_jobs_$*) \
+	  --out $(ci_out)/$(level_$*).function
 
-# partition through placement, then its constraints, macros and supplies on the placed database
-ci-place: ci-function
-	$(MAKE) --no-print-directory place-port
+ci-mutants-port ci-mutants-top: ci-mutants-%: ci-function-%
+	signoff run signoff/$(level_$*).toml --only mutants -j $(mutant_jobs_$*) --out $(ci_out)/$(level_$*).mutants
+
+# both runs write build/xcheck/run, so they go one after the other
+ci-xcheck:
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck-self-test
+
+# placement chain: each step below starts once the flow steps that it reads are built, so that no
+# two sub-makes build the same stage
+ci-place-port:
+	$(MAKE) --no-print-directory place-port NUM_CORES=$(CI_FLOW_THREADS)
+
+ci-synth-top:
+	$(MAKE) --no-print-directory synth-top NUM_CORES=$(CI_CHECK_THREADS)
+
+# three corner sessions of one thread each
+ci-abstract: ci-place-port
+	$(MAKE) --no-print-directory abstract-port NUM_CORES=1
+
+ci-place-top: ci-synth-top ci-abstract
+	$(MAKE) --no-print-directory place-top NUM_CORES=$(CI_FLOW_THREADS)
+
+# the partition's constraints, macros and supplies on its placed database, and its scan shift
+ci-check-placed: ci-place-port
 	mkdir -p $(ci_out)
 	LEVEL=sch_port INPUT=build/sch_port/place.odb CORNER=ss \
-	  $(OPENROAD) -log $(ci_out)/check_placed.log scripts/check_placed.tcl
-	$(MAKE) --no-print-directory scan-sim-port
+	  openroad -exit -no_init -threads $(CI_CHECK_THREADS) -log $(ci_out)/check_placed.log scripts/check_placed.tcl
 
-# constraints of every level in every mode and corner, the top with the partition's views
-ci-early: ci-place
-	$(MAKE) --no-print-directory abstract-port synth-top
-	signoff run signoff/sch_port.toml --early build/sch_port/place.odb -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_port.early
-	signoff run signoff/sch_top.toml -D views=build/sch_port/abstract --early build/sch_top/synth.v -j $(SIGNOFF_JOBS) --out $(ci_out)/sch_top.early
+ci-scan-port: ci-place-port
+	$(MAKE) --no-print-directory scan-sim-port SCAN_THREADS=$(CI_CHECK_THREADS)
+
+# constraints of every level in every mode and corner, the top with the partition's abstract
+ci-early-port: ci-place-port
+	signoff run signoff/sch_port.toml --early build/sch_port/place.odb -j $(CI_CHECK_THREADS) --out $(ci_out)/sch_port.early
+
+ci-early-top: ci-synth-top ci-abstract
+	signoff run signoff/sch_top.toml -D views=build/sch_port/abstract --early build/sch_top/synth.v \
+	  -j $(CI_CHECK_THREADS) --out $(ci_out)/sch_top.early
 
 # floorplan and scan targets on both placed levels, and the deliberate faults that the check must catch
-ci-floorplan: ci-early
-	$(MAKE) --no-print-directory place-top
-	openroad -python -no_init -exit scripts/check_floorplan.py
-	openroad -python -no_init -exit scripts/check_floorplan.py --self-test
+ci-floorplan: ci-place-top
+	openroad -python -no_init -exit scripts/check_floorplan.py --port build/sch_port/place.odb --top build/sch_top/place.odb
+
+ci-floorplan-self-test: ci-place-top
+	openroad -python -no_init -exit scripts/check_floorplan.py --port build/sch_port/place.odb \
+	  --top build/sch_top/place.odb --self-test
