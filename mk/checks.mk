@@ -7,11 +7,12 @@ ci_out = build/ci
 
 .PHONY: $(ci_targets)
 
-# Thread shares of the CI machine's 15 cores (run C2). The placement chain is mostly one thread, so
-# it takes 3, the mutant runs 4 each, and the single-thread steps beside them at most 4 at a time.
+# Thread shares of the CI machine's 15 cores (run C2). The placement chain runs on one thread for
+# most of its time, so it takes 3. The mutant runs take 3 and 5, which ends both about 30 minutes in,
+# and the single-thread steps beside them run at most 4 at a time.
 CI_FLOW_THREADS ?= 3
-CI_MUTANT_JOBS_PORT ?= 4
-CI_MUTANT_JOBS_TOP ?= 4
+CI_MUTANT_JOBS_PORT ?= 3
+CI_MUTANT_JOBS_TOP ?= 5
 CI_CHECK_THREADS ?= 1
 mutant_jobs_port = $(CI_MUTANT_JOBS_PORT)
 mutant_jobs_top = $(CI_MUTANT_JOBS_TOP)
@@ -41,7 +42,7 @@ ci-place-port:
 ci-synth-top:
 	$(MAKE) --no-print-directory synth-top NUM_CORES=$(CI_CHECK_THREADS)
 
-# three corner sessions of one thread each
+# three corners at once, one thread each
 ci-abstract: ci-place-port
 	$(MAKE) --no-print-directory abstract-port NUM_CORES=1
 

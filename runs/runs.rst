@@ -59,6 +59,9 @@ C1     both        CI                                                           
                                                                                  design, bench and mutants of both levels (on a shared
                                                                                  machine), 38 for placement, early checks and the
                                                                                  floorplan check
+C2     both        CI                                                            steps in parallel branches; expected about 39 minutes on
+                                                                                 15 cores from the steps' durations, against 4,711 s in
+                                                                                 series; the two placements in series set it
 =====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the
@@ -66,6 +69,6 @@ first of the top, on the routed top of run T3; their figures are in runs/signoff
 electrical, routing and DRC only, on the routed partition of run P6 (record P6). Records: P5
 (partition clock tree, routing, ECO), T1 and T2 (top clock trees and global route), T3 (the top
 routed, and S2), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
-work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), in
+work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), C2 (CI in parallel branches), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.

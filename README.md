@@ -61,7 +61,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its own checks and scan shift, `signoff --early` on both levels, and the floorplan and scan check |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its own checks and scan shift, `signoff --early` on both levels, and the floorplan and scan check; `.ci/run` runs it as `make -k -j 12 --output-sync=target ci`, so that the independent steps run side by side on 15 cores |
 | `make gds-port views-port` | the partition to its GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF), each stage rerun only when its inputs change |
 | `make gds-top` | the top on the routed partition's views, to its GDS |
 | `make picture` | the layout pictures in doc/images, the README's from the routed top and partition |
@@ -85,8 +85,10 @@ misses at the P5 partition's pins beside the M5 straps (S2); the top's hold at t
 the hierarchy (core_clk 741 ps and 247 ps flat), since flat the partitions' flops come 320 to 380
 ps after their clock pins against 206 ps in the partition's views (each pin drives a 90 um wire to a
 clock mux near the partition's middle); flat timing; the top's hold-buffer area (11.34%); and the partition's mutant bar
-(25 of 30). The top is next built on P6's views. `make ci` from an empty build
-took 73 minutes on the last CI run, most of it in the mutant runs and the placement of both levels.
+(25 of 30). The top is next built on P6's views. `make ci` ran its steps in series and took 4,711 s
+from an empty build; its steps now run in parallel branches, and on 15 cores it is expected to take
+about 39 minutes, set by the partition's and the top's placements in series (run C2, estimated from
+the steps' measured durations; no full run on free cores yet).
 
 ## Documents
 
