@@ -61,7 +61,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its own checks and scan shift, `signoff --early` on both levels, and the floorplan and scan check |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its own checks and scan shift, `signoff --early` on both levels, and the floorplan and scan check; `.ci/run` runs it as `make -k -j 12 --output-sync=target ci`, so that the independent steps run side by side on 15 cores |
 | `make gds-port views-port` | the partition to its GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF), each stage rerun only when its inputs change |
 | `make gds-top` | the top on the routed partition's views, to its GDS |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (below) |
@@ -108,8 +108,10 @@ ps after their clock pins against 206 ps in the partition's views (each pin driv
 clock mux near the partition's middle); flat timing; the top's hold-buffer area (11.34%); and the partition's mutant bar
 (25 of 30). The TT hold report on the P6 partition inside the T3 top (H1) fails: -84.6 ps in shift
 on partition inputs, -65.9 ps in func and -102.7 ps in shift on the top's grant outputs, and the
-top's 11.34%. `make signoff` has not yet been run whole. The top is next built on P6's views. `make ci` from an empty build
-took 73 minutes on the last CI run, most of it in the mutant runs and the placement of both levels.
+top's 11.34%. `make signoff` has not yet been run whole. `make ci` ran its steps in series and took 4,711 s
+from an empty build; its steps now run in parallel branches, and on 15 cores it is expected to take
+about 39 minutes, set by the partition's and the top's placements in series (run C2, estimated from
+the steps' measured durations; no full run on free cores yet).
 
 ## Documents
 
