@@ -116,7 +116,7 @@ run-floorplan-top:
 place_inputs_port = build/sch_port/floorplan.odb $(PORT_SDC) $(common_tcl) \
   flow/sch_port/clock_roots.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 place_inputs_top = build/sch_top/floorplan.odb $(TOP_SDC) $(common_tcl) \
-  $(PORT_VIEWS)/sch_port_ss.lib \
+  $(PORT_VIEWS)/sch_port_ss.lib flow/sch_top/clock_roots.tcl \
   flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 
 place-port: floorplan-port
@@ -150,8 +150,8 @@ run-abstract-port:
 # the partition, whose hold missed at TT alone (run S1)
 hold_corners_port = ss tt ff
 hold_corners_top = ss ff
-cts_inputs_port = build/sch_port/place.odb $(PORT_SDC) $(common_tcl) flow/cts.tcl flow/south_nets.tcl
-cts_inputs_top = build/sch_top/place.odb $(TOP_SDC) $(common_tcl) flow/cts.tcl flow/south_nets.tcl \
+cts_inputs_port = build/sch_port/place.odb $(PORT_SDC) $(common_tcl) flow/cts.tcl
+cts_inputs_top = build/sch_top/place.odb $(TOP_SDC) $(common_tcl) flow/cts.tcl \
   $(PORT_VIEWS)/sch_port_ss.lib $(PORT_VIEWS)/sch_port_ff.lib
 
 cts-port: place-port
@@ -168,12 +168,12 @@ run-cts-port run-cts-top: run-cts-%:
 grt-port: cts-port
 grt-top: cts-top
 grt-port grt-top: grt-%:
-	@$(stamp) check build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl flow/south_nets.tcl \
+	@$(stamp) check build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl \
 	  || $(MAKE) --no-print-directory run-grt-$*
 
 run-grt-port run-grt-top: run-grt-%:
 	export CORNERS="$(hold_corners_$*)" && $(call stage,$(level_$*),$*,flow/route_global.tcl,4_cts.odb,5_1_grt.odb)
-	$(stamp) write build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl flow/south_nets.tcl
+	$(stamp) write build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl
 
 route-port: grt-port
 route-top: grt-top

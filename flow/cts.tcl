@@ -100,8 +100,12 @@ foreach entry $memory_pins {
   puts "memory [$memory getName] clock from [$branch getName]"
 }
 
-# Trunk of one clock to the partitions: the pins sit in a row at one pitch, so a binary tree with
-# its buffers at the midpoints of each half has equal wires at every level.
+# Trunk of one clock to the partitions. The eight pins sit in a row at one pitch, so a binary tree
+# with its buffers at the midpoint of each span has equal wires at every level. A head buffer beside
+# the clock pin drives the drop to the band's lowest row, where two roots stand side by side and each
+# drives the 207 um wire to its own half; the last level drives two partition pins directly. Run T3
+# took 336 ps with a BUFx24 root fed straight from the port driver, one buffer driving both halves
+# and a buffer at every pin.
 proc add_buffer {name master_name x y input output} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -112,41 +116,66 @@ proc add_buffer {name master_name x y input output} {
   [$inst findITerm Y] connect $output
   return $inst
 }
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
 proc build_trunk {clock pins y level input} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $pins] == 1} {
+    [lindex $pins 0] connect $input
+    return
+  }
   set xs {}
   foreach pin $pins {
     lappend xs [expr {double([[$pin getBBox] xCenter]) / $dbu}]
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
   set name ${clock}_trunk_${level}_[expr {int($x)}]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  if {[llength $pins] == 1} {
-    add_buffer $name BUFx8_ASAP7_75t_L $x $y $input $output
-    [lindex $pins 0] connect $output
-    return
-  }
-  # the two upper levels drive wires of a quarter and an eighth of the die
-  add_buffer $name [expr {$level < 2 ? "BUFx24_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}] $x $y $input $output
   set sorted [lsort -command [list compare_x $dbu] $pins]
   set half [expr {[llength $sorted] / 2}]
-  build_trunk $clock [lrange $sorted 0 [expr {$half - 1}]] $y [expr {$level + 1}] $output
-  build_trunk $clock [lrange $sorted $half end] $y [expr {$level + 1}] $output
+  set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  if {$level == 0} {
+    foreach part $halves side {west east} {
+      set output [clock_net ${name}_${side}_net]
+      add_buffer ${name}_$side BUFx16f_ASAP7_75t_L $x $y $input $output
+      build_trunk $clock $part $y 1 $output
+    }
+    return
+  }
+  set output [clock_net ${name}_net]
+  add_buffer $name [expr {[llength $pins] == 2 ? "BUFx12f_ASAP7_75t_L" : "BUFx16f_ASAP7_75t_L"}] $x $y $input $output
+  foreach part $halves {
+    build_trunk $clock $part $y [expr {$level + 1}] $output
+  }
 }
 proc compare_x {dbu a b} {
   expr {[[$a getBBox] xCenter] - [[$b getBBox] xCenter]}
 }
 
-# trunks run in the channel between the partitions and the band
+# trunks run along the band's lowest row, heads stand beside the clock pins with the clock muxes
 if {$level == "sch_top"} {
-  set channel_y 0
+  set partition_top 0
   foreach pin [dict get $partition_pins core_clk] {
-    set channel_y [expr {max($channel_y, double([[[$pin getInst] getBBox] yMax]) / $dbu + 4.0)}]
+    set partition_top [expr {max($partition_top, [[[$pin getInst] getBBox] yMax])}]
   }
+  set channel_y 1e9
+  foreach row [$block getRows] {
+    set row_y [lindex [$row getOrigin] 1]
+    if {$row_y > $partition_top} {
+      set channel_y [expr {min($channel_y, double($row_y) / $dbu)}]
+    }
+  }
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set head_y [expr {double([$core yMax] - 2 * $row_height) / $dbu}]
   dict for {clock pins} $partition_pins {
-    build_trunk $clock $pins $channel_y 0 [[$block findBTerm $clock] getNet]
+    set bterm [$block findBTerm $clock]
+    set head_x [expr {double([[[lindex [$bterm getBPins] 0] getBBox] xCenter]) / $dbu}]
+    set head_net [clock_net ${clock}_trunk_head_net]
+    add_buffer ${clock}_trunk_head BUFx12_ASAP7_75t_L $head_x $head_y [$bterm getNet] $head_net
+    build_trunk $clock $pins $channel_y 0 $head_net
   }
   global_connect
 }
@@ -188,28 +217,37 @@ proc top_arrival {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   return [dict get $means ss]
 }
+
+# A delay buffer goes in front of whichever side is early: the top's clock mux or the trunk's head.
+# Each BUFx4 moves that side by about 25 ps at SS, so the loop stops once the difference is under
+# 10 ps or under half of the last step, whichever comes first.
 proc balance {clock} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set port_net [[$block findBTerm $clock] getNet]
-  set count 0
-  set first_sign 0
-  while {1} {
+  set step 25.0
+  set previous ""
+  for {set count 0} {$count <= 8} {incr count} {
     estimate_parasitics -placement
     set partitions [partition_arrival $clock]
     set top [top_arrival $clock]
     set difference [expr {($partitions - $top) * 1e12}]
-    puts [format "balance %s: partitions %.1f ps, top %.1f ps" $clock [expr {$partitions * 1e12}] [expr {$top * 1e12}]]
-    set sign [expr {$difference > 0 ? 1 : -1}]
-    if {$first_sign == 0} {
-      set first_sign $sign
+    puts [format "balance %s: partitions %.1f ps, top %.1f ps, difference %.1f ps" $clock \
+      [expr {$partitions * 1e12}] [expr {$top * 1e12}] $difference]
+    if {$previous ne ""} {
+      set step [expr {abs($difference - $previous)}]
     }
-    if {abs($difference) < 10.0 || $sign != $first_sign || $count >= 40} {
-      break
+    if {abs($difference) < 10.0 || abs($difference) < $step / 2.0} {
+      return
     }
+    if {$count == 8} {
+      puts "balance $clock: stopped after $count buffers, $difference ps apart"
+      return
+    }
+    set previous $difference
 
-    # a delay buffer in front of whichever side is early
-    set loads [list]
     set side [expr {$difference > 0 ? "top" : "trunk"}]
+    set loads {}
     foreach iterm [$port_net getITerms] {
       set name [[$iterm getInst] getName]
       set on_trunk [expr {[string match ${clock}_trunk_* $name] || [string match ${clock}_balance_trunk_* $name]}]
@@ -217,12 +255,10 @@ proc balance {clock} {
         lappend loads [get_pins [string map {[ \\[ ] \\]} $name]/[[$iterm getMTerm] getName]]
       }
     }
-    set load [[sta::sta_to_db_pin [lindex $loads 0]] getInst]
-    lassign [$load getLocation] x y
+    lassign [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation] x y
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$port_net getName]] -load_pins $loads \
       -buffer_name ${clock}_balance_${side}_$count -net_name ${clock}_balance_${side}_${count}_net \
-      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-    incr count
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
 }
 if {$level == "sch_top"} {
@@ -238,15 +274,12 @@ if {$level == "sch_top"} {
 write_db build/$level/4_1_tree.odb
 
 # setup first, then hold with a margin for the flat view across the hierarchy
-if {$level == "sch_top"} {
-  source flow/south_nets.tcl
-}
 estimate_parasitics -placement
 # The partition keeps 20 ps for the detailed route, which took 19 ps from the gate engine's time
 # compare on P6 (run S3).
 repair_timing -setup -setup_margin [expr {$level == "sch_port" ? 20 : 0}] -repair_tns 100
-# The top's MAC inputs need about 200 ps of delay each at the fast corner, because the partition
-# captures them behind its own tree, so the platform's delay cells serve the top's hold repair.
+# The request inputs hold at FF only behind a delay cell, since their minimum input delay is 30 ps,
+# so the platform's delay cells serve the top's hold repair.
 if {$level == "sch_top"} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 }

@@ -1,10 +1,9 @@
 source flow/setup.tcl
 
-# Every switching port of the partition gets a buffer beside its pin (run S1: 129 ports met logic
-# with none), which also gives the top a strong driver on each long net out of the partition.
-if {$level == "sch_port"} {
-  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-}
+# Every switching port gets a buffer beside its pin (run S1: 129 partition ports met logic with none),
+# which also gives the top a strong driver on each long net out of the partition. The top's south
+# ports get theirs in the port rows below the partitions.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # electrical repair on placement parasitics
 estimate_parasitics -placement

@@ -7,11 +7,9 @@ set top_layer [expr {$level == "sch_top" ? "M7" : "M5"}]
 set_propagated_clock [all_clocks]
 
 # At the top, repair on global-route parasitics reroutes the design for every repeater on the long
-# nets and does not finish, so the top repairs on placement parasitics before it is routed.
-# Every switching port gets a buffer of its own, and the margins leave room for the detours of the
-# long nets, which the placement estimate does not see.
+# nets and does not finish, so the top repairs on placement parasitics before it is routed. The
+# margins leave room for the detours of the long nets, which the placement estimate does not see.
 if {$level == "sch_top"} {
-  source flow/south_nets.tcl
   # Synthesis shares one tie cell between the two raw-reset synchronizers, 230 um apart (run T3:
   # 658 ps of slew at their set pins): each tied pin gets a tie cell of its own beside it.
   foreach tie [get_lib_cells {TIEHIx1_ASAP7_75t_* TIELOx1_ASAP7_75t_*}] {
@@ -20,7 +18,6 @@ if {$level == "sch_top"} {
       repair_tie_fanout -separation 0.5 [get_full_name $tie]/[get_name $pin]
     }
   }
-  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
   estimate_parasitics -placement
   repair_design -slew_margin 30 -cap_margin 20
   repair_timing -setup -setup_margin 0 -repair_tns 100

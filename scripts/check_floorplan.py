@@ -17,6 +17,8 @@ PARTITIONS = 8
 TOP_LAYER = {"sch_port": "M5", "sch_top": "M7"}
 MEMORIES = {"fakeram7_256x34": 8, "fakeram_256x64": 4}
 MEMORY_ORIENTATIONS = {"R0", "MY"}
+PORT_ROW_GAP_UM = 2.5
+PORT_BUFFER = re.compile(r"^(BUF|HB)")
 
 PARTITION_SIDES = [
     ("north", ["req_*", "gnt_*", "gcl_*", "time_*", "core_clk", "ring_clk", "scan_clk",
@@ -236,14 +238,15 @@ def check_scan(report, block, level, chain_setting, partition_chains):
             continue
         net = bterm.getNet()
         if level == "sch_top" and index < PARTITIONS * partition_chains:
-            loads = net.getITerms() if net is not None else []
-            if len(loads) != 1 or not loads[0].getInst().getMaster().isBlock():
+            sinks = scan_sinks(net, set()) if net is not None else []
+            if len(sinks) != 1 or sinks[0][0] != "block":
                 indirect.append(bterm.getName())
             continue
         first_ports.append(bterm)
     if level == "sch_top":
         report.item(not indirect, f"{level}/partition_scan",
-                    f"{len(indirect)} partition scan inputs are not one wire to their partition", indirect)
+                    f"{len(indirect)} partition scan inputs reach no partition, or more than one load, through their buffers",
+                    indirect)
     report.item(len(first_ports) == chain_setting, f"{level}/chain_ports",
                 f"{len(first_ports)} scan inputs of this level's own chains, {chain_setting} set in the flow")
 
@@ -360,24 +363,41 @@ def check_top(report, database, block, chains):
     orientations = {inst.getName(): inst.getOrient() for inst in partitions.values()}
     report.item(len(partitions) == PARTITIONS and set(orientations.values()) == {"R0"}, f"{level}/partition_orientation",
                 f"{len(partitions)} partitions, orientations {', '.join(sorted(set(orientations.values())))}")
-    one_row = len({box.yMin() for box in boxes}) == 1 and all(box.yMin() == core.yMin() for box in boxes)
-    report.item(one_row, f"{level}/partition_row", "partitions in one row on the south edge of the core"
-                if one_row else "partitions are not in one row on the south edge of the core")
+    row_bottom = min((box.yMin() for box in boxes), default=core.yMin())
+    row_top = max((box.yMax() for box in boxes), default=core.yMin())
+    port_rows = [row for row in block.getRows() if row.getBBox().yMax() <= row_bottom]
+    port_rows_top = max((row.getBBox().yMax() for row in port_rows), default=core.yMin())
+    gap = microns(block, row_bottom - port_rows_top)
+    one_row = len({box.yMin() for box in boxes}) == 1 and bool(port_rows) and 0 <= gap <= PORT_ROW_GAP_UM
+    report.item(one_row, f"{level}/partition_row",
+                f"partitions in one row {gap:.2f} um above the port rows at the south edge of the core" if one_row
+                else "partitions are not in one row just above the port rows at the south edge of the core")
     channels = [microns(block, right.xMin() - left.xMax()) for left, right in zip(boxes, boxes[1:])]
     good = all(0 < channel <= CHANNEL_MAX_UM for channel in channels)
     report.item(good and bool(channels), f"{level}/channels",
                 f"channels {min(channels, default=0):.2f} to {max(channels, default=0):.2f} um, at most {CHANNEL_MAX_UM:.0f}")
 
+    # port rows under every partition
+    uncovered = [f"partition {index}" for index, box in zip(sorted(partitions), boxes)
+                 if not any(row.getBBox().xMin() <= box.xMin() and box.xMax() <= row.getBBox().xMax()
+                            for row in port_rows)]
+    report.item(bool(port_rows) and not uncovered and port_rows_top <= row_bottom, f"{level}/port_rows",
+                f"{len(port_rows)} port rows below the partitions, {len(uncovered)} partitions without one beneath", uncovered)
+
     # keep-outs beside the partitions
-    row_top = max((box.yMax() for box in boxes), default=core.yMin())
-    low_rows = [row.getName() for row in block.getRows() if row.getOrigin()[1] < row_top]
+    low_rows = [row.getName() for row in block.getRows()
+                if row.getBBox().yMax() > row_bottom and row.getOrigin()[1] < row_top]
     low_cells = [inst.getName() for inst in block.getInsts()
-                 if inst.isPlaced() and not inst.getMaster().isBlock() and inst.getBBox().yMin() < row_top]
+                 if inst.isPlaced() and not inst.getMaster().isBlock()
+                 and inst.getBBox().yMax() > row_bottom and inst.getBBox().yMin() < row_top]
     report.item(not low_rows and not low_cells, f"{level}/keep_out",
                 f"{len(low_rows)} rows and {len(low_cells)} cells beside or between the partitions", low_rows + low_cells)
 
+    # a buffer of its own in the port rows for every south port, and port_clk[N] straight into partition N
+    check_port_buffers(report, block, partitions, port_rows_top)
+
     # memories in the band with their pins to the logic
-    band_bottom = min((row.getOrigin()[1] for row in block.getRows()), default=row_top)
+    band_bottom = min((row.getOrigin()[1] for row in block.getRows() if row.getOrigin()[1] >= row_top), default=row_top)
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     problems = []
     for master, count in MEMORIES.items():
@@ -441,6 +461,37 @@ def check_top(report, database, block, chains):
     check_scan(report, block, level, chains[level], chains["sch_port"])
 
 
+def check_port_buffers(report, block, partitions, port_rows_top):
+    level = "sch_top"
+    problems = []
+    buffered = 0
+    for bterm in signal_bterms(block):
+        if pin_side(block, bterm) != {"south"}:
+            continue
+        name, index = bus_name(bterm.getName())
+        net = bterm.getNet()
+        iterms = list(net.getITerms()) if net is not None else []
+        if name == "port_clk":
+            inst = iterms[0].getInst() if len(iterms) == 1 else None
+            target = partitions.get(index)
+            if (inst is None or target is None or inst.getName() != target.getName()
+                    or iterms[0].getMTerm().getName() != "port_clk"):
+                problems.append(f"{bterm.getName()} does not go straight to partition {index}")
+            continue
+        if len(iterms) != 1:
+            problems.append(f"{bterm.getName()} meets {len(iterms)} pins, not one buffer")
+            continue
+        inst = iterms[0].getInst()
+        if inst.getMaster().isBlock() or not PORT_BUFFER.match(inst.getMaster().getName()):
+            problems.append(f"{bterm.getName()} meets {inst.getName()} ({inst.getMaster().getName()}), not a buffer")
+        elif not inst.isPlaced() or inst.getBBox().yMax() > port_rows_top:
+            problems.append(f"{bterm.getName()} has its buffer {inst.getName()} outside the port rows")
+        else:
+            buffered += 1
+    report.item(not problems, f"{level}/port_buffers",
+                f"{buffered} south ports with a buffer of their own in the port rows, {len(problems)} without", problems)
+
+
 def flow_chains(makefile):
     settings = {}
     with open(makefile) as text:
@@ -494,11 +545,26 @@ def turn_partition(database, block):
     partition.setOrient("MX")
 
 
+def remove_port_rows(database, block):
+    bottom = min(inst.getBBox().yMin() for inst in block.getInsts() if inst.getMaster().getName() == "sch_port")
+    for row in list(block.getRows()):
+        if row.getBBox().yMax() <= bottom:
+            odb.dbRow_destroy(row)
+
+
+def lift_port_buffer(database, block):
+    bterm = block.findBTerm("mac_hold[3]")
+    inst = bterm.getNet().getITerms()[0].getInst()
+    inst.setLocation(inst.getBBox().xMin(), block.getCoreArea().yMax() - 2 * round(0.27 * block.getDbUnitsPerMicron()))
+
+
 def self_test(port_path, top_path, makefile):
     cases = [
         ("a partition pin moved from the north to the south edge", ("sch_port", move_pin_south), "sch_port/pin_sides"),
         ("a square partition outline", ("sch_port", square_die), "sch_port/die_shape"),
         ("a partition turned to MX at the top", ("sch_top", turn_partition), "sch_top/partition_orientation"),
+        ("the port rows below the partitions removed", ("sch_top", remove_port_rows), "sch_top/port_rows"),
+        ("a south port's buffer moved into the band", ("sch_top", lift_port_buffer), "sch_top/port_buffers"),
         ("four chains set for the partition", ("settings", lambda chains: dict(chains, sch_port=4)), "sch_port/chain_setting"),
     ]
     missed = 0

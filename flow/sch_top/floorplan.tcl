@@ -19,13 +19,22 @@ set core_y [expr {16 * $row_height}]
 set core_width [expr {7 * $pitch + $partition_width}]
 set die_width [expr {$core_width + 2 * $core_x}]
 
+# Port rows below the partitions hold the buffer of every south port and any delay cell on its net.
+# The partitions stand 16 rows (4.32 um, the least common multiple of the row height and the M3 to M7
+# track pitches) above the core's edge, so that they stay on the die's tracks. The upper eight of
+# those rows go, because the tap stage would cut them within its 2 um macro halo into stubs under the
+# channels.
+set port_rows 8
+set partition_y [expr {$core_y + 16 * $row_height}]
+set port_rows_top [expr {$core_y + $port_rows * $row_height}]
+
 # outline near 3:1, with room above the row for the memories and the band logic
-set band_bottom [expr {$core_y + $partition_height + ceil($channel / $row_height) * $row_height}]
+set band_bottom [expr {$partition_y + $partition_height + ceil($channel / $row_height) * $row_height}]
 set die_height [expr {max($die_width / 3.0, $band_bottom + 60.0)}]
 set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
 set core_top [expr {$die_height - 4 * $row_height}]
-puts [format "partition %.3f x %.3f um, pitch %.3f um, channel %.3f um, die %.3f x %.3f um, band from %.3f um" \
-  $partition_width $partition_height $pitch $channel $die_width $die_height $band_bottom]
+puts [format "partition %.3f x %.3f um, pitch %.3f um, channel %.3f um, die %.3f x %.3f um, partitions at %.3f um, band from %.3f um" \
+  $partition_width $partition_height $pitch $channel $die_width $die_height $partition_y $band_bottom]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -38,11 +47,12 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # no standard cells beside the partitions: rows that narrow cannot meet the tap rule
 set removed 0
 foreach row [$block getRows] {
-  if {[lindex [$row getOrigin] 1] < round($band_bottom * $dbu)} {
+  set row_y [lindex [$row getOrigin] 1]
+  if {$row_y >= round($port_rows_top * $dbu) && $row_y < round($band_bottom * $dbu)} {
     odb::dbRow_destroy $row
     incr removed
   }
 }
-puts "rows removed below the band: $removed"
+puts "rows removed beside the partitions: $removed"
 
 write_db $::env(OUTPUT)

@@ -21,23 +21,32 @@ if {[dict size $partitions] != 8 || [dict size $gate_lists] != 8 || [dict size $
   error "found [dict size $partitions] partitions, [dict size $gate_lists] gate-list and [dict size $streams] stream memories"
 }
 
-# partitions in one row along the south edge of the core, all R0
+# The floorplan left the port rows at the south edge and the band's rows, with a gap between them for
+# the partitions, which stand 16 rows above the core's edge (4.32 um, on the die's tracks).
+set row_ys [lsort -integer -unique [lmap row [$block getRows] {lindex [$row getOrigin] 1}]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set partition_y [expr {double([$core yMin] + 16 * $row_height) / $dbu}]
+set band_bottom [expr {double([lindex $row_ys end]) / $dbu}]
+foreach row_y $row_ys {
+  if {$row_y > round($partition_y * $dbu)} {
+    set band_bottom [expr {double($row_y) / $dbu}]
+    break
+  }
+}
+
+# partitions in one row on the port rows, all R0
 set partition [[dict get $partitions 0] getMaster]
 set width [expr {double([$partition getWidth]) / $dbu}]
 set height [expr {double([$partition getHeight]) / $dbu}]
 set core_x [expr {double([$core xMin]) / $dbu}]
-set core_y [expr {double([$core yMin]) / $dbu}]
 set pitch [expr {(double([$core dx]) / $dbu - $width) / 7}]
 dict for {index inst} $partitions {
-  place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $index * $pitch}] $core_y] \
+  place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $index * $pitch}] $partition_y] \
     -orientation R0
 }
+puts [format "partitions at %.3f um, band from %.3f um" $partition_y $band_bottom]
 
-# memories along the south side of the band, on the lowest row left above the partitions
-set band_bottom 1e9
-foreach row [$block getRows] {
-  set band_bottom [expr {min($band_bottom, double([lindex [$row getOrigin] 1]) / $dbu)}]
-}
+# memories along the south side of the band, on the lowest row above the partitions
 
 # gate list N above partition N, at the end of the column away from the centre, with its pins
 # (the west edge in R0) facing into the column

@@ -66,9 +66,16 @@ set centre [expr {double([$die xCenter]) / $dbu}]
 set_io_pin_constraint -region top:[expr {$centre - 10}]-[expr {$centre + 10}] -pin_names $centre_pins
 
 # west: time bus and ring, beside the band
+set partition_top 0
+dict for {inst column} $columns {
+  set partition_top [expr {max($partition_top, [[$inst getBBox] yMax])}]
+}
 set band_bottom 1e9
 foreach row [$block getRows] {
-  set band_bottom [expr {min($band_bottom, double([lindex [$row getOrigin] 1]) / $dbu)}]
+  set row_y [lindex [$row getOrigin] 1]
+  if {$row_y > $partition_top} {
+    set band_bottom [expr {min($band_bottom, double($row_y) / $dbu)}]
+  }
 }
 set_io_pin_constraint -region left:$band_bottom-[expr {double([$die yMax]) / $dbu}] \
   -pin_names [get_ports {time_* ring_in_* ring_out_*}]
