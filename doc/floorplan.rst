@@ -21,18 +21,29 @@ item                        value and derivation
 ==========================  ======================================================================
 partition cell area         8,910 um2 synthesized, about 10,000 um2 with every flop at the size of
                             its scan flop
-partition core              92.4 x 185.2 um: 58% utilization at a width to height ratio of 1:2,
+partition core              91.6 x 183.6 um: 58% utilization at a width to height ratio of 1:2,
                             width a multiple of 0.432 um and height of 0.54 um
-partition die               93.5 x 186.3 um, with two rows and ten sites of margin for pins
+partition die               92.7 x 184.7 um, with two rows and ten sites of margin for pins
 partition pitch at the top  103.68 um, a multiple of 1.728 um, so that every copy lands on the
-                            same tracks, which leaves channels of 10.15 um (at most 12)
-north band                  from 200.9 um to the north edge, SRAMs (42 um tall) along its south
+                            same tracks, which leaves channels of 11.02 um (at most 12)
+port rows                   eight rows (2.16 um) on the core's south edge at 4.32 um, the full
+                            core width, for the south ports' buffers and delay cells
+partition row               8.64 um, 16 rows (4.32 um, the least common multiple of the row
+                            height and the M3 to M7 track pitches) above the core's edge
+north band                  from 204.4 um to the north edge, SRAMs (42 um tall) along its south
                             side with their pin edges facing the band's logic
-die                         836.6 x 279.2 um, 3.0:1
+die                         835.7 x 278.6 um, 3.0:1, 232,840 um2 (the specification's goal is at
+                            most 240,000 um2)
 ==========================  ======================================================================
 
-Channels hold no standard cells, because the tap rule fails in rows that narrow, and the rows below
-the band are removed outside the partitions. Top nets cross the partitions only on M6 and M7.
+The eight rows above the port rows are removed, because the tap stage cuts rows within its 2 um macro
+halo and would leave stubs of 7 um under the channels. Channels hold no standard cells, because the
+tap rule fails in rows that narrow, and the rows beside the partitions are removed. Top nets cross
+the partitions only on M6 and M7.
+
+On the placed top of run T4 the port rows hold 1,768 um2 of sites, of which the port buffers and taps
+take 5%, and the band's rows hold 51,778 um2 with 4,988 um2 of cells (10%) besides the 5,809 um2 of
+SRAMs, so the band lost 4.3 um of height to the port rows with ample room left.
 
 Pins
 ----
@@ -52,13 +63,14 @@ ring and scan clocks, the core and ring resets and the test pins at the centre. 
 clock, port reset and scan pins of port N sit on the south edge below partition N. The time bus and
 the ring use the west edge.
 
-The 864 south nets each join one top port to one partition pin 4.3 um above it, with no top row in
-between, so they carry no top cell: a port buffer or delay cell on them was legalized in the band,
-200 um to the north (run T2). Their hold at the top therefore rests on the partition, whose flow holds
-the MAC and chain inputs for its own tree's latency from run P6 on, and sign-off's port-buffer item
-fails on them at the top while the partition's buffers sit behind macro pins (run S2). Rows along the south
-edge, below the partitions, would give the top room for those buffers; that is a floorplan change for
-the next top run.
+Every top port except the clocks has a buffer of its own (``BUFx4``), which the placement stage puts
+beside its pin. The buffers of the 856 switching south ports stand in the port rows under their
+partition, between the pin and the partition pin 8.6 um above it, and the delay cells that hold repair
+adds on those nets are legalized into the same rows (run T4). Each ``port_clk[N]`` has no cell at the
+top: it runs from its south pin straight to the ``port_clk`` pin of partition N, whose clock mux
+stands beside that pin. The clock pins at the north centre drive the top's clock muxes and the trunk
+heads beside them (Clock trees, below). Before run T4 the top had no row below the partitions, and its
+south nets carried no top cell (runs T2 and T3).
 
 Timing budgets
 --------------

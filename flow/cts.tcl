@@ -40,8 +40,12 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# each SRAM goes on the nearest buffer one level above the leaves of its own tree
-proc tree_buffers {net level} {
+# Each SRAM goes on the tree buffer nearest to it whose output comes at least 70 ps before the mean
+# arrival at the tree's flops at SS, through a BUFx12 of its own beside its clock pin, so that the
+# SRAM's clock leads the flops that write it by about 40 ps against its 50 ps hold time. Run T3 took
+# the nearest buffer one level above the leaves, and the BUFx4 after it put the SRAMs' clock 50 ps
+# after those flops: 906 write-data pins short of hold at FF before repair.
+proc tree_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -51,29 +55,34 @@ proc tree_buffers {net level} {
     if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
-    set out [$inst findITerm Y]
-    set next [$out getNet]
+    set next [[$inst findITerm Y] getNet]
     if {$next == "NULL"} {
       continue
     }
-    lappend found [list $inst $level]
-    lappend found {*}[tree_buffers $next [expr {$level + 1}]]
+    lappend found $inst
+    lappend found {*}[tree_buffers $next]
   }
   return $found
 }
+# the SRAMs are on core_clk's tree
+set memory_lead 70.0
+if {[llength $memory_pins]} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure core_clk] name sinks means
+  set flop_mean [expr {[dict get $means ss] * 1e12}]
+  puts [format "memory branches: core_clk flops at %.1f ps on average, branches at most %.1f ps" $flop_mean \
+    [expr {$flop_mean - $memory_lead}]]
+}
 foreach entry $memory_pins {
   lassign $entry pin net
-  set buffers [tree_buffers $net 0]
-  set deepest 0
-  foreach buffer $buffers {
-    set deepest [expr {max($deepest, [lindex $buffer 1])}]
-  }
-  lassign [[$pin getInst] getLocation] pin_x pin_y
+  sta::worst_slack_cmd max
+  set pin_x [[$pin getBBox] xCenter]
+  set pin_y [[$pin getBBox] yCenter]
   set best ""
   set best_distance 0
-  foreach buffer $buffers {
-    lassign $buffer inst buffer_level
-    if {$buffer_level != max(0, $deepest - 1)} {
+  foreach inst [tree_buffers $net] {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
+    if {![dict exists $arrivals core_clk ss] || [dict get $arrivals core_clk ss] * 1e12 > $flop_mean - $memory_lead} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -90,14 +99,13 @@ foreach entry $memory_pins {
   set name [string map {. _ / _} [$memory getName]]_clock
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  set pin_box [$pin getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-  $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $branch
   [$buffer findITerm Y] connect $output
   $pin connect $output
-  puts "memory [$memory getName] clock from [$branch getName]"
+  puts [format "memory %s clock from %s, %.1f um away" [$memory getName] [$branch getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # Trunk of one clock to the partitions. The eight pins sit in a row at one pitch, so a binary tree
@@ -220,7 +228,7 @@ proc top_arrival {clock} {
 
 # A delay buffer goes in front of whichever side is early: the top's clock mux or the trunk's head.
 # Each BUFx4 moves that side by about 25 ps at SS, so the loop stops once the difference is under
-# 10 ps or under half of the last step, whichever comes first.
+# 10 ps or under half of the last step, or once it changes sign.
 proc balance {clock} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -236,6 +244,9 @@ proc balance {clock} {
       [expr {$partitions * 1e12}] [expr {$top * 1e12}] $difference]
     if {$previous ne ""} {
       set step [expr {abs($difference - $previous)}]
+      if {$difference * $previous < 0} {
+        return
+      }
     }
     if {abs($difference) < 10.0 || abs($difference) < $step / 2.0} {
       return
