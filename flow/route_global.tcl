@@ -10,6 +10,11 @@ set_propagated_clock [all_clocks]
 # nets and does not finish, so the top repairs on placement parasitics before it is routed. The
 # margins leave room for the detours of the long nets, which the placement estimate does not see.
 if {$level == "sch_top"} {
+  # Clock wires are estimated on M6 as in the clock-tree stage. The platform's default clock wire
+  # has four times M6's resistance, which moved the top's skews and gave 3,339 more hold buffers on
+  # a tree that the clock-tree stage had left with hold met.
+  set_wire_rc -clock -layer M6
+
   # Synthesis shares one tie cell between the two raw-reset synchronizers, 230 um apart (run T3:
   # 658 ps of slew at their set pins): each tied pin gets a tie cell of its own beside it.
   foreach tie [get_lib_cells {TIEHIx1_ASAP7_75t_* TIELOx1_ASAP7_75t_*}] {
