@@ -32,7 +32,7 @@ partition row               8.64 um, 16 rows (4.32 um, the least common multiple
                             height and the M3 to M7 track pitches) above the core's edge
 north band                  from 204.4 um to the north edge, SRAMs (42 um tall) along its south
                             side with their pin edges facing the band's logic
-die                         835.7 x 278.6 um, 3.0:1, 232,840 um2 (the specification's goal is at
+die                         835.7 x 278.6 um, 3.0:1, 232,861 um2 (the specification's goal is at
                             most 240,000 um2)
 ==========================  ======================================================================
 
@@ -42,7 +42,7 @@ tap rule fails in rows that narrow, and the rows beside the partitions are remov
 the partitions only on M6 and M7.
 
 On the placed top of run T4 the port rows hold 1,768 um2 of sites, of which the port buffers and taps
-take 5%, and the band's rows hold 51,778 um2 with 4,988 um2 of cells (10%) besides the 5,809 um2 of
+take 5%, and the band's rows hold 51,778 um2 with 4,991 um2 of cells (10%) besides the 5,809 um2 of
 SRAMs, so the band lost 4.3 um of height to the port rows with ample room left.
 
 Pins
@@ -125,16 +125,29 @@ At the top the tree builder leaves the partition pins unbalanced, because each p
 the partition's internal latency (its view's clock tree path) and the builder does not balance it
 against the tree below the top's clock mux. The partition clock pins therefore come off the net while
 the top's trees are built, and each of core_clk, ring_clk and scan_clk gets a trunk of its own. The
-eight pins lie in a row at the partition pitch on the partitions' north edges, so the trunk is a
-binary tree in the channel below the band with its buffers at the midpoint of each half. Every level
-has equal wires, ``BUFx24`` on the two upper levels, ``BUFx12`` on the third and a ``BUFx8`` at each
-pin. After the trees are built, delay buffers are added in front of the early side (the top's clock
-mux or the trunk) until the mean arrival at the partitions' flops (pin arrival plus the view's mean
-clock tree path) and the mean arrival at the top's flops agree within 10 ps at SS.
+top's clock muxes, and the gate that joins scan_clk with test_mode, are placed beside the clock pins
+at the north centre.
 
-The SRAM clock pins are taken off the net while the tree is built and then hang on the nearest buffer
-one level above the leaves of the top's core tree, each through a buffer of its own, so that SRAM input
-hold needs few delay cells and the leaves' input slew stays as the builder made it.
+=============================  ===========================================================
+trunk level                    placement and cell
+=============================  ===========================================================
+head                           beside the clock pin and the top's clock mux, ``BUFx12``
+root                           two ``BUFx16f`` side by side on the band's lowest row at the
+                               middle of the eight pins, one for each half
+quarter points (207 um)        ``BUFx16f``
+eighth points (104 um)         ``BUFx12f``, which drives the two partition pins of its pair
+=============================  ===========================================================
+
+Every level has equal wires, and clock wires are estimated on M6 in the clock-tree stage and in the
+repair before global routing. After the trees are built, ``BUFx4`` delay buffers (about 25 ps each at
+SS) go in front of the early side, the top's clock mux or the trunk's head, until the mean arrival at
+the partitions' flops (pin arrival plus the midpoint of the view's clock tree path) and the mean
+arrival at the top's flops agree within 10 ps, or within half a step, at SS.
+
+The SRAM clock pins are taken off the net while the tree is built. Each then hangs on the tree buffer
+nearest to it whose output comes at least 70 ps before the mean arrival at the top's core flops at
+SS, through a ``BUFx12`` of its own beside its clock pin, so that the SRAM's clock comes before the
+flops that write it by more than its 50 ps hold time and the leaves' input slew stays as the builder made it.
 
 On the routed partition the core tree measures 466 ps from the partition pin at SS in sign-off (run S1),
 including the port's driver, with 46 ps of skew. The partition's routed view gives a mean clock tree
@@ -151,11 +164,36 @@ the partitions' flops come 320 to 380 ps after their pins: each partition clock 
 about 90 um to its clock mux near the middle of the partition, which the views do not see. The clock
 muxes belong beside the clock pins, and the top's balancing on the latency measured flat.
 
+From run P7 on the partition's clock muxes stand beside its clock pins, and its views carry the
+latency from the pin as built: 310 to 392 ps for core_clk at SS. Run T4, on those views, with the
+trunk above and the top's flops balanced to the partitions' mean, gives at SS:
+
+==============================  ==================  ==================
+figure (run T4)                 clock tree          global route
+==============================  ==================  ==================
+core_clk at the partition pins  272 to 277 ps       286 to 299 ps
+ring_clk at the partition pins  270 to 276 ps       293 to 303 ps
+scan_clk at the partition pins  287 to 294 ps       308 to 351 ps
+core_clk, top's flops           620 to 689 ps       649 to 733 ps
+core_clk, partitions' flops     582 to 668 ps       596 to 691 ps
+core_clk insertion, skew        689 ps, 106 ps      733 ps, 137 ps
+ring_clk insertion, skew        486 ps, 77 ps       513 ps, 67 ps
+==============================  ==================  ==================
+
+The core_clk insertion misses the 600 ps budget by the partition's own tree: with 392 ps from the pin
+to its latest flop the trunk would have to stay under about 208 ps, while the buffered 446 um from
+the clock pin to the farthest partition pin take 272 to 299 ps in run T4 and 247 ps in a trial with
+the top's clock muxes beside the pins. In run T4 the tree builder moved those muxes away from the
+pins, which left 83 ps of slew on the port net at the trunk heads.
+
 The MAC inputs (``mac_status_*``) are captured inside the partition behind its port tree, while the top's
 budget for them counts from the ``port_clk[N]`` pin, since the top has no register on that clock. Hold
-on those inputs therefore needs about the partition's port-tree latency of delay. The top has no row
-beside those nets (Pins, above), so from run P6 on the partition's flow counts these inputs, and its
-chain inputs, from the pin and supplies the delay behind its own pins.
+on those inputs therefore needs about the partition's port-tree latency of delay, which the partition
+supplies behind its own pins from run P6 on, so the top puts no delay cell on them (run T4). The
+partition's chain inputs are timed against its mean scan flop from run P7 on. With the top's scan
+flops balanced to the partitions' (810 and 809 ps at SS in run T4), OCV over the 800 ps of scan_clk
+insertion that the two sides do not share still leaves about 45 ps of hold to repair at SS, and the
+top carries 480 delay cells on the 256 chain inputs at global route.
 
 Power
 -----

@@ -53,6 +53,12 @@ T3     sch_top     detailed     -19.2     4 end-        -121.4  none      80    
                    route, S2                  points    SS,               router wire; 183.6 mW
                                                         -172.8            8 deck
                                                         shift
+T4     sch_top     clock tree   -56.1     -56.1         +6.3    not run   not    2,933 hold buffers,
+                   (estimate)                           SS FF             run    5.59% of cell area
+T4     sch_top     global       -20.0     -26.2         -25.2   none      not    3,033 hold buffers,
+                   route                                func,             run    5.74% of cell area
+                                                        -43.9
+                                                        shift
 B1     both        testbench                                                     12 of 12 runs pass after the fixes in the record
 C1     both        CI                                                            .ci/run from a fresh clone with an empty HOME and an
                                                                                  empty build folder passed in 92 minutes: 54 for lock,
@@ -65,7 +71,7 @@ S1 is the first whole sign-off run of the partition, on the routed layout before
 first of the top, on the routed top of run T3; their figures are in runs/signoff.csv. S3 ran slack,
 electrical, routing and DRC only, on the routed partition of run P6 (record P6). Records: P5
 (partition clock tree, routing, ECO), T1 and T2 (top clock trees and global route), T3 (the top
-routed, and S2), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
+routed, and S2), T4 (port rows, clock trunks and SRAM branches, on P7's clock-tree views), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
 work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.
