@@ -33,6 +33,21 @@ if {$level == "sch_top"} {
 
 # clock wires on the upper layers, whose resistance is a third of the platform's default
 set clock_layer [expr {$level == "sch_top" ? "M6" : "M5"}]
+# The top's clock muxes stay beside the clock pins: the tree builder moved them up to 67 um away
+# in run T4, which left 83 ps of slew on the port nets at the trunk heads.
+set clock_roots {}
+if {$level == "sch_top"} {
+  foreach clock $partition_clocks {
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        lappend clock_roots $inst
+      }
+    }
+  }
+}
+
 set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -sink_clustering_enable -balance_levels \
   -root_buf BUFx12_ASAP7_75t_L \
@@ -40,11 +55,12 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# Each SRAM goes on the tree buffer nearest to it whose output comes at least 70 ps before the mean
+# Each SRAM goes on the tree buffer nearest to it whose output comes 70 to 130 ps before the mean
 # arrival at the tree's flops at SS, through a BUFx12 of its own beside its clock pin, so that the
-# SRAM's clock leads the flops that write it by about 40 ps against its 50 ps hold time. Run T3 took
+# SRAM's clock comes before the flops that write it by more than its 50 ps hold time. Run T3 took
 # the nearest buffer one level above the leaves, and the BUFx4 after it put the SRAMs' clock 50 ps
-# after those flops: 906 write-data pins short of hold at FF before repair.
+# after those flops: 906 write-data pins short of hold at FF before repair. Without the window an
+# SRAM took the tree's root in run T4, and its read data missed hold by 25 ps.
 proc tree_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -66,6 +82,7 @@ proc tree_buffers {net} {
 }
 # the SRAMs are on core_clk's tree
 set memory_lead 70.0
+set memory_window 130.0
 if {[llength $memory_pins]} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure core_clk] name sinks means
@@ -78,11 +95,25 @@ foreach entry $memory_pins {
   sta::worst_slack_cmd max
   set pin_x [[$pin getBBox] xCenter]
   set pin_y [[$pin getBBox] yCenter]
+  # nearest within the window, else the latest before it
   set best ""
   set best_distance 0
+  set latest ""
+  set latest_arrival 0
   foreach inst [tree_buffers $net] {
     set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
-    if {![dict exists $arrivals core_clk ss] || [dict get $arrivals core_clk ss] * 1e12 > $flop_mean - $memory_lead} {
+    if {![dict exists $arrivals core_clk ss]} {
+      continue
+    }
+    set arrival [expr {[dict get $arrivals core_clk ss] * 1e12}]
+    if {$arrival > $flop_mean - $memory_lead} {
+      continue
+    }
+    if {$latest == "" || $arrival > $latest_arrival} {
+      set latest $inst
+      set latest_arrival $arrival
+    }
+    if {$arrival < $flop_mean - $memory_window} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -91,6 +122,11 @@ foreach entry $memory_pins {
       set best $inst
       set best_distance $distance
     }
+  }
+  if {$best == "" && $latest != ""} {
+    set best $latest
+    lassign [$latest getLocation] x y
+    set best_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
   }
   set branch [expr {$best == "" ? $net : [[$best findITerm Y] getNet]}]
 
@@ -281,6 +317,9 @@ if {$level == "sch_top"} {
   }
   global_connect
   detailed_placement
+}
+foreach inst $clock_roots {
+  $inst setPlacementStatus PLACED
 }
 write_db build/$level/4_1_tree.odb
 
