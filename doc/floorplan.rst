@@ -166,34 +166,34 @@ muxes belong beside the clock pins, and the top's balancing on the latency measu
 
 From run P7 on the partition's clock muxes stand beside its clock pins, and its views carry the
 latency from the pin as built: 310 to 392 ps for core_clk at SS. Run T4, on those views, with the
-trunk above and the top's flops balanced to the partitions' mean, gives at SS:
+trunk above and the top's flops balanced to the partitions' mean, gives at SS (midpoints of early and
+late arrival):
 
 ==============================  ==================  ==================
 figure (run T4)                 clock tree          global route
 ==============================  ==================  ==================
-core_clk at the partition pins  272 to 277 ps       286 to 299 ps
-ring_clk at the partition pins  270 to 276 ps       293 to 303 ps
-scan_clk at the partition pins  287 to 294 ps       308 to 351 ps
-core_clk, top's flops           620 to 689 ps       649 to 733 ps
-core_clk, partitions' flops     582 to 668 ps       596 to 691 ps
-core_clk insertion, skew        689 ps, 106 ps      733 ps, 137 ps
-ring_clk insertion, skew        486 ps, 77 ps       513 ps, 67 ps
+core_clk at the partition pins  234 to 239 ps       251 to 261 ps
+ring_clk at the partition pins  233 to 239 ps       251 to 297 ps
+scan_clk at the partition pins  234 to 241 ps       257 to 300 ps
+core_clk, top's flops           580 to 644 ps       612 to 689 ps
+core_clk, partitions' flops     544 to 630 ps       561 to 653 ps
+core_clk insertion, skew        644 ps, 100 ps      689 ps, 128 ps
+ring_clk insertion, skew        502 ps, 77 ps       546 ps, 103 ps
 ==============================  ==================  ==================
 
 The core_clk insertion misses the 600 ps budget by the partition's own tree: with 392 ps from the pin
 to its latest flop the trunk would have to stay under about 208 ps, while the buffered 446 um from
-the clock pin to the farthest partition pin take 272 to 299 ps in run T4 and 247 ps in a trial with
-the top's clock muxes beside the pins. In run T4 the tree builder moved those muxes away from the
-pins, which left 83 ps of slew on the port net at the trunk heads.
+the clock pin to the farthest partition pin take about 250 ps. The ring_clk and scan_clk trunks keep
+their pins within 7 ps on the estimate but spread by about 45 ps on the global route (run T4).
 
 The MAC inputs (``mac_status_*``) are captured inside the partition behind its port tree, while the top's
 budget for them counts from the ``port_clk[N]`` pin, since the top has no register on that clock. Hold
 on those inputs therefore needs about the partition's port-tree latency of delay, which the partition
 supplies behind its own pins from run P6 on, so the top puts no delay cell on them (run T4). The
 partition's chain inputs are timed against its mean scan flop from run P7 on. With the top's scan
-flops balanced to the partitions' (810 and 809 ps at SS in run T4), OCV over the 800 ps of scan_clk
+flops balanced to the partitions' (761 and 754 ps at SS in run T4), OCV over the 750 ps of scan_clk
 insertion that the two sides do not share still leaves about 45 ps of hold to repair at SS, and the
-top carries 480 delay cells on the 256 chain inputs at global route.
+top carries 511 delay cells on the 256 chain inputs at global route.
 
 Power
 -----

@@ -53,12 +53,10 @@ T3     sch_top     detailed     -19.2     4 end-        -121.4  none      80    
                    route, S2                  points    SS,               router wire; 183.6 mW
                                                         -172.8            8 deck
                                                         shift
-T4     sch_top     clock tree   -56.1     -56.1         +6.3    not run   not    2,933 hold buffers,
-                   (estimate)                           SS FF             run    5.59% of cell area
-T4     sch_top     global       -20.0     -26.2         -25.2   none      not    3,033 hold buffers,
-                   route                                func,             run    5.74% of cell area
-                                                        -43.9
-                                                        shift
+T4     sch_top     clock tree   -53.1     -53.1         +8.5    not run   not    3,389 hold buffers,
+                   (estimate)                           SS FF             run    6.40% of cell area
+T4     sch_top     global       -5.3      -5.3          -28.1   none      not    3,437 hold buffers,
+                   route                                SS FF             run    6.46% of cell area
 B1     both        testbench                                                     12 of 12 runs pass after the fixes in the record
 C1     both        CI                                                            .ci/run from a fresh clone with an empty HOME and an
                                                                                  empty build folder passed in 92 minutes: 54 for lock,
