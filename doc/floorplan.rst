@@ -21,18 +21,29 @@ item                        value and derivation
 ==========================  ======================================================================
 partition cell area         8,910 um2 synthesized, about 10,000 um2 with every flop at the size of
                             its scan flop
-partition core              92.4 x 185.2 um: 58% utilization at a width to height ratio of 1:2,
+partition core              91.6 x 183.6 um: 58% utilization at a width to height ratio of 1:2,
                             width a multiple of 0.432 um and height of 0.54 um
-partition die               93.5 x 186.3 um, with two rows and ten sites of margin for pins
+partition die               92.7 x 184.7 um, with two rows and ten sites of margin for pins
 partition pitch at the top  103.68 um, a multiple of 1.728 um, so that every copy lands on the
-                            same tracks, which leaves channels of 10.15 um (at most 12)
-north band                  from 200.9 um to the north edge, SRAMs (42 um tall) along its south
+                            same tracks, which leaves channels of 11.02 um (at most 12)
+port rows                   eight rows (2.16 um) on the core's south edge at 4.32 um, the full
+                            core width, for the south ports' buffers and delay cells
+partition row               8.64 um, 16 rows (4.32 um, the least common multiple of the row
+                            height and the M3 to M7 track pitches) above the core's edge
+north band                  from 204.4 um to the north edge, SRAMs (42 um tall) along its south
                             side with their pin edges facing the band's logic
-die                         836.6 x 279.2 um, 3.0:1
+die                         835.7 x 278.6 um, 3.0:1, 232,861 um2 (the specification's goal is at
+                            most 240,000 um2)
 ==========================  ======================================================================
 
-Channels hold no standard cells, because the tap rule fails in rows that narrow, and the rows below
-the band are removed outside the partitions. Top nets cross the partitions only on M6 and M7.
+The eight rows above the port rows are removed, because the tap stage cuts rows within its 2 um macro
+halo and would leave stubs of 7 um under the channels. Channels hold no standard cells, because the
+tap rule fails in rows that narrow, and the rows beside the partitions are removed. Top nets cross
+the partitions only on M6 and M7.
+
+On the placed top of run T4 the port rows hold 1,768 um2 of sites, of which the port buffers and taps
+take 5%, and the band's rows hold 51,778 um2 with 4,991 um2 of cells (10%) besides the 5,809 um2 of
+SRAMs, so the band lost 4.3 um of height to the port rows with ample room left.
 
 Pins
 ----
@@ -52,13 +63,14 @@ ring and scan clocks, the core and ring resets and the test pins at the centre. 
 clock, port reset and scan pins of port N sit on the south edge below partition N. The time bus and
 the ring use the west edge.
 
-The 864 south nets each join one top port to one partition pin 4.3 um above it, with no top row in
-between, so they carry no top cell: a port buffer or delay cell on them was legalized in the band,
-200 um to the north (run T2). Their hold at the top therefore rests on the partition, whose flow holds
-the MAC and chain inputs for its own tree's latency from run P6 on, and sign-off's port-buffer item
-fails on them at the top while the partition's buffers sit behind macro pins (run S2). Rows along the south
-edge, below the partitions, would give the top room for those buffers; that is a floorplan change for
-the next top run.
+Every top port except the clocks has a buffer of its own (``BUFx4``), which the placement stage puts
+beside its pin. The buffers of the 856 switching south ports stand in the port rows under their
+partition, between the pin and the partition pin 8.6 um above it, and the delay cells that hold repair
+adds on those nets are legalized into the same rows (run T4). Each ``port_clk[N]`` has no cell at the
+top: it runs from its south pin straight to the ``port_clk`` pin of partition N, whose clock mux
+stands beside that pin. The clock pins at the north centre drive the top's clock muxes and the trunk
+heads beside them (Clock trees, below). Before run T4 the top had no row below the partitions, and its
+south nets carried no top cell (runs T2 and T3).
 
 Timing budgets
 --------------
@@ -113,16 +125,29 @@ At the top the tree builder leaves the partition pins unbalanced, because each p
 the partition's internal latency (its view's clock tree path) and the builder does not balance it
 against the tree below the top's clock mux. The partition clock pins therefore come off the net while
 the top's trees are built, and each of core_clk, ring_clk and scan_clk gets a trunk of its own. The
-eight pins lie in a row at the partition pitch on the partitions' north edges, so the trunk is a
-binary tree in the channel below the band with its buffers at the midpoint of each half. Every level
-has equal wires, ``BUFx24`` on the two upper levels, ``BUFx12`` on the third and a ``BUFx8`` at each
-pin. After the trees are built, delay buffers are added in front of the early side (the top's clock
-mux or the trunk) until the mean arrival at the partitions' flops (pin arrival plus the view's mean
-clock tree path) and the mean arrival at the top's flops agree within 10 ps at SS.
+top's clock muxes, and the gate that joins scan_clk with test_mode, are placed beside the clock pins
+at the north centre.
 
-The SRAM clock pins are taken off the net while the tree is built and then hang on the nearest buffer
-one level above the leaves of the top's core tree, each through a buffer of its own, so that SRAM input
-hold needs few delay cells and the leaves' input slew stays as the builder made it.
+=============================  ===========================================================
+trunk level                    placement and cell
+=============================  ===========================================================
+head                           beside the clock pin and the top's clock mux, ``BUFx12``
+root                           two ``BUFx16f`` side by side on the band's lowest row at the
+                               middle of the eight pins, one for each half
+quarter points (207 um)        ``BUFx16f``
+eighth points (104 um)         ``BUFx12f``, which drives the two partition pins of its pair
+=============================  ===========================================================
+
+Every level has equal wires, and clock wires are estimated on M6 in the clock-tree stage and in the
+repair before global routing. After the trees are built, ``BUFx4`` delay buffers (about 25 ps each at
+SS) go in front of the early side, the top's clock mux or the trunk's head, until the mean arrival at
+the partitions' flops (pin arrival plus the midpoint of the view's clock tree path) and the mean
+arrival at the top's flops agree within 10 ps, or within half a step, at SS.
+
+The SRAM clock pins are taken off the net while the tree is built. Each then hangs on the tree buffer
+nearest to it whose output comes at least 70 ps before the mean arrival at the top's core flops at
+SS, through a ``BUFx12`` of its own beside its clock pin, so that the SRAM's clock comes before the
+flops that write it by more than its 50 ps hold time and the leaves' input slew stays as the builder made it.
 
 On the routed partition the core tree measures 466 ps from the partition pin at SS in sign-off (run S1),
 including the port's driver, with 46 ps of skew. The partition's routed view gives a mean clock tree
@@ -139,11 +164,36 @@ the partitions' flops come 320 to 380 ps after their pins: each partition clock 
 about 90 um to its clock mux near the middle of the partition, which the views do not see. The clock
 muxes belong beside the clock pins, and the top's balancing on the latency measured flat.
 
+From run P7 on the partition's clock muxes stand beside its clock pins, and its views carry the
+latency from the pin as built: 310 to 392 ps for core_clk at SS. Run T4, on those views, with the
+trunk above and the top's flops balanced to the partitions' mean, gives at SS (midpoints of early and
+late arrival):
+
+==============================  ==================  ==================
+figure (run T4)                 clock tree          global route
+==============================  ==================  ==================
+core_clk at the partition pins  234 to 239 ps       251 to 261 ps
+ring_clk at the partition pins  233 to 239 ps       251 to 297 ps
+scan_clk at the partition pins  234 to 241 ps       257 to 300 ps
+core_clk, top's flops           580 to 644 ps       612 to 689 ps
+core_clk, partitions' flops     544 to 630 ps       561 to 653 ps
+core_clk insertion, skew        644 ps, 100 ps      689 ps, 128 ps
+ring_clk insertion, skew        502 ps, 77 ps       546 ps, 103 ps
+==============================  ==================  ==================
+
+The core_clk insertion misses the 600 ps budget by the partition's own tree: with 392 ps from the pin
+to its latest flop the trunk would have to stay under about 208 ps, while the buffered 446 um from
+the clock pin to the farthest partition pin take about 250 ps. The ring_clk and scan_clk trunks keep
+their pins within 7 ps on the estimate but spread by about 45 ps on the global route (run T4).
+
 The MAC inputs (``mac_status_*``) are captured inside the partition behind its port tree, while the top's
 budget for them counts from the ``port_clk[N]`` pin, since the top has no register on that clock. Hold
-on those inputs therefore needs about the partition's port-tree latency of delay. The top has no row
-beside those nets (Pins, above), so from run P6 on the partition's flow counts these inputs, and its
-chain inputs, from the pin and supplies the delay behind its own pins.
+on those inputs therefore needs about the partition's port-tree latency of delay, which the partition
+supplies behind its own pins from run P6 on, so the top puts no delay cell on them (run T4). The
+partition's chain inputs are timed against its mean scan flop from run P7 on. With the top's scan
+flops balanced to the partitions' (761 and 754 ps at SS in run T4), OCV over the 750 ps of scan_clk
+insertion that the two sides do not share still leaves about 45 ps of hold to repair at SS, and the
+top carries 511 delay cells on the 256 chain inputs at global route.
 
 Power
 -----

@@ -101,6 +101,21 @@ if {$level == "sch_port"} {
 
 # clock wires on the upper layers, whose resistance is a third of the platform's default
 set clock_layer [expr {$level == "sch_top" ? "M6" : "M5"}]
+# The top's clock muxes stay beside the clock pins: the tree builder moved them up to 67 um away
+# in run T4, which left 83 ps of slew on the port nets at the trunk heads.
+set clock_roots {}
+if {$level == "sch_top"} {
+  foreach clock $partition_clocks {
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        lappend clock_roots $inst
+      }
+    }
+  }
+}
+
 set_wire_rc -clock -layer $clock_layer
 # The partition's tree is built of SLVT buffers: in LVT its flops came 320 to 435 ps after the pin on
 # the P7 trials, in SLVT 268 to 369.
@@ -115,8 +130,13 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels \
   -root_buf $root_buffer -buf_list $tree_buffers -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# each SRAM goes on the nearest buffer one level above the leaves of its own tree
-proc tree_buffers {net level} {
+# Each SRAM goes on the tree buffer nearest to it whose output comes 70 to 130 ps before the mean
+# arrival at the tree's flops at SS, through a BUFx12 of its own beside its clock pin, so that the
+# SRAM's clock comes before the flops that write it by more than its 50 ps hold time. Run T3 took
+# the nearest buffer one level above the leaves, and the BUFx4 after it put the SRAMs' clock 50 ps
+# after those flops: 906 write-data pins short of hold at FF before repair. Without the window an
+# SRAM took the tree's root in run T4, and its read data missed hold by 25 ps.
+proc tree_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -126,29 +146,49 @@ proc tree_buffers {net level} {
     if {![string match BUF* [[$inst getMaster] getName]]} {
       continue
     }
-    set out [$inst findITerm Y]
-    set next [$out getNet]
+    set next [[$inst findITerm Y] getNet]
     if {$next == "NULL"} {
       continue
     }
-    lappend found [list $inst $level]
-    lappend found {*}[tree_buffers $next [expr {$level + 1}]]
+    lappend found $inst
+    lappend found {*}[tree_buffers $next]
   }
   return $found
 }
+# the SRAMs are on core_clk's tree
+set memory_lead 70.0
+set memory_window 130.0
+if {[llength $memory_pins]} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure core_clk] name sinks means
+  set flop_mean [expr {[dict get $means ss] * 1e12}]
+  puts [format "memory branches: core_clk flops at %.1f ps on average, branches at most %.1f ps" $flop_mean \
+    [expr {$flop_mean - $memory_lead}]]
+}
 foreach entry $memory_pins {
   lassign $entry pin net
-  set buffers [tree_buffers $net 0]
-  set deepest 0
-  foreach buffer $buffers {
-    set deepest [expr {max($deepest, [lindex $buffer 1])}]
-  }
-  lassign [[$pin getInst] getLocation] pin_x pin_y
+  sta::worst_slack_cmd max
+  set pin_x [[$pin getBBox] xCenter]
+  set pin_y [[$pin getBBox] yCenter]
+  # nearest within the window, else the latest before it
   set best ""
   set best_distance 0
-  foreach buffer $buffers {
-    lassign $buffer inst buffer_level
-    if {$buffer_level != max(0, $deepest - 1)} {
+  set latest ""
+  set latest_arrival 0
+  foreach inst [tree_buffers $net] {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
+    if {![dict exists $arrivals core_clk ss]} {
+      continue
+    }
+    set arrival [expr {[dict get $arrivals core_clk ss] * 1e12}]
+    if {$arrival > $flop_mean - $memory_lead} {
+      continue
+    }
+    if {$latest == "" || $arrival > $latest_arrival} {
+      set latest $inst
+      set latest_arrival $arrival
+    }
+    if {$arrival < $flop_mean - $memory_window} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -158,6 +198,11 @@ foreach entry $memory_pins {
       set best_distance $distance
     }
   }
+  if {$best == "" && $latest != ""} {
+    set best $latest
+    lassign [$latest getLocation] x y
+    set best_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  }
   set branch [expr {$best == "" ? $net : [[$best findITerm Y] getNet]}]
 
   # a buffer of its own keeps the SRAM's pin and wire off the leaves' input slew
@@ -165,18 +210,21 @@ foreach entry $memory_pins {
   set name [string map {. _ / _} [$memory getName]]_clock
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  set pin_box [$pin getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-  $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $branch
   [$buffer findITerm Y] connect $output
   $pin connect $output
-  puts "memory [$memory getName] clock from [$branch getName]"
+  puts [format "memory %s clock from %s, %.1f um away" [$memory getName] [$branch getName] [expr {double($best_distance) / $dbu}]]
 }
 
-# Trunk of one clock to the partitions: the pins sit in a row at one pitch, so a binary tree with
-# its buffers at the midpoints of each half has equal wires at every level.
+# Trunk of one clock to the partitions. The eight pins sit in a row at one pitch, so a binary tree
+# with its buffers at the midpoint of each span has equal wires at every level. A head buffer beside
+# the clock pin drives the drop to the band's lowest row, where two roots stand side by side and each
+# drives the 207 um wire to its own half; the last level drives two partition pins directly. Run T3
+# took 336 ps with a BUFx24 root fed straight from the port driver, one buffer driving both halves
+# and a buffer at every pin.
 proc add_buffer {name master_name x y input output} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -187,41 +235,66 @@ proc add_buffer {name master_name x y input output} {
   [$inst findITerm Y] connect $output
   return $inst
 }
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
 proc build_trunk {clock pins y level input} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $pins] == 1} {
+    [lindex $pins 0] connect $input
+    return
+  }
   set xs {}
   foreach pin $pins {
     lappend xs [expr {double([[$pin getBBox] xCenter]) / $dbu}]
   }
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
   set name ${clock}_trunk_${level}_[expr {int($x)}]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  if {[llength $pins] == 1} {
-    add_buffer $name BUFx8_ASAP7_75t_L $x $y $input $output
-    [lindex $pins 0] connect $output
-    return
-  }
-  # the two upper levels drive wires of a quarter and an eighth of the die
-  add_buffer $name [expr {$level < 2 ? "BUFx24_ASAP7_75t_L" : "BUFx12_ASAP7_75t_L"}] $x $y $input $output
   set sorted [lsort -command [list compare_x $dbu] $pins]
   set half [expr {[llength $sorted] / 2}]
-  build_trunk $clock [lrange $sorted 0 [expr {$half - 1}]] $y [expr {$level + 1}] $output
-  build_trunk $clock [lrange $sorted $half end] $y [expr {$level + 1}] $output
+  set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  if {$level == 0} {
+    foreach part $halves side {west east} {
+      set output [clock_net ${name}_${side}_net]
+      add_buffer ${name}_$side BUFx16f_ASAP7_75t_L $x $y $input $output
+      build_trunk $clock $part $y 1 $output
+    }
+    return
+  }
+  set output [clock_net ${name}_net]
+  add_buffer $name [expr {[llength $pins] == 2 ? "BUFx12f_ASAP7_75t_L" : "BUFx16f_ASAP7_75t_L"}] $x $y $input $output
+  foreach part $halves {
+    build_trunk $clock $part $y [expr {$level + 1}] $output
+  }
 }
 proc compare_x {dbu a b} {
   expr {[[$a getBBox] xCenter] - [[$b getBBox] xCenter]}
 }
 
-# trunks run in the channel between the partitions and the band
+# trunks run along the band's lowest row, heads stand beside the clock pins with the clock muxes
 if {$level == "sch_top"} {
-  set channel_y 0
+  set partition_top 0
   foreach pin [dict get $partition_pins core_clk] {
-    set channel_y [expr {max($channel_y, double([[[$pin getInst] getBBox] yMax]) / $dbu + 4.0)}]
+    set partition_top [expr {max($partition_top, [[[$pin getInst] getBBox] yMax])}]
   }
+  set channel_y 1e9
+  foreach row [$block getRows] {
+    set row_y [lindex [$row getOrigin] 1]
+    if {$row_y > $partition_top} {
+      set channel_y [expr {min($channel_y, double($row_y) / $dbu)}]
+    }
+  }
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set head_y [expr {double([$core yMax] - 2 * $row_height) / $dbu}]
   dict for {clock pins} $partition_pins {
-    build_trunk $clock $pins $channel_y 0 [[$block findBTerm $clock] getNet]
+    set bterm [$block findBTerm $clock]
+    set head_x [expr {double([[[lindex [$bterm getBPins] 0] getBBox] xCenter]) / $dbu}]
+    set head_net [clock_net ${clock}_trunk_head_net]
+    add_buffer ${clock}_trunk_head BUFx12_ASAP7_75t_L $head_x $head_y [$bterm getNet] $head_net
+    build_trunk $clock $pins $channel_y 0 $head_net
   }
   global_connect
 }
@@ -263,28 +336,40 @@ proc top_arrival {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   return [dict get $means ss]
 }
+
+# A delay buffer goes in front of whichever side is early: the top's clock mux or the trunk's head.
+# Each BUFx4 moves that side by about 25 ps at SS, so the loop stops once the difference is under
+# 10 ps or under half of the last step, or once it changes sign.
 proc balance {clock} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set port_net [[$block findBTerm $clock] getNet]
-  set count 0
-  set first_sign 0
-  while {1} {
+  set step 25.0
+  set previous ""
+  for {set count 0} {$count <= 8} {incr count} {
     estimate_parasitics -placement
     set partitions [partition_arrival $clock]
     set top [top_arrival $clock]
     set difference [expr {($partitions - $top) * 1e12}]
-    puts [format "balance %s: partitions %.1f ps, top %.1f ps" $clock [expr {$partitions * 1e12}] [expr {$top * 1e12}]]
-    set sign [expr {$difference > 0 ? 1 : -1}]
-    if {$first_sign == 0} {
-      set first_sign $sign
+    puts [format "balance %s: partitions %.1f ps, top %.1f ps, difference %.1f ps" $clock \
+      [expr {$partitions * 1e12}] [expr {$top * 1e12}] $difference]
+    if {$previous ne ""} {
+      set step [expr {abs($difference - $previous)}]
+      if {$difference * $previous < 0} {
+        return
+      }
     }
-    if {abs($difference) < 10.0 || $sign != $first_sign || $count >= 40} {
-      break
+    if {abs($difference) < 10.0 || abs($difference) < $step / 2.0} {
+      return
     }
+    if {$count == 8} {
+      puts "balance $clock: stopped after $count buffers, $difference ps apart"
+      return
+    }
+    set previous $difference
 
-    # a delay buffer in front of whichever side is early
-    set loads [list]
     set side [expr {$difference > 0 ? "top" : "trunk"}]
+    set loads {}
     foreach iterm [$port_net getITerms] {
       set name [[$iterm getInst] getName]
       set on_trunk [expr {[string match ${clock}_trunk_* $name] || [string match ${clock}_balance_trunk_* $name]}]
@@ -292,12 +377,10 @@ proc balance {clock} {
         lappend loads [get_pins [string map {[ \\[ ] \\]} $name]/[[$iterm getMTerm] getName]]
       }
     }
-    set load [[sta::sta_to_db_pin [lindex $loads 0]] getInst]
-    lassign [$load getLocation] x y
+    lassign [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation] x y
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$port_net getName]] -load_pins $loads \
       -buffer_name ${clock}_balance_${side}_$count -net_name ${clock}_balance_${side}_${count}_net \
-      -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-    incr count
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
 }
 if {$level == "sch_top"} {
@@ -310,18 +393,18 @@ if {$level == "sch_top"} {
   global_connect
   detailed_placement
 }
+foreach inst $clock_roots {
+  $inst setPlacementStatus PLACED
+}
 write_db build/$level/4_1_tree.odb
 
 # setup first, then hold with a margin for the flat view across the hierarchy
-if {$level == "sch_top"} {
-  source flow/south_nets.tcl
-}
 estimate_parasitics -placement
 # The partition keeps 20 ps for the detailed route, which took 19 ps from the gate engine's time
 # compare on P6 (run S3).
 repair_timing -setup -setup_margin [expr {$level == "sch_port" ? 20 : 0}] -repair_tns 100
-# The top's MAC inputs need about 200 ps of delay each at the fast corner, because the partition
-# captures them behind its own tree, so the platform's delay cells serve the top's hold repair.
+# The request inputs hold at FF only behind a delay cell, since their minimum input delay is 30 ps,
+# so the platform's delay cells serve the top's hold repair.
 if {$level == "sch_top"} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 }

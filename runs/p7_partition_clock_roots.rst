@@ -52,3 +52,27 @@ of the sinks                                      port 200-220    ring 519-524, 
 
 The clock-tree stage then repaired hold with 7,908 delay cells and ended at setup +21.1 ps and hold
 +6.7 ps (SS, TT and FF), with 10,556 um2 of cell area (63%).
+
+Global route
+------------
+
+The first global route ended at setup +18.5 ps and hold +9.2 ps with one pin over the slew limit,
+``time_value[6]`` D at 474.7 ps: its input buffer drove 39.8 fF of wire straight to the register, the
+timing repairs having taken the repeaters off the net that the slew repair had put there (S3's
+``time_value[19]`` had the same cause). The stage now repairs slew once more after the timing repairs,
+and the second global route ended clean of slew, fanout and capacitance misses:
+
+==========================  ==============  ==============  ==============
+figure (SS unless named)    placement       clock tree      global route
+==========================  ==============  ==============  ==============
+setup WNS                   -1.0 ps         +21.1 ps        +18.2 ps
+setup TNS                   -1.0 ps         0               0
+hold WNS, SS TT FF          not run         +6.7 ps         +9.8 ps
+cell area                   9,641 um2       10,556 um2
+                            (57%)           (63%)
+hold buffers                none            7,908           16 more
+pins over the slew limit    not run         not run         none
+cells                       \               \               75,620
+==========================  ==============  ==============  ==============
+
+Detailed routing then started on 12 threads.
