@@ -117,9 +117,18 @@ ring_clk       600 ps             built like core_clk
 scan_clk       not bounded        the same trunks and muxes as core_clk and ring_clk
 =============  =================  ==========================================================
 
-The partition's trees are built by the tree builder with clock wires estimated on M5, LVT buffers
-(``BUFx4`` to ``BUFx12``) and a ``BUFx12`` root. Clock nets are routed on M4 and M5 in the partition and
-on M4 to M7 at the top.
+In the partition each clock's test mux (an ``AO21x2``), and the gate that joins scan_clk with
+test_mode, stands beside its clock pin: core_clk, ring_clk and scan_clk on the north edge, port_clk on
+the south edge. Each drives a ``BUFx24`` beside it, which drives a second ``BUFx24`` at the centre of
+the tree's sinks, and the tree builder builds the tree from there with SLVT buffers (``BUFx4`` to
+``BUFx16f``) and clock wires estimated on M5. These cells are fixed before the tree is built, since the
+tree builder otherwise moves the muxes back to the middle of their sinks. The tree builder delays the
+scan legs of the ring and port muxes, so that in shift every domain's flops meet the core tree's
+latency. The partition's clock pin then drives one short wire, and its views, written with an ideal
+clock pin, carry the latency as the top sees it. At the clock-tree stage of run P7 (SS, placement
+parasitics) the core flops come 332 to 389 ps after the pin, ring 208 to 212 ps, port 200 to 220 ps,
+and in shift every domain 498 to 556 ps. Clock nets are routed on M4 and M5 in the partition and on
+M4 to M7 at the top.
 
 At the top the tree builder leaves the partition pins unbalanced, because each partition pin carries
 the partition's internal latency (its view's clock tree path) and the builder does not balance it
