@@ -37,6 +37,12 @@ P6     sch_port    global       -0.48     -0.76         +7.61   none      not   
                                                         FF)                      buffers
 P6     sch_port    detailed     not       not           not     none      0      converged in
                    route        extr.     extr.         extr.             router 7 iterations
+P7     sch_port    clock tree   +21.1     0             +6.7    not run   not    10,556 um2 (63%);
+                   (estimate)                           SS TT             run    7,908 hold buffers
+                                                        FF
+P7     sch_port    global       +18.2     0             +9.8    1 gcell   not    75,620 cells; no
+                   route                                SS TT             run    slew pin
+                                                        FF
 T1     sch_top     clock tree   +7.9      0             +6.0    not run   not    148,187 with
                    (estimate)                           (SS)              run    macros
 T1     sch_top     global       -11.3     -11.8         -20.3   none      not    595 pins over
