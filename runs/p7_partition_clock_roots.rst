@@ -76,3 +76,35 @@ cells                       \               \               75,620
 ==========================  ==============  ==============  ==============
 
 Detailed routing then started on 12 threads.
+
+Detailed route and views
+------------------------
+
+Detailed routing on 12 threads (beside the top's run T4 and a CI trial) converged to no violation in
+six iterations, in 1 h 13 min of routing with a peak of 28.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 20329.
+    [INFO DRT-0199]   Number of violations = 3027.
+    [INFO DRT-0199]   Number of violations = 2456.
+    [INFO DRT-0199]   Number of violations = 124.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The views written from the routed and extracted database give the clock tree paths below, from the
+partition's clock pin, against those of the views written at the clock-tree stage, which run T4
+balanced the top to. Those were written outside the flow on placement parasitics with the platform's
+default clock wire (51 ohm/um, where the tree was built on M5's estimate, about a third of that), so
+they overstate the partition's latency by about 100 ps:
+
+=========  ======================  ======================  ======================
+clock      clock-tree stage, SS    routed, SS              routed, TT / FF
+=========  ======================  ======================  ======================
+core_clk   310 to 392 ps           193 to 286 ps           146-218 / 120-181 ps
+ring_clk   192 to 210 ps           134 to 143 ps           101-108 / 84-88 ps
+port_clk   188 to 208 ps           172 to 199 ps           130-151 / 107-125 ps
+scan_clk   472 to 561 ps           274 to 382 ps           206-291 / 171-241 ps
+=========  ======================  ======================  ======================
+
+With the routed view's 286 ps and run T4's core_clk trunk of 251 to 261 ps at global route, the
+insertion across the hierarchy would come to about 547 ps, within the 600 ps budget; the top has yet
+to be built and balanced on these views.
