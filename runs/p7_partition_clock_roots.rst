@@ -12,7 +12,7 @@ change                                 report that asks for it
 each clock's mux, and the gate that    T3 flat clock report; S3: the port's driver gives 79 ps and
 joins scan_clk and test_mode, fixed    a 158 ps slew at ``core_clk`` into the 90 um wire, and the
 beside its pin (``flow/sch_port/``     ``AO21x1`` adds 76 ps
-``clock_roots.tcl``, ``flow/cts.tcl``)
+``clock_roots.tcl``, ``cts.tcl``)  
 a ``BUFx24`` beside each mux and one   first P7 tree: rooted at the edge, the clock-gated subtrees
 at the centre of its sinks as the      came 80 ps after the ungated flops (``cand_wire[2]`` to
 tree's root; SLVT clock buffers        ``g_slot[52].transmit[15]``, hold -34.4 ps before repair)
@@ -40,14 +40,15 @@ mux moved to the middle (first    up to 428 ps    ring up to      the 90 um wire
 try)                                              243, port 203   mux
 mux and ``BUFx24`` at the pin,    319 to 435 ps   ring 166-199,   the tree builder adds three
 LVT tree                                          port 183-232    delay buffers to the ungated tree
-as above, ``-no_insertion_delay`` 253 to 459 ps   port 117-239    gated subtrees 200 ps late
+as above, without insertion       253 to 459 ps   port 117-239    gated subtrees 200 ps late
 as above, SLVT tree               268 to 369 ps   ring 149-179,   hold repair ran out of cells
                                                   port 166-227    (10% cap, RSZ-0060)
 SLVT tree rooted at the centre    332 to 389 ps   ring 208-212,   taken; in shift core 498-556,
 of the sinks                                      port 200-220    ring 519-524, port 524-544
 ================================  ==============  ==============  ================================
 
-(The first two rows count the partition pin's ``BUFx2`` driver from the flow constraints; the
+(The first two rows count the partition pin's ``BUFx2`` driver from the flow constraints; "without
+insertion" is the tree builder's ``-no_insertion_delay``; the
 ``-delay_buffer_derate 0`` option changed nothing.)
 
 The clock-tree stage then repaired hold with 7,908 delay cells and ended at setup +21.1 ps and hold
@@ -108,3 +109,47 @@ scan_clk   472 to 561 ps           274 to 382 ps           206-291 / 171-241 ps
 With the routed view's 286 ps and run T4's core_clk trunk of 251 to 261 ps at global route, the
 insertion across the hierarchy would come to about 547 ps, within the 600 ps budget; the top has yet
 to be built and balanced on these views.
+
+Sign-off run S4
+---------------
+
+S4 ran the layout's checks on the routed P7 in three parts (``--only``; not yet a whole run, so
+nothing was recorded in ``runs/signoff.csv``): slack, electrical, clocks, routing, placement, grid,
+crossings, LVS, equivalence and the constraint checks in one; DRC alone; power, IR drop and the rest
+of the layout checks in a third. The mutant check ran in the CI trial on the same testbench and
+passed with 26 of 30 (survivor 14 caught by the status pacing check of run B3)::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  crossings    11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row sch_port:electrical: remove the row
+    PASS  routing      6 of 6 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 111.66 ps (at most 60), u_head_table.g_slot[59].wire_bytes[1]$_DFF_P_/CLK; 23 of 10687 pins over
+    OPEN  slack        30 of 33 items passed
+            fail hold/func/FF: -0.001011 ns (at least 0), ...; 4 of 21418 endpoints miss
+            fail hold/shift/SS: -0.001369 ns (at least 0), scan_in[7] to u_projection.time_last[22]$_DFF_P_/SI; 1 of 32215 endpoints miss
+            fail hold/shift/FF: -0.001011 ns (at least 0), ...; 7 of 32215 endpoints miss
+    PASS  drc          (no class of marker beyond a stock block's)
+
+=========================  ========================  ========================
+figure                     S3 (P6)                   S4 (P7)
+=========================  ========================  ========================
+setup at SS                -19.1 ps, 18 endpoints    +14.4 ps
+hold, func                 met                       -1.0 ps at FF, 4 endpoints
+hold, shift                -12.0 ps at SS, 53        -1.4 ps at SS, 1; -1.0 ps
+                           ring inputs               at FF, 7
+pins over the slew limit   1                         none
+clock slew at TT           passed                    23 pins over 60 ps
+DRC, routing               clean                     clean
+hold buffers (cell_mix     5.13%                     5.90% (8,586 cells,
+method)                                              625.9 um2); SLVT 10.73%
+=========================  ========================  ========================
+
+The electrical row of ``signoff/pending`` went. The remaining misses are small, and each has a local
+cause: hold within 1.4 ps after extraction, against the flow's 10 ps margin on estimated parasitics,
+and one gated subtree's leaf buffer that drives flops spread over 34 x 29 um. Both are for the ECO
+stage on this routed database, which has not been run on P7.

@@ -43,6 +43,9 @@ P7     sch_port    clock tree   +21.1     0             +6.7    not run   not   
 P7     sch_port    global       +18.2     0             +9.8    1 gcell   not    75,620 cells; no
                    route                                SS TT             run    slew pin
                                                         FF
+P7     sch_port    detailed     +14.4     0             -1.4    none      clean  10,615; 8,586 hold
+                   route, S4                            shift             (S4)   buffers (5.90%)
+                   (partial)                            SS
 T1     sch_top     clock tree   +7.9      0             +6.0    not run   not    148,187 with
                    (estimate)                           (SS)              run    macros
 T1     sch_top     global       -11.3     -11.8         -20.3   none      not    595 pins over
