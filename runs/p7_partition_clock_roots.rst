@@ -133,7 +133,7 @@ passed with 26 of 30 (survivor 14 caught by the status pacing check of run B3)::
             fail hold/func/FF: -0.001011 ns (at least 0), ...; 4 of 21418 endpoints miss
             fail hold/shift/SS: -0.001369 ns (at least 0), scan_in[7] to u_projection.time_last[22]$_DFF_P_/SI; 1 of 32215 endpoints miss
             fail hold/shift/FF: -0.001011 ns (at least 0), ...; 7 of 32215 endpoints miss
-    PASS  drc          (no class of marker beyond a stock block's)
+    PASS  drc          3 of 3 items passed
 
 =========================  ========================  ========================
 figure                     S3 (P6)                   S4 (P7)
