@@ -34,8 +34,37 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# every switching port gets a buffer, then slew and hold are repaired on the extracted wires
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+# A leaf clock buffer whose flops spread over more than 50 um (half perimeter) takes the next size:
+# in run S4 a BUFx12 over 34 x 29 um gave 111.7 ps of clock slew at TT, against 60.
+set stronger {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$driver == "" || [llength $xs] < 2 || ![dict exists $stronger [[$driver getMaster] getName]]} {
+    continue
+  }
+  set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
+  if {$spread > 50.0} {
+    $driver swapMaster [[ord::get_db] findMaster [dict get $stronger [[$driver getMaster] getName]]]
+    puts [format "eco: %s to %s for flops over %.1f um" [$driver getName] [[$driver getMaster] getName] $spread]
+  }
+}
+
+# slew and hold repaired on the extracted wires; the ports have their buffers from placement on
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 12 -max_buffer_percent [expr {$level == "sch_top" ? 25 : 10}]

@@ -153,3 +153,20 @@ The electrical row of ``signoff/pending`` went. The remaining misses are small, 
 cause: hold within 1.4 ps after extraction, against the flow's 10 ps margin on estimated parasitics,
 and one gated subtree's leaf buffer that drives flops spread over 34 x 29 um. Both are for the ECO
 stage on this routed database, which has not been run on P7.
+
+ECO trial on the routed P7
+--------------------------
+
+The ECO stage (``make eco-port``) was tried once on the routed database for S4's last misses, with
+two changes to it: the port buffers are no longer added again (the first attempt added 148 output
+buffers behind the ones that placement had put there, and was stopped), and a leaf clock buffer
+whose flops spread over more than 50 um takes the next size (``BUFx12`` to ``BUFx16f``, 15 leaves).
+On the extracted parasitics the hold repair (12 ps margin, SS, TT and FF) began at -1.2 ps on 974
+endpoints and ended met, but the legalizer then moved 1,071 cells by up to 22 um, 2,138 nets were
+routed again, and the incremental global route stopped::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The final database therefore still comes from the detailed route, and S4's figures stand. The ECO
+needs the existing cells held in place through legalization (the delay cells placed in free sites
+near their pins) before it can close these misses.

@@ -9,44 +9,46 @@ crossbar, the twelve SRAMs and the switch-time counter.
 
 ![Routed top with the routed partition in its eight outlines](doc/images/sch_top_routed.png)
 
-The design is **not signed off**. Both levels are routed, have a GDS and have had one whole sign-off
-run: the partition in run S1 and the top, placed on the routed partition's views, in run S2 (record
-T3). Both runs say SIGNOFF FAIL, on the items listed below and in `signoff/pending`; LVS, gate-level
-simulation, equivalence, clock trees, IR drop, power and the mutant bar pass at the top. Most of the
-misses come from the partition as routed in run P5: pins 12 nm beside its M5 straps, ports without a
-buffer, and MAC and chain inputs that it does not hold for its own clock tree while the top has no row
-to delay them in. Run P6 takes the partition again with those three fixed: routed with no router
-violation, its partial sign-off run S3 (slack, electrical, routing, DRC) shows no DRC marker, every
-port buffered, one slew pin, hold met in func mode, -12.0 ps of hold in shift on 53 ring inputs and
--19.1 ps of setup at SS on 18 endpoints. Its whole sign-off run and a top built on its views are next. S1 and S2 come from the flow of commit bc250ff; from commit 34a761d on, `make` builds the
-partition of P6. The RTL is frozen at commit 56e7283.
+The design is **not signed off**. Both levels have been routed with their GDS. The last whole sign-off
+runs, S1 on the partition of run P5 and S2 on the top of run T3 (built on P5's views), say SIGNOFF
+FAIL. Since then the partition was rebuilt twice. Run P7 puts each clock's test mux beside its clock
+pin (flat on T3 the partitions' flops came 320 to 380 ps after their pins, against 206 ps in their
+views) and closes the partition's remaining S3 items: its partial sign-off run S4 (every layout check,
+not yet a whole run) passes DRC, LVS, routing, grid, placement, crossings, equivalence, electrical,
+power and IR drop, meets setup (+14.4 ps at SS), and misses hold by at most 1.4 ps on 12 endpoints
+and the TT clock slew limit on 23 clock pins. The mutant bar now passes at 26 of 30 (CI trial). The
+top's run T4 (port rows below the partitions, shorter trunks, fixed clock muxes) reached global route
+on views that P7 wrote at its clock-tree stage. Those views overstated the partition's latency by
+about 100 ps, so T4 is to be built again on P7's routed views. S1 and S2 come from the flow of commit
+bc250ff, S4 from the flow of commit 7747687; the RTL is frozen at commit
+56e7283.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the RTL of commit 56e7283; the records are in
-[runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S3 a partial one
-(slack, electrical, routing, DRC) on the partition of run P6, S2 the top's
-(layout of run T3, on the views of P5); "flat" figures come from the project's own checks on those two
-layouts together.
+[runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S4 a partial one
+(every layout check) on the partition of run P7, S2 the top's whole run (layout of run T3, on the
+views of P5); "flat" figures come from the project's own checks on the S1 and S2 layouts together.
+T4 figures are estimates from the top's global route on P7's clock-tree views.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: setup met in both modes at SS, TT and FF, worst +1.6 ps (P5); P6: -19.1 ps at SS on 18 endpoints (open); top: -19.2 ps at SS on 4 request inputs; flat: -168.1 ps at SS on 306 request inputs (open) | S1, S3, S2, own check flat_timing |
-| hold at SS, TT and FF in both modes | met | partition: -13.0 ps at FF, -5.2 ps at TT, -25.9 ps in shift at SS (P5); P6: met in func, -12.0 ps in shift at SS on 53 ring inputs; top: -121.4 ps at SS on the 328 MAC inputs and -172.8 ps in shift on the partitions' chain inputs (open) | S1, S3, S2 |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +14.4 ps at SS in both modes (P7); top: -19.2 ps at SS on 4 request inputs (T3, open); flat: -168.1 ps at SS on 306 request inputs (T3 on P5, open) | S4, S2, own check flat_timing |
+| hold at SS, TT and FF in both modes | met | partition: -1.0 ps at FF in func on 4 endpoints, -1.4 ps in shift at SS on 1, -1.0 ps in shift at FF on 7 (P7, open); top: -121.4 ps at SS on the 328 MAC inputs and -172.8 ps in shift on the partitions' chain inputs (T3 on P5, open) | S4, S2 |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
-| mutants caught (partition) | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 15 of 20 | S1 |
+| mutants caught (partition) | 26 of 30, 14 of 20 in control logic | 26 of 30, 16 of 20 | CI trial on commit 8c17610 |
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | S2 |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles | make xcheck |
 | scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the routed top | make scan-sim-port, scan-sim-top (T3) |
-| DRC | no class beyond a stock block's | partition: 4 markers of M5.S.1 at south pins beside the M5 straps (P5), none on P6; top: 8 of M5.S.1 at the same kind of pins (open) | S1, S3, S2 |
-| LVS | clean | partition and top clean | S1, S2 |
-| routing, grid, placement | clean | partition clean (P5; routing on P6 too); top: 80 M5 spacing violations at partition pins beside the straps (open) | S1, S3, S2 |
-| insertion delay | at most 600 ps per domain | partition alone 466 ps from its pin; flat at SS: core_clk 741 ps, ring_clk 690 ps, scan_clk 994 ps (open) | S1, own check clock_report |
-| skew | at most 100 ps | partition alone 46 ps; flat at SS: core_clk 247 ps, ring_clk 225 ps, each partition 49.5 ps within itself (open) | S1, own check clock_report |
-| hold buffers | under 8% of cell area per level | partition 0.94% (P5), 5.13% (P6); top 11.34% (T3, open) | own check cell_mix |
-| SLVT share | at most 25% of cells | partition 10.68% (P5), top 6.18% | own check cell_mix |
+| DRC | no class beyond a stock block's | partition: none (P6, P7); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open) | S3, S4, S2 |
+| LVS | clean | partition clean (P5, P7), top clean (T3) | S1, S4, S2 |
+| routing, grid, placement | clean | partition clean (P7); top: 80 M5 spacing violations at P5's partition pins beside the straps (T3, open) | S4, S2 |
+| insertion delay | at most 600 ps per domain | partition from its pin at SS, routed P7 view: core_clk 193 to 286 ps, ring_clk 134 to 143 ps, port_clk 172 to 199 ps; flat at SS on T3: core_clk 741 ps, ring_clk 690 ps (open); T4 at global route, on P7's clock-tree views: core_clk 689 ps, ring_clk 546 ps (estimate, open) | P7 views, own check clock_report on T3, T4 record |
+| skew | at most 100 ps | flat at SS on T3: core_clk 247 ps, ring_clk 225 ps (open); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition clock slew at TT over 60 ps on 23 pins (P7, open) | own check clock_report on T3, T4 record, S4 |
+| hold buffers | under 8% of cell area per level | partition 5.90% (P7); top 11.34% (T3, open), 6.46% at T4's global route (estimate) | own check cell_mix method on P7, T3; T4 record |
+| SLVT share | at most 25% of cells | partition 10.73% (P7), top 6.18% (T3) | own check cell_mix method |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.22%, top 0.95% | S1, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
@@ -93,25 +95,29 @@ from these views.
 ## Closed and open
 
 Closed: the specification and interface, the reference model, the full RTL of both levels (frozen),
-the self-checking testbench with twelve runs, coverage above 90% at both levels, the four-state
-simulation, scan shift through every chain at both routed levels, both levels routed with their GDS,
-the hand-off views of both levels (`make handoff`, run on the layouts of P6 and T3 in record H1), one
-whole sign-off run at each level (S1, S2), the project's own checks run on the routed levels (flat
-timing, clock insertion and skew, cell mix, TT hold report), `make signoff`, and CI.
+the self-checking testbench with twelve runs, coverage above 90% and the mutant bars at both levels,
+the four-state simulation, scan shift through every chain at both routed levels, both levels routed
+with their GDS, the hand-off views of both levels (`make handoff`, record H1), `make signoff`, the
+project's own checks, and CI with its steps in parallel branches.
 
-Open, with the items in `signoff/pending`: the partition's setup at SS (-19.1 ps) and shift hold
-(-12.0 ps) and one slew pin on P6 (S3), whose whole run is still to come; the top's routing and DRC
-misses at the P5 partition's pins beside the M5 straps (S2); the top's hold at the MAC and chain inputs and the 856 south ports without a top buffer
-(no top row lies beside them); the top's setup on four request inputs; clock insertion and skew across
-the hierarchy (core_clk 741 ps and 247 ps flat), since flat the partitions' flops come 320 to 380
-ps after their clock pins against 206 ps in the partition's views (each pin drives a 90 um wire to a
-clock mux near the partition's middle); flat timing; the top's hold-buffer area (11.34%); and the partition's mutant bar
-(25 of 30). The TT hold report on the P6 partition inside the T3 top (H1) fails: -84.6 ps in shift
-on partition inputs, -65.9 ps in func and -102.7 ps in shift on the top's grant outputs, and the
-top's 11.34%. `make signoff` has not yet been run whole. `make ci` ran its steps in series and took 4,711 s
-from an empty build; its steps now run in parallel branches, and on 15 cores it is expected to take
-about 39 minutes, set by the partition's and the top's placements in series (run C2, estimated from
-the steps' measured durations; no full run on free cores yet).
+Open, with the items in `signoff/pending`:
+
+- Partition (P7): hold within 1.4 ps on 12 endpoints and the TT clock slew limit on 23 clock pins
+  (S4), both for the ECO stage on the routed database; then its whole sign-off run.
+- Top: to be built again on P7's routed views (T4 used its clock-tree views, which overstated the
+  partition's latency by about 100 ps), routed, and signed off. T3's routing and DRC misses at P5's
+  partition pins, its hold at the MAC and chain inputs, the 856 south ports without a top buffer and
+  its setup on four request inputs are the figures of its last whole run (S2); T4 has a buffer on
+  every south port.
+- Across the hierarchy: clock insertion and skew (core_clk 741 ps and 247 ps flat on T3; 689 ps and
+  128 ps on T4's estimate), flat timing, and the top's hold-buffer area (11.34% on T3, 6.46% on T4's
+  estimate).
+- `make signoff` has not yet been run whole from a fresh clone. `make ci` ran its steps in series
+  and took 4,711 s from an empty build; its steps now run in parallel branches, and on 15 cores it is
+  expected to take about 39 minutes (run C2). A trial of the parallel CI from a fresh clone, on five
+  cores shared with a detailed route, took 5,033 s and failed only on the partition's mutant row in
+  `signoff/pending`, which has since gone.
+- Release 1.0 waits for the closure above.
 
 ## Documents
 
