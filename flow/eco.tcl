@@ -67,7 +67,9 @@ foreach net [$block getNets] {
 # slew and hold repaired on the extracted wires; the ports have their buffers from placement on
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 12 -max_buffer_percent [expr {$level == "sch_top" ? 25 : 10}]
+# A margin of 12 ps put delay cells on 974 endpoints of P7 and its legalization moved 1,071 cells; 5 ps
+# covers the difference between this extraction and sign-off's (under 1 ps on S4's misses).
+repair_timing -hold -hold_margin 5 -max_buffer_percent [expr {$level == "sch_top" ? 25 : 10}]
 repair_timing -setup -setup_margin 0
 
 # resized cells may grow, so they are legalized with the new ones

@@ -170,3 +170,8 @@ routed again, and the incremental global route stopped::
 The final database therefore still comes from the detailed route, and S4's figures stand. The ECO
 needs the existing cells held in place through legalization (the delay cells placed in free sites
 near their pins) before it can close these misses.
+
+A second ECO trial with a 5 ps hold margin put 66 delay cells on 72 endpoints, legalized 95 cells and
+routed 188 nets again, but its detailed route started with 913,767 violations at 30% of the first
+pass (the stage places fill again and routes the whole block after it) and was stopped at 30 GB.
+The ECO stage keeps the 5 ps margin; its fill and routing steps are the next change to it.

@@ -66,6 +66,8 @@ T4     sch_top     clock tree   -53.1     -53.1         +8.5    not run   not   
                    (estimate)                           SS FF             run    6.40% of cell area
 T4     sch_top     global       -5.3      -5.3          -28.1   none      not    3,437 hold buffers,
                    route                                SS FF             run    6.46% of cell area
+T5     sch_top     global       +3.4      0             -29.0   none      not    2,576 hold buffers,
+                   route                                FF                run    4.93%; P7's routed views
 B1     both        testbench                                                     12 of 12 runs pass after the fixes in the record
 B3     sch_port    testbench                                                     12 of 12 runs pass with the status pacing check and the new
                                                                                  gates element; hand-made copies of two survivors fail
@@ -85,7 +87,7 @@ S1 is the first whole sign-off run of the partition, on the routed layout before
 first of the top, on the routed top of run T3; their figures are in runs/signoff.csv. S3 ran slack,
 electrical, routing and DRC only, on the routed partition of run P6 (record P6). Records: P5
 (partition clock tree, routing, ECO), H1 (hand-off views and the TT hold report), T1 and T2 (top clock trees and global route), T3 (the top
-routed, and S2), T4 (port rows, clock trunks and SRAM branches, on P7's clock-tree views), P7 (the partition's clock roots at its pins), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
+routed, and S2), T4 (port rows, clock trunks and SRAM branches, on P7's clock-tree views), P7 (the partition's clock roots at its pins), T5 (the top on P7's routed views), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
 work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check and the list-cycle case), C2 (CI in parallel branches), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.

@@ -19,7 +19,9 @@ power and IR drop, meets setup (+14.4 ps at SS), and misses hold by at most 1.4 
 and the TT clock slew limit on 23 clock pins. The mutant bar now passes at 26 of 30 (CI trial). The
 top's run T4 (port rows below the partitions, shorter trunks, fixed clock muxes) reached global route
 on views that P7 wrote at its clock-tree stage. Those views overstated the partition's latency by
-about 100 ps, so T4 is to be built again on P7's routed views. S1 and S2 come from the flow of commit
+about 100 ps. Run T5 takes the same top flow to global route on P7's routed views: no delay is
+then needed in front of the trunk, the latest partition flop comes at about 540 ps (derived from the
+view, not measured flat), setup is +3.4 ps, hold -29.0 ps at FF, and hold buffers are 4.93%. S1 and S2 come from the flow of commit
 bc250ff, S4 from the flow of commit 7747687; the RTL is frozen at commit
 56e7283.
 
@@ -104,8 +106,8 @@ Open, with the items in `signoff/pending`:
 
 - Partition (P7): hold within 1.4 ps on 12 endpoints and the TT clock slew limit on 23 clock pins
   (S4), both for the ECO stage on the routed database; then its whole sign-off run.
-- Top: to be built again on P7's routed views (T4 used its clock-tree views, which overstated the
-  partition's latency by about 100 ps), routed, and signed off. T3's routing and DRC misses at P5's
+- Top: T5 (on P7's routed views) to be routed and signed off, after its hold into the partitions
+  (-29.0 ps at FF) and ten ring_clk leaf inputs over the slew limit at global route. T3's routing and DRC misses at P5's
   partition pins, its hold at the MAC and chain inputs, the 856 south ports without a top buffer and
   its setup on four request inputs are the figures of its last whole run (S2); T4 has a buffer on
   every south port.
