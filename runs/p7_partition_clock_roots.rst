@@ -175,3 +175,7 @@ A second ECO trial with a 5 ps hold margin put 66 delay cells on 72 endpoints, l
 routed 188 nets again, but its detailed route started with 913,767 violations at 30% of the first
 pass (the stage places fill again and routes the whole block after it) and was stopped at 30 GB.
 The ECO stage keeps the 5 ps margin; its fill and routing steps are the next change to it.
+
+The third part of S4 passed size, structure, parasitics, corners, power (12.7 mW) and IR drop
+(0.31%, limit 1% inside the partition); its goals item reported an error only because the die area
+is measured by the placement check, which ran in the first part (17,113 um2, goal at most 17,500).

@@ -51,7 +51,7 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | skew | at most 100 ps | flat at SS on T3: core_clk 247 ps, ring_clk 225 ps (open); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition clock slew at TT over 60 ps on 23 pins (P7, open) | own check clock_report on T3, T4 record, S4 |
 | hold buffers | under 8% of cell area per level | partition 5.90% (P7); top 11.34% (T3, open), 6.46% at T4's global route (estimate) | own check cell_mix method on P7, T3; T4 record |
 | SLVT share | at most 25% of cells | partition 10.73% (P7), top 6.18% (T3) | own check cell_mix method |
-| static IR drop | at most 3% per rail (1% inside the partition) | partition 0.22%, top 0.95% | S1, S2 |
+| static IR drop | at most 3% per rail (1% inside the partition) | partition 0.31% (P7), top 0.95% (T3) | S4, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
 | cells per partition (estimate) | about 26,000 | 67,338 synthesized | S1 |
