@@ -21,9 +21,10 @@ top's run T4 (port rows below the partitions, shorter trunks, fixed clock muxes)
 on views that P7 wrote at its clock-tree stage. Those views overstated the partition's latency by
 about 100 ps. Run T5 takes the same top flow to global route on P7's routed views: no delay is
 then needed in front of the trunk, the latest partition flop comes at about 540 ps (derived from the
-view, not measured flat), setup is +3.4 ps, hold -29.0 ps at FF, and hold buffers are 4.93%. S1 and S2 come from the flow of commit
-bc250ff, S4 from the flow of commit 7747687; the RTL is frozen at commit
-56e7283.
+view, not measured flat), setup is +3.4 ps, hold -29.0 ps at FF, and hold buffers are 4.93%.
+S1 and S2 come from
+the flow of commit bc250ff, S4 from the flow of commit 7747687, and from that commit on `make` builds
+the partition of P7. The RTL is frozen at commit 56e7283.
 
 ## Targets and results
 
