@@ -55,13 +55,29 @@ if {$level == "sch_port"} {
 
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 20 -repair_tns 100
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+  # 15 ps of hold margin: with 10 the routed and extracted P7 missed hold by up to 1.4 ps on 12
+  # endpoints (run S4)
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 25
   # timing repair takes repeaters off long nets again (run P7: an input buffer into time_value[6] D
   # at 475 ps of slew, as time_value[19] in S3)
   repair_design -slew_margin 30 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file build/$level/reports/congestion_timing.rpt
+  global_connect
+}
+
+# The top repairs once more on global-route parasitics, where the wires came out longer than in the
+# placement estimate: the request inputs went from +10 ps to -29.0 ps of hold at FF in run T5, and
+# to -10.1 ps of setup at SS with eleven intake gates over the slew limit in run T6.
+if {$level == "sch_top"} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file build/$level/reports/congestion_hold.rpt
   global_connect
 }
 
