@@ -188,8 +188,8 @@ run-route-port run-route-top: run-route-%:
 	$(call stage,$(level_$*),$*,flow/route_detail.tcl,5_1_grt.odb,5_2_route.odb)
 	$(stamp) write build/$(level_$*)/5_2_route.odb '' build/$(level_$*)/5_1_grt.odb flow/route_detail.tcl
 
-# ECO on the routed database: port buffers, slew and hold on extracted parasitics at SS, TT and FF.
-# It does not converge yet (run P5), so the final stage still reads the detailed route.
+# ECO on the routed database: hold on extracted parasitics at SS, TT and FF, by threshold-voltage
+# swaps in place, so that no wire changes
 eco-port: route-port
 eco-top: route-top
 eco-port eco-top: eco-%:
@@ -200,16 +200,18 @@ run-eco-port run-eco-top: run-eco-%:
 	export CORNERS="ss tt ff" && $(call stage,$(level_$*),$*,flow/eco.tcl,5_2_route.odb,5_3_eco.odb)
 	$(stamp) write build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/5_2_route.odb flow/eco.tcl
 
-# final database, DEF and netlist
-final-port: route-port
+# final database, DEF and netlist; the partition's from its ECO
+final_source_port = 5_3_eco.odb
+final_source_top = 5_2_route.odb
+final-port: eco-port
 final-top: route-top
 final-port final-top: final-%:
-	@$(stamp) check build/$(level_$*)/final.odb '' build/$(level_$*)/5_2_route.odb flow/final.tcl \
+	@$(stamp) check build/$(level_$*)/final.odb '' build/$(level_$*)/$(final_source_$*) flow/final.tcl \
 	  || $(MAKE) --no-print-directory run-final-$*
 
 run-final-port run-final-top: run-final-%:
-	$(call stage,$(level_$*),$*,flow/final.tcl,5_2_route.odb,final.odb)
-	$(stamp) write build/$(level_$*)/final.odb '' build/$(level_$*)/5_2_route.odb flow/final.tcl
+	$(call stage,$(level_$*),$*,flow/final.tcl,$(final_source_$*),final.odb)
+	$(stamp) write build/$(level_$*)/final.odb '' build/$(level_$*)/$(final_source_$*) flow/final.tcl
 
 # GDS: the routed DEF merged with the cells' layouts, and at the top with the partition's
 platform_dir = $(FLOW_HOME)/platforms/asap7

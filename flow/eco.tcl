@@ -1,11 +1,16 @@
+# ECO on the routed database: the last picoseconds of hold, closed by a threshold-voltage swap in
+# place. ASAP7's SLVT, LVT and RVT cells of one function and size share their outline and pins, so a
+# swap changes no wire and the route stays as it is. Run S4 missed hold by at most 1.4 ps on 12
+# endpoints after extraction, against the flow's 10 ps margin on global-route parasitics, and
+# buffering on the routed database failed twice (runs P7 and P8: legalization moved a thousand
+# cells, or the router began the whole block again).
+
 # the constraints take their port budgets from the built tree
 set ::clock_tree_built 1
 source flow/setup.tcl
 
 set block [ord::get_db_block]
 set report build/$level/reports/eco.rpt
-set top_layer [expr {$level == "sch_top" ? "M7" : "M5"}]
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # extracted parasitics at every corner; the kit has one set of rules
 define_process_corner -ext_model_index 0 X
@@ -18,111 +23,118 @@ set_propagated_clock [all_clocks]
 tee -file $report {report_worst_slack -max}
 tee -file $report -append {report_worst_slack -min}
 
-# cells and places before the changes
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+# Each endpoint under the hold target gets one cell of its path swapped to the next slower
+# threshold (SLVT to LVT, LVT to RVT): the cell nearest the endpoint, the launching flop last, whose
+# swap improves the endpoint and keeps the setup slack through the cell above the setup target. A
+# swap that does neither is undone. Clock nets and their cells are left alone.
+set hold_target 4.0
+set setup_target 5.0
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
 
-# Cells in place stay locked while the new ones are legalized, so that only the nets of new and
-# resized cells are routed again.
-remove_fillers
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-global_route -start_incremental
-
-# A leaf clock buffer whose flops spread over more than 50 um (half perimeter) takes the next size:
-# in run S4 a BUFx12 over 34 x 29 um gave 111.7 ps of clock slew at TT, against 60.
-set stronger {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-foreach net [$block getNets] {
-  if {[$net getSigType] != "CLOCK"} {
-    continue
-  }
-  set driver ""
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  foreach {from to} $::slower {
+    if {[string match *$from $name]} {
+      set master [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if {$master != "NULL"} {
+        return $master
+      }
     }
   }
-  if {$driver == "" || [llength $xs] < 2 || ![dict exists $stronger [[$driver getMaster] getName]]} {
-    continue
-  }
-  set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / [$block getDbUnitsPerMicron]}]
-  if {$spread > 50.0} {
-    $driver swapMaster [[ord::get_db] findMaster [dict get $stronger [[$driver getMaster] getName]]]
-    puts [format "eco: %s to %s for flops over %.1f um" [$driver getName] [[$driver getMaster] getName] $spread]
-  }
+  return ""
 }
 
-# slew and hold repaired on the extracted wires; the ports have their buffers from placement on
-repair_design -slew_margin 10 -cap_margin 10
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-# A margin of 12 ps put delay cells on 974 endpoints of P7 and its legalization moved 1,071 cells; 5 ps
-# covers the difference between this extraction and sign-off's (under 1 ps on S4's misses).
-repair_timing -hold -hold_margin 5 -max_buffer_percent [expr {$level == "sch_top" ? 25 : 10}]
-repair_timing -setup -setup_margin 0
-
-# resized cells may grow, so they are legalized with the new ones
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] == "LOCKED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 1] != [[$inst getMaster] getName]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+proc worst_hold {} {
+  sta::worst_slack_cmd min
 }
 
-# nets of new, moved or resized cells are routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+set swapped {}
+set failed {}
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_target \
+               -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  puts [format "eco round %d: %d endpoints under %.1f ps of hold slack" $round [llength $paths] $hold_target]
+  if {![llength $paths]} {
+    break
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  # names only: a path found before a swap is not valid after it
+  set entries {}
+  foreach path $paths {
+    set candidates {}
+    foreach pin [lreverse [[$path path] pins]] {
+      if {[get_property $pin direction] != "output"} {
+        continue
+      }
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin == "NULL" || [$db_pin getNet] == "NULL" || [[$db_pin getNet] getSigType] == "CLOCK"} {
+        continue
+      }
+      # the launching flop too, last: a chain hop has no other cell
+      if {[[[$db_pin getInst] getMaster] getType] != "CORE"} {
+        continue
+      }
+      lappend candidates [get_full_name $pin]
+    }
+    lappend entries [list [get_full_name [$path pin]] $candidates]
+  }
+  unset paths
+
+  set changed 0
+  foreach entry $entries {
+    lassign $entry endpoint candidates
+    if {[dict exists $failed $endpoint]} {
+      continue
+    }
+    set end_pin [get_pins $endpoint]
+    set before_slack [get_property $end_pin slack_min]
+    if {$before_slack >= $hold_target} {
+      continue
+    }
+    set done 0
+    foreach name $candidates {
+      set pin [get_pins $name]
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[dict exists $swapped [$inst getName]]} {
+        continue
+      }
+      set master [slower_master $inst]
+      if {$master == ""} {
+        continue
+      }
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      set after_slack [get_property $end_pin slack_min]
+      set setup_slack [get_property $pin slack_max]
+      if {$after_slack > $before_slack && $setup_slack >= $setup_target} {
+        dict set swapped [$inst getName] [list [$old getName] [$master getName]]
+        puts [format "eco: %s %s to %s, %s hold %.2f to %.2f ps, setup through it %.2f ps" [$inst getName] \
+          [$old getName] [$master getName] $endpoint $before_slack $after_slack $setup_slack]
+        set done 1
+        incr changed
+        break
+      }
+      $inst swapMaster $old
+    }
+    if {!$done} {
+      dict set failed $endpoint 1
+      puts "eco: no swap helps $endpoint ([format %.2f $before_slack] ps)"
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
-    odb::dbWire_destroy $wire
+  if {!$changed} {
+    break
   }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file build/$level/reports/congestion_eco.rpt
 
-# fill again before the router, as in the first pass
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
+puts "eco: [dict size $swapped] cells swapped, [dict size $failed] endpoints without a helping swap"
+tee -file $report -append {report_worst_slack -max}
+tee -file $report -append {report_worst_slack -min}
+tee -file $report -append {report_tns}
+tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
+
+# the setup target holds after all swaps, or the stage fails
+if {[sta::worst_slack_cmd max] < 0} {
+  puts "eco: setup missed after the swaps"
+  exit 1
 }
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-detailed_route -output_drc build/$level/reports/eco_drc.rpt \
-  -droute_end_iter 20 -or_seed 1 -verbose 1
-check_antennas -report_file build/$level/reports/eco_antenna.rpt
-
 write_db $::env(OUTPUT)

@@ -1,6 +1,7 @@
-# every level from its sources to the GDS, the ECO stages, the hand-off views, then the whole sign-off
-# run of each level and the own checks on what it signed
-signoff_build = gds-port views-port eco-port gds-top views-top eco-top handoff
+# every level from its sources to the GDS, the hand-off views, then the whole sign-off run of each
+# level and the own checks on what it signed. The partition's final database comes from its ECO stage
+# (threshold swaps in place, built through gds-port), the top's from its detailed route.
+signoff_build = gds-port views-port gds-top views-top handoff
 signoff_runs = signoff-port signoff-top
 signoff_own = own-checks own-self-tests scan-sim-routed xcheck xcheck-self-test
 
