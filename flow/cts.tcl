@@ -126,105 +126,19 @@ if {$level == "sch_port"} {
   set root_buffer BUFx12_ASAP7_75t_L
   set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 }
-clock_tree_synthesis -sink_clustering_enable -balance_levels \
+# The partition's leaves are kept small. With the tree builder's default clusters, slot 59's leaf BUFx12
+# drove 15 flops over 34 x 29 um, and 23 clock pins on six such leaves came to 112 ps of slew at TT
+# (limit 60), nearly all of it in the wire (run S4). Splitting such leaves after the tree was built
+# unbalanced the gated subtrees that the builder had balanced: 60 ps more wire delay inside slot 34's
+# tree at FF and hold -64.5 ps at global route (run P8).
+set clustering {}
+if {$level == "sch_port"} {
+  set clustering {-sink_clustering_size 10 -sink_clustering_max_diameter 25}
+}
+clock_tree_synthesis -sink_clustering_enable -balance_levels {*}$clustering \
   -root_buf $root_buffer -buf_list $tree_buffers -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# A leaf clock net whose sinks reach over 40 ps of slew at SS, estimated on M3 wires (the layer that
-# the leaves were routed on, where the tree was built on M5's estimate), or whose eight or more sinks
-# spread over more than 45 um (half perimeter), gets a copy of its buffer
-# among the half of its sinks farther from it. In run S4 the leaf BUFx12 of slot 59 drove 16 flops
-# over 34 x 29 um, and their clock slew came to 115 ps at SS and 112 ps at TT (limit 60 at TT),
-# nearly all of it in the wire; 23 clock pins on six leaves were over the limit.
-if {$level == "sch_port"} {
-  set_wire_rc -clock -layer M3
-  estimate_parasitics -placement
-  set leaf_nets {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin slew_max] > 40.0} {
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      dict set leaf_nets [$net getName] $net
-    }
-  }
-  # The estimate missed S4's worst leaf: slot 59's came to 29.6 ps on M3 wires here and to 115 ps
-  # routed. Every leaf of S4's misses drove eight or more sinks over 50 to 63 um (half perimeter),
-  # so such a leaf is split whatever its estimate.
-  foreach net [$block getNets] {
-    if {[$net getSigType] != "CLOCK"} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {[llength $xs] >= 8 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > 45 * $dbu} {
-      dict set leaf_nets [$net getName] $net
-    }
-  }
-  dict for {name net} $leaf_nets {
-    set output [$net getFirstOutput]
-    if {$output == "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
-      puts "leaf split: $name not driven by a tree buffer, left as it is"
-      continue
-    }
-    set driver [$output getInst]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list $iterm $x $y]
-      }
-    }
-    if {[llength $sinks] < 2} {
-      continue
-    }
-    # halves along the longer side of the sinks' box, the far one to the copy
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    set low [lrange $sorted 0 [expr {$half - 1}]]
-    set high [lrange $sorted $half end]
-    set driver_at [lindex [$driver getLocation] [expr {$axis - 1}]]
-    set low_mean [expr {double([::tcl::mathop::+ {*}[lmap sink $low {lindex $sink $axis}]]) / [llength $low]}]
-    set high_mean [expr {double([::tcl::mathop::+ {*}[lmap sink $high {lindex $sink $axis}]]) / [llength $high]}]
-    set far [expr {abs($high_mean - $driver_at) > abs($low_mean - $driver_at) ? $high : $low}]
-
-    set copy_net [odb::dbNet_create $block ${name}_copy]
-    $copy_net setSigType CLOCK
-    set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_copy]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $far {
-      set sum_x [expr {$sum_x + [lindex $sink 1]}]
-      set sum_y [expr {$sum_y + [lindex $sink 2]}]
-    }
-    $copy setLocation [expr {int($sum_x / [llength $far])}] [expr {int($sum_y / [llength $far])}]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    foreach sink $far {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    puts [format "leaf split: %s (%s) copied for %d of %d sinks over %.1f x %.1f um" [$driver getName] \
-      [[$driver getMaster] getName] [llength $far] [llength $sinks] [expr {double($width) / $dbu}] \
-      [expr {double($height) / $dbu}]]
-  }
-  puts "leaf split: [dict size $leaf_nets] leaf nets over 40 ps at SS on M3 wires or over 45 um with eight sinks or more"
-  set_wire_rc -clock -layer $clock_layer
-  global_connect
-}
 
 # A tree buffer whose loads sit together far from it gets a buffer among them: in run T5 a ring_clk
 # buffer drove thirteen leaf buffers 75 to 100 um away, whose inputs came to 327 ps of slew at

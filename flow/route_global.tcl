@@ -49,9 +49,8 @@ if {$level == "sch_port"} {
   # margins for the detailed route, which ran the scan-enable repeaters' inputs over the limit (run
   # S1) and a time register's input to 339 ps (run S3)
   repair_design -slew_margin 30 -cap_margin 10
-  # The repaired design is routed again whole. After the incremental route here, a slot's leaf clock
-  # net came to 528 ps of slew and 176 ps of wire delay at one flop, for -173 ps of hold and -122 ps of
-  # setup (run P8's first try; the net had 37 ps of hold slack before it).
+  # The repaired design is routed again whole rather than incrementally, so that every net's route and
+  # parasitics come from one pass (run P8 compared both on its broken leaves; they gave the same setup).
   detailed_placement
   global_route -congestion_iterations 50 -congestion_report_file build/$level/reports/congestion_repair.rpt
 
@@ -59,8 +58,8 @@ if {$level == "sch_port"} {
   repair_timing -setup -setup_margin 20 -repair_tns 100
   # The hold margin stays at 10 ps. S4 missed by up to 1.4 ps after extraction with it, but a 15 ps
   # margin at the clock-tree stage put in 11,122 delay cells in place of 8,056, near the 8% bar (a
-  # trial of run P8), and P8's first try with 15 ps here ran on the broken clock net above. The last
-  # picoseconds go to the ECO stage, which swaps threshold voltage in place on the routed database.
+  # trial of run P8). The last picoseconds go to the ECO stage, which swaps threshold voltage in place
+  # on the routed database.
   repair_timing -hold -hold_margin 10 -max_buffer_percent 25
   # timing repair takes repeaters off long nets again (run P7: an input buffer into time_value[6] D
   # at 475 ps of slew, as time_value[19] in S3)

@@ -78,6 +78,17 @@ C1     both        CI                                                           
                                                                                  design, bench and mutants of both levels (on a shared
                                                                                  machine), 38 for placement, early checks and the
                                                                                  floorplan check
+T6     sch_top     global       -10.1     on the        +9.9    none      not    trunk repeaters and a buffer among
+                   route                  intake        SS FF             run    far loads; 11 intake gates over the
+                                                                                 slew limit (P7's routed views)
+T7     sch_top     global       +5.1      0             +9.9    none      not    T6 with slew and setup repaired on
+                   route                                SS FF             run    global-route parasitics; no slew pin
+P8     sch_port    clock tree   +20.6     0             +4.8    not run   not    split leaves (52); 8,056 delay
+                   (estimate)                           SS TT             run    cells; 10,581 um2 (63%)
+                                                        FF
+P8     sch_port    global       -136.6    before        -64.5   none      not    stopped: the split leaves broke
+                   route        before    repair        FF                run    slots 30 and 34's clock wires;
+                                repair                                           split taken out for small clusters
 C2     both        CI                                                            steps in parallel branches; expected about 39 minutes on
                                                                                  15 cores from the steps' durations, against 4,711 s in
                                                                                  series; the two placements in series set it
@@ -87,7 +98,7 @@ S1 is the first whole sign-off run of the partition, on the routed layout before
 first of the top, on the routed top of run T3; their figures are in runs/signoff.csv. S3 ran slack,
 electrical, routing and DRC only, on the routed partition of run P6 (record P6). Records: P5
 (partition clock tree, routing, ECO), H1 (hand-off views and the TT hold report), T1 and T2 (top clock trees and global route), T3 (the top
-routed, and S2), T4 (port rows, clock trunks and SRAM branches, on P7's clock-tree views), P7 (the partition's clock roots at its pins), T5 (the top on P7's routed views), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
+routed, and S2), T4 (port rows, clock trunks and SRAM branches, on P7's clock-tree views), P7 (the partition's clock roots at its pins), T5 (the top on P7's routed views), T6 (T6 and T7: trunk repeaters and a repair on global-route parasitics at the top), P8 (split leaves, the threshold-swap ECO, and small clusters), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
 work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check and the list-cycle case), C2 (CI in parallel branches), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.

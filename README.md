@@ -17,14 +17,19 @@ views) and closes the partition's remaining S3 items: its partial sign-off run S
 not yet a whole run) passes DRC, LVS, routing, grid, placement, crossings, equivalence, electrical,
 power and IR drop, meets setup (+14.4 ps at SS), and misses hold by at most 1.4 ps on 12 endpoints
 and the TT clock slew limit on 23 clock pins. The mutant bar now passes at 26 of 30 (CI trial). The
-top's run T4 (port rows below the partitions, shorter trunks, fixed clock muxes) reached global route
-on views that P7 wrote at its clock-tree stage. Those views overstated the partition's latency by
-about 100 ps. Run T5 takes the same top flow to global route on P7's routed views: no delay is
-then needed in front of the trunk, the latest partition flop comes at about 540 ps (derived from the
-view, not measured flat), setup is +3.4 ps, hold -29.0 ps at FF, and hold buffers are 4.93%.
-S1 and S2 come from
-the flow of commit bc250ff, S4 from the flow of commit 7747687, and from that commit on `make` builds
-the partition of P7. The RTL is frozen at commit 56e7283.
+top's runs T5 to T7 take the top to global route on P7's routed views: T7 (trunk repeaters, a buffer
+among far clock loads, and a repair on global-route parasitics) meets setup (+5.1 ps at SS) and hold
+(+9.9 ps at SS and FF) with no pin over the slew limit, as an estimate before detailed routing.
+
+The build machine was replaced after T7, so every build folder was lost, and run P8 rebuilt the
+partition from the committed sources with the fixes for S4's two misses. Its first fix, splitting wide
+clock leaves after the tree was built, unbalanced the gated subtrees and broke hold at global route
+(-64.5 ps at FF), so P8 was stopped before detailed routing; the leaves are now kept small by the tree
+builder itself, and the last picoseconds of hold go to a new ECO stage that swaps threshold voltage in
+place on the routed database, so that no wire changes. At this commit P8 has been judged at global
+route only (figures in its record); the partition's final database, its views and the top must be
+built again before the next sign-off run. S1 and S2 come from the flow of commit bc250ff, S4 from the
+flow of commit 7747687; the RTL is frozen at commit 56e7283.
 
 ## Targets and results
 
@@ -70,7 +75,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make gds-port views-port` | the partition to its GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF), each stage rerun only when its inputs change |
 | `make gds-top` | the top on the routed partition's views, to its GDS |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (below) |
-| `make signoff` | every level rebuilt to its GDS with the ECO stages, the hand-off views, the whole sign-off run of each level, and the own checks; it lists each step's result and fails if any step failed. It takes hours and runs outside CI. |
+| `make signoff` | every level rebuilt to its GDS (the partition through its ECO stage), the hand-off views, the whole sign-off run of each level, and the own checks; it lists each step's result and fails if any step failed. It takes hours and runs outside CI. |
 | `make picture` | the layout pictures in doc/images, the README's from the routed top and partition |
 | `signoff run signoff/sch_port.toml` | the whole sign-off run of the partition; `sch_top.toml` for the top |
 | `make xcheck`, `make scan-sim-port`, `make own-checks` | the own checks: four-state simulation, scan shift, and flat timing, clock trees, cell mix and the TT hold report |
@@ -105,21 +110,20 @@ project's own checks, and CI with its steps in parallel branches.
 
 Open, with the items in `signoff/pending`:
 
-- Partition (P7): hold within 1.4 ps on 12 endpoints and the TT clock slew limit on 23 clock pins
-  (S4), both for the ECO stage on the routed database; then its whole sign-off run.
-- Top: T5 (on P7's routed views) to be routed and signed off, after its hold into the partitions
-  (-29.0 ps at FF) and ten ring_clk leaf inputs over the slew limit at global route. T3's routing and DRC misses at P5's
-  partition pins, its hold at the MAC and chain inputs, the 856 south ports without a top buffer and
-  its setup on four request inputs are the figures of its last whole run (S2); T4 has a buffer on
-  every south port.
+- Partition: S4's hold misses (up to 1.4 ps on 12 endpoints) and its TT clock slew misses (23 clock
+  pins) on P7. P8 builds the partition again with small clock clusters and the threshold-swap ECO
+  stage; it has been judged at global route, and its detailed route, ECO, views and whole sign-off run
+  are the next steps. The ECO stage has been tried on a placed database only.
+- Top: T7 (on P7's routed views) to be built again on P8's views, routed and signed off. T3's routing
+  and DRC misses at P5's partition pins, its hold at the MAC and chain inputs, the 856 south ports
+  without a top buffer and its setup on four request inputs are the figures of its last whole run
+  (S2); T4 to T7 have a buffer on every south port.
 - Across the hierarchy: clock insertion and skew (core_clk 741 ps and 247 ps flat on T3; 689 ps and
-  128 ps on T4's estimate), flat timing, and the top's hold-buffer area (11.34% on T3, 6.46% on T4's
+  128 ps on T4's estimate), flat timing, and the top's hold-buffer area (11.34% on T3, 4.93% on T5's
   estimate).
-- `make signoff` has not yet been run whole from a fresh clone. `make ci` ran its steps in series
-  and took 4,711 s from an empty build; its steps now run in parallel branches, and on 15 cores it is
-  expected to take about 39 minutes (run C2). A trial of the parallel CI from a fresh clone, on five
-  cores shared with a detailed route, took 5,033 s and failed only on the partition's mutant row in
-  `signoff/pending`, which has since gone.
+- `make signoff` has not yet been run whole from a fresh clone. CI from a fresh clone passed in
+  2,453 s (about 41 minutes) on commit a5aa805, against the 40 that were set; the two placements in
+  series set its length (run C2).
 - Release 1.0 waits for the closure above.
 
 ## Documents
