@@ -118,3 +118,13 @@ core_clk latest flop        392 ps          377 ps          380 ps
 
 (Placement parasitics with M5 clock wires; the latest flop is the clock-tree report's setup-skew
 source latency from the partition pin, which counts the port driver of the flow constraints.)
+
+Its global route (``make grt-port``, 10 threads) repaired slew on 180 pins (309 buffers), routed
+again whole, and repaired setup from -61.7 ps (``u_gate_engine.change_time[31]``, 522 endpoints) to
++20.3 ps at SS. The hold repair then began at -50.3 ps on 713 endpoints at SS, TT and FF, the worst
+the chain hop into ``u_head_table.g_slot[42].transmit[2]`` SI; P7's global route had begun its hold
+repair at +9.2 ps. The small clusters thus also leave clock skew at global route that the placement
+estimate did not show, though far less than the split leaves (-173.4 ps). The session ended while
+that repair ran, so P8 has no global-route database and no figure after the hold repair; the next
+run reads the skew on the global-route parasitics (which leaves, which layers) before it routes in
+detail, and keeps P7's clusters if the small ones are the cause.

@@ -89,6 +89,9 @@ P8     sch_port    clock tree   +20.6     0             +4.8    not run   not   
 P8     sch_port    global       -136.6    before        -64.5   none      not    stopped: the split leaves broke
                    route        before    repair        FF                run    slots 30 and 34's clock wires;
                                 repair                                           split taken out for small clusters
+P8     sch_port    global       +20.3     0             -50.3   none      not    small clusters (559); hold repair
+                   route                                before            run    begun on 713 endpoints and cut off
+                                                        repair                   by the end of the session
 C2     both        CI                                                            steps in parallel branches; expected about 39 minutes on
                                                                                  15 cores from the steps' durations, against 4,711 s in
                                                                                  series; the two placements in series set it

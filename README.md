@@ -26,9 +26,10 @@ partition from the committed sources with the fixes for S4's two misses. Its fir
 clock leaves after the tree was built, unbalanced the gated subtrees and broke hold at global route
 (-64.5 ps at FF), so P8 was stopped before detailed routing; the leaves are now kept small by the tree
 builder itself, and the last picoseconds of hold go to a new ECO stage that swaps threshold voltage in
-place on the routed database, so that no wire changes. At this commit P8 has been judged at global
-route only (figures in its record); the partition's final database, its views and the top must be
-built again before the next sign-off run. S1 and S2 come from the flow of commit bc250ff, S4 from the
+place on the routed database, so that no wire changes. With small clusters P8's global route met
+setup (+20.3 ps at SS) but began its hold repair at -50.3 ps on 713 endpoints (P7: +9.2 ps), and the
+session ended during that repair (figures in its record). The partition's final database, its views
+and the top must be built again before the next sign-off run. S1 and S2 come from the flow of commit bc250ff, S4 from the
 flow of commit 7747687; the RTL is frozen at commit 56e7283.
 
 ## Targets and results
@@ -112,8 +113,9 @@ Open, with the items in `signoff/pending`:
 
 - Partition: S4's hold misses (up to 1.4 ps on 12 endpoints) and its TT clock slew misses (23 clock
   pins) on P7. P8 builds the partition again with small clock clusters and the threshold-swap ECO
-  stage; it has been judged at global route, and its detailed route, ECO, views and whole sign-off run
-  are the next steps. The ECO stage has been tried on a placed database only.
+  stage; its global route began the hold repair at -50.3 ps (clock skew that the placement estimate
+  did not show), and its detailed route, ECO, views and whole sign-off run are the next steps. The ECO
+  stage has been tried on a placed database only.
 - Top: T7 (on P7's routed views) to be built again on P8's views, routed and signed off. T3's routing
   and DRC misses at P5's partition pins, its hold at the MAC and chain inputs, the 856 south ports
   without a top buffer and its setup on four request inputs are the figures of its last whole run
