@@ -38,7 +38,10 @@ if {$level == "sch_top"} {
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$top_layer 0.20
+# At 0.20 on M4 and M5 the partition's head table ran out of room for its clock nets, which the
+# router then led round it: a slot's level-0 clock net took 357 um for 52 um of span, and hold came
+# to -113 ps after the first route (run P9). At 0.10 the same route met hold within 13.4 ps.
+set_global_routing_layer_adjustment M4-$top_layer [expr {$level == "sch_port" ? 0.10 : 0.20}]
 pin_access
 global_route -congestion_iterations 50 \
   -congestion_report_file build/$level/reports/congestion.rpt
