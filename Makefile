@@ -22,9 +22,12 @@ sdc_port = $(PORT_SDC)
 sdc_top = $(TOP_SDC)
 export PORT_SDC TOP_SDC
 
-# the top is built on the routed partition's views; the placed partition's abstract serves early runs
+# The top is built on the routed partition's views. Early runs take the placed partition's abstract,
+# and CI places the top on the floorplanned partition's.
 PORT_VIEWS ?= build/sch_port/views
-port_views_target = $(if $(filter %/abstract,$(PORT_VIEWS)),abstract-port,views-port)
+views_target_abstract = abstract-port
+views_target_floorplan_abstract = floorplan-abstract-port
+port_views_target = $(or $(views_target_$(notdir $(PORT_VIEWS))),views-port)
 export PORT_VIEWS
 
 # scan chains of each level
@@ -145,9 +148,25 @@ run-abstract-port: abstract-corner-ss abstract-corner-tt abstract-corner-ff
 # the corners share nothing, so a parallel make runs them side by side
 .PHONY: abstract-corner-ss abstract-corner-tt abstract-corner-ff
 abstract-corner-ss abstract-corner-tt abstract-corner-ff: abstract-corner-%:
-	mkdir -p build/sch_port/abstract build/sch_port/logs
-	LEVEL=sch_port CORNER=$* INPUT=build/sch_port/place.odb \
+	mkdir -p build/sch_port/logs
+	LEVEL=sch_port CORNER=$* INPUT=build/sch_port/place.odb VIEWS=build/sch_port/abstract \
 	  $(OPENROAD) -log build/sch_port/logs/abstract_$*.log flow/abstract.tcl
+
+# Abstract of the floorplanned partition, at the slow corner, which is all that the top's floorplan and
+# placement read. Outline, pins and supply straps are fixed at the floorplan, so its LEF is the placed
+# partition's, and the top can be placed beside the partition's own placement.
+floorplan_abstract_inputs = build/sch_port/floorplan.odb $(PORT_SDC) $(common_tcl) flow/abstract.tcl
+
+.PHONY: floorplan-abstract-port run-floorplan-abstract-port
+floorplan-abstract-port: floorplan-port
+	@$(stamp) check build/sch_port/floorplan_abstract/sch_port_ss.lib '' $(floorplan_abstract_inputs) \
+	  || $(MAKE) --no-print-directory run-floorplan-abstract-port
+
+run-floorplan-abstract-port:
+	mkdir -p build/sch_port/logs
+	LEVEL=sch_port CORNER=ss INPUT=build/sch_port/floorplan.odb VIEWS=build/sch_port/floorplan_abstract \
+	  $(OPENROAD) -log build/sch_port/logs/floorplan_abstract.log flow/abstract.tcl
+	$(stamp) write build/sch_port/floorplan_abstract/sch_port_ss.lib '' $(floorplan_abstract_inputs)
 
 # clock trees, with setup and hold repaired at the slow and fast corners, and at the typical one in
 # the partition, whose hold missed at TT alone (run S1)

@@ -2,8 +2,20 @@
 set ::abstract_views 1
 source flow/setup.tcl
 
+set views $::env(VIEWS)
+file mkdir $views
 if {$corner == "ss"} {
-  write_abstract_lef -bloat_occupied_layers build/sch_port/abstract/sch_port.lef
+  write_abstract_lef -bloat_occupied_layers $views/sch_port.lef
+}
+
+# The floorplan has no placed cells, so the views get a rough placement of their own, which is not
+# saved: the initial placement, and the port buffers and net repair of the placement stage. Without
+# them the tree below cannot be built, and the model reads scan_en's thousands of loads as 11 pF.
+if {[file tail $::env(INPUT)] == "floorplan.odb"} {
+  global_placement -skip_nesterov_place
+  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+  estimate_parasitics -placement
+  repair_design
 }
 
 # Before its own tree the partition drives thousands of clock pins from one cell, which the model
@@ -16,4 +28,4 @@ estimate_parasitics -placement
 
 # one corner a session
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name sch_port_$corner build/sch_port/abstract/sch_port_$corner.lib
+write_timing_model -library_name sch_port_$corner $views/sch_port_$corner.lib
