@@ -1,24 +1,30 @@
-# CI stops at placement, so the top takes the placed partition's abstract
+# CI stops at placement. The top is placed on the floorplanned partition's abstract, beside the
+# partition's own placement, and its early run takes the placed partition's abstract.
 ci_targets = ci ci-function-port ci-function-top ci-mutants-port ci-mutants-top ci-xcheck \
-  ci-synth-top ci-place-port ci-abstract ci-check-placed ci-scan-port ci-early-port ci-early-top \
-  ci-place-top ci-floorplan ci-floorplan-self-test
+  ci-synth-top ci-floorplan-port ci-place-port ci-floorplan-abstract ci-abstract ci-check-placed \
+  ci-scan-port ci-scan-port-self-test ci-early-port ci-early-top ci-place-top ci-floorplan \
+  ci-floorplan-self-test
 $(ci_targets): export PORT_VIEWS = build/sch_port/abstract
+ci-floorplan-abstract ci-place-top: export PORT_VIEWS = build/sch_port/floorplan_abstract
 ci_out = build/ci
 
 .PHONY: $(ci_targets)
 
-# Thread shares of the CI machine's 15 cores (run C2). The placement chain runs on one thread for
-# most of its time, so it takes 3. The mutant runs take 3 and 5, which ends both about 30 minutes in,
-# and the single-thread steps beside them run at most 4 at a time.
+# Thread shares of the CI machine's 15 cores (runs C2 and C3). The partition's placement gains
+# nothing from more than 3 threads, and the top's chain on one thread still ends before it. The mutant
+# runs take the other 11, 4 and 7, which ends both before the partition's placement does, so that the
+# checks on the placed partition have the cores to themselves.
 CI_FLOW_THREADS ?= 3
-CI_MUTANT_JOBS_PORT ?= 3
-CI_MUTANT_JOBS_TOP ?= 5
+CI_TOP_THREADS ?= 1
+CI_MUTANT_JOBS_PORT ?= 4
+CI_MUTANT_JOBS_TOP ?= 7
 CI_CHECK_THREADS ?= 1
+CI_EARLY_JOBS ?= 3
 mutant_jobs_port = $(CI_MUTANT_JOBS_PORT)
 mutant_jobs_top = $(CI_MUTANT_JOBS_TOP)
 
 ci: ci-function-port ci-function-top ci-mutants-port ci-mutants-top ci-xcheck ci-check-placed \
-  ci-scan-port ci-early-port ci-early-top ci-floorplan ci-floorplan-self-test
+  ci-scan-port ci-scan-port-self-test ci-early-port ci-early-top ci-floorplan ci-floorplan-self-test
 	@echo "make ci: every step passed"
 
 # testbench and coverage at both levels, then the mutants on the passing testbench with the same share
@@ -34,20 +40,27 @@ ci-xcheck:
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-self-test
 
-# placement chain: each step below starts once the flow steps that it reads are built, so that no
+# placement chains: each step below starts once the flow steps that it reads are built, so that no
 # two sub-makes build the same stage
-ci-place-port:
+ci-floorplan-port:
+	$(MAKE) --no-print-directory floorplan-port NUM_CORES=$(CI_FLOW_THREADS)
+
+ci-place-port: ci-floorplan-port
 	$(MAKE) --no-print-directory place-port NUM_CORES=$(CI_FLOW_THREADS)
 
 ci-synth-top:
 	$(MAKE) --no-print-directory synth-top NUM_CORES=$(CI_CHECK_THREADS)
 
-# three corners at once, one thread each
-ci-abstract: ci-place-port
-	$(MAKE) --no-print-directory abstract-port NUM_CORES=1
+ci-floorplan-abstract: ci-floorplan-port
+	$(MAKE) --no-print-directory floorplan-abstract-port NUM_CORES=$(CI_TOP_THREADS)
 
-ci-place-top: ci-synth-top ci-abstract
-	$(MAKE) --no-print-directory place-top NUM_CORES=$(CI_FLOW_THREADS)
+ci-place-top: ci-synth-top ci-floorplan-abstract
+	$(MAKE) --no-print-directory place-top NUM_CORES=$(CI_TOP_THREADS)
+
+# three corners at once, one thread each, and the LEF that the top was placed on must be this one
+ci-abstract: ci-place-port ci-floorplan-abstract
+	$(MAKE) --no-print-directory abstract-port NUM_CORES=1
+	cmp build/sch_port/floorplan_abstract/sch_port.lef build/sch_port/abstract/sch_port.lef
 
 # the partition's constraints, macros and supplies on its placed database, and its scan shift
 ci-check-placed: ci-place-port
@@ -55,21 +68,25 @@ ci-check-placed: ci-place-port
 	LEVEL=sch_port INPUT=build/sch_port/place.odb CORNER=ss \
 	  openroad -exit -no_init -threads $(CI_CHECK_THREADS) -log $(ci_out)/check_placed.log scripts/check_placed.tcl
 
+# the shift and its self-test work in folders of their own, so they run side by side
 ci-scan-port: ci-place-port
-	$(MAKE) --no-print-directory scan-sim-port SCAN_THREADS=$(CI_CHECK_THREADS)
+	python3 scripts/scan_sim.py sch_port --db build/sch_port/place.odb --threads $(CI_CHECK_THREADS)
 
-# constraints of every level in every mode and corner, the top with the partition's abstract
+ci-scan-port-self-test: ci-place-port
+	python3 scripts/scan_sim.py sch_port --db build/sch_port/place.odb --threads $(CI_CHECK_THREADS) --self-test
+
+# constraints of every level in every mode and corner, the top with the placed partition's abstract
 ci-early-port: ci-place-port
-	signoff run signoff/sch_port.toml --early build/sch_port/place.odb -j $(CI_CHECK_THREADS) --out $(ci_out)/sch_port.early
+	signoff run signoff/sch_port.toml --early build/sch_port/place.odb -j $(CI_EARLY_JOBS) --out $(ci_out)/sch_port.early
 
 ci-early-top: ci-synth-top ci-abstract
 	signoff run signoff/sch_top.toml -D views=build/sch_port/abstract --early build/sch_top/synth.v \
-	  -j $(CI_CHECK_THREADS) --out $(ci_out)/sch_top.early
+	  -j $(CI_EARLY_JOBS) --out $(ci_out)/sch_top.early
 
 # floorplan and scan targets on both placed levels, and the deliberate faults that the check must catch
-ci-floorplan: ci-place-top
+ci-floorplan: ci-place-port ci-place-top
 	openroad -python -no_init -exit scripts/check_floorplan.py --port build/sch_port/place.odb --top build/sch_top/place.odb
 
-ci-floorplan-self-test: ci-place-top
+ci-floorplan-self-test: ci-place-port ci-place-top
 	openroad -python -no_init -exit scripts/check_floorplan.py --port build/sch_port/place.odb \
 	  --top build/sch_top/place.odb --self-test
