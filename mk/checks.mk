@@ -10,14 +10,14 @@ ci_out = build/ci
 
 .PHONY: $(ci_targets)
 
-# Thread shares of the CI machine's 15 cores (runs C2 and C3). The partition's placement gains
-# nothing from more than 3 threads, and the top's chain on one thread still ends before it. The mutant
-# runs take the other 11, 4 and 7, which ends both before the partition's placement does, so that the
-# checks on the placed partition have the cores to themselves.
+# Thread shares of the CI machine's 15 cores (runs C2 and C3). The partition's placement took a fifth
+# longer on 2 threads and gains nothing beyond 3. The mutant runs take 5 and 6 of the other cores,
+# which ends both before the partition's placement, and the top's chain on one thread ends before the
+# partition's early run.
 CI_FLOW_THREADS ?= 3
 CI_TOP_THREADS ?= 1
-CI_MUTANT_JOBS_PORT ?= 4
-CI_MUTANT_JOBS_TOP ?= 7
+CI_MUTANT_JOBS_PORT ?= 5
+CI_MUTANT_JOBS_TOP ?= 6
 CI_CHECK_THREADS ?= 1
 CI_EARLY_JOBS ?= 3
 mutant_jobs_port = $(CI_MUTANT_JOBS_PORT)
