@@ -95,6 +95,11 @@ P8     sch_port    global       +20.3     0             -50.3   none      not   
 C2     both        CI                                                            steps in parallel branches; expected about 39 minutes on
                                                                                  15 cores from the steps' durations, against 4,711 s in
                                                                                  series; the two placements in series set it
+C3     both        CI                                                            the top placed on the floorplanned partition's abstract,
+                                                                                 beside the partition's placement; expected about 32
+                                                                                 minutes on 15 cores from the steps' times, against about
+                                                                                 45 for C2's graph on the same times; the partition's
+                                                                                 placement and early run set it
 =====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the
@@ -102,6 +107,6 @@ first of the top, on the routed top of run T3; their figures are in runs/signoff
 electrical, routing and DRC only, on the routed partition of run P6 (record P6). Records: P5
 (partition clock tree, routing, ECO), H1 (hand-off views and the TT hold report), T1 and T2 (top clock trees and global route), T3 (the top
 routed, and S2), T4 (port rows, clock trunks and SRAM branches, on P7's clock-tree views), P7 (the partition's clock roots at its pins), T5 (the top on P7's routed views), T6 (T6 and T7: trunk repeaters and a repair on global-route parasitics at the top), P8 (split leaves, the threshold-swap ECO, and small clusters), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
-work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check and the list-cycle case), C2 (CI in parallel branches), in
+work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check and the list-cycle case), C2 (CI in parallel branches), C3 (the top placed on the floorplanned partition's abstract), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.

@@ -72,7 +72,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its own checks and scan shift, `signoff --early` on both levels, and the floorplan and scan check; `.ci/run` runs it as `make -k -j 12 --output-sync=target ci`, so that the independent steps run side by side on 15 cores |
+| `make ci` | the test command: lock, design, testbench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its own checks and scan shift, the top placed beside it on the floorplanned partition's abstract, `signoff --early` on both levels, and the floorplan and scan check; `.ci/run` runs it as `make -k -j 12 --output-sync=target ci`, so that the independent steps run side by side on 15 cores |
 | `make gds-port views-port` | the partition to its GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF), each stage rerun only when its inputs change |
 | `make gds-top` | the top on the routed partition's views, to its GDS |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (below) |
@@ -125,7 +125,10 @@ Open, with the items in `signoff/pending`:
   estimate).
 - `make signoff` has not yet been run whole from a fresh clone. CI from a fresh clone passed in
   2,453 s (about 41 minutes) on commit a5aa805, against the 40 that were set; the two placements in
-  series set its length (run C2).
+  series set its length (run C2). The top is now placed on the floorplanned partition's abstract
+  beside the partition's placement, which leaves the partition's synthesis, placement and early run
+  (about 32 minutes from the steps' times) as the longest branch; CI has not yet run whole on it
+  (run C3).
 - Release 1.0 waits for the closure above.
 
 ## Documents
