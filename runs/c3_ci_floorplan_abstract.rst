@@ -111,8 +111,10 @@ top mutants                                4 jobs   1,845      6,355      6
 The partition's placement gives the same database on 2, 3 and 8 threads. Its global placement took
 995 s on 3 threads, and about 990 s on 8 in the last build of the partition, so more threads gain
 nothing and fewer cost time. The early runs spend most of their time in two audits that run one
-after the other, so more jobs shorten them little. Every step passed, and the floorplan check's self-test caught 6 of 6
-deliberate faults.
+after the other, so more jobs shorten them little. Run through ``make ci-place-top`` and
+``make ci-abstract``, the top's floorplan and placement took 895 s together on one thread and gave
+the same database, and the placed abstract took 96 s. Every step passed, and the floorplan check's
+self-test caught 6 of 6 deliberate faults.
 
 Expected duration
 -----------------
