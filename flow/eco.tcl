@@ -30,10 +30,11 @@ tee -file $report -append {report_worst_slack -min}
 set hold_target 4.0
 set setup_target 5.0
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 
-proc slower_master {inst} {
+proc swap_master {inst order} {
   set name [[$inst getMaster] getName]
-  foreach {from to} $::slower {
+  foreach {from to} $order {
     if {[string match *$from $name]} {
       set master [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
       if {$master != "NULL"} {
@@ -97,7 +98,7 @@ for {set round 1} {$round <= 4} {incr round} {
       if {[dict exists $swapped [$inst getName]]} {
         continue
       }
-      set master [slower_master $inst]
+      set master [swap_master $inst $::slower]
       if {$master == ""} {
         continue
       }
@@ -123,6 +124,56 @@ for {set round 1} {$round <= 4} {incr round} {
   if {!$changed} {
     break
   }
+}
+
+# Setup misses left by the global route's last pass (run P9: an input path whose hold buffers the
+# final route lengthened) take faster thresholds on their data path, as long as the hold slack
+# through each swapped cell stays at the hold target.
+set setup_paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 \
+                   -endpoint_path_count 1 -sort_by_slack]
+set setup_entries {}
+foreach path $setup_paths {
+  set candidates {}
+  foreach pin [[$path path] pins] {
+    if {[get_property $pin direction] != "output"} {
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin == "NULL" || [$db_pin getNet] == "NULL" || [[$db_pin getNet] getSigType] == "CLOCK"} {
+      continue
+    }
+    lappend candidates [get_full_name $pin]
+  }
+  lappend setup_entries [list [get_full_name [$path pin]] $candidates]
+}
+unset setup_paths
+foreach entry $setup_entries {
+  lassign $entry endpoint candidates
+  set end_pin [get_pins $endpoint]
+  foreach name $candidates {
+    set before_slack [get_property $end_pin slack_max]
+    if {$before_slack >= 0} {
+      break
+    }
+    set pin [get_pins $name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [swap_master $inst $::faster]
+    if {$master == ""} {
+      continue
+    }
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    set after_slack [get_property $end_pin slack_max]
+    set hold_slack [get_property $pin slack_min]
+    if {$after_slack > $before_slack && $hold_slack >= $hold_target} {
+      dict set swapped [$inst getName] [list [$old getName] [$master getName]]
+      puts [format "eco: %s %s to %s, %s setup %.2f to %.2f ps, hold through it %.2f ps" [$inst getName] \
+        [$old getName] [$master getName] $endpoint $before_slack $after_slack $hold_slack]
+    } else {
+      $inst swapMaster $old
+    }
+  }
+  puts [format "eco: %s setup %.2f ps after its swaps" $endpoint [get_property $end_pin slack_max]]
 }
 
 puts "eco: [dict size $swapped] cells swapped, [dict size $failed] endpoints without a helping swap"
