@@ -246,20 +246,21 @@ gds_files_top = $(cell_gds) build/sch_port/final.gds
 gds-port: final-port
 gds-top: final-top gds-port
 gds-port gds-top: gds-%:
-	@$(stamp) check build/$(level_$*)/final.gds '' build/$(level_$*)/final.odb $(gds_files_$*) \
+	@$(stamp) check build/$(level_$*)/final.gds '' build/$(level_$*)/final.odb $(gds_files_$*) flow/stream_def.py \
 	  || $(MAKE) --no-print-directory run-gds-$*
 
 run-gds-port run-gds-top: run-gds-%:
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(platform_dir)/KLayout/asap7.lyt --output build/$(level_$*)/klayout.lyt \
 	  --lef-files $(gds_lefs_$*) --reference-dir build/$(level_$*)
+	python3 flow/stream_def.py build/$(level_$*)/final.def build/$(level_$*)/final_stream.def
 	# the platform's memories have no layout
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(level_$*) \
-	  -rd in_def=build/$(level_$*)/final.def -rd in_files="$(gds_files_$*)" -rd seal_file="" \
+	  -rd in_def=build/$(level_$*)/final_stream.def -rd in_files="$(gds_files_$*)" -rd seal_file="" \
 	  -rd out_file=build/$(level_$*)/final.gds -rd tech_file=build/$(level_$*)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > build/$(level_$*)/logs/gds.log 2>&1 \
 	  || { tail -20 build/$(level_$*)/logs/gds.log; exit 1; }
-	$(stamp) write build/$(level_$*)/final.gds '' build/$(level_$*)/final.odb $(gds_files_$*)
+	$(stamp) write build/$(level_$*)/final.gds '' build/$(level_$*)/final.odb $(gds_files_$*) flow/stream_def.py
 
 # timing views of each routed level, one corner a session: LEF, netlist, Liberty and SPEF; the top
 # reads the partition's

@@ -149,8 +149,13 @@ The expected CI time on 15 cores is therefore about 32 minutes. The last run too
 minutes. The critical path is the partition's synthesis, floorplan, placement and early run, which
 run one after the other on mostly one thread, so 20 minutes cannot be reached while CI runs them.
 
-The whole CI was not run: ``.ci/run`` and ``make ci`` wait for a machine with free cores. The mutant
-and lock-to-coverage runs were not timed at their new shares, the top's chain was not timed beside
-the partition's placement, and the four-state simulation was not timed again. Both mutant runs
-passed, the partition's with 26 of 30 and 16 of 20 in control logic, the top's with 27 of 30 and 16
-of 20.
+Whole run
+---------
+
+``.ci/run`` then ran once from a fresh clone of commit 7f87e01, with HOME set to an empty folder and
+an empty build folder, and ended with ``make ci: every step passed`` in 2,287 s (38 min 7 s; 18,143 s
+of user CPU time). The machine was not free: the partition's ECO, final, view and constraint stages
+and a whole sign-off run on 10 jobs ran beside it, so the figure is an upper bound for a machine of
+its own. The lock check judged nothing in the clone (no lock folder beside it), as in C2. The mutant
+and lock-to-coverage runs were not timed one by one at their new shares. Both mutant runs passed (1,395 s on
+5 jobs and 1,601 s on 6).

@@ -62,3 +62,45 @@ otherwise. The partition's stage now sets 0.10 on M4 and M5. Routing that way me
 on M4 and M5 for the detailed route. At 0.05 the route was quicker still, but the global router
 would then count on 95% of those tracks. The resistance-aware route fixed the clocks too, at three
 times the run time of each of the stage's three routes. The top keeps 0.20.
+
+Global-route stage
+------------------
+
+``make grt-port`` (10 threads) then ran the whole stage on P8's clock tree. Slew was repaired on 157
+pins (262 buffers), setup from -27.7 ps on 331 endpoints to +12.4 ps, and hold on 340 endpoints with
+358 delay cells. The route after those repairs moved some nets again, and the stage ended at:
+
+==========================================================  ==========  =======================
+endpoint                                                    slack, ps   cause
+==========================================================  ==========  =======================
+``u_control.u_gcl_arbiter.return_data[21]`` D (setup, SS)   -61.8       input path from
+                                                                        ``gcl_rdata[21]`` through
+                                                                        three hold buffers, the
+                                                                        last at 86.8 ps
+``u_head_table.g_slot[57].express`` SI (hold, FF)           -12.4       leaf wire to the capture
+                                                                        flop 28.0 ps
+8 more scan hops into slots 32, 57 and 58 (hold)            -8.7 to     leaf wires of those slots
+                                                            -0.9
+==========================================================  ==========  =======================
+
+The scan hops lie in slots whose leaf nets the route still led round (slots 32 and 57 are among the
+trials' worst nets). The ECO stage takes them on the routed database. It now swaps threshold voltage
+for setup too (faster cells on a missing path while hold through each swapped cell stays at its
+target), since no wire may change there.
+
+Detailed route
+--------------
+
+``make route-port`` (12 threads) routed the stage's result clean in 2 h 38 min at a peak of 30.1 GB,
+against P7's 75 minutes:
+
+==========  ======  =====  =====  ===  ==  =  ===  =
+iteration   0       1      2      3    4   5  6-7  8
+==========  ======  =====  =====  ===  ==  =  ===  =
+violations  20,163  3,355  2,573  187  12  2  1    0
+==========  ======  =====  =====  ===  ==  =  ===  =
+
+The first three iterations took most of the time. The router was given about 10% more of M4 and M5
+than in P7, and the wire came to 404,396 um (M2 79,665, M3 168,773, M4 94,458, M5 61,498) against
+S4's 378,620 um. Whether the slower route comes from the fuller upper layers or from the small
+clusters' extra clock nets was not separated.

@@ -99,7 +99,14 @@ C3     both        CI                                                           
                                                                                  beside the partition's placement; expected about 32
                                                                                  minutes on 15 cores from the steps' times, against about
                                                                                  45 for C2's graph on the same times; the partition's
-                                                                                 placement and early run set it
+                                                                                 placement and early run set it; the whole .ci/run from a
+                                                                                 fresh clone passed in 2,287 s on a shared machine
+P9     sch_port    global       -71.1     first route   -113.3  none      not    P8's clock tree routed at 0.20 on
+                   route                  alone, no     SS TT             run    M4-M5: clock nets led round the
+                                          repair        FF                       head table (trial)
+P9     sch_port    global       -61.8     -61.8         -12.4   none      not    0.10 on M4-M5; one input path and
+                   route                                FF                run    9 scan hops of the head table left
+                                                                                 after the last route
 =====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the

@@ -21,16 +21,20 @@ top's runs T5 to T7 take the top to global route on P7's routed views: T7 (trunk
 among far clock loads, and a repair on global-route parasitics) meets setup (+5.1 ps at SS) and hold
 (+9.9 ps at SS and FF) with no pin over the slew limit, as an estimate before detailed routing.
 
-The build machine was replaced after T7, so every build folder was lost, and run P8 rebuilt the
-partition from the committed sources with the fixes for S4's two misses. Its first fix, splitting wide
-clock leaves after the tree was built, unbalanced the gated subtrees and broke hold at global route
-(-64.5 ps at FF), so P8 was stopped before detailed routing; the leaves are now kept small by the tree
-builder itself, and the last picoseconds of hold go to a new ECO stage that swaps threshold voltage in
-place on the routed database, so that no wire changes. With small clusters P8's global route met
-setup (+20.3 ps at SS) but began its hold repair at -50.3 ps on 713 endpoints (P7: +9.2 ps), and the
-session ended during that repair (figures in its record). The partition's final database, its views
-and the top must be built again before the next sign-off run. S1 and S2 come from the flow of commit bc250ff, S4 from the
-flow of commit 7747687; the RTL is frozen at commit 56e7283.
+The build machine was replaced after T7, so every build folder was lost, and runs P8 and P9 rebuilt
+the partition from the committed sources with the fixes for S4's two misses. Splitting wide clock
+leaves after the tree was built unbalanced the gated subtrees (P8), so the leaves are now kept small
+by the tree builder itself (559 clusters against 285). That tree's global route led the head table's
+clock nets round it, because M4 and M5 were nearly full there (hold -113 ps before any repair); P9
+gives the router 0.10 in place of 0.20 on those layers. P9's partition is routed clean (2 h 38 min) and
+has been through the ECO stage, which swaps threshold voltage in place on the extracted database: 79
+cells, setup from -66.7 to +7.6 ps at SS, but hold still missed in shift on three chain inputs (-16.4
+ps at SS on `scan_in[8]` into `u_projection.time_last[26]`, whose flop is clocked 98 ps after the
+port budget's reference) and by 0.95 ps at FF on one scan hop, none of which a swap can slow. These
+figures are the ECO stage's own, on its extraction; the whole sign-off run on P9 is described under
+run S5 below. The top must still be built again on P9's views. S1 and S2 come from the flow of commit
+bc250ff, S4 from the flow of commit 7747687, P9 from commit 7f87e01; the RTL is frozen at commit
+56e7283.
 
 ## Targets and results
 
