@@ -212,12 +212,15 @@ run-route-port run-route-top: run-route-%:
 eco-port: route-port
 eco-top: route-top
 eco-port eco-top: eco-%:
-	@$(stamp) check build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/5_2_route.odb flow/eco.tcl \
+	@$(stamp) check build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl \
 	  || $(MAKE) --no-print-directory run-eco-$*
 
 run-eco-port run-eco-top: run-eco-%:
-	export CORNERS="ss tt ff" && $(call stage,$(level_$*),$*,flow/eco.tcl,5_2_route.odb,5_3_eco.odb)
-	$(stamp) write build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/5_2_route.odb flow/eco.tcl
+	export CORNERS="ss tt ff" SWAPS=build/$(level_$*)/eco_swaps.txt && \
+	  $(call stage,$(level_$*),$*,flow/eco.tcl,5_2_route.odb,5_3_eco.odb)
+	SWAPS=build/$(level_$*)/eco_swaps.txt LEVEL=$(level_$*) INPUT=build/$(level_$*)/5_2_route.odb \
+	  OUTPUT=build/$(level_$*)/5_3_eco.odb $(OPENROAD) -log build/$(level_$*)/logs/5_3_eco_apply.log flow/eco_apply.tcl
+	$(stamp) write build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl
 
 # final database, DEF and netlist; the partition's from its ECO
 final_source_port = 5_3_eco.odb

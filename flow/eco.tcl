@@ -188,4 +188,12 @@ if {[sta::worst_slack_cmd max] < 0} {
   puts "eco: setup missed after the swaps"
   exit 1
 }
-write_db $::env(OUTPUT)
+
+# Extraction drops the router's patches from the database held in this session (run S5: 12,509
+# min-area misses on M2 in the routing check), so the swaps are written out and applied to the
+# routed database in a session of their own (flow/eco_apply.tcl).
+set swaps [open $::env(SWAPS) w]
+dict for {name masters} $swapped {
+  puts $swaps [list $name [lindex $masters 1]]
+}
+close $swaps

@@ -104,3 +104,44 @@ The first three iterations took most of the time. The router was given about 10%
 than in P7, and the wire came to 404,396 um (M2 79,665, M3 168,773, M4 94,458, M5 61,498) against
 S4's 378,620 um. Whether the slower route comes from the fuller upper layers or from the small
 clusters' extra clock nets was not separated.
+
+ECO stage and run S5
+--------------------
+
+On the extracted routed database the ECO stage began at setup -66.7 ps (the input path above) and
+hold -16.4 ps. It swapped 79 cells, most of them launching flops from LVT to RVT on scan hops, and
+the input path's last delay cell from RVT to LVT, which brought setup to +7.6 ps. Hold after the
+swaps was -16.4 ps in the flow's own constraints on three chain inputs (``scan_in[8]`` into
+``u_projection.time_last[26]``), whose flops are clocked about 98 ps after the flow constraints'
+reference latency.
+
+The whole sign-off run S5 (10 jobs) on that database was stopped after 24 of its checks, once two
+of them had shown that the layout was damaged:
+
+====================  =====================================================================
+check                 S5
+====================  =====================================================================
+slack                 setup met; hold -0.95 ps at FF in func and in shift on one endpoint,
+                      the scan hop ``g_slot[35].transmit[4]`` to ``g_slot[32].transmit[4]``
+                      SI through a delay cell that is RVT already (on the pending list).
+                      Sign-off's shift budgets do not give the chain-input misses above.
+clocks                clock slew 73.9 ps at TT on 12 of 10,687 pins (S4: 111.7 ps on 23),
+                      the worst at ``g_slot[57].express`` CLK (on the pending list)
+electrical, grid,     pass
+placement, equiv,
+crossings, bench,
+coverage, sdc
+lvs                   fail: 11 wires of the database missing from the GDS (gds/wires)
+routing               fail: 12,509 min-area misses on M2, 4,860 corner-spacing misses on M3
+                      and some more on M2 to M4, with the note that no wire has a patch
+====================  =====================================================================
+
+Both failures are the flow's. The ECO stage extracted its parasitics in the session that then wrote
+the database, and extraction drops the router's patches, so the ECO database lost every min-area
+patch. The stage now writes its swaps to a list, and a session of its own
+(``flow/eco_apply.tcl``) applies them to the routed database. The 11 missing wires are route ends
+of 3 nm on M2 whose far end has no extension in the DEF: the database gives that segment the default
+extension on the other side, so it reaches 9 nm further than the GDS streamed from the DEF. The GDS
+stage now streams a copy of the DEF in which those ends keep the default extension
+(``flow/stream_def.py``, 11 ends); lvs then passed all seven items on the new GDS (a run of that
+check alone).
