@@ -145,3 +145,29 @@ extension on the other side, so it reaches 9 nm further than the GDS streamed fr
 stage now streams a copy of the DEF in which those ends keep the default extension
 (``flow/stream_def.py``, 11 ends); lvs then passed all seven items on the new GDS (a run of that
 check alone).
+
+Run S6
+------
+
+With both fixes the ECO stage swapped the same 79 cells, and the GDS stage redrew 6 route ends (the
+database now keeps its patches, so fewer ends are short). The whole sign-off run S6 (12 jobs, commit
+f8707e1) then passed lvs, routing and drc along with every other layout check. Two checks stay open,
+both on the pending list:
+
+===========================  ===========================  ===========================
+figure                       S4 (P7)                      S6 (P9)
+===========================  ===========================  ===========================
+setup, SS func               +14.4 ps                     +7.9 ps
+hold, worst                  -1.4 ps (12 endpoints)       -0.95 ps at FF (1 endpoint)
+clock slew at TT             111.7 ps on 23 pins          73.9 ps on 12 pins
+hold-buffer area             5.90%                        5.74% (8,411 cells, 613.2 um2)
+SLVT share                   10.73%                       11.04%
+DRC, LVS, routing            clean                        clean
+===========================  ===========================  ===========================
+
+(The shares come from the own check's cell_mix method on the final database.) The open hold endpoint
+is the scan hop from ``g_slot[35].transmit[4]`` through ``hold9967`` to ``g_slot[32].transmit[4]``
+SI. Its launching flop was swapped to RVT by the ECO stage and the delay cell is RVT, so a threshold
+swap cannot slow it further. The clock slew misses are on the head table's slot leaves, which the
+global route runs on M2 and M3 among the data wiring. Both need a wire change, which the ECO stage
+does not make.

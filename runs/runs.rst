@@ -107,6 +107,10 @@ P9     sch_port    global       -71.1     first route   -113.3  none      not   
 P9     sch_port    global       -61.8     -61.8         -12.4   none      not    0.10 on M4-M5; one input path and
                    route                                FF                run    9 scan hops of the head table left
                                                                                  after the last route
+P9     sch_port    detailed     +7.9      0             -0.95   none      clean  10,673.5; 8,411 hold buffers
+                   route, ECO,                          FF                (S6)   (5.74%); 79 threshold swaps;
+                   S6                                                            hold on one endpoint; clock
+                                                                                 slew over 60 ps at TT on 12 pins
 =====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the

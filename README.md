@@ -9,6 +9,9 @@ crossbar, the twelve SRAMs and the switch-time counter.
 
 ![Routed top with the routed partition in its eight outlines](doc/images/sch_top_routed.png)
 
+The picture is the top of run T3 with the partition of run P5. The routed partition of run P9 is in
+[doc/images/sch_port_routed.png](doc/images/sch_port_routed.png).
+
 The design is **not signed off**. Both levels have been routed with their GDS. The last whole sign-off
 runs, S1 on the partition of run P5 and S2 on the top of run T3 (built on P5's views), say SIGNOFF
 FAIL. Since then the partition was rebuilt twice. Run P7 puts each clock's test mux beside its clock
@@ -25,29 +28,27 @@ The build machine was replaced after T7, so every build folder was lost, and run
 the partition from the committed sources with the fixes for S4's two misses. Splitting wide clock
 leaves after the tree was built unbalanced the gated subtrees (P8), so the leaves are now kept small
 by the tree builder itself (559 clusters against 285). That tree's global route led the head table's
-clock nets round it, because M4 and M5 were nearly full there (hold -113 ps before any repair); P9
-gives the router 0.10 in place of 0.20 on those layers. P9's partition is routed clean (2 h 38 min) and
-has been through the ECO stage, which swaps threshold voltage in place on the extracted database: 79
-cells, setup from -66.7 to +7.6 ps at SS, but hold still missed in shift on three chain inputs (-16.4
-ps at SS on `scan_in[8]` into `u_projection.time_last[26]`, whose flop is clocked 98 ps after the
-port budget's reference) and by 0.95 ps at FF on one scan hop, none of which a swap can slow. These
-figures are the ECO stage's own, on its extraction; the whole sign-off run on P9 is described under
-run S5 below. The top must still be built again on P9's views. S1 and S2 come from the flow of commit
-bc250ff, S4 from the flow of commit 7747687, P9 from commit 7f87e01; the RTL is frozen at commit
-56e7283.
+clock nets round it, because M4 and M5 were nearly full there (hold -113 ps before any repair), so P9
+gives the router 0.10 in place of 0.20 on those layers. P9's partition routed clean and went through
+the ECO stage, which swaps threshold voltage in place on the extracted database (79 cells). Its whole
+sign-off run S6 passes every check but two, which stay on the pending list: hold misses by 0.95 ps at
+FF on one scan hop of the head table, which no swap can slow, and 12 of 10,687 clock pins exceed the
+TT slew limit (73.9 ps against 60; S4 had 23 pins at up to 111.7 ps). Setup is met at SS (+7.9 ps).
+The top must still be built again on P9's views. S1 and S2 come from the flow of commit bc250ff, S4
+from the flow of commit 7747687, P9 and S6 from commit f8707e1; the RTL is frozen at commit 56e7283.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the RTL of commit 56e7283; the records are in
 [runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S4 a partial one
-(every layout check) on the partition of run P7, S2 the top's whole run (layout of run T3, on the
+(every layout check) on the partition of run P7, S6 the partition's whole run on the layout of run P9, S2 the top's whole run (layout of run T3, on the
 views of P5); "flat" figures come from the project's own checks on the S1 and S2 layouts together.
 T4 figures are estimates from the top's global route on P7's clock-tree views.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +14.4 ps at SS in both modes (P7); top: -19.2 ps at SS on 4 request inputs (T3, open); flat: -168.1 ps at SS on 306 request inputs (T3 on P5, open) | S4, S2, own check flat_timing |
-| hold at SS, TT and FF in both modes | met | partition: -1.0 ps at FF in func on 4 endpoints, -1.4 ps in shift at SS on 1, -1.0 ps in shift at FF on 7 (P7, open); top: -121.4 ps at SS on the 328 MAC inputs and -172.8 ps in shift on the partitions' chain inputs (T3 on P5, open) | S4, S2 |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +7.9 ps at SS in func, +965.8 ps in shift (P9 after its ECO stage); top: -19.2 ps at SS on 4 request inputs (T3, open); flat: -168.1 ps at SS on 306 request inputs (T3 on P5, open) | S6, S2, own check flat_timing |
+| hold at SS, TT and FF in both modes | met | partition: -0.95 ps at FF in func and in shift on one scan hop in the head table, met at SS and TT (P9, open); top: -121.4 ps at SS on the 328 MAC inputs and -172.8 ps in shift on the partitions' chain inputs (T3 on P5, open) | S6, S2 |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
@@ -55,13 +56,13 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | S2 |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles | make xcheck |
 | scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the routed top | make scan-sim-port, scan-sim-top (T3) |
-| DRC | no class beyond a stock block's | partition: none (P6, P7); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open) | S3, S4, S2 |
-| LVS | clean | partition clean (P5, P7), top clean (T3) | S1, S4, S2 |
-| routing, grid, placement | clean | partition clean (P7); top: 80 M5 spacing violations at P5's partition pins beside the straps (T3, open) | S4, S2 |
+| DRC | no class beyond a stock block's | partition: none (P6, P7, P9); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open) | S3, S4, S6, S2 |
+| LVS | clean | partition clean (P5, P7, P9), top clean (T3) | S1, S4, S6, S2 |
+| routing, grid, placement | clean | partition clean (P7, P9); top: 80 M5 spacing violations at P5's partition pins beside the straps (T3, open) | S4, S6, S2 |
 | insertion delay | at most 600 ps per domain | partition from its pin at SS, routed P7 view: core_clk 193 to 286 ps, ring_clk 134 to 143 ps, port_clk 172 to 199 ps; flat at SS on T3: core_clk 741 ps, ring_clk 690 ps (open); T4 at global route, on P7's clock-tree views: core_clk 689 ps, ring_clk 546 ps (estimate, open) | P7 views, own check clock_report on T3, T4 record |
-| skew | at most 100 ps | flat at SS on T3: core_clk 247 ps, ring_clk 225 ps (open); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition clock slew at TT over 60 ps on 23 pins (P7, open) | own check clock_report on T3, T4 record, S4 |
-| hold buffers | under 8% of cell area per level | partition 5.90% (P7); top 11.34% (T3, open), 6.46% at T4's global route (estimate) | own check cell_mix method on P7, T3; T4 record |
-| SLVT share | at most 25% of cells | partition 10.73% (P7), top 6.18% (T3) | own check cell_mix method |
+| skew | at most 100 ps | flat at SS on T3: core_clk 247 ps, ring_clk 225 ps (open); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition clock slew at TT over 60 ps on 12 pins, at most 73.9 ps (P9, open; P7 had 23 at up to 111.7 ps) | own check clock_report on T3, T4 record, S6 |
+| hold buffers | under 8% of cell area per level | partition 5.74% (P9, 613.2 of 10,673.5 um2); top 11.34% (T3, open), 6.46% at T4's global route (estimate) | own check cell_mix method on P9 (commit f8707e1), T3; T4 record |
+| SLVT share | at most 25% of cells | partition 11.04% (P9), top 6.18% (T3) | own check cell_mix method on P9, T3 |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.31% (P7), top 0.95% (T3) | S4, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
@@ -115,24 +116,23 @@ project's own checks, and CI with its steps in parallel branches.
 
 Open, with the items in `signoff/pending`:
 
-- Partition: S4's hold misses (up to 1.4 ps on 12 endpoints) and its TT clock slew misses (23 clock
-  pins) on P7. P8 builds the partition again with small clock clusters and the threshold-swap ECO
-  stage; its global route began the hold repair at -50.3 ps (clock skew that the placement estimate
-  did not show), and its detailed route, ECO, views and whole sign-off run are the next steps. The ECO
-  stage has been tried on a placed database only.
-- Top: T7 (on P7's routed views) to be built again on P8's views, routed and signed off. T3's routing
+- Partition: hold by 0.95 ps at FF on one scan hop (slot 35 to slot 32 of the head table), whose
+  launching flop and delay cell are already RVT, and the TT clock slew limit on 12 clock pins of the
+  head table's slot leaves (S6 on P9). Both come from slot leaf nets that run on M2 and M3 among the
+  head table's data wiring.
+- Top: T7 (on P7's routed views) to be built again on P9's views, routed and signed off. T3's routing
   and DRC misses at P5's partition pins, its hold at the MAC and chain inputs, the 856 south ports
   without a top buffer and its setup on four request inputs are the figures of its last whole run
   (S2); T4 to T7 have a buffer on every south port.
 - Across the hierarchy: clock insertion and skew (core_clk 741 ps and 247 ps flat on T3; 689 ps and
   128 ps on T4's estimate), flat timing, and the top's hold-buffer area (11.34% on T3, 4.93% on T5's
   estimate).
-- `make signoff` has not yet been run whole from a fresh clone. CI from a fresh clone passed in
-  2,453 s (about 41 minutes) on commit a5aa805, against the 40 that were set; the two placements in
-  series set its length (run C2). The top is now placed on the floorplanned partition's abstract
-  beside the partition's placement, which leaves the partition's synthesis, placement and early run
-  (about 32 minutes from the steps' times) as the longest branch; CI has not yet run whole on it
-  (run C3).
+- `make signoff` has not yet been run whole from a fresh clone. CI now places the top on the
+  floorplanned partition's abstract beside the partition's placement (run C3); the whole `.ci/run`
+  from a fresh clone of commit 7f87e01 passed in 2,287 s (38 minutes) on a machine that was running
+  the partition's stages and a sign-off run beside it, against the 40 minutes that were set and the
+  20 that the requirements aim at. The partition's synthesis, placement and early run in series set
+  its length.
 - Release 1.0 waits for the closure above.
 
 ## Documents
