@@ -150,7 +150,7 @@ Run S6
 ------
 
 With both fixes the ECO stage swapped the same 79 cells, and the GDS stage redrew 6 route ends (the
-database now keeps its patches, so fewer ends are short). The whole sign-off run S6 (12 jobs, commit
+database now keeps its patches, so fewer ends are short). The whole sign-off run S6 (12 jobs, 3,535 s, commit
 f8707e1) then passed lvs, routing and drc along with every other layout check. Two checks stay open,
 both on the pending list:
 
@@ -163,6 +163,9 @@ clock slew at TT             111.7 ps on 23 pins          73.9 ps on 12 pins
 hold-buffer area             5.90%                        5.74% (8,411 cells, 613.2 um2)
 SLVT share                   10.73%                       11.04%
 DRC, LVS, routing            clean                        clean
+power (bench workload)       12.5 mW (S1)                 15.4 mW
+static IR drop               0.31%                        0.59%
+verdict                      partial run                  SIGNOFF OPEN (slack, clocks)
 ===========================  ===========================  ===========================
 
 (The shares come from the own check's cell_mix method on the final database.) The open hold endpoint

@@ -31,7 +31,7 @@ by the tree builder itself (559 clusters against 285). That tree's global route 
 clock nets round it, because M4 and M5 were nearly full there (hold -113 ps before any repair), so P9
 gives the router 0.10 in place of 0.20 on those layers. P9's partition routed clean and went through
 the ECO stage, which swaps threshold voltage in place on the extracted database (79 cells). Its whole
-sign-off run S6 passes every check but two, which stay on the pending list: hold misses by 0.95 ps at
+sign-off run S6 says SIGNOFF OPEN: every check passes but two, which stay on the pending list: hold misses by 0.95 ps at
 FF on one scan hop of the head table, which no swap can slow, and 12 of 10,687 clock pins exceed the
 TT slew limit (73.9 ps against 60; S4 had 23 pins at up to 111.7 ps). Setup is met at SS (+7.9 ps).
 The top must still be built again on P9's views. S1 and S2 come from the flow of commit bc250ff, S4
@@ -63,7 +63,7 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | skew | at most 100 ps | flat at SS on T3: core_clk 247 ps, ring_clk 225 ps (open); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition clock slew at TT over 60 ps on 12 pins, at most 73.9 ps (P9, open; P7 had 23 at up to 111.7 ps) | own check clock_report on T3, T4 record, S6 |
 | hold buffers | under 8% of cell area per level | partition 5.74% (P9, 613.2 of 10,673.5 um2); top 11.34% (T3, open), 6.46% at T4's global route (estimate) | own check cell_mix method on P9 (commit f8707e1), T3; T4 record |
 | SLVT share | at most 25% of cells | partition 11.04% (P9), top 6.18% (T3) | own check cell_mix method on P9, T3 |
-| static IR drop | at most 3% per rail (1% inside the partition) | partition 0.31% (P7), top 0.95% (T3) | S4, S2 |
+| static IR drop | at most 3% per rail (1% inside the partition) | partition 0.59% (P9), top 0.95% (T3) | S6, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
 | cells per partition (estimate) | about 26,000 | 67,338 synthesized | S1 |
