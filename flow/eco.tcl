@@ -26,7 +26,8 @@ tee -file $report -append {report_worst_slack -min}
 # Each endpoint under the hold target gets one cell of its path swapped to the next slower
 # threshold (SLVT to LVT, LVT to RVT): the cell nearest the endpoint, the launching flop last, whose
 # swap improves the endpoint and keeps the setup slack through the cell above the setup target. A
-# swap that does neither is undone. Clock nets and their cells are left alone.
+# swap that does neither is undone. Clock nets and their cells are left alone here; the clock-edge
+# step below may swap a leaf buffer and a capturing flop.
 set hold_target 4.0
 set setup_target 5.0
 set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
@@ -62,11 +63,17 @@ for {set round 1} {$round <= 4} {incr round} {
   set entries {}
   foreach path $paths {
     set candidates {}
-    foreach pin [lreverse [[$path path] pins]] {
+    # a path lists its pins from the endpoint back to the clock source; the launching flop's clock
+    # pin ends its data part (run S6's hop took the launching flop first while the list was reversed)
+    foreach pin [[$path path] pins] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin != "NULL" && [$db_pin getNet] != "NULL" && [[$db_pin getNet] getSigType] == "CLOCK"
+          && [get_property $pin direction] == "input"} {
+        break
+      }
       if {[get_property $pin direction] != "output"} {
         continue
       }
-      set db_pin [sta::sta_to_db_pin $pin]
       if {$db_pin == "NULL" || [$db_pin getNet] == "NULL" || [[$db_pin getNet] getSigType] == "CLOCK"} {
         continue
       }
@@ -125,6 +132,172 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+
+# An endpoint that no data-path swap brought to the hold target (run S6: the scan hop
+# g_slot[35].transmit[4] to g_slot[32].transmit[4] of the head table, -0.95 ps at FF, whose launching
+# flop and delay cell were RVT already) moves its clock edges instead: the leaf clock buffer of the
+# launching flop takes a slower threshold, which launches that leaf's flops later, and the capturing
+# flop a faster one. Each swap stands only if the endpoint improves, no pin of the cells it retimes
+# (every load of the leaf, or the capturing flop) ends below the hold or setup target unless it was
+# below already and gets no worse, and the clock pins of the leaf stay under the specification's clock
+# slew limit at TT, or get no worse where they were over it.
+set clock_slew_limit 60.0
+set clock_slew_corner tt
+
+# hold and setup slack of every pin of the cells, and the slew of the clock pins at the slew corner
+proc scope_state {cells slew_pins} {
+  set state {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      set a [get_property $pin slack_min]
+      set b [get_property $pin slack_max]
+      if {$a eq ""} {
+        set a 1e9
+      }
+      if {$b eq ""} {
+        set b 1e9
+      }
+      dict set state [get_full_name $pin] [list $a $b]
+    }
+  }
+  foreach pin $slew_pins {
+    dict set state slew:[get_full_name $pin] [corner_slew $pin $::clock_slew_corner]
+  }
+  return $state
+}
+
+# A swap keeps each pin of its scope at the targets, or no worse than it was; the clock pins under
+# the slew limit, or no worse than they were. Returns the worst figures after it, or "" if it fails.
+proc scope_kept {before after} {
+  set hold 1e9
+  set setup 1e9
+  set slew 0.0
+  dict for {name value} $after {
+    set old [dict get $before $name]
+    if {[string match slew:* $name]} {
+      if {$value > max($::clock_slew_limit, $old)} {
+        puts [format "eco:   kept no: %s %.1f to %.1f ps" $name $old $value]
+        return ""
+      }
+      set slew [expr {max($slew, $value)}]
+      continue
+    }
+    lassign $value a b
+    lassign $old a0 b0
+    if {$a < min($::hold_target, $a0) || $b < min($::setup_target, $b0)} {
+      puts [format "eco:   kept no: %s hold %.2f to %.2f, setup %.2f to %.2f ps" $name $a0 $a $b0 $b]
+      return ""
+    }
+    set hold [expr {min($hold, $a)}]
+    set setup [expr {min($setup, $b)}]
+  }
+  return [list $hold $setup $slew]
+}
+
+# the worst slew of a pin at one corner
+proc corner_slew {pin corner} {
+  set keys(-corner) $corner
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set s [$vertex slew_scenes_string $rf $scenes max 0 4]
+      if {$s > $worst} {
+        set worst $s
+      }
+    }
+  }
+  return $worst
+}
+
+# the clock pin of a flop and the loads of the net that drives it
+proc clock_pin {cell} {
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "CLOCK" && [$iterm isInputSignal]} {
+      return [get_pins [get_full_name $cell]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return ""
+}
+
+proc leaf_loads {clock_pin} {
+  get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction==input"
+}
+
+set clock_swaps 0
+foreach endpoint [dict keys $failed] {
+  set end_pin [get_pins $endpoint]
+  if {[get_property $end_pin slack_min] >= $hold_target} {
+    continue
+  }
+  # the launching flop: the first clock pin on the way back from the endpoint
+  set path [lindex [find_timing_paths -path_delay min -to $end_pin] 0]
+  set start_cell ""
+  foreach pin [[$path path] pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin != "NULL" && [$db_pin getNet] != "NULL" && [[$db_pin getNet] getSigType] == "CLOCK"
+        && [get_property $pin direction] == "input"} {
+      set start_cell [get_cells -of_objects $pin]
+      break
+    }
+  }
+  unset path
+  if {$start_cell eq ""} {
+    puts "eco: $endpoint starts at a port, no clock edge to move"
+    continue
+  }
+  set capture_cell [get_cells -of_objects $end_pin]
+  set start_clock [clock_pin $start_cell]
+  set capture_clock [clock_pin $capture_cell]
+  if {$start_clock eq "" || $capture_clock eq ""} {
+    puts "eco: no clock pin found on the flops of $endpoint"
+    continue
+  }
+  set leaf_driver [get_pins -of_objects [get_nets -of_objects $start_clock] -filter "direction==output"]
+  set leaf_cell [get_cells -of_objects $leaf_driver]
+  set leaf_pins [leaf_loads $start_clock]
+  set leaf_cells [get_cells -of_objects $leaf_pins]
+  foreach move [list [list $leaf_cell $slower $leaf_cells $leaf_pins] \
+                  [list $capture_cell $faster [list $capture_cell] [leaf_loads $capture_clock]] \
+                  [list $leaf_cell $slower $leaf_cells $leaf_pins]] {
+    lassign $move cell order scope slew_pins
+    set before_slack [get_property $end_pin slack_min]
+    if {$before_slack >= $hold_target} {
+      break
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set master [swap_master $inst $order]
+    if {$master == ""} {
+      puts "eco:   [get_full_name $cell] has no [expr {$order eq $slower ? {slower} : {faster}}] threshold"
+      continue
+    }
+    set state_before [scope_state $scope $slew_pins]
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    set after_slack [get_property $end_pin slack_min]
+    set kept [scope_kept $state_before [scope_state $scope $slew_pins]]
+    if {$after_slack > $before_slack && $kept ne ""} {
+      lassign $kept hold_after setup_after slew_after
+      if {[dict exists $swapped [$inst getName]]} {
+        set old_name [lindex [dict get $swapped [$inst getName]] 0]
+      } else {
+        set old_name [$old getName]
+      }
+      dict set swapped [$inst getName] [list $old_name [$master getName]]
+      incr clock_swaps
+      puts [format "eco: clock edge %s %s to %s, %s hold %.2f to %.2f ps; its scope hold %.2f, setup %.2f ps, clock slew %.1f ps" \
+        [$inst getName] [$old getName] [$master getName] $endpoint $before_slack $after_slack \
+        $hold_after $setup_after $slew_after]
+    } else {
+      puts [format "eco:   %s to %s undone, %s hold %.2f to %.2f ps" [get_full_name $cell] [$master getName] \
+        $endpoint $before_slack $after_slack]
+      $inst swapMaster $old
+    }
+  }
+  puts [format "eco: %s hold %.2f ps after its clock-edge swaps" $endpoint [get_property $end_pin slack_min]]
+}
+puts "eco: $clock_swaps clock-edge swaps"
 
 # Setup misses left by the global route's last pass (run P9: an input path whose hold buffers the
 # final route lengthened) take faster thresholds on their data path, as long as the hold slack
