@@ -174,3 +174,95 @@ SI. Its launching flop was swapped to RVT by the ECO stage and the delay cell is
 swap cannot slow it further. The clock slew misses are on the head table's slot leaves, which the
 global route runs on M2 and M3 among the data wiring. Both need a wire change, which the ECO stage
 does not make.
+
+Clock-edge swaps and run S7
+---------------------------
+
+S6's last hold miss could not be closed by slowing the data path: the launching flop of the hop
+``g_slot[35].transmit[4]`` to ``g_slot[32].transmit[4]`` SI was RVT after the ECO stage, and so was
+its one delay cell ``hold9967``. The path itself (FF, func, on the extracted routed database, the
+same -0.95 ps that S6 gives) says where the picoseconds are:
+
+::
+
+    182.38   launching clock at g_slot[35].transmit[4] CLK (slot 35's leaf, BUFx12 SLVT)
+     38.55   CLK to QN (SDFHx1, RVT)
+     16.27   hold9967 (BUFx2, RVT)
+    232.82   capturing clock at g_slot[32].transmit[4] CLK (slot 32's leaf; 17.77 ps of wire
+             from its BUFx12 at 56 ps of slew)
+      9.65   library hold time (SDFHx1, LVT)
+     -0.95   slack
+
+The capturing leaf is one of the nets that the global route led round the head table. Two threshold
+swaps move the clock edges instead of the data: a slower leaf buffer on the launching side launches
+the eleven flops of slot 35's leaf later, and a faster capturing flop needs less hold. A trial on the
+final database (one session, the sign-off constraints of each mode) measured the endpoint with each
+combination: capturing flop SLVT -0.22 ps; launching leaf LVT with it +1.78 ps, RVT with it +5.51 ps,
+with every other pin of the leaf's flops at +4.41 ps or more and setup through them above 475 ps.
+
+The ECO stage now has that step (``flow/eco.tcl``, commit 368f044). An endpoint that no data swap
+brought to the hold target of 4 ps gets, in this order, the launching leaf buffer one threshold
+slower, the capturing flop one threshold faster, and the leaf buffer slower once more. Each swap
+stays only if the endpoint improves, every pin of the cells it retimes (each load of the leaf, or
+the capturing flop) stays at the hold and setup targets or no worse than before, and the leaf's
+clock pins stay under the clock slew limit at TT or no worse than before. Two faults came out while
+it was built, both in the stage's own log:
+
+* A path lists its pins from the endpoint back to the clock source. The hold step reversed the list,
+  so it tried the launching flop before the delay cells nearest the endpoint, against its own
+  comment; the first clock-edge trial likewise took the capturing leaf for the launching one. Both
+  now walk from the endpoint and stop at the launching flop's clock pin.
+* A guard on the worst slack of the whole scope let a swap make one pin worse as long as another
+  pin was worse still (one trial took a chain input from -16.4 to -21.4 ps in the flow's own
+  constraints). The guard is now pin by pin.
+
+On P9's routed database the stage kept the 79 data swaps of S6 and added 11 clock-edge swaps on 13
+accepted steps: three slot leaf buffers (slot 35 to RVT, 61 to RVT, 60 to LVT) and eight capturing
+flops to SLVT (``g_slot[32].transmit[4]`` and seven status FIFO flops). From its log:
+
+::
+
+    eco: clock edge clkbuf_2_2__f_u_head_table.g_slot\[35\].slot_clock BUFx12_ASAP7_75t_SL to
+         BUFx12_ASAP7_75t_L, u_head_table.g_slot[32].transmit[4]$_DFF_P_/SI hold -0.95 to 1.05 ps
+    eco: clock edge u_head_table.g_slot\[32\].transmit\[4\]$_DFF_P_ SDFHx1_ASAP7_75t_L to
+         SDFHx1_ASAP7_75t_SL, ... hold 1.05 to 1.78 ps; its scope hold 1.78, setup 654.60 ps,
+         clock slew 59.8 ps
+    eco: clock edge clkbuf_2_2__f_u_head_table.g_slot\[35\].slot_clock BUFx12_ASAP7_75t_L to
+         BUFx12_ASAP7_75t_R, ... hold 1.78 to 5.51 ps; its scope hold 4.41, setup 475.20 ps
+    eco:   kept no: slew:u_head_table.g_slot[57].express$_DFF_P_/CLK 73.9 to 74.0 ps
+
+The last line is the clock-slew miss of S6: a faster capturing flop on slot 57's leaf would have
+added 0.1 ps to a pin already over the limit, so the step left it. That leaf is the one net behind
+all 12 of S6's slew misses: 15 loads within 34 um of each other, 19.8 fF of wire, 31 ps of slew at
+the pins next to its driver and about 77 ps (worst corner) at the eleven far ones; its driver is a
+BUFx12 SLVT already, so no threshold swap can help it. The route itself has to change.
+
+The partition's Liberty views changed with the swaps: 72 values of the ``scan_in[31]`` checks moved
+by about 0.005 ps. The top's floorplan and placement read the SS view, so the top was built again on
+them (run T9).
+
+The whole sign-off run S7 (6 jobs beside the top's routing, commit 368f044) passed the slack check
+in full and failed it only because the pending row ``sch_port:slack`` no longer had anything under
+it. With the row removed, the whole run S8 (6 jobs, about 71 minutes beside the top's routing, same
+layout) says **SIGNOFF OPEN** with 26 checks passed and one open, clocks, on its pending row:
+
+=================================  ============================  ============================
+figure                             S6 (ECO stage of 0369042)     S8 (ECO stage of 368f044)
+=================================  ============================  ============================
+setup, SS func                     +7.9 ps                       +7.9 ps (``gcl_rdata[21]``)
+hold, func (SS / TT / FF)          met / met / -0.95 ps          +18.1 / +11.0 / +4.0 ps
+hold, shift (SS / TT / FF)         met / met / -0.95 ps          +4.0 / +3.4 / +2.0 ps
+                                                                 (``scan_in[8]`` to
+                                                                 ``u_projection.time_last[26]``)
+clock slew at TT                   73.9 ps on 12 pins            73.9 ps on 12 pins (open)
+threshold swaps                    79                            90 (11 on clock edges)
+SLVT share                         11.04%                        11.04% (8,341 of 75,533)
+hold-buffer area                   5.74%                         5.74% (613.2 um2)
+power (bench workload, TT)         15.4 mW                       15.4 mW
+static IR drop                     0.59%                         0.59% (VSS)
+DRC, LVS, routing                  clean                         clean
+verdict                            SIGNOFF OPEN (slack, clocks)  SIGNOFF OPEN (clocks)
+=================================  ============================  ============================
+
+runs/signoff.csv holds S8's figures. The shares come from the own check ``cell_mix`` on the final
+database (the swaps add five SLVT cells; the share stays 11.04%).

@@ -111,6 +111,10 @@ P9     sch_port    detailed     +7.9      0             -0.95   none      clean 
                    route, ECO,                          FF                (S6)   (5.74%); 79 threshold swaps;
                    S6                                                            hold on one endpoint; clock
                                                                                  slew over 60 ps at TT on 12 pins
+P9     sch_port    ECO with     +7.9      0             +2.0    none      clean  10,673.5; 90 threshold swaps,
+                   clock-edge                           FF                (S8)   11 on clock edges; hold met;
+                   swaps, S8                                                     SIGNOFF OPEN on TT clock slew
+                                                                                 (12 pins of one leaf net)
 =====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the

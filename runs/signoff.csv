@@ -6,11 +6,11 @@ sch_port,core_area_um2,16814.8
 sch_port,die_area_um2,17113.2
 sch_port,excepted_endpoints,424
 sch_port,exceptions,18
-sch_port,hold_slack_ns,-0.00095
+sch_port,hold_slack_ns,0.002046
 sch_port,max_delays_ns,3.95
 sch_port,period_ns,1.25
-sch_port,power_mw,15.3745
-sch_port,setup_slack_ns,0.007883
+sch_port,power_mw,15.3751
+sch_port,setup_slack_ns,0.007853
 sch_port,synth_cells,67338
 sch_port,timed_endpoints,53975
 sch_port,wire_length_um,404396

@@ -30,25 +30,29 @@ leaves after the tree was built unbalanced the gated subtrees (P8), so the leave
 by the tree builder itself (559 clusters against 285). That tree's global route led the head table's
 clock nets round it, because M4 and M5 were nearly full there (hold -113 ps before any repair), so P9
 gives the router 0.10 in place of 0.20 on those layers. P9's partition routed clean and went through
-the ECO stage, which swaps threshold voltage in place on the extracted database (79 cells). Its whole
-sign-off run S6 says SIGNOFF OPEN: every check passes but two, which stay on the pending list: hold misses by 0.95 ps at
-FF on one scan hop of the head table, which no swap can slow, and 12 of 10,687 clock pins exceed the
-TT slew limit (73.9 ps against 60; S4 had 23 pins at up to 111.7 ps). Setup is met at SS (+7.9 ps).
-The top must still be built again on P9's views. S1 and S2 come from the flow of commit bc250ff, S4
-from the flow of commit 7747687, P9 and S6 from commit f8707e1; the RTL is frozen at commit 56e7283.
+the ECO stage, which swaps threshold voltage in place on the extracted database. Its last hold miss
+(-0.95 ps at FF on one scan hop, S6) had no data cell left to slow, so the ECO stage now also moves
+clock edges: the launching leaf buffer slower and the capturing flop faster, each swap kept only if
+every pin it retimes stays at the targets (90 swaps, 11 of them on clock edges). The partition's whole
+sign-off run S8 on it says SIGNOFF OPEN: 26 checks pass, hold is met in both modes at every corner
+(+2.0 ps at worst), setup +7.9 ps at SS, and the one open check is the TT clock slew limit on 12 of
+10,687 clock pins (73.9 ps against 60), all loads of one slot leaf net of the head table whose route
+was detoured. The top is being built again on P9's views (run T9). S1 and S2 come from the flow of
+commit bc250ff, S4 from the flow of commit 7747687, P9 and S6 from commit f8707e1, S8 from commit
+368f044; the RTL is frozen at commit 56e7283.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the RTL of commit 56e7283; the records are in
 [runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S4 a partial one
-(every layout check) on the partition of run P7, S6 the partition's whole run on the layout of run P9, S2 the top's whole run (layout of run T3, on the
+(every layout check) on the partition of run P7, S8 the partition's whole run on the layout of run P9 after its ECO stage, S2 the top's whole run (layout of run T3, on the
 views of P5); "flat" figures come from the project's own checks on the S1 and S2 layouts together.
 T4 figures are estimates from the top's global route on P7's clock-tree views.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +7.9 ps at SS in func, +965.8 ps in shift (P9 after its ECO stage); top: -19.2 ps at SS on 4 request inputs (T3, open); flat: -168.1 ps at SS on 306 request inputs (T3 on P5, open) | S6, S2, own check flat_timing |
-| hold at SS, TT and FF in both modes | met | partition: -0.95 ps at FF in func and in shift on one scan hop in the head table, met at SS and TT (P9, open); top: -121.4 ps at SS on the 328 MAC inputs and -172.8 ps in shift on the partitions' chain inputs (T3 on P5, open) | S6, S2 |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +7.9 ps at SS in func, +966.9 ps in shift (P9 after its ECO stage); top: -19.2 ps at SS on 4 request inputs (T3, open); flat: -168.1 ps at SS on 306 request inputs (T3 on P5, open) | S8, S2, own check flat_timing |
+| hold at SS, TT and FF in both modes | met | partition: met, +4.0 ps in func and +2.0 ps in shift at FF, at worst (P9 with clock-edge swaps); top: -121.4 ps at SS on the 328 MAC inputs and -172.8 ps in shift on the partitions' chain inputs (T3 on P5, open) | S8, S2 |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
@@ -56,14 +60,14 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | S2 |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles | make xcheck |
 | scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the routed top | make scan-sim-port, scan-sim-top (T3) |
-| DRC | no class beyond a stock block's | partition: none (P6, P7, P9); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open) | S3, S4, S6, S2 |
-| LVS | clean | partition clean (P5, P7, P9), top clean (T3) | S1, S4, S6, S2 |
-| routing, grid, placement | clean | partition clean (P7, P9); top: 80 M5 spacing violations at P5's partition pins beside the straps (T3, open) | S4, S6, S2 |
+| DRC | no class beyond a stock block's | partition: none (P6, P7, P9); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open) | S3, S4, S8, S2 |
+| LVS | clean | partition clean (P5, P7, P9), top clean (T3) | S1, S4, S8, S2 |
+| routing, grid, placement | clean | partition clean (P7, P9); top: 80 M5 spacing violations at P5's partition pins beside the straps (T3, open) | S4, S8, S2 |
 | insertion delay | at most 600 ps per domain | partition from its pin at SS, routed P7 view: core_clk 193 to 286 ps, ring_clk 134 to 143 ps, port_clk 172 to 199 ps; flat at SS on T3: core_clk 741 ps, ring_clk 690 ps (open); T4 at global route, on P7's clock-tree views: core_clk 689 ps, ring_clk 546 ps (estimate, open) | P7 views, own check clock_report on T3, T4 record |
-| skew | at most 100 ps | flat at SS on T3: core_clk 247 ps, ring_clk 225 ps (open); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition clock slew at TT over 60 ps on 12 pins, at most 73.9 ps (P9, open; P7 had 23 at up to 111.7 ps) | own check clock_report on T3, T4 record, S6 |
+| skew | at most 100 ps | flat at SS on T3: core_clk 247 ps, ring_clk 225 ps (open); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition clock slew at TT over 60 ps on 12 pins, at most 73.9 ps (P9, open; P7 had 23 at up to 111.7 ps) | own check clock_report on T3, T4 record, S8 |
 | hold buffers | under 8% of cell area per level | partition 5.74% (P9, 613.2 of 10,673.5 um2); top 11.34% (T3, open), 6.46% at T4's global route (estimate) | own check cell_mix method on P9 (commit f8707e1), T3; T4 record |
 | SLVT share | at most 25% of cells | partition 11.04% (P9), top 6.18% (T3) | own check cell_mix method on P9, T3 |
-| static IR drop | at most 3% per rail (1% inside the partition) | partition 0.59% (P9), top 0.95% (T3) | S6, S2 |
+| static IR drop | at most 3% per rail (1% inside the partition) | partition 0.59% (P9), top 0.95% (T3) | S8, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
 | cells per partition (estimate) | about 26,000 | 67,338 synthesized | S1 |
@@ -116,10 +120,10 @@ project's own checks, and CI with its steps in parallel branches.
 
 Open, with the items in `signoff/pending`:
 
-- Partition: hold by 0.95 ps at FF on one scan hop (slot 35 to slot 32 of the head table), whose
-  launching flop and delay cell are already RVT, and the TT clock slew limit on 12 clock pins of the
-  head table's slot leaves (S6 on P9). Both come from slot leaf nets that run on M2 and M3 among the
-  head table's data wiring.
+- Partition: the TT clock slew limit on 12 clock pins (73.9 ps against 60), all loads of one head
+  table slot leaf net whose route runs on M2 and M3 round the head table's data wiring (S8 on P9).
+  Its driver is already the fastest threshold, so the ECO stage cannot help it; the route has to
+  change.
 - Top: T7 (on P7's routed views) to be built again on P9's views, routed and signed off. T3's routing
   and DRC misses at P5's partition pins, its hold at the MAC and chain inputs, the 856 south ports
   without a top buffer and its setup on four request inputs are the figures of its last whole run
