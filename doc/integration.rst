@@ -5,9 +5,10 @@ Pennywort-SCH is delivered as the hardened top ``sch_top`` with its eight partit
 ``u_port_7`` and twelve SRAMs inside. Chip integration sees only the top's ports, which the Interface
 chapter lists with their fields.
 
-The design is not signed off. Runs P6 (partition) and T3 (top) are the latest routed layouts, and T3
-was built on the views of the earlier partition of run P5. The run records give each run's figures
-and misses.
+The design is not signed off. Runs P9 (partition, after its ECO stage) and T9 (top, built on P9's
+views) are the latest routed layouts; the partition's whole sign-off run S8 is open on one clock-slew
+item, and the top's run S9 was stopped before its DRC check with hold, slew and clock-slew items open.
+The run records give each run's figures and misses.
 
 Hand-off views
 --------------
@@ -101,15 +102,16 @@ Clock latencies as built
 ------------------------
 
 The partition's views give its internal clock latency from each clock pin, with an ideal edge at the
-pin. In run P6 (views of the routed partition) the arcs give, for the rising edge:
+pin. In run P9 (views of the routed partition after its ECO stage, as S8 signed it) the arcs give,
+for the rising edge:
 
 =========  ====================  ====================  ====================
 clock pin  SS, min to max ps     TT, min to max ps     FF, min to max ps
 =========  ====================  ====================  ====================
-core_clk   178 to 222            129 to 160            102 to 125
-port_clk   150 to 165            108 to 118            85 to 92
-ring_clk   84 to 94              61 to 67              48 to 52
-scan_clk   289 to 386            211 to 283            167 to 225
+core_clk   193 to 288            146 to 220            120 to 183
+port_clk   172 to 199            130 to 151            107 to 125
+ring_clk   134 to 143            101 to 108            84 to 88
+scan_clk   274 to 382            206 to 291            171 to 241
 =========  ====================  ====================  ====================
 
 Flat, with a real driver at each pin, the partition's flops come later. On the routed top of run T3,
@@ -126,8 +128,9 @@ port_clk   215 to 222 ps        600 ps           8 ps spread  100 ps
 scan_clk   up to 994 ps         not bounded      295 ps       100 ps
 =========  ===================  ===============  ===========  ==========
 
-The partition's flow from run P7 on places the clock muxes beside the clock pins. Until a top is
-built and measured on such a partition, the insertion figures above stand.
+The partition's flow from run P7 on places the clock muxes beside the clock pins. The top of run T9
+is built on such a partition, but its flat measurement has not been made yet, so the insertion
+figures above stand.
 
 Resets and test mode
 --------------------

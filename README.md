@@ -9,20 +9,24 @@ crossbar, the twelve SRAMs and the switch-time counter.
 
 ![Routed top with the routed partition in its eight outlines](doc/images/sch_top_routed.png)
 
-The picture is the top of run T3 with the partition of run P5. The routed partition of run P9 is in
+The picture is the routed top of run T9 with the routed partition of run P9 drawn into its eight
+outlines (`make picture`, commit c805e79). The partition alone is in
 [doc/images/sch_port_routed.png](doc/images/sch_port_routed.png).
 
-The design is **not signed off**. Both levels have been routed with their GDS. The last whole sign-off
-runs, S1 on the partition of run P5 and S2 on the top of run T3 (built on P5's views), say SIGNOFF
-FAIL. Since then the partition was rebuilt twice. Run P7 puts each clock's test mux beside its clock
-pin (flat on T3 the partitions' flops came 320 to 380 ps after their pins, against 206 ps in their
-views) and closes the partition's remaining S3 items: its partial sign-off run S4 (every layout check,
-not yet a whole run) passes DRC, LVS, routing, grid, placement, crossings, equivalence, electrical,
-power and IR drop, meets setup (+14.4 ps at SS), and misses hold by at most 1.4 ps on 12 endpoints
-and the TT clock slew limit on 23 clock pins. The mutant bar now passes at 26 of 30 (CI trial). The
-top's runs T5 to T7 take the top to global route on P7's routed views: T7 (trunk repeaters, a buffer
-among far clock loads, and a repair on global-route parasitics) meets setup (+5.1 ps at SS) and hold
-(+9.9 ps at SS and FF) with no pin over the slew limit, as an estimate before detailed routing.
+The design is **not signed off**. Status at commit c805e79's layouts: the partition's whole sign-off
+run S8 (routed P9 after its ECO stage) says SIGNOFF OPEN, with one open check, the TT clock slew on 12
+pins of one leaf net. The top was routed again on P9's views (run T9, no router violation); its whole
+run S9 got through 24 checks before it was stopped in its DRC check, when the own flat checks, started
+beside it six at a time, ran the machine out of memory. S9 found setup met at every corner, routing
+and LVS clean, and four open items at the top: hold at TT and FF into the partitions' gate-list read
+and chain inputs (-72.9 ps at FF in func, -82.3 ps in shift), 16 pins over the slew limit, and TT clock
+slew on 4 pins. The hold and slew misses come from the global route's estimate, which put the clock
+edges at the partition pins about 80 ps from where extraction puts them at FF (record T9). S9 has no
+verdict and no figures, and the own flat checks have not been run on T9.
+
+Earlier: the first whole runs, S1 on the partition of run P5 and S2 on the top of run T3, said SIGNOFF
+FAIL. Run P7 put each clock's test mux beside its clock pin, and the top's runs T4 to T7 added a buffer
+on every south port, trunk repeaters, and a repair on global-route parasitics.
 
 The build machine was replaced after T7, so every build folder was lost, and runs P8 and P9 rebuilt
 the partition from the committed sources with the fixes for S4's two misses. Splitting wide clock
@@ -37,7 +41,7 @@ every pin it retimes stays at the targets (90 swaps, 11 of them on clock edges).
 sign-off run S8 on it says SIGNOFF OPEN: 26 checks pass, hold is met in both modes at every corner
 (+2.0 ps at worst), setup +7.9 ps at SS, and the one open check is the TT clock slew limit on 12 of
 10,687 clock pins (73.9 ps against 60), all loads of one slot leaf net of the head table whose route
-was detoured. The top is being built again on P9's views (run T9). S1 and S2 come from the flow of
+was detoured. T9 built the top on P9's final views with the flow of commit 368f044. S1 and S2 come from the flow of
 commit bc250ff, S4 from the flow of commit 7747687, P9 and S6 from commit f8707e1, S8 from commit
 368f044; the RTL is frozen at commit 56e7283.
 
@@ -46,13 +50,15 @@ commit bc250ff, S4 from the flow of commit 7747687, P9 and S6 from commit f8707e
 Figures come from the runs named in the last column, on the RTL of commit 56e7283; the records are in
 [runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S4 a partial one
 (every layout check) on the partition of run P7, S8 the partition's whole run on the layout of run P9 after its ECO stage, S2 the top's whole run (layout of run T3, on the
-views of P5); "flat" figures come from the project's own checks on the S1 and S2 layouts together.
+views of P5), S9 the top's run on T9 that was stopped before its DRC check (its figures are the checks'
+lines before the stop); "flat" figures come from the project's own checks on the S1 and S2 layouts
+together, and have not been measured on T9.
 T4 figures are estimates from the top's global route on P7's clock-tree views.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +7.9 ps at SS in func, +966.9 ps in shift (P9 after its ECO stage); top: -19.2 ps at SS on 4 request inputs (T3, open); flat: -168.1 ps at SS on 306 request inputs (T3 on P5, open) | S8, S2, own check flat_timing |
-| hold at SS, TT and FF in both modes | met | partition: met, +4.0 ps in func and +2.0 ps in shift at FF, at worst (P9 with clock-edge swaps); top: -121.4 ps at SS on the 328 MAC inputs and -172.8 ps in shift on the partitions' chain inputs (T3 on P5, open) | S8, S2 |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +7.9 ps at SS in func, +966.9 ps in shift (P9 after its ECO stage); top: met at SS, TT and FF in both modes (T9); flat: -168.1 ps at SS on 306 request inputs (T3 on P5, open) | S8, S9, own check flat_timing (T3) |
+| hold at SS, TT and FF in both modes | met | partition: met, +4.0 ps in func and +2.0 ps in shift at FF, at worst (P9 with clock-edge swaps); top: met at SS in func; -31.4 ps at TT and -72.9 ps at FF in func into the partitions' gate-list read pins, -19.5 / -56.0 / -82.3 ps at SS / TT / FF in shift into their chain inputs (T9, open) | S8, S9 |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
@@ -60,13 +66,13 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | S2 |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles | make xcheck |
 | scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the routed top | make scan-sim-port, scan-sim-top (T3) |
-| DRC | no class beyond a stock block's | partition: none (P6, P7, P9); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open) | S3, S4, S8, S2 |
-| LVS | clean | partition clean (P5, P7, P9), top clean (T3) | S1, S4, S8, S2 |
-| routing, grid, placement | clean | partition clean (P7, P9); top: 80 M5 spacing violations at P5's partition pins beside the straps (T3, open) | S4, S8, S2 |
+| DRC | no class beyond a stock block's | partition: none (P6, P7, P9); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open); not reached on T9 (S9 stopped) | S3, S4, S8, S2 |
+| LVS | clean | partition clean (P5, P7, P9), top clean (T3, T9) | S1, S4, S8, S2, S9 |
+| routing, grid, placement | clean | partition clean (P7, P9); top clean (T9; T3 had 80 M5 spacing violations at P5's partition pins) | S4, S8, S9 |
 | insertion delay | at most 600 ps per domain | partition from its pin at SS, routed P7 view: core_clk 193 to 286 ps, ring_clk 134 to 143 ps, port_clk 172 to 199 ps; flat at SS on T3: core_clk 741 ps, ring_clk 690 ps (open); T4 at global route, on P7's clock-tree views: core_clk 689 ps, ring_clk 546 ps (estimate, open) | P7 views, own check clock_report on T3, T4 record |
-| skew | at most 100 ps | flat at SS on T3: core_clk 247 ps, ring_clk 225 ps (open); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition clock slew at TT over 60 ps on 12 pins, at most 73.9 ps (P9, open; P7 had 23 at up to 111.7 ps) | own check clock_report on T3, T4 record, S8 |
-| hold buffers | under 8% of cell area per level | partition 5.74% (P9, 613.2 of 10,673.5 um2); top 11.34% (T3, open), 6.46% at T4's global route (estimate) | own check cell_mix method on P9 (commit f8707e1), T3; T4 record |
-| SLVT share | at most 25% of cells | partition 11.04% (P9), top 6.18% (T3) | own check cell_mix method on P9, T3 |
+| skew | at most 100 ps | flat at SS on T3: core_clk 247 ps, ring_clk 225 ps (open); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition clock slew at TT over 60 ps on 12 pins, at most 73.9 ps (P9, open; P7 had 23 at up to 111.7 ps); top clock slew at TT 82.9 ps on 4 pins (T9, open) | own check clock_report on T3, T4 record, S8, S9 |
+| hold buffers | under 8% of cell area per level | partition 5.74% (P9, 613.2 of 10,673.5 um2); top 5.52% (T9, 296.0 of 5,365.9 um2; T3 had 11.34%) | own check cell_mix on P9 and T9 (commit c805e79) |
+| SLVT share | at most 25% of cells | partition 11.04% (P9), top 6.39% (T9) | own check cell_mix on P9, T9 |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.59% (P9), top 0.95% (T3) | S8, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
@@ -124,14 +130,20 @@ Open, with the items in `signoff/pending`:
   table slot leaf net whose route runs on M2 and M3 round the head table's data wiring (S8 on P9).
   Its driver is already the fastest threshold, so the ECO stage cannot help it; the route has to
   change.
-- Top: T7 (on P7's routed views) to be built again on P9's views, routed and signed off. T3's routing
-  and DRC misses at P5's partition pins, its hold at the MAC and chain inputs, the 856 south ports
-  without a top buffer and its setup on four request inputs are the figures of its last whole run
-  (S2); T4 to T7 have a buffer on every south port.
+- Top (T9 on P9's views, S9 stopped before DRC): hold at TT and FF into the partitions' gate-list read
+  pins and chain inputs (-72.9 ps in func and -82.3 ps in shift at FF), 16 pins over the slew limit
+  at SS (long request nets to partition 0), and TT clock slew on 4 pins of one leaf that spans 140 um.
+  The global route's estimate put the partition pins' clock about 35 ps early and the top's own
+  flops about 41 ps late at FF, against the extraction, so the repair there fixed the wrong paths;
+  the flow's layer RC is to be fitted to the extraction, or the repair redone on extracted
+  parasitics. DRC and the level check were not reached; S9 is to be run again whole.
 - Across the hierarchy: clock insertion and skew (core_clk 741 ps and 247 ps flat on T3; 689 ps and
-  128 ps on T4's estimate), flat timing, and the top's hold-buffer area (11.34% on T3, 4.93% on T5's
-  estimate).
-- `make signoff` has not yet been run whole from a fresh clone. CI now places the top on the
+  128 ps on T4's estimate) and flat timing, not yet measured on T9 (its flat run was stopped when six
+  sessions side by side ran the machine out of memory). The top's hold-buffer area is 5.52% on T9
+  (T3 had 11.34%).
+- `make signoff` from a fresh clone rebuilds everything, about nine hours of runs (the partition's
+  detailed route alone took 2 h 38 min), more than one session; it has not been run whole.
+- CI places the top on the
   floorplanned partition's abstract beside the partition's placement (run C3); the whole `.ci/run`
   from a fresh clone of commit 7f87e01 passed in 2,287 s (38 minutes) on a machine that was running
   the partition's stages and a sign-off run beside it, against the 40 minutes that were set and the
