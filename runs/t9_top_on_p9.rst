@@ -94,3 +94,26 @@ flops at x = 303 um and two grant-output flops at x = 165 um.
 Next: fit the flow's layer RC to the extraction (or redo the balance and the hold and slew repair on
 extracted parasitics after the detailed route) and keep the top's leaves compact, then rerun the top
 from its tree stage and run S9 again whole, with the own flat checks afterwards, two at a time.
+
+Own checks on T9
+----------------
+
+After the stop, the own clock check ran alone (``make clock-report``, func mode done, S9's and S8's
+SS parasitics; about 10 minutes to load the flat design of 640,663 instances at about 8.4 GB):
+
+==========  =================  ======================================================================
+domain      flat at SS         by level
+==========  =================  ======================================================================
+core_clk    416 to 756 ps,     top 416 to 524 ps (12 SRAMs among them); partitions 0 to 3 from 629 to
+            skew 340 ps        710 ps, partitions 4 to 7 from 664 to 756 ps, 72.7 ps within each
+ring_clk    360 to 597 ps,     top 360 to 449 ps; partitions 513 to 597 ps, 5.5 ps within each
+            skew 237 ps
+port_clk_N  219 to 236 ps,     met
+            13.2 ps
+==========  =================  ======================================================================
+
+The check says CLOCK REPORT FAIL on core_clk's insertion (limit 600 ps) and skew, and ring_clk's
+skew (limit 100 ps). Flat, the partitions' flops come 110 to 230 ps after the top's, where the balance
+loop on the views and the placement estimate had them level (partitions 496.5 ps, top 492.2 ps): the
+same estimate gap as the hold misses, and larger at SS than the FF path above shows. The flat
+timing check and the TT hold report were not run to the end in this session.

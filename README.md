@@ -69,8 +69,8 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | DRC | no class beyond a stock block's | partition: none (P6, P7, P9); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open); not reached on T9 (S9 stopped) | S3, S4, S8, S2 |
 | LVS | clean | partition clean (P5, P7, P9), top clean (T3, T9) | S1, S4, S8, S2, S9 |
 | routing, grid, placement | clean | partition clean (P7, P9); top clean (T9; T3 had 80 M5 spacing violations at P5's partition pins) | S4, S8, S9 |
-| insertion delay | at most 600 ps per domain | partition from its pin at SS, routed P7 view: core_clk 193 to 286 ps, ring_clk 134 to 143 ps, port_clk 172 to 199 ps; flat at SS on T3: core_clk 741 ps, ring_clk 690 ps (open); T4 at global route, on P7's clock-tree views: core_clk 689 ps, ring_clk 546 ps (estimate, open) | P7 views, own check clock_report on T3, T4 record |
-| skew | at most 100 ps | flat at SS on T3: core_clk 247 ps, ring_clk 225 ps (open); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition clock slew at TT over 60 ps on 12 pins, at most 73.9 ps (P9, open; P7 had 23 at up to 111.7 ps); top clock slew at TT 82.9 ps on 4 pins (T9, open) | own check clock_report on T3, T4 record, S8, S9 |
+| insertion delay | at most 600 ps per domain | partition from its pin at SS, routed P7 view: core_clk 193 to 286 ps, ring_clk 134 to 143 ps, port_clk 172 to 199 ps; flat at SS on T9: core_clk 756 ps, ring_clk 597 ps, port_clk 236 ps (open; T3: 741 and 690 ps); T4 at global route, on P7's clock-tree views: core_clk 689 ps, ring_clk 546 ps (estimate, open) | P7 views, own check clock_report on T9 and T3, T4 record |
+| skew | at most 100 ps | flat at SS on T9: core_clk 340 ps, ring_clk 237 ps, port_clk 13.2 ps (open; T3: 247 and 225 ps); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition clock slew at TT over 60 ps on 12 pins, at most 73.9 ps (P9, open; P7 had 23 at up to 111.7 ps); top clock slew at TT 82.9 ps on 4 pins (T9, open) | own check clock_report on T9 and T3, T4 record, S8, S9 |
 | hold buffers | under 8% of cell area per level | partition 5.74% (P9, 613.2 of 10,673.5 um2); top 5.52% (T9, 296.0 of 5,365.9 um2; T3 had 11.34%) | own check cell_mix on P9 and T9 (commit c805e79) |
 | SLVT share | at most 25% of cells | partition 11.04% (P9), top 6.39% (T9) | own check cell_mix on P9, T9 |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.59% (P9), top 0.95% (T3) | S8, S2 |
@@ -137,9 +137,11 @@ Open, with the items in `signoff/pending`:
   flops about 41 ps late at FF, against the extraction, so the repair there fixed the wrong paths;
   the flow's layer RC is to be fitted to the extraction, or the repair redone on extracted
   parasitics. DRC and the level check were not reached; S9 is to be run again whole.
-- Across the hierarchy: clock insertion and skew (core_clk 741 ps and 247 ps flat on T3; 689 ps and
-  128 ps on T4's estimate) and flat timing, not yet measured on T9 (its flat run was stopped when six
-  sessions side by side ran the machine out of memory). The top's hold-buffer area is 5.52% on T9
+- Across the hierarchy: clock insertion and skew, flat at SS on T9 (own check clock_report, func):
+  core_clk 416 to 756 ps with 340 ps of skew, the partitions' flops 110 to 230 ps after the top's,
+  ring_clk 237 ps of skew (T3: core_clk 741 ps and 247 ps). Flat timing and the TT hold report have
+  not been run on T9 (the flat run was stopped when six sessions side by side ran the machine out of
+  memory). The top's hold-buffer area is 5.52% on T9
   (T3 had 11.34%).
 - `make signoff` from a fresh clone rebuilds everything, about nine hours of runs (the partition's
   detailed route alone took 2 h 38 min), more than one session; it has not been run whole.
