@@ -115,5 +115,10 @@ port_clk_N  219 to 236 ps,     met
 The check says CLOCK REPORT FAIL on core_clk's insertion (limit 600 ps) and skew, and ring_clk's
 skew (limit 100 ps). Flat, the partitions' flops come 110 to 230 ps after the top's, where the balance
 loop on the views and the placement estimate had them level (partitions 496.5 ps, top 492.2 ps): the
-same estimate gap as the hold misses, and larger at SS than the FF path above shows. The flat
-timing check and the TT hold report were not run to the end in this session.
+same estimate gap as the hold misses, and larger at SS than the FF path above shows.
+
+The flat timing check ran in func mode at SS alone (own check ``flat_timing``): FLAT TIMING FAIL, setup
+-129.4 ps at ``u_intake.input_egress[0][0]`` D on 448 endpoints and hold -76.0 ps at ``gnt_data[105]``
+on 74, the request inputs and grant outputs whose budgets count from the partitions' late flops.
+The other five mode and corner runs, shift mode of the clock check and the TT hold report were not
+run in this session.

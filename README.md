@@ -57,7 +57,7 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +7.9 ps at SS in func, +966.9 ps in shift (P9 after its ECO stage); top: met at SS, TT and FF in both modes (T9); flat: -168.1 ps at SS on 306 request inputs (T3 on P5, open) | S8, S9, own check flat_timing (T3) |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +7.9 ps at SS in func, +966.9 ps in shift (P9 after its ECO stage); top: met at SS, TT and FF in both modes (T9); flat: -129.4 ps at SS in func on 448 request-intake endpoints (T9 on P9, open; T3: -168.1 ps) | S8, S9, own check flat_timing (T9) |
 | hold at SS, TT and FF in both modes | met | partition: met, +4.0 ps in func and +2.0 ps in shift at FF, at worst (P9 with clock-edge swaps); top: met at SS in func; -31.4 ps at TT and -72.9 ps at FF in func into the partitions' gate-list read pins, -19.5 / -56.0 / -82.3 ps at SS / TT / FF in shift into their chain inputs (T9, open) | S8, S9 |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
@@ -139,8 +139,9 @@ Open, with the items in `signoff/pending`:
   parasitics. DRC and the level check were not reached; S9 is to be run again whole.
 - Across the hierarchy: clock insertion and skew, flat at SS on T9 (own check clock_report, func):
   core_clk 416 to 756 ps with 340 ps of skew, the partitions' flops 110 to 230 ps after the top's,
-  ring_clk 237 ps of skew (T3: core_clk 741 ps and 247 ps). Flat timing and the TT hold report have
-  not been run on T9 (the flat run was stopped when six sessions side by side ran the machine out of
+  ring_clk 237 ps of skew (T3: core_clk 741 ps and 247 ps). Flat timing in func at SS on T9: setup
+  -129.4 ps on 448 request-intake endpoints, hold -76.0 ps on 74 grant outputs. The other flat
+  modes and corners and the TT hold report have not been run on T9 (the flat run was stopped when six sessions side by side ran the machine out of
   memory). The top's hold-buffer area is 5.52% on T9
   (T3 had 11.34%).
 - `make signoff` from a fresh clone rebuilds everything, about nine hours of runs (the partition's
