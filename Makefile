@@ -172,30 +172,38 @@ run-floorplan-abstract-port:
 # the partition, whose hold missed at TT alone (run S1)
 hold_corners_port = ss tt ff
 hold_corners_top = ss ff
-cts_inputs_port = build/sch_port/place.odb $(PORT_SDC) $(common_tcl) flow/cts.tcl
-cts_inputs_top = build/sch_top/place.odb $(TOP_SDC) $(common_tcl) flow/cts.tcl \
-  $(PORT_VIEWS)/sch_port_ss.lib $(PORT_VIEWS)/sch_port_ff.lib
+# The top has its own scripts for the tree and global-route stages since T10, so that a change made for
+# the top does not send the partition, whose tree stage alone takes four hours, back to its tree stage.
+# flow/cts.tcl and flow/route_global.tcl still hold their sch_top branches, which nothing runs since
+# T10; they go at the partition's next rebuild from its tree stage, since its stamps hash both files.
+cts_script_port = flow/cts.tcl
+cts_script_top = flow/sch_top/cts.tcl
+grt_script_port = flow/route_global.tcl
+grt_script_top = flow/sch_top/route_global.tcl
+cts_inputs_port = build/sch_port/place.odb $(PORT_SDC) $(common_tcl) $(cts_script_port)
+cts_inputs_top = build/sch_top/place.odb $(TOP_SDC) $(common_tcl) $(cts_script_top) \
+  $(PORT_VIEWS)/sch_port_ss.lib $(PORT_VIEWS)/sch_port_ff.lib build/sch_port/views/sch_port_ss.latency
 
 cts-port: place-port
-cts-top: place-top
+cts-top: place-top latency-port
 cts-port cts-top: cts-%:
 	@$(stamp) check build/$(level_$*)/4_cts.odb '' $(cts_inputs_$*) \
 	  || $(MAKE) --no-print-directory run-cts-$*
 
 run-cts-port run-cts-top: run-cts-%:
-	export CORNERS="$(hold_corners_$*)" && $(call stage,$(level_$*),$*,flow/cts.tcl,place.odb,4_cts.odb)
+	export CORNERS="$(hold_corners_$*)" && $(call stage,$(level_$*),$*,$(cts_script_$*),place.odb,4_cts.odb)
 	$(stamp) write build/$(level_$*)/4_cts.odb '' $(cts_inputs_$*)
 
 # global route with repair; detailed routing starts only from an overflow-free result
 grt-port: cts-port
 grt-top: cts-top
 grt-port grt-top: grt-%:
-	@$(stamp) check build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl \
+	@$(stamp) check build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb $(grt_script_$*) \
 	  || $(MAKE) --no-print-directory run-grt-$*
 
 run-grt-port run-grt-top: run-grt-%:
-	export CORNERS="$(hold_corners_$*)" && $(call stage,$(level_$*),$*,flow/route_global.tcl,4_cts.odb,5_1_grt.odb)
-	$(stamp) write build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb flow/route_global.tcl
+	export CORNERS="$(hold_corners_$*)" && $(call stage,$(level_$*),$*,$(grt_script_$*),4_cts.odb,5_1_grt.odb)
+	$(stamp) write build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb $(grt_script_$*)
 
 route-port: grt-port
 route-top: grt-top
@@ -222,11 +230,11 @@ run-eco-port run-eco-top: run-eco-%:
 	  OUTPUT=build/$(level_$*)/5_3_eco.odb $(OPENROAD) -log build/$(level_$*)/logs/5_3_eco_apply.log flow/eco_apply.tcl
 	$(stamp) write build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl
 
-# final database, DEF and netlist; the partition's from its ECO
+# final database, DEF and netlist, from the ECO stage at both levels
 final_source_port = 5_3_eco.odb
-final_source_top = 5_2_route.odb
+final_source_top = 5_3_eco.odb
 final-port: eco-port
-final-top: route-top
+final-top: eco-top
 final-port final-top: final-%:
 	@$(stamp) check build/$(level_$*)/final.odb '' build/$(level_$*)/$(final_source_$*) flow/final.tcl \
 	  || $(MAKE) --no-print-directory run-final-$*
@@ -285,6 +293,24 @@ run-views-port run-views-top: run-views-%:
 	    $(OPENROAD) -log build/$(level_$*)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	done
 	$(stamp) write build/$(level_$*)/views/$(level_$*)_ff.lib '' $(views_inputs_$*)
+
+# the partition's clock latency from each clock pin to its registers, at each corner, which the top's
+# tree balances against (flow/latency.tcl says why the views' clock-tree-path values can't serve)
+latency_inputs = build/sch_port/final.odb $(foreach corner,$(corners),build/sch_port/views/sch_port_$(corner).spef) \
+  $(PORT_SDC) $(common_tcl) flow/latency.tcl
+
+.PHONY: latency-port run-latency-port latency-corner-ss latency-corner-tt latency-corner-ff
+latency-port: views-port
+	@$(stamp) check build/sch_port/views/sch_port_ss.latency '' $(latency_inputs) \
+	  || $(MAKE) --no-print-directory run-latency-port
+
+run-latency-port: latency-corner-ss latency-corner-tt latency-corner-ff
+	$(stamp) write build/sch_port/views/sch_port_ss.latency '' $(latency_inputs)
+
+latency-corner-ss latency-corner-tt latency-corner-ff: latency-corner-%:
+	mkdir -p build/sch_port/logs
+	LEVEL=sch_port CORNER=$* INPUT=build/sch_port/final.odb VIEWS=build/sch_port/views \
+	  $(OPENROAD) -log build/sch_port/logs/latency_$*.log flow/latency.tcl
 
 # constraints of both modes at each corner as sign-off reads them, with every port budget resolved
 # against this layout's clock tree

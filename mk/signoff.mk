@@ -1,6 +1,6 @@
 # every level from its sources to the GDS, the hand-off views, then the whole sign-off run of each
-# level and the own checks on what it signed. The partition's final database comes from its ECO stage
-# (threshold swaps in place, built through gds-port), the top's from its detailed route.
+# level and the own checks on what it signed. Each level's final database comes from its ECO stage
+# (threshold swaps in place on the routed database, built through gds-port and gds-top).
 signoff_build = gds-port views-port gds-top views-top handoff
 signoff_runs = signoff-port signoff-top
 signoff_own = own-checks own-self-tests scan-sim-routed xcheck xcheck-self-test
