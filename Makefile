@@ -230,11 +230,13 @@ run-eco-port run-eco-top: run-eco-%:
 	  OUTPUT=build/$(level_$*)/5_3_eco.odb $(OPENROAD) -log build/$(level_$*)/logs/5_3_eco_apply.log flow/eco_apply.tcl
 	$(stamp) write build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl
 
-# final database, DEF and netlist, from the ECO stage at both levels
+# final database, DEF and netlist; the partition's from its ECO stage, the top's from its detailed
+# route, since the ECO stage's session on T10 ended with a setup figure that a fresh session of the same
+# swaps does not give (record T10)
 final_source_port = 5_3_eco.odb
-final_source_top = 5_3_eco.odb
+final_source_top = 5_2_route.odb
 final-port: eco-port
-final-top: eco-top
+final-top: route-top
 final-port final-top: final-%:
 	@$(stamp) check build/$(level_$*)/final.odb '' build/$(level_$*)/$(final_source_$*) flow/final.tcl \
 	  || $(MAKE) --no-print-directory run-final-$*
