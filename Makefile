@@ -43,7 +43,7 @@ export DONT_USE
 
 .PHONY: synth-port floorplan-port place-port abstract-port synth-top floorplan-top place-top
 .PHONY: cts-port grt-port route-port eco-port final-port gds-port views-port
-.PHONY: cts-top grt-top route-top eco-top final-top gds-top
+.PHONY: cts-top grt-top route-top balance-top eco-top final-top gds-top
 .PHONY: port top images picture
 
 port: gds-port views-port
@@ -215,28 +215,46 @@ run-route-port run-route-top: run-route-%:
 	$(call stage,$(level_$*),$*,flow/route_detail.tcl,5_1_grt.odb,5_2_route.odb)
 	$(stamp) write build/$(level_$*)/5_2_route.odb '' build/$(level_$*)/5_1_grt.odb flow/route_detail.tcl
 
+# Clock balance of the routed top on its extraction, by threshold swaps on the trunk and the top's
+# balance buffers (record T10: the extracted partition pins 39 ps apart, the partitions' flops 48 ps
+# after the top's); flow/eco_apply.tcl applies the swaps and gives the setup verdict.
+balance-top: route-top
+	@$(stamp) check build/sch_top/5_2_balance.odb '' build/sch_top/5_2_route.odb flow/sch_top/balance.tcl flow/eco_apply.tcl \
+	  || $(MAKE) --no-print-directory run-balance-top
+
+run-balance-top:
+	export CORNERS=ss SWAPS=build/sch_top/balance_swaps.txt && \
+	  $(call stage,sch_top,top,flow/sch_top/balance.tcl,5_2_route.odb,5_2_balance.odb)
+	CORNERS=ss SWAPS=build/sch_top/balance_swaps.txt LEVEL=sch_top CHAINS=$(chains_top) \
+	  INPUT=build/sch_top/5_2_route.odb OUTPUT=build/sch_top/5_2_balance.odb \
+	  $(OPENROAD) -log build/sch_top/logs/5_2_balance_apply.log flow/eco_apply.tcl
+	$(stamp) write build/sch_top/5_2_balance.odb '' build/sch_top/5_2_route.odb flow/sch_top/balance.tcl flow/eco_apply.tcl
+
 # ECO on the routed database: hold on extracted parasitics at SS, TT and FF, by threshold-voltage
-# swaps in place, so that no wire changes
+# swaps in place, so that no wire changes; at the top after the clock balance. The ECO session only
+# proposes the swaps: flow/eco_apply.tcl applies them in a fresh session and fails the stage if setup
+# is missed there (record T10).
+eco_source_port = 5_2_route.odb
+eco_source_top = 5_2_balance.odb
 eco-port: route-port
-eco-top: route-top
+eco-top: balance-top
 eco-port eco-top: eco-%:
-	@$(stamp) check build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl \
+	@$(stamp) check build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/$(eco_source_$*) flow/eco.tcl flow/eco_apply.tcl \
 	  || $(MAKE) --no-print-directory run-eco-$*
 
 run-eco-port run-eco-top: run-eco-%:
 	export CORNERS="ss tt ff" SWAPS=build/$(level_$*)/eco_swaps.txt && \
-	  $(call stage,$(level_$*),$*,flow/eco.tcl,5_2_route.odb,5_3_eco.odb)
-	SWAPS=build/$(level_$*)/eco_swaps.txt LEVEL=$(level_$*) INPUT=build/$(level_$*)/5_2_route.odb \
-	  OUTPUT=build/$(level_$*)/5_3_eco.odb $(OPENROAD) -log build/$(level_$*)/logs/5_3_eco_apply.log flow/eco_apply.tcl
-	$(stamp) write build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl
+	  $(call stage,$(level_$*),$*,flow/eco.tcl,$(eco_source_$*),5_3_eco.odb)
+	CORNERS="ss tt ff" SWAPS=build/$(level_$*)/eco_swaps.txt LEVEL=$(level_$*) CHAINS=$(chains_$*) \
+	  INPUT=build/$(level_$*)/$(eco_source_$*) OUTPUT=build/$(level_$*)/5_3_eco.odb \
+	  $(OPENROAD) -log build/$(level_$*)/logs/5_3_eco_apply.log flow/eco_apply.tcl
+	$(stamp) write build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/$(eco_source_$*) flow/eco.tcl flow/eco_apply.tcl
 
-# final database, DEF and netlist; the partition's from its ECO stage, the top's from its detailed
-# route, since the ECO stage's session on T10 ended with a setup figure that a fresh session of the same
-# swaps does not give (record T10)
+# final database, DEF and netlist, from the ECO stage at both levels
 final_source_port = 5_3_eco.odb
-final_source_top = 5_2_route.odb
+final_source_top = 5_3_eco.odb
 final-port: eco-port
-final-top: route-top
+final-top: eco-top
 final-port final-top: final-%:
 	@$(stamp) check build/$(level_$*)/final.odb '' build/$(level_$*)/$(final_source_$*) flow/final.tcl \
 	  || $(MAKE) --no-print-directory run-final-$*

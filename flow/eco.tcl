@@ -356,11 +356,10 @@ tee -file $report -append {report_tns}
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5}
 tee -file $report -append {report_check_types -max_slew -max_capacitance -violators}
 
-# the setup target holds after all swaps, or the stage fails
-if {[sta::worst_slack_cmd max] < 0} {
-  puts "eco: setup missed after the swaps"
-  exit 1
-}
+# The setup figure in this session is reported only: after the trial swaps and undos it can be wrong
+# (run T10: -1543 ps here, +0.69 ps in a fresh session with the same swaps), so the stage's verdict is
+# taken by flow/eco_apply.tcl on the swapped database.
+puts [format "eco: worst setup %.2f ps in this session" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 
 # Extraction drops the router's patches from the database held in this session (run S5: 12,509
 # min-area misses on M2 in the routing check), so the swaps are written out and applied to the

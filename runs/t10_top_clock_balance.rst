@@ -134,3 +134,40 @@ went with the build folder.
 Next, on the rebuilt partition (run P10, the committed flow of P9 rebuilt from the sources): the top
 again on its views with commit 25a5885's tree stage, a balance step after the detailed route on the
 extraction, then S10 and the flat checks.
+
+After T10: the balance stage and the ECO verdict
+------------------------------------------------
+
+Two flow changes follow from T10 (commit after 893b6ee), for the next top:
+
+* ``flow/sch_top/balance.tcl`` (``make balance-top``, between the detailed route and the ECO stage):
+  on the routed top's extraction at SS, for core_clk, ring_clk and scan_clk, first the partitions'
+  mean (pins plus the partition's measured latency) against the top's flops' mean, by one threshold
+  step at a time on buffers that all pins or all top flops see (trunk head, each trunk level as a
+  whole, the balance buffers), then the pins' spread by single trunk buffers; a move stays only if
+  its figure improves. Its swaps are applied by ``flow/eco_apply.tcl``.
+* The ECO stage's setup verdict moved to ``flow/eco_apply.tcl``, which applies the swaps in a fresh
+  session, extracts the swapped database again and fails (deleting its output) if setup is missed.
+  The ECO session reports its own figure only. The partition's swaps are not changed by this.
+
+Trial of the balance stage on an unrouted top (the CI trial's top placed on the floorplanned
+partition's abstract, its tree built by ``flow/sch_top/cts.tcl`` up to ``4_1_tree.odb``, a latency
+file with P9's figures, placement parasitics through SPEF, ``BALANCE_PARASITICS=placement``), 2 min
+on 2 threads::
+
+    balance core_clk: partitions 575.8 ps, top 583.3 ps, difference -7.5 ps, pins 2.6 ps apart
+    balance core_clk: core_clk_trunk_head slower, difference -7.5 to 2.6 ps
+    balance ring_clk: ring_clk_trunk_head slower, difference -5.9 to 4.3 ps
+    balance scan_clk: scan_clk_trunk_head slower, difference -12.3 to -2.1 ps
+    balance scan_clk: scan_clk_trunk_0_408_west faster, pins 7.8 to 6.8 ps apart
+    balance: 4 cells swapped
+
+The ring_clk pins stayed 8.0 ps apart: the spread is between the two pins of one last-level buffer,
+which no threshold step moves apart. The first trial held the placement estimate in the session, and
+a swap and its undo left ring_clk's western pins at 235.2 ps against 261.4 before (the estimate of the
+swapped cell's nets was dropped); through SPEF the same swap and undo give 261.4 ps back exactly, so
+the stage reads its parasitics from SPEF in both modes. Arrivals found for one vertex alone
+(``sta::vertex_worst_arrival_path``) were not updated after a swap, so each reading is a full update.
+On the same unrouted database, ``flow/eco_apply.tcl`` with the trial's swaps (its extraction replaced
+by the placement estimate in a test copy) reported worst setup -84.18 ps, failed and deleted its
+output, which is its verdict seen to fail on a bad input. Neither stage has run on a routed top.

@@ -13,16 +13,30 @@ The picture is the routed top of run T9 with the routed partition of run P9 draw
 outlines (`make picture`, commit c805e79). The partition alone is in
 [doc/images/sch_port_routed.png](doc/images/sch_port_routed.png).
 
-The design is **not signed off**. Status at commit c805e79's layouts: the partition's whole sign-off
-run S8 (routed P9 after its ECO stage) says SIGNOFF OPEN, with one open check, the TT clock slew on 12
-pins of one leaf net. The top was routed again on P9's views (run T9, no router violation); its whole
-run S9 got through 24 checks before it was stopped in its DRC check, when the own flat checks, started
-beside it six at a time, ran the machine out of memory. S9 found setup met at every corner, routing
-and LVS clean, and four open items at the top: hold at TT and FF into the partitions' gate-list read
-and chain inputs (-72.9 ps at FF in func, -82.3 ps in shift), 16 pins over the slew limit, and TT clock
-slew on 4 pins. The hold and slew misses come from the global route's estimate, which put the clock
-edges at the partition pins about 80 ps from where extraction puts them at FF (record T9). S9 has no
-verdict and no figures, and the own flat checks have not been run on T9.
+The design is **not signed off**, and no routed layout stands at this commit. The build machine was
+replaced after run T10, which took the routed partition of run P9, the routed top of run T10 and every
+build folder with it; run P10 rebuilds the partition from the committed flow (at this commit through its clock-tree stage). The figures
+below are those of the last layouts that were measured: the partition's whole sign-off run S8 (routed
+P9 after its ECO stage) said SIGNOFF OPEN, with one open check, the TT clock slew on 12 pins of one
+leaf net. The top's whole run S9 on T9 got through 24 checks before it was stopped in its DRC check:
+setup met at every corner, routing and LVS clean, and four open items: hold at TT and FF into the
+partitions' gate-list read and chain inputs (-72.9 ps at FF in func, -82.3 ps in shift), 16 pins over
+the slew limit, and TT clock slew on 4 pins.
+
+Run T10 (record T10) found why T9's top was early against its partitions: it had been balanced to the
+partition Liberty view's clock-tree-path values (core_clk 240.6 ps at their midpoint), while the routed
+partition's registers come 285.0 to 353.2 ps after its pin (mean 329.2 ps, measured by `make
+latency-port`), and its trunks had taken M4 where they were estimated on M6. T10 balanced the top to
+the measured latency with its clock nets on M6 and M7: extracted, the eight core_clk partition pins came
+228.9 to 268.0 ps after the clock pin at SS (T9: 287.8 to 337.8 ps), and the partitions' registers
+about 48 ps after the top's on average (T9: 110 to 230 ps). Before any ECO swap, T10's extraction gave
+setup -10.55 ps and hold -29.87 ps at worst; its ECO stage left 98 endpoints under its hold target
+(worst -17.07 ps at FF). T10's layout was lost before its views, whole run (S10) and own checks were
+made. Since then the top's flow has a balance stage on the routed top's extraction (threshold swaps on
+the trunk buffers, which a probe on T10 found to take the pins from 39.1 to 5.7 ps apart with five
+swaps), ahead of its ECO stage, and the ECO stage takes its setup verdict in a fresh session (the ECO
+session on T10 ended with -1543 ps of setup that a fresh session of the same swaps does not give). Both
+are first run on the top built on P10's views; neither has run on a routed top yet.
 
 Earlier: the first whole runs, S1 on the partition of run P5 and S2 on the top of run T3, said SIGNOFF
 FAIL. Run P7 put each clock's test mux beside its clock pin, and the top's runs T4 to T7 added a buffer
@@ -121,7 +135,7 @@ from these views.
 Closed: the specification and interface, the reference model, the full RTL of both levels (frozen),
 the self-checking testbench with twelve runs, coverage above 90% and the mutant bars at both levels,
 the four-state simulation, scan shift through every chain at both routed levels, both levels routed
-with their GDS, the hand-off views of both levels (`make handoff`, record H1), `make signoff`, the
+with their GDS (P9 and T9; their layouts went with the build machine, and make rebuilds them), the hand-off views of both levels (`make handoff`, record H1), `make signoff`, the
 project's own checks, and CI with its steps in parallel branches.
 
 Open, with the items in `signoff/pending`:
@@ -133,19 +147,23 @@ Open, with the items in `signoff/pending`:
 - Top (T9 on P9's views, S9 stopped before DRC): hold at TT and FF into the partitions' gate-list read
   pins and chain inputs (-72.9 ps in func and -82.3 ps in shift at FF), 16 pins over the slew limit
   at SS (long request nets to partition 0), and TT clock slew on 4 pins of one leaf that spans 140 um.
-  The global route's estimate put the partition pins' clock about 35 ps early and the top's own
-  flops about 41 ps late at FF, against the extraction, so the repair there fixed the wrong paths;
-  the flow's layer RC is to be fitted to the extraction, or the repair redone on extracted
-  parasitics. DRC and the level check were not reached; S9 is to be run again whole.
+  T10 traced most of it to the balance against the partition's view and to trunks on M4 (record
+  T10), and on its extraction had hold -29.87 ps before the ECO stage and -17.07 ps after it; its
+  layout was lost before S10. The balance stage on the extraction and the ECO stage's verdict in a
+  fresh session are new and have not run on a routed top. DRC and the level check were not reached.
 - Across the hierarchy: clock insertion and skew, flat at SS on T9 (own check clock_report, func):
   core_clk 416 to 756 ps with 340 ps of skew, the partitions' flops 110 to 230 ps after the top's,
   ring_clk 237 ps of skew (T3: core_clk 741 ps and 247 ps). Flat timing in func at SS on T9: setup
   -129.4 ps on 448 request-intake endpoints, hold -76.0 ps on 74 grant outputs. The other flat
   modes and corners and the TT hold report have not been run on T9 (the flat run was stopped when six sessions side by side ran the machine out of
   memory). The top's hold-buffer area is 5.52% on T9
-  (T3 had 11.34%).
+  (T3 had 11.34%). Inside the partition, core_clk's registers come 285.0 to 353.2 ps after its pin
+  at SS (P9), more than the 300 ps and 50 ps of spread that the closure plan sets for the partition, so
+  with T10's pins (up to 268.0 ps) its latest registers sit about 621 ps after the chip's clock pin,
+  over the 600 ps limit; the partition's tree needs rebuilding for it.
 - `make signoff` from a fresh clone rebuilds everything, about nine hours of runs (the partition's
-  detailed route alone took 2 h 38 min), more than one session; it has not been run whole.
+  detailed route alone took 2 h 38 min), more than one session; it has not been run whole. Run P10
+  is its partition half, made stage by stage with make.
 - CI places the top on the
   floorplanned partition's abstract beside the partition's placement (run C3); the whole `.ci/run`
   from a fresh clone of commit 7f87e01 passed in 2,287 s (38 minutes) on a machine that was running
