@@ -15,7 +15,9 @@ outlines (`make picture`, commit c805e79). The partition alone is in
 
 The design is **not signed off**, and no routed layout stands at this commit. The build machine was
 replaced after run T10, which took the routed partition of run P9, the routed top of run T10 and every
-build folder with it; run P10 rebuilds the partition from the committed flow (at this commit through its clock-tree stage). The figures
+build folder with it; run P10 rebuilt the partition from the committed flow, which this session took through its global route
+(setup -5.39 ps, hold -50.70 ps at FF, from one head-table slot leaf routed round the table) into a
+detailed route that the end of the session cut off with one violation left (record P10). The figures
 below are those of the last layouts that were measured: the partition's whole sign-off run S8 (routed
 P9 after its ECO stage) said SIGNOFF OPEN, with one open check, the TT clock slew on 12 pins of one
 leaf net. The top's whole run S9 on T9 got through 24 checks before it was stopped in its DRC check:
@@ -160,7 +162,9 @@ Open, with the items in `signoff/pending`:
   (T3 had 11.34%). Inside the partition, core_clk's registers come 285.0 to 353.2 ps after its pin
   at SS (P9), more than the 300 ps and 50 ps of spread that the closure plan sets for the partition, so
   with T10's pins (up to 268.0 ps) its latest registers sit about 621 ps after the chip's clock pin,
-  over the 600 ps limit; the partition's tree needs rebuilding for it.
+  over the 600 ps limit; the partition's tree needs rebuilding for it. On P10's tree about 105 ps of it
+  is delay buffers that the tree builder puts before the ungated registers to meet the gated subtrees,
+  and the tree builder's derate option does not move them (record P10).
 - `make signoff` from a fresh clone rebuilds everything, about nine hours of runs (the partition's
   detailed route alone took 2 h 38 min), more than one session; it has not been run whole. Run P10
   is its partition half, made stage by stage with make.
