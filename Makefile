@@ -172,10 +172,9 @@ run-floorplan-abstract-port:
 # the partition, whose hold missed at TT alone (run S1)
 hold_corners_port = ss tt ff
 hold_corners_top = ss ff
-# The top has its own scripts for the tree and global-route stages since T10, so that a change made for
-# the top does not send the partition, whose tree stage alone takes four hours, back to its tree stage.
-# flow/cts.tcl and flow/route_global.tcl still hold their sch_top branches, which nothing runs since
-# T10; they go at the partition's next rebuild from its tree stage, since its stamps hash both files.
+# Each level has its own scripts for the tree and global-route stages (the top's since T10, the
+# partition's alone since P11), so that a change made for one level does not send the other back to
+# its tree stage.
 cts_script_port = flow/cts.tcl
 cts_script_top = flow/sch_top/cts.tcl
 grt_script_port = flow/route_global.tcl

@@ -1,35 +1,10 @@
+# Clock tree of the partition, with setup and hold repaired on the placement estimate. The top's tree
+# stage is flow/sch_top/cts.tcl.
 source flow/setup.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report build/$level/reports/cts.rpt
-
-# The SRAMs come off the tree while it is built and go back on an early branch, so that the
-# tree builder does not balance them against the partitions' internal latency.
-set memory_pins {}
-foreach inst [$block getInsts] {
-  if {[string match fakeram* [[$inst getMaster] getName]]} {
-    set pin [$inst findITerm clk]
-    lappend memory_pins [list $pin [$pin getNet]]
-    $pin disconnect
-  }
-}
-
-# The partitions' clock pins come off too. The tree builder leaves them unbalanced, so each
-# clock gets its own trunk to the eight pins below.
-set partition_clocks {core_clk ring_clk scan_clk}
-set partition_pins {}
-if {$level == "sch_top"} {
-  foreach clock $partition_clocks {
-    set net [[$block findBTerm $clock] getNet]
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock] && ![string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
-        dict lappend partition_pins $clock $iterm
-        $iterm disconnect
-      }
-    }
-  }
-}
 
 # The partition's clock muxes keep their places beside the clock pins: the tree builder otherwise moves
 # them to the middle of their sinks (85 um on the first P7 tree). Each mux, and the gate that joins
@@ -37,329 +12,97 @@ if {$level == "sch_top"} {
 # root unbuffered (AO21x2 into 17 fF: 145 ps of slew on a P7 trial). A second BUFx24 at the centre of
 # the sinks is the tree's root: rooted at the edge, the clock-gated subtrees came 80 ps after the
 # ungated flops and hold repair ran out of buffers.
-if {$level == "sch_port"} {
-  set clock_roots {}
-  foreach clock {core_clk ring_clk port_clk scan_clk} {
-    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[regsub {^AO21x1_} [[$inst getMaster] getName] AO21x2_ stronger]} {
-        $inst swapMaster [[ord::get_db] findMaster $stronger]
-      }
-      lappend clock_roots $inst
-    }
-  }
-  set root_buffers {}
-  set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-  proc add_root_buffer {net name x y} {
-    set block [ord::get_db_block]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $output
-      }
-    }
-    set buffer [odb::dbInst_create $block $::buffer_master $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    return $buffer
-  }
-  set ::buffer_master $buffer_master
-  foreach inst $clock_roots {
-    set net [[$inst findITerm Y] getNet]
-
-    # centre of the sinks, where the tree starts, as it did with the mux there (runs P5 and P6)
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
-      }
-    }
-    lassign [$inst getLocation] x y
-    set name [$net getName]_root
-    lappend root_buffers [add_root_buffer $net $name $x $y]
-    if {$count > 8} {
-      set centre [add_root_buffer [$block findNet ${name}_net] ${name}_centre \
-        [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
-      lappend root_buffers $centre
-    }
-  }
-  global_connect
-  detailed_placement
-  foreach inst [concat $clock_roots $root_buffers] {
-    $inst setPlacementStatus FIRM
-  }
-}
-
-# clock wires on the upper layers, whose resistance is a third of the platform's default
-set clock_layer [expr {$level == "sch_top" ? "M6" : "M5"}]
-# The top's clock muxes stay beside the clock pins: the tree builder moved them up to 67 um away
-# in run T4, which left 83 ps of slew on the port nets at the trunk heads.
+# The muxes are SLVT: on P10's placement that took 14 ps off every register (mean 344.3 to 330.0 ps).
+set mux_master AO21x2_ASAP7_75t_SL
 set clock_roots {}
-if {$level == "sch_top"} {
-  foreach clock $partition_clocks {
-    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus FIRM
-        lappend clock_roots $inst
-      }
+foreach clock {core_clk ring_clk port_clk scan_clk} {
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match AO21* [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $mux_master]
     }
+    lappend clock_roots $inst
   }
 }
 
-set_wire_rc -clock -layer $clock_layer
-# The partition's tree is built of SLVT buffers: in LVT its flops came 320 to 435 ps after the pin on
-# the P7 trials, in SLVT 268 to 369.
-if {$level == "sch_port"} {
-  set root_buffer BUFx12_ASAP7_75t_SL
-  set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-} else {
-  set root_buffer BUFx12_ASAP7_75t_L
-  set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# The clock gates are SLVT and of drive 5, in place of the RTL's ICGx1 LVT. The tree builder delays the
+# ungated registers to meet the gated subtrees, which begin behind a gate: with ICGx1 that took five
+# delay buffers (105 ps) before the ungated registers, and core_clk reached its registers 286.2 to
+# 350.3 ps after the pin with the SLVT mux (P10's placement). On P11's placement, up to the built tree:
+# ICGx5 SLVT 279.2 to 312.1 ps (mean 299.2), ICGx3 SLVT 248.7 to 312.1 (mean 297.9); without
+# -balance_levels, or with clusters of 20 within 30 um, no better (record P11).
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
 }
-# The partition's leaves are kept small. With the tree builder's default clusters, slot 59's leaf BUFx12
-# drove 15 flops over 34 x 29 um, and 23 clock pins on six such leaves came to 112 ps of slew at TT
-# (limit 60), nearly all of it in the wire (run S4). Splitting such leaves after the tree was built
-# unbalanced the gated subtrees that the builder had balanced: 60 ps more wire delay inside slot 34's
-# tree at FF and hold -64.5 ps at global route (run P8).
-set clustering {}
-if {$level == "sch_port"} {
-  set clustering {-sink_clustering_size 10 -sink_clustering_max_diameter 25}
+
+set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+proc add_root_buffer {net name x y} {
+  set block [ord::get_db_block]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  set buffer [odb::dbInst_create $block $::buffer_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $buffer
 }
+set root_buffers {}
+foreach inst $clock_roots {
+  set net [[$inst findITerm Y] getNet]
+
+  # centre of the sinks, where the tree starts, as it did with the mux there (runs P5 and P6)
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  lassign [$inst getLocation] x y
+  set name [$net getName]_root
+  lappend root_buffers [add_root_buffer $net $name $x $y]
+  if {$count > 8} {
+    set centre [add_root_buffer [$block findNet ${name}_net] ${name}_centre \
+      [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+    lappend root_buffers $centre
+  }
+}
+global_connect
+detailed_placement
+# the muxes and root buffers stay FIRM through the repairs that follow, which would otherwise move them
+foreach inst [concat $clock_roots $root_buffers] {
+  $inst setPlacementStatus FIRM
+}
+
+# clock wires on M5, whose resistance is a third of the platform's default
+set_wire_rc -clock -layer M5
+# The tree is built of SLVT buffers: in LVT its flops came 320 to 435 ps after the pin on the P7
+# trials, in SLVT 268 to 369.
+set root_buffer BUFx12_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# The leaves are kept small. With the tree builder's default clusters, slot 59's leaf BUFx12 drove 15
+# flops over 34 x 29 um, and 23 clock pins on six such leaves came to 112 ps of slew at TT (limit 60),
+# nearly all of it in the wire (run S4). Splitting such leaves after the tree was built unbalanced the
+# gated subtrees that the builder had balanced: 60 ps more wire delay inside slot 34's tree at FF and
+# hold -64.5 ps at global route (run P8).
+set clustering {-sink_clustering_size 10 -sink_clustering_max_diameter 25}
 clock_tree_synthesis -sink_clustering_enable -balance_levels {*}$clustering \
   -root_buf $root_buffer -buf_list $tree_buffers -repair_clock_nets
 set_propagated_clock [all_clocks]
-
-
-# A tree buffer whose loads sit together far from it gets a buffer among them: in run T5 a ring_clk
-# buffer drove thirteen leaf buffers 75 to 100 um away, whose inputs came to 327 ps of slew at
-# global route (limit 320).
-if {$level == "sch_top"} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] != "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set loads {}
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-        lappend loads [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
-      }
-    }
-    if {$driver == "" || [llength $loads] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-    set spread [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu}]
-    if {$distance > 50.0 && $spread < $distance} {
-      set name [$net getName]
-      insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [string map {[ \\[ ] \\]} $name]] \
-        -load_pins $loads -buffer_name ${name}_near -net_name ${name}_near_net \
-        -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
-      puts [format "clock net %s: buffer among its %d loads, %.1f um from the driver" $name [llength $loads] $distance]
-    }
-  }
-}
-
-# Each SRAM goes on the tree buffer nearest to it whose output comes 70 to 130 ps before the mean
-# arrival at the tree's flops at SS, through a BUFx12 of its own beside its clock pin, so that the
-# SRAM's clock comes before the flops that write it by more than its 50 ps hold time. Run T3 took
-# the nearest buffer one level above the leaves, and the BUFx4 after it put the SRAMs' clock 50 ps
-# after those flops: 906 write-data pins short of hold at FF before repair. Without the window an
-# SRAM took the tree's root in run T4, and its read data missed hold by 25 ps.
-proc tree_buffers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set next [[$inst findITerm Y] getNet]
-    if {$next == "NULL"} {
-      continue
-    }
-    lappend found $inst
-    lappend found {*}[tree_buffers $next]
-  }
-  return $found
-}
-# the SRAMs are on core_clk's tree
-set memory_lead 70.0
-set memory_window 130.0
-if {[llength $memory_pins]} {
-  estimate_parasitics -placement
-  lassign [::clock_arrival::measure core_clk] name sinks means
-  set flop_mean [expr {[dict get $means ss] * 1e12}]
-  puts [format "memory branches: core_clk flops at %.1f ps on average, branches at most %.1f ps" $flop_mean \
-    [expr {$flop_mean - $memory_lead}]]
-}
-foreach entry $memory_pins {
-  lassign $entry pin net
-  sta::worst_slack_cmd max
-  set pin_x [[$pin getBBox] xCenter]
-  set pin_y [[$pin getBBox] yCenter]
-  # nearest within the window, else the latest before it
-  set best ""
-  set best_distance 0
-  set latest ""
-  set latest_arrival 0
-  foreach inst [tree_buffers $net] {
-    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
-    if {![dict exists $arrivals core_clk ss]} {
-      continue
-    }
-    set arrival [expr {[dict get $arrivals core_clk ss] * 1e12}]
-    if {$arrival > $flop_mean - $memory_lead} {
-      continue
-    }
-    if {$latest == "" || $arrival > $latest_arrival} {
-      set latest $inst
-      set latest_arrival $arrival
-    }
-    if {$arrival < $flop_mean - $memory_window} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best == "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  if {$best == "" && $latest != ""} {
-    set best $latest
-    lassign [$latest getLocation] x y
-    set best_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-  }
-  set branch [expr {$best == "" ? $net : [[$best findITerm Y] getNet]}]
-
-  # a buffer of its own keeps the SRAM's pin and wire off the leaves' input slew
-  set memory [$pin getInst]
-  set name [string map {. _ / _} [$memory getName]]_clock
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm Y] connect $output
-  $pin connect $output
-  puts [format "memory %s clock from %s, %.1f um away" [$memory getName] [$branch getName] [expr {double($best_distance) / $dbu}]]
-}
-
-# Trunk of one clock to the partitions. The eight pins sit in a row at one pitch, so a binary tree
-# with its buffers at the midpoint of each span has equal wires at every level. A head buffer beside
-# the clock pin drives the drop to the band's lowest row, where two roots stand side by side and each
-# drives the 207 um wire to its own half; the last level drives two partition pins directly. Run T3
-# took 336 ps with a BUFx24 root fed straight from the port driver, one buffer driving both halves
-# and a buffer at every pin.
-proc add_buffer {name master_name x y input output} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $inst
-}
-proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-proc build_trunk {clock pins y level input} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  if {[llength $pins] == 1} {
-    [lindex $pins 0] connect $input
-    return
-  }
-  set xs {}
-  foreach pin $pins {
-    lappend xs [expr {double([[$pin getBBox] xCenter]) / $dbu}]
-  }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  set name ${clock}_trunk_${level}_[expr {int($x)}]
-  set sorted [lsort -command [list compare_x $dbu] $pins]
-  set half [expr {[llength $sorted] / 2}]
-  set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
-  if {$level == 0} {
-    foreach part $halves side {west east} {
-      set output [clock_net ${name}_${side}_net]
-      add_buffer ${name}_$side BUFx16f_ASAP7_75t_L $x $y $input $output
-
-      # A repeater halves the 207 um wire to each half. Unrepeated it took 112 ps at FF and at SS
-      # alike (run T5), so the partitions' flops came 120 ps later than the top's at FF although the
-      # two met at SS, and the request inputs missed hold by 29 ps at global route.
-      set part_xs {}
-      foreach pin $part {
-        lappend part_xs [expr {double([[$pin getBBox] xCenter]) / $dbu}]
-      }
-      set part_x [expr {([tcl::mathfunc::min {*}$part_xs] + [tcl::mathfunc::max {*}$part_xs]) / 2.0}]
-      set repeated [clock_net ${name}_${side}_repeater_net]
-      add_buffer ${name}_${side}_repeater BUFx16f_ASAP7_75t_L [expr {($x + $part_x) / 2.0}] $y $output $repeated
-      build_trunk $clock $part $y 1 $repeated
-    }
-    return
-  }
-  set output [clock_net ${name}_net]
-  add_buffer $name [expr {[llength $pins] == 2 ? "BUFx12f_ASAP7_75t_L" : "BUFx16f_ASAP7_75t_L"}] $x $y $input $output
-  foreach part $halves {
-    build_trunk $clock $part $y [expr {$level + 1}] $output
-  }
-}
-proc compare_x {dbu a b} {
-  expr {[[$a getBBox] xCenter] - [[$b getBBox] xCenter]}
-}
-
-# trunks run along the band's lowest row, heads stand beside the clock pins with the clock muxes
-if {$level == "sch_top"} {
-  set partition_top 0
-  foreach pin [dict get $partition_pins core_clk] {
-    set partition_top [expr {max($partition_top, [[[$pin getInst] getBBox] yMax])}]
-  }
-  set channel_y 1e9
-  foreach row [$block getRows] {
-    set row_y [lindex [$row getOrigin] 1]
-    if {$row_y > $partition_top} {
-      set channel_y [expr {min($channel_y, double($row_y) / $dbu)}]
-    }
-  }
-  set core [$block getCoreArea]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set head_y [expr {double([$core yMax] - 2 * $row_height) / $dbu}]
-  dict for {clock pins} $partition_pins {
-    set bterm [$block findBTerm $clock]
-    set head_x [expr {double([[[lindex [$bterm getBPins] 0] getBBox] xCenter]) / $dbu}]
-    set head_net [clock_net ${clock}_trunk_head_net]
-    add_buffer ${clock}_trunk_head BUFx12_ASAP7_75t_L $head_x $head_y [$bterm getNet] $head_net
-    build_trunk $clock $pins $channel_y 0 $head_net
-  }
-  global_connect
-}
 detailed_placement
 
 # constraints again, now against the built tree
@@ -367,109 +110,12 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-detailed_placement
-
-# The partitions' flops and the top's flops of each clock meet at the slow corner. The partition's
-# internal latency is the midpoint of the clock tree path in its slow view.
-proc view_latency {clock} {
-  set file [open $::port_views/sch_port_ss.lib]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"$clock\")" $text]
-  set values {}
-  foreach kind {min max} {
-    set at [string first "timing_type : ${kind}_clock_tree_path" $text $start]
-    regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * 1e-12}]
-}
-proc partition_arrival {clock} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  set pins [get_pins u_port_*/$clock]
-  foreach pin $pins {
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set total [expr {$total + [dict get $arrivals $clock ss]}]
-  }
-  return [expr {$total / [llength $pins] + [view_latency $clock]}]
-}
-proc top_arrival {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  return [dict get $means ss]
-}
-
-# A delay buffer goes in front of whichever side is early: the top's clock mux or the trunk's head.
-# Each BUFx4 moves that side by about 25 ps at SS, so the loop stops once the difference is under
-# 10 ps or under half of the last step, or once it changes sign.
-proc balance {clock} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set port_net [[$block findBTerm $clock] getNet]
-  set step 25.0
-  set previous ""
-  for {set count 0} {$count <= 8} {incr count} {
-    estimate_parasitics -placement
-    set partitions [partition_arrival $clock]
-    set top [top_arrival $clock]
-    set difference [expr {($partitions - $top) * 1e12}]
-    puts [format "balance %s: partitions %.1f ps, top %.1f ps, difference %.1f ps" $clock \
-      [expr {$partitions * 1e12}] [expr {$top * 1e12}] $difference]
-    if {$previous ne ""} {
-      set step [expr {abs($difference - $previous)}]
-      if {$difference * $previous < 0} {
-        return
-      }
-    }
-    if {abs($difference) < 10.0 || abs($difference) < $step / 2.0} {
-      return
-    }
-    if {$count == 8} {
-      puts "balance $clock: stopped after $count buffers, $difference ps apart"
-      return
-    }
-    set previous $difference
-
-    set side [expr {$difference > 0 ? "top" : "trunk"}]
-    set loads {}
-    foreach iterm [$port_net getITerms] {
-      set name [[$iterm getInst] getName]
-      set on_trunk [expr {[string match ${clock}_trunk_* $name] || [string match ${clock}_balance_trunk_* $name]}]
-      if {$on_trunk == ($side == "trunk")} {
-        lappend loads [get_pins [string map {[ \\[ ] \\]} $name]/[[$iterm getMTerm] getName]]
-      }
-    }
-    lassign [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$port_net getName]] -load_pins $loads \
-      -buffer_name ${clock}_balance_${side}_$count -net_name ${clock}_balance_${side}_${count}_net \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-}
-if {$level == "sch_top"} {
-  set ::clock_tree_built 1
-  read_sdc $sdc
-  set_propagated_clock [all_clocks]
-  foreach clock $partition_clocks {
-    balance $clock
-  }
-  global_connect
-  detailed_placement
-}
-foreach inst $clock_roots {
-  $inst setPlacementStatus PLACED
-}
 write_db build/$level/4_1_tree.odb
 
 # setup first, then hold with a margin for the flat view across the hierarchy
-estimate_parasitics -placement
 # The partition keeps 20 ps for the detailed route, which took 19 ps from the gate engine's time
 # compare on P6 (run S3).
-repair_timing -setup -setup_margin [expr {$level == "sch_port" ? 20 : 0}] -repair_tns 100
-# The request inputs hold at FF only behind a delay cell, since their minimum input delay is 30 ps,
-# so the platform's delay cells serve the top's hold repair.
-if {$level == "sch_top"} {
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-}
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 global_connect
 detailed_placement
