@@ -1,6 +1,9 @@
 # every level from its sources to the GDS, the hand-off views, then the whole sign-off run of each
 # level and the own checks on what it signed. Each level's final database comes from its ECO stage
 # (threshold swaps in place on the routed database, built through gds-port and gds-top).
+# cores for each whole sign-off run
+SIGNOFF_JOBS ?= 8
+
 signoff_build = gds-port views-port gds-top views-top handoff
 signoff_runs = signoff-port signoff-top
 signoff_own = own-checks own-self-tests scan-sim-routed xcheck xcheck-self-test

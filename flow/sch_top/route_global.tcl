@@ -69,5 +69,16 @@ tee -file $report -append {report_tns}
 tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded}
 tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -format full_clock_expanded}
 tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+# Detailed routing starts only with timing nearly met, as at the partition (flow/route_global.tcl).
+set gate_ps [expr {[info exists ::env(GRT_GATE_PS)] ? $::env(GRT_GATE_PS) : 15.0}]
+set setup_ps [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "global-route gate: setup %.2f ps, hold %.2f ps, gate -%.1f ps" $setup_ps $hold_ps $gate_ps]
+if {$setup_ps < -$gate_ps || $hold_ps < -$gate_ps} {
+  write_db [file rootname $::env(OUTPUT)]_gate_failed.odb
+  error [format "global route: setup %.2f ps or hold %.2f ps beyond the gate of -%.1f ps; the detailed route does not start" \
+    $setup_ps $hold_ps $gate_ps]
+}
 write_db $::env(OUTPUT)
 
