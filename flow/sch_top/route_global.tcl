@@ -46,8 +46,11 @@ set_routing_layers -signal M2-$top_layer -clock M6-$top_layer
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$top_layer 0.20
+# Resistance-aware, as at the partition since P11: on P11's views the plain route left gnt_ready 36.4 ps
+# short at SS, from u_ring_node.core_up at x = 75 um through four repeaters on M2 to M5 (377 ps) to its
+# pin at x = 419 um on the north edge (record P11).
 pin_access
-global_route -congestion_iterations 50 \
+global_route -congestion_iterations 50 -resistance_aware \
   -congestion_report_file build/$level/reports/congestion.rpt
 
 # The top repairs once more on global-route parasitics, where the wires came out longer than in the
@@ -59,7 +62,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file build/$level/reports/congestion_hold.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file build/$level/reports/congestion_hold.rpt
 global_connect
 
 estimate_parasitics -global_routing
