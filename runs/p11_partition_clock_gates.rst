@@ -84,3 +84,70 @@ cut off after 3 h 36 min with one violation left::
 
 Wire by layer: M2 80,821 um, M3 164,703, M4 90,056, M5 60,603 (P9: 79,665, 168,773, 94,458, 61,498).
 The antenna check found no violation.
+
+ECO stage
+---------
+
+Extracted (SS, TT and FF) before any swap, the routed partition had setup +22.78 ps and hold -2.00
+ps; 13 endpoints were under the stage's 4 ps hold target. The stage swapped six launching flops from
+LVT to RVT and left one endpoint, ``u_projection.pending_time[16]`` SI (+3.36 ps), which starts at a
+port. Its fresh session read setup +22.78 ps and hold +3.36 ps after the swaps
+(``5_3_eco_apply.log``); the ECO session itself read -8,855.52 ps of setup, the in-session figure
+that T10 had already found not to stand (-1,543 ps there).
+
+Routed latency
+--------------
+
+``make latency-port`` on the final database, from the clock pin with an ideal edge there, each
+register's arrival midway between early and late:
+
+========  =========  ======================  ======================  ======================
+clock     registers  SS mean (first - last)  TT mean (first - last)  FF mean (first - last)
+========  =========  ======================  ======================  ======================
+core_clk  10,142     290.4 (274.0 - 304.9)   231.1 (217.6 - 245.4)   199.6 (185.8 - 214.6)
+port_clk  376        174.3 (171.1 - 177.1)   135.2 (132.9 - 137.6)   114.2 (112.4 - 116.6)
+ring_clk  169        167.4 (165.5 - 170.1)   134.3 (132.5 - 136.9)   116.7 (114.8 - 119.4)
+scan_clk  10,687     421.8 (405.2 - 436.0)   335.3 (321.8 - 349.7)   289.0 (275.2 - 304.0)
+========  =========  ======================  ======================  ======================
+
+P9's routed core_clk came 285.0 to 353.2 ps after the pin at SS (mean 329.2 ps). P11's comes 274.0 to
+304.9 ps, 30.9 ps from first to last, against the closure plan's "at most about 300 ps" and 50 ps:
+the spread is met, and the latest register is 4.9 ps past the 300 ps that the plan gives as "about".
+scan_clk passes through the gate that joins it with test_mode and has no latency target of its own;
+its spread, 30.8 ps, is within the 100 ps that its domain is allowed.
+
+Whole sign-off runs S11 and S12
+-------------------------------
+
+``make signoff-port`` on P11's final database, GDS and synthesized netlist (``signoff run
+signoff/sch_port.toml -j 6 --record``, then ``-j 8``). S11 (commit 04995b1, 47 minutes) passed 26
+checks and failed one item of ``clocks``::
+
+    FAIL  clocks       16 of 17 items passed, 962 s
+            fail pending/*: nothing fails under the pending row sch_port:clocks: remove the row
+
+The TT clock slew on the head table's slot leaves, which that row had carried since S7, is met on every
+pin (37.6 ps at worst against the limit of 60). The row was removed (commit 2590f00), and the whole run
+was made again as S12 (commit 2590f00, 44 minutes)::
+
+    SIGNOFF PASS sch_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+S12's figures (``runs/signoff.csv``, written by the run):
+
+====================  =========================================================================
+figure                S12
+====================  =========================================================================
+setup, func           +22.8 ps SS, +305.3 ps TT, +337.5 ps FF
+hold, func            +27.5 ps SS, +14.1 ps TT, +4.2 ps FF
+setup, shift          +1,024.9 ps SS, +1,307.6 ps TT, +1,445.5 ps FF
+hold, shift           +5.5 ps SS, +4.9 ps TT, +2.4 ps FF
+clock                 mean arrival core_clk 295.7 ps at SS, skew 30.8 ps, clock slew 37.6 ps
+cells                 74,247 placed, 10,581.6 um2 (63.3%); 394,115 um of wire; 0 router violations
+DRC, LVS              clean (the deck on 38 of the die's 190 windows; 12,586 markers in rules that
+                      stock blocks break too, not judged)
+power, IR drop        15.31 mW (clock 8.66 mW); 0.56% static drop
+mutants               26 of 30 (86.7%), 16 of 20 in control logic (80%)
+====================  =========================================================================
+
+The own cell-mix check on P11's final database (``make cell-mix``, the top's figure from T11's global
+route): SLVT 8,396 of 74,247 cells (11.31%), hold buffers 521.2 um2 of 10,581.6 (4.93%); CELL MIX PASS.

@@ -130,6 +130,16 @@ P10    sch_port    global       -5.39     -5.39         -50.70  none      not   
                    route                                FF                run    slot 58's gated leaf detoured on M2-M3;
                                                                                  detailed route cut off by the session
                                                                                  with 1 violation left
+P11    sch_port    global       +14.96    0             +4.18   none      not    SLVT clock gates (ICGx5) and test muxes;
+                   route                                SS TT             run    resistance-aware route; core_clk 274.0 to
+                                                        FF                       304.9 ps from the pin, routed
+P11    sch_port    detailed     +22.8     0             +2.4    none      clean  10,581.6 um2; clean in 8 iterations
+                   route, ECO,                          FF                (S12)  (1 h 25 min); 6 threshold swaps;
+                   S12                                  shift                    SIGNOFF PASS (S11 failed only on the
+                                                                                 stale pending row, removed)
+T11    sch_top     global       +1.23     0             +9.17   none      not    on P11's views; first route stopped by the
+                   route                                SS FF             run    gate at -36.41 ps (gnt_ready), then
+                                                                                 resistance-aware
 =====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the
@@ -137,6 +147,6 @@ first of the top, on the routed top of run T3; their figures are in runs/signoff
 electrical, routing and DRC only, on the routed partition of run P6 (record P6). Records: P5
 (partition clock tree, routing, ECO), H1 (hand-off views and the TT hold report), T1 and T2 (top clock trees and global route), T3 (the top
 routed, and S2), T4 (port rows, clock trunks and SRAM branches, on P7's clock-tree views), P7 (the partition's clock roots at its pins), T5 (the top on P7's routed views), T6 (T6 and T7: trunk repeaters and a repair on global-route parasitics at the top), P8 (split leaves, the threshold-swap ECO, and small clusters), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
-work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check and the list-cycle case), C2 (CI in parallel branches), C3 (the top placed on the floorplanned partition's abstract), T9 (T8 and T9: the top on P9's routed views, and S9), T10 (the top balanced to the partition's measured latency), P10 (the partition rebuilt, and its clock latency), in
+work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check and the list-cycle case), C2 (CI in parallel branches), C3 (the top placed on the floorplanned partition's abstract), T9 (T8 and T9: the top on P9's routed views, and S9), T10 (the top balanced to the partition's measured latency), P10 (the partition rebuilt, and its clock latency), P11 (SLVT clock gates, the resistance-aware route, S11 and S12), T11 (the top on P11's views), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.

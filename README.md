@@ -10,62 +10,47 @@ crossbar, the twelve SRAMs and the switch-time counter.
 ![Routed top with the routed partition in its eight outlines](doc/images/sch_top_routed.png)
 
 The picture is the routed top of run T9 with the routed partition of run P9 drawn into its eight
-outlines (`make picture`, commit c805e79). The partition alone is in
+outlines (`make picture`, commit c805e79). The partition alone, as routed in run P11, is in
 [doc/images/sch_port_routed.png](doc/images/sch_port_routed.png).
 
-The design is **not signed off**, and no routed layout stands at this commit. The build machine was
-replaced after run T10, which took the routed partition of run P9, the routed top of run T10 and every
-build folder with it; run P10 rebuilt the partition from the committed flow, which this session took through its global route
-(setup -5.39 ps, hold -50.70 ps at FF, from one head-table slot leaf routed round the table) into a
-detailed route that the end of the session cut off with one violation left (record P10). The figures
-below are those of the last layouts that were measured: the partition's whole sign-off run S8 (routed
-P9 after its ECO stage) said SIGNOFF OPEN, with one open check, the TT clock slew on 12 pins of one
-leaf net. The top's whole run S9 on T9 got through 24 checks before it was stopped in its DRC check:
-setup met at every corner, routing and LVS clean, and four open items: hold at TT and FF into the
-partitions' gate-list read and chain inputs (-72.9 ps at FF in func, -82.3 ps in shift), 16 pins over
-the slew limit, and TT clock slew on 4 pins.
+**The partition is signed off; the design is not.** Run P11 (record P11) rebuilt the partition with
+SLVT clock gates of drive 5 and SLVT test muxes in its tree stage, and a resistance-aware global route
+whose stage fails beyond -15 ps of setup or hold. Its core_clk registers now come 274.0 to 304.9 ps
+after the clock pin at SS (P9: 285.0 to 353.2 ps), the head table's clock leaves no longer run round
+the table, and its detailed route was clean in 1 h 25 min. Its whole sign-off run S12 says **SIGNOFF PASS**
+(27 checks; setup +22.8 ps and hold +2.4 ps at worst over both modes and SS, TT and FF; TT clock slew
+37.6 ps at worst against 60).
 
-Run T10 (record T10) found why T9's top was early against its partitions: it had been balanced to the
-partition Liberty view's clock-tree-path values (core_clk 240.6 ps at their midpoint), while the routed
-partition's registers come 285.0 to 353.2 ps after its pin (mean 329.2 ps, measured by `make
-latency-port`), and its trunks had taken M4 where they were estimated on M6. T10 balanced the top to
-the measured latency with its clock nets on M6 and M7: extracted, the eight core_clk partition pins came
-228.9 to 268.0 ps after the clock pin at SS (T9: 287.8 to 337.8 ps), and the partitions' registers
-about 48 ps after the top's on average (T9: 110 to 230 ps). Before any ECO swap, T10's extraction gave
-setup -10.55 ps and hold -29.87 ps at worst; its ECO stage left 98 endpoints under its hold target
-(worst -17.07 ps at FF). T10's layout was lost before its views, whole run (S10) and own checks were
-made. Since then the top's flow has a balance stage on the routed top's extraction (threshold swaps on
-the trunk buffers, which a probe on T10 found to take the pins from 39.1 to 5.7 ps apart with five
-swaps), ahead of its ECO stage, and the ECO stage takes its setup verdict in a fresh session (the ECO
-session on T10 ended with -1543 ps of setup that a fresh session of the same swaps does not give). Both
-are first run on the top built on P10's views; neither has run on a routed top yet.
+The top, run T11 on P11's views (record T11), went through its global route at setup +1.23 ps and
+hold +9.17 ps, after the gate had stopped a first route at -36.41 ps on the `gnt_ready` output; the
+route is resistance-aware at the top too now. @T11@ The top's own core_clk tree is deep (nine BUFx12
+LVT levels behind an AO21x1 RVT test mux and two balance buffers): on the estimate its latest
+register is clocked 615.7 ps after the clock pin, over the 600 ps insertion limit, which the flat
+clock check has not yet measured.
+
+Before P11: the partition's whole run S8 (routed P9 after its ECO stage) said SIGNOFF OPEN on the TT
+clock slew of one detoured slot leaf, which S11 and S12 no longer show. The top's whole run S9 on T9
+got through 24 checks before it was stopped in its DRC check: setup met at every corner, routing and
+LVS clean, and four open items: hold at TT and FF into the partitions' gate-list read and chain
+inputs (-72.9 ps at FF in func, -82.3 ps in shift), 16 pins over the slew limit, and TT clock slew on
+4 pins. Run T10 traced the top's hold to a balance against the partition's Liberty view rather than
+its measured latency, which `make latency-port` now gives; its layout was lost with the build machine
+before its whole run. Since then the top's flow has a balance stage on the routed top's extraction
+and an ECO stage whose setup verdict comes from a fresh session; neither has run on a routed top.
 
 Earlier: the first whole runs, S1 on the partition of run P5 and S2 on the top of run T3, said SIGNOFF
 FAIL. Run P7 put each clock's test mux beside its clock pin, and the top's runs T4 to T7 added a buffer
-on every south port, trunk repeaters, and a repair on global-route parasitics.
-
-The build machine was replaced after T7, so every build folder was lost, and runs P8 and P9 rebuilt
-the partition from the committed sources with the fixes for S4's two misses. Splitting wide clock
-leaves after the tree was built unbalanced the gated subtrees (P8), so the leaves are now kept small
-by the tree builder itself (559 clusters against 285). That tree's global route led the head table's
-clock nets round it, because M4 and M5 were nearly full there (hold -113 ps before any repair), so P9
-gives the router 0.10 in place of 0.20 on those layers. P9's partition routed clean and went through
-the ECO stage, which swaps threshold voltage in place on the extracted database. Its last hold miss
-(-0.95 ps at FF on one scan hop, S6) had no data cell left to slow, so the ECO stage now also moves
-clock edges: the launching leaf buffer slower and the capturing flop faster, each swap kept only if
-every pin it retimes stays at the targets (90 swaps, 11 of them on clock edges). The partition's whole
-sign-off run S8 on it says SIGNOFF OPEN: 26 checks pass, hold is met in both modes at every corner
-(+2.0 ps at worst), setup +7.9 ps at SS, and the one open check is the TT clock slew limit on 12 of
-10,687 clock pins (73.9 ps against 60), all loads of one slot leaf net of the head table whose route
-was detoured. T9 built the top on P9's final views with the flow of commit 368f044. S1 and S2 come from the flow of
-commit bc250ff, S4 from the flow of commit 7747687, P9 and S6 from commit f8707e1, S8 from commit
-368f044; the RTL is frozen at commit 56e7283.
+on every south port, trunk repeaters, and a repair on global-route parasitics. The build machine was
+replaced twice, after T7 and after T10, and every build folder went with it; `make` rebuilds every
+result from the committed files. P11 and S11 come from the flow of commit 6d43fec, T11 from commit
+2590f00 with the top's resistance-aware route of the commit after it; the RTL is frozen at commit
+56e7283.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the RTL of commit 56e7283; the records are in
 [runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S4 a partial one
-(every layout check) on the partition of run P7, S8 the partition's whole run on the layout of run P9 after its ECO stage, S2 the top's whole run (layout of run T3, on the
+(every layout check) on the partition of run P7, S8 the partition's whole run on the layout of run P9 after its ECO stage, S12 its whole run on P11 after its ECO stage (SIGNOFF PASS, commit 2590f00), S2 the top's whole run (layout of run T3, on the
 views of P5), S9 the top's run on T9 that was stopped before its DRC check (its figures are the checks'
 lines before the stop); "flat" figures come from the project's own checks on the S1 and S2 layouts
 together, and have not been measured on T9.
@@ -73,8 +58,8 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +7.9 ps at SS in func, +966.9 ps in shift (P9 after its ECO stage); top: met at SS, TT and FF in both modes (T9); flat: -129.4 ps at SS in func on 448 request-intake endpoints (T9 on P9, open; T3: -168.1 ps) | S8, S9, own check flat_timing (T9) |
-| hold at SS, TT and FF in both modes | met | partition: met, +4.0 ps in func and +2.0 ps in shift at FF, at worst (P9 with clock-edge swaps); top: met at SS in func; -31.4 ps at TT and -72.9 ps at FF in func into the partitions' gate-list read pins, -19.5 / -56.0 / -82.3 ps at SS / TT / FF in shift into their chain inputs (T9, open) | S8, S9 |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +22.8 ps at SS in func, +1,024.9 ps in shift (P11 after its ECO stage); top: met at SS, TT and FF in both modes (T9); flat: -129.4 ps at SS in func on 448 request-intake endpoints (T9 on P9, open; T3: -168.1 ps) | S12, S9, own check flat_timing (T9) |
+| hold at SS, TT and FF in both modes | met | partition: met, +4.2 ps in func and +2.4 ps in shift at FF, at worst (P11 after its ECO stage); top: met at SS in func; -31.4 ps at TT and -72.9 ps at FF in func into the partitions' gate-list read pins, -19.5 / -56.0 / -82.3 ps at SS / TT / FF in shift into their chain inputs (T9, open) | S12, S9 |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
@@ -82,14 +67,14 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | S2 |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles | make xcheck |
 | scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the routed top | make scan-sim-port, scan-sim-top (T3) |
-| DRC | no class beyond a stock block's | partition: none (P6, P7, P9); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open); not reached on T9 (S9 stopped) | S3, S4, S8, S2 |
-| LVS | clean | partition clean (P5, P7, P9), top clean (T3, T9) | S1, S4, S8, S2, S9 |
-| routing, grid, placement | clean | partition clean (P7, P9); top clean (T9; T3 had 80 M5 spacing violations at P5's partition pins) | S4, S8, S9 |
-| insertion delay | at most 600 ps per domain | partition from its pin at SS, routed P7 view: core_clk 193 to 286 ps, ring_clk 134 to 143 ps, port_clk 172 to 199 ps; flat at SS on T9: core_clk 756 ps, ring_clk 597 ps, port_clk 236 ps (open; T3: 741 and 690 ps); T4 at global route, on P7's clock-tree views: core_clk 689 ps, ring_clk 546 ps (estimate, open) | P7 views, own check clock_report on T9 and T3, T4 record |
-| skew | at most 100 ps | flat at SS on T9: core_clk 340 ps, ring_clk 237 ps, port_clk 13.2 ps (open; T3: 247 and 225 ps); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition clock slew at TT over 60 ps on 12 pins, at most 73.9 ps (P9, open; P7 had 23 at up to 111.7 ps); top clock slew at TT 82.9 ps on 4 pins (T9, open) | own check clock_report on T9 and T3, T4 record, S8, S9 |
-| hold buffers | under 8% of cell area per level | partition 5.74% (P9, 613.2 of 10,673.5 um2); top 5.52% (T9, 296.0 of 5,365.9 um2; T3 had 11.34%) | own check cell_mix on P9 and T9 (commit c805e79) |
-| SLVT share | at most 25% of cells | partition 11.04% (P9), top 6.39% (T9) | own check cell_mix on P9, T9 |
-| static IR drop | at most 3% per rail (1% inside the partition) | partition 0.59% (P9), top 0.95% (T3) | S8, S2 |
+| DRC | no class beyond a stock block's | partition: none (P6, P7, P9, P11); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open); not reached on T9 (S9 stopped) | S3, S4, S8, S12, S2 |
+| LVS | clean | partition clean (P5, P7, P9, P11), top clean (T3, T9) | S1, S4, S8, S12, S2, S9 |
+| routing, grid, placement | clean | partition clean (P7, P9, P11); top clean (T9; T3 had 80 M5 spacing violations at P5's partition pins) | S4, S8, S12, S9 |
+| insertion delay | at most 600 ps per domain | partition from its pin to its registers at SS, routed P11 (make latency-port): core_clk 274.0 to 304.9 ps, ring_clk 165.5 to 170.1 ps, port_clk 171.1 to 177.1 ps; T11 at global route: the top's latest core_clk register 615.7 ps after the pin (estimate, open); flat at SS on T9: core_clk 756 ps, ring_clk 597 ps, port_clk 236 ps (open; T3: 741 and 690 ps); T4 at global route, on P7's clock-tree views: core_clk 689 ps, ring_clk 546 ps (estimate, open) | P11 and T11 records, own check clock_report on T9 and T3, T4 record |
+| skew | at most 100 ps | flat at SS on T9: core_clk 340 ps, ring_clk 237 ps, port_clk 13.2 ps (open; T3: 247 and 225 ps); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition: core_clk registers 30.9 ps apart at SS, clock slew met at TT, 37.6 ps at worst (P11; P9 had 73.9 ps on 12 pins); top clock slew at TT 82.9 ps on 4 pins (T9, open) | own check clock_report on T9 and T3, T4 record, S12, S9 |
+| hold buffers | under 8% of cell area per level | partition 4.93% (P11, 521.2 of 10,581.6 um2); top 5.52% (T9, 296.0 of 5,365.9 um2; T3 had 11.34%) | own check cell_mix on P11 and T9 |
+| SLVT share | at most 25% of cells | partition 11.31% (P11), top 6.39% (T9) | own check cell_mix on P11, T9 |
+| static IR drop | at most 3% per rail (1% inside the partition) | partition 0.56% (P11), top 0.95% (T3) | S12, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
 | cells per partition (estimate) | about 26,000 | 67,338 synthesized | S1 |
@@ -136,17 +121,21 @@ from these views.
 
 Closed: the specification and interface, the reference model, the full RTL of both levels (frozen),
 the self-checking testbench with twelve runs, coverage above 90% and the mutant bars at both levels,
-the four-state simulation, scan shift through every chain at both routed levels, both levels routed
-with their GDS (P9 and T9; their layouts went with the build machine, and make rebuilds them), the hand-off views of both levels (`make handoff`, record H1), `make signoff`, the
-project's own checks, and CI with its steps in parallel branches.
+the four-state simulation, scan shift through every chain at both routed levels (P9 and T3), the
+partition signed off (S12 on P11: SIGNOFF PASS), the hand-off views of both levels (`make handoff`,
+record H1), `make signoff`, the project's own checks, and CI with its steps in parallel branches.
 
 Open, with the items in `signoff/pending`:
 
-- Partition: the TT clock slew limit on 12 clock pins (73.9 ps against 60), all loads of one head
-  table slot leaf net whose route runs on M2 and M3 round the head table's data wiring (S8 on P9).
-  Its driver is already the fastest threshold, so the ECO stage cannot help it; the route has to
-  change.
-- Top (T9 on P9's views, S9 stopped before DRC): hold at TT and FF into the partitions' gate-list read
+- The partition's routed layout of P11 stands in the build folder of this session only; `make
+  gds-port views-port` rebuilds it from the committed files (about 2 h 45 min on 12 to 14 threads).
+  Its clock latency, 274.0 to 304.9 ps from the pin at SS, is 4.9 ps past the "about 300 ps" of the
+  closure plan at its latest register (record P11).
+- Top on P11's views (T11): routed at the end of this session (see the T11 record for how far it
+  got); its balance and ECO stages, views, whole run and the flat own checks are still to be made.
+  On its global-route estimate, the top's own core_clk tree clocks its latest register 615.7 ps
+  after the pin, over the 600 ps limit, since the top's registers are delayed to meet the partitions'.
+- Earlier top (T9 on P9's views, S9 stopped before DRC): hold at TT and FF into the partitions' gate-list read
   pins and chain inputs (-72.9 ps in func and -82.3 ps in shift at FF), 16 pins over the slew limit
   at SS (long request nets to partition 0), and TT clock slew on 4 pins of one leaf that spans 140 um.
   T10 traced most of it to the balance against the partition's view and to trunks on M4 (record
@@ -159,15 +148,12 @@ Open, with the items in `signoff/pending`:
   -129.4 ps on 448 request-intake endpoints, hold -76.0 ps on 74 grant outputs. The other flat
   modes and corners and the TT hold report have not been run on T9 (the flat run was stopped when six sessions side by side ran the machine out of
   memory). The top's hold-buffer area is 5.52% on T9
-  (T3 had 11.34%). Inside the partition, core_clk's registers come 285.0 to 353.2 ps after its pin
-  at SS (P9), more than the 300 ps and 50 ps of spread that the closure plan sets for the partition, so
-  with T10's pins (up to 268.0 ps) its latest registers sit about 621 ps after the chip's clock pin,
-  over the 600 ps limit; the partition's tree needs rebuilding for it. On P10's tree about 105 ps of it
-  is delay buffers that the tree builder puts before the ungated registers to meet the gated subtrees,
-  and the tree builder's derate option does not move them (record P10).
+  (T3 had 11.34%). Inside the partition, P11's stronger SLVT clock gates cut the tree builder's delay
+  buffers from 41 to 24 and brought core_clk's registers to 274.0 to 304.9 ps after the pin at SS
+  (P9: 285.0 to 353.2 ps); flat insertion and skew have not been measured on a top built on P11.
 - `make signoff` from a fresh clone rebuilds everything, about nine hours of runs (the partition's
-  detailed route alone took 2 h 38 min), more than one session; it has not been run whole. Run P10
-  is its partition half, made stage by stage with make.
+  detailed route took 2 h 38 min on P9 and 1 h 25 min on P11), more than one session; it has not
+  been run whole. Run P11 is its partition half, made stage by stage with make.
 - CI places the top on the
   floorplanned partition's abstract beside the partition's placement (run C3); the whole `.ci/run`
   from a fresh clone of commit 7f87e01 passed in 2,287 s (38 minutes) on a machine that was running
