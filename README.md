@@ -9,8 +9,8 @@ crossbar, the twelve SRAMs and the switch-time counter.
 
 ![Routed top with the routed partition in its eight outlines](doc/images/sch_top_routed.png)
 
-The picture is the routed top of run T9 with the routed partition of run P9 drawn into its eight
-outlines (`make picture`, commit c805e79). The partition alone, as routed in run P11, is in
+The picture is the routed top of run T11 with the routed partition of run P11 drawn into its eight
+outlines (`make doc/images/sch_top_routed.png`, commit 2590f00's flow). The partition alone is in
 [doc/images/sch_port_routed.png](doc/images/sch_port_routed.png).
 
 **The partition is signed off; the design is not.** Run P11 (record P11) rebuilt the partition with
@@ -22,11 +22,17 @@ the table, and its detailed route was clean in 1 h 25 min. Its whole sign-off ru
 37.6 ps at worst against 60).
 
 The top, run T11 on P11's views (record T11), went through its global route at setup +1.23 ps and
-hold +9.17 ps, after the gate had stopped a first route at -36.41 ps on the `gnt_ready` output; the
-route is resistance-aware at the top too now. @T11@ The top's own core_clk tree is deep (nine BUFx12
-LVT levels behind an AO21x1 RVT test mux and two balance buffers): on the estimate its latest
-register is clocked 615.7 ps after the clock pin, over the 600 ps insertion limit, which the flat
-clock check has not yet measured.
+hold +9.17 ps, after the gate had stopped a first route at -36.41 ps on the `gnt_ready` output (the
+route is resistance-aware at the top too now), and routed clean in 45 minutes. Its balance stage on
+the extraction brought the eight core_clk partition pins within 4.0 ps; its ECO stage left setup
++45.28 ps and hold **-12.23 ps** at worst over SS, TT and FF, on 63 partition inputs, nearly all the
+`time_now` bus, which needs delay cells that the threshold-swap ECO cannot give. T11 has had no whole
+sign-off run. Flat at SS with the partition in its eight places (own checks, on the views' netlists
+and SPEF): timing in func is met (setup +22.8 ps, hold +19.6 ps; T9 had -129.4 and -76.0 ps);
+core_clk reaches its sinks 447.6 to 606.9 ps after the pin, 6.9 ps over the 600 ps limit at one
+intake register of the top, with 159.3 ps of skew from the SRAMs' early branch to it (the partitions'
+registers 544.6 to 583.0 ps); ring_clk 393.5 to 466.8 ps (73.3 ps of skew) and every port_clk (7.2 ps)
+meet their limits; scan_clk 590.3 to 749.6 ps.
 
 Before P11: the partition's whole run S8 (routed P9 after its ECO stage) said SIGNOFF OPEN on the TT
 clock slew of one detoured slot leaf, which S11 and S12 no longer show. The top's whole run S9 on T9
@@ -58,7 +64,7 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +22.8 ps at SS in func, +1,024.9 ps in shift (P11 after its ECO stage); top: met at SS, TT and FF in both modes (T9); flat: -129.4 ps at SS in func on 448 request-intake endpoints (T9 on P9, open; T3: -168.1 ps) | S12, S9, own check flat_timing (T9) |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +22.8 ps at SS in func, +1,024.9 ps in shift (P11 after its ECO stage); flat at SS in func on T11: +22.8 ps, met; top: met at SS, TT and FF in both modes (T9); flat: -129.4 ps at SS in func on 448 request-intake endpoints (T9 on P9, open; T3: -168.1 ps) | S12, S9, own check flat_timing (T11 views, T9) |
 | hold at SS, TT and FF in both modes | met | partition: met, +4.2 ps in func and +2.4 ps in shift at FF, at worst (P11 after its ECO stage); top: met at SS in func; -31.4 ps at TT and -72.9 ps at FF in func into the partitions' gate-list read pins, -19.5 / -56.0 / -82.3 ps at SS / TT / FF in shift into their chain inputs (T9, open) | S12, S9 |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
@@ -70,8 +76,8 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | DRC | no class beyond a stock block's | partition: none (P6, P7, P9, P11); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open); not reached on T9 (S9 stopped) | S3, S4, S8, S12, S2 |
 | LVS | clean | partition clean (P5, P7, P9, P11), top clean (T3, T9) | S1, S4, S8, S12, S2, S9 |
 | routing, grid, placement | clean | partition clean (P7, P9, P11); top clean (T9; T3 had 80 M5 spacing violations at P5's partition pins) | S4, S8, S12, S9 |
-| insertion delay | at most 600 ps per domain | partition from its pin to its registers at SS, routed P11 (make latency-port): core_clk 274.0 to 304.9 ps, ring_clk 165.5 to 170.1 ps, port_clk 171.1 to 177.1 ps; T11 at global route: the top's latest core_clk register 615.7 ps after the pin (estimate, open); flat at SS on T9: core_clk 756 ps, ring_clk 597 ps, port_clk 236 ps (open; T3: 741 and 690 ps); T4 at global route, on P7's clock-tree views: core_clk 689 ps, ring_clk 546 ps (estimate, open) | P11 and T11 records, own check clock_report on T9 and T3, T4 record |
-| skew | at most 100 ps | flat at SS on T9: core_clk 340 ps, ring_clk 237 ps, port_clk 13.2 ps (open; T3: 247 and 225 ps); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition: core_clk registers 30.9 ps apart at SS, clock slew met at TT, 37.6 ps at worst (P11; P9 had 73.9 ps on 12 pins); top clock slew at TT 82.9 ps on 4 pins (T9, open) | own check clock_report on T9 and T3, T4 record, S12, S9 |
+| insertion delay | at most 600 ps per domain | partition from its pin to its registers at SS, routed P11 (make latency-port): core_clk 274.0 to 304.9 ps, ring_clk 165.5 to 170.1 ps, port_clk 171.1 to 177.1 ps; flat at SS on T11: core_clk 606.9 ps (open), ring_clk 466.8 ps, port_clk 202.2 ps, scan_clk 749.6 ps; on T9: core_clk 756 ps, ring_clk 597 ps, port_clk 236 ps (open; T3: 741 and 690 ps); T4 at global route, on P7's clock-tree views: core_clk 689 ps, ring_clk 546 ps (estimate, open) | P11 and T11 records, own check clock_report on T11 (views), T9 and T3, T4 record |
+| skew | at most 100 ps | flat at SS on T11: core_clk 159.3 ps from the SRAMs' early branch (open), ring_clk 73.3 ps, port_clk 7.2 ps; on T9: core_clk 340 ps, ring_clk 237 ps, port_clk 13.2 ps (open; T3: 247 and 225 ps); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition: core_clk registers 30.9 ps apart at SS, clock slew met at TT, 37.6 ps at worst (P11; P9 had 73.9 ps on 12 pins); top clock slew at TT 82.9 ps on 4 pins (T9, open) | own check clock_report on T11 (views), T9 and T3, T4 record, S12, S9 |
 | hold buffers | under 8% of cell area per level | partition 4.93% (P11, 521.2 of 10,581.6 um2); top 5.52% (T9, 296.0 of 5,365.9 um2; T3 had 11.34%) | own check cell_mix on P11 and T9 |
 | SLVT share | at most 25% of cells | partition 11.31% (P11), top 6.39% (T9) | own check cell_mix on P11, T9 |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.56% (P11), top 0.95% (T3) | S12, S2 |
@@ -131,10 +137,12 @@ Open, with the items in `signoff/pending`:
   gds-port views-port` rebuilds it from the committed files (about 2 h 45 min on 12 to 14 threads).
   Its clock latency, 274.0 to 304.9 ps from the pin at SS, is 4.9 ps past the "about 300 ps" of the
   closure plan at its latest register (record P11).
-- Top on P11's views (T11): routed at the end of this session (see the T11 record for how far it
-  got); its balance and ECO stages, views, whole run and the flat own checks are still to be made.
-  On its global-route estimate, the top's own core_clk tree clocks its latest register 615.7 ps
-  after the pin, over the 600 ps limit, since the top's registers are delayed to meet the partitions'.
+- Top on P11's views (T11, routed, after its balance and ECO stages): hold -12.23 ps at worst on 63
+  partition inputs, nearly all `time_now`, which needs delay cells on the routed top (the ECO stage
+  swaps thresholds only); no whole sign-off run yet. Flat at SS: core_clk insertion 606.9 ps (limit
+  600) and skew 159.3 ps (limit 100, counted from the SRAMs' early branch), scan_clk 749.6 ps; flat
+  timing in func at SS met; the other flat runs and the TT hold report not run on T11. The T11 layout
+  stands in this session's build folder only.
 - Earlier top (T9 on P9's views, S9 stopped before DRC): hold at TT and FF into the partitions' gate-list read
   pins and chain inputs (-72.9 ps in func and -82.3 ps in shift at FF), 16 pins over the slew limit
   at SS (long request nets to partition 0), and TT clock slew on 4 pins of one leaf that spans 140 um.
