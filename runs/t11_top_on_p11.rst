@@ -127,5 +127,26 @@ within 100 ps of the latest register.
 Flat timing, func, SS: every group met; setup +22.8 ps (inside a partition,
 ``u_port_4/u_projection.proj_p[30]``), +426.5 ps top to partition, +665.4 ps partition to top; hold
 +19.6 ps (inside the top), +78.8 ps top to partition, +141.7 ps partition to top. T9 had -129.4 ps of
-setup on 448 request-intake endpoints and -76.0 ps of hold on grant outputs here. Hold at FF, where the
-ECO stage left the partitions' ``time_now`` inputs at -12.23 ps on the extraction, was not run flat.
+setup on 448 request-intake endpoints and -76.0 ps of hold on grant outputs here.
+
+The other five runs of flat timing, made after the first three on the same inputs (3 threads each,
+side by side):
+
+=====  ======  ============================  ============================================================
+mode   corner  setup, every endpoint         hold, every endpoint
+=====  ======  ============================  ============================================================
+func   TT      +63.5 ps                      +0.9 ps (FLAT TIMING PASS)
+func   FF      +81.2 ps                      -55.3 ps on 775 endpoints, 719 of them top to partition,
+                                             worst ``u_port_4/u_request_input.request_deadline[13]`` D
+shift  SS      +1,725.3 ps                   +9.0 ps (FLAT TIMING PASS)
+shift  TT      +2,684.3 ps                   -25.1 ps on 209, worst ``u_port_5/time_value[32]`` D
+shift  FF      +3,221.4 ps                   -83.2 ps on 1,028, worst ``u_port_5/time_value[32]`` D
+=====  ======  ============================  ============================================================
+
+Flat, hold from the top into the partitions fails at FF in both modes and at TT in shift, by far more
+than the ECO stage's hierarchical reading on the partition's FF view (-12.23 ps). The top is balanced
+to the partitions at SS only; at FF the partition's registers come 199.6 ps after its pin against 290.4
+at SS, a smaller share than the trunk and the top's own tree keep, so the partitions' registers come
+late against the top's at FF. Why the view reads 43 ps better than flat at FF was not traced in this
+session. Next: balance and repair hold flat at FF (or on views that agree with flat timing there),
+with delay cells on the top's buses into the partitions.

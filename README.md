@@ -27,8 +27,11 @@ route is resistance-aware at the top too now), and routed clean in 45 minutes. I
 the extraction brought the eight core_clk partition pins within 4.0 ps; its ECO stage left setup
 +45.28 ps and hold **-12.23 ps** at worst over SS, TT and FF, on 63 partition inputs, nearly all the
 `time_now` bus, which needs delay cells that the threshold-swap ECO cannot give. T11 has had no whole
-sign-off run. Flat at SS with the partition in its eight places (own checks, on the views' netlists
-and SPEF): timing in func is met (setup +22.8 ps, hold +19.6 ps; T9 had -129.4 and -76.0 ps);
+sign-off run. Flat with the partition in its eight places (own checks, on the views' netlists and
+SPEF): timing is met in func at SS (setup +22.8 ps, hold +19.6 ps; T9 had -129.4 and -76.0 ps) and
+TT, and in shift at SS, while hold from the top into the partitions fails at FF (-55.3 ps in func on
+775 endpoints, -83.2 ps in shift) and at TT in shift (-25.1 ps), since the top is balanced to the
+partitions at SS only;
 core_clk reaches its sinks 447.6 to 606.9 ps after the pin, 6.9 ps over the 600 ps limit at one
 intake register of the top, with 159.3 ps of skew from the SRAMs' early branch to it (the partitions'
 registers 544.6 to 583.0 ps); ring_clk 393.5 to 466.8 ps (73.3 ps of skew) and every port_clk (7.2 ps)
@@ -65,7 +68,7 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | target | specification | result | run |
 |---|---|---|---|
 | core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +22.8 ps at SS in func, +1,024.9 ps in shift (P11 after its ECO stage); flat at SS in func on T11: +22.8 ps, met; top: met at SS, TT and FF in both modes (T9); flat: -129.4 ps at SS in func on 448 request-intake endpoints (T9 on P9, open; T3: -168.1 ps) | S12, S9, own check flat_timing (T11 views, T9) |
-| hold at SS, TT and FF in both modes | met | partition: met, +4.2 ps in func and +2.4 ps in shift at FF, at worst (P11 after its ECO stage); top: met at SS in func; -31.4 ps at TT and -72.9 ps at FF in func into the partitions' gate-list read pins, -19.5 / -56.0 / -82.3 ps at SS / TT / FF in shift into their chain inputs (T9, open) | S12, S9 |
+| hold at SS, TT and FF in both modes | met | partition: met, +4.2 ps in func and +2.4 ps in shift at FF, at worst (P11 after its ECO stage); T11: -12.23 ps on its ECO stage's extraction, flat -55.3 ps at FF in func and -83.2 ps in shift, top to partition (open); top: met at SS in func; -31.4 ps at TT and -72.9 ps at FF in func into the partitions' gate-list read pins, -19.5 / -56.0 / -82.3 ps at SS / TT / FF in shift into their chain inputs (T9, open) | S12, S9 |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
@@ -141,8 +144,9 @@ Open, with the items in `signoff/pending`:
   partition inputs, nearly all `time_now`, which needs delay cells on the routed top (the ECO stage
   swaps thresholds only); no whole sign-off run yet. Flat at SS: core_clk insertion 606.9 ps (limit
   600) and skew 159.3 ps (limit 100, counted from the SRAMs' early branch), scan_clk 749.6 ps; flat
-  timing in func at SS met; the other flat runs and the TT hold report not run on T11. The T11 layout
-  stands in this session's build folder only.
+  timing met in func at SS and TT and in shift at SS, hold missed at FF in both modes (-55.3 and
+  -83.2 ps) and at TT in shift (-25.1 ps), top to partition; the TT hold report not run on T11. The
+  T11 layout stands in this session's build folder only.
 - Earlier top (T9 on P9's views, S9 stopped before DRC): hold at TT and FF into the partitions' gate-list read
   pins and chain inputs (-72.9 ps in func and -82.3 ps in shift at FF), 16 pins over the slew limit
   at SS (long request nets to partition 0), and TT clock slew on 4 pins of one leaf that spans 140 um.
