@@ -3,7 +3,7 @@ T11: the top on P11's views
 
 T11 builds the top with ``make grt-top`` and ``make route-top`` on the views and measured latency of
 the routed partition P11 (after its ECO stage), with the top's flow of commit 2590f00 and, from the
-second global route on, the resistance-aware global route of the commit after it. Floorplan to global
+second global route on, the resistance-aware global route of commit 89932b0. Floorplan to global
 route took 27 minutes on 8 threads (21:04 to 21:31).
 
 Clock tree

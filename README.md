@@ -52,7 +52,7 @@ FAIL. Run P7 put each clock's test mux beside its clock pin, and the top's runs 
 on every south port, trunk repeaters, and a repair on global-route parasitics. The build machine was
 replaced twice, after T7 and after T10, and every build folder went with it; `make` rebuilds every
 result from the committed files. P11 and S11 come from the flow of commit 6d43fec, T11 from commit
-2590f00 with the top's resistance-aware route of the commit after it; the RTL is frozen at commit
+2590f00 with the top's resistance-aware route of commit 89932b0; the RTL is frozen at commit
 56e7283.
 
 ## Targets and results
