@@ -150,3 +150,20 @@ at SS, a smaller share than the trunk and the top's own tree keep, so the partit
 late against the top's at FF. Why the view reads 43 ps better than flat at FF was not traced in this
 session. Next: balance and repair hold flat at FF (or on views that agree with flat timing there),
 with delay cells on the top's buses into the partitions.
+
+TT hold report
+--------------
+
+``make hold-report`` with the views' netlists and TT SPEF of P11 and T11 in place of a sign-off run's
+(``HOLD REPORT FAIL``)::
+
+    level     hold buffers     area um2  cell area um2  share %
+    sch_port          7150        521.2        10581.6     4.93
+    sch_top           1968        200.9         5289.7     3.80
+    HOLD REPORT FAIL
+      sch_port: hold -25.1 ps in shift mode at u_port_5/time_value[32]$_DFF_P_/D, 195 endpoints below zero
+      sch_top: hold -12.4 ps in shift mode at gnt_data[39], 14 endpoints below zero
+
+In func at TT hold is met at both levels (+0.9 ps at the top's ``gnt_data[39]``). The shift misses are
+the top-to-partition paths of the flat timing above and the top's grant outputs; the hold-buffer shares
+are within the 8% bar at both levels.

@@ -81,7 +81,7 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | routing, grid, placement | clean | partition clean (P7, P9, P11); top clean (T9; T3 had 80 M5 spacing violations at P5's partition pins) | S4, S8, S12, S9 |
 | insertion delay | at most 600 ps per domain | partition from its pin to its registers at SS, routed P11 (make latency-port): core_clk 274.0 to 304.9 ps, ring_clk 165.5 to 170.1 ps, port_clk 171.1 to 177.1 ps; flat at SS on T11: core_clk 606.9 ps (open), ring_clk 466.8 ps, port_clk 202.2 ps, scan_clk 749.6 ps; on T9: core_clk 756 ps, ring_clk 597 ps, port_clk 236 ps (open; T3: 741 and 690 ps); T4 at global route, on P7's clock-tree views: core_clk 689 ps, ring_clk 546 ps (estimate, open) | P11 and T11 records, own check clock_report on T11 (views), T9 and T3, T4 record |
 | skew | at most 100 ps | flat at SS on T11: core_clk 159.3 ps from the SRAMs' early branch (open), ring_clk 73.3 ps, port_clk 7.2 ps; on T9: core_clk 340 ps, ring_clk 237 ps, port_clk 13.2 ps (open; T3: 247 and 225 ps); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition: core_clk registers 30.9 ps apart at SS, clock slew met at TT, 37.6 ps at worst (P11; P9 had 73.9 ps on 12 pins); top clock slew at TT 82.9 ps on 4 pins (T9, open) | own check clock_report on T11 (views), T9 and T3, T4 record, S12, S9 |
-| hold buffers | under 8% of cell area per level | partition 4.93% (P11, 521.2 of 10,581.6 um2); top 5.52% (T9, 296.0 of 5,365.9 um2; T3 had 11.34%) | own check cell_mix on P11 and T9 |
+| hold buffers | under 8% of cell area per level | partition 4.93% (P11, 521.2 of 10,581.6 um2); top 3.80% (T11, 200.9 of 5,289.7 um2); TT hold report on P11 and T11: FAIL, hold missed in shift (-25.1 ps into the partitions, -12.4 ps at the top's grant outputs), met in func; top 5.52% (T9, 296.0 of 5,365.9 um2; T3 had 11.34%) | own checks cell_mix on P11 and T9, hold_report on P11 and T11 (views) |
 | SLVT share | at most 25% of cells | partition 11.31% (P11), top 6.39% (T9) | own check cell_mix on P11, T9 |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.56% (P11), top 0.95% (T3) | S12, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
@@ -145,7 +145,7 @@ Open, with the items in `signoff/pending`:
   swaps thresholds only); no whole sign-off run yet. Flat at SS: core_clk insertion 606.9 ps (limit
   600) and skew 159.3 ps (limit 100, counted from the SRAMs' early branch), scan_clk 749.6 ps; flat
   timing met in func at SS and TT and in shift at SS, hold missed at FF in both modes (-55.3 and
-  -83.2 ps) and at TT in shift (-25.1 ps), top to partition; the TT hold report not run on T11. The
+  -83.2 ps) and at TT in shift (-25.1 ps), top to partition; the TT hold report fails in shift. The
   T11 layout stands in this session's build folder only.
 - Earlier top (T9 on P9's views, S9 stopped before DRC): hold at TT and FF into the partitions' gate-list read
   pins and chain inputs (-72.9 ps in func and -82.3 ps in shift at FF), 16 pins over the slew limit
