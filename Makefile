@@ -181,7 +181,8 @@ grt_script_port = flow/route_global.tcl
 grt_script_top = flow/sch_top/route_global.tcl
 cts_inputs_port = build/sch_port/place.odb $(PORT_SDC) $(common_tcl) $(cts_script_port)
 cts_inputs_top = build/sch_top/place.odb $(TOP_SDC) $(common_tcl) $(cts_script_top) \
-  $(PORT_VIEWS)/sch_port_ss.lib $(PORT_VIEWS)/sch_port_ff.lib build/sch_port/views/sch_port_ss.latency
+  $(PORT_VIEWS)/sch_port_ss.lib $(PORT_VIEWS)/sch_port_ff.lib build/sch_port/views/sch_port_ss.latency \
+  build/sch_port/views/sch_port_ff.latency
 
 cts-port: place-port
 cts-top: place-top latency-port

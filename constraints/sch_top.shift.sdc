@@ -34,6 +34,15 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x34]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
+# partition view
+# The timing model drops the derates of the partition's internal clock and data paths, so its hold
+# checks take them here. At FF on T11 this brought u_port_4's core_clk inputs to within -12 to +4 ps of
+# the flat netlist's reading, from 9 to 62 ps optimistic. Flat, no such cell exists.
+set partition_views [get_lib_cells -quiet */sch_port]
+if {[llength $partition_views]} {
+  set_timing_derate -early -cell_check 1.08 $partition_views
+}
+
 # test pins
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 4500 [get_ports {scan_en scan_in*}]

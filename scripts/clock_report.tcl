@@ -94,7 +94,8 @@ foreach domain [lsort -unique [concat $domains [dict keys $sinks]]] {
   puts [format "%-18s %7d %6d %10.1f %10.1f %8.1f  %s" $domain $count $memories [lindex $first 0] \
           [lindex $last 0] $skew [lindex $last 1]]
   puts "figure clock $domain $count [format %.1f [lindex $first 0]] [format %.1f [lindex $last 0]] [format %.1f $skew]"
-  if {[lindex $last 0] > $insertion_limit} {
+  # the requirements limit the insertion of the functional clocks only, not of scan_clk
+  if {$domain ne "scan_clk" && [lindex $last 0] > $insertion_limit} {
     lappend failures "$domain: insertion [format %.1f [lindex $last 0]] ps at [lindex $last 1], limit $insertion_limit"
   }
   if {$skew > $skew_limit} {

@@ -35,23 +35,40 @@ foreach clock $partition_clocks {
 set clock_layer M6
 # The top's clock muxes stay beside the clock pins: the tree builder moved them up to 67 um away
 # in run T4, which left 83 ps of slew on the port nets at the trunk heads.
+# Every clock cell of the top is SLVT, as in the partition. With the RTL's AO21x1 RVT mux and an LVT
+# tree, the top's registers came 2.1 times earlier at FF than at SS and the partitions' 1.4 times, so
+# the two, balanced at SS, stood 141 ps apart at FF (run T11, flat, u_port_4/req_deadline hold).
+set mux_master [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
 set clock_roots {}
 foreach clock $partition_clocks {
   foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock]} {
+      if {[string match AO21* [[$inst getMaster] getName]]} {
+        $inst swapMaster $mux_master
+      }
       $inst setPlacementStatus FIRM
       lappend clock_roots $inst
     }
   }
 }
 
+# OpenSTA pattern of an instance pin: odb keeps the escapes of bus-bit names already
+proc sta_pin {iterm} {
+  set name [[$iterm getInst] getName]
+  if {![string match {*\\\[*} $name]} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
+  return [get_pins $name/[[$iterm getMTerm] getName]]
+}
+
 set_wire_rc -clock -layer $clock_layer
-set root_buffer BUFx12_ASAP7_75t_L
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set root_buffer BUFx16f_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # T9's leaf clknet_leaf_48_top_core_clk served two grant-output flops at x = 165 um and four intake
-# flops at x = 303 um from one BUFx8: 82.9 ps of clock slew at TT (limit 60) in run S9.
-set clustering {-sink_clustering_size 16 -sink_clustering_max_diameter 40}
+# flops at x = 303 um from one BUFx8: 82.9 ps of clock slew at TT (limit 60) in run S9. On T11 a BUFx8
+# leaf of 16 sinks (37 fF) took 81 ps and clocked the intake register that set the insertion, 606.9 ps.
+set clustering {-sink_clustering_size 12 -sink_clustering_max_diameter 30}
 clock_tree_synthesis -sink_clustering_enable -balance_levels {*}$clustering \
   -root_buf $root_buffer -buf_list $tree_buffers -repair_clock_nets
 set_propagated_clock [all_clocks]
@@ -74,7 +91,7 @@ foreach net [$block getNets] {
       lassign [$iterm getAvgXY] found x y
       lappend xs $x
       lappend ys $y
-      lappend loads [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      lappend loads [sta_pin $iterm]
     }
   }
   if {$driver == "" || [llength $loads] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
@@ -88,19 +105,79 @@ foreach net [$block getNets] {
   set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu}]
   if {$distance > 50.0 && $spread < $distance} {
     set name [$net getName]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [string map {[ \\[ ] \\]} $name]] \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_nets [string map {[ \\[ ] \\]} $name]] \
       -load_pins $loads -buffer_name ${name}_near -net_name ${name}_near_net \
       -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
     puts [format "clock net %s: buffer among its %d loads, %.1f um from the driver" $name [llength $loads] $distance]
   }
 }
 
-# Each SRAM goes on the tree buffer nearest to it whose output comes 70 to 130 ps before the mean
+# A leaf whose registers spread over more than 60 um is split in two along its longer side, and the
+# second half gets a leaf buffer of its own on the same parent net, so that no level is added. On T12's
+# first tree, leaves of 12 registers spread over up to 154 um (half perimeter) despite the 30 um
+# cluster limit, and the latest registers sat 45 ps behind the median.
+set split_limit 60.0
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] == "CLOCK" && [string match clknet_leaf_* [$net getName]]} {
+    lappend leaf_nets $net
+  }
+}
+foreach net $leaf_nets {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {$driver == "" || [llength $sinks] < 4 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {double($width + $height) / $dbu <= $split_limit} {
+    continue
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set parent [[$driver findITerm A] getNet]
+  set name [$net getName]_split
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set moved [lrange $sorted $half end]
+  set centre_x [expr {int([tcl::mathfunc::round [expr {([::tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 0}]]) / double([llength $moved])}]])}]
+  set centre_y [expr {int([tcl::mathfunc::round [expr {([::tcl::mathop::+ {*}[lmap sink $moved {lindex $sink 1}]]) / double([llength $moved])}]])}]
+  $buffer setLocation $centre_x $centre_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  foreach sink $moved {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set kept [lrange $sorted 0 [expr {$half - 1}]]
+  set kept_x [expr {int([tcl::mathfunc::round [expr {([::tcl::mathop::+ {*}[lmap sink $kept {lindex $sink 0}]]) / double([llength $kept])}]])}]
+  set kept_y [expr {int([tcl::mathfunc::round [expr {([::tcl::mathop::+ {*}[lmap sink $kept {lindex $sink 1}]]) / double([llength $kept])}]])}]
+  $driver setLocation $kept_x $kept_y
+  puts [format "clock net %s: split, %d registers over %.1f um" [$net getName] [llength $sinks] \
+    [expr {double($width + $height) / $dbu}]]
+}
+
+# Each SRAM goes on the tree buffer nearest to it whose output comes 45 to 80 ps before the mean
 # arrival at the tree's flops at SS, through a BUFx12 of its own beside its clock pin, so that the
-# SRAM's clock comes before the flops that write it by more than its 50 ps hold time. Run T3 took
-# the nearest buffer one level above the leaves, and the BUFx4 after it put the SRAMs' clock 50 ps
-# after those flops: 906 write-data pins short of hold at FF before repair. Without the window an
-# SRAM took the tree's root in run T4, and its read data missed hold by 25 ps.
+# SRAM's clock comes before the flops that write it. Run T3 took the nearest buffer one level above
+# the leaves, and the BUFx4 after it put the SRAMs' clock 50 ps after those flops: 906 write-data pins
+# short of hold at FF before repair. Without the window an SRAM took the tree's root in run T4, and its
+# read data missed hold by 25 ps. The branch stays within the skew budget that the registers leave:
+# a window of 70 to 130 ps put the SRAMs 159.3 ps before the latest register flat (run T11).
 proc tree_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -121,8 +198,8 @@ proc tree_buffers {net} {
   return $found
 }
 # the SRAMs are on core_clk's tree
-set memory_lead 70.0
-set memory_window 130.0
+set memory_lead 45.0
+set memory_window 80.0
 if {[llength $memory_pins]} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure core_clk] name sinks means
@@ -175,7 +252,7 @@ foreach entry $memory_pins {
   set name [string map {. _ / _} [$memory getName]]_clock
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] $name]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $branch
@@ -223,7 +300,7 @@ proc build_trunk {clock pins y level input} {
   if {$level == 0} {
     foreach part $halves side {west east} {
       set output [clock_net ${name}_${side}_net]
-      add_buffer ${name}_$side BUFx16f_ASAP7_75t_L $x $y $input $output
+      add_buffer ${name}_$side BUFx16f_ASAP7_75t_SL $x $y $input $output
 
       # A repeater halves the 207 um wire to each half. Unrepeated it took 112 ps at FF and at SS
       # alike (run T5), so the partitions' flops came 120 ps later than the top's at FF although the
@@ -234,13 +311,13 @@ proc build_trunk {clock pins y level input} {
       }
       set part_x [expr {([tcl::mathfunc::min {*}$part_xs] + [tcl::mathfunc::max {*}$part_xs]) / 2.0}]
       set repeated [clock_net ${name}_${side}_repeater_net]
-      add_buffer ${name}_${side}_repeater BUFx16f_ASAP7_75t_L [expr {($x + $part_x) / 2.0}] $y $output $repeated
+      add_buffer ${name}_${side}_repeater BUFx16f_ASAP7_75t_SL [expr {($x + $part_x) / 2.0}] $y $output $repeated
       build_trunk $clock $part $y 1 $repeated
     }
     return
   }
   set output [clock_net ${name}_net]
-  add_buffer $name [expr {[llength $pins] == 2 ? "BUFx12f_ASAP7_75t_L" : "BUFx16f_ASAP7_75t_L"}] $x $y $input $output
+  add_buffer $name [expr {[llength $pins] == 2 ? "BUFx12f_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}] $x $y $input $output
   foreach part $halves {
     build_trunk $clock $part $y [expr {$level + 1}] $output
   }
@@ -268,7 +345,7 @@ dict for {clock pins} $partition_pins {
   set bterm [$block findBTerm $clock]
   set head_x [expr {double([[[lindex [$bterm getBPins] 0] getBBox] xCenter]) / $dbu}]
   set head_net [clock_net ${clock}_trunk_head_net]
-  add_buffer ${clock}_trunk_head BUFx12_ASAP7_75t_L $head_x $head_y [$bterm getNet] $head_net
+  add_buffer ${clock}_trunk_head BUFx12_ASAP7_75t_SL $head_x $head_y [$bterm getNet] $head_net
   build_trunk $clock $pins $channel_y 0 $head_net
 }
 global_connect
@@ -286,8 +363,8 @@ detailed_placement
 # measured them on the routed partition at SS. T9 balanced to the midpoint of the Liberty view's
 # clock-tree-path values instead (240.6 ps for core_clk, against a mean of 329.2 ps), and flat its
 # partitions' flops came 110 to 230 ps after the top's.
-proc view_latency {clock} {
-  set file [open build/sch_port/views/sch_port_ss.latency]
+proc view_latency {clock corner} {
+  set file [open build/sch_port/views/sch_port_$corner.latency]
   set lines [split [read $file] "\n"]
   close $file
   foreach line $lines {
@@ -295,41 +372,45 @@ proc view_latency {clock} {
       return [expr {[lindex $line 2] * 1e-12}]
     }
   }
-  error "the partition's latency file has no line for $clock"
+  error "the partition's $corner latency file has no line for $clock"
 }
-proc partition_arrival {clock} {
+proc partition_arrival {clock corner} {
   sta::worst_slack_cmd max
   set total 0.0
   set pins [get_pins u_port_*/$clock]
   foreach pin $pins {
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set total [expr {$total + [dict get $arrivals $clock ss]}]
+    set total [expr {$total + [dict get $arrivals $clock $corner]}]
   }
-  return [expr {$total / [llength $pins] + [view_latency $clock]}]
+  return [expr {$total / [llength $pins] + [view_latency $clock $corner]}]
 }
-proc top_arrival {clock} {
+proc top_arrival {clock corner} {
   lassign [::clock_arrival::measure $clock] name pins means
-  return [dict get $means ss]
+  return [dict get $means $corner]
 }
 
-# A delay buffer goes in front of whichever side is early: the top's clock mux or the trunk's head.
-# Each BUFx4 moves that side by about 25 ps at SS, so the loop stops once the difference is under
-# 10 ps or under half of the last step, or once it changes sign.
+# Delay buffers go in front of whichever side is early at SS: the top's clock mux or the trunk's head.
+# With the SLVT tree the top's own registers come about 200 ps before the partitions', so several go in
+# at once, each worth the step that the last ones gave. The loop stops once the difference is under
+# 10 ps or under half a step, or once it changes sign. The FF difference is printed beside it.
 proc balance {clock} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set port_net [[$block findBTerm $clock] getNet]
-  set step 25.0
+  set step 20.0
   set previous ""
-  for {set count 0} {$count <= 8} {incr count} {
+  set inserted 0
+  set added 0
+  while {1} {
     estimate_parasitics -placement
-    set partitions [partition_arrival $clock]
-    set top [top_arrival $clock]
+    set partitions [partition_arrival $clock ss]
+    set top [top_arrival $clock ss]
     set difference [expr {($partitions - $top) * 1e12}]
-    puts [format "balance %s: partitions %.1f ps, top %.1f ps, difference %.1f ps" $clock \
-      [expr {$partitions * 1e12}] [expr {$top * 1e12}] $difference]
+    set fast_difference [expr {([partition_arrival $clock ff] - [top_arrival $clock ff]) * 1e12}]
+    puts [format "balance %s: partitions %.1f ps, top %.1f ps, difference %.1f ps (FF %.1f ps), %d buffers" \
+      $clock [expr {$partitions * 1e12}] [expr {$top * 1e12}] $difference $fast_difference $inserted]
     if {$previous ne ""} {
-      set step [expr {abs($difference - $previous)}]
+      set step [expr {abs($difference - $previous) / $added}]
       if {$difference * $previous < 0} {
         return
       }
@@ -337,25 +418,29 @@ proc balance {clock} {
     if {abs($difference) < 10.0 || abs($difference) < $step / 2.0} {
       return
     }
-    if {$count == 8} {
-      puts "balance $clock: stopped after $count buffers, $difference ps apart"
+    if {$inserted >= 24} {
+      puts "balance $clock: stopped after $inserted buffers, $difference ps apart"
       return
     }
     set previous $difference
 
     set side [expr {$difference > 0 ? "top" : "trunk"}]
-    set loads {}
-    foreach iterm [$port_net getITerms] {
-      set name [[$iterm getInst] getName]
-      set on_trunk [expr {[string match ${clock}_trunk_* $name] || [string match ${clock}_balance_trunk_* $name]}]
-      if {$on_trunk == ($side == "trunk")} {
-        lappend loads [get_pins [string map {[ \\[ ] \\]} $name]/[[$iterm getMTerm] getName]]
+    set added [expr {max(1, int(abs($difference) / $step) - 1)}]
+    for {set index 0} {$index < $added} {incr index} {
+      set loads {}
+      foreach iterm [$port_net getITerms] {
+        set name [[$iterm getInst] getName]
+        set on_trunk [expr {[string match ${clock}_trunk_* $name] || [string match ${clock}_balance_trunk_* $name]}]
+        if {$on_trunk == ($side == "trunk")} {
+          lappend loads [sta_pin $iterm]
+        }
       }
+      lassign [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$port_net getName]] -load_pins $loads \
+        -buffer_name ${clock}_balance_${side}_$inserted -net_name ${clock}_balance_${side}_${inserted}_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr inserted
     }
-    lassign [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getLocation] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$port_net getName]] -load_pins $loads \
-      -buffer_name ${clock}_balance_${side}_$count -net_name ${clock}_balance_${side}_${count}_net \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
 }
 set ::clock_tree_built 1
