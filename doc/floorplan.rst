@@ -135,7 +135,12 @@ the partition's internal latency (its view's clock tree path) and the builder do
 against the tree below the top's clock mux. The partition clock pins therefore come off the net while
 the top's trees are built, and each of core_clk, ring_clk and scan_clk gets a trunk of its own. The
 top's clock muxes, and the gate that joins scan_clk with test_mode, are placed beside the clock pins
-at the north centre.
+at the north centre. Every clock cell of the top is SLVT, as in the partition: the test muxes
+(``AO21x2``), the tree builder's buffers (``BUFx4`` to ``BUFx16f``, clusters of at most 12 registers
+within 30 um), the trunks, the delay buffers and the SRAM branch buffers. With LVT buffers and an RVT
+mux the top's registers came 2.1 times earlier at FF than at SS and the partitions' 1.4 times, so the
+two, balanced at SS, were 141 ps apart at FF (run T11). A leaf whose registers still spread over more
+than 60 um is split in two, the second half on a leaf buffer of its own on the same parent net.
 
 =============================  ===========================================================
 trunk level                    placement and cell
@@ -148,15 +153,18 @@ eighth points (104 um)         ``BUFx12f``, which drives the two partition pins 
 =============================  ===========================================================
 
 Every level has equal wires, and clock wires are estimated on M6 in the clock-tree stage and in the
-repair before global routing. After the trees are built, ``BUFx4`` delay buffers (about 25 ps each at
+repair before global routing. After the trees are built, ``BUFx4`` delay buffers (about 21 ps each at
 SS) go in front of the early side, the top's clock mux or the trunk's head, until the mean arrival at
-the partitions' flops (pin arrival plus the midpoint of the view's clock tree path) and the mean
-arrival at the top's flops agree within 10 ps, or within half a step, at SS.
+the partitions' flops (pin arrival plus the partition's mean register latency measured on its routed
+database, ``sch_port_ss.latency``) and the mean arrival at the top's flops agree within 10 ps, or
+within half a step, at SS. The difference at FF is reported beside it.
 
 The SRAM clock pins are taken off the net while the tree is built. Each then hangs on the tree buffer
-nearest to it whose output comes at least 70 ps before the mean arrival at the top's core flops at
-SS, through a ``BUFx12`` of its own beside its clock pin, so that the SRAM's clock comes before the
-flops that write it by more than its 50 ps hold time and the leaves' input slew stays as the builder made it.
+nearest to it whose output comes 45 to 80 ps before the mean arrival at the top's core flops at SS,
+through a ``BUFx12`` of its own beside its clock pin, so that the SRAM's clock comes before the flops
+that write it, the branch stays within the 100 ps skew budget that the registers leave, and the
+leaves' input slew stays as the builder made it. The 50 ps hold time at the SRAM inputs that the lead
+does not cover is met by hold repair.
 
 On the routed partition the core tree measures 466 ps from the partition pin at SS in sign-off (run S1),
 including the port's driver, with 46 ps of skew. The partition's routed view gives a mean clock tree

@@ -39,7 +39,11 @@ The corners are those of the kit's standard cells: SS, TT and FF. The timing mod
 the flow constraints of each level, which time both modes together with the test pins free, and
 without a driving cell on the clock pins, because ``write_timing_model`` would add that cell's delay to
 every arc. Each model is written in a session with one corner loaded, since with several corners every
-model gets the slow clock-to-output.
+model gets the slow clock-to-output. The model is timed on the level's extraction, which the session
+reads back before writing it. The model carries no on-chip-variation derate on the paths inside the
+level, so a parent that times the partition by its model derates the partition's hold checks by 1.08
+(``constraints/sch_top.func.sdc`` and ``sch_top.shift.sdc``). Flat timing across both levels remains
+the reference for paths that cross the boundary.
 
 The kit has one set of extraction rules, so the three SPEF files of a level are the same extraction
 under each corner's name. Corner differences come from the cells alone.

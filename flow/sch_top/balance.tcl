@@ -162,7 +162,41 @@ foreach clock {core_clk ring_clk scan_clk} {
     error "$clock: trunk not found (head [llength $head], level 0 [llength $level_0], repeaters [llength $repeaters])"
   }
 
-  # the mean first: moves that every pin, or every top flop, sees alike
+  # the pins' spread first, by single trunk buffers below the head, then the mean, by moves that every
+  # pin or every top flop sees alike. In the other order the spread moves on T12 slowed the trunk after
+  # the mean had closed, and left the partitions' flops 18.3 ps after the top's at SS.
+  lassign [difference $clock] start partitions top
+  puts [format "balance %s: before, partitions %.1f ps, top %.1f ps, difference %.1f ps, pins %.1f ps apart" \
+    $clock $partitions $top $start [spread [pin_arrivals $clock]]]
+  set singles [concat $level_0 $repeaters $level_1 $level_2]
+  set now [spread [pin_arrivals $clock]]
+  for {set step 0} {$step < 12 && $now >= 3.0} {incr step} {
+    set best ""
+    set best_value $now
+    foreach inst $singles {
+      foreach order [list $faster $slower] {
+        set undo [try_move [list $inst] $order]
+        if {$undo eq ""} {
+          continue
+        }
+        set value [spread [pin_arrivals $clock]]
+        undo_move $undo
+        if {$value < $best_value - 0.5} {
+          set best [list $inst $order]
+          set best_value $value
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best inst order
+    keep_move [try_move [list $inst] $order]
+    puts [format "balance %s: %s %s, pins %.1f to %.1f ps apart" $clock [$inst getName] \
+      [expr {$order eq $faster ? "faster" : "slower"}] $now $best_value]
+    set now $best_value
+  }
+
   lassign [difference $clock] now partitions top
   puts [format "balance %s: partitions %.1f ps, top %.1f ps, difference %.1f ps, pins %.1f ps apart" \
     $clock $partitions $top $now [spread [pin_arrivals $clock]]]
@@ -200,36 +234,6 @@ foreach clock {core_clk ring_clk scan_clk} {
         undo_move $undo
       }
     }
-  }
-
-  # then the pins' spread: single trunk buffers below the head
-  set singles [concat $level_0 $repeaters $level_1 $level_2]
-  set now [spread [pin_arrivals $clock]]
-  for {set step 0} {$step < 12 && $now >= 3.0} {incr step} {
-    set best ""
-    set best_value $now
-    foreach inst $singles {
-      foreach order [list $faster $slower] {
-        set undo [try_move [list $inst] $order]
-        if {$undo eq ""} {
-          continue
-        }
-        set value [spread [pin_arrivals $clock]]
-        undo_move $undo
-        if {$value < $best_value - 0.5} {
-          set best [list $inst $order]
-          set best_value $value
-        }
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    lassign $best inst order
-    keep_move [try_move [list $inst] $order]
-    puts [format "balance %s: %s %s, pins %.1f to %.1f ps apart" $clock [$inst getName] \
-      [expr {$order eq $faster ? "faster" : "slower"}] $now $best_value]
-    set now $best_value
   }
 
   lassign [difference $clock] after partitions top
