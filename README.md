@@ -9,8 +9,8 @@ crossbar, the twelve SRAMs and the switch-time counter.
 
 ![Routed top with the routed partition in its eight outlines](doc/images/sch_top_routed.png)
 
-The picture is the routed top of run T11 with the routed partition of run P11 drawn into its eight
-outlines (`make doc/images/sch_top_routed.png`, commit 2590f00's flow). The partition alone is in
+The picture is the routed top of run T12 with the routed partition of run P11 drawn into its eight
+outlines (`make doc/images/sch_top_routed.png`, commit dad9314's flow). The partition alone is in
 [doc/images/sch_port_routed.png](doc/images/sch_port_routed.png).
 
 **The partition is signed off; the design is not.** Run P11 (record P11) rebuilt the partition with
@@ -19,23 +19,32 @@ whose stage fails beyond -15 ps of setup or hold. Its core_clk registers now com
 after the clock pin at SS (P9: 285.0 to 353.2 ps), the head table's clock leaves no longer run round
 the table, and its detailed route was clean in 1 h 25 min. Its whole sign-off run S12 says **SIGNOFF PASS**
 (27 checks; setup +22.8 ps and hold +2.4 ps at worst over both modes and SS, TT and FF; TT clock slew
-37.6 ps at worst against 60).
+37.6 ps at worst against 60). Its layout has not changed since.
 
-The top, run T11 on P11's views (record T11), went through its global route at setup +1.23 ps and
-hold +9.17 ps, after the gate had stopped a first route at -36.41 ps on the `gnt_ready` output (the
-route is resistance-aware at the top too now), and routed clean in 45 minutes. Its balance stage on
-the extraction brought the eight core_clk partition pins within 4.0 ps; its ECO stage left setup
-+45.28 ps and hold **-12.23 ps** at worst over SS, TT and FF, on 63 partition inputs, nearly all the
-`time_now` bus, which needs delay cells that the threshold-swap ECO cannot give. T11 has had no whole
-sign-off run. Flat with the partition in its eight places (own checks, on the views' netlists and
-SPEF): timing is met in func at SS (setup +22.8 ps, hold +19.6 ps; T9 had -129.4 and -76.0 ps) and
-TT, and in shift at SS, while hold from the top into the partitions fails at FF (-55.3 ps in func on
-775 endpoints, -83.2 ps in shift) and at TT in shift (-25.1 ps), since the top is balanced to the
-partitions at SS only;
-core_clk reaches its sinks 447.6 to 606.9 ps after the pin, 6.9 ps over the 600 ps limit at one
-intake register of the top, with 159.3 ps of skew from the SRAMs' early branch to it (the partitions'
-registers 544.6 to 583.0 ps); ring_clk 393.5 to 466.8 ps (73.3 ps of skew) and every port_clk (7.2 ps)
-meet their limits; scan_clk 590.3 to 749.6 ps.
+The partition's timing views were wrong until commit 9d8af1b: `flow/views.tcl` wrote each model
+without reading back the extraction it had just made, so the models timed the partition on pins
+alone and read hold into it 9 to 62 ps better than the flat netlist (record T12). The views are now
+timed on the extraction, and the top's constraints derate the partition's hold checks by 1.08, since
+the model carries no derate of its own. Run T12 (record T12) rebuilt the top on those views with an
+all-SLVT clock tree, split leaves and a narrower SRAM branch, so that the top's registers track the
+partitions' from SS to FF (T11's LVT tree left them 141 ps apart at FF). Its global route gave setup
++26.77 ps and hold +10.01 ps, its detailed route was clean in 30 minutes, and after its balance and ECO
+stages setup is +32.25 ps and hold **-23.10 ps** at worst over SS, TT and FF, on 595 partition inputs
+(`time_now`, `gcl_rdata`, `scan_in` and request inputs) that threshold swaps cannot reach. Three
+trials of a hold ECO with delay cells on the routed top failed in the router and stay out of the
+flow. Flat with the partition in its eight places (own checks, on the views' netlists and SPEF of
+T12 and P11):
+
+| check (flat, T12) | func SS | func TT | func FF | shift SS | shift TT | shift FF |
+|---|---|---|---|---|---|---|
+| setup, ps | +22.8 | +91.5 | +118.2 | +1,674.8 | +2,635.0 | +3,170.9 |
+| hold, ps | -1.5 (1 endpoint) | +11.3 | -1.2 (1) | -8.5 (3) | +9.3 | -22.6 (279) |
+
+T11 had -55.3 ps of hold in func at FF and -83.2 ps in shift. core_clk now reaches its registers and
+SRAMs 537.5 to 617.3 ps after the pin at SS: skew 79.8 ps, met with the SRAMs' early branch counted,
+and insertion 17.3 ps over the 600 ps limit at the top's `u_time.port_time[95]` (the partitions'
+registers 555.3 to 594.5 ps). ring_clk (52.6 ps of skew), every port_clk (7.2 ps) and scan_clk
+(82.8 ps) meet their skew limits.
 
 Before P11: the partition's whole run S8 (routed P9 after its ECO stage) said SIGNOFF OPEN on the TT
 clock slew of one detoured slot leaf, which S11 and S12 no longer show. The top's whole run S9 on T9
