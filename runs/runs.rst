@@ -140,6 +140,13 @@ P11    sch_port    detailed     +22.8     0             +2.4    none      clean 
 T11    sch_top     global       +1.23     0             +9.17   none      not    on P11's views; first route stopped by the
                    route                                SS FF             run    gate at -36.41 ps (gnt_ready), then
                                                                                  resistance-aware
+T12    sch_top     global       +26.77    0             +10.01  none      not    on P11's views timed on its extraction;
+                   route                                SS FF             run    all-SLVT tree, split leaves, SRAM branch
+                                                                                 45-80 ps early; 2,218 hold buffers at CTS
+T12    sch_top     detailed     +32.25    0             -23.10  none      clean  clean in 30 min; balance stage with the
+                   route, ECO                           SS TT             router spread first; 794 swaps, 595 partition
+                                                        FF                       inputs short; flat hold -1.5 ps in func,
+                                                                                 -22.6 ps at FF in shift
 =====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the
@@ -147,6 +154,6 @@ first of the top, on the routed top of run T3; their figures are in runs/signoff
 electrical, routing and DRC only, on the routed partition of run P6 (record P6). Records: P5
 (partition clock tree, routing, ECO), H1 (hand-off views and the TT hold report), T1 and T2 (top clock trees and global route), T3 (the top
 routed, and S2), T4 (port rows, clock trunks and SRAM branches, on P7's clock-tree views), P7 (the partition's clock roots at its pins), T5 (the top on P7's routed views), T6 (T6 and T7: trunk repeaters and a repair on global-route parasitics at the top), P8 (split leaves, the threshold-swap ECO, and small clusters), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
-work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check and the list-cycle case), C2 (CI in parallel branches), C3 (the top placed on the floorplanned partition's abstract), T9 (T8 and T9: the top on P9's routed views, and S9), T10 (the top balanced to the partition's measured latency), P10 (the partition rebuilt, and its clock latency), P11 (SLVT clock gates, the resistance-aware route, S11 and S12), T11 (the top on P11's views), in
+work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check and the list-cycle case), C2 (CI in parallel branches), C3 (the top placed on the floorplanned partition's abstract), T9 (T8 and T9: the top on P9's routed views, and S9), T10 (the top balanced to the partition's measured latency), P10 (the partition rebuilt, and its clock latency), P11 (SLVT clock gates, the resistance-aware route, S11 and S12), T11 (the top on P11's views), T12 (the top on extraction-timed views with an SLVT tree, S13), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.

@@ -54,15 +54,15 @@ inputs (-72.9 ps at FF in func, -82.3 ps in shift), 16 pins over the slew limit,
 4 pins. Run T10 traced the top's hold to a balance against the partition's Liberty view rather than
 its measured latency, which `make latency-port` now gives; its layout was lost with the build machine
 before its whole run. Since then the top's flow has a balance stage on the routed top's extraction
-and an ECO stage whose setup verdict comes from a fresh session; neither has run on a routed top.
+and an ECO stage whose setup verdict comes from a fresh session, both run on T11 and T12.
 
 Earlier: the first whole runs, S1 on the partition of run P5 and S2 on the top of run T3, said SIGNOFF
 FAIL. Run P7 put each clock's test mux beside its clock pin, and the top's runs T4 to T7 added a buffer
 on every south port, trunk repeaters, and a repair on global-route parasitics. The build machine was
 replaced twice, after T7 and after T10, and every build folder went with it; `make` rebuilds every
 result from the committed files. P11 and S11 come from the flow of commit 6d43fec, T11 from commit
-2590f00 with the top's resistance-aware route of commit 89932b0; the RTL is frozen at commit
-56e7283.
+2590f00 with the top's resistance-aware route of commit 89932b0, and T12 from commit dad9314 (the
+partition's views rewritten from P11's unchanged layout); the RTL is frozen at commit 56e7283.
 
 ## Targets and results
 
@@ -76,8 +76,8 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +22.8 ps at SS in func, +1,024.9 ps in shift (P11 after its ECO stage); flat at SS in func on T11: +22.8 ps, met; top: met at SS, TT and FF in both modes (T9); flat: -129.4 ps at SS in func on 448 request-intake endpoints (T9 on P9, open; T3: -168.1 ps) | S12, S9, own check flat_timing (T11 views, T9) |
-| hold at SS, TT and FF in both modes | met | partition: met, +4.2 ps in func and +2.4 ps in shift at FF, at worst (P11 after its ECO stage); T11: -12.23 ps on its ECO stage's extraction, flat -55.3 ps at FF in func and -83.2 ps in shift, top to partition (open); top: met at SS in func; -31.4 ps at TT and -72.9 ps at FF in func into the partitions' gate-list read pins, -19.5 / -56.0 / -82.3 ps at SS / TT / FF in shift into their chain inputs (T9, open) | S12, S9 |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +22.8 ps at SS in func, +1,024.9 ps in shift (P11 after its ECO stage); top: +32.25 ps at worst over SS, TT and FF in both modes (T12 after its ECO stage); flat on T12: +22.8 ps at SS in func, met in both modes at every corner | S12, T12 record, own check flat_timing (T12 views) |
+| hold at SS, TT and FF in both modes | met | partition: met, +4.2 ps in func and +2.4 ps in shift at FF, at worst (P11 after its ECO stage); top: -23.10 ps on 595 partition inputs after its ECO stage (T12, open; T11 -12.23 ps on P11's pin-timed views); flat on T12: -1.5 ps at SS and -1.2 ps at FF in func on one endpoint each, -8.5 ps at SS and -22.6 ps at FF in shift, met at TT (open; T11: -55.3 ps at FF in func, -83.2 ps in shift) | S12, T12 record, own check flat_timing (T12 views) |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
@@ -88,8 +88,8 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | DRC | no class beyond a stock block's | partition: none (P6, P7, P9, P11); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open); not reached on T9 (S9 stopped) | S3, S4, S8, S12, S2 |
 | LVS | clean | partition clean (P5, P7, P9, P11), top clean (T3, T9) | S1, S4, S8, S12, S2, S9 |
 | routing, grid, placement | clean | partition clean (P7, P9, P11); top clean (T9; T3 had 80 M5 spacing violations at P5's partition pins) | S4, S8, S12, S9 |
-| insertion delay | at most 600 ps per domain | partition from its pin to its registers at SS, routed P11 (make latency-port): core_clk 274.0 to 304.9 ps, ring_clk 165.5 to 170.1 ps, port_clk 171.1 to 177.1 ps; flat at SS on T11: core_clk 606.9 ps (open), ring_clk 466.8 ps, port_clk 202.2 ps, scan_clk 749.6 ps; on T9: core_clk 756 ps, ring_clk 597 ps, port_clk 236 ps (open; T3: 741 and 690 ps); T4 at global route, on P7's clock-tree views: core_clk 689 ps, ring_clk 546 ps (estimate, open) | P11 and T11 records, own check clock_report on T11 (views), T9 and T3, T4 record |
-| skew | at most 100 ps | flat at SS on T11: core_clk 159.3 ps from the SRAMs' early branch (open), ring_clk 73.3 ps, port_clk 7.2 ps; on T9: core_clk 340 ps, ring_clk 237 ps, port_clk 13.2 ps (open; T3: 247 and 225 ps); T4 at global route: core_clk 128 ps, ring_clk 103 ps, scan_clk 137 ps (estimate, open); partition: core_clk registers 30.9 ps apart at SS, clock slew met at TT, 37.6 ps at worst (P11; P9 had 73.9 ps on 12 pins); top clock slew at TT 82.9 ps on 4 pins (T9, open) | own check clock_report on T11 (views), T9 and T3, T4 record, S12, S9 |
+| insertion delay | at most 600 ps per domain | partition from its pin to its registers at SS, routed P11 (make latency-port): core_clk 274.0 to 304.9 ps, ring_clk 165.5 to 170.1 ps, port_clk 171.1 to 177.1 ps; flat at SS on T12: core_clk 617.3 ps at the top's `u_time.port_time[95]` (open; partitions' registers 555.3 to 594.5 ps), ring_clk 462.5 ps, port_clk 202.2 ps; scan_clk (not bounded) 755.1 ps; on T11: core_clk 606.9 ps | P11 record, own check clock_report on T12 and T11 (views) |
+| skew | at most 100 ps | flat at SS on T12: core_clk 79.8 ps with the SRAMs' early branch counted, ring_clk 52.6 ps, port_clk 7.2 ps, scan_clk 82.8 ps (all met; T11: core_clk 159.3 ps); partition: core_clk registers 30.9 ps apart at SS, clock slew met at TT, 37.6 ps at worst (P11); top clock slew at TT met (S13's clocks check; T9 had 82.9 ps on 4 pins) | own check clock_report on T12 (views), S12, S13 |
 | hold buffers | under 8% of cell area per level | partition 4.93% (P11, 521.2 of 10,581.6 um2); top 3.80% (T11, 200.9 of 5,289.7 um2); TT hold report on P11 and T11: FAIL, hold missed in shift (-25.1 ps into the partitions, -12.4 ps at the top's grant outputs), met in func; top 5.52% (T9, 296.0 of 5,365.9 um2; T3 had 11.34%) | own checks cell_mix on P11 and T9, hold_report on P11 and T11 (views) |
 | SLVT share | at most 25% of cells | partition 11.31% (P11), top 6.39% (T9) | own check cell_mix on P11, T9 |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.56% (P11), top 0.95% (T3) | S12, S2 |
@@ -149,13 +149,14 @@ Open, with the items in `signoff/pending`:
   gds-port views-port` rebuilds it from the committed files (about 2 h 45 min on 12 to 14 threads).
   Its clock latency, 274.0 to 304.9 ps from the pin at SS, is 4.9 ps past the "about 300 ps" of the
   closure plan at its latest register (record P11).
-- Top on P11's views (T11, routed, after its balance and ECO stages): hold -12.23 ps at worst on 63
-  partition inputs, nearly all `time_now`, which needs delay cells on the routed top (the ECO stage
-  swaps thresholds only); no whole sign-off run yet. Flat at SS: core_clk insertion 606.9 ps (limit
-  600) and skew 159.3 ps (limit 100, counted from the SRAMs' early branch), scan_clk 749.6 ps; flat
-  timing met in func at SS and TT and in shift at SS, hold missed at FF in both modes (-55.3 and
-  -83.2 ps) and at TT in shift (-25.1 ps), top to partition; the TT hold report fails in shift. The
-  T11 layout stands in this session's build folder only.
+- Top on P11's extraction-timed views (T12, routed, after its balance and ECO stages): hold -23.10
+  ps at worst over SS, TT and FF on 595 partition inputs (`time_now`, `gcl_rdata`, `scan_in` and
+  request inputs) with the partition's hold checks derated by 1.08; threshold swaps cannot reach them,
+  and three trials of a hold ECO with delay cells on the routed top failed in the router (record T12).
+  Flat: hold -1.5 ps at SS and -1.2 ps at FF in func on one endpoint each, -8.5 ps at SS and -22.6 ps
+  at FF in shift (279 endpoints, 241 into the partitions); core_clk insertion 617.3 ps at the top's
+  `u_time.port_time[95]` (limit 600). S13 is its whole sign-off run (below). The T12 layout stands in
+  this session's build folder only; `make gds-top views-top` rebuilds it in about 1 h 40 min.
 - Earlier top (T9 on P9's views, S9 stopped before DRC): hold at TT and FF into the partitions' gate-list read
   pins and chain inputs (-72.9 ps in func and -82.3 ps in shift at FF), 16 pins over the slew limit
   at SS (long request nets to partition 0), and TT clock slew on 4 pins of one leaf that spans 140 um.
@@ -163,7 +164,7 @@ Open, with the items in `signoff/pending`:
   T10), and on its extraction had hold -29.87 ps before the ECO stage and -17.07 ps after it; its
   layout was lost before S10. The balance stage on the extraction and the ECO stage's verdict in a
   fresh session are new and have not run on a routed top. DRC and the level check were not reached.
-- Across the hierarchy: clock insertion and skew, flat at SS on T9 (own check clock_report, func):
+- Earlier, across the hierarchy: clock insertion and skew, flat at SS on T9 (own check clock_report, func):
   core_clk 416 to 756 ps with 340 ps of skew, the partitions' flops 110 to 230 ps after the top's,
   ring_clk 237 ps of skew (T3: core_clk 741 ps and 247 ps). Flat timing in func at SS on T9: setup
   -129.4 ps on 448 request-intake endpoints, hold -76.0 ps on 74 grant outputs. The other flat
@@ -171,7 +172,7 @@ Open, with the items in `signoff/pending`:
   memory). The top's hold-buffer area is 5.52% on T9
   (T3 had 11.34%). Inside the partition, P11's stronger SLVT clock gates cut the tree builder's delay
   buffers from 41 to 24 and brought core_clk's registers to 274.0 to 304.9 ps after the pin at SS
-  (P9: 285.0 to 353.2 ps); flat insertion and skew have not been measured on a top built on P11.
+  (P9: 285.0 to 353.2 ps); T12 gives them flat above.
 - `make signoff` from a fresh clone rebuilds everything, about nine hours of runs (the partition's
   detailed route took 2 h 38 min on P9 and 1 h 25 min on P11), more than one session; it has not
   been run whole. Run P11 is its partition half, made stage by stage with make.
