@@ -180,3 +180,56 @@ registers sit about 41 ps later in place than the partition's own latency at SS 
 about 244 ps plus 290.4 ps), and the top's registers, balanced to that figure, spread up to 617.3 ps.
 The script no longer holds scan_clk to the 600 ps limit, which the requirements set for the
 functional clocks only.
+
+Run S13: the top's whole sign-off run on T12
+--------------------------------------------
+
+``make signoff-top SIGNOFF_JOBS=10`` (commit dad9314 with the stale row ``sch_top:clocks`` still in
+the pending file) ran every check on T12 with the partition of S12 in 55 minutes, DRC taking most of
+it::
+
+    SIGNOFF FAIL sch_top (not signed off): 24 passed; failed: drc, clocks, levels; open: slack, electrical
+
+The three failures are each ``nothing fails under the pending row ...: remove the row``: the top's DRC
+is clean (the M5.S.1 markers of S2 are gone), its TT clock slew is met (T9 had 82.9 ps on 4 pins), and
+the level check passes against S12 on the same GDS and RTL. The rows are removed. Open under their
+rows:
+
+==================  ===========================================================================
+check               S13
+==================  ===========================================================================
+slack               setup met everywhere (+33.98 ps at worst). Hold in func: -1.9 ps at SS on 1
+                    endpoint and -2.3 ps at FF on 2, from ``req_data`` ports into
+                    ``u_intake.input_stream``. In shift: -20.1 ps at SS (11 endpoints, the same
+                    intake inputs), -8.3 ps at TT (8), -22.7 ps at FF (422), worst
+                    ``u_crossbar.req_length[82]`` into ``u_port_5/req_length[12]``
+electrical          2 pins over the slew limit in both modes: ``place7247/A`` 383.1 ps and
+                    ``place7239/A`` 370.8 ps at SS (limit 320)
+==================  ===========================================================================
+
+The shift misses at FF run from the top's registers, clocked through the scan_clk gate
+(``AND2x2``, RVT) and eleven balance buffers that the balance stage swapped from SLVT to LVT and RVT,
+into the partitions, whose scan tree is SLVT: at FF the top's side comes early again, as the LVT tree
+did on T11. Next: the scan gate in SLVT, the balance stage's slower moves made by delay in SLVT cells
+rather than by threshold, the intake's request inputs held at the global route with a larger margin,
+and a slew repair on the extracted top; then S14.
+
+Own checks: cell mix and TT hold report
+---------------------------------------
+
+``scripts/cell_mix.tcl`` and ``scripts/hold_report.tcl`` on P11 and T12 (views' netlists and TT
+SPEF)::
+
+    level        cells     SLVT  SLVT %     area um2     hold     hold um2  hold %
+    sch_port     74247     8396   11.31      10581.6     7150        521.2    4.93
+    sch_top      36040     2867    7.96       5483.7     2386        243.5    4.44
+    CELL MIX PASS
+    HOLD REPORT PASS
+
+The TT hold report passes at both levels in both modes (T11 failed in shift).
+
+What was not run
+----------------
+
+The routed scan shift simulation (``make scan-sim-routed``) and the four-state simulation were not
+run on T12. A whole ``make signoff`` from a fresh clone was not run.
