@@ -40,7 +40,12 @@ T12 and P11):
 | setup, ps | +22.8 | +91.5 | +118.2 | +1,674.8 | +2,635.0 | +3,170.9 |
 | hold, ps | -1.5 (1 endpoint) | +11.3 | -1.2 (1) | -8.5 (3) | +9.3 | -22.6 (279) |
 
-T11 had -55.3 ps of hold in func at FF and -83.2 ps in shift. core_clk now reaches its registers and
+T11 had -55.3 ps of hold in func at FF and -83.2 ps in shift. The top's whole sign-off run S13 on
+T12 says SIGNOFF FAIL only on three stale pending rows, now removed: its DRC is clean, its TT clock
+slew is met, and the level check passes against S12. Open under the remaining rows: hold (in func
+-1.9 ps at SS and -2.3 ps at FF at three intake inputs; in shift -20.1, -8.3 and -22.7 ps at SS, TT
+and FF, 422 endpoints at FF into the partitions) and 2 pins over the slew limit (383.1 ps against
+320). core_clk now reaches its registers and
 SRAMs 537.5 to 617.3 ps after the pin at SS: skew 79.8 ps, met with the SRAMs' early branch counted,
 and insertion 17.3 ps over the 600 ps limit at the top's `u_time.port_time[95]` (the partitions'
 registers 555.3 to 594.5 ps). ring_clk (52.6 ps of skew), every port_clk (7.2 ps) and scan_clk
@@ -70,8 +75,8 @@ Figures come from the runs named in the last column, on the RTL of commit 56e728
 [runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S4 a partial one
 (every layout check) on the partition of run P7, S8 the partition's whole run on the layout of run P9 after its ECO stage, S12 its whole run on P11 after its ECO stage (SIGNOFF PASS, commit 2590f00), S2 the top's whole run (layout of run T3, on the
 views of P5), S9 the top's run on T9 that was stopped before its DRC check (its figures are the checks'
-lines before the stop); "flat" figures come from the project's own checks on the S1 and S2 layouts
-together, and have not been measured on T9.
+lines before the stop), S13 the top's whole run on T12 (commit dad9314); "flat" figures come from the
+project's own checks, on T12 and P11 from the views' netlists and SPEF.
 T4 figures are estimates from the top's global route on P7's clock-tree views.
 
 | target | specification | result | run |
@@ -85,13 +90,13 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | S2 |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles | make xcheck |
 | scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the routed top | make scan-sim-port, scan-sim-top (T3) |
-| DRC | no class beyond a stock block's | partition: none (P6, P7, P9, P11); top: 8 of M5.S.1 at partition pins beside the straps (T3 on P5, open); not reached on T9 (S9 stopped) | S3, S4, S8, S12, S2 |
-| LVS | clean | partition clean (P5, P7, P9, P11), top clean (T3, T9) | S1, S4, S8, S12, S2, S9 |
-| routing, grid, placement | clean | partition clean (P7, P9, P11); top clean (T9; T3 had 80 M5 spacing violations at P5's partition pins) | S4, S8, S12, S9 |
+| DRC | no class beyond a stock block's | partition: none (P6, P7, P9, P11); top: none (T12) | S3, S4, S8, S12, S13 |
+| LVS | clean | partition clean (P5, P7, P9, P11), top clean (T3, T9, T12) | S1, S4, S8, S12, S2, S9, S13 |
+| routing, grid, placement | clean | partition clean (P7, P9, P11); top clean (T9, T12) | S4, S8, S12, S9, S13 |
 | insertion delay | at most 600 ps per domain | partition from its pin to its registers at SS, routed P11 (make latency-port): core_clk 274.0 to 304.9 ps, ring_clk 165.5 to 170.1 ps, port_clk 171.1 to 177.1 ps; flat at SS on T12: core_clk 617.3 ps at the top's `u_time.port_time[95]` (open; partitions' registers 555.3 to 594.5 ps), ring_clk 462.5 ps, port_clk 202.2 ps; scan_clk (not bounded) 755.1 ps; on T11: core_clk 606.9 ps | P11 record, own check clock_report on T12 and T11 (views) |
 | skew | at most 100 ps | flat at SS on T12: core_clk 79.8 ps with the SRAMs' early branch counted, ring_clk 52.6 ps, port_clk 7.2 ps, scan_clk 82.8 ps (all met; T11: core_clk 159.3 ps); partition: core_clk registers 30.9 ps apart at SS, clock slew met at TT, 37.6 ps at worst (P11); top clock slew at TT met (S13's clocks check; T9 had 82.9 ps on 4 pins) | own check clock_report on T12 (views), S12, S13 |
-| hold buffers | under 8% of cell area per level | partition 4.93% (P11, 521.2 of 10,581.6 um2); top 3.80% (T11, 200.9 of 5,289.7 um2); TT hold report on P11 and T11: FAIL, hold missed in shift (-25.1 ps into the partitions, -12.4 ps at the top's grant outputs), met in func; top 5.52% (T9, 296.0 of 5,365.9 um2; T3 had 11.34%) | own checks cell_mix on P11 and T9, hold_report on P11 and T11 (views) |
-| SLVT share | at most 25% of cells | partition 11.31% (P11), top 6.39% (T9) | own check cell_mix on P11, T9 |
+| hold buffers | under 8% of cell area per level | partition 4.93% (P11, 521.2 of 10,581.6 um2); top 4.44% (T12, 243.5 of 5,483.7 um2); TT hold report on P11 and T12: PASS in both modes (T11 failed in shift) | own checks cell_mix and hold_report on P11 and T12 (views) |
+| SLVT share | at most 25% of cells | partition 11.31% (P11), top 7.96% (T12) | own check cell_mix on P11, T12 |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.56% (P11), top 0.95% (T3) | S12, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
@@ -140,7 +145,8 @@ from these views.
 Closed: the specification and interface, the reference model, the full RTL of both levels (frozen),
 the self-checking testbench with twelve runs, coverage above 90% and the mutant bars at both levels,
 the four-state simulation, scan shift through every chain at both routed levels (P9 and T3), the
-partition signed off (S12 on P11: SIGNOFF PASS), the hand-off views of both levels (`make handoff`,
+partition signed off (S12 on P11: SIGNOFF PASS), the top's DRC, LVS, clocks and level check (S13 on
+T12), the hand-off views of both levels (`make handoff`,
 record H1), `make signoff`, the project's own checks, and CI with its steps in parallel branches.
 
 Open, with the items in `signoff/pending`:
@@ -155,8 +161,9 @@ Open, with the items in `signoff/pending`:
   and three trials of a hold ECO with delay cells on the routed top failed in the router (record T12).
   Flat: hold -1.5 ps at SS and -1.2 ps at FF in func on one endpoint each, -8.5 ps at SS and -22.6 ps
   at FF in shift (279 endpoints, 241 into the partitions); core_clk insertion 617.3 ps at the top's
-  `u_time.port_time[95]` (limit 600). S13 is its whole sign-off run (below). The T12 layout stands in
-  this session's build folder only; `make gds-top views-top` rebuilds it in about 1 h 40 min.
+  `u_time.port_time[95]` (limit 600). The T12 layout stands in
+  this session's build folder only; `make gds-top views-top` rebuilds it in about 1 h 40 min. Its
+  whole run S13 leaves hold and 2 slew pins open (above); DRC, LVS, clocks and the level check pass.
 - Earlier top (T9 on P9's views, S9 stopped before DRC): hold at TT and FF into the partitions' gate-list read
   pins and chain inputs (-72.9 ps in func and -82.3 ps in shift at FF), 16 pins over the slew limit
   at SS (long request nets to partition 0), and TT clock slew on 4 pins of one leaf that spans 140 um.
