@@ -188,7 +188,8 @@ Open, with the items in `signoff/pending`:
   from a fresh clone of commit 7f87e01 passed in 2,287 s (38 minutes) on a machine that was running
   the partition's stages and a sign-off run beside it, against the 40 minutes that were set and the
   20 that the requirements aim at. On the replacement machine, `.ci/run` from a fresh clone of commit
-  893b6ee with an empty HOME passed in 2,100 s (35 minutes) beside the partition's P10 stages. The partition's synthesis, placement and early run in series set
+  893b6ee with an empty HOME passed in 2,100 s (35 minutes) beside the partition's P10 stages, and
+  from a fresh clone of commit 4de4e87 in 1,300 s (22 minutes). The partition's synthesis, placement and early run in series set
   its length.
 - Release 1.0 waits for the closure above.
 
