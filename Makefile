@@ -180,7 +180,9 @@ cts_script_top = flow/sch_top/cts.tcl
 grt_script_port = flow/route_global.tcl
 grt_script_top = flow/sch_top/route_global.tcl
 cts_inputs_port = build/sch_port/place.odb $(PORT_SDC) $(common_tcl) $(cts_script_port)
-cts_inputs_top = build/sch_top/place.odb $(TOP_SDC) $(common_tcl) $(cts_script_top) \
+# the top's tree and global-route stages correct the clock's estimate toward extraction
+grt_extra_top = flow/sch_top/clock_correction.tcl
+cts_inputs_top = build/sch_top/place.odb $(TOP_SDC) $(common_tcl) $(cts_script_top) $(grt_extra_top) \
   $(PORT_VIEWS)/sch_port_ss.lib $(PORT_VIEWS)/sch_port_ff.lib build/sch_port/views/sch_port_ss.latency \
   build/sch_port/views/sch_port_ff.latency
 
@@ -198,12 +200,12 @@ run-cts-port run-cts-top: run-cts-%:
 grt-port: cts-port
 grt-top: cts-top
 grt-port grt-top: grt-%:
-	@$(stamp) check build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb $(grt_script_$*) \
+	@$(stamp) check build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb $(grt_script_$*) $(grt_extra_$*) \
 	  || $(MAKE) --no-print-directory run-grt-$*
 
 run-grt-port run-grt-top: run-grt-%:
 	export CORNERS="$(hold_corners_$*)" && $(call stage,$(level_$*),$*,$(grt_script_$*),4_cts.odb,5_1_grt.odb)
-	$(stamp) write build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb $(grt_script_$*)
+	$(stamp) write build/$(level_$*)/5_1_grt.odb '' build/$(level_$*)/4_cts.odb $(grt_script_$*) $(grt_extra_$*)
 
 route-port: grt-port
 route-top: grt-top

@@ -38,15 +38,26 @@ set clock_layer M6
 # Every clock cell of the top is SLVT, as in the partition. With the RTL's AO21x1 RVT mux and an LVT
 # tree, the top's registers came 2.1 times earlier at FF than at SS and the partitions' 1.4 times, so
 # the two, balanced at SS, stood 141 ps apart at FF (run T11, flat, u_port_4/req_deadline hold).
+# The mux's scan side is an AND2 of scan_clk and test_mode ahead of the AO21. Left RVT in T12, it put
+# the top's registers early at FF in shift (S13: -22.7 ps of hold at FF on 422 inputs of the partitions),
+# so every gate at a clock pin takes its SLVT cell of the same footprint.
 set mux_master [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
 set clock_roots {}
 foreach clock $partition_clocks {
   foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock]} {
-      if {[string match AO21* [[$inst getMaster] getName]]} {
+      set name [[$inst getMaster] getName]
+      if {[string match AO21* $name]} {
         $inst swapMaster $mux_master
+      } elseif {[regexp {^(.*_ASAP7_75t)_(R|L)$} $name -> stem]} {
+        set master [[ord::get_db] findMaster ${stem}_SL]
+        if {$master == "NULL"} {
+          error "clock gate $name at $clock has no SLVT cell"
+        }
+        $inst swapMaster $master
       }
+      puts "clock root [$inst getName] at $clock: [[$inst getMaster] getName]"
       $inst setPlacementStatus FIRM
       lappend clock_roots $inst
     }
@@ -389,8 +400,13 @@ proc top_arrival {clock corner} {
   return [dict get $means $corner]
 }
 
-# Delay buffers go in front of whichever side is early at SS: the top's clock mux or the trunk's head.
-# With the SLVT tree the top's own registers come about 200 ps before the partitions', so several go in
+# Delay buffers go in front of whichever side is early, judged on the average of the SS and the FF
+# difference: the trunk's long wires keep their delay from SS to FF where the cells do not, so the
+# partitions' flops come later at FF than at SS against the top's. Balanced at SS alone, T12's
+# partitions stood 36.8 ps after the top's registers at FF once routed (balance stage's figures), and
+# the balance stage's threshold swaps move FF by a quarter of what they move SS (3.7 against 0.9 ps a
+# swap on a BUFx4), so the tree stage places the top between the two corners with SLVT buffers, in
+# front of the top's clock mux or of the trunk's head. With the SLVT tree the top's own registers come about 200 ps before the partitions', so several go in
 # at once, each worth the step that the last ones gave. The loop stops once the difference is under
 # 10 ps or under half a step, or once it changes sign. The FF difference is printed beside it.
 proc balance {clock} {
@@ -405,10 +421,11 @@ proc balance {clock} {
     estimate_parasitics -placement
     set partitions [partition_arrival $clock ss]
     set top [top_arrival $clock ss]
-    set difference [expr {($partitions - $top) * 1e12}]
+    set slow_difference [expr {($partitions - $top) * 1e12}]
     set fast_difference [expr {([partition_arrival $clock ff] - [top_arrival $clock ff]) * 1e12}]
-    puts [format "balance %s: partitions %.1f ps, top %.1f ps, difference %.1f ps (FF %.1f ps), %d buffers" \
-      $clock [expr {$partitions * 1e12}] [expr {$top * 1e12}] $difference $fast_difference $inserted]
+    set difference [expr {($slow_difference + $fast_difference) / 2.0}]
+    puts [format "balance %s: partitions %.1f ps, top %.1f ps at SS, difference %.1f ps (SS %.1f ps, FF %.1f ps), %d buffers" \
+      $clock [expr {$partitions * 1e12}] [expr {$top * 1e12}] $difference $slow_difference $fast_difference $inserted]
     if {$previous ne ""} {
       set step [expr {abs($difference - $previous) / $added}]
       if {$difference * $previous < 0} {
@@ -446,6 +463,10 @@ proc balance {clock} {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+# the trunks' and the top trees' delays corrected toward extraction (flow/sch_top/clock_correction.tcl),
+# for the balance and for the repairs below
+source flow/sch_top/clock_correction.tcl
+correct_clock_estimate placement
 foreach clock $partition_clocks {
   balance $clock
 }

@@ -10,11 +10,17 @@ set_propagated_clock [all_clocks]
 # At the top, repair on global-route parasitics reroutes the design for every repeater on the long
 # nets and does not finish, so the top repairs on placement parasitics before it is routed. The
 # margins leave room for the detours of the long nets, which the placement estimate does not see.
-set ::max_wire_length 150
+# 100 um, since the routed T12 took two 140 um nets of BUFx3 drivers mostly on M2 (122 um), whose
+# 46 ohm/um the estimate's average signal wire does not have: 383.1 and 370.8 ps of slew at SS (limit
+# 320) at place7247/A and place7239/A in run S13.
+set ::max_wire_length 100
 # Clock wires are estimated on M6 as in the clock-tree stage. The platform's default clock wire
 # has four times M6's resistance, which moved the top's skews and gave 3,339 more hold buffers on
 # a tree that the clock-tree stage had left with hold met.
 set_wire_rc -clock -layer M6
+# and the trunks' and the top trees' delays corrected toward extraction, as in the clock-tree stage
+source flow/sch_top/clock_correction.tcl
+correct_clock_estimate placement
 
 # Synthesis shares one tie cell between the two raw-reset synchronizers, 230 um apart (run T3:
 # 658 ps of slew at their set pins): each tied pin gets a tie cell of its own beside it.
@@ -56,10 +62,14 @@ global_route -congestion_iterations 50 -resistance_aware \
 # The top repairs once more on global-route parasitics, where the wires came out longer than in the
 # placement estimate: the request inputs went from +10 ps to -29.0 ps of hold at FF in run T5, and
 # to -10.1 ps of setup at SS with eleven intake gates over the slew limit in run T6.
+# Hold takes 15 ps of margin here: T12's worst hold went from +10.0 ps at global route to -23.1 ps after
+# the detailed route and the balance and ECO stages, on 595 of the partitions' inputs; most of that was
+# the clock's estimate, now corrected, and the margin keeps some room for what the correction misses.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $::max_wire_length
+correct_clock_estimate global
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $::max_wire_length
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+repair_timing -hold -hold_margin 15 -max_buffer_percent 25
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file build/$level/reports/congestion_hold.rpt
