@@ -84,9 +84,12 @@ clock_tree_synthesis -sink_clustering_enable -balance_levels {*}$clustering \
   -root_buf $root_buffer -buf_list $tree_buffers -repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# A tree buffer whose loads sit together far from it gets a buffer among them: in run T5 a ring_clk
-# buffer drove thirteen leaf buffers 75 to 100 um away, whose inputs came to 327 ps of slew at
-# global route (limit 320).
+# A tree buffer whose loads sit together far from it moves among them: in run T5 a ring_clk buffer
+# drove thirteen leaf buffers 75 to 100 um away, whose inputs came to 327 ps of slew at global route
+# (limit 320). Until T12 such a buffer got a second buffer among its loads instead, a level more on
+# 31 branches of the top's tree: on T12's placed tree the branch of clkbuf_6_40_0 (u_gate_memory's read
+# data, u_time.port_time) took 31.5 ps more than its siblings there and held the tree's latest
+# registers, 31 ps after the mean (estimate), and core_clk's insertion came to 617.3 ps flat.
 foreach net [$block getNets] {
   if {[$net getSigType] != "CLOCK"} {
     continue
@@ -115,11 +118,9 @@ foreach net [$block getNets] {
   lassign [$driver getLocation] driver_x driver_y
   set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / $dbu}]
   if {$distance > 50.0 && $spread < $distance} {
-    set name [$net getName]
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_nets [string map {[ \\[ ] \\]} $name]] \
-      -load_pins $loads -buffer_name ${name}_near -net_name ${name}_near_net \
-      -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
-    puts [format "clock net %s: buffer among its %d loads, %.1f um from the driver" $name [llength $loads] $distance]
+    $driver setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
+    $driver setPlacementStatus PLACED
+    puts [format "clock net %s: driver moved among its %d loads, %.1f um" [$net getName] [llength $loads] $distance]
   }
 }
 
@@ -362,9 +363,10 @@ dict for {clock pins} $partition_pins {
 global_connect
 detailed_placement
 
-# constraints again, now against the built tree
-set ::clock_tree_built 1
-read_sdc $sdc
+# The constraints are read against the built tree once, before the balance below. A second reading
+# replaces input delays that have a reference pin, which the constraints' helpers refuse: with the shift
+# budgets of commit a44494f on the functional pins, the first tree run of T13 stopped on
+# mac_status_valid[0] at the second reading.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -10,9 +10,9 @@ set_propagated_clock [all_clocks]
 # At the top, repair on global-route parasitics reroutes the design for every repeater on the long
 # nets and does not finish, so the top repairs on placement parasitics before it is routed. The
 # margins leave room for the detours of the long nets, which the placement estimate does not see.
-# 100 um, since the routed T12 took two 140 um nets of BUFx3 drivers mostly on M2 (122 um), whose
-# 46 ohm/um the estimate's average signal wire does not have: 383.1 and 370.8 ps of slew at SS (limit
-# 320) at place7247/A and place7239/A in run S13.
+# 100 um before the global route, since the routed T12 took two 140 um nets of BUFx3 drivers mostly on
+# M2 (122 um), whose 46 ohm/um the estimate's average signal wire does not have: 383.1 and 370.8 ps of
+# slew at SS (limit 320) at place7247/A and place7239/A in run S13.
 set ::max_wire_length 100
 # Clock wires are estimated on M6 as in the clock-tree stage. The platform's default clock wire
 # has four times M6's resistance, which moved the top's skews and gave 3,339 more hold buffers on
@@ -67,7 +67,9 @@ global_route -congestion_iterations 50 -resistance_aware \
 # the clock's estimate, now corrected, and the margin keeps some room for what the correction misses.
 estimate_parasitics -global_routing
 correct_clock_estimate global
-repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $::max_wire_length
+# 150 um here: at 100 um this repair had not finished its first pass after 20 minutes (run T13), since
+# every repeater on a routed net sends the global route back to that net
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 150
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 25
 global_route -start_incremental
