@@ -153,11 +153,18 @@ eighth points (104 um)         ``BUFx12f``, which drives the two partition pins 
 =============================  ===========================================================
 
 Every level has equal wires, and clock wires are estimated on M6 in the clock-tree stage and in the
-repair before global routing. After the trees are built, ``BUFx4`` delay buffers (about 21 ps each at
-SS) go in front of the early side, the top's clock mux or the trunk's head, until the mean arrival at
-the partitions' flops (pin arrival plus the partition's mean register latency measured on its routed
-database, ``sch_port_ss.latency``) and the mean arrival at the top's flops agree within 10 ps, or
-within half a step, at SS. The difference at FF is reported beside it.
+repair before global routing. Those estimates put the trunks early and the top's tree of short nets
+late against extraction (run T12: the partition pins 21 to 34 ps early, the top's registers 18 to
+27 ps late at SS), so both stages derate the trunks' and the top trees' cells and wires by the
+extracted-to-estimated ratios of T12 (``flow/sch_top/clock_correction.tcl``: trunks 1.12 to 1.22,
+trees 0.91 to 0.95). After the trees are built, SLVT ``BUFx4`` delay buffers (about 21 ps each at SS
+and 13 ps at FF) go in front of the early side, the top's clock mux or the trunk's head, until the
+mean arrival at the partitions' flops (pin arrival plus the partition's mean register latency measured
+on its routed database, ``sch_port_ss.latency`` and ``sch_port_ff.latency``) and the mean arrival at
+the top's flops agree within 10 ps, or within half a step, on the average of SS and FF. The trunks'
+wires keep their delay at FF where the cells speed up, so the top ends between the two corners: on
+T13 the partitions' registers came 10.7 ps before the top's at SS once routed. A tree buffer whose
+loads sit together more than 50 um from it moves among them.
 
 The SRAM clock pins are taken off the net while the tree is built. Each then hangs on the tree buffer
 nearest to it whose output comes 45 to 80 ps before the mean arrival at the top's core flops at SS,

@@ -5,9 +5,10 @@ Pennywort-SCH is delivered as the hardened top ``sch_top`` with its eight partit
 ``u_port_7`` and twelve SRAMs inside. Chip integration sees only the top's ports, which the Interface
 chapter lists with their fields.
 
-The design is not signed off. Runs P9 (partition, after its ECO stage) and T9 (top, built on P9's
-views) are the latest routed layouts; the partition's whole sign-off run S8 is open on one clock-slew
-item, and the top's run S9 was stopped before its DRC check with hold, slew and clock-slew items open.
+The design is not signed off. Runs P11 (partition, after its ECO stage) and T13 (top, built on P11's
+views) are the latest routed layouts. The partition's whole sign-off run S12 says SIGNOFF PASS; the
+top's whole run S14 fails only on hold in shift at FF (-1.0 ps on 2 endpoints), and the flat checks
+on T13 find hold -2.2 ps at FF in shift on 3 endpoints and core_clk insertion 14.4 ps over its limit.
 The run records give each run's figures and misses.
 
 Hand-off views
@@ -132,9 +133,21 @@ port_clk   215 to 222 ps        600 ps           8 ps spread  100 ps
 scan_clk   up to 994 ps         not bounded      295 ps       100 ps
 =========  ===================  ===============  ===========  ==========
 
-The partition's flow from run P7 on places the clock muxes beside the clock pins. The top of run T9
-is built on such a partition, but its flat measurement has not been made yet, so the insertion
-figures above stand.
+The partition's flow from run P7 on places the clock muxes beside the clock pins. On the routed top of
+run T13 with the partition of run P11 (own check ``clock_report`` at SS, views' netlists and SPEF), the
+clocks as built measure:
+
+=========  ===================  ===============  ===========  ==========
+clock      insertion, SS        insertion limit  skew         skew limit
+=========  ===================  ===============  ===========  ==========
+core_clk   536.6 to 614.4 ps    600 ps           77.7 ps      100 ps
+ring_clk   440.8 to 490.3 ps    600 ps           49.5 ps      100 ps
+port_clk   194.1 to 202.2 ps    600 ps           7.2 ps       100 ps
+scan_clk   687.8 to 780.4 ps    not bounded      92.5 ps      100 ps
+=========  ===================  ===============  ===========  ==========
+
+core_clk's first figure is the SRAMs' early branch; the partitions' registers come 551.4 to 592.7 ps
+after the pin, and the latest of the top's, behind a split leaf, sets the 614.4 ps.
 
 Resets and test mode
 --------------------
@@ -261,14 +274,13 @@ Known limits
 ------------
 
 - The design is not signed off. Each miss stands in ``signoff/pending`` with its figure.
-- The partition's views are written with an ideal edge at each clock pin, so the top's balancing on
-  them missed the flat latency by about 150 ps in run T3 (Clock latencies as built, above).
-- The TT hold report fails on the partition of run P6 inside the top of run T3 (run record H1): the
-  partitions' inputs from the top's scan-clocked registers miss by up to 84.6 ps in shift, and the
-  top's grant outputs by 65.9 ps in func and 102.7 ps in shift. Func hold inside the partitions is met
-  (+4.6 ps).
-- The top's hold buffers took 11.34% of its standard-cell area in run T3, over the 8% limit. The
-  partition of run P6 has 5.13% (own check ``cell_mix`` on its final database).
+- The partition's timing views carry no on-chip-variation derate, so the top's constraints derate
+  their hold checks by 1.08 (run record T12).
+- Hold in shift at FF misses by -1.0 ps on 2 of the top's endpoints (S14, run T13), fed from the
+  ``req_data`` ports, and by -2.2 ps flat on 3 inputs of ``u_port_4``; func hold is met at every corner.
+- core_clk insertion is 614.4 ps flat at SS against 600 ps (above).
+- The TT hold report passes on T13 with P11 in both modes; hold buffers take 6.06% of the top's
+  standard-cell area and 4.93% of the partition's (own checks ``hold_report`` and ``cell_mix``).
 - Switch time is 48-bit nanoseconds and wraps after about 78 hours. Projections and closes are compared
   modulo 2^32 ns and coarse deadlines modulo 2^24 units of 64 ns, so an overrun is flagged correctly
   only while a frame completes less than 0.5 s after its deadline.

@@ -9,8 +9,8 @@ crossbar, the twelve SRAMs and the switch-time counter.
 
 ![Routed top with the routed partition in its eight outlines](doc/images/sch_top_routed.png)
 
-The picture is the routed top of run T12 with the routed partition of run P11 drawn into its eight
-outlines (`make doc/images/sch_top_routed.png`, commit dad9314's flow). The partition alone is in
+The picture is the routed top of run T13 with the routed partition of run P11 drawn into its eight
+outlines (`make doc/images/sch_top_routed.png`, commit 3def92c's flow). The partition alone is in
 [doc/images/sch_port_routed.png](doc/images/sch_port_routed.png).
 
 **The partition is signed off; the design is not.** Run P11 (record P11) rebuilt the partition with
@@ -21,35 +21,40 @@ the table, and its detailed route was clean in 1 h 25 min. Its whole sign-off ru
 (27 checks; setup +22.8 ps and hold +2.4 ps at worst over both modes and SS, TT and FF; TT clock slew
 37.6 ps at worst against 60). Its layout has not changed since.
 
-The partition's timing views were wrong until commit 9d8af1b: `flow/views.tcl` wrote each model
-without reading back the extraction it had just made, so the models timed the partition on pins
-alone and read hold into it 9 to 62 ps better than the flat netlist (record T12). The views are now
-timed on the extraction, and the top's constraints derate the partition's hold checks by 1.08, since
-the model carries no derate of its own. Run T12 (record T12) rebuilt the top on those views with an
-all-SLVT clock tree, split leaves and a narrower SRAM branch, so that the top's registers track the
-partitions' from SS to FF (T11's LVT tree left them 141 ps apart at FF). Its global route gave setup
-+26.77 ps and hold +10.01 ps, its detailed route was clean in 30 minutes, and after its balance and ECO
-stages setup is +32.25 ps and hold **-23.10 ps** at worst over SS, TT and FF, on 595 partition inputs
-(`time_now`, `gcl_rdata`, `scan_in` and request inputs) that threshold swaps cannot reach. Three
-trials of a hold ECO with delay cells on the routed top failed in the router and stay out of the
-flow. Flat with the partition in its eight places (own checks, on the views' netlists and SPEF of
-T12 and P11):
+**The top is one hold miss of 1.0 ps from its timing closure.** Run T13 (record T13, commits a44494f
+and 3def92c) rebuilt the top with its clock estimate corrected toward extraction: on T12 the trunks to
+the partitions had extracted 21 to 34 ps later and the top's own tree 18 to 27 ps earlier than the
+tree and global-route stages estimated, so the partitions' registers came 28 to 49 ps late once
+routed and the balance stage's threshold swaps left the top early at FF. The two stages now derate
+the trunks' and trees' delays by ratios fitted on T12's extraction, and the tree stage places the top
+between SS and FF with SLVT buffers; the scan gate is SLVT, and the flow's constraints carry the shift
+mode's budgets on the functional pins. Once routed, T13's partitions stood within 2.6 to 12.5 ps of
+the corrected estimate's balance, the balance stage needed 12 trunk swaps and none on the top's side,
+and after the ECO stage setup is +18.57 ps and hold -3.18 ps at worst over SS, TT and FF (T12: -23.10
+ps on 595 partition inputs). Its whole sign-off run S14 says **SIGNOFF FAIL**, with 27 checks passed:
+DRC, LVS, routing, clocks, IR and the level check pass, and the two slew pins of S13 are gone (the
+electrical check failed only on its stale pending row, now removed). Open under `slack`: hold in
+shift at FF, -1.0 ps on 2 of 20,422 endpoints (`req_data[97]` into `u_intake.input_arrival[0][41]`,
+a path from a port that the ECO stage cannot reach). Flat with the partition in its eight places (own
+checks, on the views' netlists and SPEF of T13 and P11):
 
-| check (flat, T12) | func SS | func TT | func FF | shift SS | shift TT | shift FF |
+| check (flat, T13) | func SS | func TT | func FF | shift SS | shift TT | shift FF |
 |---|---|---|---|---|---|---|
-| setup, ps | +22.8 | +91.5 | +118.2 | +1,674.8 | +2,635.0 | +3,170.9 |
-| hold, ps | -1.5 (1 endpoint) | +11.3 | -1.2 (1) | -8.5 (3) | +9.3 | -22.6 (279) |
+| setup, ps | +22.5 | +121.4 | +156.5 | +1,657.8 | +2,610.7 | +3,146.2 |
+| hold, ps | +24.6 | +14.1 | +4.2 | +16.5 | +14.1 | -2.2 (3 endpoints) |
 
-T11 had -55.3 ps of hold in func at FF and -83.2 ps in shift. The top's whole sign-off run S13 on
-T12 says SIGNOFF FAIL only on three stale pending rows, now removed: its DRC is clean, its TT clock
-slew is met, and the level check passes against S12. Open under the remaining rows: hold (in func
--1.9 ps at SS and -2.3 ps at FF at three intake inputs; in shift -20.1, -8.3 and -22.7 ps at SS, TT
-and FF, 422 endpoints at FF into the partitions) and 2 pins over the slew limit (383.1 ps against
-320). core_clk now reaches its registers and
-SRAMs 537.5 to 617.3 ps after the pin at SS: skew 79.8 ps, met with the SRAMs' early branch counted,
-and insertion 17.3 ps over the 600 ps limit at the top's `u_time.port_time[95]` (the partitions'
-registers 555.3 to 594.5 ps). ring_clk (52.6 ps of skew), every port_clk (7.2 ps) and scan_clk
-(82.8 ps) meet their skew limits.
+T12 had -1.5, -1.2, -8.5 and -22.6 ps of hold flat (279 endpoints at FF in shift). core_clk reaches
+its registers and SRAMs 536.6 to 614.4 ps after the pin at SS: skew 77.7 ps (met), and insertion
+14.4 ps over the 600 ps limit at the top's `u_intake.input_egress[0][8]`, behind a split leaf 118 um
+from its parent (the partitions' registers 551.4 to 592.7 ps). ring_clk (49.5 ps of skew), every
+port_clk (7.2 ps) and scan_clk (92.5 ps) meet their limits; the TT hold report and the cell mix pass
+(the top's hold buffers 6.06%).
+
+The partition's timing views were wrong until commit 9d8af1b: `flow/views.tcl` wrote each model
+without reading back the extraction it had just made (record T12). The views are now timed on the
+extraction, and the top's constraints derate the partition's hold checks by 1.08, since the model
+carries no derate of its own. Run T12 rebuilt the top on those views with an all-SLVT clock tree; its
+whole run S13 left hold (-22.7 ps at FF in shift on 422 endpoints) and 2 slew pins open.
 
 Before P11: the partition's whole run S8 (routed P9 after its ECO stage) said SIGNOFF OPEN on the TT
 clock slew of one detoured slot leaf, which S11 and S12 no longer show. The top's whole run S9 on T9
@@ -66,8 +71,9 @@ FAIL. Run P7 put each clock's test mux beside its clock pin, and the top's runs 
 on every south port, trunk repeaters, and a repair on global-route parasitics. The build machine was
 replaced twice, after T7 and after T10, and every build folder went with it; `make` rebuilds every
 result from the committed files. P11 and S11 come from the flow of commit 6d43fec, T11 from commit
-2590f00 with the top's resistance-aware route of commit 89932b0, and T12 from commit dad9314 (the
-partition's views rewritten from P11's unchanged layout); the RTL is frozen at commit 56e7283.
+2590f00 with the top's resistance-aware route of commit 89932b0, T12 from commit dad9314 (the
+partition's views rewritten from P11's unchanged layout), and T13 and S14 from commit 3def92c; the RTL
+is frozen at commit 56e7283.
 
 ## Targets and results
 
@@ -75,14 +81,14 @@ Figures come from the runs named in the last column, on the RTL of commit 56e728
 [runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S4 a partial one
 (every layout check) on the partition of run P7, S8 the partition's whole run on the layout of run P9 after its ECO stage, S12 its whole run on P11 after its ECO stage (SIGNOFF PASS, commit 2590f00), S2 the top's whole run (layout of run T3, on the
 views of P5), S9 the top's run on T9 that was stopped before its DRC check (its figures are the checks'
-lines before the stop), S13 the top's whole run on T12 (commit dad9314); "flat" figures come from the
-project's own checks, on T12 and P11 from the views' netlists and SPEF.
+lines before the stop), S13 the top's whole run on T12 (commit dad9314), S14 its whole run on T13 (commit 3def92c); "flat"
+figures come from the project's own checks, on T13 and P11 from the views' netlists and SPEF.
 T4 figures are estimates from the top's global route on P7's clock-tree views.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +22.8 ps at SS in func, +1,024.9 ps in shift (P11 after its ECO stage); top: +32.25 ps at worst over SS, TT and FF in both modes (T12 after its ECO stage); flat on T12: +22.8 ps at SS in func, met in both modes at every corner | S12, T12 record, own check flat_timing (T12 views) |
-| hold at SS, TT and FF in both modes | met | partition: met, +4.2 ps in func and +2.4 ps in shift at FF, at worst (P11 after its ECO stage); top: -23.10 ps on 595 partition inputs after its ECO stage (T12, open; T11 -12.23 ps on P11's pin-timed views); flat on T12: -1.5 ps at SS and -1.2 ps at FF in func on one endpoint each, -8.5 ps at SS and -22.6 ps at FF in shift, met at TT (open; T11: -55.3 ps at FF in func, -83.2 ps in shift) | S12, T12 record, own check flat_timing (T12 views) |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +22.8 ps at SS in func, +1,024.9 ps in shift (P11 after its ECO stage); top: +20.1 ps at worst over SS, TT and FF in both modes (T13); flat on T13: +22.5 ps at SS in func, met in both modes at every corner | S12, S14, own check flat_timing (T13 views) |
+| hold at SS, TT and FF in both modes | met | partition: met, +4.2 ps in func and +2.4 ps in shift at FF, at worst (P11 after its ECO stage); top: met in func at every corner and in shift at SS and TT, -1.0 ps at FF in shift on 2 endpoints (T13, open; T12 -22.7 ps on 422); flat on T13: met except -2.2 ps at FF in shift on 3 endpoints (open; T12: -22.6 ps on 279) | S12, S14, own check flat_timing (T13 views) |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
@@ -90,13 +96,14 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | S2 |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles | make xcheck |
 | scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the routed top | make scan-sim-port, scan-sim-top (T3) |
-| DRC | no class beyond a stock block's | partition: none (P6, P7, P9, P11); top: none (T12) | S3, S4, S8, S12, S13 |
-| LVS | clean | partition clean (P5, P7, P9, P11), top clean (T3, T9, T12) | S1, S4, S8, S12, S2, S9, S13 |
-| routing, grid, placement | clean | partition clean (P7, P9, P11); top clean (T9, T12) | S4, S8, S12, S9, S13 |
-| insertion delay | at most 600 ps per domain | partition from its pin to its registers at SS, routed P11 (make latency-port): core_clk 274.0 to 304.9 ps, ring_clk 165.5 to 170.1 ps, port_clk 171.1 to 177.1 ps; flat at SS on T12: core_clk 617.3 ps at the top's `u_time.port_time[95]` (open; partitions' registers 555.3 to 594.5 ps), ring_clk 462.5 ps, port_clk 202.2 ps; scan_clk (not bounded) 755.1 ps; on T11: core_clk 606.9 ps | P11 record, own check clock_report on T12 and T11 (views) |
-| skew | at most 100 ps | flat at SS on T12: core_clk 79.8 ps with the SRAMs' early branch counted, ring_clk 52.6 ps, port_clk 7.2 ps, scan_clk 82.8 ps (all met; T11: core_clk 159.3 ps); partition: core_clk registers 30.9 ps apart at SS, clock slew met at TT, 37.6 ps at worst (P11); top clock slew at TT met (S13's clocks check; T9 had 82.9 ps on 4 pins) | own check clock_report on T12 (views), S12, S13 |
-| hold buffers | under 8% of cell area per level | partition 4.93% (P11, 521.2 of 10,581.6 um2); top 4.44% (T12, 243.5 of 5,483.7 um2); TT hold report on P11 and T12: PASS in both modes (T11 failed in shift) | own checks cell_mix and hold_report on P11 and T12 (views) |
-| SLVT share | at most 25% of cells | partition 11.31% (P11), top 7.96% (T12) | own check cell_mix on P11, T12 |
+| DRC | no class beyond a stock block's | partition: none (P6, P7, P9, P11); top: none (T12, T13) | S3, S4, S8, S12, S13, S14 |
+| LVS | clean | partition clean (P5, P7, P9, P11), top clean (T3, T9, T12, T13) | S1, S4, S8, S12, S2, S9, S13, S14 |
+| routing, grid, placement | clean | partition clean (P7, P9, P11); top clean (T9, T12, T13) | S4, S8, S12, S9, S13, S14 |
+| slew, capacitance | within the limits | partition met (P11); top met (T13; S13 had 2 slew pins) | S12, S14 |
+| insertion delay | at most 600 ps per domain | partition from its pin to its registers at SS, routed P11 (make latency-port): core_clk 274.0 to 304.9 ps, ring_clk 165.5 to 170.1 ps, port_clk 171.1 to 177.1 ps; flat at SS on T13: core_clk 614.4 ps at the top's `u_intake.input_egress[0][8]` (open; partitions' registers 551.4 to 592.7 ps), ring_clk 490.3 ps, port_clk 202.2 ps; scan_clk (not bounded) 780.4 ps; on T12: core_clk 617.3 ps | P11 record, own check clock_report on T13 and T12 (views) |
+| skew | at most 100 ps | flat at SS on T13: core_clk 77.7 ps with the SRAMs' early branch counted, ring_clk 49.5 ps, port_clk 7.2 ps, scan_clk 92.5 ps (all met; T11: core_clk 159.3 ps); partition: core_clk registers 30.9 ps apart at SS, clock slew met at TT, 37.6 ps at worst (P11); top clock slew at TT met (S14's clocks check; T9 had 82.9 ps on 4 pins) | own check clock_report on T13 (views), S12, S14 |
+| hold buffers | under 8% of cell area per level | partition 4.93% (P11, 521.2 of 10,581.6 um2); top 6.06% (T13, 352.2 of 5,809.1 um2; T12 4.44%); TT hold report on P11 and T13: PASS in both modes | own checks cell_mix and hold_report on P11 and T13 (views) |
+| SLVT share | at most 25% of cells | partition 11.31% (P11), top 7.70% (T13) | own check cell_mix on P11, T13 |
 | static IR drop | at most 3% per rail (1% inside the partition) | partition 0.56% (P11), top 0.95% (T3) | S12, S2 |
 | partition utilization, shape | 58%, 1:2 | 57.7%, 91.6 x 183.6 um core (2.0:1) | check_floorplan |
 | outline, channels | about 3:1, at most 12 um | 835.7 x 278.6 um (3.0:1), channels 11.0 um | check_floorplan |
@@ -145,8 +152,8 @@ from these views.
 Closed: the specification and interface, the reference model, the full RTL of both levels (frozen),
 the self-checking testbench with twelve runs, coverage above 90% and the mutant bars at both levels,
 the four-state simulation, scan shift through every chain at both routed levels (P9 and T3), the
-partition signed off (S12 on P11: SIGNOFF PASS), the top's DRC, LVS, clocks and level check (S13 on
-T12), the hand-off views of both levels (`make handoff`,
+partition signed off (S12 on P11: SIGNOFF PASS), the top's DRC, LVS, routing, clocks, electrical
+checks and level check (S14 on T13), the hand-off views of both levels (`make handoff`,
 record H1), `make signoff`, the project's own checks, and CI with its steps in parallel branches.
 
 Open, with the items in `signoff/pending`:
@@ -155,15 +162,14 @@ Open, with the items in `signoff/pending`:
   gds-port views-port` rebuilds it from the committed files (about 2 h 45 min on 12 to 14 threads).
   Its clock latency, 274.0 to 304.9 ps from the pin at SS, is 4.9 ps past the "about 300 ps" of the
   closure plan at its latest register (record P11).
-- Top on P11's extraction-timed views (T12, routed, after its balance and ECO stages): hold -23.10
-  ps at worst over SS, TT and FF on 595 partition inputs (`time_now`, `gcl_rdata`, `scan_in` and
-  request inputs) with the partition's hold checks derated by 1.08; threshold swaps cannot reach them,
-  and three trials of a hold ECO with delay cells on the routed top failed in the router (record T12).
-  Flat: hold -1.5 ps at SS and -1.2 ps at FF in func on one endpoint each, -8.5 ps at SS and -22.6 ps
-  at FF in shift (279 endpoints, 241 into the partitions); core_clk insertion 617.3 ps at the top's
-  `u_time.port_time[95]` (limit 600). The T12 layout stands in
-  this session's build folder only; `make gds-top views-top` rebuilds it in about 1 h 40 min. Its
-  whole run S13 leaves hold and 2 slew pins open (above); DRC, LVS, clocks and the level check pass.
+- Top on P11's views (T13, routed, after its balance and ECO stages; whole run S14): hold in shift
+  at FF, -1.0 ps on 2 of 20,422 endpoints, from `req_data[97]` into `u_intake.input_arrival[0][41]`,
+  a path from a port that the ECO stage's threshold swaps cannot reach; a probe that swaps that
+  register to RVT closes it and leaves -0.86 ps on the other (record T13). Flat: hold -2.2 ps at FF
+  in shift on 3 endpoints into `u_port_4/time_value`; core_clk insertion 614.4 ps at the top's
+  `u_intake.input_egress[0][8]` (limit 600), behind leaves 60 to 120 um from their parents. The T13
+  layout stands in this session's build folder only; `make gds-top views-top` rebuilds it in about
+  1 h 45 min.
 - Earlier top (T9 on P9's views, S9 stopped before DRC): hold at TT and FF into the partitions' gate-list read
   pins and chain inputs (-72.9 ps in func and -82.3 ps in shift at FF), 16 pins over the slew limit
   at SS (long request nets to partition 0), and TT clock slew on 4 pins of one leaf that spans 140 um.
@@ -179,7 +185,7 @@ Open, with the items in `signoff/pending`:
   memory). The top's hold-buffer area is 5.52% on T9
   (T3 had 11.34%). Inside the partition, P11's stronger SLVT clock gates cut the tree builder's delay
   buffers from 41 to 24 and brought core_clk's registers to 274.0 to 304.9 ps after the pin at SS
-  (P9: 285.0 to 353.2 ps); T12 gives them flat above.
+  (P9: 285.0 to 353.2 ps); T13 gives them flat above.
 - `make signoff` from a fresh clone rebuilds everything, about nine hours of runs (the partition's
   detailed route took 2 h 38 min on P9 and 1 h 25 min on P11), more than one session; it has not
   been run whole. Run P11 is its partition half, made stage by stage with make.
@@ -189,7 +195,8 @@ Open, with the items in `signoff/pending`:
   the partition's stages and a sign-off run beside it, against the 40 minutes that were set and the
   20 that the requirements aim at. On the replacement machine, `.ci/run` from a fresh clone of commit
   893b6ee with an empty HOME passed in 2,100 s (35 minutes) beside the partition's P10 stages, and
-  from a fresh clone of commit 4de4e87 in 1,300 s (22 minutes). The partition's synthesis, placement and early run in series set
+  from a fresh clone of commit 4de4e87 in 1,300 s (22 minutes), and from a fresh clone of commit
+  3def92c in 1,317 s (22 minutes) beside T13's last stages. The partition's synthesis, placement and early run in series set
   its length.
 - Release 1.0 waits for the closure above.
 
