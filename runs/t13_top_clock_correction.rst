@@ -154,7 +154,11 @@ shift  +9.5    +5.5    -1.0
 ``req_data[97]`` into ``u_intake.input_arrival[0][41]``, whose leaf ``clkbuf_leaf_57`` hangs on
 ``clkbuf_6_20_0`` with 54 fF of load and comes 34.3 ps after it. A probe on the final database (shift
 constraints, FF, its SPEF) swapped that register from LVT to RVT: the endpoint passes and the worst
-hold becomes -0.86 ps on the other one. It stays a probe; the final database is T13's.
+hold becomes -0.86 ps on the other one. A second probe swapped both endpoints
+(``u_intake.input_arrival[0][41]`` and ``u_intake.input_length[0][21]``) to RVT, timed at SS and FF
+on the views' SPEF with the mode constraints: shift at FF went from -1.80 to +0.28 ps of hold, shift
+at SS from +9.5 to +10.8 ps, and func and the setup figures did not move. Both stay probes; the final
+database is T13's.
 
 Own checks on T13 and P11, on the views' netlists and SPEF:
 
@@ -175,9 +179,10 @@ T13's balance and ECO stages ("make ci: every step passed").
 Open
 ----
 
-- Hold in shift at FF: -1.0 ps on 2 endpoints (S14), -2.2 ps on 3 flat. Next: a scripted ECO on the
-  routed top for the port-fed intake registers (the probe's threshold swap), and the heavy leaf parent
-  ``clkbuf_6_20_0`` split in the tree stage.
+- Hold in shift at FF: -1.0 ps on 2 endpoints (S14), -2.2 ps on 3 flat. Next: a scripted ECO stage on
+  the routed top that swaps the port-fed intake registers (the probe's two swaps), a delay on the flat
+  ``u_time.port_time`` to ``u_port_4/time_value`` paths, and the heavy leaf parent ``clkbuf_6_20_0``
+  split in the tree stage.
 - core_clk insertion 614.4 ps flat (limit 600): the top's latest registers sit behind leaves 60 to
   120 um from their parents, split leaves among them. Next: split leaves placed toward their parents,
   or a second split level for the spread ``gnt_data``, ``u_time`` and ``u_intake`` clusters.
