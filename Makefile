@@ -43,7 +43,7 @@ export DONT_USE
 
 .PHONY: synth-port floorplan-port place-port abstract-port synth-top floorplan-top place-top
 .PHONY: cts-port grt-port route-port eco-port final-port gds-port views-port
-.PHONY: cts-top grt-top route-top balance-top eco-top final-top gds-top
+.PHONY: cts-top grt-top route-top balance-top eco-top port-hold-top final-top gds-top
 .PHONY: port top images picture
 
 port: gds-port views-port
@@ -252,11 +252,26 @@ run-eco-port run-eco-top: run-eco-%:
 	  $(OPENROAD) -log build/$(level_$*)/logs/5_3_eco_apply.log flow/eco_apply.tcl
 	$(stamp) write build/$(level_$*)/5_3_eco.odb '' build/$(level_$*)/$(eco_source_$*) flow/eco.tcl flow/eco_apply.tcl
 
-# final database, DEF and netlist, from the ECO stage at both levels
+# Hold of the top's paths from its input ports into its own registers, which the ECO stage cannot
+# reach (whole run S14): the capturing register takes a slower threshold, proposed by
+# flow/sch_top/port_hold.tcl and applied by flow/eco_apply.tcl in a fresh session.
+port-hold-top: eco-top
+	@$(stamp) check build/sch_top/5_4_port_hold.odb '' build/sch_top/5_3_eco.odb flow/sch_top/port_hold.tcl flow/eco_apply.tcl \
+	  || $(MAKE) --no-print-directory run-port-hold-top
+
+run-port-hold-top:
+	export CORNERS="ss tt ff" SWAPS=build/sch_top/port_hold_swaps.txt && \
+	  $(call stage,sch_top,top,flow/sch_top/port_hold.tcl,5_3_eco.odb,5_4_port_hold.odb)
+	CORNERS="ss tt ff" SWAPS=build/sch_top/port_hold_swaps.txt LEVEL=sch_top CHAINS=$(chains_top) \
+	  INPUT=build/sch_top/5_3_eco.odb OUTPUT=build/sch_top/5_4_port_hold.odb \
+	  $(OPENROAD) -log build/sch_top/logs/5_4_port_hold_apply.log flow/eco_apply.tcl
+	$(stamp) write build/sch_top/5_4_port_hold.odb '' build/sch_top/5_3_eco.odb flow/sch_top/port_hold.tcl flow/eco_apply.tcl
+
+# final database, DEF and netlist, from the ECO stages at both levels
 final_source_port = 5_3_eco.odb
-final_source_top = 5_3_eco.odb
+final_source_top = 5_4_port_hold.odb
 final-port: eco-port
-final-top: eco-top
+final-top: port-hold-top
 final-port final-top: final-%:
 	@$(stamp) check build/$(level_$*)/final.odb '' build/$(level_$*)/$(final_source_$*) flow/final.tcl \
 	  || $(MAKE) --no-print-directory run-final-$*
