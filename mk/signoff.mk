@@ -4,24 +4,18 @@
 # cores for each whole sign-off run
 SIGNOFF_JOBS ?= 8
 
-signoff_build = gds-port views-port gds-top views-top handoff
-signoff_runs = signoff-port signoff-top
+# The partition's whole sign-off run goes beside the top's build, which needs only the partition's
+# views: in series the steps took about 7 to 9 hours.
+signoff_port_build = gds-port views-port latency-port handoff-port
+signoff_top_build = gds-top views-top handoff-top
 signoff_own = own-checks own-self-tests scan-sim-routed xcheck xcheck-self-test
 
 .PHONY: signoff signoff-port signoff-top scan-sim-routed
 
-# A failed step is listed and the remaining steps still run; make signoff then fails.
+# A failed step is listed and the remaining steps still run; make signoff then fails. Each step's
+# result and time go to build/signoff/steps.txt.
 signoff:
-	@echo "make signoff at commit $$(git describe --always --dirty)"; \
-	status=0; summary=""; \
-	for step in $(signoff_build) $(signoff_runs) $(signoff_own); do \
-	  echo "make signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; status=1; fi; \
-	  summary="$$summary$$(printf '%-18s %s' $$step $$result)\n"; \
-	done; \
-	printf "\nmake signoff\n$$summary"; \
-	if [ $$status = 0 ]; then echo "every step passed"; else echo "some steps failed"; fi; \
-	exit $$status
+	MAKE="$(MAKE) --no-print-directory" flow/signoff_all.sh "$(signoff_port_build)" "$(signoff_top_build)" "$(signoff_own)"
 
 # Sign-off says OPEN, with exit 0, when every failure is on the pending list; only PASS counts here.
 signoff-port signoff-top: signoff-%:
