@@ -21,7 +21,7 @@ sch_top,core_area_um2,223626
 sch_top,die_area_um2,232861
 sch_top,excepted_endpoints,1324
 sch_top,exceptions,16
-sch_top,hold_slack_ns,-0.001049
+sch_top,hold_slack_ns,0.000284
 sch_top,max_delays_ns,6.75
 sch_top,period_ns,1.25
 sch_top,power_mw,209.03
