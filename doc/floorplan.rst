@@ -166,6 +166,13 @@ wires keep their delay at FF where the cells speed up, so the top ends between t
 T13 the partitions' registers came 10.7 ps before the top's at SS once routed. A tree buffer whose
 loads sit together more than 50 um from it moves among them.
 
+On the routed top, three scripted stages change only thresholds, so that no wire moves: the balance
+stage swaps trunk and balance buffers until the partitions' registers and the top's agree on the
+extraction; the ECO stage swaps cells of each hold path under 4 ps, or the leaf clock buffer of its
+launching flop; and the port-hold stage gives the capturing register of a hold path that starts at a
+top input port its next slower threshold, whose hold time is shorter (run record T13 port hold: two
+intake registers behind the ``req_data`` repeaters, -1.0 ps at FF in shift before it).
+
 The SRAM clock pins are taken off the net while the tree is built. Each then hangs on the tree buffer
 nearest to it whose output comes 45 to 80 ps before the mean arrival at the top's core flops at SS,
 through a ``BUFx12`` of its own beside its clock pin, so that the SRAM's clock comes before the flops

@@ -5,10 +5,11 @@ Pennywort-SCH is delivered as the hardened top ``sch_top`` with its eight partit
 ``u_port_7`` and twelve SRAMs inside. Chip integration sees only the top's ports, which the Interface
 chapter lists with their fields.
 
-The design is not signed off. Runs P11 (partition, after its ECO stage) and T13 (top, built on P11's
-views) are the latest routed layouts. The partition's whole sign-off run S12 says SIGNOFF PASS; the
-top's whole run S14 fails only on hold in shift at FF (-1.0 ps on 2 endpoints), and the flat checks
-on T13 find hold -2.2 ps at FF in shift on 3 endpoints and core_clk insertion 14.4 ps over its limit.
+Runs P11 (partition, after its ECO stage) and T13 (top, built on P11's views, after its balance, ECO
+and port-hold stages) are the latest routed layouts. Both levels' whole sign-off runs say SIGNOFF
+PASS (S12 on P11, S16 on T13). The design is not signed off against two of the closure's own flat
+checks: on T13 with P11, hold misses by -2.2 ps at FF in shift on 3 endpoints and core_clk insertion
+is 14.4 ps over its limit.
 The run records give each run's figures and misses.
 
 Hand-off views
@@ -273,11 +274,14 @@ leaves out the paths inside it. Only the flat checks (``make flat-timing``, ``ma
 Known limits
 ------------
 
-- The design is not signed off. Each miss stands in ``signoff/pending`` with its figure.
+- The design is not signed off against the flat checks below. Each miss stands in ``signoff/pending``
+  with its figure.
 - The partition's timing views carry no on-chip-variation derate, so the top's constraints derate
   their hold checks by 1.08 (run record T12).
-- Hold in shift at FF misses by -1.0 ps on 2 of the top's endpoints (S14, run T13), fed from the
-  ``req_data`` ports, and by -2.2 ps flat on 3 inputs of ``u_port_4``; func hold is met at every corner.
+- Hold is met at each level in both modes at SS, TT and FF (S12, S16; the top's worst +0.28 ps at FF
+  in shift into ``u_port_4/req_deadline[17]``). Flat it misses by -2.2 ps at FF in shift on 3 inputs
+  of ``u_port_4`` (``time_now``), where the partition's FF view asks about 6 ps less than the flat
+  path (run record T13 port hold).
 - core_clk insertion is 614.4 ps flat at SS against 600 ps (above).
 - The TT hold report passes on T13 with P11 in both modes; hold buffers take 6.06% of the top's
   standard-cell area and 4.93% of the partition's (own checks ``hold_report`` and ``cell_mix``).

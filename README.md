@@ -10,45 +10,48 @@ crossbar, the twelve SRAMs and the switch-time counter.
 ![Routed top with the routed partition in its eight outlines](doc/images/sch_top_routed.png)
 
 The picture is the routed top of run T13 with the routed partition of run P11 drawn into its eight
-outlines (`make doc/images/sch_top_routed.png`, commit 3def92c's flow). The partition alone is in
+outlines (`make doc/images/sch_top_routed.png`, commit 3def92c's flow; the port-hold stage changed
+two cells' thresholds and nothing that the picture shows). The partition alone is in
 [doc/images/sch_port_routed.png](doc/images/sch_port_routed.png).
 
-**The partition is signed off; the design is not.** Run P11 (record P11) rebuilt the partition with
-SLVT clock gates of drive 5 and SLVT test muxes in its tree stage, and a resistance-aware global route
-whose stage fails beyond -15 ps of setup or hold. Its core_clk registers now come 274.0 to 304.9 ps
-after the clock pin at SS (P9: 285.0 to 353.2 ps), the head table's clock leaves no longer run round
-the table, and its detailed route was clean in 1 h 25 min. Its whole sign-off run S12 says **SIGNOFF PASS**
-(27 checks; setup +22.8 ps and hold +2.4 ps at worst over both modes and SS, TT and FF; TT clock slew
-37.6 ps at worst against 60). Its layout has not changed since.
+**Both levels say SIGNOFF PASS; the design is not signed off against two of the closure's own flat
+checks.** The partition's whole run S12 on run P11 and the top's whole run S16 on run T13 after its
+port-hold stage (commit 937ce98's files, layouts unchanged since) both end in **SIGNOFF PASS**. Flat,
+with the partition in its eight places, hold misses by 2.2 ps at FF in shift on 3 endpoints and
+core_clk insertion is 14.4 ps over its 600 ps limit (both in `signoff/pending`, below).
 
-**The top is one hold miss of 1.0 ps from its timing closure.** Run T13 (record T13, commits a44494f
-and 3def92c) rebuilt the top with its clock estimate corrected toward extraction: on T12 the trunks to
-the partitions had extracted 21 to 34 ps later and the top's own tree 18 to 27 ps earlier than the
-tree and global-route stages estimated, so the partitions' registers came 28 to 49 ps late once
-routed and the balance stage's threshold swaps left the top early at FF. The two stages now derate
-the trunks' and trees' delays by ratios fitted on T12's extraction, and the tree stage places the top
-between SS and FF with SLVT buffers; the scan gate is SLVT, and the flow's constraints carry the shift
-mode's budgets on the functional pins. Once routed, T13's partitions stood within 2.6 to 12.5 ps of
-the corrected estimate's balance, the balance stage needed 12 trunk swaps and none on the top's side,
-and after the ECO stage setup is +18.57 ps and hold -3.18 ps at worst over SS, TT and FF (T12: -23.10
-ps on 595 partition inputs). Its whole sign-off run S14 says **SIGNOFF FAIL**, with 27 checks passed:
-DRC, LVS, routing, clocks, IR and the level check pass, and the two slew pins of S13 are gone (the
-electrical check failed only on its stale pending row, now removed). Open under `slack`: hold in
-shift at FF, -1.0 ps on 2 of 20,422 endpoints (`req_data[97]` into `u_intake.input_arrival[0][41]`,
-a path from a port that the ECO stage cannot reach). Flat with the partition in its eight places (own
-checks, on the views' netlists and SPEF of T13 and P11):
+Run P11 (record P11) rebuilt the partition with SLVT clock gates of drive 5 and SLVT test muxes in its
+tree stage, and a resistance-aware global route whose stage fails beyond -15 ps of setup or hold. Its
+core_clk registers come 274.0 to 304.9 ps after the clock pin at SS, and its detailed route was clean
+in 1 h 25 min. S12: 27 checks pass; setup +22.8 ps and hold +2.4 ps at worst over both modes and SS,
+TT and FF; TT clock slew 37.6 ps at worst against 60.
 
-| check (flat, T13) | func SS | func TT | func FF | shift SS | shift TT | shift FF |
+Run T13 (record T13, commits a44494f and 3def92c) rebuilt the top with its clock estimate corrected
+toward extraction: on T12 the trunks to the partitions had extracted 21 to 34 ps later and the top's
+own tree 18 to 27 ps earlier than the tree and global-route stages estimated. The two stages now
+derate the trunks' and trees' delays by ratios fitted on T12's extraction, and the tree stage places
+the top between SS and FF with SLVT buffers. After its balance and ECO stages, S14 missed only hold in
+shift at FF, -1.0 ps on 2 endpoints fed straight from the `req_data` ports, which the ECO stage cannot
+reach. The port-hold stage (record T13 port hold, commit 24d99f8) gives the capturing register of
+such a path the next slower threshold when that helps and keeps setup: two intake registers went from
+LVT to RVT, no wire changed. S16 (60 min) then passed all 29 checks: setup +20.1 ps and hold +0.28 ps
+at worst over SS, TT and FF in both modes, DRC, LVS, routing, clocks, IR, mutants and the level check.
+Flat, on the views' netlists and SPEF of T13 after the stage and of P11 (own checks):
+
+| check (flat, T13 after its port-hold stage) | func SS | func TT | func FF | shift SS | shift TT | shift FF |
 |---|---|---|---|---|---|---|
 | setup, ps | +22.5 | +121.4 | +156.5 | +1,657.8 | +2,610.7 | +3,146.2 |
 | hold, ps | +24.6 | +14.1 | +4.2 | +16.5 | +14.1 | -2.2 (3 endpoints) |
 
-T12 had -1.5, -1.2, -8.5 and -22.6 ps of hold flat (279 endpoints at FF in shift). core_clk reaches
-its registers and SRAMs 536.6 to 614.4 ps after the pin at SS: skew 77.7 ps (met), and insertion
-14.4 ps over the 600 ps limit at the top's `u_intake.input_egress[0][8]`, behind a split leaf 118 um
-from its parent (the partitions' registers 551.4 to 592.7 ps). ring_clk (49.5 ps of skew), every
-port_clk (7.2 ps) and scan_clk (92.5 ps) meet their limits; the TT hold report and the cell mix pass
-(the top's hold buffers 6.06%).
+The shift FF miss is `u_time.port_time[229]` into `u_port_4`'s `time_now[37]` input, every top cell of
+it RVT already; on the top's own timing with the partition's FF view the same path has +3.99 ps, so
+the view asks about 6 ps less of that input than the flat path does. core_clk reaches its registers
+and SRAMs 536.6 to 614.4 ps after the pin at SS: skew 77.7 ps (met), and insertion 14.4 ps over the
+limit at the top's `u_intake.input_egress[0][8]`, behind a leaf hop of 72 ps from `clkbuf_6_9_0`
+(the partitions' registers 551.4 to 592.7 ps). A tree trial that moved the top's inner clock buffers
+to their loads' centres made the estimate 43 ps worse and was taken out (record T13 port hold).
+ring_clk (49.5 ps of skew), every port_clk (7.2 ps) and scan_clk (92.5 ps) meet their limits; the TT
+hold report and the cell mix pass (the top's hold buffers 6.06%, SLVT 7.70%).
 
 The partition's timing views were wrong until commit 9d8af1b: `flow/views.tcl` wrote each model
 without reading back the extraction it had just made (record T12). The views are now timed on the
@@ -72,8 +75,8 @@ on every south port, trunk repeaters, and a repair on global-route parasitics. T
 replaced twice, after T7 and after T10, and every build folder went with it; `make` rebuilds every
 result from the committed files. P11 and S11 come from the flow of commit 6d43fec, T11 from commit
 2590f00 with the top's resistance-aware route of commit 89932b0, T12 from commit dad9314 (the
-partition's views rewritten from P11's unchanged layout), and T13 and S14 from commit 3def92c; the RTL
-is frozen at commit 56e7283.
+partition's views rewritten from P11's unchanged layout), T13 and S14 from commit 3def92c, and T13's port-hold stage and S16 from commit 937ce98;
+the RTL is frozen at commit 56e7283.
 
 ## Targets and results
 
@@ -81,14 +84,14 @@ Figures come from the runs named in the last column, on the RTL of commit 56e728
 [runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S4 a partial one
 (every layout check) on the partition of run P7, S8 the partition's whole run on the layout of run P9 after its ECO stage, S12 its whole run on P11 after its ECO stage (SIGNOFF PASS, commit 2590f00), S2 the top's whole run (layout of run T3, on the
 views of P5), S9 the top's run on T9 that was stopped before its DRC check (its figures are the checks'
-lines before the stop), S13 the top's whole run on T12 (commit dad9314), S14 its whole run on T13 (commit 3def92c); "flat"
+lines before the stop), S13 the top's whole run on T12 (commit dad9314), S14 its whole run on T13 (commit 3def92c), S16 its whole run on T13 after its port-hold stage (SIGNOFF PASS, commit 937ce98); "flat"
 figures come from the project's own checks, on T13 and P11 from the views' netlists and SPEF.
 T4 figures are estimates from the top's global route on P7's clock-tree views.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +22.8 ps at SS in func, +1,024.9 ps in shift (P11 after its ECO stage); top: +20.1 ps at worst over SS, TT and FF in both modes (T13); flat on T13: +22.5 ps at SS in func, met in both modes at every corner | S12, S14, own check flat_timing (T13 views) |
-| hold at SS, TT and FF in both modes | met | partition: met, +4.2 ps in func and +2.4 ps in shift at FF, at worst (P11 after its ECO stage); top: met in func at every corner and in shift at SS and TT, -1.0 ps at FF in shift on 2 endpoints (T13, open; T12 -22.7 ps on 422); flat on T13: met except -2.2 ps at FF in shift on 3 endpoints (open; T12: -22.6 ps on 279) | S12, S14, own check flat_timing (T13 views) |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition: +22.8 ps at SS in func, +1,024.9 ps in shift (P11 after its ECO stage); top: +20.1 ps at worst over SS, TT and FF in both modes (T13 after its port-hold stage); flat on it: +22.5 ps at SS in func, met in both modes at every corner | S12, S16, own check flat_timing (T13 views after the port-hold stage) |
+| hold at SS, TT and FF in both modes | met | partition: met, +4.2 ps in func and +2.4 ps in shift at FF, at worst (P11 after its ECO stage); top: met, +0.28 ps at FF in shift and +4.6 ps at FF in func at worst (T13 after its port-hold stage; S14 before it -1.0 ps); flat on it: met except -2.2 ps at FF in shift on 3 endpoints (open; T12: -22.6 ps on 279) | S12, S16, own check flat_timing (T13 views after the port-hold stage) |
 | request to grant without contention | at most 12 cycles | 11 cycles | S1, S2 (bench workload) |
 | line rate with every queue backlogged | at least 99% | 99.36 % | S1, S2 (bench workload) |
 | line and branch coverage | at least 90% | partition 96.4% / 95.6%, top 96.8% / 95.6% | signoff coverage |
@@ -96,10 +99,10 @@ T4 figures are estimates from the top's global route on P7's clock-tree views.
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | S2 |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles | make xcheck |
 | scan shift through every chain | every chain | 32 of 32 on the routed partition; 274 of 274 on the routed top | make scan-sim-port, scan-sim-top (T3) |
-| DRC | no class beyond a stock block's | partition: none (P6, P7, P9, P11); top: none (T12, T13) | S3, S4, S8, S12, S13, S14 |
-| LVS | clean | partition clean (P5, P7, P9, P11), top clean (T3, T9, T12, T13) | S1, S4, S8, S12, S2, S9, S13, S14 |
-| routing, grid, placement | clean | partition clean (P7, P9, P11); top clean (T9, T12, T13) | S4, S8, S12, S9, S13, S14 |
-| slew, capacitance | within the limits | partition met (P11); top met (T13; S13 had 2 slew pins) | S12, S14 |
+| DRC | no class beyond a stock block's | partition: none (P6, P7, P9, P11); top: none (T12, T13) | S3, S4, S8, S12, S13, S14, S16 |
+| LVS | clean | partition clean (P5, P7, P9, P11), top clean (T3, T9, T12, T13) | S1, S4, S8, S12, S2, S9, S13, S14, S16 |
+| routing, grid, placement | clean | partition clean (P7, P9, P11); top clean (T9, T12, T13) | S4, S8, S12, S9, S13, S14, S16 |
+| slew, capacitance | within the limits | partition met (P11); top met (T13; S13 had 2 slew pins) | S12, S16 |
 | insertion delay | at most 600 ps per domain | partition from its pin to its registers at SS, routed P11 (make latency-port): core_clk 274.0 to 304.9 ps, ring_clk 165.5 to 170.1 ps, port_clk 171.1 to 177.1 ps; flat at SS on T13: core_clk 614.4 ps at the top's `u_intake.input_egress[0][8]` (open; partitions' registers 551.4 to 592.7 ps), ring_clk 490.3 ps, port_clk 202.2 ps; scan_clk (not bounded) 780.4 ps; on T12: core_clk 617.3 ps | P11 record, own check clock_report on T13 and T12 (views) |
 | skew | at most 100 ps | flat at SS on T13: core_clk 77.7 ps with the SRAMs' early branch counted, ring_clk 49.5 ps, port_clk 7.2 ps, scan_clk 92.5 ps (all met; T11: core_clk 159.3 ps); partition: core_clk registers 30.9 ps apart at SS, clock slew met at TT, 37.6 ps at worst (P11); top clock slew at TT met (S14's clocks check; T9 had 82.9 ps on 4 pins) | own check clock_report on T13 (views), S12, S14 |
 | hold buffers | under 8% of cell area per level | partition 4.93% (P11, 521.2 of 10,581.6 um2); top 6.06% (T13, 352.2 of 5,809.1 um2; T12 4.44%); TT hold report on P11 and T13: PASS in both modes | own checks cell_mix and hold_report on P11 and T13 (views) |
@@ -122,7 +125,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make gds-port views-port` | the partition to its GDS and its hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF), each stage rerun only when its inputs change |
 | `make gds-top` | the top on the routed partition's views, to its GDS |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (below) |
-| `make signoff` | every level rebuilt to its GDS (the partition through its ECO stage), the hand-off views, the whole sign-off run of each level, and the own checks; it lists each step's result and fails if any step failed. It takes hours and runs outside CI. |
+| `make signoff` | every level rebuilt to its GDS (the partition through its ECO stage, the top through its balance, ECO and port-hold stages), the hand-off views, the whole sign-off run of each level (the partition's beside the top's build), and the own checks; it lists each step's result and wall time in `build/signoff/steps.txt` and fails if any step failed. It takes hours and runs outside CI. |
 | `make picture` | the layout pictures in doc/images, the README's from the routed top and partition |
 | `signoff run signoff/sch_port.toml` | the whole sign-off run of the partition; `sch_top.toml` for the top |
 | `make xcheck`, `make scan-sim-port`, `make own-checks` | the own checks: four-state simulation, scan shift, and flat timing, clock trees, cell mix and the TT hold report |
@@ -151,10 +154,10 @@ from these views.
 
 Closed: the specification and interface, the reference model, the full RTL of both levels (frozen),
 the self-checking testbench with twelve runs, coverage above 90% and the mutant bars at both levels,
-the four-state simulation, scan shift through every chain at both routed levels (P9 and T3), the
-partition signed off (S12 on P11: SIGNOFF PASS), the top's DRC, LVS, routing, clocks, electrical
-checks and level check (S14 on T13), the hand-off views of both levels (`make handoff`,
-record H1), `make signoff`, the project's own checks, and CI with its steps in parallel branches.
+the four-state simulation, scan shift through every chain at both routed levels (P9 and T3), both
+levels' whole sign-off runs (S12 on P11 and S16 on T13 after its port-hold stage: SIGNOFF PASS),
+the hand-off views of both levels (`make handoff`, record H1), the project's own checks, and CI with
+its steps in parallel branches.
 
 Open, with the items in `signoff/pending`:
 
@@ -162,14 +165,13 @@ Open, with the items in `signoff/pending`:
   gds-port views-port` rebuilds it from the committed files (about 2 h 45 min on 12 to 14 threads).
   Its clock latency, 274.0 to 304.9 ps from the pin at SS, is 4.9 ps past the "about 300 ps" of the
   closure plan at its latest register (record P11).
-- Top on P11's views (T13, routed, after its balance and ECO stages; whole run S14): hold in shift
-  at FF, -1.0 ps on 2 of 20,422 endpoints, from `req_data[97]` into `u_intake.input_arrival[0][41]`,
-  a path from a port that the ECO stage's threshold swaps cannot reach; a probe that swaps that
-  register to RVT closes it and leaves -0.86 ps on the other (record T13). Flat: hold -2.2 ps at FF
-  in shift on 3 endpoints into `u_port_4/time_value`; core_clk insertion 614.4 ps at the top's
-  `u_intake.input_egress[0][8]` (limit 600), behind leaves 60 to 120 um from their parents. The T13
-  layout stands in this session's build folder only; `make gds-top views-top` rebuilds it in about
-  1 h 45 min.
+- Flat across the hierarchy on T13 after its port-hold stage with P11 (own checks): hold at FF in
+  shift, -2.2 ps on 3 endpoints into `u_port_4`'s `time_now` inputs, a gap of about 6 ps between the
+  partition's FF view and the flat path that no threshold swap on the top reaches (next: a larger
+  hold margin on the partitions' time inputs in the top's global-route repair); core_clk insertion
+  614.4 ps at the top's `u_intake.input_egress[0][8]` (limit 600), behind a 72 ps leaf hop from
+  `clkbuf_6_9_0` (records T13 and T13 port hold). The T13 layout stands in this session's build
+  folder only; `make gds-top views-top` rebuilds it in about 1 h 45 min.
 - Earlier top (T9 on P9's views, S9 stopped before DRC): hold at TT and FF into the partitions' gate-list read
   pins and chain inputs (-72.9 ps in func and -82.3 ps in shift at FF), 16 pins over the slew limit
   at SS (long request nets to partition 0), and TT clock slew on 4 pins of one leaf that spans 140 um.
@@ -186,9 +188,11 @@ Open, with the items in `signoff/pending`:
   (T3 had 11.34%). Inside the partition, P11's stronger SLVT clock gates cut the tree builder's delay
   buffers from 41 to 24 and brought core_clk's registers to 274.0 to 304.9 ps after the pin at SS
   (P9: 285.0 to 353.2 ps); T13 gives them flat above.
-- `make signoff` from a fresh clone rebuilds everything, about nine hours of runs (the partition's
-  detailed route took 2 h 38 min on P9 and 1 h 25 min on P11), more than one session; it has not
-  been run whole. Run P11 is its partition half, made stage by stage with make.
+- `make signoff` from a fresh clone rebuilds everything, about seven to nine hours of runs, more than
+  one session; the partition's whole sign-off run now goes beside the top's build
+  (`flow/signoff_all.sh`). A run from a fresh clone of commit 3916c70 with an empty HOME and an empty
+  build folder (`make signoff NUM_CORES=12`) started in this session and reached the partition's
+  detailed route before the session's end; it has not yet run whole, and its record waits for it.
 - CI places the top on the
   floorplanned partition's abstract beside the partition's placement (run C3); the whole `.ci/run`
   from a fresh clone of commit 7f87e01 passed in 2,287 s (38 minutes) on a machine that was running
@@ -198,7 +202,7 @@ Open, with the items in `signoff/pending`:
   from a fresh clone of commit 4de4e87 in 1,300 s (22 minutes), and from a fresh clone of commit
   3def92c in 1,317 s (22 minutes) beside T13's last stages. The partition's synthesis, placement and early run in series set
   its length.
-- Release 1.0 waits for the closure above.
+- Release 1.0: see the section below.
 
 ## Documents
 
