@@ -40,8 +40,7 @@ Whole runs S15 and S16
 
 S15 (``make signoff-top SIGNOFF_JOBS=9``) passed every one of its 40 slack items, and failed the 40th
 only because nothing failed under the pending row ``sch_top:slack`` any more. It was stopped after
-LVS (15 min), the row was removed, and S16 ran whole on the same layout (commit 3916c70's pending
-file):
+LVS (15 min), the row was removed, and S16 ran whole on the same layout at commit 403fdeb:
 
 ``make signoff-top SIGNOFF_JOBS=9`` (60 min, beside the partition's stages of ``make signoff`` from a
 fresh clone)::
@@ -69,6 +68,20 @@ S14 had -1.0 ps of hold at FF in shift. The two swapped registers now lead hold 
 ``u_crossbar.req_deadline[113]`` into ``u_port_4/req_deadline[17]`` (+0.28 ps), which S14 did not list
 among its misses. ``runs/signoff.csv`` holds S16's figures. With S12 on P11, whose layout and inputs are
 unchanged (the level check passes), both levels say SIGNOFF PASS on the same commit's layouts.
+
+Release run of the top
+----------------------
+
+``signoff run signoff/sch_top.toml --release -j 6 --out build/signoff/sch_top_release`` at commit
+35bd5ea, on the same layout, beside the partition's detailed route of ``make signoff`` and a CI run
+(2 h 07 min)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS sch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal S16's. Starting it beside the partition's detailed route (28 GB) ran the machine
+out of memory once: the kernel killed that route, and ``make signoff``'s ``gds-port`` step failed
+after 8,835 s. The partition's release run was not made.
 
 Own checks on T13 after the stage
 ---------------------------------

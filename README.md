@@ -16,7 +16,7 @@ two cells' thresholds and nothing that the picture shows). The partition alone i
 
 **Both levels say SIGNOFF PASS; the design is not signed off against two of the closure's own flat
 checks.** The partition's whole run S12 on run P11 and the top's whole run S16 on run T13 after its
-port-hold stage (commit 937ce98's files, layouts unchanged since) both end in **SIGNOFF PASS**. Flat,
+port-hold stage (commit 403fdeb's files, layouts unchanged since) both end in **SIGNOFF PASS**. Flat,
 with the partition in its eight places, hold misses by 2.2 ps at FF in shift on 3 endpoints and
 core_clk insertion is 14.4 ps over its 600 ps limit (both in `signoff/pending`, below).
 
@@ -75,7 +75,7 @@ on every south port, trunk repeaters, and a repair on global-route parasitics. T
 replaced twice, after T7 and after T10, and every build folder went with it; `make` rebuilds every
 result from the committed files. P11 and S11 come from the flow of commit 6d43fec, T11 from commit
 2590f00 with the top's resistance-aware route of commit 89932b0, T12 from commit dad9314 (the
-partition's views rewritten from P11's unchanged layout), T13 and S14 from commit 3def92c, and T13's port-hold stage and S16 from commit 937ce98;
+partition's views rewritten from P11's unchanged layout), T13 and S14 from commit 3def92c, and T13's port-hold stage and S16 from commit 403fdeb;
 the RTL is frozen at commit 56e7283.
 
 ## Targets and results
@@ -84,7 +84,7 @@ Figures come from the runs named in the last column, on the RTL of commit 56e728
 [runs/](runs/runs.rst). S1 is the partition's whole sign-off run (layout of run P5), S4 a partial one
 (every layout check) on the partition of run P7, S8 the partition's whole run on the layout of run P9 after its ECO stage, S12 its whole run on P11 after its ECO stage (SIGNOFF PASS, commit 2590f00), S2 the top's whole run (layout of run T3, on the
 views of P5), S9 the top's run on T9 that was stopped before its DRC check (its figures are the checks'
-lines before the stop), S13 the top's whole run on T12 (commit dad9314), S14 its whole run on T13 (commit 3def92c), S16 its whole run on T13 after its port-hold stage (SIGNOFF PASS, commit 937ce98); "flat"
+lines before the stop), S13 the top's whole run on T12 (commit dad9314), S14 its whole run on T13 (commit 3def92c), S16 its whole run on T13 after its port-hold stage (SIGNOFF PASS, commit 403fdeb); "flat"
 figures come from the project's own checks, on T13 and P11 from the views' netlists and SPEF.
 T4 figures are estimates from the top's global route on P7's clock-tree views.
 
@@ -191,8 +191,11 @@ Open, with the items in `signoff/pending`:
 - `make signoff` from a fresh clone rebuilds everything, about seven to nine hours of runs, more than
   one session; the partition's whole sign-off run now goes beside the top's build
   (`flow/signoff_all.sh`). A run from a fresh clone of commit 3916c70 with an empty HOME and an empty
-  build folder (`make signoff NUM_CORES=12`) started in this session and reached the partition's
-  detailed route before the session's end; it has not yet run whole, and its record waits for it.
+  build folder (`make signoff NUM_CORES=12`) started in this session. Its first detailed route of the
+  partition was killed by the kernel for memory when a release run of the top started beside it
+  (`gds-port` FAIL after 8,835 s in `build/signoff/steps.txt`), and the next step routed the partition
+  again; the run was still in that route when the session ended, so it has not run whole, and it must
+  start again (completed stages are kept by their content stamps when the build folder survives).
 - CI places the top on the
   floorplanned partition's abstract beside the partition's placement (run C3); the whole `.ci/run`
   from a fresh clone of commit 7f87e01 passed in 2,287 s (38 minutes) on a machine that was running
@@ -200,9 +203,21 @@ Open, with the items in `signoff/pending`:
   20 that the requirements aim at. On the replacement machine, `.ci/run` from a fresh clone of commit
   893b6ee with an empty HOME passed in 2,100 s (35 minutes) beside the partition's P10 stages, and
   from a fresh clone of commit 4de4e87 in 1,300 s (22 minutes), and from a fresh clone of commit
-  3def92c in 1,317 s (22 minutes) beside T13's last stages. The partition's synthesis, placement and early run in series set
-  its length.
+  3def92c in 1,317 s (22 minutes) beside T13's last stages; the project's CI on its landing took
+  1,199 s. From a fresh clone of commit 35bd5ea with an empty HOME it passed in 3,036 s (51 minutes)
+  on a machine that was also running the partition's detailed route of `make signoff` (12 threads,
+  28 GB) and a release run of the top, with under 3 GB of memory free for most of it. The partition's
+  synthesis, placement and early run in series set its length.
 - Release 1.0: see the section below.
+
+## Release 1.0
+
+Release 1.0 is not declared. Both levels' whole runs say SIGNOFF PASS on the layouts above (S12, S16),
+and `signoff run signoff/sch_top.toml --release` on the top at commit 35bd5ea says SIGNOFF PASS with
+the release bars (30 checks, the record check among them; 2 h 07 min beside other runs). It has not run on the partition at this
+commit, `make signoff` has not yet run whole from a fresh clone, and two flat targets stay missed
+(hold at FF in shift, core_clk insertion); the release waits for the first two and lists the
+last.
 
 ## Documents
 
