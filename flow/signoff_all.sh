@@ -2,11 +2,15 @@
 # make signoff: the partition built through its views, then its whole sign-off run beside the top's
 # build, then the top's whole sign-off run and the own checks. A failed step is listed and the rest
 # still run, except that a level whose build failed is not signed off. Exit status 1 if any step
-# failed. Usage: flow/signoff_all.sh "PORT_BUILD_STEPS" "TOP_BUILD_STEPS" "OWN_STEPS" (from mk/signoff.mk)
+# failed. The own checks run first on their own; then their self-tests run beside the remaining
+# own steps. Usage (from mk/signoff.mk):
+#   flow/signoff_all.sh "PORT_BUILD_STEPS" "TOP_BUILD_STEPS" "OWN_FIRST" "OWN_BESIDE" "OWN_REST"
 set -u
 port_build=$1
 top_build=$2
-own=$3
+own_first=$3
+own_beside=$4
+own_rest=$5
 mkdir -p build/signoff
 steps=build/signoff/steps.txt
 : > $steps
@@ -53,8 +57,23 @@ if [ $top_ok = 1 ]; then
 else
   printf '%-18s %-5s %6s\n' signoff-top FAIL "(build failed)" >> $steps
 fi
-for step in $own; do
+for step in $own_first; do
   run $step
+done
+# the self-tests beside the simulations, one log each
+beside=""
+for step in $own_beside; do
+  run $step > build/signoff/$step.step.log 2>&1 &
+  beside="$beside $!"
+done
+for step in $own_rest; do
+  run $step
+done
+for job in $beside; do
+  wait $job
+done
+for step in $own_beside; do
+  cat build/signoff/$step.step.log
 done
 
 echo "make signoff ended $(date -u '+%Y-%m-%d %H:%M:%S') UTC" >> $steps

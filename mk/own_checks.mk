@@ -36,27 +36,33 @@ own_spef = PORT_SPEF=$(or $(PORT_SPEF),$(call corner_spef,$(1),PORT,sch_port)) \
 .PHONY: own-checks own-self-tests flat-timing clock-report cell-mix hold-report
 .PHONY: flat-timing-self-test clock-report-self-test cell-mix-self-test hold-report-self-test
 
+# Each check and each mode and corner is a target of its own, so that OWN_JOBS of them run side by
+# side; -k runs every one of them even after a failure, and make still fails. A flat session peaks
+# at about 8.4 GB and the hold report at about 10.8 GB, so four side by side stay within 48 GB.
+OWN_JOBS ?= 4
+own_runs = $(foreach corner,ss tt ff,$(foreach mode,func shift,flat-timing-$(mode)-$(corner))) \
+  clock-report-func clock-report-shift cell-mix hold-report
+own_self_tests = flat-timing-self-test clock-report-self-test cell-mix-self-test hold-report-self-test
+
 own-checks:
-	@status=0; for check in flat-timing clock-report cell-mix hold-report; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; exit $$status
+	@$(MAKE) --no-print-directory -k -j$(OWN_JOBS) $(own_runs)
 
 own-self-tests:
-	@status=0; for check in flat-timing clock-report cell-mix hold-report; do \
-	  $(MAKE) --no-print-directory $$check-self-test || status=1; \
-	done; exit $$status
+	@$(MAKE) --no-print-directory -k -j$(OWN_JOBS) $(own_self_tests)
 
-flat-timing:
-	@status=0; for corner in ss tt ff; do for mode in func shift; do \
+flat-timing: $(filter flat-timing-%,$(own_runs))
+clock-report: clock-report-func clock-report-shift
+
+flat_timing_runs = $(filter flat-timing-%,$(own_runs))
+.PHONY: $(flat_timing_runs) clock-report-func clock-report-shift
+$(flat_timing_runs): flat-timing-%:
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
 	  $(call own_run,flat_timing_$${mode}_$${corner},CORNER=$$corner MODE=$$mode $(call own_spef,$$corner) \
-	    $(own_sta) scripts/flat_timing.tcl) || status=1; \
-	done; done; exit $$status
+	    $(own_sta) scripts/flat_timing.tcl)
 
-clock-report:
-	@status=0; for mode in func shift; do \
-	  $(call own_run,clock_report_$$mode,CORNER=ss MODE=$$mode $(call own_spef,ss) \
-	    $(own_sta) scripts/clock_report.tcl) || status=1; \
-	done; exit $$status
+clock-report-func clock-report-shift: clock-report-%:
+	@$(call own_run,clock_report_$*,CORNER=ss MODE=$* $(call own_spef,ss) \
+	  $(own_sta) scripts/clock_report.tcl)
 
 cell-mix:
 	@$(call own_run,cell_mix,openroad -no_init -no_splash -exit scripts/cell_mix.tcl)

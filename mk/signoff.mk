@@ -1,26 +1,34 @@
 # every level from its sources to the GDS, the hand-off views, then the whole sign-off run of each
 # level and the own checks on what it signed. Each level's final database comes from its ECO stage
 # (threshold swaps in place on the routed database, built through gds-port and gds-top).
-# cores for each whole sign-off run
+# cores for the partition's whole sign-off run, which goes beside the top's build, and for the
+# top's, which runs alone (S16 ran at 10 in 60 minutes)
 SIGNOFF_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 10
 
 # The partition's whole sign-off run goes beside the top's build, which needs only the partition's
 # views: in series the steps took about 7 to 9 hours.
 signoff_port_build = gds-port views-port latency-port handoff-port
 signoff_top_build = gds-top views-top handoff-top
-signoff_own = own-checks own-self-tests scan-sim-routed xcheck xcheck-self-test
+# the own checks (OWN_JOBS side by side), then their self-tests beside the simulations
+signoff_own_first = own-checks
+signoff_own_beside = own-self-tests
+signoff_own_rest = scan-sim-routed xcheck xcheck-self-test
 
 .PHONY: signoff signoff-port signoff-top scan-sim-routed
 
 # A failed step is listed and the remaining steps still run; make signoff then fails. Each step's
 # result and time go to build/signoff/steps.txt.
 signoff:
-	MAKE="$(MAKE) --no-print-directory" flow/signoff_all.sh "$(signoff_port_build)" "$(signoff_top_build)" "$(signoff_own)"
+	MAKE="$(MAKE) --no-print-directory" flow/signoff_all.sh "$(signoff_port_build)" "$(signoff_top_build)" \
+	  "$(signoff_own_first)" "$(signoff_own_beside)" "$(signoff_own_rest)"
 
 # Sign-off says OPEN, with exit 0, when every failure is on the pending list; only PASS counts here.
+signoff_jobs_port = $(SIGNOFF_JOBS)
+signoff_jobs_top = $(SIGNOFF_TOP_JOBS)
 signoff-port signoff-top: signoff-%:
 	mkdir -p build/signoff
-	signoff run signoff/$(level_$*).toml -j $(SIGNOFF_JOBS) --record | tee build/signoff/$(level_$*).log
+	signoff run signoff/$(level_$*).toml -j $(signoff_jobs_$*) --record | tee build/signoff/$(level_$*).log
 	grep -q '^SIGNOFF PASS' build/signoff/$(level_$*).log
 
 # scan shift through the routed levels
