@@ -23,12 +23,14 @@ signoff:
 	MAKE="$(MAKE) --no-print-directory" flow/signoff_all.sh "$(signoff_port_build)" "$(signoff_top_build)" \
 	  "$(signoff_own_first)" "$(signoff_own_beside)" "$(signoff_own_rest)"
 
-# Sign-off says OPEN, with exit 0, when every failure is on the pending list; only PASS counts here.
+# Each level's run applies the release bars, under which nothing may be open and the run's main
+# figures must lie within 2% of runs/signoff.csv, which a run of its own writes
+# (signoff run signoff/NAME.toml --record). Only SIGNOFF PASS counts here.
 signoff_jobs_port = $(SIGNOFF_JOBS)
 signoff_jobs_top = $(SIGNOFF_TOP_JOBS)
 signoff-port signoff-top: signoff-%:
 	mkdir -p build/signoff
-	signoff run signoff/$(level_$*).toml -j $(signoff_jobs_$*) --record | tee build/signoff/$(level_$*).log
+	signoff run signoff/$(level_$*).toml -j $(signoff_jobs_$*) --release | tee build/signoff/$(level_$*).log
 	grep -q '^SIGNOFF PASS' build/signoff/$(level_$*).log
 
 # scan shift through the routed levels
