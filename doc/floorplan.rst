@@ -117,18 +117,18 @@ ring_clk       600 ps             built like core_clk
 scan_clk       not bounded        the same trunks and muxes as core_clk and ring_clk
 =============  =================  ==========================================================
 
-In the partition each clock's test mux (an ``AO21x2``), and the gate that joins scan_clk with
+In the partition each clock's test mux (an SLVT ``AO21x2``), and the gate that joins scan_clk with
 test_mode, stands beside its clock pin: core_clk, ring_clk and scan_clk on the north edge, port_clk on
 the south edge. Each drives a ``BUFx24`` beside it, which drives a second ``BUFx24`` at the centre of
 the tree's sinks, and the tree builder builds the tree from there with SLVT buffers (``BUFx4`` to
-``BUFx16f``) and clock wires estimated on M5. These cells are fixed before the tree is built, since the
-tree builder otherwise moves the muxes back to the middle of their sinks. The tree builder delays the
-scan legs of the ring and port muxes, so that in shift every domain's flops meet the core tree's
-latency. The partition's clock pin then drives one short wire, and its views, written with an ideal
-clock pin, carry the latency as the top sees it. At the clock-tree stage of run P7 (SS, placement
-parasitics) the core flops come 332 to 389 ps after the pin, ring 208 to 212 ps, port 200 to 220 ps,
-and in shift every domain 498 to 556 ps. Clock nets are routed on M4 and M5 in the partition and on
-M4 to M7 at the top.
+``BUFx16f``), leaves of at most 10 registers within 25 um, and clock wires estimated on M5. These
+cells are fixed before the tree is built, since the tree builder otherwise moves the muxes back to the
+middle of their sinks. The 88 clock gates are SLVT ``ICGx5`` in place of the RTL's ``ICGx1``, so that
+the builder needs fewer delay buffers to bring the ungated registers level with the gated subtrees
+(24 where ``ICGx1`` took 41, record P11). The tree builder delays the scan legs of the ring and port
+muxes, so that in shift every domain's flops meet the core tree's latency. The partition's clock pin
+then drives one short wire, and its views, written with an ideal clock pin, carry the latency as the
+top sees it. Clock nets are routed on M4 and M5 in the partition and on M4 to M7 at the top.
 
 At the top the tree builder leaves the partition pins unbalanced, because each partition pin carries
 the partition's internal latency (its view's clock tree path) and the builder does not balance it
@@ -180,51 +180,39 @@ that write it, the branch stays within the 100 ps skew budget that the registers
 leaves' input slew stays as the builder made it. The 50 ps hold time at the SRAM inputs that the lead
 does not cover is met by hold repair.
 
-On the routed partition the core tree measures 466 ps from the partition pin at SS in sign-off (run S1),
-including the port's driver, with 46 ps of skew. The partition's routed view gives a mean clock tree
-path of about 201 ps for core_clk, against 306 ps in the placed abstract that run T1 balanced the top
-to. The trunk alone takes about 330 ps at SS on the placement estimate, so core_clk insertion across the
-hierarchy is over the 600 ps budget on that estimate. The trunk's first level (207 um of wire at the
-quarter points) and the port's driver are the largest terms.
+As built, at SS (the partition's latency measured on its routed database by ``make latency-port``,
+run P11; flat across the hierarchy on the routed top by the own check clock_report, run T13 after its
+port-hold stage, on the views' netlists and SPEF):
 
-Measured flat on the routed top (run T3, own check clock_report at SS), the partitions' flops come
-about 150 ps after the top's: core_clk reaches the top's flops after 493 to 612 ps and the partitions'
-after 642 to 741 ps, so skew across the hierarchy is 247 ps and insertion 741 ps. The view's clock
-tree path (about 201 ps) matches the partition alone with an ideal clock pin (mean 206 ps), but flat
-the partitions' flops come 320 to 380 ps after their pins: each partition clock pin drives a wire of
-about 90 um to its clock mux near the middle of the partition, which the views do not see. The clock
-muxes belong beside the clock pins, and the top's balancing on the latency measured flat.
+=========================  ===========================  =============================================
+clock                      partition, pin to registers  flat, top pin to registers and SRAMs
+=========================  ===========================  =============================================
+core_clk                   274.0 to 304.9 ps            536.6 to 614.4 ps, skew 77.7 ps with the SRAMs'
+                                                        early branch counted; the partitions'
+                                                        registers 551.4 to 592.7 ps
+ring_clk                   165.5 to 170.1 ps            up to 490.3 ps, skew 49.5 ps
+port_clk[N]                171.1 to 177.1 ps            up to 202.2 ps, skew 7.2 ps
+scan_clk (shift)           not measured alone           up to 780.4 ps, skew 92.5 ps
+=========================  ===========================  =============================================
 
-From run P7 on the partition's clock muxes stand beside its clock pins, and its views carry the
-latency from the pin as built: 310 to 392 ps for core_clk at SS. Run T4, on those views, with the
-trunk above and the top's flops balanced to the partitions' mean, gives at SS (midpoints of early and
-late arrival):
-
-==============================  ==================  ==================
-figure (run T4)                 clock tree          global route
-==============================  ==================  ==================
-core_clk at the partition pins  234 to 239 ps       251 to 261 ps
-ring_clk at the partition pins  233 to 239 ps       251 to 297 ps
-scan_clk at the partition pins  234 to 241 ps       257 to 300 ps
-core_clk, top's flops           580 to 644 ps       612 to 689 ps
-core_clk, partitions' flops     544 to 630 ps       561 to 653 ps
-core_clk insertion, skew        644 ps, 100 ps      689 ps, 128 ps
-ring_clk insertion, skew        502 ps, 77 ps       546 ps, 103 ps
-==============================  ==================  ==================
-
-The core_clk insertion misses the 600 ps budget by the partition's own tree: with 392 ps from the pin
-to its latest flop the trunk would have to stay under about 208 ps, while the buffered 446 um from
-the clock pin to the farthest partition pin take about 250 ps. The ring_clk and scan_clk trunks keep
-their pins within 7 ps on the estimate but spread by about 45 ps on the global route (run T4).
+Every skew meets its 100 ps limit, and ring_clk and port_clk meet the 600 ps insertion limit.
+core_clk's insertion misses it by 14.4 ps at the top's ``u_intake.input_egress[0][8]``, behind a
+72 ps hop from the inner buffer ``clkbuf_6_9_0`` to its leaves, whose loads spread both ways
+(``signoff/pending``, item insertion_core_clk). The partition's own tree takes about half of the
+budget and the trunk to the partition pins about 231 ps at SS (record T13). The top's registers,
+behind the balance buffers ahead of its clock mux and the eleven levels of its tree, are balanced to
+the partitions' registers, so the latest of the top's leaves sets the insertion. The closure's earlier trees, from the partition's mid-block clock mux (run T3: 741 ps flat) to
+the trunk balanced on the views alone (run T9: 756 ps), and the decisions that led here, are in the
+run records T3, T4, T9 to T13 and P7 to P11.
 
 The MAC inputs (``mac_status_*``) are captured inside the partition behind its port tree, while the top's
 budget for them counts from the ``port_clk[N]`` pin, since the top has no register on that clock. Hold
 on those inputs therefore needs about the partition's port-tree latency of delay, which the partition
 supplies behind its own pins from run P6 on, so the top puts no delay cell on them (run T4). The
 partition's chain inputs are timed against its mean scan flop from run P7 on. With the top's scan
-flops balanced to the partitions' (761 and 754 ps at SS in run T4), OCV over the 750 ps of scan_clk
-insertion that the two sides do not share still leaves about 45 ps of hold to repair at SS, and the
-top carries 511 delay cells on the 256 chain inputs at global route.
+flops balanced to the partitions', OCV over the scan_clk insertion that the two sides do not share
+still leaves hold to repair on the 256 chain inputs, which the top's hold repair does with delay
+cells (run T4: about 45 ps at SS, 511 delay cells at global route).
 
 Power
 -----

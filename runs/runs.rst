@@ -168,3 +168,69 @@ routed, and S2), T4 (port rows, clock trunks and SRAM branches, on P7's clock-tr
 work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check and the list-cycle case), C2 (CI in parallel branches), C3 (the top placed on the floorplanned partition's abstract), T9 (T8 and T9: the top on P9's routed views, and S9), T10 (the top balanced to the partition's measured latency), P10 (the partition rebuilt, and its clock latency), P11 (SLVT clock gates, the resistance-aware route, S11 and S12), T11 (the top on P11's views), T12 (the top on extraction-timed views with an SLVT tree, S13), T13 (the top's clock estimate corrected toward extraction, S14), T13 port hold (the port-hold stage, S15 and S16, and a tree trial), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.
+
+Closure history
+---------------
+
+The narrative below stood at the head of the README until release 1.0 (commit cc51394) and is kept
+here unchanged; each run has its record.
+
+Run P11 (record P11) rebuilt the partition with SLVT clock gates of drive 5 and SLVT test muxes in its
+tree stage, and a resistance-aware global route whose stage fails beyond -15 ps of setup or hold. Its
+core_clk registers come 274.0 to 304.9 ps after the clock pin at SS, and its detailed route was clean
+in 1 h 25 min. S12: 27 checks pass; setup +22.8 ps and hold +2.4 ps at worst over both modes and SS,
+TT and FF; TT clock slew 37.6 ps at worst against 60.
+
+Run T13 (record T13, commits a44494f and 3def92c) rebuilt the top with its clock estimate corrected
+toward extraction: on T12 the trunks to the partitions had extracted 21 to 34 ps later and the top's
+own tree 18 to 27 ps earlier than the tree and global-route stages estimated. The two stages now
+derate the trunks' and trees' delays by ratios fitted on T12's extraction, and the tree stage places
+the top between SS and FF with SLVT buffers. After its balance and ECO stages, S14 missed only hold in
+shift at FF, -1.0 ps on 2 endpoints fed straight from the ``req_data`` ports, which the ECO stage cannot
+reach. The port-hold stage (record T13 port hold, commit 24d99f8) gives the capturing register of
+such a path the next slower threshold when that helps and keeps setup: two intake registers went from
+LVT to RVT, no wire changed. S16 (60 min) then passed all 29 checks: setup +20.1 ps and hold +0.28 ps
+at worst over SS, TT and FF in both modes, DRC, LVS, routing, clocks, IR, mutants and the level check.
+Flat, on the views' netlists and SPEF of T13 after the stage and of P11 (own checks):
+
+===========================================  =======  =======  =======  ========  ========  ==================
+check (flat, T13 after its port-hold stage)  func SS  func TT  func FF  shift SS  shift TT  shift FF
+===========================================  =======  =======  =======  ========  ========  ==================
+setup, ps                                    +22.5    +121.4   +156.5   +1,657.8  +2,610.7  +3,146.2
+hold, ps                                     +24.6    +14.1    +4.2     +16.5     +14.1     -2.2 (3 endpoints)
+===========================================  =======  =======  =======  ========  ========  ==================
+
+The shift FF miss is ``u_time.port_time[229]`` into ``u_port_4``'s ``time_now[37]`` input, every top cell of
+it RVT already; on the top's own timing with the partition's FF view the same path has +3.99 ps, so
+the view asks about 6 ps less of that input than the flat path does. core_clk reaches its registers
+and SRAMs 536.6 to 614.4 ps after the pin at SS: skew 77.7 ps (met), and insertion 14.4 ps over the
+limit at the top's ``u_intake.input_egress[0][8]``, behind a leaf hop of 72 ps from ``clkbuf_6_9_0``
+(the partitions' registers 551.4 to 592.7 ps). A tree trial that moved the top's inner clock buffers
+to their loads' centres made the estimate 43 ps worse and was taken out (record T13 port hold).
+ring_clk (49.5 ps of skew), every port_clk (7.2 ps) and scan_clk (92.5 ps) meet their limits; the TT
+hold report and the cell mix pass (the top's hold buffers 6.06%, SLVT 7.70%).
+
+The partition's timing views were wrong until commit 9d8af1b: ``flow/views.tcl`` wrote each model
+without reading back the extraction it had just made (record T12). The views are now timed on the
+extraction, and the top's constraints derate the partition's hold checks by 1.08, since the model
+carries no derate of its own. Run T12 rebuilt the top on those views with an all-SLVT clock tree; its
+whole run S13 left hold (-22.7 ps at FF in shift on 422 endpoints) and 2 slew pins open.
+
+Before P11: the partition's whole run S8 (routed P9 after its ECO stage) said SIGNOFF OPEN on the TT
+clock slew of one detoured slot leaf, which S11 and S12 no longer show. The top's whole run S9 on T9
+got through 24 checks before it was stopped in its DRC check: setup met at every corner, routing and
+LVS clean, and four open items: hold at TT and FF into the partitions' gate-list read and chain
+inputs (-72.9 ps at FF in func, -82.3 ps in shift), 16 pins over the slew limit, and TT clock slew on
+4 pins. Run T10 traced the top's hold to a balance against the partition's Liberty view rather than
+its measured latency, which ``make latency-port`` now gives; its layout was lost with the build machine
+before its whole run. Since then the top's flow has a balance stage on the routed top's extraction
+and an ECO stage whose setup verdict comes from a fresh session, both run on T11 and T12.
+
+Earlier: the first whole runs, S1 on the partition of run P5 and S2 on the top of run T3, said SIGNOFF
+FAIL. Run P7 put each clock's test mux beside its clock pin, and the top's runs T4 to T7 added a buffer
+on every south port, trunk repeaters, and a repair on global-route parasitics. The build machine was
+replaced twice, after T7 and after T10, and every build folder went with it; ``make`` rebuilds every
+result from the committed files. P11 and S11 come from the flow of commit 6d43fec, T11 from commit
+2590f00 with the top's resistance-aware route of commit 89932b0, T12 from commit dad9314 (the
+partition's views rewritten from P11's unchanged layout), T13 and S14 from commit 3def92c, and T13's port-hold stage and S16 from commit 403fdeb;
+the RTL is frozen at commit 56e7283.

@@ -221,3 +221,50 @@ Open
   here come from OpenSTA sessions on the stage databases.
 - The partition's views are those of P7's clock-tree stage, so its latency and pin budgets will
   move with its routing.
+
+From the floorplan chapter
+--------------------------
+
+The floorplan chapter of the specification carried the text below until release 1.0, when it was
+rewritten to give the clock trees as built; it is kept here unchanged.
+
+At the clock-tree stage of run P7 (SS, placement
+parasitics) the core flops come 332 to 389 ps after the pin, ring 208 to 212 ps, port 200 to 220 ps,
+and in shift every domain 498 to 556 ps.
+
+On the routed partition the core tree measures 466 ps from the partition pin at SS in sign-off (run S1),
+including the port's driver, with 46 ps of skew. The partition's routed view gives a mean clock tree
+path of about 201 ps for core_clk, against 306 ps in the placed abstract that run T1 balanced the top
+to. The trunk alone takes about 330 ps at SS on the placement estimate, so core_clk insertion across the
+hierarchy is over the 600 ps budget on that estimate. The trunk's first level (207 um of wire at the
+quarter points) and the port's driver are the largest terms.
+
+Measured flat on the routed top (run T3, own check clock_report at SS), the partitions' flops come
+about 150 ps after the top's: core_clk reaches the top's flops after 493 to 612 ps and the partitions'
+after 642 to 741 ps, so skew across the hierarchy is 247 ps and insertion 741 ps. The view's clock
+tree path (about 201 ps) matches the partition alone with an ideal clock pin (mean 206 ps), but flat
+the partitions' flops come 320 to 380 ps after their pins: each partition clock pin drives a wire of
+about 90 um to its clock mux near the middle of the partition, which the views do not see. The clock
+muxes belong beside the clock pins, and the top's balancing on the latency measured flat.
+
+From run P7 on the partition's clock muxes stand beside its clock pins, and its views carry the
+latency from the pin as built: 310 to 392 ps for core_clk at SS. Run T4, on those views, with the
+trunk above and the top's flops balanced to the partitions' mean, gives at SS (midpoints of early and
+late arrival):
+
+==============================  ==================  ==================
+figure (run T4)                 clock tree          global route
+==============================  ==================  ==================
+core_clk at the partition pins  234 to 239 ps       251 to 261 ps
+ring_clk at the partition pins  233 to 239 ps       251 to 297 ps
+scan_clk at the partition pins  234 to 241 ps       257 to 300 ps
+core_clk, top's flops           580 to 644 ps       612 to 689 ps
+core_clk, partitions' flops     544 to 630 ps       561 to 653 ps
+core_clk insertion, skew        644 ps, 100 ps      689 ps, 128 ps
+ring_clk insertion, skew        502 ps, 77 ps       546 ps, 103 ps
+==============================  ==================  ==================
+
+The core_clk insertion misses the 600 ps budget by the partition's own tree: with 392 ps from the pin
+to its latest flop the trunk would have to stay under about 208 ps, while the buffered 446 um from
+the clock pin to the farthest partition pin take about 250 ps. The ring_clk and scan_clk trunks keep
+their pins within 7 ps on the estimate but spread by about 45 ps on the global route (run T4).
