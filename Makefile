@@ -1,5 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# the kit's Python for the flow's own scripts; python3 where the machine's variable is unset, as
+# under an empty environment (it has the standard library that generate_klayout_tech.py needs)
+PYTHON_EXE ?= python3
 export FLOW_HOME NUM_CORES
 export TMPDIR = /tmp
 
