@@ -24,13 +24,15 @@ signoff:
 	  "$(signoff_own_first)" "$(signoff_own_beside)" "$(signoff_own_rest)"
 
 # Each level's run applies the release bars, under which nothing may be open and the run's main
-# figures must lie within 2% of runs/signoff.csv, which a run of its own writes
-# (signoff run signoff/NAME.toml --record). Only SIGNOFF PASS counts here.
+# figures must lie within 2% of runs/signoff.csv. After a change that moves the figures, the record
+# is written by a whole run without the release bars: make signoff SIGNOFF_FLAGS=--record, then
+# commit runs/signoff.csv. Only SIGNOFF PASS counts here.
+SIGNOFF_FLAGS ?= --release
 signoff_jobs_port = $(SIGNOFF_JOBS)
 signoff_jobs_top = $(SIGNOFF_TOP_JOBS)
 signoff-port signoff-top: signoff-%:
 	mkdir -p build/signoff
-	signoff run signoff/$(level_$*).toml -j $(signoff_jobs_$*) --release | tee build/signoff/$(level_$*).log
+	signoff run signoff/$(level_$*).toml -j $(signoff_jobs_$*) $(SIGNOFF_FLAGS) | tee build/signoff/$(level_$*).log
 	grep -q '^SIGNOFF PASS' build/signoff/$(level_$*).log
 
 # scan shift through the routed levels

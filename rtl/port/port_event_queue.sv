@@ -80,7 +80,8 @@ module port_event_queue
 
   // the crossbar can still deliver five requests once the hold is decided, one on the pins and four
   // after the hold rises. places are counted after this cycle's writes with status words in the retire
-  // pipeline taken, so the hold is set below six free places and status words are read only with seven
+  // pipeline taken. status words are read only with seven free places, and the hold is set whenever a
+  // read is refused, so that a stream of rejects cannot keep the status words out
   logic [3:0] taken;
 
   assign taken = used + 4'(writes) + 4'(status_in_flight);
@@ -90,7 +91,7 @@ module port_event_queue
       req_hold <= 1'b1;
       status_allowed <= 1'b0;
     end else begin
-      req_hold <= taken > 4'd2;
+      req_hold <= taken >= 4'd2;
       status_allowed <= taken < 4'd2;
     end
   end

@@ -170,7 +170,8 @@ module port_registers (
 
   // writes that the look-ahead results may rest on
   assign admin_parameter_write = register_write && register_address[7:2] == 6'b001100;
-  assign gate_view_write = (register_write && (register_address == 8'h08 || register_address == 8'h34))
+  assign gate_view_write = (register_write && (register_address == 8'h01 || register_address == 8'h08
+                                               || register_address == 8'h34))
                          || admin_parameter_write
                          || (memory_grant && held_admin && held_write);
 

@@ -75,7 +75,8 @@ module port_reset_control (
           state <= DRAIN_LEAD;
         end
         DRAIN_LEAD: begin
-          if (lead_left[31] || lead_left == 32'd0) begin
+          // lead_end takes the new time base at the end of a step's cycle, so the wait holds in it
+          if (!time_step && (lead_left[31] || lead_left == 32'd0)) begin
             state <= DRAIN_EMPTY;
           end
         end

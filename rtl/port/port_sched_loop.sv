@@ -41,8 +41,21 @@ module port_sched_loop
   logic               allowed;
   logic [CLASSES-1:0] eligible;
 
+  // the candidate registers hold a check made before a time step for two cycles after it, so no grant
+  // is made in the cycle of a step or in the two after it
+  logic [1:0] step_after;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_after <= '0;
+    end else begin
+      step_after <= {step_after[0], time_step};
+    end
+  end
+
   // alloc_valid marks a grant in the previous cycle
-  assign allowed = cfg_port_enable && port_up && !drain_wait && !ogt_full && !alloc_valid && !time_step;
+  assign allowed = cfg_port_enable && port_up && !drain_wait && !ogt_full && !alloc_valid && !time_step
+                   && step_after == 2'b00;
 
   always_comb begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin

@@ -19,10 +19,13 @@ module port_shaper
 
   localparam logic signed [34:0] CREDIT_MAX = 35'sh0_7FFF_FFFF;
   localparam logic signed [34:0] CREDIT_MIN = 35'sh7_8000_0000;
-  localparam logic [4:0]         EMPTY_CYCLES = 5'd16;
+  // A class's head slot stays empty from its grant until the queue manager's next request for it has
+  // come through the top. The class is taken as backlogged for REFILL_CYCLES cycles without a head, so
+  // that it gains its idle slope over that refill, and a positive credit is cleared only after them.
+  localparam logic [6:0]         REFILL_CYCLES = 7'd64;
 
   logic [CLASSES-1:0]      has_head;
-  logic [CLASSES-1:0][4:0] empty_count;
+  logic [CLASSES-1:0][6:0] empty_count;
 
   always_comb begin
     for (int class_index = 0; class_index < CLASSES; class_index++) begin
@@ -33,13 +36,13 @@ module port_shaper
   // cycles without a head; a grant leaves its head valid in the grant cycle, so this also counts from it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      empty_count <= '0;
+      empty_count <= {CLASSES{REFILL_CYCLES}};
     end else begin
       for (int class_index = 0; class_index < CLASSES; class_index++) begin
         if (has_head[class_index]) begin
           empty_count[class_index] <= '0;
-        end else if (empty_count[class_index] != EMPTY_CYCLES) begin
-          empty_count[class_index] <= empty_count[class_index] + 5'd1;
+        end else if (empty_count[class_index] != REFILL_CYCLES) begin
+          empty_count[class_index] <= empty_count[class_index] + 7'd1;
         end
       end
     end
@@ -87,14 +90,15 @@ module port_shaper
         gained = {{3{credit_now[31]}}, credit_now} + recon_term - charge_term
                  + 35'(cfg_idle_slope[class_index]);
 
-        waiting = has_head[class_index] || (charge_select[class_index] ? base[34] : credit_now[31]);
+        waiting = has_head[class_index] || empty_count[class_index] != REFILL_CYCLES
+                  || (charge_select[class_index] ? base[34] : credit_now[31]);
         gaining = waiting && look_open[class_index] && port_up && !drain_wait;
         negative = gaining ? gained[34] : base[34];
 
         // a credit that would turn positive on an empty class is cleared, and a zero stays zero
         if (!cfg_shaper_enable[class_index]) begin
           credit[class_index] <= '0;
-        end else if (empty_count[class_index] == EMPTY_CYCLES && !negative) begin
+        end else if (empty_count[class_index] == REFILL_CYCLES && !negative) begin
           credit[class_index] <= '0;
         end else if (gaining) begin
           credit[class_index] <= saturate(gained);
