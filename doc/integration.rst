@@ -160,6 +160,8 @@ does alone.
 At power-up every reset is held low until the clocks run. ``core_clk`` must run whenever any reset is
 released, because the port and ring sides are cleared through synchronized copies of the core reset.
 The resets may then be released in any order, and each may later be asserted alone at any time.
+Every reset is held low for at least 30 ns and for at least two cycles of its own clock while every
+clock runs.
 
 ==============================  ====================================================================
 event                           what the neighbours must do
@@ -170,9 +172,12 @@ event                           what the neighbours must do
                                 ``ring_clk`` cycles after the release.
 ``ring_rst_n`` released         the ring host sends its first packet at the third ``ring_clk`` edge
                                 after the release, and keeps one packet on the ring at a time
-``port_rst_n[N]`` released      nothing: the partition issues no grant for port N until the grant
-                                lead has passed and ``mac_status_empty[N]`` has been high, with the
-                                status FIFO empty, for 16 core cycles
+``port_rst_n[N]`` released      the port domain leaves reset at the second rising edge of
+                                ``port_clk[N]`` after ``port_rst_n[N]`` rises, so a MAC status word
+                                is first taken at the third edge, and an earlier one is lost and not
+                                counted. The partition issues no grant for port N until the grant
+                                lead has passed and then ``mac_status_empty[N]`` has been high, with
+                                the status FIFO empty, for 16 core cycles.
 ==============================  ====================================================================
 
 The stream table is not cleared by a reset and must be written for every stream in use before
@@ -286,8 +291,8 @@ Known limits
 - The TT hold report passes on T13 with P11 in both modes; hold buffers take 6.06% of the top's
   standard-cell area and 4.93% of the partition's (own checks ``hold_report`` and ``cell_mix``).
 - Switch time is 48-bit nanoseconds and wraps after about 78 hours. Projections and closes are compared
-  modulo 2^32 ns and coarse deadlines modulo 2^24 units of 64 ns, so an overrun is flagged correctly
-  only while a frame completes less than 0.5 s after its deadline.
+  modulo 2^32 ns and coarse deadlines modulo 2^24 units of 64 ns. The deadline comparison holds while
+  the completion lies within 2^29 ns (536 ms) of the deadline, before or after it.
 - A ring access to the stream table waits for a cycle in which no lane uses its bank.
 - The partition is about 2.6 times the requirements' estimate of 26,000 cells, so the outline is
   about 837 x 279 um rather than 600 x 200 um.

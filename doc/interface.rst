@@ -101,7 +101,8 @@ West, time bus (core_clk) and register ring (ring_clk)
 port                   dir    width  description
 =====================  =====  =====  ========================================================
 time_rate              in     20     switch time added per core cycle, ns in 4.16 fixed point
-                                     (1.25 ns is 0x14000); a level, used from the next cycle
+                                     (1.25 ns is 0x14000); a level, used from the next cycle.
+                                     The window rule holds up to 0x18000 (1.2 times nominal)
 time_step              in     1      one-cycle pulse: load switch time from time_step_value
 time_step_value        in     48     new switch time in ns
 ring_in_valid          in     1      a ring packet enters in this ring_clk cycle
@@ -159,9 +160,10 @@ mac_hold               out    1
 The top delivers ``time_now`` and ``time_step`` to all eight partitions through the same number of
 registers, so every partition sees the same switch time in the same cycle.
 
-``req_hold`` is asserted while the partition's event queue has fewer than six free places. The
-crossbar stops sending to that partition one cycle after it sees the hold registered at the top, so
-at most five more requests arrive after the hold rises, and none is lost.
+``req_hold`` is asserted in the cycle after two or more places of the partition's eight-entry event
+queue are taken. The events queued, the events written in that cycle and the MAC status words in the
+retire pipeline count as taken. At the partition's pins, requests can still arrive in the cycle in
+which ``req_hold`` rises and in the next one, and none is lost.
 
 Gate-list SRAM access: the partition drives ``gcl_en``, ``gcl_we``, ``gcl_addr`` and ``gcl_wdata``
 from registers. The top registers them beside the SRAM, the SRAM reads in the next cycle, and the
@@ -178,9 +180,12 @@ request and acknowledge handshake, sets done, puts read data in the data field, 
 on when the access is complete. Any other packet has its hop decremented, or is passed unchanged
 when done is set, in the next ring cycle. The host keeps one packet on the ring at a time. A packet
 that reaches a node that is still serving another is passed on with done 0, and the host sees the
-access as failed. A packet that comes back with done 0 addressed no node.
+access as failed. A packet that comes back with done 0 addressed no node. A packet that no node serves
+comes back on ``ring_out`` 19 ``ring_clk`` cycles after the cycle in which it was on ``ring_in`` (two
+for each node and one for the return register).
 
-Registers are 32 bits wide and word addressed. Unlisted addresses read 0 and ignore writes.
+Registers are 32 bits wide and word addressed. Unlisted addresses read 0 and ignore writes. Bits not
+listed read 0 and ignore writes.
 
 Partition registers (hops 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,7 +208,8 @@ address     name                rw    reset       fields
 0x020+k     CREDIT[k]           r     0           signed credit in bytes, 16.16
 0x028       STATUS              r                 0 port up, 1 drain wait, 2 change pending,
                                                   3 copy-back busy, 4 step search, 5 hold,
-                                                  6 CQF phase, 15:8 gate states,
+                                                  6 CQF phase, 15:8 gate states as applied,
+                                                  with the cyclic-queuing closure,
                                                   23:16 outstanding grants
 0x029       DROP_COUNT          r     0           requests dropped on an occupied slot
 0x02A       STATUS_DROP_COUNT   r     0           MAC status words dropped
@@ -212,9 +218,12 @@ address     name                rw    reset       fields
 0x030       ADMIN_BASE_LO       rw    0           base time bits 31:0
 0x031       ADMIN_BASE_HI       rw    0           base time bits 47:32
 0x032       ADMIN_CYCLE_NS      rw    0           cycle time in ns
-0x033       ADMIN_LIST_LEN      rw    0           7:0 entries, 1 to 128 (0 runs no list)
+0x033       ADMIN_LIST_LEN      rw    0           7:0 entries, 1 to 128 (0 runs no list),
+                                                  values above 128 are stored and read back
+                                                  as 128
 0x034       GATE_DEFAULT        rw    0xFF        7:0 gate states while no list runs
-0x035       CONFIG_CHANGE       w                 0 write 1 to take the administrative list
+0x035       CONFIG_CHANGE       w                 0 write 1 to take the administrative list,
+                                                  reads 0
 0x038       OPER_BASE_LO        r     0
 0x039       OPER_BASE_HI        r     0
 0x03A       OPER_CYCLE_NS       r     0
@@ -242,7 +251,8 @@ address     name                rw    reset       fields
 0x000       TIME_LO             r                 switch time bits 31:0 (latches TIME_HI)
 0x001       TIME_HI             r                 switch time bits 47:32 at the last TIME_LO read
 0x002       REJECT_COUNT        r     0           requests rejected at the lookup
-0x1000+2s   STREAM_LO[s]        rw                31:0 residence budget in ns
+0x1000+2s   STREAM_LO[s]        rw                31:0 residence budget in ns, below 2^29
+                                                  (536 ms)
 0x1001+2s   STREAM_HI[s]        rw                13:0 maximum frame in bytes, 16:14 class,
                                                   17 valid; a write stores the entry with the
                                                   last low word written
@@ -262,7 +272,9 @@ two requests for one head slot    the second finds the slot valid, or its twin o
                                   the head write, and is dropped, counted and answered with a drop
                                   event
 request to a slot being granted   cannot happen: the queue manager sends the next request for the
-                                  slot only after it has seen the grant
+                                  slot only after it has seen the grant. At the partition's pins the
+                                  next request for a slot comes at least six cycles after its grant
+                                  on ``gnt_event``
 two lanes on one bank             round robin among the lanes; the other lanes wait in their FIFOs
 two lanes to one partition        round robin in the crossbar; the others wait in their result
                                   registers

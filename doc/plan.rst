@@ -31,7 +31,7 @@ sch_top    gate-list memories          eight 256 x 34 SRAMs, one per partition
 sch_top    switch-time counter         rate accumulation and steps, fan-out to the partitions
 sch_top    ring node                   hop 0, top registers and stream-table access
 sch_top    grant output                north output registers, credit bit insertion, gnt_ready
-sch_port   request input               head write with transmit time and credit charge
+sch_port   request input               head write with transmit time and wire bytes
 sch_port   VOQ head table              64 heads, slot = (class, ingress)
 sch_port   candidate and window check  round robin per class, window check against the gate list
 sch_port   scheduling loop             eligibility, strict priority, grant, credit update
@@ -98,11 +98,10 @@ Head write
 ~~~~~~~~~~
 
 The partition registers the crossbar's request. In the next cycle it computes the frame's wire bytes
-(length plus ``WIRE_OVERHEAD``), its transmit time in ns (wire bytes times ``NS_PER_BYTE``, shifted
-right by 12, 16 bits) and its credit charge (wire bytes times ``SEND_SLOPE`` of its class, in bytes
-16.16). It writes the head into slot (class, ingress) with length, coarse deadline, transmit time,
-charge and kind, and sets the slot valid. A frame is express when ``PORT_CTRL`` bit 1 (MAC preempts)
-is set and its class is in the express class mask; otherwise it is preemptable.
+(length plus ``WIRE_OVERHEAD``) and its transmit time in ns (wire bytes times ``NS_PER_BYTE``, shifted
+right by 12, 16 bits). It writes the head into slot (class, ingress) with coarse deadline, transmit
+time, wire bytes and kind, and sets the slot valid. A frame is express when ``PORT_CTRL`` bit 1 (MAC
+preempts) is set and its class is in the express class mask; otherwise it is preemptable.
 
 A request that finds its slot valid, or finds a request for the same slot one stage ahead of it in
 the head write, breaks the one-outstanding rule. It is dropped, counted in
@@ -168,11 +167,12 @@ at or after the class's round-robin pointer, and checks that head's window:
   matches it.
 - With the gate list off (``PORT_CTRL`` bit 2 clear), every gate is open and the check always passes.
 - The sums of switch time, lead, guard and fragment are formed one cycle ahead, and the room to each
-  close is cut by 2 ns to cover that cycle at up to 1.6 times the nominal rate. So the check is up
-  to 2 ns more conservative than the rule above.
+  close is cut by 2 ns to cover that cycle. So the check is up to 2 ns more conservative than the
+  rule above.
+- The window rule holds while ``time_rate`` is at most 1.2 times nominal (0x18000).
 
-The stage registers the candidate that it checked (slot, transmit time, charge, length, deadline,
-kind), the check result and the pacing condition, so that the loop grants exactly that head.
+The stage registers the candidate that it checked (slot, transmit time, wire bytes, kind), the check
+result and the pacing condition, so that the loop grants exactly that head.
 
 Scheduling loop
 ~~~~~~~~~~~~~~~
@@ -204,11 +204,11 @@ Each class has a signed credit in bytes, 16.16. In every core cycle a shaped cla
 
 The credit is held while the gate is closed, as IEEE 802.1Q does for a shaped class behind a
 transmission gate, so that a class does not build up credit behind a closed gate or a port that is
-down.
+down. The zeroing applies also while the gate is closed.
 
-The charge is wire bytes times ``SEND_SLOPE[k]``. With ``SEND_SLOPE`` at 1.0 and ``IDLE_SLOPE`` at the
-class's share of 1.5625 bytes per cycle, this gives the credit-based shaper of IEEE 802.1Q, with the
-transmission's credit change taken at the grant. Credits saturate at the limits of their range.
+The charge is the stored wire bytes times ``SEND_SLOPE[k]`` as it stands at the grant. With
+``SEND_SLOPE`` at 1.0 and ``IDLE_SLOPE`` at the class's share of 1.5625 bytes per cycle, this gives the
+credit-based shaper of IEEE 802.1Q, with the transmission's credit change taken at the grant. Credits saturate at the limits of their range.
 Unshaped classes keep a credit of zero.
 
 Events
@@ -269,6 +269,7 @@ Applying an entry sets the gate states and performs the operation: set and hold 
 output, set and release MAC clears it, and the cyclic-queuing operation toggles the cyclic-queuing
 phase. The phase is 0 at the start of every cycle of the list, so it is known after a search.
 With ``CQF_CTRL`` enabled, class A's gate is additionally closed in phase 1 and class B's in phase 0.
+The closure applies to ``GATE_DEFAULT`` as well, with the phase at 0 while no list runs.
 
 An interval shorter than 10 ns (eight cycles) is counted in ``SHORT_INTERVAL_CNT``, and its entry is
 held for eight cycles before the next one, so a short entry can never outrun the prefetch.
@@ -283,7 +284,9 @@ A step is flagged on ``time_step``. In that cycle the engine closes every gate, 
 starts a search. It computes the start of the cycle that covers the new time, base plus the whole
 number of cycle times that have passed, with a sequential divider, walks the list from entry 0 to the
 entry that covers the new time, and resumes there. The search takes at most about 200 cycles, during
-which all gates stay closed. A step to a time before the base time leaves the gate states at
+which all gates stay closed. A step during a search starts the search again. After the search the
+hold output is as the hold and release operations of the covering cycle, from entry 0 to the covering
+entry, leave it, starting released. A step to a time before the base time leaves the gate states at
 ``GATE_DEFAULT`` until the base time. A step that carries switch time past the change time of a
 pending list change makes the swap search the new list in the same way, and the gates stay closed
 until that search ends.
@@ -345,11 +348,11 @@ synchronizer in that domain at each level. ``test_mode`` bypasses the synchroniz
   as down through a synchronizer, issues no grant for the port, clears the read side of the MAC status
   FIFO, and returns the charge of every outstanding grant to its class, one entry a cycle, before it
   empties the table. Requests are still written into the head table. After the port is up again the
-  partition waits for the grant lead, and then until ``mac_status_empty`` has been high and the status
-  FIFO empty for 16 consecutive core cycles. The 16 cycles cover a status word that the MAC sent in the
-  port cycle in which it raised empty, which reaches the FIFO's read side later than the synchronized
-  empty level. No grant is issued until then, and status words that arrive meanwhile are dropped and
-  counted.
+  partition waits until the grant lead has passed, and then until ``mac_status_empty`` has been high,
+  with the status FIFO empty, for the last 16 consecutive core cycles, all of them after the lead. The
+  16 cycles cover a status word that the MAC sent in the port cycle in which it raised empty, which
+  reaches the FIFO's read side later than the synchronized empty level. No grant is issued until
+  then, and status words that arrive meanwhile are dropped and counted.
 
 ``core_rst_n`` alone
   The head tables, credits, outstanding grants, projections, event queues and request intake are
@@ -362,14 +365,15 @@ synchronizer in that domain at each level. ``test_mode`` bypasses the synchroniz
 ``ring_rst_n`` alone
   The ring nodes are cleared. The ring domain leaves reset at the second rising edge of ``ring_clk``
   after ``ring_rst_n`` rises, so a packet is first taken at the third edge, and one that arrives
-  earlier is lost. Core-domain registers keep their values. A ring reset leaves a node's
-  view of its core domain as it was, so the first packet after the reset is served. An access whose
-  request falls before it has ended was lost to the ring reset. The core side still performs it whole,
-  possibly after the reset (a stream-table write waits for its bank), but does not acknowledge it, and
-  a new access waits until it has ended. After a ring reset a node raises no request until it has seen
-  the acknowledge low, so a late acknowledge of a lost access is never taken for a new one. While the core domain of a node is in
-  reset, the node passes packets addressed to it on with done 0, so no access is accepted by logic
-  that is in reset.
+  earlier is lost. ``ring_out_*`` is undefined in the ``ring_clk`` cycle in which ``ring_rst_n``
+  falls. Core-domain registers keep their values. A ring reset leaves a node's view of its core domain
+  as it was, so the first packet after the reset is served. An access whose request falls before it
+  has ended was lost to the ring reset. The core side still performs it whole, possibly after the
+  reset (a stream-table write waits for its bank), but does not acknowledge it, and a new access waits
+  until it has ended. After a ring reset a node raises no request until it has seen the acknowledge
+  low, so a late acknowledge of a lost access is never taken for a new one. While the core domain of a
+  node is in reset, the node passes packets addressed to it on with done 0 and its hop decremented, as
+  a busy node does, so no access is accepted by logic that is in reset.
 
 Implementation details
 ----------------------
@@ -384,12 +388,12 @@ Intake and top
   uses its bank, which can take long under sustained requests to one bank.
 
 Head write and credits
-  Transmit times saturate at 65,535 ns. A slot stores the frame's wire bytes, and its charge is wire
-  bytes times ``SEND_SLOPE`` taken into the credit two cycles after the grant. The granted class is not
-  eligible in the cycle in which its charge lands, and ``CREDIT[k]`` shows the charge two cycles after
-  the grant. Reconciliation is (stored wire bytes minus ``WIRE_OVERHEAD`` minus reported length) times
-  the class's current ``SEND_SLOPE``. When the port goes down, the table is flushed one entry a cycle,
-  the preemptable list first, and each entry returns its wire bytes times the slope.
+  Transmit times saturate at 65,535 ns. The charge is taken into the credit two cycles after the grant.
+  The granted class, shaped or not, is not eligible in the second cycle after its grant, and
+  ``CREDIT[k]`` shows the charge two cycles after the grant. Reconciliation is (stored wire bytes minus
+  ``WIRE_OVERHEAD`` minus reported length) times the class's current ``SEND_SLOPE``. When the port goes
+  down, the table is flushed one entry a cycle, the preemptable list first, and each entry returns its
+  wire bytes times the slope.
 
 Outstanding grants and status
   The lowest free entry is allocated first. A status that retires an entry marked unchecked corrects
@@ -401,15 +405,18 @@ Outstanding grants and status
 
 Gate engine
   Every entry stays in force for at least eight core cycles. An interval under 10 ns is counted each
-  time its entry is applied, and later entries keep their nominal times and catch up. The change time
-  is the administrative base time if that is later than switch time, else the next start of an
+  time its entry is applied, and later entries keep their nominal times and catch up. The change time is
+  the administrative base time if that is later than switch time, else the next start of an
   administrative cycle. With no administrative list (length or cycle time 0) it is the later of the base
-  time and switch time. The administrative parameters are taken as they stand at the swap, and a new
-  list starts with the MAC released unless entry 0 holds it. The engine applies entry 0 up to about
-  twelve cycles after the change time, which delays only the hold output and ``STATUS``, because the
-  reader uses the exact change time. The copy-back copies the list's length of entries. With the gate list
-  off the engine keeps walking, ``STATUS`` shows all gates open, and the hold output stays released.
-  ``ADMIN_LIST_LEN`` values above 128 are taken as 128.
+  time and switch time. The change time is worked out from switch time in the first cycle after the
+  ``CONFIG_CHANGE`` write in which no search runs. It is set in the next cycle, or about 52 cycles after
+  the write when the administrative base time has passed, because that takes a division. A step before
+  it is set makes it be worked out again from the new time. The administrative parameters are taken as
+  they stand at the swap, and a new list starts with the MAC released unless entry 0 holds it. The
+  engine applies entry 0 up to about twelve cycles after the change time, which delays only the hold
+  output and ``STATUS``, because the reader uses the exact change time. The copy-back copies the list's
+  length of entries. With the gate list off the engine keeps walking, ``STATUS`` shows all gates open,
+  and the hold output stays released.
 
 Look-ahead results
   A class that is closed at R reads as closing at R. The express window is the first entry with the hold
@@ -427,8 +434,8 @@ Limits of the time arithmetic
 
 Projections, closes and express windows are compared modulo 2^32 ns, which holds because each of
 them stays within a few microseconds of switch time. Coarse deadlines are compared modulo 2^24 units
-of 64 ns, so an overrun is flagged correctly while a frame completes less than 0.5 s after its
-deadline. A completion time is taken as less than 2^24 ns old.
+of 64 ns, so the comparison holds while the completion lies within 2^29 ns (536 ms) of the deadline,
+before or after it. A completion time is taken as less than 2^24 ns old.
 
 RTL freeze
 ----------

@@ -68,10 +68,10 @@ The time-sync model keeps its own switch time in the 4.16 format of ``time_rate`
 the previous cycle at every core_clk edge and loads the stepped value in the cycle of a step, in which
 ``time_step`` is pulsed with ``time_step_value``.
 
-The ring host sends one packet at a time on ring_clk and waits for it to come back. With the present
-design a packet needs 24 ring_clk cycles for the round trip, and an access takes 26 ring_clk cycles
-(about 208 core cycles) from one start to the next. A ring reset loses
-the packet in flight, which is then not checked. The host watches its own ring writes and keeps a copy
+The ring host sends one packet at a time on ring_clk and waits for it to come back. A packet that no
+node serves comes back after 19 ring_clk cycles (Interface chapter, Register ring), and a served one
+after 24. An access takes 26 ring_clk cycles (about 208 core cycles) from one start to the next. A
+ring reset loses the packet in flight, which is then not checked. The host watches its own ring writes and keeps a copy
 of the stream table and of ``GRANT_LEAD_NS`` of every port. A core reset returns the copies of the
 partition registers to their reset values.
 
