@@ -185,8 +185,9 @@ requests name it. After reset every port is enabled with its gate list off, all 
 shaping, so frames are granted in strict priority at line rate. A gate list is written into the
 administrative half entry by entry (low word, then the high word that stores the entry), followed by
 its base time, cycle time and length, and takes effect through ``CONFIG_CHANGE``. Writes to the
-administrative list and its parameters briefly close every gate of that port for the window check, so
-lists are best written before the port carries scheduled traffic or well ahead of their change time.
+administrative list and its parameters, to ``GATE_DEFAULT``, ``CQF_CTRL`` and ``GRANT_LEAD_NS`` briefly
+close every gate of that port for the window check, so they are best made before the port carries
+scheduled traffic, and lists well ahead of their change time.
 
 In functional mode ``test_mode``, ``scan_en`` and ``scan_clk`` are held low. For scan shift:
 

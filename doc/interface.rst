@@ -281,7 +281,8 @@ two lanes to one partition        round robin in the crossbar; the others wait i
 ring access against a lookup      the lookup goes first; the ring access waits for a free cycle
 gate-list read against the ring   engine prefetch first, then copy-back and ring, then the reader
 grant against a full table        no grant until a status retires an entry
-grant against a step              no grant in the cycle of the step
+grant against a step              no grant on ``gnt_event`` in the second, third and fourth cycles
+                                  after ``time_step`` is at the partition's pin
 reject and overrun together       both are queued, the reject first
 ring write to a stream entry      the lookup goes first and reads the old entry; the write takes
 and a lookup of it                the next cycle in which the bank is free

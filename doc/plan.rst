@@ -178,12 +178,14 @@ Scheduling loop
 ~~~~~~~~~~~~~~~
 
 The loop closes in one cycle. Class k is eligible when its registered candidate is valid, the slot's
-current valid bit is set, its window check passed, it is paced, its credit is not negative (or the class
-is not shaped) and grants are allowed. Grants are allowed when the port is enabled and up, no drain wait
-is running, the outstanding-grant table is not full, no grant was issued in the previous cycle, and
-switch time was not stepped in this cycle. The highest eligible class is granted: its slot valid is
-cleared, its round-robin pointer moves past the granted ingress, its credit is charged, an entry is
-allocated in the outstanding-grant table, the projection is updated, and a grant event is sent.
+current valid bit is set, its window check passed, it is paced, its credit is not negative (or the
+class is not shaped) and grants are allowed. Grants are allowed when the port is enabled and up, no
+drain wait is running, the outstanding-grant table is not full, no grant was issued in the previous
+cycle, and no time step was registered in this cycle or in the two before it, because the candidate
+registers hold a check made before the step for two cycles. The highest eligible class is granted: its
+slot valid is cleared, its round-robin pointer moves past the granted ingress, its credit is charged,
+an entry is allocated in the outstanding-grant table, the projection is updated, and a grant event is
+sent.
 
 So a port grants at most one frame every two cycles, and the granted class's next candidate is checked
 in the cycle between. Since the candidate is ANDed with its slot's current valid bit, a granted head is
@@ -192,15 +194,25 @@ never granted again.
 Credit-based shapers
 ~~~~~~~~~~~~~~~~~~~~
 
-Each class has a signed credit in bytes, 16.16. In every core cycle a shaped class's credit:
+Each class has a signed credit in bytes, 16.16. A shaped class counts as backlogged in a cycle in
+which it has a valid head or had one in any of the 64 cycles before. In every core cycle a shaped
+class's credit:
 
-- gains ``IDLE_SLOPE[k]`` when the class has a valid head or its credit is negative, and its gate is
+- gains ``IDLE_SLOPE[k]`` when the class is backlogged or its credit is negative, and its gate is
   open at the reader's reference time, and the port is up with no drain wait running,
 - loses the granted frame's charge when the class is granted,
 - gains the reconciliation of a retired entry of this class (below),
-- is set to zero when the result would be positive and the class has had no valid head for 16 cycles
-  since its last grant. The queue manager needs about nine cycles to bring the next head of a
-  backlogged queue, so a short gap in the head table does not count as an empty queue.
+- is set to zero when the result would be positive and the class had no valid head in any of the 64
+  cycles before.
+
+A head slot is empty from its grant until the queue manager's next request for it has come through
+the top, and the 64 cycles let a backlogged class gain its idle slope over that refill. The partition
+assumes that the next request of a backlogged class reaches its pins within 60 cycles after the
+grant is on ``gnt_event``, so that the head is written within 64 cycles of the grant. Without
+contention the top's own path takes six of them, one to ``gnt_data`` and five from ``req_data`` to the
+partition's pins, besides the queue manager's time to answer, and a request lane that holds other
+requests adds more. Note that a class whose queue has really emptied also keeps gaining for up to 64
+cycles before a positive credit is cleared.
 
 The credit is held while the gate is closed, as IEEE 802.1Q does for a shaped class behind a
 transmission gate, so that a class does not build up credit behind a closed gate or a port that is
@@ -208,8 +220,8 @@ down. The zeroing applies also while the gate is closed.
 
 The charge is the stored wire bytes times ``SEND_SLOPE[k]`` as it stands at the grant. With
 ``SEND_SLOPE`` at 1.0 and ``IDLE_SLOPE`` at the class's share of 1.5625 bytes per cycle, this gives the
-credit-based shaper of IEEE 802.1Q, with the transmission's credit change taken at the grant. Credits saturate at the limits of their range.
-Unshaped classes keep a credit of zero.
+credit-based shaper of IEEE 802.1Q, with the transmission's credit change taken at the grant.
+Credits saturate at the limits of their range. Unshaped classes keep a credit of zero.
 
 Events
 ~~~~~~
@@ -217,9 +229,10 @@ Events
 The partition alone drives the event fields of its grant lane. A grant goes out in the cycle after
 it is made. Rejects, drops and overruns wait in an eight-entry event queue and go out in cycles without a
 grant, oldest first; when a reject or drop and an overrun arrive in one cycle, the reject or drop is queued first.
-``req_hold`` is set while fewer than six places are free, because up to five requests are already on
-their way when the crossbar sees it. MAC status words are read only while seven places are free,
-counting the status words still in the retire pipeline, so no event is lost. The sequence field counts the lane's events modulo 32.
+MAC status words are read only while fewer than two places are taken, as counted for ``req_hold`` in
+the Interface chapter, and ``req_hold`` is set from two taken places. So the crossbar is held whenever
+a status read is refused, a stream of rejects cannot keep the status words out, and no event is lost.
+The sequence field counts the lane's events modulo 32.
 
 Outstanding grants and MAC status
 ---------------------------------
@@ -420,8 +433,8 @@ Gate engine
 
 Look-ahead results
   A class that is closed at R reads as closing at R. The express window is the first entry with the hold
-  operation that starts at or after R. A write to ``CQF_CTRL`` or ``GATE_DEFAULT`` voids the results
-  like a write to the administrative list.
+  operation that starts at or after R. A write to ``GRANT_LEAD_NS``, ``CQF_CTRL`` or ``GATE_DEFAULT``
+  voids the results like a write to the administrative list.
 
 Ring
   Each node adds two ring cycles when it passes a packet on. A packet passing through goes before a
