@@ -120,42 +120,42 @@ Port partition, ``sch_port``
 Every signal port except clocks, resets and static test pins is registered inside the partition
 next to its pin.
 
-=====================  =====  =====  ========================================================
-port                   dir    width  description
-=====================  =====  =====  ========================================================
-core_clk               in     1      core clock
-port_clk               in     1      MAC clock of this port
-ring_clk               in     1      ring clock
-scan_clk               in     1      scan clock
-core_rst_n             in     1      core reset, raw
-port_rst_n             in     1      port reset, raw
-ring_rst_n             in     1      ring reset, raw
-test_mode, scan_en     in     1      as at the top
-scan_in, scan_out      in/out 32     this partition's scan chains
-req_valid              in     1      a request or a reject from the crossbar
-req_reject             in     1      the request is rejected (oversize or unknown stream)
-req_ingress            in     3      ingress port
-req_class              in     3      traffic class from the stream table
-req_length             in     14     frame length in bytes
-req_deadline           in     24     coarse deadline, bits 29:6 of (arrival + budget) in ns
-req_unchecked          in     1      skip the overrun check (arrival outside the current time base)
-req_hold               out    1      the crossbar must stop sending (see below)
-gnt_event              out    15     grant lane bits 14:0
-gcl_en                 out    1      gate-list SRAM access in this cycle
-gcl_we                 out    1      the access is a write
-gcl_addr               out    8      SRAM word address
-gcl_wdata              out    34     write data
-gcl_rdata              in     34     read data, three cycles after gcl_en
-time_now               in     48     switch time in ns
-time_step              in     1      switch time was stepped in this cycle
-ring_in_*, ring_out_*  in/out 55     ring packet, fields as at the top
-mac_status_valid       in     1      as at the top, for this port
-mac_status_express     in     1
-mac_status_length      in     14
-mac_status_time        in     24
-mac_status_empty       in     1
-mac_hold               out    1
-=====================  =====  =====  ========================================================
+=====================  ======  =====  ========================================================
+port                   dir     width  description
+=====================  ======  =====  ========================================================
+core_clk               in      1      core clock
+port_clk               in      1      MAC clock of this port
+ring_clk               in      1      ring clock
+scan_clk               in      1      scan clock
+core_rst_n             in      1      core reset, raw
+port_rst_n             in      1      port reset, raw
+ring_rst_n             in      1      ring reset, raw
+test_mode, scan_en     in      1      as at the top
+scan_in, scan_out      in/out  32     this partition's scan chains
+req_valid              in      1      a request or a reject from the crossbar
+req_reject             in      1      the request is rejected (oversize or unknown stream)
+req_ingress            in      3      ingress port
+req_class              in      3      traffic class from the stream table
+req_length             in      14     frame length in bytes
+req_deadline           in      24     coarse deadline, bits 29:6 of (arrival + budget) in ns
+req_unchecked          in      1      skip the overrun check (arrival outside the current time base)
+req_hold               out     1      the crossbar must stop sending (see below)
+gnt_event              out     15     grant lane bits 14:0
+gcl_en                 out     1      gate-list SRAM access in this cycle
+gcl_we                 out     1      the access is a write
+gcl_addr               out     8      SRAM word address
+gcl_wdata              out     34     write data
+gcl_rdata              in      34     read data, three cycles after gcl_en
+time_now               in      48     switch time in ns
+time_step              in      1      switch time was stepped in this cycle
+ring_in_*, ring_out_*  in/out  55     ring packet, fields as at the top
+mac_status_valid       in      1      as at the top, for this port
+mac_status_express     in      1
+mac_status_length      in      14
+mac_status_time        in      24
+mac_status_empty       in      1
+mac_hold               out     1
+=====================  ======  =====  ========================================================
 
 The top delivers ``time_now`` and ``time_step`` to all eight partitions through the same number of
 registers, so every partition sees the same switch time in the same cycle.

@@ -1,5 +1,5 @@
 R1: make signoff from a fresh clone
-==================================
+===================================
 
 ``make signoff`` rebuilds both levels from the committed files to their GDS and hand-off views, runs
 each level's whole sign-off run with the release bars, and then the project's own checks. This
