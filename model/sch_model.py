@@ -92,7 +92,10 @@ SHORT_HOLD_CYCLES = 8
 LEAD_MARGIN_NS = 8
 HORIZON_MARGIN_NS = 640
 EMPTY_CYCLES = 16
-CLEAR_AFTER_CYCLES = 16
+REFILL_CYCLES = 64
+STEP_GRANT_GAP = 2
+HOLD_TAKEN = 2
+STATUS_PIPELINE = 3
 MAC_BYTE_NS = 0.8
 MAC_OVERHEAD = 20
 CREDIT_MIN = -(1 << 31)
@@ -286,7 +289,9 @@ class Port:
         self.statuses = collections.deque()
         self.reconcile = [0] * CLASSES
         self.void_until = 0
-        self.last_head_cycle = [0] * CLASSES
+        self.last_head_cycle = [-REFILL_CYCLES - 1] * CLASSES
+        self.hold = True
+        self.status_busy_until = 0
 
     def reg(self, address):
         return self.regs.get(address, 0)
@@ -348,6 +353,7 @@ class Model:
         self.time = 0
         self.bench_time = 0
         self.step_now = False
+        self.step_cycle = None
         self.last_step_value = 0
         self.core_reset_until = None
         self.core_ready_at = 0
@@ -388,6 +394,7 @@ class Model:
             self.time = value << 16
             self.bench_time = value << 16
             self.step_now = True
+            self.step_cycle = self.cycle
             self.last_step_value = value
         elif opcode == OP_TIME_RATE:
             self.next_rate = operand & 0xFFFFF
@@ -521,7 +528,7 @@ class Model:
         # crossbar
         for egress in range(PORTS):
             port = self.ports[egress]
-            if len(port.events) > 4:
+            if port.hold:
                 continue
             candidates = [
                 number for number, lane in enumerate(self.lanes)
@@ -745,7 +752,7 @@ class Model:
             and not port.drain
             and port.outstanding() < self.ogt_depth
             and port.last_grant != self.cycle - 1
-            and not self.step_now
+            and (self.step_cycle is None or self.cycle - self.step_cycle > STEP_GRANT_GAP)
         )
 
     def schedule(self, port):
@@ -791,6 +798,9 @@ class Model:
 
     def update_credits(self, port, granted):
         shaped = port.reg(SHAPER_ENABLE)
+        for klass in range(CLASSES):
+            if port.heads_per_class[klass] > 0 or (granted is not None and granted[0] == klass):
+                port.last_head_cycle[klass] = self.cycle
         if not shaped:
             port.credit = [0] * CLASSES
             port.reconcile = [0] * CLASSES
@@ -802,17 +812,18 @@ class Model:
                 port.credit[klass] = 0
                 port.reconcile[klass] = 0
                 continue
-            has_head = port.heads_per_class[klass] > 0 or (granted is not None and granted[0] == klass)
-            if has_head:
-                port.last_head_cycle[klass] = self.cycle
+
+            # A class stays backlogged for REFILL_CYCLES cycles without a head, which covers the queue
+            # manager's next request coming through the top, and a positive credit is cleared after them.
+            backlogged = self.cycle - port.last_head_cycle[klass] <= REFILL_CYCLES
             value = port.credit[klass]
-            if (has_head or value < 0) and opens >> klass & 1:
+            if (backlogged or value < 0) and opens >> klass & 1:
                 value += port.reg(IDLE_SLOPE + klass)
             if granted is not None and granted[0] == klass:
                 value -= granted[1]
             value += port.reconcile[klass]
             port.reconcile[klass] = 0
-            if value > 0 and self.cycle - port.last_head_cycle[klass] > CLEAR_AFTER_CYCLES:
+            if value > 0 and not backlogged:
                 value = 0
             port.credit[klass] = saturate(value)
 
@@ -926,8 +937,9 @@ class Model:
             port.reconcile[entry.klass] += wire * port.reg(SEND_SLOPE + entry.klass)
 
         # mac status
-        if port.statuses and port.statuses[0][0] <= cycle and 8 - len(port.events) >= 2:
+        if port.statuses and port.statuses[0][0] <= cycle and not port.hold:
             _, express, length, time24 = port.statuses.popleft()
+            port.status_busy_until = cycle + STATUS_PIPELINE
             self.retire(port, express, length, time24)
 
         # drain wait
@@ -943,6 +955,11 @@ class Model:
                     port.drain = False
             else:
                 port.drain_empty_since = None
+
+        # The crossbar is held whenever a status read is refused, both from two taken places (queued
+        # events and a status word in the retire pipeline), so that rejects cannot keep the words out.
+        in_flight = int(cycle < port.status_busy_until)
+        port.hold = len(port.events) + in_flight >= HOLD_TAKEN
 
         # event lane
         if port.grant_event is not None:
@@ -1078,8 +1095,8 @@ class Model:
             return
         port = self.ports[hop - 1]
         engine = port.engine
-        if address in (ADMIN_BASE_LO, ADMIN_BASE_HI, ADMIN_CYCLE_NS, ADMIN_LIST_LEN, GATE_DEFAULT, CQF_CTRL,
-                       CONFIG_CHANGE) or ADMIN_ENTRY <= address < ADMIN_ENTRY + 256:
+        if address in (GRANT_LEAD_NS, ADMIN_BASE_LO, ADMIN_BASE_HI, ADMIN_CYCLE_NS, ADMIN_LIST_LEN, GATE_DEFAULT,
+                       CQF_CTRL, CONFIG_CHANGE) or ADMIN_ENTRY <= address < ADMIN_ENTRY + 256:
             port.void_until = self.cycle + self.timing.scan
         if address in WRITABLE:
             port.regs[address] = data & WRITABLE[address]

@@ -46,12 +46,24 @@ class Credit(unittest.TestCase):
             model.update_credits(port, None)
         self.assertEqual(port.credit[3], -int(114.5 * 65536))
 
-        # a positive credit is kept for 16 cycles after the last head, then cleared
+        # without a head the class still gains for 64 cycles, the refill time through the top, and a
+        # positive credit is cleared after them
         port.credit[3] = -0x4000
         model.cycle = 16
         model.update_credits(port, None)
         self.assertEqual(port.credit[3], 0x4000)
-        model.cycle = 17
+        model.cycle = 64
+        model.update_credits(port, None)
+        self.assertEqual(port.credit[3], 0xC000)
+        model.cycle = 65
+        model.update_credits(port, None)
+        self.assertEqual(port.credit[3], 0)
+
+    def test_no_gain_after_refill_time(self):
+        model, port = fresh_port(1000)
+        port.regs[sm.SHAPER_ENABLE] = 1 << 3
+        port.regs[sm.IDLE_SLOPE + 3] = 0x8000
+        model.cycle = 100
         model.update_credits(port, None)
         self.assertEqual(port.credit[3], 0)
 
