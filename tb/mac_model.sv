@@ -20,6 +20,7 @@ module mac_model #(
   input  logic               paused,
   input  logic               honours_hold,
   input  logic signed [15:0] ppm,
+  input  real                byte_time,
   input  longint             switch_ns,
   output logic               done_valid,
   output logic [5:0]         done_tag,
@@ -163,7 +164,7 @@ module mac_model #(
     int  chunk;
     bit  express_sent;
     forever begin
-      byte_ns = 0.8 / scale();
+      byte_ns = byte_time / scale();
       chunk = 0;
       express_sent = 1'b0;
       if (!paused) begin

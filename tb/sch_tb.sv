@@ -169,6 +169,7 @@ module sch_tb;
   logic              mac_paused [PORTS];
   logic              mac_honours [PORTS];
   logic signed [15:0] mac_ppm [PORTS];
+  real               wire_byte_ns [PORTS];
   logic              done_valid [PORTS];
   logic [5:0]        done_tag [PORTS];
   real               busy_before [PORTS];
@@ -200,6 +201,7 @@ module sch_tb;
       .paused(mac_paused[p]),
       .honours_hold(mac_honours[p]),
       .ppm(mac_ppm[p]),
+      .byte_time(wire_byte_ns[p]),
       .switch_ns(switch_ns),
       .done_valid(done_valid[p]),
       .done_tag(done_tag[p]),
@@ -334,6 +336,26 @@ module sch_tb;
   bit       core_reset_seen = 1'b0;
   int       ring_lag = 0;
 
+  // phase state
+  bit     phase_on = 1'b0;
+  bit     flood_on = 1'b0;
+  int     flood_egress = 0;
+  int     flood_stream = 0;
+  bit     keep_lane [LANES];
+  int     keep_egress = 0;
+  int     keep_stream [LANES];
+  int     keep_length [LANES];
+  int     keep_span = 0;
+  int     other_mode = 0;
+  int     other_lane = 0;
+  longint other_last = 0;
+  int     other_slot = 0;
+  bit     other_egress [PORTS];
+  longint ring_start_cycle = 0;
+  int     ring_edges = 0;
+  longint ring_land_cycle = -1;
+  longint last_step_cycle = -1;
+
   // workload
   bit     backlog_on = 1'b0;
   bit     slot_busy [LANES][PORTS][CLASSES];
@@ -361,6 +383,7 @@ module sch_tb;
       mac_paused[p] = 1'b0;
       mac_honours[p] = 1'b0;
       mac_ppm[p] = '0;
+      wire_byte_ns[p] = 0.8;
       sequence_count[p] = 0;
       last_grant_edge[p] = -10;
       last_grant_time[p] = -1000.0;
@@ -694,6 +717,9 @@ module sch_tb;
 
     case (kind)
       0: begin
+        if (phase_on && test_name == "port_reset") begin
+          drain_grant(port);
+        end
         if (edge_count - last_grant_edge[port] < 2) begin
           fail($sformatf("port %0d grants in two consecutive cycles", port));
         end
@@ -707,6 +733,9 @@ module sch_tb;
         end
         answer(port, kind, ingress, class_id, request);
         pace_grant(port, express, request);
+        if (phase_on) begin
+          phase_grant(port, class_id, request);
+        end
         if (longint'(request.issue_cycle) > port_ctrl_changed[port]
             && express != (port_ctrl[port][1] && port_ctrl[port][8 + class_id])) begin
           fail($sformatf("port %0d grants ingress %0d class %0d with express %0d, PORT_CTRL is %08h", port,
@@ -804,6 +833,7 @@ module sch_tb;
       end
       OP_TIME_STEP: begin
         time_fp = {operand[47:0], 16'h0000};
+        last_step_cycle = cycle;
         time_step <= 1'b1;
         time_step_value <= operand[47:0];
         for (int p = 0; p < PORTS; p++) begin
@@ -1097,6 +1127,10 @@ module sch_tb;
         end
       end
 
+      if (phase_on) begin
+        phase_refill();
+      end
+
       // queue manager lanes
       for (int l = 0; l < LANES; l++) begin
         if (ready && credits[l] > 0 && lane_queue[l].size() > 0) begin
@@ -1132,6 +1166,9 @@ module sch_tb;
       // next ring access
       if (!ring_busy && ring_queue.size() > 0) begin
         ring_current = ring_queue.pop_front();
+        ring_start_cycle = cycle;
+        ring_edges = 0;
+        ring_land_cycle = -1;
         if (directed && cycle - longint'(ring_current.due) > longint'(ring_lag)) begin
           ring_lag = int'(cycle - longint'(ring_current.due));
         end
@@ -1154,6 +1191,9 @@ module sch_tb;
         final_checks();
         if (test_name == "ring_reset") begin
           scan_phase = 1'b1;
+        end else if (test_name inside {"table", "timestep", "gates", "shaper", "port_reset"}) begin
+          directed = 1'b0;
+          phase_on = 1'b1;
         end else begin
           pass();
         end
@@ -1515,6 +1555,529 @@ module sch_tb;
     $display("FIGURE request_to_grant_cycles %0d", worst_latency);
     $display("FIGURE line_rate_pct %0.2f", lowest);
     pass();
+  endtask
+
+  // phases that follow a directed run's case
+
+  task automatic ring_read(input int hop, input int address, output logic [31:0] data);
+    ring_op_t op;
+    op = '0;
+    op.check = 1'b1;
+    op.hop = 4'(hop);
+    op.address = 16'(address);
+    op.mask = '0;
+    ring_queue.push_back(op);
+    ring_drain();
+    data = ring_answer_data;
+  endtask
+
+  task automatic write_stream(input int stream, input int budget, input int class_id, input bit valid);
+    ring_access(1'b1, 0, 'h1000 + 2 * stream, 32'(budget));
+    ring_access(1'b1, 0, 'h1001 + 2 * stream, 32'd1522 | (32'(class_id) << 14) | (32'(valid) << 17));
+  endtask
+
+  task automatic keep_lanes(input int egress, input int stream, input int length, input int span);
+    keep_egress = egress;
+    keep_span = span;
+    for (int l = 0; l < LANES; l++) begin
+      keep_stream[l] = stream;
+      keep_length[l] = length;
+      keep_lane[l] = 1'b1;
+    end
+  endtask
+
+  // the cases leave a few heads that never fit their windows, so a phase waits only for its own port
+  task automatic wait_port(input int port, input real limit_ns);
+    real deadline;
+    deadline = $realtime + limit_ns;
+    while (outstanding[port].size() != 0 || !lanes_idle()) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("port %0d leaves %0d requests unanswered at the end of the phase", port,
+                       outstanding[port].size()));
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic bit lanes_idle();
+    for (int l = 0; l < LANES; l++) begin
+      if (credits[l] != 4 || lane_queue[l].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic stop_lanes();
+    for (int l = 0; l < LANES; l++) begin
+      keep_lane[l] = 1'b0;
+    end
+    flood_on = 1'b0;
+    other_mode = 0;
+  endtask
+
+  // a kept lane sends its next request as soon as its slot is answered, ahead of its other traffic
+  task automatic phase_refill();
+    for (int l = 0; l < LANES; l++) begin
+      if (flood_on && credits[l] > 0 && lane_queue[l].size() == 0) begin
+        lane_queue[l].push_back(make_request(l, flood_egress, flood_stream, 64));
+      end
+      if (keep_lane[l]) begin
+        int class_id;
+        int length;
+        class_id = int'(stream_entry[keep_stream[l]][16:14]);
+        if (!slot_busy[l][keep_egress][class_id]) begin
+          slot_busy[l][keep_egress][class_id] = 1'b1;
+          length = keep_length[l];
+          if (keep_span > 0) begin
+            length += int'($urandom % keep_span);
+          end
+          lane_queue[l].push_front(make_request(l, keep_egress, keep_stream[l], length));
+        end
+      end
+    end
+
+    // other traffic of one lane, to the ports marked in other_egress
+    if (other_mode != 0 && credits[other_lane] > 0 && lane_queue[other_lane].size() == 0
+        && (other_mode == 2 || cycle - other_last >= 7)) begin
+      for (int step = 0; step < PORTS * CLASSES; step++) begin
+        int slot;
+        int egress;
+        int class_id;
+        slot = (other_slot + step) % (PORTS * CLASSES);
+        egress = slot / CLASSES;
+        class_id = slot % CLASSES;
+        if (other_egress[egress] && !slot_busy[other_lane][egress][class_id]) begin
+          slot_busy[other_lane][egress][class_id] = 1'b1;
+          other_slot = (slot + 1) % (PORTS * CLASSES);
+          other_last = cycle;
+          lane_queue[other_lane].push_back(make_request(other_lane, egress, class_id, 64));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic phase_grant(input int port, input int class_id, input request_t request);
+    case (test_name)
+      "timestep": step_grant(port, class_id);
+      "gates": lead_grant(port, class_id, request);
+      "shaper": shaper_grant(port, class_id);
+      default: ;
+    endcase
+  endtask
+
+  initial begin
+    wait (phase_on);
+    case (test_name)
+      "table": status_phase();
+      "timestep": step_phase();
+      "gates": lead_phase();
+      "shaper": shaper_phase();
+      "port_reset": drain_phase();
+      default: ;
+    endcase
+    final_checks();
+    pass();
+  end
+
+  // status words under a reject a cycle
+  localparam int STATUS_PORT = 6;
+
+  task automatic status_phase();
+    logic [31:0] value;
+    logic [31:0] drops_before;
+    int port;
+    port = STATUS_PORT;
+    write_stream(40, 1000, 3, 1'b1);
+    write_stream(41, 1000, 3, 1'b0);
+    ring_read(port + 1, 'h02A, drops_before);
+
+    // the table fills behind a paused MAC
+    mac_paused[port] = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_queue[l].push_back(make_request(l, port, 40, 64));
+      end
+      wait_answered(10_000.0);
+    end
+    ring_read(port + 1, 'h028, value);
+    if (value[23:16] != 8'd16) begin
+      fail($sformatf("port %0d holds %0d outstanding grants behind its paused MAC, expected 16", port, value[23:16]));
+    end
+
+    // every lane sends a reject whenever it has a credit, and the MAC reports its 16 frames meanwhile
+    flood_egress = port;
+    flood_stream = 41;
+    flood_on = 1'b1;
+    repeat (50) @(posedge core_clk);
+    mac_paused[port] = 1'b0;
+    repeat (1500) @(posedge core_clk);
+    flood_on = 1'b0;
+    wait_answered(20_000.0);
+    while (!mac_status_empty[port]) begin
+      @(posedge core_clk);
+    end
+    repeat (200) @(posedge core_clk);
+
+    ring_read(port + 1, 'h028, value);
+    $display("status words under rejects: port %0d STATUS %08h after its MAC reported every frame", port, value);
+    if (value[23:16] != 8'd0) begin
+      fail($sformatf("port %0d STATUS bits 23:16 read %0d after its MAC reported all 16 frames under a reject a cycle, expected 0",
+                     port, value[23:16]));
+    end
+    ring_read(port + 1, 'h02A, value);
+    if (value != drops_before) begin
+      fail($sformatf("port %0d STATUS_DROP_COUNT went from %0d to %0d, although every status word matched a grant",
+                     port, drops_before, value));
+    end
+  endtask
+
+  // steps forward into a closed window and back by milliseconds under a backlog of short frames
+  localparam int STEP_PORT = 4;
+  localparam longint STEP_LIST_NS = 2000;
+  localparam longint STEP_OPEN_NS = 1000;
+  // a grant checked before the partition sees the step is seen at most eight cycles after the step
+  localparam int STEP_CUTOFF = 9;
+  localparam int STEP_PAIRS = 3;
+  localparam int STEP_RESUME_CYCLES = 1500;
+
+  // frames that start once the window opens again are granted a lead and a few cycles before it
+  localparam longint STEP_EARLY_NS = 100;
+
+  bit     step_watch = 1'b0;
+  longint step_reopen_ns = 0;
+  longint step_grant_cycle = -1;
+  int     step_latest = 0;
+
+  task automatic step_grant(input int port, input int class_id);
+    if (port == STEP_PORT && class_id == 1) begin
+      step_grant_cycle = cycle;
+      if (step_watch && switch_now() < step_reopen_ns - STEP_EARLY_NS) begin
+        if (int'(cycle - last_step_cycle) > step_latest) begin
+          step_latest = int'(cycle - last_step_cycle);
+        end
+        if (cycle - last_step_cycle >= STEP_CUTOFF) begin
+          fail($sformatf("port %0d grants class 1 %0d cycles after a time step into its closed window, %0d ns before it opens",
+                         port, cycle - last_step_cycle, step_reopen_ns - switch_now()));
+        end
+      end
+    end
+  endtask
+
+  task automatic step_flowing(input longint low, input longint high);
+    while (switch_now() % STEP_LIST_NS < low || switch_now() % STEP_LIST_NS >= high
+           || cycle - step_grant_cycle > 20) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic step_to(input longint target);
+    bench_ops.push_back({32'd0, OP_TIME_STEP, 88'(target)});
+    while (bench_ops.size() != 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic step_phase();
+    int port;
+    longint target;
+    longint back;
+    longint waited;
+    port = STEP_PORT;
+    write_stream(42, 1_000_000_000, 1, 1'b1);
+    ring_access(1'b1, port + 1, 'h004, 32'h40);
+    ring_access(1'b1, port + 1, 'h100, {8'h03, 24'(STEP_OPEN_NS)});
+    ring_access(1'b1, port + 1, 'h101, 32'd0);
+    ring_access(1'b1, port + 1, 'h102, {8'h01, 24'(STEP_LIST_NS - STEP_OPEN_NS)});
+    ring_access(1'b1, port + 1, 'h103, 32'd0);
+    ring_access(1'b1, port + 1, 'h030, 32'd0);
+    ring_access(1'b1, port + 1, 'h031, 32'd0);
+    ring_access(1'b1, port + 1, 'h032, 32'(STEP_LIST_NS));
+    ring_access(1'b1, port + 1, 'h033, 32'd2);
+    ring_access(1'b1, port + 1, 'h000, 32'h5);
+    ring_access(1'b1, port + 1, 'h035, 32'd1);
+    ring_drain();
+    wire_byte_ns[port] = 0.015625;
+    keep_lanes(port, 42, 64, 0);
+    wait_ns(3000.0);
+
+    for (int k = 0; k < STEP_PAIRS; k++) begin
+      // forward by about 1 ms into the closed half
+      step_flowing(200, 700);
+      target = switch_now() + 1_000_000 + 100_000 * k;
+      target += (STEP_OPEN_NS + 100 + 20 * k - target % STEP_LIST_NS + STEP_LIST_NS) % STEP_LIST_NS;
+      step_reopen_ns = (target / STEP_LIST_NS + 1) * STEP_LIST_NS;
+      step_latest = -1;
+      step_to(target);
+      step_watch = 1'b1;
+      while (switch_now() < step_reopen_ns - STEP_EARLY_NS) begin
+        @(posedge core_clk);
+      end
+      step_watch = 1'b0;
+      $display("step %0d forward: last class 1 grant %0d cycles after the step", k, step_latest);
+      waited = cycle;
+      while (step_grant_cycle < waited) begin
+        if (cycle - waited > STEP_RESUME_CYCLES) begin
+          fail($sformatf("port %0d gives no class 1 grant in %0d cycles after its window opens again after a step",
+                         port, STEP_RESUME_CYCLES));
+        end
+        @(posedge core_clk);
+      end
+
+      // back by 1 to 5 ms into the open half
+      step_flowing(200, 700);
+      back = 1_000_000 + longint'($urandom % 4_000_000);
+      target = switch_now() - back;
+      target += (200 + 10 * k - target % STEP_LIST_NS + STEP_LIST_NS) % STEP_LIST_NS;
+      step_to(target);
+      waited = last_step_cycle;
+      while (step_grant_cycle <= waited + 20) begin
+        if (cycle - waited > STEP_RESUME_CYCLES) begin
+          fail($sformatf("port %0d gives no grant in %0d cycles after a step back of %0d ns", port,
+                         STEP_RESUME_CYCLES, back));
+        end
+        @(posedge core_clk);
+      end
+      $display("step %0d back by %0d ns: next grant %0d cycles after it", k, back, step_grant_cycle - waited);
+    end
+    stop_lanes();
+    wait_port(port, 20_000.0);
+    wire_byte_ns[port] = 0.8;
+  endtask
+
+  // GRANT_LEAD_NS lowered and raised again while class 1 frames wait under a list of short entries
+  localparam int LEAD_PORT = 2;
+  localparam longint LEAD_LIST_NS = 1300;
+  localparam longint LEAD_OPEN_NS = 1000;
+  localparam longint LEAD_EARLY_NS = 4;
+
+  localparam int LEAD_WRITES = 6;
+  localparam longint LEAD_RAISE_NS = 400;
+  localparam longint LEAD_LAND_NS = 105;
+  localparam longint LEAD_AIM_NS = 1100;
+
+  bit     lead_watch = 1'b0;
+  int     lead_judged = 0;
+  longint lead_slack_least = longint'(1) << 40;
+
+  // A grant seen in this cycle was checked nine cycles earlier against the switch time that the partition
+  // had then, six cycles behind the pin, and its frame starts at that time plus the lead and 8 ns. A ring
+  // write reaches a partition register four core cycles after the tenth ring_clk edge from the access
+  // start, and the first grant that can be paced with the new lead is seen six cycles after that.
+  localparam int LEAD_LAND_EDGES = 10;
+  localparam int LEAD_LAND_CYCLES = 4;
+  localparam longint LEAD_PACED_CYCLES = 6;
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+    if (ring_edges == LEAD_LAND_EDGES) begin
+      ring_land_cycle = cycle + LEAD_LAND_CYCLES;
+    end
+  end
+
+  task automatic lead_grant(input int port, input int class_id, input request_t request);
+    longint lead;
+    longint start;
+    longint close;
+    longint spare;
+    if (lead_watch && port == LEAD_PORT && class_id == 1) begin
+      lead = longint'(lead_ns[port]);
+      if (ring_busy && ring_current.write && int'(ring_current.hop) == port + 1 && ring_current.address == 16'h001
+          && ring_land_cycle >= 0 && cycle - ring_land_cycle >= LEAD_PACED_CYCLES) begin
+        lead = longint'(ring_current.data[15:0]);
+      end
+      start = switch_now() - LEAD_EARLY_NS + lead;
+      close = start - start % LEAD_LIST_NS + LEAD_OPEN_NS;
+      spare = close - start - frame_transmit(port, int'(request.length));
+      lead_judged++;
+      if (spare < lead_slack_least) begin
+        lead_slack_least = spare;
+      end
+      if (start % LEAD_LIST_NS >= LEAD_OPEN_NS) begin
+        fail($sformatf("port %0d grants a class 1 frame of %0d bytes that starts at %0d ns with GRANT_LEAD_NS %0d, while its gate is closed",
+                       port, request.length, start, lead));
+      end else if (spare < 0) begin
+        fail($sformatf("port %0d grants a class 1 frame of %0d bytes that starts at %0d ns with GRANT_LEAD_NS %0d and ends %0d ns after its gate closes at %0d ns",
+                       port, request.length, start, lead, -spare, close));
+      end
+    end
+  endtask
+
+  task automatic lead_phase();
+    int port;
+    port = LEAD_PORT;
+    write_stream(43, 1_000_000, 1, 1'b1);
+    ring_access(1'b1, port + 1, 'h100, {8'h02, 24'(LEAD_OPEN_NS)});
+    ring_access(1'b1, port + 1, 'h101, 32'd0);
+    ring_access(1'b1, port + 1, 'h102, {8'h00, 24'(LEAD_LIST_NS - LEAD_OPEN_NS)});
+    ring_access(1'b1, port + 1, 'h103, 32'd0);
+    ring_access(1'b1, port + 1, 'h030, 32'd0);
+    ring_access(1'b1, port + 1, 'h031, 32'd0);
+    ring_access(1'b1, port + 1, 'h032, 32'(LEAD_LIST_NS));
+    ring_access(1'b1, port + 1, 'h033, 32'd2);
+    ring_access(1'b1, port + 1, 'h000, 32'h5);
+    ring_access(1'b1, port + 1, 'h035, 32'd1);
+    ring_drain();
+    keep_lanes(port, 43, 40, 211);
+    wait_ns(1000.0);
+    lead_watch = 1'b1;
+
+    // Every other write raises the lead by 400 ns at a moment at which a frame paced with the new lead
+    // starts in the closed part, while the same frame checked with the old lead fits its window. The
+    // writes between return it to 40 ns at random moments.
+    for (int k = 0; k < LEAD_WRITES; k++) begin
+      if (k % 2 == 0) begin
+        while ((switch_now() + longint'(lead_ns[port]) + LEAD_RAISE_NS + LEAD_LAND_NS + LEAD_LIST_NS - LEAD_AIM_NS)
+               % LEAD_LIST_NS > 4) begin
+          @(posedge core_clk);
+        end
+        ring_access(1'b1, port + 1, 'h001, 32'(longint'(lead_ns[port]) + LEAD_RAISE_NS));
+      end else begin
+        repeat ($urandom % 300) @(posedge core_clk);
+        ring_access(1'b1, port + 1, 'h001, 32'd40);
+      end
+      ring_drain();
+    end
+    wait_ns(1000.0);
+    lead_watch = 1'b0;
+    stop_lanes();
+    wait_port(port, 20_000.0);
+    $display("lead writes: %0d class 1 grants judged, least time to spare before the close %0d ns", lead_judged,
+             lead_slack_least);
+    if (lead_judged == 0) begin
+      fail("no class 1 grant was judged against its close");
+    end
+  endtask
+
+  // a shaped class that refills its head through the top after every grant
+  localparam int SHAPER_PORT = 5;
+  localparam int SHAPER_LANE = 2;
+  localparam int SHAPER_SLOPE = 'h7800;
+  localparam int SHAPER_WIRE_BYTES = 148;
+  localparam int SHAPER_WINDOW = 2000;
+  localparam real SHAPER_TOLERANCE_PCT = 0.5;
+
+  int shaped_grants = 0;
+  bit shaper_quiet = 1'b0;
+
+  task automatic shaper_grant(input int port, input int class_id);
+    if (port == SHAPER_PORT && class_id == 6) begin
+      shaped_grants++;
+    end
+    if (port == SHAPER_PORT && class_id == 0) begin
+      shaper_quiet = 1'b1;
+    end
+  endtask
+
+  // The credit is read just after a class 0 grant, since no grant can follow until that frame's
+  // wire time has passed, so no grant falls between the read's start and its sample.
+  task automatic shaper_sample(output logic [31:0] credit, output longint at, output int grants);
+    shaper_quiet = 1'b0;
+    while (!shaper_quiet) begin
+      @(posedge core_clk);
+    end
+    // both reads start in the same phase of ring_clk, which is exactly eight core cycles
+    while (cycle % 8 != 0) begin
+      @(posedge core_clk);
+    end
+    grants = shaped_grants;
+    ring_read(SHAPER_PORT + 1, 'h026, credit);
+    at = ring_start_cycle;
+  endtask
+
+  task automatic shaper_phase();
+    string modes [3] = '{"none", "one request in seven cycles", "as many requests as its credits allow"};
+    logic [31:0] credit_first;
+    logic [31:0] credit_last;
+    longint first_at;
+    longint last_at;
+    int grants_first;
+    int grants_last;
+    real gained;
+    real share;
+    write_stream(60, 1_000_000, 6, 1'b1);
+    ring_access(1'b1, SHAPER_PORT + 1, 'h006, 32'h40);
+    ring_access(1'b1, SHAPER_PORT + 1, 'h016, 32'(SHAPER_SLOPE));
+    ring_access(1'b1, SHAPER_PORT + 1, 'h01E, 32'h10000);
+    ring_drain();
+    // three lanes are enough to keep class 0 backlogged and take less time to drain
+    keep_lanes(SHAPER_PORT, 0, 1500, 0);
+    for (int l = 4; l < LANES; l++) begin
+      keep_lane[l] = 1'b0;
+    end
+    keep_stream[SHAPER_LANE] = 60;
+    keep_length[SHAPER_LANE] = 128;
+    other_lane = SHAPER_LANE;
+
+    // port 3 runs the case's gate list, which never opens some classes
+    foreach (other_egress[p]) begin
+      other_egress[p] = p != SHAPER_PORT && p != 3;
+    end
+    for (int mode = 0; mode < 3; mode++) begin
+      other_mode = mode;
+      repeat (300) @(posedge core_clk);
+      shaper_sample(credit_first, first_at, grants_first);
+      repeat (SHAPER_WINDOW) @(posedge core_clk);
+      shaper_sample(credit_last, last_at, grants_last);
+      gained = real'(grants_last - grants_first) * real'(SHAPER_WIRE_BYTES) * 65536.0
+               + real'(signed'(credit_last)) - real'(signed'(credit_first));
+      share = 100.0 * gained / (real'(SHAPER_SLOPE) * real'(last_at - first_at));
+      $display("shaped class, other traffic on lane %0d %s: %0d frames, %0.2f%% of the idle slope over %0d cycles",
+               SHAPER_LANE, modes[mode], grants_last - grants_first, share, last_at - first_at);
+      if (share < 100.0 - SHAPER_TOLERANCE_PCT || share > 100.0 + SHAPER_TOLERANCE_PCT) begin
+        fail($sformatf("port %0d class 6 gets %0.2f%% of its idle slope while backlogged, with %s on lane %0d",
+                       SHAPER_PORT, share, modes[mode], SHAPER_LANE));
+      end
+    end
+    stop_lanes();
+    wait_port(SHAPER_PORT, 40_000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (other_egress[p]) begin
+        wait_port(p, 10_000.0);
+      end
+    end
+  endtask
+
+  // a step forward during the drain wait after a port reset
+  localparam int DRAIN_PORT = 1;
+  localparam int DRAIN_LEAD_NS = 2000;
+
+  longint drain_step_cycle = -1;
+  longint drain_first_grant = -1;
+
+  task automatic drain_grant(input int port);
+    if (port == DRAIN_PORT && drain_step_cycle >= 0 && drain_first_grant < 0) begin
+      drain_first_grant = cycle;
+      if (cycle - drain_step_cycle < longint'(DRAIN_LEAD_NS * 4 / 5)) begin
+        fail($sformatf("port %0d grants %0d cycles after a time step in its drain wait, before a full grant lead of %0d ns",
+                       port, cycle - drain_step_cycle, DRAIN_LEAD_NS));
+      end
+    end
+  endtask
+
+  task automatic drain_phase();
+    longint released;
+    ring_access(1'b1, DRAIN_PORT + 1, 'h001, 32'(DRAIN_LEAD_NS));
+    ring_drain();
+    bench_ops.push_back({32'd0, OP_RESET, 88'(1 | (DRAIN_PORT << 2) | (40 << 5))});
+    while (port_rst_n[DRAIN_PORT]) begin
+      @(posedge core_clk);
+    end
+    while (!port_rst_n[DRAIN_PORT]) begin
+      @(posedge core_clk);
+    end
+    released = cycle;
+    for (int l = 0; l < 4; l++) begin
+      lane_queue[l].push_back(make_request(l, DRAIN_PORT, 0, 200));
+    end
+    while (cycle < released + longint'(DRAIN_LEAD_NS * 2 / 5)) begin
+      @(posedge core_clk);
+    end
+    step_to(switch_now() + 1_000_000);
+    drain_step_cycle = last_step_cycle;
+    wait_answered(20_000.0);
+    $display("drain wait: first grant %0d cycles after the step", drain_first_grant - drain_step_cycle);
   endtask
 
 endmodule
