@@ -137,6 +137,42 @@ run             drives                                        checks beyond the 
                 a full outstanding-grant table
 ==============  ============================================  ==========================================  ==============
 
+Five directed runs go on once their case has passed its final checks, with a phase that the testbench
+drives and checks itself on one port. Except in the ``table`` and ``port_reset`` phases, the queue
+manager keeps one request of each lane outstanding to that port and sends the next one in the cycle in
+which the last is answered.
+
+==============  ====  ===============================================  ============================================
+run             port  phase                                            checks
+==============  ====  ===============================================  ============================================
+``table``       6     16 grants behind a paused MAC, then a reject     ``STATUS`` bits 23:16 back at 0 and
+                      from every lane whenever it holds a credit       ``STATUS_DROP_COUNT`` unchanged once the MAC
+                      while the MAC reports its 16 frames              has reported every frame
+``timestep``    4     64-byte class 1 frames at ``NS_PER_BYTE``        no class 1 grant seen 9 or more cycles after
+                      0x0040 on a MAC wire as fast, class 1 open for   a step and more than 100 ns before its window
+                      1,000 ns of a 2,000 ns list, three steps         opens, and a grant within 1,500 cycles of the
+                      forward by about 1 ms into the closed half,      opening and of every step back
+                      each followed by a step back of 1 to 5 ms
+``gates``       2     class 1 frames of 40 to 250 bytes, open for      every class 1 frame ends before its gate
+                      1,000 ns of a 1,300 ns list, six writes of       closes, taking its start as the switch time
+                      ``GRANT_LEAD_NS`` at random moments, each        at which its grant is seen, less 4 ns, plus
+                      raising it by 50 to 400 ns or returning it to    the lead that paced it
+                      40 ns once it is past 2 us
+``shaper``      5     class 6 shaped at 30% with 128-byte frames from  class 6 gains 100% of its idle slope within
+                      lane 2 against 1,500-byte class 0 frames from    0.5%, counted as the wire bytes granted plus
+                      lanes 0, 1 and 3, lane 2 also sending nothing,   the change of ``CREDIT[6]`` over about 2,500
+                      one request in seven cycles, or as many          cycles
+                      requests as its credits allow to other ports
+``port_reset``  1     ``GRANT_LEAD_NS`` at 2,000, a port reset of 40   no grant within 1,600 cycles of the step
+                      cycles, four heads, and a step forward by 1 ms
+                      800 cycles after the release
+==============  ====  ===============================================  ============================================
+
+A ring write reaches a partition register four core cycles after the tenth ring_clk edge from the start
+of the access, and the lead check takes a grant seen six or more cycles after that as paced with the new
+lead. The credit reads of the shaper phase start just after a class 0 grant, when no grant can follow for
+the length of that frame, and in the same phase of ring_clk.
+
 Workload
 ~~~~~~~~
 
