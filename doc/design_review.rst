@@ -55,9 +55,12 @@ Second review
 ===  ==========================================  ========  =====================================================  =============================
 S1   After a core reset alone, a backlogged      serious   After either reset, no grant until the grant lead has  ``core_reset``: backlog through
      port fills its table with grants whose                passed and the MAC then reports its transmit path      a short core reset with a long
-     status is dropped, and never grants again             empty                                                  frame on the wire
+     status is dropped, and never grants again             empty; a step restarts the lead, also in the step's    frame on the wire; ``port_reset``:
+                                                           cycle                                                  a forward step during the lead
 S2   A backward step of 1 s leaves the wire      serious   A step rebases each projection to the new time plus    ``timestep``: backward step with
-     projection 1 s ahead and blocks every port            the time that it was ahead                             every port busy
+     projection 1 s ahead and blocks every port            the time that it was ahead, and no grant is made in    every port busy, and steps back
+                                                           the cycle of a step or the two after it                by 1 to 5 ms with a grant every
+                                                                                                                  two or three cycles
 S3   The window check starts from a stale        serious   Start is the later of the projection and switch time   ``gates``: idle port with a close
      projection, and the horizon leaves out the            plus grant lead; the horizon adds the grant lead       just after a frame's real end,
      grant lead, so a long frame is never                                                                         and an always-open class with
@@ -83,7 +86,10 @@ reviews' findings given.
 #    failing case                                severity  fix                                                    covered by
 ===  ==========================================  ========  =====================================================  =============================
 T1   After a step back into a closed window,     serious   A step aborts the scan; every class reads as closed    ``timestep``: step back into a
-     the reader's old results let a frame pass             until a scan started after the search publishes        closed window with heads waiting
+     the reader's old results let a frame pass             until a scan started after the search publishes, and   closed window with heads waiting,
+                                                           no grant is made in the two cycles after the step      and steps forward into a closed
+                                                                                                                  half with grants every two or
+                                                                                                                  three cycles
 T2   With no hold entry in reach, the scan's     serious   The fragment rule applies only to a hold entry found   ``preempt``: preemptable frame
      stop point is taken for an express window             in the list; otherwise the window is reported beyond   near a plain close with the MAC
      and a preemptable frame overruns its close            the stop point                                         preempting
@@ -96,10 +102,12 @@ T4   The drain wait ends while the last old      serious   The wait ends after e
                                                                                                                   in the cycle it raises empty
 T5   A dropped request is never answered         serious   A drop event answers it; a reject carries the stream   ``table``: second request to an
                                                            entry's class                                          occupied slot
-T6   Credit zeroed between frames of a           serious   Zeroing only after 16 cycles without a head; credit    ``shaper``: credit read back behind
-     backlogged class, and built up behind a               held while the gate is closed or the port is down      a closed gate and during a busy
-     closed gate                                                                                                  class's frame; the 16-cycle grace
-                                                                                                                  is not shown by any case
+T6   Credit zeroed between frames of a           serious   A class counts as backlogged, and gains, for 64        ``shaper``: credit read back behind
+     backlogged class, and built up behind a               cycles without a head, the refill through the top;     a closed gate and during a busy
+     closed gate                                           zeroing only after them; credit held while the gate    class's frame, and a class
+                                                           is closed or the port is down                          refilled through the top under
+                                                                                                                  three lane loads at 100% of its
+                                                                                                                  idle slope
 T7   A change written during a scan is missed    serious   Writes to the administrative list abort the scan       ``listchange``
 T8   The horizon does not cover the time for     serious   Horizon extended by 640 ns                             ``gates``: always-open class
      which a scan's results are used                                                                              beside a dense toggling class
