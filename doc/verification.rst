@@ -379,6 +379,13 @@ partition ring reset never reset          second edge on the state is the same. 
                                           time, so it counts as a survivor.
 ========================================  ==============================================================
 
+On the RTL of commit 12d3b3e the draw changed. The partition's mutants are caught 26 of 30 (17 of 20
+in control logic) and the top's 27 of 30 (16 of 20). Three partition survivors have no test yet, so
+they are open weaknesses of the testbench: ``port_status_fifo``'s entry gate enable of entry 2 stuck
+at 1, ``!engine_request`` stuck at 1 in the ``port_gcl_arbiter`` reader grant, and ``evaluate``
+inverted in the ``port_lookahead`` window. The top's survivors 90, 96 and 106 of that draw have not
+been traced.
+
 The top's remaining survivors are a found-cycle inversion that cancels itself, the status FIFO's
 entry 1 capturing the same word half a cycle early, the ring node of partition 5 leaving reset two
 ring edges early when no packet can reach it, ``pending_valid`` (only when a correction meets a grant
@@ -390,9 +397,9 @@ Coverage
 --------
 
 Sign-off measures line and branch coverage of the RTL over all twelve runs (``signoff run --only
-coverage``), and CI runs it at both levels. With the last testbench changes both levels are above the 90%
-bar with no exclusion: the partition at 96.4% of lines and 95.6% of branches, the top at 96.8% and
-95.6%.
+coverage``), and CI runs it at both levels. With the directed phases of the repairs both levels are
+above the 90% bar with no exclusion: the partition at 97.5% of lines and 96.1% of branches, the top at
+97.6% and 96.0%.
 
 Own checks
 ----------
