@@ -46,7 +46,7 @@ synthesis          10:09       67,174 cells
 placement          10:23       setup -3.99 ps, TNS -14.1 ps (estimate before the tree)
 clock tree         10:39       setup +22.88 ps, hold +4.52 ps
 global route       11:17       setup +15.53 ps, hold +3.93 ps, no overflow
-detailed route     not ended   63 violations after iteration 6, at 14:50 still in iteration 7
+detailed route     not ended   63 violations after iteration 6, at 15:20 still in iteration 7
 =================  ==========  ==============================================================
 
 The detailed route's violations by iteration, against P11's::
@@ -56,7 +56,11 @@ The detailed route's violations by iteration, against P11's::
     P11          19,896  3,143  2,250  187  33   11  11
 
 From iteration 5 on the router worked on one worker at a time (CPU time equal to elapsed time),
-36 min for iteration 6 alone, against 1 h 25 min for P11's whole route. The run was left going when these files were committed, and the build folder is not part of the repository.
+36 min for iteration 6 alone, against 1 h 25 min for P11's whole route, and iteration 7 had run
+1 h 25 min on one worker when these files were committed. The run was left going, and the build
+folder is not part of the repository. The router writes its violation report only at its end, so
+the place of the last violations is not known. Next: read ``route_drc.rpt`` and the global route's
+congestion around it once the route ends, before any change to the partition's flow.
 
 Not reached
 -----------

@@ -24,7 +24,7 @@ repair and passes after it (verification chapter, Runs). Both levels must be lai
 on this RTL.
 
 The rebuild, `make signoff SIGNOFF_FLAGS=--record` at commit 12d3b3e (run R2, started 10:07 UTC on
-Dec 24), had not finished when these files were committed: the partition's detailed route was still removing its last 63 violations after 3 h 30 min (record R2), so neither level has a final database, a sign-off run or a routed scan shift on this RTL. The last layouts that said
+Dec 24), had not finished when these files were committed: the partition's detailed route was still removing its last 63 violations after 4 h, one worker at a time (record R2), so neither level has a final database, a sign-off run or a routed scan shift on this RTL. The last layouts that said
 SIGNOFF PASS, the partition of run P11 (whole run S12) and the top of run T13 after its port-hold stage
 (whole run S16), were built from the RTL of commit 56e7283 and are not the current design. Their
 layout figures are given below as those of the earlier RTL.
