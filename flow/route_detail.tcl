@@ -18,7 +18,8 @@ global_connect
 check_placement -verbose
 
 # the kit has no antenna rules, which check_antennas confirms after routing
-detailed_route -output_drc build/$level/reports/route_drc.rpt \
+# a violation report after every iteration (route_drc.rpt-N.rpt), so that a route that stalls shows where
+detailed_route -output_drc build/$level/reports/route_drc.rpt -drc_report_iter_step 1 \
   -output_maze build/$level/logs/maze.log \
   -droute_end_iter 64 -or_seed 1 -verbose 1
 check_antennas -report_file build/$level/reports/antenna.rpt
