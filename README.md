@@ -20,28 +20,32 @@ partition's RTL: status words lost while rejects kept the event queue busy, gran
 checked before a time step, `GRANT_LEAD_NS` writes that did not void the look-ahead results, a shaped
 class's credit lost between a grant and its next head, and a forward step that ended the drain wait's
 grant lead at once. The testbench has a directed phase for each, which fails on the RTL before the
-repair and passes after it (verification chapter, Runs). Both levels must be laid out again
-on this RTL.
+repair and passes after it (verification chapter, Runs).
 
-The rebuild, `make signoff SIGNOFF_FLAGS=--record` at commit 12d3b3e (run R2, started 10:07 UTC on
-Dec 24), had not finished when these files were committed: the partition's detailed route was still removing its last 63 violations after 4 h, one worker at a time (record R2), so neither level has a final database, a sign-off run or a routed scan shift on this RTL. The last layouts that said
-SIGNOFF PASS, the partition of run P11 (whole run S12) and the top of run T13 after its port-hold stage
-(whole run S16), were built from the RTL of commit 56e7283 and are not the current design. Their
-layout figures are given below as those of the earlier RTL.
+The partition is laid out again on this RTL. R2's detailed route did not converge: the placer had
+packed the north rows by the request pins, and the hold buffers took them to 75-84% of their sites.
+Placed at a density of 0.60 (commit 45c140b, record R3), it routed clean in 9 iterations, and its
+whole sign-off run S17 (`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`, from 20:23 UTC on Dec
+24 at commit 45c140b) says SIGNOFF PASS for sch_port: 27 checks, setup +33.4 ps and hold +3.7 ps at worst over both modes and SS, TT and FF. **The top is not yet signed off on this RTL**: the same run
+was building the top on the new partition's views when these files were committed, so the top has
+no final database, sign-off run, flat check or routed scan shift on the current RTL. The top's
+layout figures below are those of run T13 (whole run S16) on the RTL of commit 56e7283.
 
 ## Targets and results
 
 The records are in [runs/](runs/runs.rst). Functional figures come from the
 testbench on the RTL of commit 12d3b3e with the directed phases of commit 2782a85 (sign-off runs
 `--only lock,design,bench,coverage` and `--only mutants` at both levels, recorded in R2). Layout
-figures are marked with their run and come from the layouts of the RTL of commit 56e7283 (P11 with
-its whole run S12, T13 after its port-hold stage with S16, and the own checks on their views, "flat"
-meaning with the partition in its eight places); none is yet measured on the current RTL.
+figures are marked with their run. The partition's come from its layout of the current RTL (R3 at
+commit 45c140b, whole run S17); the top's and the flat ones ("flat" meaning with the partition in
+its eight places) from the layouts of the RTL of commit 56e7283 (T13 after its port-hold stage with
+S16, and the own checks on T13 and P11's views). Hold-buffer and SLVT shares, IR drop and the flat
+checks are not yet measured on the current RTL.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | earlier RTL: partition +22.8 ps at SS in func (P11); top +20.1 ps at worst over SS, TT and FF in both modes (T13); flat +22.5 ps | S12, S16, own check flat_timing |
-| hold at SS, TT and FF in both modes | met | earlier RTL: partition +2.4 ps at worst (P11); top +0.28 ps (T13); flat -2.2 ps at FF in shift on 3 endpoints (open) | S12, S16, own check flat_timing |
+| core_clk at SS, 0.63 V, 100 C, with OCV | 1.25 ns | partition +33.4 ps (R3, S17); earlier RTL: top +20.1 ps at worst over SS, TT and FF in both modes (T13); flat +22.5 ps | S17, S16, own check flat_timing |
+| hold at SS, TT and FF in both modes | met | partition +3.7 ps at worst (R3, S17); earlier RTL: top +0.28 ps (T13); flat -2.2 ps at FF in shift on 3 endpoints (open) | S17, S16, own check flat_timing |
 | request to grant without contention | at most 12 cycles | 11 cycles | bench workload (R2 function runs) |
 | line rate with every queue backlogged, at the default `GRANT_LEAD_NS` (with 64-byte frames, at least 99% up to a lead of 400 ns) | at least 99% | 99.41% | bench workload (R2 function runs) |
 | line and branch coverage | at least 90% | partition 97.5% / 96.1%, top 97.6% / 96.0% | signoff coverage (R2 function runs) |
@@ -49,11 +53,11 @@ meaning with the partition in its eight places); none is yet measured on the cur
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | signoff mutants (R2 function runs) |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles, its self-test catching a planted fault | make xcheck in CI (fresh clone of 4d43708) |
 | scan shift through every chain | every chain | not checked on routed layouts of the current RTL (open, `signoff/pending`); CI shifts every chain of the placed partition | make scan-sim-routed not run; CI ci-scan-port |
-| DRC | no class beyond a stock block's | earlier RTL: none (P11, T13) | S12, S16 |
-| LVS | clean | earlier RTL: clean (P11, T13) | S12, S16 |
-| routing, grid, placement | clean | earlier RTL: clean (P11, T13) | S12, S16 |
-| slew, capacitance | within the limits | earlier RTL: met (P11, T13) | S12, S16 |
-| insertion delay | at most 600 ps per domain | earlier RTL: partition core_clk 274.0 to 304.9 ps from its pin (P11); flat core_clk 614.4 ps at the top's `u_intake.input_egress[0][8]` (open), ring_clk 490.3 ps, port_clk 202.2 ps | P11 record, own check clock_report on T13 |
+| DRC | no class beyond a stock block's | partition none (R3); earlier RTL: top none (T13) | S17, S16 |
+| LVS | clean | partition clean (R3); earlier RTL: top clean (T13) | S17, S16 |
+| routing, grid, placement | clean | partition clean (R3); earlier RTL: top clean (T13) | S17, S16 |
+| slew, capacitance | within the limits | partition met (R3); earlier RTL: top met (T13) | S17, S16 |
+| insertion delay | at most 600 ps per domain | partition core_clk 278.6 to 318.2 ps from its pin at SS (R3, make latency-port); earlier RTL, flat core_clk 614.4 ps at the top's `u_intake.input_egress[0][8]` (open), ring_clk 490.3 ps, port_clk 202.2 ps | R3 record, own check clock_report on T13 |
 | skew | at most 100 ps | earlier RTL, flat on T13: core_clk 77.7 ps, ring_clk 49.5 ps, port_clk 7.2 ps, scan_clk 92.5 ps | own check clock_report on T13 |
 | hold buffers | under 8% of cell area per level | earlier RTL: partition 4.93% (P11), top 6.06% (T13) | own check cell_mix |
 | SLVT share | at most 25% of cells | earlier RTL: partition 11.31% (P11), top 7.70% (T13) | own check cell_mix |
@@ -68,14 +72,17 @@ meaning with the partition in its eight places); none is yet measured on the cur
 Closed: the specification and interface with the rules of the repaired RTL, the reference model,
 the RTL of both levels at commit 12d3b3e, the self-checking testbench with twelve runs and the five
 directed phases of the repairs, coverage above 90% and the mutant bars at both levels, the hand-off
-flow (`make handoff`), the four-state simulation, the project's own checks, and CI.
+flow (`make handoff`), the four-state simulation, the project's own checks, CI, and the partition's
+layout on the current RTL with its sign-off (R3, SIGNOFF PASS in S17).
 
 Open, with the items in `signoff/pending`:
 
-- Sign-off of the current RTL. Neither level has been laid out on the RTL of commit 12d3b3e to the end
-  and signed off (run R2, above). `make signoff SIGNOFF_FLAGS=--record` rebuilds both levels, signs
-  them off and writes the record, about five hours of runs. Until it has run, the earlier layouts'
-  figures above do not describe the design.
+- Sign-off of the top on the current RTL. The partition is signed off on it (S17, record R3); the top
+  has not been built on the new partition's views to the end, nor signed off, and the own checks
+  (flat timing, clock trees, cell mix, TT hold report) have not run on the new layouts. The next step
+  is the rest of `make signoff SIGNOFF_FLAGS=--record`: its finished partition stages are kept by their
+  stamps, so it goes on from the top's build (about 1 h 10 min), then the top's sign-off run (about
+  1 h) and the own checks. Until then the top's figures above do not describe the design.
 - Scan shift through every chain on the routed layouts (`scan_shift`). The scan shift simulation
   with its self-test has not run on a routed layout of the current RTL at either level, so the
   wiring of the top's 18 chains and of the partitions' 256 chains from the top's pins is unchecked on
@@ -107,7 +114,7 @@ files; each flow stage reruns only when the content of its inputs changes.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, testbench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its own checks and scan shift, the top placed beside it on the floorplanned partition's abstract, `signoff --early` on both levels, and the floorplan and scan check; `.ci/run` runs it as `make -k -j 12 --output-sync=target ci` |
-| `make gds-port views-port` | the partition to its GDS and its timing views (about 2 h 20 min on 12 threads) |
+| `make gds-port views-port` | the partition to its GDS and its timing views (about 4 h on 12 threads; R3's detailed route alone took 2 h 27 min) |
 | `make gds-top views-top` | the top on the routed partition's views, to its GDS (about 1 h 10 min) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (below) |
 | `make signoff` | both levels rebuilt to their GDS, their hand-off views, the whole sign-off run of each level with the release bars (the partition's beside the top's build), then the own checks four at a time and their self-tests beside the routed scan shift and the four-state simulation; each step's result and wall time go to `build/signoff/steps.txt`, and it fails if any step failed. `make signoff SIGNOFF_FLAGS=--record` runs the sign-off runs without the release bars and writes `runs/signoff.csv`, as needed after a change that moves the figures. It takes about five hours and runs outside CI. |
