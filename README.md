@@ -98,8 +98,8 @@ Open, with the items in `signoff/pending`:
   96 and 106 are not traced, the timestep phase's forward-step check caught the old fault in only
   about 40% of its steps, and the partition-alone forms of the repaired faults (a 48-entry table, a
   step after a core reset) are not run, since the testbench always holds the top.
-- CI: `.ci/run` from a fresh clone of commit 4d43708 with an empty HOME passed in 1,799 s (30 min)
-  beside the partition's detailed route, against the 20 minutes that the requirements aim at. The
+- CI: `.ci/run` from a fresh clone of commit 44e9e78, with HOME set to an empty folder, passed in
+  1,549 s (26 min) on an otherwise idle machine, against the 20 minutes that the requirements aim at. The
   twelve runs now take about 41 s, and the mutant runs at both levels set CI's length.
 - No release is declared. `make signoff` has not yet run whole from a fresh clone: its run R1 at
   commit 28c4895 was cut off by a machine restart during the top's sign-off run (record R1).
