@@ -222,7 +222,7 @@ run-route-port run-route-top: run-route-%:
 
 # Clock balance of the routed top on its extraction, by threshold swaps on the trunk and the top's
 # balance buffers (record T10: the extracted partition pins 39 ps apart, the partitions' flops 48 ps
-# after the top's); flow/eco_apply.tcl applies the swaps and gives the setup verdict.
+# after the top's); flow/eco_apply.tcl applies the swaps, and the ECO stage after it holds setup at 0.
 balance-top: route-top
 	@$(stamp) check build/sch_top/5_2_balance.odb '' build/sch_top/5_2_route.odb flow/sch_top/balance.tcl flow/eco_apply.tcl \
 	  || $(MAKE) --no-print-directory run-balance-top
@@ -230,7 +230,7 @@ balance-top: route-top
 run-balance-top:
 	export CORNERS=ss SWAPS=build/sch_top/balance_swaps.txt && \
 	  $(call stage,sch_top,top,flow/sch_top/balance.tcl,5_2_route.odb,5_2_balance.odb)
-	CORNERS=ss SWAPS=build/sch_top/balance_swaps.txt LEVEL=sch_top CHAINS=$(chains_top) \
+	CORNERS=ss SWAPS=build/sch_top/balance_swaps.txt SETUP_FLOOR_PS=-15 LEVEL=sch_top CHAINS=$(chains_top) \
 	  INPUT=build/sch_top/5_2_route.odb OUTPUT=build/sch_top/5_2_balance.odb \
 	  $(OPENROAD) -log build/sch_top/logs/5_2_balance_apply.log flow/eco_apply.tcl
 	$(stamp) write build/sch_top/5_2_balance.odb '' build/sch_top/5_2_route.odb flow/sch_top/balance.tcl flow/eco_apply.tcl
