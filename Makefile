@@ -46,7 +46,7 @@ export DONT_USE
 
 .PHONY: synth-port floorplan-port place-port abstract-port synth-top floorplan-top place-top
 .PHONY: cts-port grt-port route-port eco-port final-port gds-port views-port
-.PHONY: cts-top grt-top route-top balance-top eco-top port-hold-top final-top gds-top
+.PHONY: cts-top grt-top route-top balance-top eco-top port-hold-top scan-hold-top final-top gds-top
 .PHONY: port top images picture
 
 port: gds-port views-port
@@ -270,11 +270,26 @@ run-port-hold-top:
 	  $(OPENROAD) -log build/sch_top/logs/5_4_port_hold_apply.log flow/eco_apply.tcl
 	$(stamp) write build/sch_top/5_4_port_hold.odb '' build/sch_top/5_3_eco.odb flow/sch_top/port_hold.tcl flow/eco_apply.tcl
 
+# Hold in shift from the top's input ports into the partitions' pins, timed as sign-off times the
+# shift mode (whole run S18): the partitions' scan_clk trunk buffers take a faster threshold, proposed
+# by flow/sch_top/scan_hold.tcl and applied by flow/eco_apply.tcl in a fresh session.
+scan-hold-top: port-hold-top
+	@$(stamp) check build/sch_top/5_5_scan_hold.odb '' build/sch_top/5_4_port_hold.odb flow/sch_top/scan_hold.tcl flow/eco_apply.tcl \
+	  || $(MAKE) --no-print-directory run-scan-hold-top
+
+run-scan-hold-top:
+	export CORNERS="ss tt ff" SWAPS=build/sch_top/scan_hold_swaps.txt && \
+	  $(call stage,sch_top,top,flow/sch_top/scan_hold.tcl,5_4_port_hold.odb,5_5_scan_hold.odb)
+	CORNERS="ss tt ff" SWAPS=build/sch_top/scan_hold_swaps.txt LEVEL=sch_top CHAINS=$(chains_top) \
+	  INPUT=build/sch_top/5_4_port_hold.odb OUTPUT=build/sch_top/5_5_scan_hold.odb \
+	  $(OPENROAD) -log build/sch_top/logs/5_5_scan_hold_apply.log flow/eco_apply.tcl
+	$(stamp) write build/sch_top/5_5_scan_hold.odb '' build/sch_top/5_4_port_hold.odb flow/sch_top/scan_hold.tcl flow/eco_apply.tcl
+
 # final database, DEF and netlist, from the ECO stages at both levels
 final_source_port = 5_3_eco.odb
-final_source_top = 5_4_port_hold.odb
+final_source_top = 5_5_scan_hold.odb
 final-port: eco-port
-final-top: port-hold-top
+final-top: scan-hold-top
 final-port final-top: final-%:
 	@$(stamp) check build/$(level_$*)/final.odb '' build/$(level_$*)/$(final_source_$*) flow/final.tcl \
 	  || $(MAKE) --no-print-directory run-final-$*
