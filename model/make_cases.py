@@ -398,6 +398,12 @@ def preempt():
 
     # express classes 6 and 7 on egress 7
     case.port_write(7, sm.PORT_CTRL, 0xC003)
+
+    # two hold entries 400 ns apart on egress 3, with class 0 always open
+    case.port_write(3, sm.PORT_CTRL, 0x8007)
+    case.gate_list(3, base, 4000, [(0x7F, 0, 2000), (0x81, 1, 200), (0xFF, 2, 200), (0x81, 1, 200),
+                                   (0xFF, 2, 1400)])
+    case.mac_mode(0, 3, honours_hold=True)
     assert case.ring_free < setup_end
 
     case.request(case.cycle_at(base + 2300), 0, 0, 10, 1522)
@@ -413,6 +419,11 @@ def preempt():
 
     # a short class 3 frame that fits between the released remainder and the close at 7600
     case.request(case.cycle_at(base + 4500), 6, 0, 3, 470)
+
+    # A maximum class 2 frame 600 ns before the hold entry on egress 3 may run into it, so it goes
+    # ahead of a short class 1 frame asked in the same cycle that would fit before the close.
+    case.request(case.cycle_at(base + 1400), 2, 3, 2, 1522)
+    case.request(case.cycle_at(base + 1400), 3, 3, 1, 200)
 
     # The entry that reaches the horizon ends where class 0 closes, with no hold entry in reach.
     # A frame longer than the time left must wait for the next cycle of the list.
