@@ -450,9 +450,17 @@ def preempt():
     case.mac_mode(express_start + 200 + cycles(4000), 7)
     case.request(express_start + 200 + cycles(7000), 0, 7, 7, 200)
 
+    # Class 1 on egress 6 is open for at most 320 ns, across the end of each list cycle, so its frame of
+    # 420 ns is never granted. A scan that lost the word of the closed entry would find the class open
+    # up to the end of the cycle.
+    case.port_write(6, sm.PORT_CTRL, 0x5, cycle=setup_end)
+    loop_base = case.time_at(case.ring_free + 10 * RING_SPACING) + 500
+    case.gate_list(6, loop_base, 620, [(0xFF, 0, 300), (0xFD, 0, 300), (0xFF, 0, 20)], base_high=False)
+    case.request(case.cycle_at(loop_base + 600), 3, 6, 1, 505)
+
     # Class 6 stays open through entries of 300 ns on egress 4, so it closes beyond the horizon and a
     # frame that outlasts two entries is granted.
-    case.port_write(4, sm.PORT_CTRL, 0x5, cycle=setup_end)
+    case.port_write(4, sm.PORT_CTRL, 0x5)
     short_base = case.time_at(case.ring_free + 12 * RING_SPACING) + 500
     case.gate_list(4, short_base, 1200, [(0x4F, 0, 300), (0x5F, 0, 300), (0x6F, 0, 300), (0xC0, 0, 300)],
                    base_high=False)
