@@ -1683,6 +1683,8 @@ module sch_tb;
 
   // status words under a reject a cycle
   localparam int STATUS_PORT = 6;
+  localparam int STATUS_ROUNDS = 2;
+  localparam int STATUS_FLOOD_CYCLES = 400;
 
   task automatic status_phase();
     logic [31:0] value;
@@ -1691,46 +1693,65 @@ module sch_tb;
     port = STATUS_PORT;
     write_stream(40, 1000, 3, 1'b1);
     write_stream(41, 1000, 3, 1'b0);
+    write_stream(44, 1000, 5, 1'b1);
+    ring_access(1'b1, port + 1, 'h000, 32'h2003);
+    ring_access(1'b1, port + 1, 'h004, 32'h40);
     ring_read(port + 1, 'h02A, drops_before);
 
-    // the table fills behind a paused MAC
-    mac_paused[port] = 1'b1;
-    for (int round = 0; round < 2; round++) begin
-      for (int l = 0; l < LANES; l++) begin
-        lane_queue[l].push_back(make_request(l, port, 40, 64));
+    // a wire as fast as NS_PER_BYTE 0x0040 sends the status words one per port_clk cycle
+    wire_byte_ns[port] = 0.015625;
+    for (int round = 0; round < STATUS_ROUNDS; round++) begin
+      // one frame on its own moves the FIFO pointer, so each round fills other entries
+      if (round > 0) begin
+        lane_queue[0].push_back(make_request(0, port, 40, 64));
+        wait_port(port, 10_000.0);
+        // the MAC shows empty until the frame is ready, one grant lead after the grant
+        repeat (100) @(posedge core_clk);
+        while (!mac_status_empty[port]) begin
+          @(posedge core_clk);
+        end
       end
-      wait_answered(10_000.0);
-    end
-    ring_read(port + 1, 'h028, value);
-    if (value[23:16] != 8'd16) begin
-      fail($sformatf("port %0d holds %0d outstanding grants behind its paused MAC, expected 16", port, value[23:16]));
-    end
 
-    // every lane sends a reject whenever it has a credit, and the MAC reports its 16 frames meanwhile
-    flood_egress = port;
-    flood_stream = 41;
-    flood_on = 1'b1;
-    repeat (50) @(posedge core_clk);
-    mac_paused[port] = 1'b0;
-    repeat (1500) @(posedge core_clk);
-    flood_on = 1'b0;
-    wait_answered(20_000.0);
-    while (!mac_status_empty[port]) begin
-      @(posedge core_clk);
-    end
-    repeat (200) @(posedge core_clk);
+      // The table fills behind a paused MAC with express and preemptable frames in turn, so a status
+      // word read from the wrong FIFO entry retires a grant of the other kind.
+      mac_paused[port] = 1'b1;
+      for (int k = 0; k < 16; k++) begin
+        lane_queue[k % LANES].push_back(make_request(k % LANES, port, k % 2 == 0 ? 40 : 44, 64));
+        wait_port(port, 10_000.0);
+      end
+      ring_read(port + 1, 'h028, value);
+      if (value[23:16] != 8'd16) begin
+        fail($sformatf("port %0d holds %0d outstanding grants behind its paused MAC, expected 16", port, value[23:16]));
+      end
 
-    ring_read(port + 1, 'h028, value);
-    $display("status words under rejects: port %0d STATUS %08h after its MAC reported every frame", port, value);
-    if (value[23:16] != 8'd0) begin
-      fail($sformatf("port %0d STATUS bits 23:16 read %0d after its MAC reported all 16 frames under a reject a cycle, expected 0",
-                     port, value[23:16]));
+      // every lane sends a reject whenever it has a credit, and the MAC reports its 16 frames meanwhile
+      flood_egress = port;
+      flood_stream = 41;
+      flood_on = 1'b1;
+      repeat (50) @(posedge core_clk);
+      mac_paused[port] = 1'b0;
+      repeat (STATUS_FLOOD_CYCLES) @(posedge core_clk);
+      flood_on = 1'b0;
+      wait_answered(20_000.0);
+      while (!mac_status_empty[port]) begin
+        @(posedge core_clk);
+      end
+      repeat (200) @(posedge core_clk);
+
+      ring_read(port + 1, 'h028, value);
+      $display("status words under rejects, round %0d: port %0d STATUS %08h after its MAC reported every frame",
+               round, port, value);
+      if (value[23:16] != 8'd0) begin
+        fail($sformatf("port %0d STATUS bits 23:16 read %0d after its MAC reported all 16 frames under a reject a cycle, expected 0",
+                       port, value[23:16]));
+      end
+      ring_read(port + 1, 'h02A, value);
+      if (value != drops_before) begin
+        fail($sformatf("port %0d STATUS_DROP_COUNT went from %0d to %0d, although every status word matched a grant",
+                       port, drops_before, value));
+      end
     end
-    ring_read(port + 1, 'h02A, value);
-    if (value != drops_before) begin
-      fail($sformatf("port %0d STATUS_DROP_COUNT went from %0d to %0d, although every status word matched a grant",
-                     port, drops_before, value));
-    end
+    wire_byte_ns[port] = 0.8;
   endtask
 
   // steps forward into a closed window and back by milliseconds under a backlog of short frames
