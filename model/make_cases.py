@@ -203,7 +203,17 @@ def priority():
     case.gate_list(6, closing, 4000, [(0xBF, 0, 1000), (0xFF, 0, 3000)])
     case.request(case.cycle_at(closing - 600), 5, 6, 6, 1000)
     case.request(case.cycle_at(closing - 400), 6, 6, 2, 200)
-    case.end(max(backlog_end + cycles(30 * transmit_ns(200)), case.cycle_at(max(change + 2600, closing + 2500))))
+
+    # Two hold entries in a row on egress 1, the second reaching past the horizon. A maximum class 2
+    # frame 600 ns before the first may run into it, so it goes ahead of a short class 1 frame.
+    case.port_write(1, sm.PORT_CTRL, 0x8007)
+    held = case.time_at(case.ring_free + 10 * RING_SPACING) + 500
+    case.gate_list(1, held, 2300, [(0x7F, 2, 800), (0x83, 1, 200), (0x83, 1, 1300)], base_high=False)
+    case.mac_mode(case.ring_free, 1, honours_hold=True)
+    case.request(case.cycle_at(held + 2300 + 200), 2, 1, 2, 1522)
+    case.request(case.cycle_at(held + 2300 + 200), 3, 1, 1, 200)
+    case.end(max(backlog_end + cycles(30 * transmit_ns(200)),
+                 case.cycle_at(max(change + 2600, closing + 2500, held + 2300 + 2600))))
     return case
 
 
