@@ -1683,7 +1683,7 @@ module sch_tb;
 
   // status words under a reject a cycle
   localparam int STATUS_PORT = 6;
-  localparam int STATUS_ROUNDS = 2;
+  localparam int STATUS_ROUNDS = 3;
   localparam int STATUS_FLOOD_CYCLES = 400;
 
   task automatic status_phase();
@@ -1698,8 +1698,6 @@ module sch_tb;
     ring_access(1'b1, port + 1, 'h004, 32'h40);
     ring_read(port + 1, 'h02A, drops_before);
 
-    // a wire as fast as NS_PER_BYTE 0x0040 sends the status words one per port_clk cycle
-    wire_byte_ns[port] = 0.015625;
     for (int round = 0; round < STATUS_ROUNDS; round++) begin
       // one frame on its own moves the FIFO pointer, so each round fills other entries
       if (round > 0) begin
@@ -1729,6 +1727,10 @@ module sch_tb;
       flood_stream = 41;
       flood_on = 1'b1;
       repeat (50) @(posedge core_clk);
+
+      // A wire as fast as NS_PER_BYTE 0x0040 sends the status words one per port_clk cycle. It is set
+      // only now, because a paused MAC model polls its queue every 16 byte times.
+      wire_byte_ns[port] = 0.015625;
       mac_paused[port] = 1'b0;
       repeat (STATUS_FLOOD_CYCLES) @(posedge core_clk);
       flood_on = 1'b0;
@@ -1737,6 +1739,7 @@ module sch_tb;
         @(posedge core_clk);
       end
       repeat (200) @(posedge core_clk);
+      wire_byte_ns[port] = 0.8;
 
       ring_read(port + 1, 'h028, value);
       $display("status words under rejects, round %0d: port %0d STATUS %08h after its MAC reported every frame",
@@ -1751,7 +1754,6 @@ module sch_tb;
                        port, drops_before, value));
       end
     end
-    wire_byte_ns[port] = 0.8;
   endtask
 
   // steps forward into a closed window and back by milliseconds under a backlog of short frames
