@@ -98,7 +98,8 @@ run             drives                                        checks beyond the 
                 frame checked with a fragment of wait, a
                 long fragment beside frames that are not
                 express, a change to a list whose base has
-                passed
+                passed, a frame let into the first of two
+                hold entries in a row
 ``shaper``      credit-based shaping of several classes, a    events and credit read-back against the     T6, shaper
                 shaped class behind a closed gate and behind  model
                 a busy class
@@ -110,7 +111,10 @@ run             drives                                        checks beyond the 
 ``preempt``     express frames overtaking a preemptable       events against the model                    6, S4, T2, T11
                 frame held across an express window, express
                 frames inside a hold window, a plain close
-                with the MAC preempting, a slow port clock
+                with the MAC preempting, a slow port clock,
+                a frame let into the first of two hold
+                entries, a class never open long enough for
+                its frame
 ``timestep``    forward (2.4 s) and backward (1 s) steps      events against the model, ``STATUS``        5, S2, T1, T3,
                 with every port busy, a step back into a      (hold, phase, gates) after each step        T12, B2
                 closed window, frames on the wire across a    search
@@ -145,9 +149,12 @@ which the last is answered.
 ==============  ====  ===============================================  ============================================
 run             port  phase                                            checks
 ==============  ====  ===============================================  ============================================
-``table``       6     16 grants behind a paused MAC, then a reject     ``STATUS`` bits 23:16 back at 0 and
-                      from every lane whenever it holds a credit       ``STATUS_DROP_COUNT`` unchanged once the MAC
-                      while the MAC reports its 16 frames              has reported every frame
+``table``       6     16 grants behind a paused MAC, express and       ``STATUS`` bits 23:16 back at 0 and
+                      preemptable in turn, then a reject from every    ``STATUS_DROP_COUNT`` unchanged once the MAC
+                      lane whenever it holds a credit while the MAC    has reported every frame, in every round
+                      reports its 16 frames on a wire at
+                      ``NS_PER_BYTE`` 0x0040, in three rounds with
+                      one frame between them
 ``timestep``    4     64-byte class 1 frames at ``NS_PER_BYTE``        no class 1 grant seen 9 or more cycles after
                       0x0040 on a MAC wire as fast, class 1 open for   a step and more than 100 ns before its window
                       1,000 ns of a 2,000 ns list, three steps         opens, and a grant within 1,500 cycles of the
@@ -350,8 +357,32 @@ their elements over the eight ports.
 The status pacing check catches ``in_time[3]`` of ``port_status_fifo`` stuck at 0, which moves every
 completion time with bit 3 set 8 ns earlier: a hand-made copy of the mutant fails nine of the twelve
 runs (record B3). In the control draw, the gates case's frame that would run past a close at the
-start of the next list cycle catches ``first_terminal`` inverted in ``port_lookahead``. The partition
-mutants below survive, and no test is planned for them.
+start of the next list cycle catches ``first_terminal`` inverted in ``port_lookahead``.
+
+Three mutants of the partition draw have scenarios of their own:
+
+- The ``table`` phase catches the entry gate enable of entry 2 of ``port_status_fifo`` stuck at 1.
+  Entry 2 then takes every word written, so a word that still waits in it is replaced by the next
+  one. On the fast wire under the reject flood about one status word in three is read after the next
+  one is written, and each round moves the FIFO pointer by one, so that such a word falls into
+  entry 2 in some round. Express and preemptable frames alternate, so the replaced word retires a
+  grant of the other kind and one grant is left outstanding.
+- The ``preempt`` case catches ``!engine_request`` stuck at 1 in the reader grant of
+  ``port_gcl_arbiter`` on egress 6. In a cycle in which the engine's prefetch takes the SRAM, the
+  look-ahead reader then counts a read that is never made, and each later entry of its walk gets the
+  word of the entry after it. When the lost word is that of the closed entry, class 1 appears open to
+  the end of the list cycle and its 420 ns frame, which never fits, is granted. The loss depends on
+  the phase of the scans against the entry changes. It shows about once in eight list cycles, and the
+  case runs some 30 list cycles after the request.
+- The ``preempt`` case on egress 3 and the ``priority`` case on egress 1 catch ``evaluate`` inverted
+  at the enable of the look-ahead's ``window`` register. The register then takes the start of a hold
+  entry only from the last entry of the previous scan. With two hold entries inside the horizon that
+  is the later one, so the express window no longer equals the close of class 2, and the maximum
+  frame that may run into the first hold entry waits behind a class 1 frame. The top draw places
+  this mutant in ``u_port_1`` (survivor 106), which is why the ``priority`` case repeats the scenario
+  there.
+
+The survivors below have no test. The partition draw keeps four and the top draw six.
 
 ========================================  ==============================================================
 mutant                                    reason
@@ -370,28 +401,40 @@ partition ring reset never reset          second edge on the state is the same. 
                                           cannot tell this from a node that starts its access one edge
                                           earlier. Test mode bypasses the synchronizer, so the test-mode
                                           phase cannot see it either.
-``port_event_queue``: reset value of      The crossbar and the partition leave reset on the same core
-``req_hold`` stuck at 0                   edge, and the queue manager holds no credits while
-                                          ``gnt_ready`` is low, so no request can arrive in reset.
 ``port_gate_engine``: bit 0 of the        The assignment in the divide state in the cycle in which the
 ``CHANGE_BACK`` constant inverted in      divider finishes already uses the final remainder, so the
 ``change_cycle_start``                    stored value is the same. The proof did not settle within its
                                           time, so it counts as a survivor.
+top 10, ``port_projection`` of            It shows only when a status correction meets a grant while the
+``u_port_1``: ``pending_valid`` stuck     wire is late.
+at 0
+top 18, ``port_status_fifo`` of           Entry 1 takes the same word half a port_clk cycle early.
+``u_port_3``: clock of the entry 1
+gate inverted
+top 25, ``sync_reset`` of ``u_port_5``:   The ring node of partition 5 leaves reset two ring edges early,
+test-mode select of the ring reset        when no packet can reach it.
+inverted
+top 90, ``port_gate_engine`` of           The register takes the inverted hold of each word that the walk
+``u_port_7``: ``candidate_hold``          takes and inverts itself in every other walk cycle. The walk
+inverted in the walk                      ends in the cycle after it takes the word that it finds, so the
+                                          hold that the search applies is inverted twice and no output
+                                          changes. The proof did not settle within its time.
+top 96, ``port_gate_engine`` of           A single step still changes bit 0 of the epoch, so stale SRAM
+``u_port_2``: bit 1 of ``epoch``          words are still refused. A stale word is taken only when a
+stuck at 1 at a step                      second step comes within the five-cycle return of a prefetch
+                                          issued before the first, lands before the list base, and bit 1
+                                          of the epoch was already set. Two such steps are legal input,
+                                          and no case has them yet, so this is an open weakness of the
+                                          testbench.
+top 98, ``port_lookahead`` of             It changes ``change_difference`` only while the engine lags,
+``u_port_1``: match of                    and the change time that follows is then conservative.
+``SCAN_REBASE`` inverted for
+``change_difference``
 ========================================  ==============================================================
 
-On the RTL of commit 12d3b3e the draw changed. The partition's mutants are caught 26 of 30 (17 of 20
-in control logic) and the top's 27 of 30 (16 of 20). Three partition survivors have no test yet, so
-they are open weaknesses of the testbench: ``port_status_fifo``'s entry gate enable of entry 2 stuck
-at 1, ``!engine_request`` stuck at 1 in the ``port_gcl_arbiter`` reader grant, and ``evaluate``
-inverted in the ``port_lookahead`` window. The top's survivors 90, 96 and 106 of that draw have not
-been traced.
-
-The top's remaining survivors are a found-cycle inversion that cancels itself, the status FIFO's
-entry 1 capturing the same word half a cycle early, the ring node of partition 5 leaving reset two
-ring edges early when no packet can reach it, ``pending_valid`` (only when a correction meets a grant
-while the wire is late), the epoch (two epoch changes during one read in flight),
-``change_difference`` (only while the engine lags, and then conservative) and the express window of
-the first scan after a hold entry.
+Before these scenarios the partition's mutants were caught 26 of 30 (17 of 20 in control logic) and
+the top's 27 of 30 (16 of 20). Now the partition's are caught 26 of 30 (20 of 20) and the top's
+27 of 30 (17 of 20).
 
 Coverage
 --------

@@ -49,8 +49,8 @@ checks are not yet measured on the current RTL.
 | request to grant without contention | at most 12 cycles | 11 cycles | bench workload (R2 function runs) |
 | line rate with every queue backlogged, at the default `GRANT_LEAD_NS` (with 64-byte frames, at least 99% up to a lead of 400 ns) | at least 99% | 99.41% | bench workload (R2 function runs) |
 | line and branch coverage | at least 90% | partition 97.5% / 96.1%, top 97.6% / 96.0% | signoff coverage (R2 function runs) |
-| mutants caught (partition) | 26 of 30, 14 of 20 in control logic | 26 of 30, 17 of 20 | signoff mutants (R2 function runs) |
-| mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 16 of 20 | signoff mutants (R2 function runs) |
+| mutants caught (partition) | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 | signoff mutants with the scenarios of the verification chapter, Mutants |
+| mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 | signoff mutants with the scenarios of the verification chapter, Mutants |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles, its self-test catching a planted fault | make xcheck in CI (fresh clone of 4d43708) |
 | scan shift through every chain | every chain | not checked on routed layouts of the current RTL (open, `signoff/pending`); CI shifts every chain of the placed partition | make scan-sim-routed not run; CI ci-scan-port |
 | DRC | no class beyond a stock block's | partition none (R3); earlier RTL: top none (T13) | S17, S16 |
@@ -92,12 +92,11 @@ Open, with the items in `signoff/pending`:
   -2.2 ps on 3 endpoints into `u_port_4`'s `time_now` inputs, and core_clk insertion 614.4 ps at the
   top's `u_intake.input_egress[0][8]` (limit 600). Both are to be measured again on the new layouts
   (`flat_timing`, `insertion_core_clk`).
-- Testbench weaknesses: three partition mutants of the new draw survive without a test (the status
-  FIFO's entry 2 gate enable stuck at 1, `!engine_request` stuck at 1 in the gate-list arbiter, and
-  `evaluate` inverted in the look-ahead window; verification chapter, Mutants), the top's survivors 90,
-  96 and 106 are not traced, the timestep phase's forward-step check caught the old fault in only
-  about 40% of its steps, and the partition-alone forms of the repaired faults (a 48-entry table, a
-  step after a core reset) are not run, since the testbench always holds the top.
+- Testbench weaknesses: the top's survivor 96 (bit 1 of the gate engine's epoch stuck at 1 at a
+  step) needs two steps within one SRAM read, which no case has (verification chapter, Mutants),
+  the timestep phase's forward-step check caught the old fault in only about 40% of its steps, and
+  the partition-alone forms of the repaired faults (a 48-entry table, a step after a core reset) are
+  not run, since the testbench always holds the top.
 - CI: `.ci/run` from a fresh clone of commit 44e9e78, with HOME set to an empty folder, passed in
   1,549 s (26 min) on an otherwise idle machine, against the 20 minutes that the requirements aim at. The
   twelve runs now take about 41 s, and the mutant runs at both levels set CI's length.
