@@ -203,7 +203,17 @@ def priority():
     case.gate_list(6, closing, 4000, [(0xBF, 0, 1000), (0xFF, 0, 3000)])
     case.request(case.cycle_at(closing - 600), 5, 6, 6, 1000)
     case.request(case.cycle_at(closing - 400), 6, 6, 2, 200)
-    case.end(max(backlog_end + cycles(30 * transmit_ns(200)), case.cycle_at(max(change + 2600, closing + 2500))))
+
+    # Two hold entries in a row on egress 1, the second reaching past the horizon. A maximum class 2
+    # frame 600 ns before the first may run into it, so it goes ahead of a short class 1 frame.
+    case.port_write(1, sm.PORT_CTRL, 0x8007)
+    held = case.time_at(case.ring_free + 10 * RING_SPACING) + 500
+    case.gate_list(1, held, 2300, [(0x7F, 2, 800), (0x83, 1, 200), (0x83, 1, 1300)], base_high=False)
+    case.mac_mode(case.ring_free, 1, honours_hold=True)
+    case.request(case.cycle_at(held + 2300 + 200), 2, 1, 2, 1522)
+    case.request(case.cycle_at(held + 2300 + 200), 3, 1, 1, 200)
+    case.end(max(backlog_end + cycles(30 * transmit_ns(200)),
+                 case.cycle_at(max(change + 2600, closing + 2500, held + 2300 + 2600))))
     return case
 
 
@@ -398,6 +408,12 @@ def preempt():
 
     # express classes 6 and 7 on egress 7
     case.port_write(7, sm.PORT_CTRL, 0xC003)
+
+    # two hold entries 400 ns apart on egress 3, with class 0 always open
+    case.port_write(3, sm.PORT_CTRL, 0x8007)
+    case.gate_list(3, base, 4000, [(0x7F, 0, 2000), (0x81, 1, 200), (0xFF, 2, 200), (0x81, 1, 200),
+                                   (0xFF, 2, 1400)])
+    case.mac_mode(0, 3, honours_hold=True)
     assert case.ring_free < setup_end
 
     case.request(case.cycle_at(base + 2300), 0, 0, 10, 1522)
@@ -413,6 +429,11 @@ def preempt():
 
     # a short class 3 frame that fits between the released remainder and the close at 7600
     case.request(case.cycle_at(base + 4500), 6, 0, 3, 470)
+
+    # A maximum class 2 frame 600 ns before the hold entry on egress 3 may run into it, so it goes
+    # ahead of a short class 1 frame asked in the same cycle that would fit before the close.
+    case.request(case.cycle_at(base + 1400), 2, 3, 2, 1522)
+    case.request(case.cycle_at(base + 1400), 3, 3, 1, 200)
 
     # The entry that reaches the horizon ends where class 0 closes, with no hold entry in reach.
     # A frame longer than the time left must wait for the next cycle of the list.
@@ -439,9 +460,17 @@ def preempt():
     case.mac_mode(express_start + 200 + cycles(4000), 7)
     case.request(express_start + 200 + cycles(7000), 0, 7, 7, 200)
 
+    # Class 1 on egress 6 is open for at most 320 ns, across the end of each list cycle, so its frame of
+    # 420 ns is never granted. A scan that lost the word of the closed entry would find the class open
+    # up to the end of the cycle.
+    case.port_write(6, sm.PORT_CTRL, 0x5, cycle=setup_end)
+    loop_base = case.time_at(case.ring_free + 10 * RING_SPACING) + 500
+    case.gate_list(6, loop_base, 620, [(0xFF, 0, 300), (0xFD, 0, 300), (0xFF, 0, 20)], base_high=False)
+    case.request(case.cycle_at(loop_base + 600), 3, 6, 1, 505)
+
     # Class 6 stays open through entries of 300 ns on egress 4, so it closes beyond the horizon and a
     # frame that outlasts two entries is granted.
-    case.port_write(4, sm.PORT_CTRL, 0x5, cycle=setup_end)
+    case.port_write(4, sm.PORT_CTRL, 0x5)
     short_base = case.time_at(case.ring_free + 12 * RING_SPACING) + 500
     case.gate_list(4, short_base, 1200, [(0x4F, 0, 300), (0x5F, 0, 300), (0x6F, 0, 300), (0xC0, 0, 300)],
                    base_high=False)
