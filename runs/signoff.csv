@@ -14,18 +14,18 @@ sch_port,setup_slack_ns,0.033395
 sch_port,synth_cells,67174
 sch_port,timed_endpoints,54065
 sch_port,wire_length_um,402565
-sch_top,bench_line_rate_pct,99.36
+sch_top,bench_line_rate_pct,99.41
 sch_top,bench_request_to_grant_cycles,11
-sch_top,cell_area_um2,5809.05
+sch_top,cell_area_um2,5810.9
 sch_top,core_area_um2,223626
 sch_top,die_area_um2,232861
 sch_top,excepted_endpoints,1324
 sch_top,exceptions,16
-sch_top,hold_slack_ns,0.000284
+sch_top,hold_slack_ns,0.004163
 sch_top,max_delays_ns,6.75
 sch_top,period_ns,1.25
-sch_top,power_mw,209.03
-sch_top,setup_slack_ns,0.020105
+sch_top,power_mw,211.892
+sch_top,setup_slack_ns,0.007249
 sch_top,synth_cells,29499
 sch_top,timed_endpoints,35880
-sch_top,wire_length_um,654865
+sch_top,wire_length_um,656398
