@@ -171,7 +171,13 @@ stage swaps trunk and balance buffers until the partitions' registers and the to
 extraction; the ECO stage swaps cells of each hold path under 4 ps, or the leaf clock buffer of its
 launching flop; and the port-hold stage gives the capturing register of a hold path that starts at a
 top input port its next slower threshold, whose hold time is shorter (run record T13 port hold: two
-intake registers behind the ``req_data`` repeaters, -1.0 ps at FF in shift before it).
+intake registers behind the ``req_data`` repeaters, -1.0 ps at FF in shift before it). The balance
+stage leaves a setup miss of down to -15 ps to the ECO stage, which repairs data paths. A fourth
+stage, scan-hold, reads the shift mode at SS, TT and FF together, as sign-off does, and gives the
+buffers that drive a partition's scan_clk pin their next faster threshold, nearest first, while
+that partition's inputs from top ports are under 4 ps of hold. Loaded together, the corners set
+the shift budgets from another reference register than any one corner alone (run record R4: four
+trunk swaps, shift hold at FF from -4.8 to +4.2 ps).
 
 The SRAM clock pins are taken off the net while the tree is built. Each then hangs on the tree buffer
 nearest to it whose output comes 45 to 80 ps before the mean arrival at the top's core flops at SS,
@@ -181,23 +187,21 @@ leaves' input slew stays as the builder made it. The 50 ps hold time at the SRAM
 does not cover is met by hold repair.
 
 As built, at SS (the partition's latency measured on its routed database by ``make latency-port``,
-run P11; flat across the hierarchy on the routed top by the own check clock_report, run T13 after its
-port-hold stage, on the views' netlists and SPEF):
+run R3; flat across the hierarchy on the routed top by the own check clock_report, run R4 after its
+scan-hold stage, on sign-off run S18's layout netlists and parasitics):
 
 =========================  ===========================  =============================================
 clock                      partition, pin to registers  flat, top pin to registers and SRAMs
 =========================  ===========================  =============================================
-core_clk                   274.0 to 304.9 ps            536.6 to 614.4 ps, skew 77.7 ps with the SRAMs'
-                                                        early branch counted; the partitions'
-                                                        registers 551.4 to 592.7 ps
-ring_clk                   165.5 to 170.1 ps            up to 490.3 ps, skew 49.5 ps
-port_clk[N]                171.1 to 177.1 ps            up to 202.2 ps, skew 7.2 ps
-scan_clk (shift)           not measured alone           up to 780.4 ps, skew 92.5 ps
+core_clk                   278.6 to 318.2 ps            578.3 to 648.7 ps, skew 70.4 ps with the SRAMs'
+                                                        early branch counted
+ring_clk                   168.8 to 175.0 ps            446.3 to 507.7 ps, skew 61.4 ps
+port_clk[N]                177.3 to 196.3 ps            203.2 to 223.5 ps, skew 19.4 ps
+scan_clk (shift)           426.5 to 466.1 ps            740.3 to 828.5 ps, skew 88.2 ps
 =========================  ===========================  =============================================
 
 Every skew meets its 100 ps limit, and ring_clk and port_clk meet the 600 ps insertion limit.
-core_clk's insertion misses it by 14.4 ps at the top's ``u_intake.input_egress[0][8]``, behind a
-72 ps hop from the inner buffer ``clkbuf_6_9_0`` to its leaves, whose loads spread both ways
+core_clk's insertion misses it by 48.7 ps at the top's ``u_gate_memory.address[0][16]``
 (``signoff/pending``, item insertion_core_clk). The partition's own tree takes about half of the
 budget and the trunk to the partition pins about 231 ps at SS (record T13). The top's registers,
 behind the balance buffers ahead of its clock mux and the eleven levels of its tree, are balanced to
