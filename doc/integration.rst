@@ -5,11 +5,11 @@ Pennywort-SCH is delivered as the hardened top ``sch_top`` with its eight partit
 ``u_port_7`` and twelve SRAMs inside. Chip integration sees only the top's ports, which the Interface
 chapter lists with their fields.
 
-Runs P11 (partition, after its ECO stage) and T13 (top, built on P11's views, after its balance, ECO
-and port-hold stages) are the latest routed layouts. Both levels' whole sign-off runs say SIGNOFF
-PASS (S12 on P11, S16 on T13). The design is not signed off against two of the closure's own flat
-checks: on T13 with P11, hold misses by -2.2 ps at FF in shift on 3 endpoints and core_clk insertion
-is 14.4 ps over its limit.
+Runs R3 (partition, after its ECO stage) and R4 (top, built on R3's views, after its balance, ECO,
+port-hold and scan-hold stages) are the routed layouts of the current RTL. Both levels' whole
+sign-off runs say SIGNOFF PASS (S18). The design is not signed off against two of the closure's own
+flat checks: on R4 with R3, hold misses by -7.4 ps at SS in shift on 4 endpoints and core_clk
+insertion is 48.7 ps over its limit.
 The run records give each run's figures and misses.
 
 Hand-off views
@@ -135,20 +135,20 @@ scan_clk   up to 994 ps         not bounded      295 ps       100 ps
 =========  ===================  ===============  ===========  ==========
 
 The partition's flow from run P7 on places the clock muxes beside the clock pins. On the routed top of
-run T13 with the partition of run P11 (own check ``clock_report`` at SS, views' netlists and SPEF), the
-clocks as built measure:
+run R4 with the partition of run R3 (own check ``clock_report`` at SS, on sign-off run S18's layout
+netlists and parasitics), the clocks as built measure:
 
 =========  ===================  ===============  ===========  ==========
 clock      insertion, SS        insertion limit  skew         skew limit
 =========  ===================  ===============  ===========  ==========
-core_clk   536.6 to 614.4 ps    600 ps           77.7 ps      100 ps
-ring_clk   440.8 to 490.3 ps    600 ps           49.5 ps      100 ps
-port_clk   194.1 to 202.2 ps    600 ps           7.2 ps       100 ps
-scan_clk   687.8 to 780.4 ps    not bounded      92.5 ps      100 ps
+core_clk   578.3 to 648.7 ps    600 ps           70.4 ps      100 ps
+ring_clk   446.3 to 507.7 ps    600 ps           61.4 ps      100 ps
+port_clk   203.2 to 223.5 ps    600 ps           19.4 ps      100 ps
+scan_clk   740.3 to 828.5 ps    not bounded      88.2 ps      100 ps
 =========  ===================  ===============  ===========  ==========
 
-core_clk's first figure is the SRAMs' early branch; the partitions' registers come 551.4 to 592.7 ps
-after the pin, and the latest of the top's, behind a split leaf, sets the 614.4 ps.
+core_clk's first figure is the SRAMs' early branch. The latest of the top's registers,
+``u_gate_memory.address[0][16]``, sets the 648.7 ps.
 
 Resets and test mode
 --------------------
@@ -284,13 +284,14 @@ Known limits
   with its figure.
 - The partition's timing views carry no on-chip-variation derate, so the top's constraints derate
   their hold checks by 1.08 (run record T12).
-- Hold is met at each level in both modes at SS, TT and FF (S12, S16; the top's worst +0.28 ps at FF
-  in shift into ``u_port_4/req_deadline[17]``). Flat it misses by -2.2 ps at FF in shift on 3 inputs
-  of ``u_port_4`` (``time_now``), where the partition's FF view asks about 6 ps less than the flat
-  path (run record T13 port hold).
-- core_clk insertion is 614.4 ps flat at SS against 600 ps (above).
-- The TT hold report passes on T13 with P11 in both modes; hold buffers take 6.06% of the top's
-  standard-cell area and 4.93% of the partition's (own checks ``hold_report`` and ``cell_mix``).
+- Hold is met at each level in both modes at SS, TT and FF (S18; the top's worst +4.2 ps at FF).
+  Flat it misses by -7.4 ps at SS in shift on 4 endpoints, from ``u_port_5``'s ``gcl_wdata``
+  outputs into the top's ``u_gate_memory.write_data``, which the partition's views read about 15 ps
+  better than the flat path (run record R4).
+- core_clk insertion is 648.7 ps flat at SS against 600 ps (above).
+- The TT hold report passes on R4 with R3 in both modes (worst +7.8 ps, in shift); hold buffers take
+  6.04% of the top's standard-cell area and 6.12% of the partition's (own checks ``hold_report`` and
+  ``cell_mix``).
 - Switch time is 48-bit nanoseconds and wraps after about 78 hours. Projections and closes are compared
   modulo 2^32 ns and coarse deadlines modulo 2^24 units of 64 ns. The deadline comparison holds while
   the completion lies within 2^29 ns (536 ms) of the deadline, before or after it.

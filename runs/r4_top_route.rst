@@ -94,6 +94,33 @@ testbench of commit 3d1f75a (27 of 30, 16 of 20) and lists survivors 10, 18, 25,
 The testbench scenarios merged afterwards (commit 70a2982) catch 106. The partition's run was made
 at commit 94932ec and the top's at 3d1f75a. The partition's inputs are the same at both.
 
-The own checks (flat timing in both modes at SS, TT and FF, the clock reports, cell mix and the TT
-hold report) ran after S18 on its layout netlists. Their figures are in ``signoff/pending`` and the
-README.
+Own checks
+----------
+
+After S18, on its layout netlists and parasitics (``make own-checks OWN_JOBS=4``, then the
+self-tests beside ``make xcheck xcheck-self-test``, from 02:48 to about 03:30 UTC):
+
+==========================  =========================================================================
+check                       result
+==========================  =========================================================================
+flat_timing, func           met at SS, TT and FF: setup +6.1 ps at SS, hold +23.9, +12.2, +4.0 ps
+flat_timing, shift          met at TT and FF (+7.8, +4.0 ps hold); FAIL at SS, hold -7.4 ps on 4
+                            endpoints (-10.5 ps in all) from ``u_port_5/u_control.u_gcl_arbiter
+                            .gcl_wdata[2]`` into ``u_gate_memory.write_data[1][36]``
+clock_report, func          FAIL: core_clk 578.3 to 648.7 ps (limit 600) at
+                            ``u_gate_memory.address[0][16]``, skew 70.4 ps; ring_clk 507.7 ps,
+                            port_clk 223.5 ps, all skews met
+clock_report, shift         PASS: scan_clk 740.3 to 828.5 ps, skew 88.2 ps
+cell_mix                    PASS: hold buffers 6.12% (partition) and 6.04% (top) of cell area, SLVT
+                            11.05% and 7.66% of cells
+hold_report (TT, flat)      PASS, worst +7.8 ps (shift)
+self-tests                  each of the four fails on its doctored input, as it must
+xcheck                      PASS, 2,599 cycles; its self-test catches the planted fault
+==========================  =========================================================================
+
+The shift miss at SS is the scan-hold stage's doing. Its four trunk swaps launch the east
+partitions' scan flops earlier, and it judged them on the partition's views, whose output arcs read
+this path about 15 ps better than the flat netlist (S18 shift at SS: +7.9 ps). The FF miss of the
+earlier layout's flat check (-2.2 ps on T13) is met. The insertion delay grew from T13's 614.4 ps
+with R3's later partition registers, to which the top is balanced. Neither is repaired here; both
+stand in ``signoff/pending``.
