@@ -359,9 +359,10 @@ synchronizer in that domain at each level. ``test_mode`` bypasses the synchroniz
 ``port_rst_n[N]`` alone
   The port side of partition N is cleared and the hold output is released. The core side sees the port
   as down through a synchronizer, issues no grant for the port, clears the read side of the MAC status
-  FIFO, and returns the charge of every outstanding grant to its class, one entry a cycle, before it
-  empties the table. Requests are still written into the head table. After the port is up again the
-  partition waits until the grant lead has passed, and then until ``mac_status_empty`` has been high,
+  FIFO, and returns the charge of every outstanding grant to its class, one entry a cycle, until the
+  table is empty. A reset that ends before the last entry is returned leaves the flush running after the
+  port is up again. Requests are still written into the head table. Once the port is up and the table
+  is empty, the partition waits until the grant lead has passed, and then until ``mac_status_empty`` has been high,
   with the status FIFO empty, for the last 16 consecutive core cycles, all of them after the lead. The
   16 cycles cover a status word that the MAC sent in the port cycle in which it raised empty, which
   reaches the FIFO's read side later than the synchronized empty level. No grant is issued until
@@ -406,13 +407,14 @@ Head write and credits
   ``CREDIT[k]`` shows the charge two cycles after the grant. Reconciliation is (stored wire bytes minus
   ``WIRE_OVERHEAD`` minus reported length) times the class's current ``SEND_SLOPE``. When the port goes
   down, the table is flushed one entry a cycle, the preemptable list first, and each entry returns its
-  wire bytes times the slope.
+  wire bytes times the slope. The flush ends in the first cycle in which the port is up and both lists
+  are empty.
 
 Outstanding grants and status
   The lowest free entry is allocated first. A status that retires an entry marked unchecked corrects
   neither the projection nor the overrun count. The upper bits of a completion time come from bits 31:24
   of switch time, one lower when the 24-bit status time is ahead of the lower bits. The drain wait's
-  grant lead counts from the cycle in which the port comes up, and starts again on a time step.
+  grant lead counts from the cycle in which the flush ends, and starts again on a time step.
   ``STATUS`` bit 1 also reads 1 while the port is down. ``gnt_event`` is all zeros in a cycle without an
   event.
 

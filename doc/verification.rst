@@ -17,6 +17,7 @@ file                   contents
 tb/sch_tb.sv           clocks, ``dut``, queue manager, time-sync model, checkers, runs
 tb/mac_model.sv        MAC of one port, placed eight times
 tb/ring_host.sv        register ring host
+tb/port_flush_tb.sv    one ``sch_port`` at ``OGT_DEPTH`` 48 across port resets (ECO patch)
 =====================  ==================================================================
 
 Testbench
@@ -302,6 +303,79 @@ suspended because the core domain no longer follows core_clk. The phase fails wh
   edges after it rises. In functional mode the release takes three edges (two synchronizer stages and
   the ``gnt_ready`` register), so the bound shows that the reset synchronizers are bypassed,
 - ``GUARD_NS`` of partitions 0 and 7 does not read back its reset value after that core reset.
+
+Port reset with a full table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``port_flush_tb`` holds one ``sch_port`` with ``OGT_DEPTH`` at 48, the largest table that the
+requirements accept, and drives the partition pins itself. It uses the MAC model and the ring host of
+the top-level testbench, gives ``gcl_rdata`` three cycles after ``gcl_en`` as the top does, and sends
+at most one request a cycle, none while ``req_hold`` is high. Switch time runs at 1.25 ns a cycle.
+``GRANT_LEAD_NS`` is 2,000, and class 5 is shaped with ``IDLE_SLOPE[5]`` at 0x08000 and
+``SEND_SLOPE[5]`` at 0x10000. Every request carries a deadline that has already passed, so each
+entry that a status word retires is answered by an overrun that names its ingress and class.
+
+Each round begins with a core reset. The MAC pauses, and one request goes to every (class, ingress)
+slot with 60 to 200 bytes, class 5 being asked again after each of its grants, until grants stop.
+``port_rst_n`` is then held low and released at a set delay after a rising edge of port_clk. A
+request goes out in the first core cycle after the release, and a ``STATUS`` read is launched at the
+first ring_clk edge. ``STATUS`` and ``CREDIT[5]`` are read again 400 core cycles after the release,
+in the drain wait. The MAC then resumes, 24 more requests are sent, and the round waits until every
+request is granted and every frame granted after the reset is reported. A MAC that keeps its frames
+reports those granted before the reset first, in the drain wait. Finally the table is filled again
+behind the paused MAC.
+
+=====  =======  =====  =======  ===========================================
+round  entries  reset  release  MAC at the reset
+=====  =======  =====  =======  ===========================================
+1      48       30 ns  0.4 ns   drops the frames granted before it
+2      48       30 ns  2.0 ns   drops them
+3      48       30 ns  3.6 ns   keeps them
+4      48       30 ns  5.2 ns   drops them
+5      48       50 ns  5.6 ns   drops them
+6      48       50 ns  1.2 ns   keeps them
+7      20       30 ns  2.8 ns   drops them, and class 5 is not asked for
+=====  =======  =====  =======  ===========================================
+
+The core side sees the port as down, through a two-stage synchronizer, from the first port_clk edge
+after ``port_rst_n`` falls until the third edge after it rises. A 30 ns reset therefore spans six or seven
+port_clk periods (about 31 or 36 core cycles) and a 50 ns reset nine or ten (46 or 51), depending on
+the phase. Rounds 1 to 5 are down for fewer cycles than the table has entries.
+
+==================  ================================================================================
+check               fails when
+==================  ================================================================================
+fill                grants stop at another count than the round's entries, or ``STATUS`` bits 23:16
+                    read another value once they have stopped
+first accesses      the request after the release does not leave in the first core cycle or is never
+                    granted, or the first ``STATUS`` read is not served or has bit 1 clear
+drain wait          ``STATUS`` bits 23:16 are not 0, or bit 0 or bit 1 is clear, 400 cycles after the
+                    release
+returned charge     ``CREDIT[5]`` rose over the reset by less than the wire bytes of the class 5
+                    grants outstanding, or by more than that plus ``IDLE_SLOPE[5]`` for every cycle
+                    from its read to the fall of ``port_rst_n`` and eight more (rounds 1 to 6)
+retire order        an overrun names another ingress and class than the oldest frame granted after
+                    the reset whose status word has left the MAC
+after the reset     ``STATUS`` bits 23:16 are not 0 or bit 1 is set once every frame is reported,
+                    ``STATUS_DROP_COUNT`` rose by another count than the status words of frames
+                    granted before the reset, or ``OVERRUN_COUNT`` by another count than the overruns
+                    sent
+refill              the table takes another count than 48 grants
+grants              a grant comes in two consecutive cycles, more than 8 cycles after
+                    ``port_rst_n`` falls while it is low, or after a release before the MAC has shown
+                    ``mac_status_empty`` at least one grant lead (less 5 ns) after it
+events              the sequence field skips, or a reject or drop appears
+==================  ================================================================================
+
+Each round prints its failures, of the status words that retired the wrong entry only the first
+three, and then one line with its counts. A watchdog stops the run after 1 ms of simulated time.
+The last line is ``PORT FLUSH PASS``, or ``PORT FLUSH FAIL:`` with the first failure, in which case
+the simulator exits with a non-zero code. The test and its script, tests/port_flush.sh, belong to the
+port-flush ECO and reach the ECO's sources through its patches. ``make port-flush-test`` builds the
+test with Verilator from the partition's file list in those sources and runs it (about 13 s to build
+and 1.5 s to run). CI runs it, and the ECO's sign-off run plants the frozen flush in a copy, on which
+the test must fail.
+
 
 Stimulus files
 --------------

@@ -1,0 +1,67 @@
+Port-flush ECO
+==============
+
+The delivered design is the frozen layout of both levels with the port-flush ECO applied. rtl/ and
+tb/ hold the frozen design, from which ``make`` builds the frozen databases. The ECO's RTL and test
+changes are patches in eco/port_flush/, which ``make eco-src`` applies to a copy of the sources in
+build/eco/src. The specification describes the design with the ECO.
+
+Change
+------
+
+A port reset flushes the outstanding-grant table one entry a cycle. In the frozen RTL the flush
+stopped when the port came up again, so a reset shorter than one core cycle per entry left entries
+behind. The ECO keeps the flush running until the table is empty, and the drain wait leaves its
+down state only then (specification, Resets).
+
+=============================  ==============================================================
+file                           change
+=============================  ==============================================================
+eco/port_flush/rtl.patch       ``port_reset_control`` takes ``table_empty`` (``ogt_count`` of
+                               0), flush is high while the port is down or the drain wait is
+                               in its down state, and the down state ends with the table empty
+eco/port_flush/test.patch      the partition's flush test with a table of 48 entries
+                               (tb/port_flush_tb.sv, tests/port_flush.sh)
+eco/port_flush/eco.tcl         the patch on the frozen partition's routed database
+eco/sch_top/clock.tcl          the top's threshold swaps on its frozen routed database
+eco/sch_top/apply.tcl          applies them in a fresh session and writes the final views
+=============================  ==============================================================
+
+Partition
+---------
+
+The partition's patch adds seven cells and rewires 25 nets of the frozen netlist, which it finds
+by name and checks before it changes them:
+
+================  =====================  ===================================================
+cell              function               loads
+================  =====================  ===================================================
+eco_table_empty   AND5 of ``used`` QN    the down state's next state, the lead entry
+eco_down_next     OAI21                  ``u_reset_control.state[0]`` (down state)
+eco_down          INV of the down state  eco_down_ready_n
+eco_down_ready_n  NAND2                  the lead state's next state
+eco_lead_leave    AND2                   the lead state's next state
+eco_flush         NAND2                  the ten flush loads of the table
+eco_port_up_flush AND2                   the thirteen loads that take the inverted flush
+================  =====================  ===================================================
+
+The frozen flush net keeps its other loads, which read it as the port being down: the ``STATUS``
+drain-wait bit and the read side of the MAC status FIFO. Fill near the new cells is taken out, the
+new cells alone are legalized, the fill is put back, and the touched nets are routed again. The ECO
+has its own synthesis of the patched RTL (``make synth-port-eco``), with which sign-off's equivalence
+check compares the patched layout.
+
+Top
+---
+
+The top's netlist does not change, since the partition's pins do not. The top's ECO is timed on the
+patched partition's views and swaps the threshold of cells in place, so no wire moves.
+
+Sign-off
+--------
+
+signoff/sch_port_eco.toml and signoff/sch_top_eco.toml hold the same limits and constraints as the
+frozen levels' configurations (signoff/*.common.toml), with a ``[frozen]`` table that starts from
+the frozen final database, and goals on the cells that the ECO adds and moves. The partition's run
+also plants the frozen flush in a copy of the ECO's sources, on which the flush test must fail.
+``make signoff`` builds the frozen levels, applies the ECO, and signs off the ECO's levels.
