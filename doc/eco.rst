@@ -21,10 +21,10 @@ eco/port_flush/rtl.patch       ``port_reset_control`` takes ``table_empty`` (``o
                                0), flush is high while the port is down or the drain wait is
                                in its down state, and the down state ends with the table empty
 eco/port_flush/test.patch      the partition's flush test with a table of 48 entries
-                               (tb/port_flush_tb.sv, tests/port_flush.sh)
+                               (tb/port_flush_tb.sv, tests/port_flush.sh), and a short port
+                               reset with a full table in the testbench's port_reset run
 eco/port_flush/eco.tcl         the patch on the frozen partition's routed database
-eco/sch_top/clock.tcl          the top's threshold swaps on its frozen routed database
-eco/sch_top/apply.tcl          applies them in a fresh session and writes the final views
+eco/sch_top/eco.tcl            the top's clock edits on its frozen routed database
 =============================  ==============================================================
 
 Partition
@@ -54,8 +54,24 @@ check compares the patched layout.
 Top
 ---
 
-The top's netlist does not change, since the partition's pins do not. The top's ECO is timed on the
-patched partition's views and swaps the threshold of cells in place, so no wire moves.
+The top's netlist keeps its cells and nets apart from two clock buffers, since the partition's pins
+do not change. Its part of the ECO is timed on the patched partition's views and closes two misses
+of the frozen layout's flat checks:
+
+============================================  ================================================
+edit                                          effect
+============================================  ================================================
+``core_clk_balance_top_0`` and ``_1`` taken   the top's registers about 45 ps earlier
+out of the balance chain ahead of the top's
+clock mux (``_33909_``)
+the eleven core_clk trunk buffers back to     the partitions' registers about 38 ps earlier,
+SLVT, as the balance stage found them         so the two sides stay within the skew limit
+``scan_clk_trunk_head`` back to RVT           flat hold in shift at SS from the east
+                                              partitions into the top's gate memory
+============================================  ================================================
+
+The swaps change no wire. The mux input is joined to the balance chain's third buffer, whose net
+alone is routed again, and the two gaps are filled.
 
 Sign-off
 --------
@@ -63,5 +79,6 @@ Sign-off
 signoff/sch_port_eco.toml and signoff/sch_top_eco.toml hold the same limits and constraints as the
 frozen levels' configurations (signoff/*.common.toml), with a ``[frozen]`` table that starts from
 the frozen final database, and goals on the cells that the ECO adds and moves. The partition's run
-also plants the frozen flush in a copy of the ECO's sources, on which the flush test must fail.
+also plants the frozen flush in a copy of the ECO's sources, on which the flush test and the
+testbench must both fail.
 ``make signoff`` builds the frozen levels, applies the ECO, and signs off the ECO's levels.

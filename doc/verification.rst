@@ -129,8 +129,9 @@ run             drives                                        checks beyond the 
                 during grants, all lanes to one port, a       the model
                 request dropped on an occupied slot, shaped
                 classes charged behind a paused MAC
-``port_reset``  a port reset in mid-traffic and a request in  events against the model, first request     6, T4
-                the first cycle after its release             after release answered
+``port_reset``  a port reset in mid-traffic and a request in  events against the model, first request     6, T4, flush
+                the first cycle after its release, then a     after release answered
+                reset of two core cycles with a full table
 ``core_reset``  a core reset in mid-traffic with a long       events against the model, first request     6, 7, S1, T4
                 frame on the wire, a request as soon as       after release answered
                 ``gnt_ready`` allows
@@ -171,10 +172,26 @@ run             port  phase                                            checks
                       lanes 0, 1 and 3, lane 2 also sending nothing,   the change of ``CREDIT[6]`` over about 2,500
                       one request in seven cycles, or as many          cycles
                       requests as its credits allow to other ports
+``port_reset``  5     16 grants behind a paused MAC, a port reset of   ``STATUS`` bits 23:16 at 0 in the drain wait
+                      two core cycles, the MAC resumed, four grants    and after it, ``STATUS_DROP_COUNT`` up by 16,
+                      of a stream with a 1 ns budget, then the table   an overrun for every later grant in grant
+                      filled and reported again                        order, the table full again at 16
 ``port_reset``  1     ``GRANT_LEAD_NS`` at 2,000, a port reset of 40   no grant within 1,600 cycles of the step
                       cycles, four heads, and a step forward by 1 ms
                       800 cycles after the release
 ==============  ====  ===============================================  ============================================
+
+The ``port_reset`` phase begins on port 5 with a reset that is shorter than the 30 ns minimum of the
+Integration notes, which the flush rule of the specification still covers. The 16 grants are 64-byte
+frames of classes 1 and 2 from every ingress. ``port_rst_n`` is low for two core cycles, starting just
+after a port_clk edge, so the pulse holds no port_clk edge and the core side sees the port down for two
+port_clk periods (about ten core cycles). The flush must therefore go on after the port is up to return
+the other entries. ``STATUS`` is read 200 cycles after the release, while the paused MAC still holds
+the old frames, and again once the drain wait has ended. The four frames granted next belong to a
+stream whose budget is 1 ns, so each status word that retires one of them gives an overrun that names
+its ingress and class, while an entry left from before the reset would give none.
+``OVERRUN_COUNT`` must rise by four and ``STATUS_DROP_COUNT`` must stay as it was. Finally the table
+takes 16 grants behind the paused MAC again. On the frozen RTL the first read shows six entries left.
 
 A ring write reaches a partition register four core cycles after the tenth ring_clk edge from the start
 of the access, and the lead check takes a grant seen six or more cycles after that as paced with the new
@@ -433,7 +450,7 @@ completion time with bit 3 set 8 ns earlier: a hand-made copy of the mutant fail
 runs (record B3). In the control draw, the gates case's frame that would run past a close at the
 start of the next list cycle catches ``first_terminal`` inverted in ``port_lookahead``.
 
-Three mutants of the partition draw have scenarios of their own:
+Four mutants of the partition draw have scenarios of their own:
 
 - The ``table`` phase catches the entry gate enable of entry 2 of ``port_status_fifo`` stuck at 1.
   Entry 2 then takes every word written, so a word that still waits in it is replaced by the next
@@ -455,6 +472,11 @@ Three mutants of the partition draw have scenarios of their own:
   frame that may run into the first hold entry waits behind a class 1 frame. The top draw places
   this mutant in ``u_port_1`` (survivor 106), which is why the ``priority`` case repeats the scenario
   there.
+- The short port reset of the ``port_reset`` phase catches, in the ECO's draw, bit 0 of ``state``
+  stuck at 1 in the match of ``DRAIN_DOWN`` that sets the flush of ``port_reset_control``. The flush
+  then ends when the port is up, as in the frozen RTL. A reset of 30 ns or more keeps the port down
+  for at least 31 core cycles, which is longer than a table of 16 entries takes to flush, so only a
+  shorter reset shows the entries left behind.
 
 The survivors below have no test. The partition draw keeps four and the top draw six.
 
@@ -508,7 +530,8 @@ top 98, ``port_lookahead`` of             It changes ``change_difference`` only 
 
 Before these scenarios the partition's mutants were caught 26 of 30 (17 of 20 in control logic) and
 the top's 27 of 30 (16 of 20). Now the partition's are caught 26 of 30 (20 of 20) and the top's
-27 of 30 (17 of 20).
+27 of 30 (17 of 20). The ECO's partition draw is caught 26 of 30 (20 of 20) with the short port
+reset, and its four survivors are the partition's four in the table above.
 
 Coverage
 --------

@@ -123,11 +123,11 @@ run-sdc-port-eco:
 	done; done
 	$(stamp) write $(eco_port)/views/sch_port.shift_ff.sdc '' $(sdc_inputs_port_eco)
 
-# The top's ECO on its frozen routed database, timed on the ECO's partition views: threshold swaps in
-# place (eco/sch_top/clock.tcl proposes them, eco/sch_top/apply.tcl applies them in a fresh session and
-# writes the final database, DEF, netlist and parasitics).
+# The top's part of the ECO on its frozen routed database, timed on the patched partition's views:
+# threshold swaps in place and two buffers out of the top's clock balance chain, whose feed net alone
+# is routed again (eco/sch_top/eco.tcl); the stage fails if setup or hold is missed at any corner.
 eco_inputs_top = build/sch_top/final.odb $(foreach corner,$(corners),$(ECO_PORT_VIEWS)/sch_port_$(corner).lib) \
-  $(ECO_PORT_VIEWS)/sch_port.lef eco/sch_top/clock.tcl eco/sch_top/apply.tcl $(TOP_SDC) $(common_tcl)
+  $(ECO_PORT_VIEWS)/sch_port.lef eco/sch_top/eco.tcl $(TOP_SDC) $(common_tcl)
 
 eco-top: final-top views-port-eco
 	@$(stamp) check $(eco_top)/final.odb '' $(eco_inputs_top) \
@@ -136,10 +136,7 @@ eco-top: final-top views-port-eco
 run-eco-top:
 	mkdir -p $(eco_top)/logs $(eco_top)/reports
 	CORNERS="ss tt ff" PORT_VIEWS=$(ECO_PORT_VIEWS) LEVEL=sch_top INPUT=build/sch_top/final.odb \
-	  SWAPS=$(eco_top)/swaps.txt $(OPENROAD) -log $(eco_top)/logs/clock.log eco/sch_top/clock.tcl
-	CORNERS="ss tt ff" PORT_VIEWS=$(ECO_PORT_VIEWS) LEVEL=sch_top INPUT=build/sch_top/final.odb \
-	  SWAPS=$(eco_top)/swaps.txt OUTPUT=$(eco_top)/final.odb \
-	  $(OPENROAD) -log $(eco_top)/logs/apply.log eco/sch_top/apply.tcl
+	  OUTPUT=$(eco_top)/final.odb $(OPENROAD) -log $(eco_top)/logs/eco.log eco/sch_top/eco.tcl
 	$(stamp) write $(eco_top)/final.odb '' $(eco_inputs_top)
 
 gds_lefs_top_eco = $(cell_lefs) $(platform_dir)/lef/fakeram7_256x34.lef $(platform_dir)/lef/fakeram_256x64.lef \

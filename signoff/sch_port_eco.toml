@@ -26,9 +26,15 @@ max = 500
 figure = "cells_moved"
 max = 0
 
-# the frozen flush, which ends with the reset; the partition's flush test must fail on it
+# the frozen flush, which ends with the reset; the partition's flush test and the testbench's
+# short port reset must fail on it
 [[fault]]
 name = "flush_ends_with_reset"
 build = "patch -s -R -p1 -d build/eco/src < eco/port_flush/rtl.patch"
 command = "make port-flush-test"
 says = "PORT FLUSH FAIL"
+
+[[fault]]
+name = "flush_ends_with_reset_bench"
+build = "patch -s -R -p1 -d build/eco/src < eco/port_flush/rtl.patch"
+fails = "bench"

@@ -139,62 +139,112 @@ if {[info exists ::env(ECO_NETLIST_ONLY)]} {
   exit 0
 }
 
-# room for the new cells: the fill within a few rows of each is taken out
-set fill_removed {}
+# Each new cell takes the place of a run of abutting fill and decap cells in a row near the cell that
+# it was put on, the nearest run wide enough. The gaps are filled again with fill cells alone, since
+# a decap cell's metal under the frozen routes breaks their spacing (record E1).
+set fill_rows {}
+foreach inst [$block getInsts] {
+  if {[string match "FILLER*" [[$inst getMaster] getName]] || [string match "DECAP*" [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend fill_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+set fill_removed 0
 foreach name $new_cells {
-  lassign [[instance $name] getLocation] x y
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] != "CORE_SPACER" && ![string match "DECAP*" [$master getName]]} {
+  set inst [instance $name]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  set best_distance 1e12
+  dict for {row fills} $fill_rows {
+    if {abs($row - $y) > 5000} {
       continue
     }
-    set box [$inst getBBox]
-    if {[$box xMax] > $x - 3000 && [$box xMin] < $x + 3000 && [$box yMax] > $y - 2000 && [$box yMin] < $y + 2000} {
-      lappend fill_removed [$inst getName]
+    set run {}
+    foreach fill [lsort -integer -index 0 $fills] {
+      lassign $fill left right
+      if {$run != "" && $left != [lindex $run end 1]} {
+        set run {}
+      }
+      lappend run $fill
+      while {[llength $run] > 1 && [lindex $run end 1] - [lindex $run 1 0] >= $width} {
+        set run [lrange $run 1 end]
+      }
+      if {[lindex $run end 1] - [lindex $run 0 0] >= $width} {
+        set distance [expr {abs([lindex $run 0 0] - $x) + abs($row - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [list $row $run]
+        }
+      }
     }
   }
-}
-set fill_removed [lsort -unique $fill_removed]
-foreach name $fill_removed {
-  odb::dbInst_destroy [instance $name]
-}
-puts "eco: [llength $fill_removed] fill cells taken out"
-
-# only the new cells move
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getName] ni $new_cells && [$inst getPlacementStatus] == "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  if {$best == ""} {
+    error "eco: no room for $name"
   }
-}
-global_route -start_incremental
-detailed_placement
-foreach inst $held {
+  lassign $best row run
+  set orient [[lindex $run 0 2] getOrient]
+  foreach fill $run {
+    odb::dbInst_destroy [lindex $fill 2]
+    incr fill_removed
+  }
+  set remaining {}
+  foreach fill [dict get $fill_rows $row] {
+    if {[lsearch -exact -index 2 $run [lindex $fill 2]] < 0} {
+      lappend remaining $fill
+    }
+  }
+  dict set fill_rows $row $remaining
+  $inst setOrient $orient
+  $inst setLocation [lindex $run 0 0] $row
   $inst setPlacementStatus PLACED
+  puts [format "eco: %s %s at %.3f %.3f, %.1f um from where it was put" $name [[$inst getMaster] getName] \
+    [expr {[lindex $run 0 0] / 1000.0}] [expr {$row / 1000.0}] [expr {$best_distance / 1000.0}]]
 }
+puts "eco: $fill_removed fill cells taken out"
 check_placement -verbose
-foreach name $new_cells {
-  lassign [[instance $name] getLocation] x y
-  puts [format "eco: %s %s at %.3f %.3f" $name [[[instance $name] getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
 
-# the touched nets are routed again, the rest keep their wires
+# The touched nets are routed again and the rest keep their wires. The global router cannot work
+# incrementally on a database loaded from a file, and a full global route drops every wire, so each
+# touched net gets guides over the box of its pins, two gcells wider, on every layer to M5.
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M5 0.10
+set tech [[ord::get_db] getTech]
+set gcell 570
+set die [$block getDieArea]
 foreach name $touched_nets {
   set net [$block findNet $name]
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set x0 [expr {max([$die xMin], ([tcl::mathfunc::min {*}$xs] / $gcell - 2) * $gcell)}]
+  set y0 [expr {max([$die yMin], ([tcl::mathfunc::min {*}$ys] / $gcell - 2) * $gcell)}]
+  set x1 [expr {min([$die xMax], ([tcl::mathfunc::max {*}$xs] / $gcell + 3) * $gcell)}]
+  set y1 [expr {min([$die yMax], ([tcl::mathfunc::max {*}$ys] / $gcell + 3) * $gcell)}]
+  set box [odb::new_Rect $x0 $y0 $x1 $y1]
+  foreach layer {M1 M2 M3 M4 M5} above {M2 M3 M4 M5 M5} {
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $layer] $box 0]
+    if {$layer == "M1"} {
+      $guide setIsConnectedToTerm 1
+    }
+    if {$above != $layer} {
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $above] $box 0
+    }
+  }
 }
-global_route -end_incremental -congestion_report_file $output_dir/reports/congestion_eco.rpt
 
 set fillers {}
 foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+  foreach cell {FILLERxp5 FILLER} {
     lappend fillers ${cell}_ASAP7_75t_$vt
   }
 }
@@ -202,8 +252,34 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $output_dir/reports/route_drc.rpt -output_maze $output_dir/logs/maze.log \
-  -droute_end_iter 64 -or_seed 1 -verbose 1
+# The router reads about 706 spacing markers on M1 and M2 in the frozen database, which sign-off's
+# routing and DRC checks pass, and cannot clear them (record E1). Three iterations route the touched
+# nets, and the stage fails if a marker that is left names a touched net or a new cell.
+detailed_route -output_drc $output_dir/reports/route_drc.rpt -drc_report_iter_step 1 \
+  -output_maze $output_dir/logs/maze.log \
+  -droute_end_iter 3 -or_seed 1 -verbose 1
+set markers [open $output_dir/reports/route_drc.rpt]
+set marker_count 0
+set eco_markers 0
+while {[gets $markers line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr marker_count
+  }
+  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    foreach source $sources {
+      regsub {^[a-z]+:} $source {} name
+      if {$name in $touched_nets || $name in $new_cells} {
+        puts "eco: router marker on $name"
+        incr eco_markers
+      }
+    }
+  }
+}
+close $markers
+puts "eco: $marker_count router markers left, $eco_markers of them on the ECO's nets and cells"
+if {$eco_markers > 0} {
+  error "eco: the touched nets are not routed clean"
+}
 check_antennas -report_file $output_dir/reports/antenna.rpt
 write_db $output_dir/5_2_route.odb
 
