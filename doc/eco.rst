@@ -25,6 +25,9 @@ eco/port_flush/test.patch      the partition's flush test with a table of 48 ent
                                reset with a full table in the testbench's port_reset run
 eco/port_flush/eco.tcl         the patch on the frozen partition's routed database
 eco/sch_top/eco.tcl            the top's clock edits on its frozen routed database
+eco/route_repair.tcl           a second routing pass at either level for the nets that the
+                               first left with router markers
+eco/final.tcl                  the final database and views, timed at SS, TT and FF
 =============================  ==============================================================
 
 Partition

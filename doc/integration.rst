@@ -15,8 +15,9 @@ The run records give each run's figures and misses.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from their final databases and gathers them, with a
-SHA-256 list, in ``build/handoff/sch_port/`` and ``build/handoff/sch_top/``. Every file is rebuilt from
+``make handoff-eco`` builds the views of both levels from the final databases of the port-flush ECO
+(the ECO chapter) and gathers them, with a SHA-256 list, in ``build/handoff/sch_port/`` and
+``build/handoff/sch_top/``. ``make handoff`` gathers the frozen levels' views in the same folders. Every file is rebuilt from
 the committed sources by ``make``, and each step reruns only when its inputs change. Nothing built is
 committed.
 
@@ -234,23 +235,23 @@ and the hold buffers' share of standard-cell area. It exits with a non-zero stat
 is negative, when a share is 8% or more, or when an input is missing or a run gives no figures. The
 inputs are set by these variables:
 
-=================  ==============================================  ======================================
-variable           default, after a sign-off run                   with ``HANDOFF=build/handoff``
-=================  ==============================================  ======================================
-``PORT_NETLIST``   ``build/signoff/sch_port/layout/final.v``       ``build/handoff/sch_port/sch_port.v``
-``TOP_NETLIST``    ``build/signoff/sch_top/layout/final.v``        ``build/handoff/sch_top/sch_top.v``
-``PORT_SPEF``      ``build/signoff/sch_port/parasitics/TT.spef``   ``build/handoff/sch_port/sch_port_tt.spef``
-``TOP_SPEF``       ``build/signoff/sch_top/parasitics/TT.spef``    ``build/handoff/sch_top/sch_top_tt.spef``
-``PORT_ODB``       ``build/sch_port/final.odb``                    ``build/handoff/sch_port/sch_port.v``
-``TOP_ODB``        ``build/sch_top/final.odb``                     ``build/handoff/sch_top/sch_top.v``
-=================  ==============================================  ======================================
+=================  ==================================================  ==========================================
+variable           default, after the ECO's sign-off runs              with ``HANDOFF=build/handoff``
+=================  ==================================================  ==========================================
+``PORT_NETLIST``   ``build/signoff/sch_port_eco/layout/final.v``       ``build/handoff/sch_port/sch_port.v``
+``TOP_NETLIST``    ``build/signoff/sch_top_eco/layout/final.v``        ``build/handoff/sch_top/sch_top.v``
+``PORT_SPEF``      ``build/signoff/sch_port_eco/parasitics/TT.spef``   ``build/handoff/sch_port/sch_port_tt.spef``
+``TOP_SPEF``       ``build/signoff/sch_top_eco/parasitics/TT.spef``    ``build/handoff/sch_top/sch_top_tt.spef``
+``PORT_ODB``       ``build/sch_port_eco/final.odb``                    ``build/handoff/sch_port/sch_port.v``
+``TOP_ODB``        ``build/sch_top_eco/final.odb``                     ``build/handoff/sch_top/sch_top.v``
+=================  ==================================================  ==========================================
 
 ``make hold-report HANDOFF=build/handoff`` sets all six to the hand-off views, and each may also be set
 alone. On the final databases of the flow the command is::
 
-  make hold-report PORT_NETLIST=build/sch_port/final.v PORT_SPEF=build/sch_port/final.spef \
-    PORT_ODB=build/sch_port/final.odb TOP_NETLIST=build/sch_top/final.v \
-    TOP_SPEF=build/sch_top/final.spef TOP_ODB=build/sch_top/final.odb
+  make hold-report PORT_NETLIST=build/sch_port_eco/final.v PORT_SPEF=build/sch_port_eco/final.spef \
+    PORT_ODB=build/sch_port_eco/final.odb TOP_NETLIST=build/sch_top_eco/final.v \
+    TOP_SPEF=build/sch_top_eco/final.spef TOP_ODB=build/sch_top_eco/final.odb
 
 A netlist given as ``PORT_ODB`` or ``TOP_ODB`` is read with the kit's LEF, and the hold buffers are
 the cells that hold repair inserts, named ``hold`` and a number. The output is kept in

@@ -9,9 +9,9 @@ eco_port = build/sch_port_eco
 eco_top = build/sch_top_eco
 export ECO_PORT_VIEWS = $(eco_port)/views
 
-.PHONY: eco-src synth-port-eco eco-port final-port-eco gds-port-eco views-port-eco latency-port-eco
+.PHONY: eco-src synth-port-eco port-eco-route port-eco-repair port-eco final-port-eco gds-port-eco views-port-eco latency-port-eco
 .PHONY: sdc-port-eco handoff-port-eco port-flush-test
-.PHONY: eco-top gds-top-eco views-top-eco sdc-top-eco handoff-top-eco handoff-eco
+.PHONY: top-eco-route top-eco-repair top-eco gds-top-eco views-top-eco sdc-top-eco handoff-top-eco handoff-eco
 
 # the copy is made again only when the frozen files or the patches change
 eco-src:
@@ -50,21 +50,42 @@ run-synth-port-eco:
 	cp $(eco_port)/orfs/reports/asap7/sch_port/base/synth_stat.txt $(eco_port)/reports/
 	$(stamp) write $(eco_port)/synth.v '$(DONT_USE)' $(synth_inputs_port_eco)
 
-# the patch on the frozen partition, placed and routed in place; the database, DEF, netlist and
-# parasitics as the final stage writes them
+# The patch on the frozen partition, placed and routed in place (5_1_eco.odb), a second routing pass
+# for the nets that the first left with markers (5_2_route.odb), and the final database, DEF,
+# netlist and parasitics, timed at SS, TT and FF (eco/final.tcl fails the stage on a miss).
 eco_inputs_port = build/sch_port/final.odb eco/port_flush/eco.tcl $(PORT_SDC) $(common_tcl)
+eco_repair_inputs_port = $(eco_port)/5_1_eco.odb eco/route_repair.tcl $(PORT_SDC) $(common_tcl)
+eco_final_inputs_port = $(eco_port)/5_2_route.odb eco/final.tcl $(PORT_SDC) $(common_tcl)
 
-eco-port: final-port
-	@$(stamp) check $(eco_port)/final.odb '' $(eco_inputs_port) \
-	  || $(MAKE) --no-print-directory run-eco-port
+port-eco-route: final-port
+	@$(stamp) check $(eco_port)/5_1_eco.odb '' $(eco_inputs_port) \
+	  || $(MAKE) --no-print-directory run-port-eco-route
 
-run-eco-port:
+run-port-eco-route:
 	mkdir -p $(eco_port)/logs $(eco_port)/reports
-	LEVEL=sch_port INPUT=build/sch_port/final.odb OUTPUT=$(eco_port)/final.odb \
+	LEVEL=sch_port INPUT=build/sch_port/final.odb OUTPUT=$(eco_port)/5_1_eco.odb \
 	  $(OPENROAD) -log $(eco_port)/logs/eco.log eco/port_flush/eco.tcl
-	$(stamp) write $(eco_port)/final.odb '' $(eco_inputs_port)
+	$(stamp) write $(eco_port)/5_1_eco.odb '' $(eco_inputs_port)
 
-gds-port-eco: eco-port
+port-eco-repair: port-eco-route
+	@$(stamp) check $(eco_port)/5_2_route.odb '' $(eco_repair_inputs_port) \
+	  || $(MAKE) --no-print-directory run-port-eco-repair
+
+run-port-eco-repair:
+	LEVEL=sch_port INPUT=$(eco_port)/5_1_eco.odb OUTPUT=$(eco_port)/5_2_route.odb \
+	  $(OPENROAD) -log $(eco_port)/logs/route_repair.log eco/route_repair.tcl
+	$(stamp) write $(eco_port)/5_2_route.odb '' $(eco_repair_inputs_port)
+
+port-eco: port-eco-repair
+	@$(stamp) check $(eco_port)/final.odb '' $(eco_final_inputs_port) \
+	  || $(MAKE) --no-print-directory run-port-eco
+
+run-port-eco:
+	CORNERS="ss tt ff" LEVEL=sch_port INPUT=$(eco_port)/5_2_route.odb OUTPUT=$(eco_port)/final.odb \
+	  $(OPENROAD) -log $(eco_port)/logs/final.log eco/final.tcl
+	$(stamp) write $(eco_port)/final.odb '' $(eco_final_inputs_port)
+
+gds-port-eco: port-eco
 	@$(stamp) check $(eco_port)/final.gds '' $(eco_port)/final.odb $(gds_files_port) flow/stream_def.py \
 	  || $(MAKE) --no-print-directory run-gds-port-eco
 
@@ -82,7 +103,7 @@ run-gds-port-eco:
 
 views_inputs_port_eco = $(eco_port)/final.odb $(PORT_SDC) $(common_tcl) flow/views.tcl
 
-views-port-eco: eco-port
+views-port-eco: port-eco
 	@$(stamp) check $(eco_port)/views/sch_port_ff.lib '' $(views_inputs_port_eco) \
 	  || $(MAKE) --no-print-directory run-views-port-eco
 
@@ -111,7 +132,7 @@ run-latency-port-eco:
 sdc_inputs_port_eco = $(eco_port)/final.odb $(foreach mode,$(modes),constraints/sch_port.$(mode).sdc) \
   $(common_tcl) flow/effective_sdc.tcl
 
-sdc-port-eco: eco-port
+sdc-port-eco: port-eco
 	@$(stamp) check $(eco_port)/views/sch_port.shift_ff.sdc '' $(sdc_inputs_port_eco) \
 	  || $(MAKE) --no-print-directory run-sdc-port-eco
 
@@ -123,27 +144,51 @@ run-sdc-port-eco:
 	done; done
 	$(stamp) write $(eco_port)/views/sch_port.shift_ff.sdc '' $(sdc_inputs_port_eco)
 
-# The top's part of the ECO on its frozen routed database, timed on the patched partition's views:
-# threshold swaps in place and two buffers out of the top's clock balance chain, whose feed net alone
-# is routed again (eco/sch_top/eco.tcl); the stage fails if setup or hold is missed at any corner.
-eco_inputs_top = build/sch_top/final.odb $(foreach corner,$(corners),$(ECO_PORT_VIEWS)/sch_port_$(corner).lib) \
-  $(ECO_PORT_VIEWS)/sch_port.lef eco/sch_top/eco.tcl $(TOP_SDC) $(common_tcl)
+# The top's part of the ECO on its frozen routed database: threshold swaps in place and two buffers
+# out of the top's clock balance chain, whose feed net alone is routed again (eco/sch_top/eco.tcl),
+# then the second routing pass. Routing reads only the partition's abstract, which the ECO leaves as
+# it was, so it starts from the frozen views; eco/final.tcl then times the result on the patched
+# partition's views at every corner.
+eco_route_inputs_top = build/sch_top/final.odb $(PORT_VIEWS)/sch_port.lef eco/sch_top/eco.tcl $(TOP_SDC) \
+  $(common_tcl)
+eco_repair_inputs_top = $(eco_top)/5_1_eco.odb $(PORT_VIEWS)/sch_port.lef eco/route_repair.tcl $(TOP_SDC) \
+  $(common_tcl)
+eco_inputs_top = $(eco_top)/5_2_route.odb $(foreach corner,$(corners),$(ECO_PORT_VIEWS)/sch_port_$(corner).lib) \
+  eco/final.tcl $(TOP_SDC) $(common_tcl)
 
-eco-top: final-top views-port-eco
-	@$(stamp) check $(eco_top)/final.odb '' $(eco_inputs_top) \
-	  || $(MAKE) --no-print-directory run-eco-top
+top-eco-route: final-top
+	@$(stamp) check $(eco_top)/5_1_eco.odb '' $(eco_route_inputs_top) \
+	  || $(MAKE) --no-print-directory run-top-eco-route
 
-run-eco-top:
+run-top-eco-route:
 	mkdir -p $(eco_top)/logs $(eco_top)/reports
-	CORNERS="ss tt ff" PORT_VIEWS=$(ECO_PORT_VIEWS) LEVEL=sch_top INPUT=build/sch_top/final.odb \
-	  OUTPUT=$(eco_top)/final.odb $(OPENROAD) -log $(eco_top)/logs/eco.log eco/sch_top/eco.tcl
+	LEVEL=sch_top INPUT=build/sch_top/final.odb OUTPUT=$(eco_top)/5_1_eco.odb \
+	  $(OPENROAD) -log $(eco_top)/logs/eco.log eco/sch_top/eco.tcl
+	$(stamp) write $(eco_top)/5_1_eco.odb '' $(eco_route_inputs_top)
+
+top-eco-repair: top-eco-route
+	@$(stamp) check $(eco_top)/5_2_route.odb '' $(eco_repair_inputs_top) \
+	  || $(MAKE) --no-print-directory run-top-eco-repair
+
+run-top-eco-repair:
+	LEVEL=sch_top INPUT=$(eco_top)/5_1_eco.odb OUTPUT=$(eco_top)/5_2_route.odb \
+	  $(OPENROAD) -log $(eco_top)/logs/route_repair.log eco/route_repair.tcl
+	$(stamp) write $(eco_top)/5_2_route.odb '' $(eco_repair_inputs_top)
+
+top-eco: top-eco-repair views-port-eco
+	@$(stamp) check $(eco_top)/final.odb '' $(eco_inputs_top) \
+	  || $(MAKE) --no-print-directory run-top-eco
+
+run-top-eco:
+	CORNERS="ss tt ff" PORT_VIEWS=$(ECO_PORT_VIEWS) LEVEL=sch_top INPUT=$(eco_top)/5_2_route.odb \
+	  OUTPUT=$(eco_top)/final.odb $(OPENROAD) -log $(eco_top)/logs/final.log eco/final.tcl
 	$(stamp) write $(eco_top)/final.odb '' $(eco_inputs_top)
 
 gds_lefs_top_eco = $(cell_lefs) $(platform_dir)/lef/fakeram7_256x34.lef $(platform_dir)/lef/fakeram_256x64.lef \
   $(ECO_PORT_VIEWS)/sch_port.lef
 gds_files_top_eco = $(cell_gds) $(eco_port)/final.gds
 
-gds-top-eco: eco-top gds-port-eco
+gds-top-eco: top-eco gds-port-eco
 	@$(stamp) check $(eco_top)/final.gds '' $(eco_top)/final.odb $(gds_files_top_eco) flow/stream_def.py \
 	  || $(MAKE) --no-print-directory run-gds-top-eco
 
@@ -162,7 +207,7 @@ run-gds-top-eco:
 views_inputs_top_eco = $(eco_top)/final.odb $(TOP_SDC) $(common_tcl) flow/views.tcl \
   $(foreach corner,$(corners),$(ECO_PORT_VIEWS)/sch_port_$(corner).lib)
 
-views-top-eco: eco-top
+views-top-eco: top-eco
 	@$(stamp) check $(eco_top)/views/sch_top_ff.lib '' $(views_inputs_top_eco) \
 	  || $(MAKE) --no-print-directory run-views-top-eco
 
@@ -177,7 +222,7 @@ run-views-top-eco:
 sdc_inputs_top_eco = $(eco_top)/final.odb $(foreach mode,$(modes),constraints/sch_top.$(mode).sdc) \
   $(common_tcl) flow/effective_sdc.tcl $(foreach corner,$(corners),$(ECO_PORT_VIEWS)/sch_port_$(corner).lib)
 
-sdc-top-eco: eco-top
+sdc-top-eco: top-eco
 	@$(stamp) check $(eco_top)/views/sch_top.shift_ff.sdc '' $(sdc_inputs_top_eco) \
 	  || $(MAKE) --no-print-directory run-sdc-top-eco
 

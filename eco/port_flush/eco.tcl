@@ -252,9 +252,10 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# The router reads about 706 spacing markers on M1 and M2 in the frozen database, which sign-off's
-# routing and DRC checks pass, and cannot clear them (record E1). Three iterations route the touched
-# nets, and the stage fails if a marker that is left names a touched net or a new cell.
+# The router reads about 706 spacing markers on M1 and M2 between clock nets and the rails of the
+# frozen database, which sign-off's routing and DRC checks pass, and cannot clear them (record E1).
+# Three iterations route the touched nets, and the stage fails if a marker that is left names a
+# touched net or a new cell; eco/port_flush/route_repair.tcl routes the rest again.
 detailed_route -output_drc $output_dir/reports/route_drc.rpt -drc_report_iter_step 1 \
   -output_maze $output_dir/logs/maze.log \
   -droute_end_iter 3 -or_seed 1 -verbose 1
@@ -280,22 +281,4 @@ puts "eco: $marker_count router markers left, $eco_markers of them on the ECO's 
 if {$eco_markers > 0} {
   error "eco: the touched nets are not routed clean"
 }
-check_antennas -report_file $output_dir/reports/antenna.rpt
-write_db $output_dir/5_2_route.odb
-
-# the final database, DEF, netlist and parasitics, as the frozen flow writes them
-set_propagated_clock [all_clocks]
 write_db $::env(OUTPUT)
-write_def $output_dir/final.def
-write_verilog -remove_cells [get_lib_cells {FILLER* DECAP*}] $output_dir/final.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output_dir/final.spef
-set report $output_dir/reports/final.rpt
-tee -file $report {report_worst_slack -max}
-tee -file $report -append {report_worst_slack -min}
-tee -file $report -append {report_tns}
-tee -file $report -append -quiet {report_checks -path_delay max -through [get_nets eco_*] -format full_clock_expanded}
-tee -file $report -append -quiet {report_checks -path_delay min -through [get_nets eco_*] -format full_clock_expanded}
-tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -file $report -append {report_design_area}

@@ -1,5 +1,5 @@
-# The top's part of the port-flush ECO, on its frozen routed database and timed on the patched
-# partition's views (record E1). The partition's logic change leaves its pins and clock tree as they
+# The top's part of the port-flush ECO, on its frozen routed database (record E1); eco/route_repair.tcl
+# and eco/final.tcl finish it. The partition's logic change leaves its pins and clock tree as they
 # were, and these edits close two of the frozen layout's flat misses:
 # - core_clk insertion: two of the eleven buffers of the top's balance chain come out, and the trunk
 #   to the partitions goes back to SLVT, so that the top's registers and the partitions' both come
@@ -112,37 +112,32 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal M2-M7 -clock M4-M7
+# as in the partition's patch, three iterations route the feed net among the router's false markers
+# in the frozen database, and no marker that is left may name the feed net or the mux
 detailed_route -output_drc $output_dir/reports/route_drc.rpt -drc_report_iter_step 1 \
   -output_maze $output_dir/logs/maze.log \
-  -droute_end_iter 64 -or_seed 1 -verbose 1
-check_antennas -report_file $output_dir/reports/antenna.rpt
-write_db $output_dir/5_2_route.odb
-
-# the final database, DEF, netlist and parasitics, and the timing at every corner
-set_propagated_clock [all_clocks]
+  -droute_end_iter 3 -or_seed 1 -verbose 1
+set markers [open $output_dir/reports/route_drc.rpt]
+set marker_count 0
+set eco_markers 0
+while {[gets $markers line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr marker_count
+  }
+  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    foreach source $sources {
+      regsub {^[a-z]+:} $source {} name
+      if {$name in [list $feed $mux]} {
+        puts "eco: router marker on $name"
+        incr eco_markers
+      }
+    }
+  }
+}
+close $markers
+puts "eco: $marker_count router markers left, $eco_markers of them on the feed net or the mux"
+if {$eco_markers > 0} {
+  error "eco: the feed net is not routed clean"
+}
 write_db $::env(OUTPUT)
-write_def $output_dir/final.def
-write_verilog -remove_cells [get_lib_cells {FILLER* DECAP*}] $output_dir/final.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output_dir/final.spef
-foreach eco_corner $corners {
-  read_spef -corner $eco_corner $output_dir/final.spef
-}
-set report $output_dir/reports/final.rpt
-tee -file $report {report_worst_slack -max}
-tee -file $report -append {report_worst_slack -min}
-tee -file $report -append {report_tns}
-tee -file $report -append {report_clock_skew}
-tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 3}
-tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 3}
-tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -file $report -append {report_design_area}
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts [format "eco: worst setup %.2f ps, worst hold %.2f ps" [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
-if {$setup < 0 || $hold < 0} {
-  puts "eco: timing missed"
-  file delete $::env(OUTPUT)
-  exit 1
-}
+
