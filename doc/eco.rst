@@ -33,20 +33,23 @@ eco/final.tcl                  the final database and views, timed at SS, TT and
 Partition
 ---------
 
-The partition's patch adds seven cells and rewires 25 nets of the frozen netlist, which it finds
-by name and checks before it changes them:
+The partition's patch adds ten cells and rewires 28 nets of the frozen netlist, which it finds by
+name and checks before it changes them:
 
-================  =====================  ===================================================
-cell              function               loads
-================  =====================  ===================================================
-eco_table_empty   AND5 of ``used`` QN    the down state's next state, the lead entry
-eco_down_next     OAI21                  ``u_reset_control.state[0]`` (down state)
-eco_down          INV of the down state  eco_down_ready_n
-eco_down_ready_n  NAND2                  the lead state's next state
-eco_lead_leave    AND2                   the lead state's next state
-eco_flush         NAND2                  the ten flush loads of the table
-eco_port_up_flush AND2                   the thirteen loads that take the inverted flush
-================  =====================  ===================================================
+==================  =======================  ===================================================
+cell                function                 loads
+==================  =======================  ===================================================
+eco_table_empty     AND5 of ``used`` QN      the down state's next state, the lead entry
+eco_down_next       OAI21                    ``u_reset_control.state[0]`` (down state)
+eco_down            INV of the down state    eco_down_ready_n
+eco_down_ready_n    NAND2                    the lead state's next state
+eco_lead_leave      AND2                     the lead state's next state
+eco_down_far        BUFx4f                   the two flush gates, 23 um from the down state
+eco_flush           NAND2                    eco_flush_drive
+eco_flush_drive     BUFx6f                   the ten flush loads of the table
+eco_port_up_flush   AND2                     eco_port_up_drive
+eco_port_up_drive   BUFx6f                   the thirteen loads that take the inverted flush
+==================  =======================  ===================================================
 
 The frozen flush net keeps its other loads, which read it as the port being down: the ``STATUS``
 drain-wait bit and the read side of the MAC status FIFO. Fill near the new cells is taken out, the

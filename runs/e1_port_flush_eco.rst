@@ -68,3 +68,97 @@ The global router does nothing incrementally in a session that starts from a dat
 ``global_route`` drops every detailed wire. The touched nets therefore get guides over the box of
 their pins, two gcells wider, on M1 to M5, and the detailed router routes them among the frozen
 wires.
+
+The first pass stopped after three iterations. Each iteration read about 706 spacing markers on M1
+and M2 between clock nets (the head table's slot clocks, the table's entry clocks) and the rails,
+which the frozen route and sign-off's routing and DRC checks (S18) do not have::
+
+    iteration    0    1    2    last report
+    markers      911  709  707  15
+
+    Viol/Layer          M1     M2     V4     M5
+    Metal Spacing      238    467      0      0
+
+None of the markers names a touched net or a new cell. The last report holds 15 real ones (shorts
+and spacing on M2 to M4 around x 44 um, y 7 um and x 46 to 48 um, y 163 to 168 um), on frozen clock
+and signal nets that the router ripped up near the false markers. A fresh timing session on the first pass's result at
+SS alone (the partition's flow constraints, its extraction read back) gave hold +15.4 ps at worst,
+where the ECO session's own reading after its extraction had been -70.7 ps, as the frozen flow's ECO
+sessions also misread (record T10). TT and FF were not timed. Setup in the same session missed by -55.8 ps, through the new flush
+nets::
+
+    u_reset_control.state[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   fanout 6   11.4 fF  slew 116.8  113.0 ps
+    eco_flush/Y (NAND2x2_ASAP7_75t_SL)                          fanout 10  27.0 fF  slew 169.4   98.7 ps
+    ...
+    u_ogt.retired_difference[15]$_SDFF_PN0_/D                   slack -55.79 (VIOLATED)
+
+The down state's flop now drives the far flush gates 23 um away, and each new flush gate drives its
+10 or 13 loads alone, where the frozen flush net had a buffer tree from the repair stages. The ECO
+session's own reading (+171.7 ps setup, -70.7 ps hold after its extraction) was wrong, as the frozen
+flow's ECO sessions also misread (record T10), and its report of the paths through the new nets
+failed on a quoting fault, which the final step no longer has. The patch now adds a buffer beside
+the down state's flop for the far loads and a buffer after each flush gate (ten cells, 28 nets; the
+equivalence check on its netlist passes again), and the final step times the result at SS, TT and
+FF. ``eco/route_repair.tcl`` takes the
+wires off the nets of the last report and routes them again, and fails unless the router's last
+report is empty. Its run on this result is the open step.
+
+A check that the project writes must fail once on a bad input: the marker scan, given the first
+report of R3's own route and one of its nets as a touched net, counted the marker (1 of 3,253).
+
+Top
+---
+
+Threshold swaps cannot bring the insertion under 614.4 ps. A flat search on R4 (the project's
+``scripts/flat_design.tcl`` with S18's netlists and parasitics; ``eco/sch_top/insertion_breakdown.tcl``)
+put the top's latest register behind an all-SLVT clock path of 23 cells:
+
+==============================  =======  ========  ====================================
+stage                           cell Vt  out, ps   note
+==============================  =======  ========  ====================================
+core_clk_balance_top_10 to _0   SL       40.0 to   11 x BUFx4, 22.3 to 26.6 ps each
+                                         282.6
+_33909_ (clock mux)             SL       318.7
+clkbuf_0 to clkbuf_6_9_0        SL       351.8 to  10 x BUFx16f
+                                         584.7
+clkbuf_leaf_24_top_core_clk     SL       640.8
+u_gate_memory.address[0][16]             648.7     sink
+==============================  =======  ========  ====================================
+
+The eleven core_clk trunk cells, which the balance stage had made LVT, are the only ones that a swap
+can make faster, and they clock the partitions alone: with all of them SLVT the partitions' latest
+registers move from 639.4 to 601.1 ps, the top's stay at 648.9 ps, and flat hold in func at SS on the
+request inputs falls from +23.9 to +1.2 ps. The top's ECO (``eco/sch_top/eco.tcl``) therefore also
+takes two balance buffers out, so that both sides move together. The shift miss was searched the same
+way (``eco/sch_top/flat_scan_hold.tcl``), which gave back the scan-hold stage's last swap, the
+scan_clk trunk head from LVT to RVT. Measured flat in STA with the edits made there (no wire on the
+joined pin), on R4's netlists and parasitics:
+
+=====  ======  =====================  =====================
+mode   corner  R4 setup / hold, ps    ECO setup / hold, ps
+=====  ======  =====================  =====================
+func   SS      +6.1 / +23.9           +3.9 / +23.9
+func   TT      +102.5 / +12.2         +95.7 / +12.2
+func   FF      +144.8 / +4.0          +131.5 / +2.0
+shift  SS      +1,558.6 / -7.4        +1,557.4 / +1.9
+shift  TT      +2,527.8 / +7.8        not run with the clock edits
+shift  FF      +3,075.2 / +4.0        +3,073.7 / +0.7
+=====  ======  =====================  =====================
+
+The clock report at SS read core_clk 532.6 to 603.0 ps (skew 70.4 ps, the partitions 554.3 to 601.1
+ps), ring_clk and port_clk unchanged, and scan_clk in shift 750.6 to 834.1 ps (83.5 ps). On the top's
+own timing with the partition's views the edits keep func and shift met at every corner (shift hold
+at FF +2.08 ps). The top's ECO is not routed; its first routing pass was started and stopped to keep
+the machine's memory for the partition's pass.
+
+Function
+--------
+
+The mutant draws on the ECO's sources (``signoff run signoff/sch_port_eco.toml --only mutants``)
+first gave the partition 25 of 30: the new survivor 31, ``state[0]`` stuck at 1 in ``state ==
+DRAIN_DOWN``, is the frozen flush, which no run of the testbench showed at 16 entries. The port_reset
+run gained a short port reset (2.5 ns, below the integration minimum, with 16 grants outstanding),
+which catches it and fails on the frozen RTL with 6 entries left. With it the partition's draw is 26
+of 30 with 20 of 20 in control logic, and the top's 27 of 30 with 17 of 20 (survivors 10, 18, 25, 90,
+96 and 98, as before). The top's testbench on the ECO's sources passes (25 of 25 items, 32.5 s of
+simulation for the twelve runs).

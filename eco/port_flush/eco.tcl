@@ -112,24 +112,32 @@ connect eco_lead_leave A $no_step
 connect eco_lead_leave B eco_down_ready_n_out
 connect _120175_ B1 eco_lead_leave_out
 
-# flush in both polarities for the table's loads; the frozen !port_up net keeps its other loads
+# Flush in both polarities for the table's loads; the frozen !port_up net keeps its other loads. The
+# down state reaches the flush gates 23 um away through a buffer beside its flop, and each gate
+# drives its loads through a buffer, as the frozen flush net did (record E1: -55.8 ps at SS without).
+add eco_down_far BUFx4f_ASAP7_75t_SL $down_flop
+connect eco_down_far A $down_n
 add eco_flush NAND2x2_ASAP7_75t_SL _075580_
 connect eco_flush A $port_up
-connect eco_flush B $down_n
-add eco_port_up_flush AND2x4_ASAP7_75t_SL _075580_
+connect eco_flush B eco_down_far_out
+add eco_flush_drive BUFx6f_ASAP7_75t_SL _075580_
+connect eco_flush_drive A eco_flush_out
+add eco_port_up_flush AND2x2_ASAP7_75t_SL _075580_
 connect eco_port_up_flush A $port_up
-connect eco_port_up_flush B $down_n
+connect eco_port_up_flush B eco_down_far_out
+add eco_port_up_drive BUFx6f_ASAP7_75t_SL _075580_
+connect eco_port_up_drive A eco_port_up_flush_out
 foreach load $flush_loads {
   if {[pin_net {*}$load] ni [list _024205_ net5192 _001677_ _001673_]} {
     error "eco: $load is not on the frozen flush or port state"
   }
-  connect {*}$load eco_flush_out
+  connect {*}$load eco_flush_drive_out
 }
 foreach load $port_up_loads {
   if {[pin_net {*}$load] ni {net5689 net5690}} {
     error "eco: $load is not on the frozen port-up buffers"
   }
-  connect {*}$load eco_port_up_flush_out
+  connect {*}$load eco_port_up_drive_out
 }
 set touched_nets [lsort -unique $touched_nets]
 puts "eco: [llength $new_cells] cells added, [llength $touched_nets] nets touched"
