@@ -6,10 +6,11 @@ Pennywort-SCH is delivered as the hardened top ``sch_top`` with its eight partit
 chapter lists with their fields.
 
 Runs R3 (partition, after its ECO stage) and R4 (top, built on R3's views, after its balance, ECO,
-port-hold and scan-hold stages) are the routed layouts of the current RTL. Both levels' whole
-sign-off runs say SIGNOFF PASS (S18). The design is not signed off against two of the closure's own
-flat checks: on R4 with R3, hold misses by -7.4 ps at SS in shift on 4 endpoints and core_clk
-insertion is 48.7 ps over its limit.
+port-hold and scan-hold stages) are the frozen layouts, and both levels' whole sign-off runs on them
+say SIGNOFF PASS (S18). The delivered design carries the port-flush ECO on top of them (ECO
+chapter), whose layouts are not complete, so the design is not signed off. On the frozen layouts two
+of the closure's own flat checks miss: hold by -7.4 ps at SS in shift on 4 endpoints, and core_clk
+insertion by 48.7 ps.
 The run records give each run's figures and misses.
 
 Hand-off views

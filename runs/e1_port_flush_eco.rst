@@ -44,7 +44,7 @@ the flush net ``_024205_`` and its buffers also serve loads that read it as the 
 and some of the table's flush loads take the port-up net itself. Each load of the port state was
 traced to the registers it reaches: those that reach only ``u_ogt`` registers are flush loads (10
 on the flush net or the port state flops, 13 on the port-up buffers). ``eco/port_flush/eco.tcl``
-adds seven cells, moves those loads to the new flush nets, and changes the two next states.
+first added seven cells, moved those loads to the new flush nets, and changed the two next states.
 
 Sign-off's equivalence check on the patched netlist, before placement, first failed on one register::
 

@@ -25,7 +25,7 @@ applied to a copy of the sources (doc/eco.rst, record E1).
 
 The ECO's sources pass the testbench at both levels, the mutant bars (a new short-reset scenario
 catches the one new survivor) and the partition's flush test at a table depth of 48, which fails
-on the frozen RTL in five of its seven rounds. The partition's patch (7 cells, 25 nets) is proved
+on the frozen RTL in five of its seven rounds. The partition's patch (10 cells, 28 nets) is proved
 equal to the patched RTL's synthesis by sign-off's equivalence check on its netlist. Its layout is
 open: the router's first pass on the frozen database ends with shorts on frozen clock nets, which a
 second pass routes again, and the new flush gates miss setup at SS by 55.8 ps for want of buffers
@@ -149,5 +149,5 @@ from these views.
 ## Documents
 
 - [Specification](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [floorplan and budgets](doc/floorplan.rst)
-- [Design review](doc/design_review.rst), [verification](doc/verification.rst)
+- [Design review](doc/design_review.rst), [verification](doc/verification.rst), [port-flush ECO](doc/eco.rst)
 - [Run records](runs/runs.rst), with the closure history of the earlier layouts
