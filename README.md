@@ -40,9 +40,8 @@ theirs unless marked.
 
 The records are in [runs/](runs/runs.rst). Layout figures come from R3 (partition) and R4 (top),
 the frozen layouts, with their sign-off run S18 and the own checks on S18's layout netlists and
-parasitics. "Flat" means with the partition in its eight places. Functional figures of the frozen
-sources come from CI on a fresh clone of commit 3a7525a, and those of the ECO's sources from the
-runs of record E1.
+parasitics. "Flat" means with the partition in its eight places. Functional figures are those of the
+ECO's sources, from CI on a fresh clone of commit fa1c759 (record E1).
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -50,8 +49,8 @@ runs of record E1.
 | hold at SS, TT and FF in both modes | met | partition +3.7 ps, top +4.2 ps; flat -7.4 ps at SS in shift on 4 endpoints (open), every other mode and corner met (+4.0 ps at worst) | S18, own check flat_timing |
 | request to grant without contention | at most 12 cycles | 11 cycles | bench workload (S18, CI) |
 | line rate with every queue backlogged, at the default `GRANT_LEAD_NS` (with 64-byte frames, at least 99% up to a lead of 400 ns) | at least 99% | 99.41% | bench workload (S18, CI) |
-| line and branch coverage | at least 90% | frozen sources: partition 97.5% / 96.1%, top 97.6% / 96.0% | signoff coverage (CI) |
-| mutants caught (partition) | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 on the ECO's sources (frozen: 26 of 30, 20 of 20) | signoff mutants (E1, CI) |
+| line and branch coverage | at least 90% | on the ECO's sources: partition 97.5% / 96.2%, top 97.6% / 96.1% | signoff coverage (CI, fresh clone of fa1c759) |
+| mutants caught (partition) | 26 of 30, 14 of 20 in control logic | 26 of 30, 20 of 20 on the ECO's sources | signoff mutants (E1, CI) |
 | mutants caught (top) | 26 of 30, 14 of 20 in control logic | 27 of 30, 17 of 20 on the ECO's sources | signoff mutants (E1, CI) |
 | no unknown control output after reset | four-state simulation | none in 2,599 checked cycles, its self-test catching a planted fault | make xcheck (after S18) |
 | scan shift through every chain | every chain | 32 partition chains of 167 to 351 flops and the top's 274 chains (with the partitions' netlists) shift exactly their length; each self-test reports its broken chain alone | make scan-sim-routed (R4) |
@@ -102,7 +101,9 @@ Open, with the items in `signoff/pending`:
   2.5 ns, below the integration minimum of 30 ns, since a table of 16 entries always finishes its
   flush within a legal reset; the flush test at a depth of 48 covers legal resets, but sign-off's
   testbench cannot set the depth.
-- CI is over the 20-minute aim. No release is declared, and `make signoff` has not run whole from a
+- CI: `.ci/run` from a fresh clone of commit fa1c759, with HOME set to an empty folder, passed in
+  2,158 s (36 min) beside the ECO's 12-thread detailed route, against the 20 minutes that the
+  requirements aim at (1,384 s unloaded in the last session, before the ECO's runs were added). No release is declared, and `make signoff` has not run whole from a
   fresh clone.
 
 ## Using the repository
