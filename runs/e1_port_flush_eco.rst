@@ -99,7 +99,22 @@ flow's ECO sessions also misread (record T10), and its report of the paths throu
 failed on a quoting fault, which the final step no longer has. The patch now adds a buffer beside
 the down state's flop for the far loads and a buffer after each flush gate (ten cells, 28 nets; the
 equivalence check on its netlist passes again), and the final step times the result at SS, TT and
-FF. ``eco/route_repair.tcl`` takes the
+FF.
+
+The patch with the buffers was run through ``make port-eco NUM_CORES=12`` (commit fe08b4f). Its first
+pass placed the ten cells 0.2 to 1.3 um from their first places (10 fill cells out) and routed in
+three iterations, 941, 708 and 708 markers, 64 in the router's last report (39 of them between a
+signal net and a rail), none on the ECO's nets or cells; it took 60 minutes from 08:57.
+The second pass (``eco/route_repair.tcl``, from 09:57) took the wires off the 53 signal nets of
+those markers and routed them again: 1,022, 478 and 463 markers in its three iterations and 45 in
+the router's last report, so the stage failed as it must, and ``make port-eco`` stopped there. The
+first pass's database (``5_1_eco.odb``) keeps its stamp. The router's false markers between clock
+nets and the rails come back in every pass, and its iterations rip up frozen nets near them, so
+neither more passes nor more iterations have shown convergence. Not run: the final step's timing
+at SS, TT and FF, the views, the top's ECO route, and any sign-off run of the ECO's levels. Next:
+hold the frozen nets out of the router's reach (each held net as special wiring in a scratch
+session, the touched nets routed there and spliced back), or find why the router reads the clock
+nets' spacing to the rails differently from the frozen route that it wrote. ``eco/route_repair.tcl`` takes the
 wires off the nets of the last report and routes them again, and fails unless the router's last
 report is empty. Its run on this result is the open step.
 

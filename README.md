@@ -27,9 +27,9 @@ The ECO's sources pass the testbench at both levels, the mutant bars (a new shor
 catches the one new survivor) and the partition's flush test at a table depth of 48, which fails
 on the frozen RTL in five of its seven rounds. The partition's patch (10 cells, 28 nets) is proved
 equal to the patched RTL's synthesis by sign-off's equivalence check on its netlist. Its layout is
-open: the router's first pass on the frozen database ends with shorts on frozen clock nets, which a
-second pass routes again, and the new flush gates miss setup at SS by 55.8 ps for want of buffers
-(record E1). The top's part of the ECO, two balance buffers out and the
+open: on the frozen database the router reads about 700 false spacing markers between clock nets
+and the rails in every pass, and its iterations rip up frozen nets near them, so the patched route
+still ends with 45 markers after its second pass (record E1). The top's part of the ECO, two balance buffers out and the
 core_clk trunk back to SLVT, is scripted and estimated flat at 603.0 ps of core_clk insertion (the
 frozen layout: 648.7 ps), but not routed. Neither ECO level has a sign-off run yet.
 
@@ -81,11 +81,11 @@ views of the frozen levels, the four-state simulation, and CI.
 
 Open, with the items in `signoff/pending`:
 
-- The ECO's layouts (record E1). The partition's first routing pass left 15 router markers (shorts
-  and spacing) on frozen nets that the router ripped up near its false markers between clock nets and
-  the rails; the second pass, which routes those nets again, is the open step. Setup misses at SS by
-  -55.8 ps through the new flush gates, which drive their far loads unbuffered. The top's part is
-  not routed. Neither ECO level has a sign-off run (`make signoff` signs off the ECO's levels), and the
+- The ECO's layouts (record E1). `make port-eco` stops in its second routing pass: 64 router markers
+  after the first pass and 45 after the second, none on the ECO's nets, on frozen nets that the
+  router ripped up near its false markers between clock nets and the rails. The first routed try,
+  without the flush buffers that the patch now has, missed setup at SS by 55.8 ps. The top's part
+  is not routed. Neither ECO level has a sign-off run (`make signoff` signs off the ECO's levels), and the
   own checks have not run on them.
 - core_clk insertion, flat (`insertion_core_clk`): 648.7 ps on the frozen layout at the top's
   `u_gate_memory.address[0][16]` against 600 ps (skew 70.4 ps, met). Threshold swaps cannot reach
