@@ -5,20 +5,15 @@ Pennywort-SCH is delivered as the hardened top ``sch_top`` with its eight partit
 ``u_port_7`` and twelve SRAMs inside. Chip integration sees only the top's ports, which the Interface
 chapter lists with their fields.
 
-Runs R3 (partition, after its ECO stage) and R4 (top, built on R3's views, after its balance, ECO,
-port-hold and scan-hold stages) are the frozen layouts, and both levels' whole sign-off runs on them
-say SIGNOFF PASS (S18). The delivered design carries the port-flush ECO on top of them (ECO
-chapter), whose layouts are not complete, so the design is not signed off. On the frozen layouts two
-of the closure's own flat checks miss: hold by -7.4 ps at SS in shift on 4 endpoints, and core_clk
-insertion by 48.7 ps.
-The run records give each run's figures and misses.
+The layouts of both levels are built by ``make`` from the RTL in this repository, whose port reset
+flushes the outstanding-grant table until it is empty (specification, Resets). The run records give
+each run's figures and misses, and the README says which layouts are finished and signed off.
 
 Hand-off views
 --------------
 
-``make handoff-eco`` builds the views of both levels from the final databases of the port-flush ECO
-(the ECO chapter) and gathers them, with a SHA-256 list, in ``build/handoff/sch_port/`` and
-``build/handoff/sch_top/``. ``make handoff`` gathers the frozen levels' views in the same folders. Every file is rebuilt from
+``make handoff`` builds the views of both levels from their final databases and gathers them, with a
+SHA-256 list, in ``build/handoff/sch_port/`` and ``build/handoff/sch_top/``. Every file is rebuilt from
 the committed sources by ``make``, and each step reruns only when its inputs change. Nothing built is
 committed.
 
@@ -136,9 +131,10 @@ port_clk   215 to 222 ps        600 ps           8 ps spread  100 ps
 scan_clk   up to 994 ps         not bounded      295 ps       100 ps
 =========  ===================  ===============  ===========  ==========
 
-The partition's flow from run P7 on places the clock muxes beside the clock pins. On the routed top of
-run R4 with the partition of run R3 (own check ``clock_report`` at SS, on sign-off run S18's layout
-netlists and parasitics), the clocks as built measure:
+The partition's flow from run P7 on places the clock muxes beside the clock pins. On the last finished
+layouts, the routed top of run R4 with the partition of run R3 (built from the RTL before the flush
+mend; own check ``clock_report`` at SS, on sign-off run S18's layout netlists and parasitics), the
+clocks measure:
 
 =========  ===================  ===============  ===========  ==========
 clock      insertion, SS        insertion limit  skew         skew limit
@@ -236,23 +232,23 @@ and the hold buffers' share of standard-cell area. It exits with a non-zero stat
 is negative, when a share is 8% or more, or when an input is missing or a run gives no figures. The
 inputs are set by these variables:
 
-=================  ==================================================  ==========================================
-variable           default, after the ECO's sign-off runs              with ``HANDOFF=build/handoff``
-=================  ==================================================  ==========================================
-``PORT_NETLIST``   ``build/signoff/sch_port_eco/layout/final.v``       ``build/handoff/sch_port/sch_port.v``
-``TOP_NETLIST``    ``build/signoff/sch_top_eco/layout/final.v``        ``build/handoff/sch_top/sch_top.v``
-``PORT_SPEF``      ``build/signoff/sch_port_eco/parasitics/TT.spef``   ``build/handoff/sch_port/sch_port_tt.spef``
-``TOP_SPEF``       ``build/signoff/sch_top_eco/parasitics/TT.spef``    ``build/handoff/sch_top/sch_top_tt.spef``
-``PORT_ODB``       ``build/sch_port_eco/final.odb``                    ``build/handoff/sch_port/sch_port.v``
-``TOP_ODB``        ``build/sch_top_eco/final.odb``                     ``build/handoff/sch_top/sch_top.v``
-=================  ==================================================  ==========================================
+=================  ==============================================  ======================================
+variable           default, after a sign-off run                   with ``HANDOFF=build/handoff``
+=================  ==============================================  ======================================
+``PORT_NETLIST``   ``build/signoff/sch_port/layout/final.v``       ``build/handoff/sch_port/sch_port.v``
+``TOP_NETLIST``    ``build/signoff/sch_top/layout/final.v``        ``build/handoff/sch_top/sch_top.v``
+``PORT_SPEF``      ``build/signoff/sch_port/parasitics/TT.spef``   ``build/handoff/sch_port/sch_port_tt.spef``
+``TOP_SPEF``       ``build/signoff/sch_top/parasitics/TT.spef``    ``build/handoff/sch_top/sch_top_tt.spef``
+``PORT_ODB``       ``build/sch_port/final.odb``                    ``build/handoff/sch_port/sch_port.v``
+``TOP_ODB``        ``build/sch_top/final.odb``                     ``build/handoff/sch_top/sch_top.v``
+=================  ==============================================  ======================================
 
 ``make hold-report HANDOFF=build/handoff`` sets all six to the hand-off views, and each may also be set
 alone. On the final databases of the flow the command is::
 
-  make hold-report PORT_NETLIST=build/sch_port_eco/final.v PORT_SPEF=build/sch_port_eco/final.spef \
-    PORT_ODB=build/sch_port_eco/final.odb TOP_NETLIST=build/sch_top_eco/final.v \
-    TOP_SPEF=build/sch_top_eco/final.spef TOP_ODB=build/sch_top_eco/final.odb
+  make hold-report PORT_NETLIST=build/sch_port/final.v PORT_SPEF=build/sch_port/final.spef \
+    PORT_ODB=build/sch_port/final.odb TOP_NETLIST=build/sch_top/final.v \
+    TOP_SPEF=build/sch_top/final.spef TOP_ODB=build/sch_top/final.odb
 
 A netlist given as ``PORT_ODB`` or ``TOP_ODB`` is read with the kit's LEF, and the hold buffers are
 the cells that hold repair inserts, named ``hold`` and a number. The output is kept in
@@ -286,6 +282,8 @@ Known limits
   with its figure.
 - The partition's timing views carry no on-chip-variation derate, so the top's constraints derate
   their hold checks by 1.08 (run record T12).
+- The figures below are those of the last finished layouts, R3 and R4, built from the RTL before
+  the flush mend; the layouts of the current RTL are not finished (README).
 - Hold is met at each level in both modes at SS, TT and FF (S18; the top's worst +4.2 ps at FF).
   Flat it misses by -7.4 ps at SS in shift on 4 endpoints, from ``u_port_5``'s ``gcl_wdata``
   outputs into the top's ``u_gate_memory.write_data``, which the partition's views read about 15 ps

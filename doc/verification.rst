@@ -17,7 +17,7 @@ file                   contents
 tb/sch_tb.sv           clocks, ``dut``, queue manager, time-sync model, checkers, runs
 tb/mac_model.sv        MAC of one port, placed eight times
 tb/ring_host.sv        register ring host
-tb/port_flush_tb.sv    one ``sch_port`` at ``OGT_DEPTH`` 48 across port resets (ECO patch)
+tb/port_flush_tb.sv    one ``sch_port`` at ``OGT_DEPTH`` 48 across port resets
 =====================  ==================================================================
 
 Testbench
@@ -191,7 +191,8 @@ the old frames, and again once the drain wait has ended. The four frames granted
 stream whose budget is 1 ns, so each status word that retires one of them gives an overrun that names
 its ingress and class, while an entry left from before the reset would give none.
 ``OVERRUN_COUNT`` must rise by four and ``STATUS_DROP_COUNT`` must stay as it was. Finally the table
-takes 16 grants behind the paused MAC again. On the frozen RTL the first read shows six entries left.
+takes 16 grants behind the paused MAC again. With a flush that ends when the port is up (the planted
+fault ``flush_ends_with_reset``) the first read shows six entries left.
 
 A ring write reaches a partition register four core cycles after the tenth ring_clk edge from the start
 of the access, and the lead check takes a grant seen six or more cycles after that as paced with the new
@@ -387,11 +388,11 @@ events              the sequence field skips, or a reject or drop appears
 Each round prints its failures, of the status words that retired the wrong entry only the first
 three, and then one line with its counts. A watchdog stops the run after 1 ms of simulated time.
 The last line is ``PORT FLUSH PASS``, or ``PORT FLUSH FAIL:`` with the first failure, in which case
-the simulator exits with a non-zero code. The test and its script, tests/port_flush.sh, belong to the
-port-flush ECO and reach the ECO's sources through its patches. ``make port-flush-test`` builds the
-test with Verilator from the partition's file list in those sources and runs it (about 13 s to build
-and 1.5 s to run). CI runs it, and the ECO's sign-off run plants the frozen flush in a copy, on which
-the test must fail.
+the simulator exits with a non-zero code. ``make port-flush-test`` (tests/port_flush.sh) builds the
+test with Verilator from the partition's file list and runs it (about 13 s to build and 1.5 s to run).
+CI runs it. The partition's sign-off run plants a flush that ends when the port is up
+(tests/faults/flush_ends_with_reset.patch) in a copy of the project, on which both this test and the
+testbench must fail; on it the test fails in five of its seven rounds.
 
 
 Stimulus files
@@ -472,9 +473,9 @@ Four mutants of the partition draw have scenarios of their own:
   frame that may run into the first hold entry waits behind a class 1 frame. The top draw places
   this mutant in ``u_port_1`` (survivor 106), which is why the ``priority`` case repeats the scenario
   there.
-- The short port reset of the ``port_reset`` phase catches, in the ECO's draw, bit 0 of ``state``
+- The short port reset of the ``port_reset`` phase catches, in the partition's draw, bit 0 of ``state``
   stuck at 1 in the match of ``DRAIN_DOWN`` that sets the flush of ``port_reset_control``. The flush
-  then ends when the port is up, as in the frozen RTL. A reset of 30 ns or more keeps the port down
+  then ends when the port is up. A reset of 30 ns or more keeps the port down
   for at least 31 core cycles, which is longer than a table of 16 entries takes to flush, so only a
   shorter reset shows the entries left behind.
 
@@ -530,8 +531,7 @@ top 98, ``port_lookahead`` of             It changes ``change_difference`` only 
 
 Before these scenarios the partition's mutants were caught 26 of 30 (17 of 20 in control logic) and
 the top's 27 of 30 (16 of 20). Now the partition's are caught 26 of 30 (20 of 20) and the top's
-27 of 30 (17 of 20). The ECO's partition draw is caught 26 of 30 (20 of 20) with the short port
-reset, and its four survivors are the partition's four in the table above.
+27 of 30 (17 of 20).
 
 Coverage
 --------

@@ -3,11 +3,9 @@
 # build, then the top's whole sign-off run and the own checks. A failed step is listed and the rest
 # still run, except that a level whose build failed is not signed off. Exit status 1 if any step
 # failed. The own checks run first on their own; then their self-tests run beside the remaining
-# own steps. PORT_SIGNOFF_GOAL and TOP_SIGNOFF_GOAL name the sign-off goals. Usage (from mk/signoff.mk):
+# own steps. Usage (from mk/signoff.mk):
 #   flow/signoff_all.sh "PORT_BUILD_STEPS" "TOP_BUILD_STEPS" "OWN_FIRST" "OWN_BESIDE" "OWN_REST"
 set -u
-port_signoff_goal=${PORT_SIGNOFF_GOAL:-signoff-port}
-top_signoff_goal=${TOP_SIGNOFF_GOAL:-signoff-top}
 port_build=$1
 top_build=$2
 own_first=$3
@@ -34,10 +32,10 @@ done
 
 # the partition's sign-off run beside the top's build
 if [ $port_ok = 1 ]; then
-  run $port_signoff_goal > build/signoff/signoff-port.step.log 2>&1 &
+  run signoff-port > build/signoff/signoff-port.step.log 2>&1 &
   port_signoff=$!
 else
-  printf '%-18s %-5s %6s\n' $port_signoff_goal FAIL "(build failed)" >> $steps
+  printf '%-18s %-5s %6s\n' signoff-port FAIL "(build failed)" >> $steps
   port_signoff=""
 fi
 top_ok=$port_ok
@@ -55,9 +53,9 @@ if [ -n "$port_signoff" ]; then
   cat build/signoff/signoff-port.step.log
 fi
 if [ $top_ok = 1 ]; then
-  run $top_signoff_goal
+  run signoff-top
 else
-  printf '%-18s %-5s %6s\n' $top_signoff_goal FAIL "(build failed)" >> $steps
+  printf '%-18s %-5s %6s\n' signoff-top FAIL "(build failed)" >> $steps
 fi
 for step in $own_first; do
   run $step

@@ -1,7 +1,6 @@
 # CI stops at placement. The top is placed on the floorplanned partition's abstract, beside the
 # partition's own placement, and its early run takes the placed partition's abstract.
-ci_targets = ci ci-function-port ci-function-top ci-mutants-port ci-mutants-top ci-xcheck \
-  ci-frozen-port ci-frozen-top ci-port-flush \
+ci_targets = ci ci-function-port ci-function-top ci-mutants-port ci-mutants-top ci-xcheck ci-port-flush \
   ci-synth-top ci-floorplan-port ci-place-port ci-floorplan-abstract ci-abstract ci-check-placed \
   ci-scan-port ci-scan-port-self-test ci-early-port ci-early-top ci-place-top ci-floorplan \
   ci-floorplan-self-test
@@ -24,36 +23,26 @@ CI_EARLY_JOBS ?= 3
 mutant_jobs_port = $(CI_MUTANT_JOBS_PORT)
 mutant_jobs_top = $(CI_MUTANT_JOBS_TOP)
 
-ci: ci-function-port ci-function-top ci-mutants-port ci-mutants-top ci-xcheck ci-check-placed \
-  ci-frozen-port ci-frozen-top ci-port-flush \
+ci: ci-function-port ci-function-top ci-mutants-port ci-mutants-top ci-xcheck ci-port-flush ci-check-placed \
   ci-scan-port ci-scan-port-self-test ci-early-port ci-early-top ci-floorplan ci-floorplan-self-test
 	@echo "make ci: every step passed"
 
-# Testbench and coverage at both levels on the ECO's sources, which are the delivered design, then the
-# mutants on the passing testbench with the same share. The frozen design's testbench runs too, since
-# the layout's stages below are built from it.
-ci-function-port ci-function-top: ci-function-%: ci-eco-src
-	signoff run signoff/$(level_$*)_eco.toml --only lock,design,bench,coverage -j $(mutant_jobs_$*) \
-	  --out $(ci_out)/$(level_$*)_eco.function
+# testbench and coverage at both levels, then the mutants on the passing testbench with the same share
+ci-function-port ci-function-top: ci-function-%:
+	signoff run signoff/$(level_$*).toml --only lock,design,bench,coverage -j $(mutant_jobs_$*) \
+	  --out $(ci_out)/$(level_$*).function
 
 ci-mutants-port ci-mutants-top: ci-mutants-%: ci-function-%
-	signoff run signoff/$(level_$*)_eco.toml --only mutants -j $(mutant_jobs_$*) --out $(ci_out)/$(level_$*)_eco.mutants
-
-ci-frozen-port ci-frozen-top: ci-frozen-%: ci-mutants-%
-	signoff run signoff/$(level_$*).toml --only lock,design,bench -j $(mutant_jobs_$*) --out $(ci_out)/$(level_$*).function
-
-# the flush test with a full table, on the ECO's sources
-ci-port-flush: ci-eco-src
-	$(MAKE) --no-print-directory port-flush-test
-
-.PHONY: ci-eco-src
-ci-eco-src:
-	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/$(level_$*).toml --only mutants -j $(mutant_jobs_$*) --out $(ci_out)/$(level_$*).mutants
 
 # both runs write build/xcheck/run, so they go one after the other
-ci-xcheck: ci-eco-src
-	$(MAKE) --no-print-directory xcheck-eco
-	$(MAKE) --no-print-directory xcheck-eco-self-test
+ci-xcheck:
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory xcheck-self-test
+
+# the partition's flush test with a full table of 48 entries
+ci-port-flush:
+	$(MAKE) --no-print-directory port-flush-test
 
 # placement chains: each step below starts once the flow steps that it reads are built, so that no
 # two sub-makes build the same stage

@@ -1,12 +1,12 @@
-# final views of both levels, from the sign-off runs of the port-flush ECO
-PORT_SIGNOFF ?= build/signoff/sch_port_eco
-TOP_SIGNOFF ?= build/signoff/sch_top_eco
+# final views of both levels, from their sign-off runs
+PORT_SIGNOFF ?= build/signoff/sch_port
+TOP_SIGNOFF ?= build/signoff/sch_top
 PORT_NETLIST ?= $(PORT_SIGNOFF)/layout/final.v
 TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
 PORT_PARASITICS ?= $(PORT_SIGNOFF)/parasitics
 TOP_PARASITICS ?= $(TOP_SIGNOFF)/parasitics
-PORT_ODB ?= build/sch_port_eco/final.odb
-TOP_ODB ?= build/sch_top_eco/final.odb
+PORT_ODB ?= build/sch_port/final.odb
+TOP_ODB ?= build/sch_top/final.odb
 OWN_THREADS ?= 3
 export PORT_NETLIST TOP_NETLIST PORT_ODB TOP_ODB
 

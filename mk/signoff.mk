@@ -1,6 +1,6 @@
 # every level from its sources to the GDS, the hand-off views, then the whole sign-off run of each
-# level and the own checks on what it signed. The signed levels are the port-flush ECO's
-# (mk/eco.mk), whose stages start from the frozen levels' final databases.
+# level and the own checks on what it signed. Each level's final database comes from its ECO stage
+# (threshold swaps in place on the routed database, built through gds-port and gds-top).
 # cores for the partition's whole sign-off run, which goes beside the top's build, and for the
 # top's, which runs alone (S16 ran at 10 in 60 minutes)
 SIGNOFF_JOBS ?= 8
@@ -8,20 +8,19 @@ SIGNOFF_TOP_JOBS ?= 10
 
 # The partition's whole sign-off run goes beside the top's build, which needs only the partition's
 # views: in series the steps took about 7 to 9 hours.
-signoff_port_build = gds-port-eco views-port-eco handoff-port-eco
-signoff_top_build = gds-top-eco views-top-eco handoff-top-eco
+signoff_port_build = gds-port views-port latency-port handoff-port
+signoff_top_build = gds-top views-top handoff-top
 # the own checks (OWN_JOBS side by side), then their self-tests beside the simulations
 signoff_own_first = own-checks
 signoff_own_beside = own-self-tests
-signoff_own_rest = scan-sim-routed xcheck-eco xcheck-eco-self-test port-flush-test
+signoff_own_rest = scan-sim-routed xcheck xcheck-self-test port-flush-test
 
 .PHONY: signoff signoff-port signoff-top scan-sim-routed
 
 # A failed step is listed and the remaining steps still run; make signoff then fails. Each step's
 # result and time go to build/signoff/steps.txt.
 signoff:
-	MAKE="$(MAKE) --no-print-directory" PORT_SIGNOFF_GOAL=signoff-port-eco TOP_SIGNOFF_GOAL=signoff-top-eco \
-	  flow/signoff_all.sh "$(signoff_port_build)" "$(signoff_top_build)" \
+	MAKE="$(MAKE) --no-print-directory" flow/signoff_all.sh "$(signoff_port_build)" "$(signoff_top_build)" \
 	  "$(signoff_own_first)" "$(signoff_own_beside)" "$(signoff_own_rest)"
 
 # Each level's run applies the release bars, under which nothing may be open and the run's main
@@ -38,4 +37,4 @@ signoff-port signoff-top: signoff-%:
 
 # scan shift through the routed levels
 scan-sim-routed:
-	$(MAKE) --no-print-directory scan-sim SCAN_PORT_DB=build/sch_port_eco/final.odb SCAN_TOP_DB=build/sch_top_eco/final.odb
+	$(MAKE) --no-print-directory scan-sim SCAN_PORT_DB=build/sch_port/final.odb SCAN_TOP_DB=build/sch_top/final.odb

@@ -27,11 +27,9 @@ done
 version=$(iverilog -V 2>&1 | head -n 1)
 [[ $version == "Icarus Verilog version 13."* ]] || fail "Icarus Verilog 13 is needed, found: $version"
 
-# XCHECK_DESIGN names another design file, such as the ECO's
-design=${XCHECK_DESIGN:-design.json}
-rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
-  || fail "cannot read the file list of $design"
-[[ -n $rtl ]] || fail "$design lists no RTL"
+rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
+  || fail "cannot read the file list of design.json"
+[[ -n $rtl ]] || fail "design.json lists no RTL"
 mapfile -t rtl_files <<< "$rtl"
 for file in "${rtl_files[@]}" "${bench[@]}"; do
   [[ -f $file ]] || fail "missing source $file"
@@ -90,11 +88,7 @@ fi
 # self-test: the clean design passes, and the planted fault fails on an unknown output
 simulate run || fail "self-test: the clean design does not pass"
 
-target=""
-for file in "${rtl_files[@]}"; do
-  [[ $file == */top_intake.sv || $file == top_intake.sv ]] && target=$file
-done
-[[ -n $target ]] || fail "self-test: $design lists no top_intake.sv"
+target=rtl/top/top_intake.sv
 faulty=$build/self_test/top_intake.sv
 mkdir -p "$build/self_test"
 [[ $(grep -c "startup_credits <= 3'(DEPTH);" "$target") -eq 1 ]] \

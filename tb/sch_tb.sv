@@ -719,6 +719,7 @@ module sch_tb;
       0: begin
         if (phase_on && test_name == "port_reset") begin
           drain_grant(port);
+          short_event(port, kind, ingress, class_id);
         end
         if (edge_count - last_grant_edge[port] < 2) begin
           fail($sformatf("port %0d grants in two consecutive cycles", port));
@@ -763,6 +764,9 @@ module sch_tb;
       end
       default: begin
         int found;
+        if (phase_on && test_name == "port_reset") begin
+          short_event(port, kind, ingress, class_id);
+        end
         found = -1;
         for (int i = 0; i < completed[port].size(); i++) begin
           if (completed[port][i] == {3'(ingress), 3'(class_id)}) begin
@@ -1674,7 +1678,10 @@ module sch_tb;
       "timestep": step_phase();
       "gates": lead_phase();
       "shaper": shaper_phase();
-      "port_reset": drain_phase();
+      "port_reset": begin
+        short_reset_phase();
+        drain_phase();
+      end
       default: ;
     endcase
     final_checks();
@@ -2060,6 +2067,129 @@ module sch_tb;
         wait_port(p, 10_000.0);
       end
     end
+  endtask
+
+  // A port reset of two core cycles while 16 grants wait behind a paused MAC. It is shorter than the
+  // integration minimum of 30 ns, but the flush rule still covers it. The port is seen down for only
+  // about ten core cycles, so the table is empty only if the flush goes on after the port is up.
+  localparam int SHORT_PORT = 5;
+  localparam int SHORT_RESET_CYCLES = 2;
+  localparam int SHORT_ENTRIES = 16;
+  localparam int SHORT_LATE = 4;
+
+  bit         short_watch = 1'b0;
+  logic [5:0] short_granted [$];
+  logic [5:0] short_overran [$];
+
+  task automatic short_event(input int port, input int kind, input int ingress, input int class_id);
+    if (short_watch && port == SHORT_PORT && kind == 0) begin
+      short_granted.push_back({3'(ingress), 3'(class_id)});
+    end
+    if (short_watch && port == SHORT_PORT && kind == 2) begin
+      short_overran.push_back({3'(ingress), 3'(class_id)});
+    end
+  endtask
+
+  // one grant for every ingress in classes 1 and 2
+  task automatic short_fill();
+    logic [31:0] value;
+    mac_paused[SHORT_PORT] = 1'b1;
+    for (int k = 0; k < SHORT_ENTRIES; k++) begin
+      lane_queue[k % LANES].push_back(make_request(k % LANES, SHORT_PORT, k < LANES ? 48 : 49, 64));
+    end
+    wait_port(SHORT_PORT, 10_000.0);
+    ring_read(SHORT_PORT + 1, 'h028, value);
+    if (value[23:16] != 8'(SHORT_ENTRIES)) begin
+      fail($sformatf("port %0d holds %0d outstanding grants behind its paused MAC, expected %0d", SHORT_PORT,
+                     value[23:16], SHORT_ENTRIES));
+    end
+  endtask
+
+  // the MAC shows empty until its first frame is ready, one grant lead after the grant
+  task automatic short_report();
+    mac_paused[SHORT_PORT] = 1'b0;
+    repeat (100) @(posedge core_clk);
+    while (!mac_status_empty[SHORT_PORT]) begin
+      @(posedge core_clk);
+    end
+    repeat (200) @(posedge core_clk);
+  endtask
+
+  task automatic short_status(input string when, input bit drain);
+    logic [31:0] value;
+    ring_read(SHORT_PORT + 1, 'h028, value);
+    $display("short port reset: port %0d STATUS %08h %s", SHORT_PORT, value, when);
+    if (value[23:16] != 8'd0 || value[1:0] != {drain, 1'b1}) begin
+      fail($sformatf("port %0d STATUS reads %08h %s, expected bits 23:16 at 0, bit 1 at %0d and bit 0 at 1",
+                     SHORT_PORT, value, when, drain));
+    end
+  endtask
+
+  task automatic short_reset_phase();
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [31:0] overruns_before;
+    logic [31:0] overruns_after;
+    write_stream(48, 1_000_000, 1, 1'b1);
+    write_stream(49, 1_000_000, 2, 1'b1);
+    write_stream(50, 1, 3, 1'b1);
+    ring_drain();
+    short_fill();
+    ring_read(SHORT_PORT + 1, 'h02A, drops_before);
+
+    // the pulse starts just after a port_clk edge and ends before the next one
+    @(posedge port_clk[SHORT_PORT]);
+    bench_ops.push_back({32'd0, OP_RESET, 88'(1 | (SHORT_PORT << 2) | (SHORT_RESET_CYCLES << 5))});
+    while (port_rst_n[SHORT_PORT]) begin
+      @(posedge core_clk);
+    end
+    while (!port_rst_n[SHORT_PORT]) begin
+      @(posedge core_clk);
+    end
+    repeat (200) @(posedge core_clk);
+    short_status("in the drain wait behind its paused MAC", 1'b1);
+
+    // the frames granted before the reset are reported in the drain wait and dropped
+    short_report();
+    while (drain_wait[SHORT_PORT]) begin
+      @(posedge core_clk);
+    end
+    repeat (200) @(posedge core_clk);
+    short_status("after the drain wait", 1'b0);
+    ring_read(SHORT_PORT + 1, 'h02A, drops_after);
+    if (drops_after - drops_before != 32'(SHORT_ENTRIES)) begin
+      fail($sformatf("port %0d STATUS_DROP_COUNT rose by %0d over a short port reset, expected %0d", SHORT_PORT,
+                     drops_after - drops_before, SHORT_ENTRIES));
+    end
+
+    // Stream 50 has a budget of 1 ns, so every entry that a status word retires from now on reports
+    // an overrun, while an entry left from before the reset would not.
+    ring_read(SHORT_PORT + 1, 'h02B, overruns_before);
+    short_granted.delete();
+    short_overran.delete();
+    short_watch = 1'b1;
+    for (int l = 0; l < SHORT_LATE; l++) begin
+      lane_queue[l].push_back(make_request(l, SHORT_PORT, 50, 64));
+    end
+    wait_port(SHORT_PORT, 10_000.0);
+    short_report();
+    short_watch = 1'b0;
+    ring_read(SHORT_PORT + 1, 'h02B, overruns_after);
+    if (overruns_after - overruns_before != 32'(SHORT_LATE) || short_overran != short_granted) begin
+      fail($sformatf("port %0d reports %0d overruns for %0d grants after a short port reset, OVERRUN_COUNT rose by %0d",
+                     SHORT_PORT, short_overran.size(), short_granted.size(), overruns_after - overruns_before));
+    end
+    short_status("once the grants after the reset are reported", 1'b0);
+    ring_read(SHORT_PORT + 1, 'h02A, drops_before);
+    if (drops_before != drops_after) begin
+      fail($sformatf("port %0d STATUS_DROP_COUNT went from %0d to %0d after the drain wait", SHORT_PORT,
+                     drops_after, drops_before));
+    end
+
+    // the table takes its full count again
+    short_fill();
+    short_report();
+    short_status("once the refilled table is reported", 1'b0);
   endtask
 
   // a step forward during the drain wait after a port reset

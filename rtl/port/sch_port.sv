@@ -556,6 +556,7 @@ module sch_port
     .port_ready(port_ready),
     .mac_empty(mac_empty),
     .fifo_empty(status_empty),
+    .table_empty(ogt_count == 8'd0),
     .time_now(time_value[31:0]),
     .time_step(time_stepped),
     .cfg_grant_lead(cfg_grant_lead),

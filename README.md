@@ -150,5 +150,5 @@ from these views.
 ## Documents
 
 - [Specification](doc/plan.rst), [interface](doc/interface.rst), [integration notes](doc/integration.rst), [floorplan and budgets](doc/floorplan.rst)
-- [Design review](doc/design_review.rst), [verification](doc/verification.rst), [port-flush ECO](doc/eco.rst)
+- [Design review](doc/design_review.rst), [verification](doc/verification.rst), [port-flush ECO scripts](eco/README.rst)
 - [Run records](runs/runs.rst), with the closure history of the earlier layouts
