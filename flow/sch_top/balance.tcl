@@ -89,7 +89,14 @@ proc spread {values} {
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
-# the partitions' flops' mean minus the top's flops' mean, in ps
+# the partitions' flops' mean minus the top's flops' mean, less the lead that the top keeps, in ps.
+# core_clk's top leads by 10 ps. On R4 the balance stage left the means 2.8 ps apart (partitions 572.6
+# ps, top 575.4 ps), and flat the top's latest register set the insertion at 648.7 ps, the partitions'
+# latest 639.4 ps. The edits of record E1, the trunk back to SLVT (partitions 537.0 ps here) and two
+# top balance buffers of 22.3 to 26.6 ps out, leave the top about 10 ps ahead by this measure, and gave
+# 603.0 ps in STA on R4's parasitics, with flat hold in func at FF +2.0 ps. The tree stage builds the
+# lead in (flow/sch_top/cts.tcl), so the moves below only hold it.
+set ::top_lead_ps {core_clk 10.0 ring_clk 0.0 scan_clk 0.0}
 proc difference {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![llength $pins]} {
@@ -97,7 +104,7 @@ proc difference {clock} {
   }
   set top [first_ps $means]
   set partitions [expr {[mean [pin_arrivals $clock]] + [partition_latency $clock]}]
-  return [list [expr {$partitions - $top}] $partitions $top]
+  return [list [expr {$partitions - $top - [dict get $::top_lead_ps $clock]}] $partitions $top]
 }
 
 set swapped {}
@@ -166,7 +173,7 @@ foreach clock {core_clk ring_clk scan_clk} {
   # pin or every top flop sees alike. In the other order the spread moves on T12 slowed the trunk after
   # the mean had closed, and left the partitions' flops 18.3 ps after the top's at SS.
   lassign [difference $clock] start partitions top
-  puts [format "balance %s: before, partitions %.1f ps, top %.1f ps, difference %.1f ps, pins %.1f ps apart" \
+  puts [format "balance %s: before, partitions %.1f ps, top %.1f ps, difference from the lead %.1f ps, pins %.1f ps apart" \
     $clock $partitions $top $start [spread [pin_arrivals $clock]]]
   set singles [concat $level_0 $repeaters $level_1 $level_2]
   set now [spread [pin_arrivals $clock]]

@@ -411,6 +411,15 @@ proc top_arrival {clock corner} {
 # front of the top's clock mux or of the trunk's head. With the SLVT tree the top's own registers come about 200 ps before the partitions', so several go in
 # at once, each worth the step that the last ones gave. The loop stops once the difference is under
 # 10 ps or under half a step, or once it changes sign. The FF difference is printed beside it.
+#
+# core_clk's top is balanced here to lead the partitions by 48 ps. On R4, balanced to 0, the routed
+# top came 38.4 ps after the partitions at SS (balance stage: partitions 537.0 ps, top 575.4 ps), and
+# the balance stage, whose top buffers were SLVT already, could only slow the trunk: flat core_clk
+# insertion 648.7 ps at the top's latest register, the partitions' latest 639.4 ps. The trunk left
+# SLVT and two balance buffers fewer (about 48 ps at SS) gave 603.0 ps in STA on R4's parasitics
+# (record E1), the top then about 10 ps ahead, which the balance stage holds. ring_clk (507.7 ps flat)
+# and scan_clk, which have no such miss, keep a lead of 0.
+set ::top_lead_ps {core_clk 48.0 ring_clk 0.0 scan_clk 0.0}
 proc balance {clock} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -425,9 +434,10 @@ proc balance {clock} {
     set top [top_arrival $clock ss]
     set slow_difference [expr {($partitions - $top) * 1e12}]
     set fast_difference [expr {([partition_arrival $clock ff] - [top_arrival $clock ff]) * 1e12}]
-    set difference [expr {($slow_difference + $fast_difference) / 2.0}]
-    puts [format "balance %s: partitions %.1f ps, top %.1f ps at SS, difference %.1f ps (SS %.1f ps, FF %.1f ps), %d buffers" \
-      $clock [expr {$partitions * 1e12}] [expr {$top * 1e12}] $difference $slow_difference $fast_difference $inserted]
+    set difference [expr {($slow_difference + $fast_difference) / 2.0 - [dict get $::top_lead_ps $clock]}]
+    puts [format "balance %s: partitions %.1f ps, top %.1f ps at SS, difference %.1f ps from a lead of %.1f ps (SS %.1f ps, FF %.1f ps), %d buffers" \
+      $clock [expr {$partitions * 1e12}] [expr {$top * 1e12}] $difference [dict get $::top_lead_ps $clock] \
+      $slow_difference $fast_difference $inserted]
     if {$previous ne ""} {
       set step [expr {abs($difference - $previous) / $added}]
       if {$difference * $previous < 0} {

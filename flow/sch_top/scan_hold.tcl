@@ -7,7 +7,7 @@
 # scan_clk pin is moved earlier instead: the buffers that drive it, nearest first, take the next
 # faster threshold (RVT to LVT, LVT to SLVT). scan_clk is held low in the functional mode, so no
 # functional path moves. A swap stands only if the partition's worst endpoint improves, no endpoint
-# of the shift mode falls under the hold target that was not under it, none under it gets worse, and
+# of the shift mode falls under its hold target that was not under it, none under it gets worse, and
 # setup stays above its target. Like flow/eco.tcl, the session only proposes the swaps, and
 # flow/eco_apply.tcl applies them in a fresh session.
 
@@ -31,6 +31,7 @@ set_propagated_clock [all_clocks]
 tee -file $report {report_worst_slack -max}
 tee -file $report -append {report_worst_slack -min}
 
+# in ps, the session's time unit (the kit's Liberty), which find_timing_paths takes as given
 set hold_target 4.0
 set setup_target 5.0
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
@@ -48,10 +49,21 @@ proc swap_master {inst order} {
   return ""
 }
 
-# hold slack in ps of every endpoint under the target
+# Paths launched in a partition are held to a target 15 ps higher. On R4 this stage's trunk-head swap
+# left u_port_5's gcl_wdata outputs into u_gate_memory.write_data at +7.9 ps on the partition's views
+# (S18, shift at SS), and the flat check read them at -7.4 ps: the views read these paths about 15 ps
+# better than the flat netlist (record R4; record E1 gave the swap back).
+set partition_margin 15.0
+
+# hold slack in ps of every endpoint under its target
 proc under_target {} {
   set state {}
-  foreach path [find_timing_paths -path_delay min -slack_max [expr {$::hold_target * 1e-12}] \
+  foreach path [find_timing_paths -path_delay min -slack_max $::hold_target \
+                  -group_path_count 5000 -endpoint_path_count 1] {
+    dict set state [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]
+  }
+  foreach path [find_timing_paths -path_delay min -from [get_cells u_port_*] \
+                  -slack_max [expr {$::hold_target + $::partition_margin}] \
                   -group_path_count 5000 -endpoint_path_count 1] {
     dict set state [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]
   }
@@ -77,7 +89,7 @@ proc judge {before after} {
 
 # partitions with endpoints under the target on a path from a top input port
 set partitions {}
-foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_target * 1e-12}] \
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target \
                 -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
   set start [lindex [[$path path] pins] end]
   set end [$path pin]
