@@ -459,4 +459,6 @@ The RTL is frozen at commit 56e7283, after the first full pass through clock tre
 sign-off at both levels. That pass changed the look-ahead reader, whose scans no longer rebase to the
 engine's entry end while no list runs (run record B2), and wrote four constructs in forms that Icarus
 reads. A later change to the RTL needs a reason from a report, a review or a failing test, and is
-recorded with it.
+recorded with it. One such change has been made: the port reset's flush runs until the outstanding-grant
+table is empty (Resets), at commit 74bfdf2, for the flush test at a table depth of 48, which failed
+in five of its seven rounds before it (Verification, Port reset with a full table; run record N1).
