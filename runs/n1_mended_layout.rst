@@ -34,6 +34,18 @@ synthesis          23:52        about 4 minutes
 placement          00:07        (estimate before the tree)
 clock tree         00:35        setup +18.21 ps, hold +7.33 ps; 8,118 hold buffers (R3: +23.53,
                                 +5.62, 8,591)
-global route       01:00        setup +7.42 ps, hold +4.81 ps, no overflow (R3: +17.39, +3.91)
-detailed route
+global route       00:54        setup +7.42 ps, hold +4.81 ps, no overflow (R3: +17.39, +3.91)
+detailed route     03:58        clean after 14 iterations, 3 h 0 min 39 s; antenna check clean
 =================  ===========  ==============================================================
+
+The placement estimate before the tree read setup -3.26 ps (R3 +0.51 ps). The detailed route's
+violations by iteration::
+
+    iteration    0       1      2      3    4    5    6    7   8   9   10  11  12  13
+    N1           19,382  3,445  2,464  407  304  220  117  72  49  29  16  1   1   0
+    R3           20,501  3,253  2,180  155  37   14   5    5   0
+
+From iteration 4 on the violations sat in one 10 um square of the north band, x 50 to 60 um and y
+160 to 170 um, the place where R3's last violations sat too, among the head table's gated slot clock
+nets (``clknet_*_u_head_table.g_slot[N].slot_clock``); iterations 7 to 13 each took 7 to 26 minutes
+on one worker. Wire: M2 82,490 um, M3 164,478, M4 93,409, M5 55,957 (396,334 um); peak 28.1 GB.

@@ -180,6 +180,11 @@ E1     sch_port    ECO, first   -55.8     not read      +15.4   none      15    
 E1     sch_top     ECO          +3.9      0             +0.7    not run   not    estimate in STA on R4: two balance
                    (estimate)   (flat)                  (flat             run    buffers out, trunk SLVT, scan head RVT;
                                                         FF)                      insertion 603.0 ps; not routed
+N1     sch_port    detailed     +7.42     0             +4.81   none      0      RTL with the flush mend (commit
+                   route        (GRT)                   (GRT)             router 74bfdf2); clean after 14 iterations in
+                                                                                 3 h 1 min
+N1     sch_port    ECO          +27.26    0             +4.33   none      0      7 swaps; fresh-session verdict
+                   (extr.)                              (extr.)           router
 =====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the
@@ -187,7 +192,7 @@ first of the top, on the routed top of run T3; their figures are in runs/signoff
 electrical, routing and DRC only, on the routed partition of run P6 (record P6). Records: P5
 (partition clock tree, routing, ECO), H1 (hand-off views and the TT hold report), T1 and T2 (top clock trees and global route), T3 (the top
 routed, and S2), T4 (port rows, clock trunks and SRAM branches, on P7's clock-tree views), P7 (the partition's clock roots at its pins), T5 (the top on P7's routed views), T6 (T6 and T7: trunk repeaters and a repair on global-route parasitics at the top), P8 (split leaves, the threshold-swap ECO, and small clusters), P6 (the partition with pins clear of the straps, port buffers and held inputs), B2 (the look-ahead fault), P1 (first synthesis and placement), P2 (``OGT_DEPTH`` 16), P3 (both levels after the path
-work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check and the list-cycle case), C2 (CI in parallel branches), C3 (the top placed on the floorplanned partition's abstract), T9 (T8 and T9: the top on P9's routed views, and S9), T10 (the top balanced to the partition's measured latency), P10 (the partition rebuilt, and its clock latency), P11 (SLVT clock gates, the resistance-aware route, S11 and S12), T11 (the top on P11's views), T12 (the top on extraction-timed views with an SLVT tree, S13), T13 (the top's clock estimate corrected toward extraction, S14), T13 port hold (the port-hold stage, S15 and S16, and a tree trial), R1 (``make signoff`` from a fresh clone), R2 (both levels rebuilt on the repaired RTL), R3 (the partition's placement density and its clean route), R4 (the top routed on R3, the balance floor and the scan-hold stage, S18), E1 (the port-flush ECO on R3 and R4), in
+work, and the chain that ended on a synchronizer, which P4 restitched), B1 (first testbench runs), B3 (the status pacing check and the list-cycle case), C2 (CI in parallel branches), C3 (the top placed on the floorplanned partition's abstract), T9 (T8 and T9: the top on P9's routed views, and S9), T10 (the top balanced to the partition's measured latency), P10 (the partition rebuilt, and its clock latency), P11 (SLVT clock gates, the resistance-aware route, S11 and S12), T11 (the top on P11's views), T12 (the top on extraction-timed views with an SLVT tree, S13), T13 (the top's clock estimate corrected toward extraction, S14), T13 port hold (the port-hold stage, S15 and S16, and a tree trial), R1 (``make signoff`` from a fresh clone), R2 (both levels rebuilt on the repaired RTL), R3 (the partition's placement density and its clean route), R4 (the top routed on R3, the balance floor and the scan-hold stage, S18), E1 (the port-flush ECO on R3 and R4), N1 (both levels laid out anew from the RTL with the flush mend), in
 this folder under the same names. P4 repeats P3 with the corrected stitch, and every item of the
 floorplan and scan check passes on it.
 
