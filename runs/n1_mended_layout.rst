@@ -49,3 +49,43 @@ From iteration 4 on the violations sat in one 10 um square of the north band, x 
 160 to 170 um, the place where R3's last violations sat too, among the head table's gated slot clock
 nets (``clknet_*_u_head_table.g_slot[N].slot_clock``); iterations 7 to 13 each took 7 to 26 minutes
 on one worker. Wire: M2 82,490 um, M3 164,478, M4 93,409, M5 55,957 (396,334 um); peak 28.1 GB.
+
+Later steps of the partition, in the same make run: ECO stage setup +27.26 ps and hold +4.33 ps in
+its fresh-session apply (7 swaps; R3 +33.39 and +4.03 ps), GDS, views one corner a session, and
+latency: core_clk 278.8 to 316.2 ps from the pin at SS (mean 300.1; R3 278.6 to 318.2), ring_clk
+153.1 to 157.5 ps, port_clk 171.6 to 179.2 ps. The partition's stages from synthesis to its latency
+took 4 h 23 min (23:48 to 04:11).
+
+Sign-off S19, the partition's whole run with ``make signoff-port SIGNOFF_FLAGS=--record`` at commit
+1a533ee (the partition's inputs as at 74bfdf2), from 04:12 UTC beside the top's build::
+
+    SIGNOFF PASS sch_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+
+Its figures, written to ``runs/signoff.csv``: setup +27.3 ps (func, SS) and hold +4.3 ps (FF, both
+modes) at worst, 54,065 timed endpoints, 65,914 synthesized cells (R3 67,174) and 74,515 placed,
+10,592.6 um2 of cells, 396,336 um of wire, 15.50 mW, static IR drop 0.31%, DRC and LVS clean. The
+faults item planted the old flush (tests/faults/flush_ends_with_reset.patch) twice and both were
+caught, by the flush test and by the testbench. The synthesized netlist is 1,260 cells smaller than
+R3's, so the floorplan's outline came to 92.2 x 183.6 um (core 91.2 x 182.5 um, 57.3%), and the top's
+to 835.3 x 278.6 um.
+
+Top
+---
+
+``make NUM_CORES=12 grt-top`` from 04:12 UTC on N1's views, beside S19:
+
+=================  ===========  ==============================================================
+stage              ended        figures
+=================  ===========  ==============================================================
+clock tree         04:26        setup +2.11 ps, hold +8.34 ps; core_clk 8 balance buffers ahead
+                                of the top (R4 11), the top 483.5 ps and the partitions 528.4 ps
+                                at SS by the stage's estimate (44.9 ps at SS, 57.0 ps at FF,
+                                against the 48 ps lead); ring_clk 8 and scan_clk 16 buffers
+global route       04:45        setup +7.40 ps, hold +11.63 ps, no overflow
+detailed route     not ended    started 04:45 at 12 threads; stopped at the session's stop
+=================  ===========  ==============================================================
+
+Not reached: the top's balance, ECO, port-hold, scan-hold and final stages, its views and whole
+sign-off run, the own checks (flat timing, clock report, cell mix, TT hold report), the routed scan
+shift and the hand-off views of the mended layout. The flat core_clk insertion and shift hold of
+the new flow are therefore not measured.

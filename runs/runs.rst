@@ -185,6 +185,10 @@ N1     sch_port    detailed     +7.42     0             +4.81   none      0     
                                                                                  3 h 1 min
 N1     sch_port    ECO          +27.26    0             +4.33   none      0      7 swaps; fresh-session verdict
                    (extr.)                              (extr.)           router
+N1     sch_port    whole run    +27.3     0             +4.3    none      clean  S19: SIGNOFF PASS, 28 checks; the two
+                   S19                                  FF                (S19)  planted flush faults caught
+N1     sch_top     global       +7.40     0             +11.63  none      not    on N1's views; core_clk 8 balance
+                   route                                                  run    buffers (lead 48 ps); not routed
 =====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the

@@ -1,19 +1,19 @@
 name,figure,value
 sch_port,bench_line_rate_pct,99.41
 sch_port,bench_request_to_grant_cycles,11
-sch_port,cell_area_um2,10721.3
-sch_port,core_area_um2,16814.8
-sch_port,die_area_um2,17113.2
+sch_port,cell_area_um2,10592.6
+sch_port,core_area_um2,16637.1
+sch_port,die_area_um2,16933.8
 sch_port,excepted_endpoints,424
 sch_port,exceptions,18
-sch_port,hold_slack_ns,0.003686
+sch_port,hold_slack_ns,0.00433
 sch_port,max_delays_ns,3.95
 sch_port,period_ns,1.25
-sch_port,power_mw,15.6698
-sch_port,setup_slack_ns,0.033395
-sch_port,synth_cells,67174
+sch_port,power_mw,15.5
+sch_port,setup_slack_ns,0.02726
+sch_port,synth_cells,65914
 sch_port,timed_endpoints,54065
-sch_port,wire_length_um,402565
+sch_port,wire_length_um,396336
 sch_top,bench_line_rate_pct,99.41
 sch_top,bench_request_to_grant_cycles,11
 sch_top,cell_area_um2,5810.9
