@@ -82,10 +82,15 @@ clock tree         04:26        setup +2.11 ps, hold +8.34 ps; core_clk 8 balanc
                                 at SS by the stage's estimate (44.9 ps at SS, 57.0 ps at FF,
                                 against the 48 ps lead); ring_clk 8 and scan_clk 16 buffers
 global route       04:45        setup +7.40 ps, hold +11.63 ps, no overflow
-detailed route     not ended    started 04:45 at 12 threads; stopped at the session's stop
+detailed route     05:07        clean after 5 iterations in 20 min 43 s (R4: 7 in 51 min 47 s);
+                                antenna clean; peak 17.1 GB
 =================  ===========  ==============================================================
 
-Not reached: the top's balance, ECO, port-hold, scan-hold and final stages, its views and whole
-sign-off run, the own checks (flat timing, clock report, cell mix, TT hold report), the routed scan
+The top's detailed route's violations by iteration were 11,493, 1,621, 1,219, 30 and 0. Wire: M2
+149,177 um, M3 129,731, M4 193,624, M5 40,761, M6 134,730, M7 10,197 (658,220 um).
+
+The balance, ECO, port-hold, scan-hold and final stages, GDS and views (``make -j2 NUM_CORES=12
+gds-top views-top``) started at 05:16 UTC and were stopped at the session's stop; their stamps keep
+whichever stages ended. Not reached: the top's whole sign-off run, the own checks (flat timing, clock report, cell mix, TT hold report), the routed scan
 shift and the hand-off views of the mended layout. The flat core_clk insertion and shift hold of
 the new flow are therefore not measured.

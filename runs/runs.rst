@@ -188,7 +188,9 @@ N1     sch_port    ECO          +27.26    0             +4.33   none      0     
 N1     sch_port    whole run    +27.3     0             +4.3    none      clean  S19: SIGNOFF PASS, 28 checks; the two
                    S19                                  FF                (S19)  planted flush faults caught
 N1     sch_top     global       +7.40     0             +11.63  none      not    on N1's views; core_clk 8 balance
-                   route                                                  run    buffers (lead 48 ps); not routed
+                   route                                                  run    buffers (lead 48 ps)
+N1     sch_top     detailed     not       not           not     none      0      clean after 5 iterations in 21 min
+                   route        extr.     extr.         extr.             router
 =====  ==========  ===========  ========  ============  ======  ========  ====== ===================
 
 S1 is the first whole sign-off run of the partition, on the routed layout before the ECO, and S2 the

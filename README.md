@@ -16,8 +16,8 @@ flush mend below. The routed partition of run N1, laid out from the mended RTL, 
 
 ## Status
 
-**The design is not signed off: its layout is being rebuilt from the mended RTL, and only the
-partition has been routed.** A port reset shorter than one core cycle per outstanding-grant entry
+**The design is not signed off: its layout is being rebuilt from the mended RTL. Both levels are
+routed, and only the partition is signed off.** A port reset shorter than one core cycle per outstanding-grant entry
 left entries in the table, since the flush ended when the port came up again. The RTL now keeps
 the flush running until the table is empty and starts the drain wait only then (specification,
 Resets), and `make` lays both levels out from it (run N1, commit 74bfdf2 on).
@@ -30,10 +30,11 @@ Resets), and `make` lays both levels out from it (run N1, commit 74bfdf2 on).
   place) reads setup +27.26 ps and hold +4.33 ps on extraction at SS, TT and FF. Its whole sign-off
   run S19 (`make signoff-port SIGNOFF_FLAGS=--record`) says SIGNOFF PASS, with the two planted flush
   faults caught.
-- Top: built on N1's partition views through its global route (setup +7.40 ps, hold +11.63 ps at
-  the stage's gate, no overflow); core_clk's tree stage put 8 balance buffers ahead of the top (R4:
-  11). Its detailed route was started and stopped at this stop, so the top is not routed and has no
-  sign-off run, and the own checks have not run on the mended layout.
+- Top: built on N1's partition views; core_clk's tree stage put 8 balance buffers ahead of the top
+  (R4: 11); global route setup +7.40 ps and hold +11.63 ps with no overflow; detailed route clean
+  after 5 iterations in 21 min, antenna clean. Its stages after the route (balance, ECO, port-hold,
+  scan-hold, final) were started at this stop and not finished, so the top has no sign-off run,
+  and the own checks have not run on the mended layout.
 - The last finished layouts are R3 (partition) and R4 (top), of the RTL before the mend, with
   SIGNOFF PASS at both levels (S18); `make` at commit 9566671 builds them. The scripts that
   carried the mend onto them as an ECO (record E1; its route did not converge) are kept in eco/,
@@ -41,7 +42,9 @@ Resets), and `make` lays both levels out from it (run N1, commit 74bfdf2 on).
 
 ## Targets and results
 
-The records are in [runs/](runs/runs.rst). Functional figures are those of the mended RTL, from CI
+The records are in [runs/](runs/runs.rst). N1's figures come from the partition's build at commit
+74bfdf2, its sign-off run S19 and the top's build at commit 1a533ee (the partition's inputs unchanged
+since 74bfdf2); later commits change documents and records only. Functional figures are those of the mended RTL, from CI
 on a fresh clone of commit 74bfdf2. Layout figures marked N1 are of the mended RTL's partition;
 the others come from R3 and R4, the last finished layouts, of the RTL before the mend, with their
 sign-off run S18 and the own checks on S18's layout netlists and parasitics; they are replaced as
@@ -60,7 +63,7 @@ N1's levels are signed off. "Flat" means with the partition in its eight places.
 | scan shift through every chain | every chain | R3/R4: 32 partition chains of 167 to 351 flops and the top's 274 chains (with the partitions' netlists) shift exactly their length; each self-test reports its broken chain alone | make scan-sim-routed (R4) |
 | DRC | no class beyond a stock block's | N1 partition: none. R3/R4: none at either level | N1 S19; S18 |
 | LVS | clean | N1 partition: clean. R3/R4: clean at both levels | N1 S19; S18 |
-| routing, grid, placement | clean | N1 partition: router clean, antenna clean. R3/R4: clean at both levels | N1; S18 |
+| routing, grid, placement | clean | N1 partition: clean (S19). N1 top: router and antenna clean, not yet signed off. R3/R4: clean at both levels | N1 S19; N1; S18 |
 | slew, capacitance | within the limits | R3/R4: met at both levels | S18 |
 | insertion delay | at most 600 ps per domain | N1 partition core_clk 278.8 to 316.2 ps from its pin at SS (R3: 278.6 to 318.2). R3/R4: flat core_clk 648.7 ps at the top's `u_gate_memory.address[0][16]` (open), ring_clk 507.7 ps, port_clk 223.5 ps, scan_clk 828.5 ps in shift | N1 latency-port; own check clock_report (R4) |
 | skew | at most 100 ps | R3/R4 flat: core_clk 70.4 ps, ring_clk 61.4 ps, port_clk 19.4 ps, scan_clk 88.2 ps | own check clock_report (R4) |
@@ -81,8 +84,8 @@ partition's route of the mended RTL (N1) and its whole sign-off run S19 (SIGNOFF
 
 Open, with the items in `signoff/pending`:
 
-- The mended RTL's layout (`layout`): the top is built through its global route on N1's partition views but not routed,
-  and has no sign-off run. The own checks, the routed scan shift and the
+- The mended RTL's layout (`layout`): the top is routed clean on N1's partition views, but its
+  stages after the route have not finished and it has no sign-off run. The own checks, the routed scan shift and the
   hand-off views have not run on it.
 - core_clk insertion, flat (`insertion_core_clk`): 648.7 ps on R4 at the top's
   `u_gate_memory.address[0][16]` against 600 ps (skew 70.4 ps, met). The top's flow now builds the
