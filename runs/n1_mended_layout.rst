@@ -91,6 +91,17 @@ The top's detailed route's violations by iteration were 11,493, 1,621, 1,219, 30
 
 The balance, ECO, port-hold, scan-hold and final stages, GDS and views (``make -j2 NUM_CORES=12
 gds-top views-top``) started at 05:16 UTC and were stopped at the session's stop; their stamps keep
-whichever stages ended. Not reached: the top's whole sign-off run, the own checks (flat timing, clock report, cell mix, TT hold report), the routed scan
+whichever stages ended. The balance stage ended, on the routed top's extraction at SS (the
+partitions' figure is the pins' mean plus the partition's mean latency)::
+
+    core_clk before: partitions 526.3 ps, top 487.2 ps (top 39.1 ps ahead, 29.2 ps past the 10 ps lead)
+    core_clk after:  partitions 531.3 ps, top 517.2 ps (14.1 ps ahead), pins 8.4 ps apart
+    ring_clk after:  partitions 425.7 ps, top 425.4 ps, pins 5.7 ps apart
+    scan_clk after:  partitions 707.6 ps, top 711.2 ps, pins 11.1 ps apart
+    26 swaps; fresh-session apply: setup +0.52 ps, hold +25.96 ps
+
+On R4 the same stage ended with core_clk's partitions at 572.6 ps and the top at 575.4 ps, so by
+this measure the partitions' registers now come about 41 ps and the top's about 58 ps earlier. This
+is not the flat insertion, which the own check clock_report gives and which has not run. Not reached: the top's whole sign-off run, the own checks (flat timing, clock report, cell mix, TT hold report), the routed scan
 shift and the hand-off views of the mended layout. The flat core_clk insertion and shift hold of
 the new flow are therefore not measured.

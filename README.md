@@ -90,7 +90,9 @@ Open, with the items in `signoff/pending`:
 - core_clk insertion, flat (`insertion_core_clk`): 648.7 ps on R4 at the top's
   `u_gate_memory.address[0][16]` against 600 ps (skew 70.4 ps, met). The top's flow now builds the
   lead that record E1's edits gave (the top 48 ps ahead of the partitions at its tree stage, 10 ps at
-  its balance stage), estimated at 603.0 ps in STA on R4; not yet measured on a layout.
+  its balance stage), estimated at 603.0 ps in STA on R4. On N1's routed top the balance stage ends
+  with core_clk's partitions at 531.3 ps and the top at 517.2 ps on its own measure (R4: 572.6 and
+  575.4 ps); the flat insertion has not been measured.
 - Flat hold in shift at SS (`flat_timing`): -7.4 ps on 4 endpoints on R4, from `u_port_5`'s
   `gcl_wdata` outputs into the top's `u_gate_memory.write_data`. The top's scan-hold stage now holds
   paths launched in a partition to a target 15 ps higher, the gap between the views and the flat
